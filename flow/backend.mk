@@ -40,7 +40,7 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 FINAL_ODB := $(B)/12_final.odb
 FINAL_GDS := $(B)/12_final.gds
 
-.PHONY: cts grt route fill eco final gds clock-report hold-split backend
+.PHONY: cts grt route fill eco final gds clock-report hold-split backend power-sources
 
 cts: $(B)/8_cts.odb
 grt: $(B)/9_grt.odb
@@ -105,3 +105,14 @@ clock-report: $(FINAL_ODB)
 hold-split: $(FINAL_ODB)
 	python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
 	  --db $(FINAL_ODB) --out $(B)/reports/hold
+
+# feed points of the IR check, from the TopMetal1 straps of the power grid
+POWER_BEGIN := \# power sources begin
+POWER_END := \# power sources end
+power-sources: $(B)/4_pdn.odb
+	POWER_DB=$< POWER_OUT=$(B)/power_sources.toml openroad -no_init -no_splash -exit $(MDM_ROOT)/scripts/power_sources.tcl
+	python3 -c 'import sys; path, block = sys.argv[1:]; text = open(path).read(); \
+	  begin = text.index("$(POWER_BEGIN)"); end = text.index("$(POWER_END)"); \
+	  head = text[begin:].split("\n", 1)[0]; \
+	  open(path, "w").write(text[:begin] + head + "\n[power]\n" + open(block).read() + text[end:])' \
+	  $(SIGNOFF_CONFIG) $(B)/power_sources.toml

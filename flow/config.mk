@@ -47,6 +47,11 @@ export STRAP_M5_WIDTH = 2.0
 export STRAP_M5_PITCH = 45.36
 export STRAP_TM1_WIDTH = 4.0
 export STRAP_TM1_PITCH = 90.0
+# The chip's TopMetal2 straps cross the block east to west, VDD and VSS each
+# every 120 um; their crossings with the TopMetal1 straps feed the IR check.
+export CHIP_TM2_PITCH = 120
+export CHIP_TM2_VDD_Y = 30
+export CHIP_TM2_VSS_Y = 90
 
 # scan
 # Chains by functional tree; the counts add up to the scan_in/scan_out width.

@@ -82,12 +82,15 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
         puts "ERROR: nets left unrouted"
         exit 1
     }
-    extract_wires 12_final
-} else {
-    file copy -force $build/12_eco_before.spef $build/12_final.spef
-}
 
-# check and report
-report_corners 12_final
-report_design_area
-write_stage 12_final
+    # write the database ahead of extraction, which drops the router's patches
+    write_stage 12_final
+    extract_wires 12_final
+    report_corners 12_final
+    report_design_area
+} else {
+    # copy the routed database as it was read, since this session has extracted it
+    file copy -force $build/12_eco_before.spef $build/12_final.spef
+    file copy -force $build/11_fill.odb $build/12_final.odb
+    puts "no ECO needed: $build/12_final.odb is $build/11_fill.odb"
+}
