@@ -523,7 +523,7 @@ The block has one supply, VDD at 1.2 V, and VSS. VDDARRAY of every SRAM is tied 
      -
      - left to the chip
 
-The block is fed only from its TopMetal1 straps. The chip is assumed to run its own TopMetal2 VDD and VSS straps across the block, and the points where they cross the TopMetal1 straps are the feed points for the IR analysis. The pitch of those TopMetal2 straps is not agreed yet. Until it is, the sign-off run feeds the grid over the whole length of every TopMetal1 pin, which is optimistic, and its IR figure counts as an estimate.
+The block is fed only from its TopMetal1 straps. The chip is assumed to run its own TopMetal2 VDD and VSS straps across the block, and the points where they cross the TopMetal1 straps are the feed points for the IR analysis. The chip's straps are taken to run east to west, each net every 120 um, which gives 220 feed points on VDD and 210 on VSS. They are listed under [power] in signoff/mdm_top.toml, written there by make power-sources from the grid of the placed design.
 
 The design is flat, so the whole static drop limit of 3% per rail belongs to this level: 36 mV on VDD and 36 mV on VSS. Signals use Metal1 to Metal5 only.
 

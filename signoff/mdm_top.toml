@@ -62,6 +62,12 @@ sources.VDD = [["TopMetal1", 67.50, 30.00], ["TopMetal1", 157.50, 30.00], ["TopM
 sources.VSS = [["TopMetal1", 22.50, 90.00], ["TopMetal1", 112.50, 90.00], ["TopMetal1", 202.50, 90.00], ["TopMetal1", 292.50, 90.00], ["TopMetal1", 382.50, 90.00], ["TopMetal1", 472.50, 90.00], ["TopMetal1", 562.50, 90.00], ["TopMetal1", 652.50, 90.00], ["TopMetal1", 742.50, 90.00], ["TopMetal1", 832.50, 90.00], ["TopMetal1", 922.50, 90.00], ["TopMetal1", 1012.50, 90.00], ["TopMetal1", 1102.50, 90.00], ["TopMetal1", 1192.50, 90.00], ["TopMetal1", 1282.50, 90.00], ["TopMetal1", 1372.50, 90.00], ["TopMetal1", 1462.50, 90.00], ["TopMetal1", 1552.50, 90.00], ["TopMetal1", 1642.50, 90.00], ["TopMetal1", 1732.50, 90.00], ["TopMetal1", 1822.50, 90.00], ["TopMetal1", 22.50, 210.00], ["TopMetal1", 112.50, 210.00], ["TopMetal1", 202.50, 210.00], ["TopMetal1", 292.50, 210.00], ["TopMetal1", 382.50, 210.00], ["TopMetal1", 472.50, 210.00], ["TopMetal1", 562.50, 210.00], ["TopMetal1", 652.50, 210.00], ["TopMetal1", 742.50, 210.00], ["TopMetal1", 832.50, 210.00], ["TopMetal1", 922.50, 210.00], ["TopMetal1", 1012.50, 210.00], ["TopMetal1", 1102.50, 210.00], ["TopMetal1", 1192.50, 210.00], ["TopMetal1", 1282.50, 210.00], ["TopMetal1", 1372.50, 210.00], ["TopMetal1", 1462.50, 210.00], ["TopMetal1", 1552.50, 210.00], ["TopMetal1", 1642.50, 210.00], ["TopMetal1", 1732.50, 210.00], ["TopMetal1", 1822.50, 210.00], ["TopMetal1", 22.50, 330.00], ["TopMetal1", 112.50, 330.00], ["TopMetal1", 202.50, 330.00], ["TopMetal1", 292.50, 330.00], ["TopMetal1", 382.50, 330.00], ["TopMetal1", 472.50, 330.00], ["TopMetal1", 562.50, 330.00], ["TopMetal1", 652.50, 330.00], ["TopMetal1", 742.50, 330.00], ["TopMetal1", 832.50, 330.00], ["TopMetal1", 922.50, 330.00], ["TopMetal1", 1012.50, 330.00], ["TopMetal1", 1102.50, 330.00], ["TopMetal1", 1192.50, 330.00], ["TopMetal1", 1282.50, 330.00], ["TopMetal1", 1372.50, 330.00], ["TopMetal1", 1462.50, 330.00], ["TopMetal1", 1552.50, 330.00], ["TopMetal1", 1642.50, 330.00], ["TopMetal1", 1732.50, 330.00], ["TopMetal1", 1822.50, 330.00], ["TopMetal1", 22.50, 450.00], ["TopMetal1", 112.50, 450.00], ["TopMetal1", 202.50, 450.00], ["TopMetal1", 292.50, 450.00], ["TopMetal1", 382.50, 450.00], ["TopMetal1", 472.50, 450.00], ["TopMetal1", 562.50, 450.00], ["TopMetal1", 652.50, 450.00], ["TopMetal1", 742.50, 450.00], ["TopMetal1", 832.50, 450.00], ["TopMetal1", 922.50, 450.00], ["TopMetal1", 1012.50, 450.00], ["TopMetal1", 1102.50, 450.00], ["TopMetal1", 1192.50, 450.00], ["TopMetal1", 1282.50, 450.00], ["TopMetal1", 1372.50, 450.00], ["TopMetal1", 1462.50, 450.00], ["TopMetal1", 1552.50, 450.00], ["TopMetal1", 1642.50, 450.00], ["TopMetal1", 1732.50, 450.00], ["TopMetal1", 1822.50, 450.00], ["TopMetal1", 22.50, 570.00], ["TopMetal1", 112.50, 570.00], ["TopMetal1", 202.50, 570.00], ["TopMetal1", 292.50, 570.00], ["TopMetal1", 382.50, 570.00], ["TopMetal1", 472.50, 570.00], ["TopMetal1", 562.50, 570.00], ["TopMetal1", 652.50, 570.00], ["TopMetal1", 742.50, 570.00], ["TopMetal1", 832.50, 570.00], ["TopMetal1", 922.50, 570.00], ["TopMetal1", 1012.50, 570.00], ["TopMetal1", 1102.50, 570.00], ["TopMetal1", 1192.50, 570.00], ["TopMetal1", 1282.50, 570.00], ["TopMetal1", 1372.50, 570.00], ["TopMetal1", 1462.50, 570.00], ["TopMetal1", 1552.50, 570.00], ["TopMetal1", 1642.50, 570.00], ["TopMetal1", 1732.50, 570.00], ["TopMetal1", 1822.50, 570.00], ["TopMetal1", 22.50, 690.00], ["TopMetal1", 112.50, 690.00], ["TopMetal1", 202.50, 690.00], ["TopMetal1", 292.50, 690.00], ["TopMetal1", 382.50, 690.00], ["TopMetal1", 472.50, 690.00], ["TopMetal1", 562.50, 690.00], ["TopMetal1", 652.50, 690.00], ["TopMetal1", 742.50, 690.00], ["TopMetal1", 832.50, 690.00], ["TopMetal1", 922.50, 690.00], ["TopMetal1", 1012.50, 690.00], ["TopMetal1", 1102.50, 690.00], ["TopMetal1", 1192.50, 690.00], ["TopMetal1", 1282.50, 690.00], ["TopMetal1", 1372.50, 690.00], ["TopMetal1", 1462.50, 690.00], ["TopMetal1", 1552.50, 690.00], ["TopMetal1", 1642.50, 690.00], ["TopMetal1", 1732.50, 690.00], ["TopMetal1", 1822.50, 690.00], ["TopMetal1", 22.50, 810.00], ["TopMetal1", 112.50, 810.00], ["TopMetal1", 202.50, 810.00], ["TopMetal1", 292.50, 810.00], ["TopMetal1", 382.50, 810.00], ["TopMetal1", 472.50, 810.00], ["TopMetal1", 562.50, 810.00], ["TopMetal1", 652.50, 810.00], ["TopMetal1", 742.50, 810.00], ["TopMetal1", 832.50, 810.00], ["TopMetal1", 922.50, 810.00], ["TopMetal1", 1012.50, 810.00], ["TopMetal1", 1102.50, 810.00], ["TopMetal1", 1192.50, 810.00], ["TopMetal1", 1282.50, 810.00], ["TopMetal1", 1372.50, 810.00], ["TopMetal1", 1462.50, 810.00], ["TopMetal1", 1552.50, 810.00], ["TopMetal1", 1642.50, 810.00], ["TopMetal1", 1732.50, 810.00], ["TopMetal1", 1822.50, 810.00], ["TopMetal1", 22.50, 930.00], ["TopMetal1", 112.50, 930.00], ["TopMetal1", 202.50, 930.00], ["TopMetal1", 292.50, 930.00], ["TopMetal1", 382.50, 930.00], ["TopMetal1", 472.50, 930.00], ["TopMetal1", 562.50, 930.00], ["TopMetal1", 652.50, 930.00], ["TopMetal1", 742.50, 930.00], ["TopMetal1", 832.50, 930.00], ["TopMetal1", 922.50, 930.00], ["TopMetal1", 1012.50, 930.00], ["TopMetal1", 1102.50, 930.00], ["TopMetal1", 1192.50, 930.00], ["TopMetal1", 1282.50, 930.00], ["TopMetal1", 1372.50, 930.00], ["TopMetal1", 1462.50, 930.00], ["TopMetal1", 1552.50, 930.00], ["TopMetal1", 1642.50, 930.00], ["TopMetal1", 1732.50, 930.00], ["TopMetal1", 1822.50, 930.00], ["TopMetal1", 22.50, 1050.00], ["TopMetal1", 112.50, 1050.00], ["TopMetal1", 202.50, 1050.00], ["TopMetal1", 292.50, 1050.00], ["TopMetal1", 382.50, 1050.00], ["TopMetal1", 472.50, 1050.00], ["TopMetal1", 562.50, 1050.00], ["TopMetal1", 652.50, 1050.00], ["TopMetal1", 742.50, 1050.00], ["TopMetal1", 832.50, 1050.00], ["TopMetal1", 922.50, 1050.00], ["TopMetal1", 1012.50, 1050.00], ["TopMetal1", 1102.50, 1050.00], ["TopMetal1", 1192.50, 1050.00], ["TopMetal1", 1282.50, 1050.00], ["TopMetal1", 1372.50, 1050.00], ["TopMetal1", 1462.50, 1050.00], ["TopMetal1", 1552.50, 1050.00], ["TopMetal1", 1642.50, 1050.00], ["TopMetal1", 1732.50, 1050.00], ["TopMetal1", 1822.50, 1050.00], ["TopMetal1", 22.50, 1170.00], ["TopMetal1", 112.50, 1170.00], ["TopMetal1", 202.50, 1170.00], ["TopMetal1", 292.50, 1170.00], ["TopMetal1", 382.50, 1170.00], ["TopMetal1", 472.50, 1170.00], ["TopMetal1", 562.50, 1170.00], ["TopMetal1", 652.50, 1170.00], ["TopMetal1", 742.50, 1170.00], ["TopMetal1", 832.50, 1170.00], ["TopMetal1", 922.50, 1170.00], ["TopMetal1", 1012.50, 1170.00], ["TopMetal1", 1102.50, 1170.00], ["TopMetal1", 1192.50, 1170.00], ["TopMetal1", 1282.50, 1170.00], ["TopMetal1", 1372.50, 1170.00], ["TopMetal1", 1462.50, 1170.00], ["TopMetal1", 1552.50, 1170.00], ["TopMetal1", 1642.50, 1170.00], ["TopMetal1", 1732.50, 1170.00], ["TopMetal1", 1822.50, 1170.00]]
 # power sources end
 
+# AHB transfer types
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, so the slave never reads htrans[0]"
+
 # scan is stitched at layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -70,6 +76,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
 # clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain tails: scan_out is read only in shift, where every flop is on clk_scan; in func the tester ignores it and the clk_adc and hclk chains end on their own tree's flops"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sample_fifo.wr_gray", "u_sample_fifo.rd_gray", "u_symbol_fifo.wr_gray", "u_symbol_fifo.rd_gray",
