@@ -40,7 +40,7 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 FINAL_ODB := $(B)/12_final.odb
 FINAL_GDS := $(B)/12_final.gds
 
-.PHONY: cts grt route fill eco final gds clock-report hold-split backend power-sources
+.PHONY: cts grt route fill eco final gds clock-report hold-split clock-report-broken hold-split-broken backend power-sources
 
 cts: $(B)/8_cts.odb
 grt: $(B)/9_grt.odb
@@ -101,10 +101,25 @@ $(FINAL_GDS): $(B)/12_final.def $(B)/klayout.lyt
 # own checks on the final database
 clock-report: $(FINAL_ODB)
 	python3 $(MDM_ROOT)/scripts/clock_report.py --db $(FINAL_ODB) --spef $(B)/12_final.spef \
-	  --func-sdc $(MODE_SDC_FUNC) --shift-sdc $(MODE_SDC_SHIFT) --out $(B)/reports/clock
+	  --func-sdc $(MODE_SDC_FUNC) --shift-sdc $(MODE_SDC_SHIFT) --jobs $(NUM_CORES) --out $(B)/reports/clock
 hold-split: $(FINAL_ODB)
 	python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
-	  --db $(FINAL_ODB) --out $(B)/reports/hold
+	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold
+
+# plant a late SRAM clock pin, which must fail clk_core skew at the slow corner
+clock-report-broken: $(FINAL_ODB)
+	rm -rf $(B)/reports/clock_broken
+	! python3 $(MDM_ROOT)/scripts/clock_report.py --db $(FINAL_ODB) --spef $(B)/12_final.spef \
+	  --func-sdc $(MODE_SDC_FUNC) --shift-sdc $(MODE_SDC_SHIFT) --jobs $(NUM_CORES) \
+	  --out $(B)/reports/clock_broken --broken
+	grep '^FAIL func slow clk_core: skew' $(B)/reports/clock_broken/clock_report.txt
+
+# name a clock-tree buffer as a hold buffer, which the split must refuse
+hold-split-broken: $(FINAL_ODB)
+	rm -rf $(B)/reports/hold_broken
+	! python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
+	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold_broken --broken
+	grep -E '^FAIL hold[0-9]+ \(sg13g2_buf_[0-9]+\) drives a clock network' $(B)/reports/hold_broken/hold_split.txt
 
 # feed points of the IR check, from the TopMetal1 straps of the power grid
 POWER_BEGIN := \# power sources begin

@@ -19,7 +19,7 @@ SDC_FILES := $(MDM_ROOT)/constraints/mdm_top_func.sdc
 export FLOW_SDC := $(SDC_FILES)
 export MDM_ROOT MDM_BUILD
 
-.PHONY: synth floorplan scan pdn place repair dplace ci-flow check-floorplan flow-force
+.PHONY: synth floorplan scan pdn place repair dplace ci-flow check-floorplan check-floorplan-broken flow-force
 flow-force:
 
 synth: $(B)/1_synth.v
@@ -95,7 +95,15 @@ $(B)/7_dplace.odb: $(B)/6_repair.odb $(B)/stamps/dplace
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_PLACED_ODB)
-	openroad -no_init -no_splash -exit -python $(MDM_ROOT)/scripts/check_floorplan.py \
+	openroad -no_init -no_splash -threads 1 -exit -python $(MDM_ROOT)/scripts/check_floorplan.py \
 	  --floorplan $(B)/2_floorplan.odb --placed $(FLOW_PLACED_ODB) --config $(MDM_ROOT)/flow/config.mk
 
-ci-flow: $(FLOW_PLACED_ODB) check-floorplan
+# move hop_table in memory, which the floorplan check must report
+check-floorplan-broken: $(FLOW_PLACED_ODB)
+	@mkdir -p $(B)/reports
+	set -o pipefail; ! openroad -no_init -no_splash -threads 1 -exit -python $(MDM_ROOT)/scripts/check_floorplan.py \
+	  --floorplan $(B)/2_floorplan.odb --placed $(FLOW_PLACED_ODB) --config $(MDM_ROOT)/flow/config.mk --broken \
+	  2>&1 | tee $(B)/reports/check_floorplan_broken.log
+	grep '^FAIL macro hop_table position' $(B)/reports/check_floorplan_broken.log
+
+ci-flow: $(FLOW_PLACED_ODB) check-floorplan check-floorplan-broken

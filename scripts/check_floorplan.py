@@ -11,6 +11,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True)
 parser.add_argument("--placed", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--broken", action="store_true",
+                    help="move hop_table 20 um east in memory before the checks, which must fail")
 args = parser.parse_args()
 
 results = []
@@ -56,6 +58,19 @@ start = load(args.floorplan)
 print(f"reading {args.placed}", flush=True)
 block = load(args.placed)
 dbu = block.getDbUnitsPerMicron()
+
+# move one macro off its planned place
+# The database is not written, so only this run sees the move.
+if args.broken:
+    moved = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getName().startswith("hop_table")]
+    if len(moved) != 1:
+        sys.exit("check_floorplan: no hop_table macro to move")
+    status = moved[0].getPlacementStatus()
+    x, y = moved[0].getLocation()
+    moved[0].setPlacementStatus("PLACED")
+    moved[0].setLocation(x + 20 * dbu, y)
+    moved[0].setPlacementStatus(status)
+    print(f"broken: {moved[0].getName()} moved 20 um east", flush=True)
 
 
 def um(value):
@@ -234,19 +249,39 @@ layer_index = {layer.getName(): layer.getRoutingLevel() for layer in block.getDa
 max_layer = block.getMaxRoutingLayer()
 check("routing layers Metal2 to Metal5 in the database", block.getMinRoutingLayer() == layer_index["Metal2"]
       and max_layer == layer_index["Metal5"], f"{block.getMinRoutingLayer()} to {max_layer}")
+
+
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer())
+
+
+routed = 0
 high_wires = []
 for net in block.getNets():
-    if net.isSpecial():
-        continue
     wire = net.getWire()
-    if wire is None:
+    if net.isSpecial() or wire is None:
         continue
-    for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-        layer = shape.getTechLayer()
-        if layer is not None and layer.getRoutingLevel() > layer_index["Metal5"]:
-            high_wires.append(net.getName())
-            break
-check("no signal wire above Metal5", not high_wires, ", ".join(high_wires[:5]))
+    routed += 1
+    if any(layer.getRoutingLevel() > layer_index["Metal5"] for layer in wire_layers(wire)):
+        high_wires.append(net.getName())
+if routed:
+    check("no signal wire above Metal5", not high_wires, f"{routed} routed nets" + (
+        "; " + ", ".join(high_wires[:5]) if high_wires else ""))
+else:
+    print("note: no signal wires yet, so only the layer limits in the database are checked", flush=True)
 supply_layers = set()
 for name in ("VDD", "VSS"):
     net = block.findNet(name)

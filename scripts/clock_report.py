@@ -19,11 +19,19 @@ parser.add_argument("--db", required=True, help="database with the clock tree bu
 parser.add_argument("--func-sdc", required=True)
 parser.add_argument("--shift-sdc", required=True)
 parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
-parser.add_argument("--spef", help="extracted parasitics, read at every corner; placement estimates without it")
+parser.add_argument("--spef", help="extracted parasitics, read at every corner; global-route estimates without it")
+parser.add_argument("--placement-estimates", action="store_true",
+                    help="estimate the wires from placement, for a database that has no global routes yet")
 parser.add_argument("--clock-layers", default="", help="layers of the clock wires for placement estimates, e.g. Metal4-Metal5")
 parser.add_argument("--out", required=True, help="folder for the per-sink tables and the summary")
 parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--broken", action="store_true",
+                    help="put two delay cells in front of one SRAM clock pin of clk_core, which must fail")
+parser.add_argument("--broken-sink", default="slot_table.g_256x32.u_macro", help="SRAM instance delayed by --broken")
 args = parser.parse_args()
+if args.spef and args.placement_estimates:
+    parser.error("--spef and --placement-estimates exclude each other")
+parasitics = "spef" if args.spef else "placement" if args.placement_estimates else "global_routing"
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 session_script = os.path.join(root, "scripts", "clock_report.tcl")
@@ -39,7 +47,8 @@ def measure(mode, sdc, corner):
     if os.path.exists(table):
         os.remove(table)
     env = dict(os.environ, CLOCK_DB=os.path.abspath(args.db), CLOCK_SDC=os.path.abspath(sdc),
-               CLOCK_CORNER=corner, CLOCK_OUT=table, CLOCK_LAYERS=args.clock_layers)
+               CLOCK_CORNER=corner, CLOCK_OUT=table, CLOCK_LAYERS=args.clock_layers, CLOCK_PARASITICS=parasitics,
+               CLOCK_BROKEN=args.broken_sink if args.broken else "")
     if args.spef:
         if not os.path.exists(args.spef):
             return mode, corner, None, f"no parasitics {args.spef}"
@@ -51,13 +60,17 @@ def measure(mode, sdc, corner):
         except (OSError, subprocess.TimeoutExpired) as error:
             return mode, corner, None, f"session failed: {error}"
     if done.returncode != 0 or not os.path.exists(table):
-        return mode, corner, None, f"session failed, see {log}"
+        errors = [line.strip() for line in open(log, errors="replace") if line.startswith(("ERROR", "Error"))]
+        return mode, corner, None, f"session failed ({errors[-1] if errors else f'exit {done.returncode}'}), see {log}"
     sinks = []
+    header = {}
     for number, line in enumerate(open(table), 1):
-        if line.startswith("#"):
+        if line.startswith("# "):
+            key, _, value = line[2:].rstrip("\n").partition(" ")
+            header[key] = value
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 4:
+        if len(fields) != 4 or "end" in header:
             return mode, corner, None, f"{table}:{number}: unparsed line"
         clock, pin, kind, latency = fields
         if clock == "-" or latency == "-":
@@ -66,11 +79,29 @@ def measure(mode, sdc, corner):
             sinks.append((clock, pin, kind, float(latency)))
         except ValueError:
             return mode, corner, None, f"{table}:{number}: unparsed latency"
+
+    # check the sections of the table
+    if header.get("end") != str(len(sinks)):
+        return mode, corner, None, f"{table} ends early or has no closing line"
+    if header.get("parasitics", "").split(" ")[0] != parasitics:
+        return mode, corner, None, f"{table} names no {parasitics} parasitics"
+    if header.get("bare_clock_nets", "-").split(" ")[0] != "0":
+        return mode, corner, None, f"clock nets without parasitics: {header.get('bare_clock_nets', 'not reported')}"
+    srams = sum(1 for _, _, kind, _ in sinks if kind == "sram")
+    if not header.get("sram_clock_pins", "").isdigit() or int(header["sram_clock_pins"]) != srams or srams == 0:
+        return mode, corner, None, (f"{srams} SRAM clock pins measured, "
+                                    f"{header.get('sram_clock_pins', 'none')} in the database")
+    if args.broken and "planted" not in header:
+        return mode, corner, None, "no delay was planted"
     return mode, corner, sinks, ""
 
 
-print(f"clock_report: {args.db}, corners {' '.join(args.corners)}, "
-      f"{'extracted' if args.spef else 'placement'} parasitics")
+described = {"spef": f"extracted parasitics from {args.spef}, read at each corner",
+             "global_routing": "global-route estimates, no SPEF given",
+             "placement": "placement estimates, no SPEF given"}[parasitics]
+print(f"clock_report: {args.db}, corners {' '.join(args.corners)}, {described}", flush=True)
+if args.broken:
+    print(f"clock_report: broken run, two delay cells in front of {args.broken_sink}/A_CLK", flush=True)
 jobs = [(mode, sdc, corner) for mode, sdc in (("func", args.func_sdc), ("shift", args.shift_sdc))
         for corner in args.corners]
 results = {}
@@ -113,7 +144,7 @@ for (mode, corner), sinks in sorted(results.items()):
         if high > INSERTION_NS:
             misses.append(f"insertion {high:.3f} > {INSERTION_NS}")
         if clock == "clk_adc" and corner == "slow" and high > ADC_INSERTION_NS:
-            misses.append(f"insertion {high:.3f} > {ADC_INSERTION_NS}")
+            misses.append(f"insertion {high:.3f} > {ADC_INSERTION_NS} of the local clk_adc tree")
         for miss in misses:
             failures.append(f"{mode} {corner} {clock}: {miss}")
         sram_low = f"{min(srams):7.3f}" if srams else f"{'-':>7}"

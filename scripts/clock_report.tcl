@@ -3,7 +3,7 @@
 # One session reads one database in one mode at one corner, so no corner's
 # library can lend its delays to another. It writes one line per register or
 # SRAM clock pin: clock, pin, kind and the late arrival of the rising edge.
-foreach name {CLOCK_DB CLOCK_SDC CLOCK_CORNER CLOCK_OUT} {
+foreach name {CLOCK_DB CLOCK_SDC CLOCK_CORNER CLOCK_OUT CLOCK_PARASITICS} {
     if {![info exists ::env($name)]} {
         puts "ERROR: $name is not set"
         exit 1
@@ -25,13 +25,14 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # read the design and this corner's libraries
 read_db $::env(CLOCK_DB)
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+define_corners $corner
+read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
 set macros {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         if {[$master isBlock]} {
             lappend macros [$master getName]
-            read_liberty $sram_dir/lib/[$master getName]_$sram_suffix.lib
+            read_liberty -corner $corner $sram_dir/lib/[$master getName]_$sram_suffix.lib
         }
     }
 }
@@ -41,23 +42,119 @@ if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} {
     set_wire_rc -clock -layers [split $::env(CLOCK_LAYERS) -]
 }
 
+# count the SRAM clock pins in the database
+# The macro views declare A_CLK and B_CLK as signal pins, so they are found
+# by name and every one must show up below as a sink.
+set block [ord::get_db_block]
+set sram_clock_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            incr sram_clock_pins
+        }
+    }
+}
+
 # annotate the wires
-# Clocks are propagated first, because placement estimates leave out the
-# nets of ideal clocks.
+# Clocks are propagated first, because estimates leave out the nets of ideal
+# clocks.
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-    set parasitics "spef"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement"
+switch $::env(CLOCK_PARASITICS) {
+    spef {
+        read_spef -corner $corner $::env(CLOCK_SPEF)
+        set parasitics "extracted, [file tail $::env(CLOCK_SPEF)] read at corner $corner"
+    }
+    global_routing {
+        if {![grt::have_routes]} {
+            puts "ERROR: the database holds no global routes to estimate from"
+            exit 1
+        }
+        estimate_parasitics -global_routing
+        set parasitics "global-route estimates"
+    }
+    placement {
+        estimate_parasitics -placement
+        set parasitics "placement estimates"
+    }
+    default {
+        puts "ERROR: unknown parasitics source $::env(CLOCK_PARASITICS)"
+        exit 1
+    }
+}
+
+# check that every clock net carries parasitics
+# A clock net without them would be timed on its pin loads alone and look
+# fast. Drivers of unused SRAM outputs and ports carry none and are counted
+# only.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "ERROR: no parasitic annotation report"
+    exit 1
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set bare_clock_nets {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {($pin ne "" && [llength [get_property $pin clocks]]) || ($pin eq "" && $name in $clock_ports)} {
+        lappend bare_clock_nets $name
+    }
+}
+puts "parasitics: $parasitics, $unannotated drivers without parasitics, [llength $bare_clock_nets] of them on clock nets"
+
+# plant a late sink
+# Two delay cells go in front of one SRAM clock pin of clk_core after the
+# wires are annotated, so their own short nets carry pin loads only. The
+# sink then ends about 1.2 ns late at the slow corner, which must fail
+# skew.
+set planted ""
+if {[info exists ::env(CLOCK_BROKEN)] && $::env(CLOCK_BROKEN) ne ""} {
+    set inst [$block findInst $::env(CLOCK_BROKEN)]
+    if {$inst eq "NULL" || [set sink [$inst findITerm A_CLK]] eq "NULL" || [$sink getNet] eq "NULL"} {
+        puts "ERROR: no clock pin A_CLK on $::env(CLOCK_BROKEN) to delay"
+        exit 1
+    }
+    set box [$inst getBBox]
+    set source_net [$sink getNet]
+    set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    foreach index {0 1} {
+        set cell [odb::dbInst_create $block $delay_master clock_report_delay_$index]
+        set net [odb::dbNet_create $block clock_report_delay_${index}_x]
+        $sink disconnect
+        [$cell findITerm A] connect $source_net
+        [$cell findITerm X] connect $net
+        $sink connect $net
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        set source_net $net
+    }
+    set planted "[$inst getName]/A_CLK"
+    puts "broken: two sg13g2_dlygate4sd3_1 in front of $planted"
 }
 
 # write one line per clock sink
 # An SRAM clock pin is a sink like any register clock pin, so it is listed
 # with the registers and judged with them.
 set stream [open $::env(CLOCK_OUT) w]
-puts $stream "# parasitics $parasitics"
+puts $stream "# parasitics $::env(CLOCK_PARASITICS) $parasitics"
+puts $stream "# sram_clock_pins $sram_clock_pins"
+puts $stream "# bare_clock_nets [llength $bare_clock_nets] [lrange $bare_clock_nets 0 4]"
+if {$planted ne ""} {
+    puts $stream "# planted $planted"
+}
 set count 0
 foreach pin [all_registers -clock_pins] {
     set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macros ? "sram" : "register"}]
@@ -73,5 +170,6 @@ foreach pin [all_registers -clock_pins] {
         incr count
     }
 }
+puts $stream "# end $count"
 close $stream
-puts "clock report: $count sink lines at $corner in [file tail $::env(CLOCK_SDC)], $parasitics parasitics"
+puts "clock report: $count sink lines at $corner in [file tail $::env(CLOCK_SDC)], $parasitics"

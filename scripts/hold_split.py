@@ -8,20 +8,29 @@ import subprocess
 import sys
 
 LIMIT = 0.08
-CAUSES = {"sram": "SRAM pin", "scan": "scan shift"}
+LABELS = {"sram": "SRAM pin", "scan": "scan shift"}
 
 parser = argparse.ArgumentParser()
 source = parser.add_mutually_exclusive_group(required=True)
 source.add_argument("--db", help="routed database")
 source.add_argument("--table", help="a table written by an earlier run, judged again")
 parser.add_argument("--sdc", help="flow constraints of both modes, with --db")
-parser.add_argument("--spef", help="parasitics of the database, with --db")
-parser.add_argument("--pattern", default="^hold[0-9]+$", help="instance names of the repair's hold buffers")
+parser.add_argument("--spef", help="parasitics of the database, with --db; global-route estimates without it")
+parser.add_argument("--placement-estimates", action="store_true",
+                    help="estimate the wires from placement, for a database that has no global routes yet")
+parser.add_argument("--pattern", default="^hold[0-9]+$", help="instance names that repair_timing -hold gives its buffers")
 parser.add_argument("--out", required=True, help="folder for the table and the summary")
 parser.add_argument("--limit", type=float, default=LIMIT * 100,
                     help="largest hold-buffer share of the standard-cell area, in percent")
+parser.add_argument("--broken", action="store_true",
+                    help="rename one clock-tree buffer as a hold buffer, which must fail")
+parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
 limit = args.limit / 100
+if args.spef and args.placement_estimates:
+    parser.error("--spef and --placement-estimates exclude each other")
+parasitics = "spef" if args.spef else "placement" if args.placement_estimates else "global_routing"
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 os.makedirs(args.out, exist_ok=True)
@@ -29,75 +38,144 @@ os.makedirs(args.out, exist_ok=True)
 
 def fail(message):
     print(f"hold_split: FAIL, {message}")
+    with open(os.path.join(args.out, "hold_split.txt"), "w") as stream:
+        stream.write(f"FAIL {message}\nFAIL\n")
     sys.exit(1)
 
 
 # list the hold buffers in a session of their own
 if args.db:
-    if not args.sdc or not os.path.exists(args.db):
-        fail(f"no database {args.db} or no --sdc")
+    if not args.sdc or not os.path.exists(args.db) or not os.path.exists(args.sdc):
+        fail(f"no database {args.db} or no constraints {args.sdc}")
+    if args.spef and not os.path.exists(args.spef):
+        fail(f"no parasitics {args.spef}")
     table = os.path.join(args.out, "hold_buffers.tsv")
     if os.path.exists(table):
         os.remove(table)
     env = dict(os.environ, HOLD_DB=os.path.abspath(args.db), HOLD_SDC=os.path.abspath(args.sdc),
-               HOLD_OUT=table, HOLD_PATTERN=args.pattern, HOLD_SPEF=os.path.abspath(args.spef) if args.spef else "")
-    print(f"hold_split: reading {args.db}", flush=True)
-    with open(os.path.join(args.out, "hold_split.log"), "w") as log:
+               HOLD_OUT=table, HOLD_PATTERN=args.pattern, HOLD_PARASITICS=parasitics,
+               HOLD_SPEF=os.path.abspath(args.spef) if args.spef else "", HOLD_BROKEN="1" if args.broken else "0")
+    env.setdefault("MDM_ROOT", root)
+    described = {"spef": f"extracted parasitics from {args.spef}, read at the fast corner",
+                 "global_routing": "global-route estimates, no SPEF given",
+                 "placement": "placement estimates, no SPEF given"}[parasitics]
+    print(f"hold_split: reading {args.db}, {described}", flush=True)
+    if args.broken:
+        print("hold_split: broken run, one clock-tree buffer renamed as a hold buffer", flush=True)
+    log_path = os.path.join(args.out, "hold_split.log")
+    with open(log_path, "w") as log:
         try:
-            done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
+            done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                                    os.path.join(root, "scripts", "hold_split.tcl")],
-                                  env=env, stdout=log, stderr=subprocess.STDOUT, timeout=3600)
+                                  env=env, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
         except (OSError, subprocess.TimeoutExpired) as error:
             fail(f"session failed: {error}")
     if done.returncode != 0 or not os.path.exists(table):
-        fail(f"session failed, see {os.path.join(args.out, 'hold_split.log')}")
+        errors = [line.strip() for line in open(log_path, errors="replace") if line.startswith(("ERROR", "Error"))]
+        fail(f"session failed ({errors[-1] if errors else f'exit {done.returncode}'}), see {log_path}")
 else:
     table = args.table
     if not os.path.exists(table):
         fail(f"no table {table}")
 
 # read the table
+header = {}
 buffers = []
-cell_area = None
+others = []
+totals = {}
 for number, line in enumerate(open(table), 1):
+    if line.startswith("# "):
+        key, _, value = line[2:].rstrip("\n").partition(" ")
+        header[key] = value
+        continue
     fields = line.rstrip("\n").split("\t")
-    if len(fields) != 8 or fields[0] not in ("hold", "cells"):
+    shapes = {"hold": 9, "other": 4, "total": 3, "cells": 2}
+    if "end" in header or fields[0] not in shapes or len(fields) != shapes[fields[0]]:
         fail(f"{table}:{number}: unparsed line")
     try:
-        area = float(fields[3])
+        if fields[0] == "hold":
+            _, name, master, area, kinds, launch, capture, network, function = fields
+            buffers.append((name, master, float(area), kinds.split(","), launch, capture, network, function))
+        elif fields[0] == "other":
+            others.append((fields[1], fields[2], int(fields[3])))
+        elif fields[0] == "total":
+            totals["count"], totals["area"] = int(fields[1]), float(fields[2])
+        else:
+            totals["cells"] = float(fields[1])
     except ValueError:
-        fail(f"{table}:{number}: unparsed area")
-    if fields[0] == "cells":
-        cell_area = area
-        continue
-    kind, name, master, _, cause, launch, capture, _ = fields
-    if cause not in ("sram", "scan", "pair"):
-        fail(f"{table}:{number}: unknown cause {cause}")
-    buffers.append((name, master, area, cause, launch, capture))
-if cell_area is None or cell_area <= 0:
-    fail("no standard-cell area in the table")
+        fail(f"{table}:{number}: unparsed number")
 
-# split the area
-# SRAM pin comes before scan shift and scan shift before the domain pair, as
-# the table already decided per buffer.
+# check the sections of the table
+for key in ("parasitics", "pattern", "end"):
+    if key not in header:
+        fail(f"{table} has no {key} line")
+if header["end"] != str(len(buffers)):
+    fail(f"{table} closes on {header['end']} buffers, {len(buffers)} read")
+for key in ("count", "cells"):
+    if key not in totals:
+        fail(f"{table} has no {'total' if key == 'count' else 'cells'} line")
+if totals["cells"] <= 0:
+    fail("no standard-cell area in the table")
+source_name, _, described = header["parasitics"].partition(" ")
+if args.db and source_name != parasitics:
+    fail(f"{table} names {source_name} parasitics, {parasitics} were asked for")
+print(f"hold_split: {described}")
+print(f"hold_split: hold buffers named {header['pattern']}")
+
+# find each buffer's cause
+# SRAM pin comes before scan shift and scan shift before the domain pair.
+failures = []
 split = collections.OrderedDict()
 masters = collections.Counter()
-for name, master, area, cause, launch, capture in buffers:
-    label = CAUSES.get(cause, f"{launch} to {capture}")
+for name, master, area, kinds, launch, capture, network, function in buffers:
+    if network == "clock":
+        failures.append(f"{name} ({master}) drives a clock network, so it is a clock-tree buffer, not a hold buffer")
+        continue
+    if function != "buffer":
+        failures.append(f"{name} ({master}) is not a buffer or delay cell")
+        continue
+    if "overflow" in kinds:
+        failures.append(f"{name} reaches more than 50,000 nets, too many to classify")
+        continue
+    if "sram" in kinds:
+        label = LABELS["sram"]
+    elif "scan" in kinds:
+        label = LABELS["scan"]
+    elif launch == "-" or capture == "-":
+        failures.append(f"{name} reaches {','.join(kinds)} on no timed hold path, so its domain pair is unknown")
+        continue
+    else:
+        label = f"{launch} to {capture}"
     split[label] = split.get(label, 0.0) + area
     masters[master] += 1
-total = sum(area for _, _, area, _, _, _ in buffers)
+
+# look for hold buffers under other names
+# repair_timing -hold is the only step that inserts delay cells, so a delay
+# cell outside the pattern means the pattern misses hold buffers.
+for kind, prefix, count in others:
+    if kind == "delay":
+        failures.append(f"{count} delay cells named {prefix}* are outside the hold-buffer pattern")
+
+# add up
+total = totals["area"]
+summed = sum(split.values())
 lines = [f"{'cause':28} {'area_um2':>10} {'share':>7}"]
-for label in sorted(split, key=lambda item: (item not in CAUSES.values(), item)):
+for label in sorted(split, key=lambda item: (item not in LABELS.values(), item)):
     lines.append(f"{label:28} {split[label]:10.1f} {100 * split[label] / total if total else 0:6.1f}%")
-lines.append(f"{'total':28} {total:10.1f} {len(buffers):5d} buffers")
-lines.append(f"masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
-share = total / cell_area
-lines.append(f"hold-buffer area {total:.1f} um2 of {cell_area:.1f} um2 standard-cell area, "
+lines.append(f"{'total':28} {total:10.1f} {totals['count']:5d} buffers")
+lines.append("masters: " + (", ".join(f"{master} {count}" for master, count in sorted(masters.items())) or "none"))
+lines.append("other buffers and delay cells, not counted: "
+             + (", ".join(f"{prefix}* {count}" for _, prefix, count in sorted(others, key=lambda item: -item[2])[:8])
+                or "none"))
+share = total / totals["cells"]
+lines.append(f"hold-buffer area {total:.1f} um2 of {totals['cells']:.1f} um2 standard-cell area, "
              f"{100 * share:.2f}% (limit {100 * limit:g}%)")
-failures = []
-if abs(sum(split.values()) - total) > 1e-6:
-    failures.append("causes do not sum to the total")
+if totals["count"] == 0:
+    failures.append(f"no instance is named as a hold buffer ({header['pattern']})")
+if totals["count"] != len(buffers):
+    failures.append(f"{len(buffers)} buffers classified of {totals['count']} named as hold buffers")
+if abs(summed - total) > 1e-3:
+    failures.append(f"the causes sum to {summed:.1f} um2, the hold buffers cover {total:.1f} um2")
 if share > limit:
     failures.append(f"hold-buffer area {100 * share:.2f}% is over {100 * limit:g}% of the standard-cell area")
 summary = "\n".join(lines)
