@@ -30,7 +30,7 @@ export ROUTE_THREADS = 8
 export ROUTE_END_ITERATION = 64
 export ROUTE_ANTENNA_ROUNDS = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export ECO_HOLD_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.05
 
 # stream
 SRAM_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
@@ -49,7 +49,7 @@ fill: $(B)/11_fill.odb
 eco: $(FINAL_ODB)
 final: $(B)/12_final.def
 gds: $(FINAL_GDS)
-backend: $(FINAL_GDS) clock-report hold-split
+backend: $(FINAL_GDS) $(B)/12_final.spef clock-report hold-split
 
 CTS_SETTINGS := BACKEND_SDC DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SETUP_REPAIR_ITERATIONS CTS_CLUSTER_SIZE CTS_TRUNK_BUFFER \
   CTS_TRUNK_STEP CTS_LEAF_BUFFER CTS_ROOT_BUFFER CTS_SMALL_LOAD CTS_WIRE_CAP CTS_ADC_CELLS CTS_STAGE_DELAY \
@@ -68,7 +68,7 @@ $(B)/stamps/route: flow-force
 $(B)/stamps/fill: flow-force
 	$(call write_stamp,$(FLOW_TCL) $(MDM_ROOT)/flow/fill.tcl,FILL_CELLS)
 $(B)/stamps/eco: flow-force
-	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/eco.tcl,$(ECO_SETTINGS) $(GRT_SETTINGS))
+	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/eco.tcl $(MDM_ROOT)/flow/extract.tcl,$(ECO_SETTINGS) $(GRT_SETTINGS))
 
 # own stages in openroad
 $(B)/8_cts.odb: $(B)/7_dplace.odb $(B)/stamps/cts
@@ -79,8 +79,14 @@ $(B)/10_route.odb: $(B)/9_grt.odb $(B)/stamps/route
 	$(call stage,route,10_route)
 $(B)/11_fill.odb: $(B)/10_route.odb $(B)/stamps/fill
 	$(call stage,fill,11_fill)
-$(FINAL_ODB): $(B)/11_fill.odb $(B)/stamps/eco
+$(B)/11_fill.spef: export EXTRACT_STAGE = 11_fill
+$(B)/11_fill.spef: $(B)/11_fill.odb $(MDM_ROOT)/flow/extract.tcl
+	$(call stage,extract,11_extract)
+$(FINAL_ODB): $(B)/11_fill.odb $(B)/11_fill.spef $(B)/stamps/eco
 	$(call stage,eco,12_eco)
+$(B)/12_final.spef: export EXTRACT_STAGE = 12_final
+$(B)/12_final.spef: $(FINAL_ODB) $(MDM_ROOT)/flow/extract.tcl
+	$(call stage,extract,12_extract)
 $(B)/12_final.def: $(FINAL_ODB) $(MDM_ROOT)/flow/final.tcl
 	$(call stage,final,12_final)
 
@@ -99,15 +105,15 @@ $(FINAL_GDS): $(B)/12_final.def $(B)/klayout.lyt
 	mv $@.tmp $@
 
 # own checks on the final database
-clock-report: $(FINAL_ODB)
+clock-report: $(FINAL_ODB) $(B)/12_final.spef
 	python3 $(MDM_ROOT)/scripts/clock_report.py --db $(FINAL_ODB) --spef $(B)/12_final.spef \
 	  --func-sdc $(MODE_SDC_FUNC) --shift-sdc $(MODE_SDC_SHIFT) --jobs $(NUM_CORES) --out $(B)/reports/clock
-hold-split: $(FINAL_ODB)
+hold-split: $(FINAL_ODB) $(B)/12_final.spef
 	python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
 	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold
 
 # plant a late SRAM clock pin, which must fail clk_core skew at the slow corner
-clock-report-broken: $(FINAL_ODB)
+clock-report-broken: $(FINAL_ODB) $(B)/12_final.spef
 	rm -rf $(B)/reports/clock_broken
 	! python3 $(MDM_ROOT)/scripts/clock_report.py --db $(FINAL_ODB) --spef $(B)/12_final.spef \
 	  --func-sdc $(MODE_SDC_FUNC) --shift-sdc $(MODE_SDC_SHIFT) --jobs $(NUM_CORES) \
@@ -115,7 +121,7 @@ clock-report-broken: $(FINAL_ODB)
 	grep '^FAIL func slow clk_core: skew' $(B)/reports/clock_broken/clock_report.txt
 
 # name a clock-tree buffer as a hold buffer, which the split must refuse
-hold-split-broken: $(FINAL_ODB)
+hold-split-broken: $(FINAL_ODB) $(B)/12_final.spef
 	rm -rf $(B)/reports/hold_broken
 	! python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
 	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold_broken --broken

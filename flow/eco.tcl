@@ -11,19 +11,11 @@ foreach {layer adjustment} $::env(GRT_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# extract the routed wires
-proc extract_wires {name} {
-    global build platform_dir
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/$name.spef
-    }
-}
+# read the wires extracted from the routed database
 set_propagated_clock [all_clocks]
-extract_wires 12_eco_before
-report_corners 12_eco_before
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/11_fill.spef
+}
 
 # find what is left
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -83,14 +75,9 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
         exit 1
     }
 
-    # write the database ahead of extraction, which drops the router's patches
-    write_stage 12_final
-    extract_wires 12_final
-    report_corners 12_final
     report_design_area
+    write_stage 12_final
 } else {
-    # copy the routed database as it was read, since this session has extracted it
-    file copy -force $build/12_eco_before.spef $build/12_final.spef
     file copy -force $build/11_fill.odb $build/12_final.odb
     puts "no ECO needed: $build/12_final.odb is $build/11_fill.odb"
 }
