@@ -15,11 +15,13 @@ from liberty_cells import read_liberty
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="stitched netlist written by write_verilog")
-parser.add_argument("--chains", required=True, help="chain list: chain position instance tree, one flop a line")
+parser.add_argument("--chains", required=True,
+                    help="chain list: chain position instance tree, then sync1 or sync2 on synchronizer stages")
+parser.add_argument("--max-flops", type=int, required=True, help="longest chain allowed")
 parser.add_argument("--top", default="mdm_top")
 parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/scan"))
 parser.add_argument("--broken", action="store_true",
-                    help="cut the link into the middle flop of the longest chain in a copy of the netlist")
+                    help="cut the link into one first synchronizer stage in a copy of the netlist")
 parser.add_argument("--timeout", type=int, default=3600)
 arguments = parser.parse_args()
 
@@ -41,30 +43,63 @@ def bare(name):
 
 # read the chain list
 chains = {}
-trees = {}
+tree_of = {}
+position_of = {}
+stage_of = {}
 for number, line in enumerate(open(arguments.chains), 1):
     line = line.split("#")[0].strip()
     if not line:
         continue
     fields = line.split()
-    if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+    if (len(fields) not in (4, 5) or not fields[0].isdigit() or not fields[1].isdigit()
+            or fields[4:] not in ([], ["sync1"], ["sync2"])):
         sys.exit(tally.abort(f"{arguments.chains}:{number}: cannot read '{line}'"))
     chain, position, instance, tree = int(fields[0]), int(fields[1]), fields[2], fields[3]
     chains.setdefault(chain, {})[position] = instance
-    trees[chain] = tree
+    tree_of[instance] = tree
+    position_of[instance] = (chain, int(fields[1]))
+    if len(fields) == 5:
+        stage_of[instance] = fields[4]
 order = {}
 for chain, positions in sorted(chains.items()):
     if sorted(positions) != list(range(len(positions))):
         tally.item(False, f"chain {chain}: positions are not 0 to {len(positions) - 1}")
     order[chain] = [positions[index] for index in sorted(positions)]
 print(f"scan: {len(order)} chains, {sum(len(flops) for flops in order.values())} flops listed", flush=True)
+if not order:
+    sys.exit(tally.abort(f"{arguments.chains} lists no chains"))
 
-# The broken copy feeds the scan input of the middle flop of the longest
-# chain from its own output, so that chain must fail from there on.
+# check the tree, length and tail of each chain
+trees = {}
+mixed = []
+tails = []
+for chain, flops_of_chain in order.items():
+    counts = {}
+    for name in flops_of_chain:
+        counts[tree_of[name]] = counts.get(tree_of[name], 0) + 1
+    trees[chain] = "+".join(sorted(counts))
+    if len(counts) != 1:
+        mixed.append(f"chain {chain} on " + ", ".join(f"{tree} {count}" for tree, count in sorted(counts.items())))
+    if stage_of.get(flops_of_chain[-1]) == "sync1":
+        tails.append(f"chain {chain} on {bare(flops_of_chain[-1])}")
+tally.item(not mixed, "every chain stays on one tree" + (f" ({'; '.join(mixed)})" if mixed else ""))
+longest = max(order, key=lambda key: len(order[key]))
+tally.item(len(order[longest]) <= arguments.max_flops,
+           f"the longest chain ({longest}) holds {len(order[longest])} flops, at most {arguments.max_flops}")
+tally.item(not tails, "no chain ends on a first synchronizer stage" + (f" ({'; '.join(tails)})" if tails else ""))
+stages = {kind: sorted(name for name, stage in stage_of.items() if stage == kind) for kind in ("sync1", "sync2")}
+tally.item(bool(stages["sync1"]) and len(stages["sync1"]) == len(stages["sync2"]),
+           f"{len(stages['sync1'])} first and {len(stages['sync2'])} second synchronizer stages listed")
+
+# The broken copy feeds the scan input of one flop from its own output, so
+# its chain must fail from there on. The flop is a first synchronizer stage
+# where the list has one, so that the stage count must fail as well.
 netlist = arguments.netlist
 if arguments.broken:
-    chain = max(order, key=lambda key: len(order[key]))
-    victim = bare(order[chain][len(order[chain]) // 2])
+    candidates = [(chain, position) for chain, flops_of_chain in order.items()
+                  for position, name in enumerate(flops_of_chain) if stage_of.get(name) == "sync1"]
+    chain, position = candidates[len(candidates) // 2] if candidates else (longest, len(order[longest]) // 2)
+    victim = bare(order[chain][position])
     text = open(netlist).read()
     escaped = re.escape(victim)
     pattern = re.compile(r"(\s(?:\\%s |%s)\s*\((?:[^;]*?))\.SCD\(([^()]*)\)" % (escaped, escaped), re.S)
@@ -155,6 +190,9 @@ with open(bench, "w") as handle:
     handle.write("  always #25 clk_scan = ~clk_scan;\n")
     handle.write("  integer cycle;\n  integer errors [0:%d];\n  integer flop_errors [0:%d];\n"
                  % (len(order) - 1, len(order) - 1))
+    for kind, names in stages.items():
+        top = max(len(names), 1) - 1
+        handle.write(f"  reg [{top}:0] {kind}_zero = 0;\n  reg [{top}:0] {kind}_one = 0;\n")
     for chain, pattern in patterns.items():
         bits = "".join(str(bit) for bit in reversed(pattern))
         handle.write(f"  reg [{len(pattern)}:1] pattern_{chain} = {len(pattern)}'b{bits};\n")
@@ -172,6 +210,15 @@ with open(bench, "w") as handle:
         handle.write(f"      scan_in[{chain}] = (cycle <= {len(pattern)}) ? pattern_{chain}[cycle] : 1'b0;\n")
     handle.write("      @(posedge clk_scan); #5;\n")
     handle.write("      if (cycle % 500 == 0) $display(\"scan: cycle %0d\", cycle);\n")
+    # Note each 0 and 1 that a synchronizer stage takes from the shift. A
+    # value left by the reset at time 0 is not counted.
+    for kind, names in stages.items():
+        for index, name in enumerate(names):
+            chain, position = position_of[name]
+            shifted = f"pattern_{chain}[cycle - {position}]"
+            handle.write(f"      if (cycle > {position} && cycle - {position} <= {len(patterns[chain])} && "
+                         f"{reference(name)} === {shifted}) begin if ({shifted}) {kind}_one[{index}] = 1; "
+                         f"else {kind}_zero[{index}] = 1; end\n")
     for chain, pattern in patterns.items():
         length = len(order[chain])
         # scan_out after edge k holds the bit shifted in at edge k - L + 1
@@ -196,6 +243,13 @@ with open(bench, "w") as handle:
                      f"{trees[chain]} {len(order[chain])} flops\");\n")
         handle.write(f"    else $display(\"SCAN FAIL chain {chain} {trees[chain]} {len(order[chain])} flops: "
                      f"%0d scan_out mismatches, %0d flops wrong\", errors[{chain}], flop_errors[{chain}]);\n")
+    for kind, names in stages.items():
+        for index, name in enumerate(names):
+            seen = f"{kind}_zero[{index}], {kind}_one[{index}]"
+            handle.write(f"    if (!{kind}_zero[{index}] || !{kind}_one[{index}]) "
+                         f"$display(\"SCAN MISS {kind} {bare(name)} %b %b\", {seen});\n")
+        handle.write(f"    $display(\"SCAN SYNC {kind} {len(names)} zero %0d one %0d\", $countones({kind}_zero), "
+                     f"$countones({kind}_one));\n")
     handle.write("    $display(\"SCAN DONE\");\n    $finish;\n  end\nendmodule\n")
 
 # compile and shift
@@ -214,6 +268,16 @@ for line in lines:
     match = re.match(r"SCAN (PASS|FAIL) (.*)", line)
     if match:
         tally.item(match.group(1) == "PASS", match.group(2))
+    elif line.startswith("SCAN MISS "):
+        kind, name, zero, one = line.split()[2:6]
+        missing = " and ".join(value for value, seen in (("0", zero), ("1", one)) if seen != "1")
+        print(f"scan: {'first' if kind == 'sync1' else 'second'} stage {name} never took a {missing} from the shift",
+              flush=True)
+    elif line.startswith("SCAN SYNC "):
+        kind, total, zeros, ones = re.match(r"SCAN SYNC (\w+) (\d+) zero (\d+) one (\d+)", line).groups()
+        label = "first" if kind == "sync1" else "second"
+        tally.item(int(total) > 0 and zeros == total and ones == total,
+                   f"{zeros} of {total} {label} synchronizer stages took a 0 from the shift and {ones} took a 1")
     elif line.strip() == "SCAN DONE":
         done = True
 if not done:

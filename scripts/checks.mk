@@ -2,10 +2,9 @@
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= build/checks
-SCAN_NETLIST ?= build/mdm_top/5_place.v
-SCAN_CHAINS_FILE ?= build/mdm_top/scan_chains.txt
+SCAN_DB ?= build/mdm_top/12_final.odb
 
-.PHONY: checks check-latency check-xprop check-structure check-scan
+.PHONY: checks check-latency check-xprop check-structure check-scan check-scan-trace check-scan-broken
 
 checks: check-latency check-xprop check-structure check-scan
 
@@ -21,7 +20,31 @@ check-xprop:
 check-structure:
 	python3 $(CHECKS_ROOT)/scripts/check_structure.py --out $(CHECKS_BUILD)/structure
 
-# shift 0 and 1 through every scan chain of the stitched netlist
-check-scan:
-	python3 $(CHECKS_ROOT)/scripts/check_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS_FILE) \
-	  --out $(CHECKS_BUILD)/scan
+# trace the chains in the database and write its netlist
+SCAN_OUT = $(CHECKS_BUILD)/scan
+check-scan-trace:
+	@mkdir -p $(SCAN_OUT)
+	SCAN_DB=$(SCAN_DB) SCAN_OUT=$(SCAN_OUT) MDM_BUILD=$(SCAN_OUT) openroad -no_init -no_splash -threads $(NUM_CORES) \
+	  -exit $(CHECKS_ROOT)/scripts/scan_chains.tcl 2>&1 | tee $(SCAN_OUT)/scan_chains.log; exit $${PIPESTATUS[0]}
+
+# shift 0 and 1 through every scan chain of the netlist
+check-scan: check-scan-trace
+	python3 $(CHECKS_ROOT)/scripts/check_scan.py --netlist $(SCAN_OUT)/netlist.v --chains $(SCAN_OUT)/chains.txt \
+	  --max-flops $(SCAN_MAX_FLOPS) --out $(SCAN_OUT)
+
+# The same shift on a copy in which the scan input of one first synchronizer
+# stage is cut must fail on that chain alone and on the stage count, so this
+# target passes only when the check catches the cut.
+check-scan-broken: check-scan-trace
+	python3 $(CHECKS_ROOT)/scripts/check_scan.py --netlist $(SCAN_OUT)/netlist.v --chains $(SCAN_OUT)/chains.txt \
+	  --max-flops $(SCAN_MAX_FLOPS) --out $(SCAN_OUT)/broken --broken 2>&1 | tee $(SCAN_OUT)/broken.log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "scan: FAIL  the broken copy passed"; exit 1; fi
+	@log=$(SCAN_OUT)/broken.log; \
+	  chain=$$(sed -n 's/^scan: broken copy .*, chain \([0-9]*\),.*/\1/p' $$log); \
+	  if [ -n "$$chain" ] && grep -q "^scan: FAIL  chain $$chain " $$log \
+	     && [ $$(grep -c '^scan: FAIL  chain ' $$log) -eq 1 ] \
+	     && grep -q '^scan: FAIL  .* first synchronizer stages took' $$log; then \
+	    echo "scan: the broken copy fails on chain $$chain alone and on the first-stage count, as it must"; \
+	  else \
+	    echo "scan: FAIL  the broken copy did not fail as expected, see $$log"; exit 1; \
+	  fi
