@@ -16,7 +16,6 @@ module mdm_reset_ctrl (
   output logic host_rst_n,
   output logic host_rst_clk_n,
   output logic adc_rst_n,
-  output logic adc_rst_clk_n,
   output logic xa_core_rst_n,
   output logic xa_adc_rst_n,
   output logic xh_core_rst_n,
@@ -29,7 +28,6 @@ module mdm_reset_ctrl (
 
   logic core_clocked_n;
   logic host_clocked_n;
-  logic adc_clocked_n;
   logic xa_pins_n;
   logic xh_pins_n;
   logic xh_core_clocked_n;
@@ -55,7 +53,7 @@ module mdm_reset_ctrl (
   // hresetn is released on an hclk edge, so it clears the host flops directly
   assign host_rst_n = hresetn;
 
-  // Sample each reset pin through two plain flops. The result asserts and
+  // Sample the core and host reset pins through two plain flops. The result asserts and
   // releases on a clock edge, so a flop that it clears never changes between
   // edges next to an SRAM input or a crossing register.
   mdm_sync #(.RESET_VALUE(1'b0)) u_core_clocked (
@@ -72,17 +70,9 @@ module mdm_reset_ctrl (
     .q     (host_clocked_n)
   );
 
-  mdm_sync #(.RESET_VALUE(1'b0)) u_adc_clocked (
-    .clk   (adc_clk),
-    .rst_n (1'b1),
-    .d     (rst_adc_n),
-    .q     (adc_clocked_n)
-  );
-
   // take the pins in test mode
   assign core_rst_clk_n = test_mode ? rst_core_n : core_clocked_n;
   assign host_rst_clk_n = test_mode ? hresetn : host_clocked_n;
-  assign adc_rst_clk_n  = test_mode ? rst_adc_n : adc_clocked_n;
 
   // reset the core to converter crossing from either side
   assign xa_pins_n = rst_core_n & rst_adc_n;

@@ -70,10 +70,6 @@ module mdm_top #(
   logic host_rst_n;
   logic host_rst_clk_n;
   logic adc_rst_n;
-  // no converter-side SRAM takes the clocked reset
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic adc_rst_clk_n;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic xa_core_rst_n;
   logic xa_adc_rst_n;
   logic xh_core_rst_n;
@@ -96,7 +92,6 @@ module mdm_top #(
     .host_rst_n     (host_rst_n),
     .host_rst_clk_n (host_rst_clk_n),
     .adc_rst_n      (adc_rst_n),
-    .adc_rst_clk_n  (adc_rst_clk_n),
     .xa_core_rst_n  (xa_core_rst_n),
     .xa_adc_rst_n   (xa_adc_rst_n),
     .xh_core_rst_n  (xh_core_rst_n),

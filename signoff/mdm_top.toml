@@ -8,15 +8,16 @@ patience = 4
 # every path between the two is timed in the SDC.
 related_clocks = [["clk_core", "hclk"]]
 
-# The database can be set to an earlier stage (-D stage=9_grt) to draft
-# checks while the back end runs. Sign-off reads the final one.
+# The build folder and the database stage can be set (-D stage=9_grt) to
+# draft checks while the back end runs. Sign-off reads the final stage.
 [vars]
+build = "build/mdm_top"
 stage = "12_final"
 
 [files]
-synth = "build/mdm_top/1_synth.v"
-odb = "build/mdm_top/$stage.odb"
-gds = "build/mdm_top/12_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/12_final.gds"
 
 [[mode]]
 name = "func"
