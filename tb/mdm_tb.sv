@@ -733,7 +733,7 @@ module mdm_tb;
   event        adc_frame_done;
 
   // samples from a vector file, one pair per cycle
-  localparam int SAMPLE_WORDS = 262144;
+  localparam int SAMPLE_WORDS = 393216;
   logic [31:0] sample_memory[SAMPLE_WORDS];
   int          sample_at;
   int          sample_end;
@@ -947,7 +947,7 @@ module mdm_tb;
     note($sformatf("read %0d receive vectors", vector_rx.size()));
   endtask
 
-  // Read the noisy sample streams. The first frame of a stream carries its
+  // Read the sample streams. The first frame of a stream carries its
   // samples, which stay in sample_memory, and the others ride on them.
   task automatic load_sample_vectors(ref AirFrame frames[$]);
     int at;
@@ -984,7 +984,7 @@ module mdm_tb;
         frame.check_data = 1'b1;
         frame.flags = flags[31:16];
         frame.length = flags[7:0];
-        frame.name = $sformatf("noisy stream %0d frame %0d (SF%0d, L %0d, flags %0h)", n, part, sf, flags[7:0],
+        frame.name = $sformatf("sample stream %0d frame %0d (SF%0d, L %0d, flags %0h)", n, part, sf, flags[7:0],
                                flags[31:16]);
         at += 3;
         for (int s = 0; s < symbols; s++)
@@ -1005,11 +1005,11 @@ module mdm_tb;
       frames[frames.size() - parts].sample_first = at;
       at += 2 * samples;
       if (at > SAMPLE_WORDS || sample_memory[at - 1] === 32'hFFFF_FFFF) begin
-        fail($sformatf("noisy stream %0d: sample file ends early", n));
+        fail($sformatf("sample stream %0d: sample file ends early", n));
         return;
       end
     end
-    note($sformatf("read %0d noisy sample frames", frames.size()));
+    note($sformatf("read %0d sample stream frames", frames.size()));
   endtask
 
   task automatic load_tx_vectors();
@@ -1458,7 +1458,7 @@ module mdm_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
-    // keep adc_valid low until the noisy samples, which start the decimation count
+    // keep adc_valid low until the sample stream, which starts the decimation count
     if (test_name == "sf6")
       adc_valid_on = 1'b0;
   end

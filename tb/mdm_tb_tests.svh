@@ -215,7 +215,7 @@
       fail($sformatf("no SF%0d receive vectors of at most %0d symbols", sf, symbol_limit));
       return;
     end
-    // the noisy frame goes first, while the decimation count starts
+    // the sample stream goes first, while the decimation count starts
     if (sf == 6) begin
       AirFrame noisy[$];
       load_sample_vectors(noisy);
@@ -1330,7 +1330,7 @@
     case (test_name)
       "workload": watchdog_us = 6000.0;
       "schedule": watchdog_us = 2000.0;
-      "sf6": watchdog_us = 3000.0 * adc_ns / 13.1;
+      "sf6": watchdog_us = 4000.0 * adc_ns / 13.1;
       "sf7", "stream": watchdog_us = 4500.0 * adc_ns / 13.1;
       "cut", "reset_adc": watchdog_us = 3000.0 * adc_ns / 13.1;
       default: watchdog_us = 2000.0 * adc_ns / 13.1;
