@@ -13,7 +13,7 @@ THREADS ?= 4
 -include scripts/checks.mk
 -include flow/backend.mk
 
-.PHONY: help test bench mutants early ci signoff
+.PHONY: help test bench mutants early ci signoff own-checks picture
 
 help:
 	@echo "make test      the CI sequence (what .ci/run calls)"
@@ -36,9 +36,15 @@ early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
 # whole flow to GDS, the whole sign-off run and the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any
+# of them did.
 signoff: backend
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdm_top
-	$(MAKE) checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdm_top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: checks check-scan-broken clock-report clock-report-broken hold-split hold-split-broken
 
 # CI: model self-test, bench with mutants, flow through global placement, early sign-off, floorplan check
 test: ci
@@ -48,6 +54,8 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) early
 
-# layout picture of the newest placed database
-picture: $(B)/7_dplace.odb
-	openroad -python -no_splash -exit scripts/layout_picture.py $(B)/7_dplace.odb doc/images/mdm_top_placed.png
+# layout pictures of the final database: routing layers, and cells by unit
+picture: $(FINAL_GDS) $(FINAL_ODB)
+	klayout -zz -rd gds=$(FINAL_GDS) -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=doc/images/mdm_top_routed.png \
+	  -r scripts/routed_picture.py
+	openroad -python -no_splash -exit scripts/layout_picture.py $(FINAL_ODB) doc/images/mdm_top_placed.png

@@ -49,7 +49,7 @@ fill: $(B)/11_fill.odb
 eco: $(FINAL_ODB)
 final: $(B)/12_final.def
 gds: $(FINAL_GDS)
-backend: $(FINAL_GDS) $(B)/12_final.spef clock-report hold-split
+backend: $(FINAL_GDS) $(B)/12_final.spef
 
 CTS_SETTINGS := BACKEND_SDC DONT_USE_CELLS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SETUP_REPAIR_ITERATIONS CTS_CLUSTER_SIZE CTS_TRUNK_BUFFER \
   CTS_TRUNK_STEP CTS_LEAF_BUFFER CTS_ROOT_BUFFER CTS_SMALL_LOAD CTS_WIRE_CAP CTS_ADC_CELLS CTS_STAGE_DELAY \
@@ -100,9 +100,9 @@ $(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 $(FINAL_GDS): $(B)/12_final.def $(B)/klayout.lyt
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(B)/12_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@.tmp -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(B)/12_final.tmp.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/12_gds.log; exit $${PIPESTATUS[0]}
-	mv $@.tmp $@
+	mv $(B)/12_final.tmp.gds $@
 
 # own checks on the final database
 clock-report: $(FINAL_ODB) $(B)/12_final.spef

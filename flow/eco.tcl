@@ -64,7 +64,20 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
 
     # route the changed nets and fill again
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $build/reports/12_eco.drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set route_args [list -output_drc $build/reports/12_eco.drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+    detailed_route {*}$route_args
+
+    # repair antennas on the rerouted nets
+    # The first ECO left two nets at ratios of 218 and 220 against 200.
+    for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
+        if {![check_antennas -report_file $build/reports/12_eco.antennas_$round.rpt]} {
+            break
+        }
+        repair_antennas $::env(ANTENNA_DIODE)
+        check_placement -verbose
+        global_connect
+        detailed_route {*}$route_args
+    }
     set_thread_count $::env(NUM_CORES)
     filler_placement $::env(FILL_CELLS)
     global_connect
