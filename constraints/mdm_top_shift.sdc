@@ -23,30 +23,36 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# scan ports, tester timing against clk_scan
+source /opt/signoff/sdc.tcl
+
+# scan ports, tester timing against the mean clk_scan register clock
+set scan_clock [at_mean_arrival clk_scan]
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay -clock clk_scan -max 20.0 $scan_inputs
-set_input_delay -clock clk_scan -min 0.0 $scan_inputs
+set_input_delay {*}$scan_clock -max 20.0 $scan_inputs
+set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay -clock clk_scan -max 20.0 $scan_outputs
-set_output_delay -clock clk_scan -min 0.0 $scan_outputs
+set_output_delay {*}$scan_clock -max 20.0 $scan_outputs
+set_output_delay {*}$scan_clock -min 0.0 $scan_outputs
 
 # functional ports, held by the tester and timed against clk_scan
 # The functional clocks stop in shift, and the D checks of the scan flops are
-# still timed, so every clocked port keeps a budget on clk_scan.
-set held_inputs [get_ports {adc_* hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn cf_ready}]
-set_input_delay -clock clk_scan -max 20.0 $held_inputs
-set_input_delay -clock clk_scan -min 0.0 $held_inputs
+# still timed, so every clocked port keeps a budget on clk_scan. The tester
+# holds these inputs steady during shift and changes them only half a shift
+# cycle after a clk_scan edge, so their hold is not closed with delay cells.
+set held_inputs [get_ports {adc_* hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready cf_ready}]
+set_input_delay {*}$scan_clock -max 25.0 $held_inputs
+set_input_delay {*}$scan_clock -min 25.0 $held_inputs
 set held_outputs [get_ports {dac_* hop_* tx_en hrdata[*] hreadyout hresp host_irq cf_data[*] cf_valid cf_last cf_error}]
-set_output_delay -clock clk_scan -max 20.0 $held_outputs
-set_output_delay -clock clk_scan -min 0.0 $held_outputs
+set_output_delay {*}$scan_clock -max 20.0 $held_outputs
+set_output_delay {*}$scan_clock -min 0.0 $held_outputs
 
 # asynchronous resets
-# In test_mode the domain resets come straight from rst_core_n and rst_adc_n to
-# every flop, and the tester holds them high during shift. They get a zero
-# input delay on clk_scan, every path from them is bounded to half a clk_scan
-# period (25 ns), and hold is dropped, which has no meaning for an
-# asynchronous edge.
-set_input_delay -clock clk_scan 0.0 [get_ports {rst_core_n rst_adc_n}]
-set_max_delay 25.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
+# In test_mode every domain reset comes straight from its pin to the flops,
+# and the tester holds rst_core_n, hresetn and rst_adc_n high during shift.
+# They get a zero input delay on clk_scan, every path from them is bounded to
+# half a clk_scan period (25 ns), and hold and removal are dropped, which have
+# no meaning for a pin that does not change while clk_scan runs.
+set reset_pins [get_ports {rst_core_n hresetn rst_adc_n}]
+set_input_delay -clock clk_scan 0.0 $reset_pins
+set_max_delay 25.0 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins

@@ -14,45 +14,51 @@ foreach {layer adjustment} $::env(GRT_ADJUST) {
 # read the wires extracted from the routed database
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/11_fill.spef
+    read_spef -corner $corner $build/11_fill.$corner.spef
 }
 
 # find what is left
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
-    # note every cell's place and type, to find the nets that change
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+# note every cell's place and type, to find the nets that change
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# repair with the fill taken out
+# Capacitance and slew get a margin, since the final extraction can differ
+# from this one by a few percent.
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+detailed_placement
+
+# find the nets on a new, moved or resized cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+        continue
     }
-
-    # repair with the fill taken out
-    remove_fillers
-    global_route -start_incremental
-    set_dont_use $::env(DONT_USE_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
-    detailed_placement
-
-    # drop the wires of every net on a new, moved or resized cell
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name]
-            && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
         }
     }
+}
+
+if {[dict size $touched] > 0} {
+    # drop their wires and route them again
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -92,5 +98,5 @@ if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
     write_stage 12_final
 } else {
     file copy -force $build/11_fill.odb $build/12_final.odb
-    puts "no ECO needed: $build/12_final.odb is $build/11_fill.odb"
+    puts "no cell changed: $build/12_final.odb is $build/11_fill.odb"
 }

@@ -11,15 +11,29 @@ read_flow_constraints
 # extract in a session of its own
 # extract_parasitics drops the router's patches from the database in memory,
 # so a session that extracts never routes or writes the database.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$stage.spef.tmp
-file rename -force $build/$stage.spef.tmp $build/$stage.spef
-puts "wrote $build/$stage.spef"
+proc write_extracted {name scale} {
+    global build platform_dir
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    if {$scale != 1.0} {
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+    }
+    write_spef $build/$name.tmp
+    file rename -force $build/$name.tmp $build/$name
+    puts "wrote $build/$name, capacitance scaled by $scale"
+}
 
-# report both corners on the extracted wires
+# write the nominal wires and one set for each corner
+# The platform has one set of extraction rules. The corners scale its
+# capacitance by 1.12 (slow, maximum) and 0.88 (fast, minimum), which is how
+# far the kit's maximum and minimum rule sets lie from nominal.
+write_extracted $stage.spef 1.0
+write_extracted $stage.slow.spef 1.12
+write_extracted $stage.fast.spef 0.88
+
+# report both corners on their own wires
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/$stage.spef
+    read_spef -corner $corner $build/$stage.$corner.spef
 }
 set_propagated_clock [all_clocks]
 report_corners $stage

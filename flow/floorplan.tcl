@@ -243,6 +243,26 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+# keep south and north pins clear of the supply straps
+# The Metal1 rails meet every TopMetal1 strap (one every half strap pitch) in
+# a via stack, which reaches the edge rows, so a Metal2 pin under a strap
+# would short to it. Such a pin moves to the nearer side of the strap.
+set strap_step [expr {$::env(STRAP_TM1_PITCH) / 2.0}]
+set strap_first [expr {$::env(STRAP_TM1_PITCH) / 4.0}]
+set strap_clearance [expr {$::env(STRAP_TM1_WIDTH) / 2.0 + 1.0}]
+proc clear_of_straps {x} {
+    global strap_step strap_first strap_clearance
+    set centre [expr {$strap_first + round(($x - $strap_first) / $strap_step) * $strap_step}]
+    set offset [expr {$x - $centre}]
+    if {abs($offset) >= $strap_clearance} {
+        return [expr {round($x / 0.48) * 0.48}]
+    }
+    if {$offset >= 0} {
+        return [expr {ceil(($centre + $strap_clearance) / 0.48) * 0.48}]
+    }
+    return [expr {floor(($centre - $strap_clearance) / 0.48) * 0.48}]
+}
+
 # place the pins
 # Fixed pins split an edge into segments, and the pins between them are spread
 # evenly, each on a routing track.
@@ -282,7 +302,7 @@ dict for {side spec} $sides {
             set x [expr {$side eq "west" ? 0.0 : $core_width}]
             set size {1.0 0.3}
         } else {
-            set x [expr {round($position / 0.48) * 0.48}]
+            set x [clear_of_straps $position]
             set y [expr {$side eq "south" ? 0.0 : $core_height}]
             set size {0.3 1.0}
         }

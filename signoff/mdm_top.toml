@@ -33,6 +33,12 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 1.0]
 
+# functional inputs in shift: the tester changes them only half a cycle after a clk_scan edge
+[[timing.port]]
+name = ["adc_*", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "cf_ready"]
+modes = ["shift"]
+input_ns = [25.0, 25.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
