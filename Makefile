@@ -12,6 +12,7 @@ THREADS ?= 4
 -include formal/model.mk
 -include scripts/checks.mk
 -include flow/backend.mk
+-include flow/views.mk
 
 .PHONY: help test bench mutants early ci signoff own-checks picture
 
@@ -22,6 +23,7 @@ help:
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
 	@echo "make signoff   the whole flow to GDS and the whole sign-off run"
+	@echo "make views     the hand-off views of the final database"
 
 # run the testbench on the RTL
 bench:
@@ -44,7 +46,7 @@ signoff: backend
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks check-scan-broken clock-report clock-report-broken hold-split hold-split-broken
+own-checks: checks check-scan-broken clock-report clock-report-broken hold-split hold-split-broken views
 
 # CI: model self-test, bench with mutants, flow through global placement, early sign-off, floorplan check
 test: ci
