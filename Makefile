@@ -46,7 +46,7 @@ signoff: backend
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks check-scan-broken clock-report clock-report-broken hold-split hold-split-broken views
+own-checks: checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views
 
 # CI: model self-test, bench with mutants, flow through global placement, early sign-off, floorplan check
 test: ci

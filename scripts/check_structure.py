@@ -330,7 +330,7 @@ for macro in macros:
 # clocked reset, never directly from hresetn or a reset synchronizer.
 request_bits = {}
 for name, net in module["netnames"].items():
-    match = re.match(r"(?:.*\.)?((?:hreq|hack)_\w+)$", name)
+    match = re.match(r"(?:.*\.)?((?:hreq|hack)_\w+)(?:\[\d+\])?$", name)
     if match and not name.startswith("$"):
         request_bits.setdefault(match.group(1), set()).update(bit for bit in net["bits"] if isinstance(bit, int))
 expected = ["hreq_toggle", "hreq_write", "hreq_addr", "hreq_wdata", "hreq_be", "hack_toggle", "hack_rdata",

@@ -4,9 +4,19 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= build/checks
 SCAN_DB ?= build/mdm_top/12_final.odb
 
-.PHONY: checks check-latency check-xprop check-structure check-scan check-scan-trace check-scan-broken
+.PHONY: checks checks-broken check-latency check-xprop check-structure check-scan check-scan-trace check-scan-broken \
+  check-latency-broken check-xprop-broken check-structure-broken
 
 checks: check-latency check-xprop check-structure check-scan
+
+# Each check on a planted fault must fail, so these targets pass only then.
+checks-broken: check-latency-broken check-xprop-broken check-structure-broken check-scan-broken
+check-latency-broken:
+	! python3 $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_broken --broken
+check-xprop-broken:
+	! python3 $(CHECKS_ROOT)/scripts/check_xprop.py --out $(CHECKS_BUILD)/xprop_broken --broken
+check-structure-broken:
+	! python3 $(CHECKS_ROOT)/scripts/check_structure.py --out $(CHECKS_BUILD)/structure_broken --broken
 
 # prove the 8-cycle control-frame close on mdm_decoder
 check-latency:
