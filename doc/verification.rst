@@ -12,6 +12,8 @@ model/gen_vectors.py writes the bench's input and expected data into tests/cases
 
 rx_samples.hex holds ADC samples rather than symbols. Two SF6 control frames with a 12-symbol preamble are sent as one sample stream through a channel with a delay of 7.6 samples (close to half a chip) and Gaussian noise at the edge of synchronization, and the model receives them from the samples alone. The first frame decodes with corrected codewords, and the second fails its CRC-16 with five wrong symbol decisions and three flagged codewords, so its stream words show the decisions directly. The RTL is expected to give exactly the model's words and cf_error. The samples start with the first valid sample after reset, because the decimation count and the dechirp windows run from there.
 
+The same stream ends with a frame of near ties, built by model/ties.py. At 16 of its 32 data symbols, chain 0 sends the symbol and chain 1 sends a competing symbol, at an amplitude that leaves the two diversity sums within 2 x 10^-4 of the peak sum (a few thousand in about 10^8). Each near tie shares its codeword with a one-bit error in the symbol beside it, and one of the two is a data bit. A tie that falls the other way therefore turns a corrected codeword into a flagged one with a wrong data bit, and the stream word shows it. A rounding step of the dechirp, the transform or the magnitude that differs from the plan changes the frame. The tie levels reach near full scale, and chain 1 has its own carrier phase, so the two bins of a tie have different I and Q. ``python3 model/gen_vectors.py --tune-ties`` finds the chain 1 amplitudes, which gen_vectors.py holds, and the generator refuses to write rx_samples.hex when a tie has drifted apart.
+
 tests/test_model.py is the model's self-test. It checks the CRC check values, hand-worked Hamming codewords, correction of every one-bit and flagging of every two-bit error, the interleaver and Gray round trip at every SF, the first chirp samples and phases, a slot timer case with rate correction, end-to-end reception at SF6, SF7 and SF8, and every ARQ scenario. With ``--bad-input`` it corrupts the input of every check, and the run must then fail.
 
 Murphi models
@@ -32,7 +34,7 @@ The testbench is tb/mdm_tb.sv (top mdm_tb) with tb/mdm_tb_pkg.sv and tb/mdm_tb_t
    * - +test=workload
      - the sustained workload at SF8 with every clock at its own period: a control frame received on both chains over 26 windows, stream and rx_log against the bench coder (itself checked against the model's vector frames and DAC samples), the transform counts and the longest transform time (prints FIGURE transform_cycles), the 8-cycle bound at the ports, RX_STATS and RX_DROPS, and the frame's ack releasing the pending telemetry frame
    * - +test=sf6 +adc_ns=13.1
-     - the model's noisy sample stream of rx_samples.hex (adc_valid stays low until it starts), then the model's SF6 vector frames of one word and with a CRC-16 failure (cf_error, RX_STATS failure count), all received in one slot, with stream words, cf_error and rx_log against the model
+     - the model's sample stream of rx_samples.hex (two noisy frames and the near-tie frame; adc_valid stays low until it starts), then the model's SF6 vector frames of one word and with a CRC-16 failure (cf_error, RX_STATS failure count), all received in one slot, with stream words, cf_error and rx_log against the model
    * - +test=sf7 +adc_ns=13.1
      - the model's SF7 frame with a one-bit error, corrected, a two-word SF7 frame with one bit error in every codeword (the bit moves by one place from block to block, and codeword 6 takes its error in a data bit), then a one-word SF7 telemetry frame sent and left pending without an ack
    * - +test=stream +adc_ns=13.1
@@ -68,37 +70,58 @@ Assertions in the RTL
 
 mdm_decoder holds the latency assertion. With cf_ready high since the frame's previous symbol decision, the closing word (cf_valid, cf_ready and cf_last high) must leave within 8 cycles of the final symbol decision, which counts as cycle 0. mdm_detector asserts that the two transform engines stay in lockstep. An assertion that fails makes the run fail, so both are checked in every run.
 
-The latency is also proved formally over all inputs of mdm_decoder and its stream queue. formal/mdm_decoder_latency.sv wraps the decoder, keeps cf_ready high, lets symbol decisions come at most once every 64 cycles (a window lasts far longer at every SF), and asserts that the closing word has left by cycle 8. You run it with ``sby -f formal/mdm_decoder_latency.sby`` (task prove with abc pdr, task bmc to depth 40). No make target runs it yet, and no result is recorded.
+The latency is also proved formally over all inputs of mdm_decoder and its stream queue. formal/mdm_decoder_latency.sv wraps the decoder, keeps cf_ready high, lets symbol decisions come at most once every 64 cycles (a window lasts far longer at every SF), and asserts that the closing word has left by cycle 8. ``make check-latency`` runs it (abc pdr, unbounded).
+
+Surviving mutants
+-----------------
+
+The sign-off command could not prove the survivors below equivalent within its time limit. Each was worked through by hand against the interface page.
+
+u_reset_ctrl.u_core_up_adc.sync_stage2_q never reset (mdm_sync.sv). This is equivalent. The only load of core_up_adc is the slot timer, which the converter crossing reset xa_adc_rst_n also clears. That reset stays asserted for at least two clk_adc edges, and the first of them loads the second stage with the cleared first stage. The lost reset therefore shows only while every flop that reads the stage is held in reset.
+
+u_decoder.u_crc_length, 'crc[15] ^ data[bit_index]' stuck at 1 (mdm_crc16_update.sv). This is equivalent. The length byte always enters the CRC-16 at 0xFFFF, so this feedback term (the third step) equals the inverse of length bit 5. It differs only for length bytes of 32 and above, which are invalid, and such a frame fails whatever its CRC. A 16-word frame does not reach it.
+
+u_reset_ctrl.core_rst_clk_n stuck at 1 (mdm_reset_ctrl.sv). This is not equivalent, but no test written from the interface page can tell it apart. rst_core_n clears every source of the SRAM enables at once, except the scheduler's host_pending and sched_read, which the clocked reset clears two clk_core edges later. Without it, a slot_table or hop_table write that waits behind a scheduler read in the cycle when rst_core_n falls reaches the table one cycle later instead of being dropped. The host receives ERROR for that access in both cases. The page does not say whether a write in flight at a core reset lands, and the design itself lands one that was issued a cycle earlier.
+
+u_decoder.abort_take stuck at 0 in the logic of block_ready (mdm_decoder.sv). This is equivalent at the ports. When a receive slot ends in the cycle after the eighth symbol of a block (not the last block) was taken, the mutant decodes that block after the abort. The stream is already closed and the block holds no CRC, so nothing is sent, counted or published. Its words can only go to rx_log words past RXLOG_WPTR, which the next record overwrites before it publishes, and every decoder field that it changes is set again at the next frame start.
+
+'host_issue & tbl_sel' stuck at 1 in the logic of u_scheduler.hop_a_en (mdm_scheduler.sv). This is equivalent. It adds reads of hop_table in idle cycles, at the held host address or the scheduler's index. A read issued in cycle c reaches hop_rdata_q at edge c + 3, and both users of hop_rdata_q (the slot parameters and the host acknowledge) take it at edge c + 4, so an added read from cycle c + 1 arrives one edge after it is used.
 
 Own checks
 ----------
 
-The sign-off command does not cover the checks below, so the project writes its own. Each must be seen to fail once on a bad input, and a check that cannot run counts as failed.
+The sign-off command does not cover the checks below, so the project writes its own. Each has a planted fault on which it must fail, and a make target that passes only when it does. A check that cannot run counts as failed. ``make signoff`` runs all of them after the sign-off run, with make -k, and fails if any failed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Check (make target)
      - What it shows
-     - State
-   * - scripts/check_floorplan.py (``make check-floorplan``)
-     - the flow settings and the placed design against the floorplan and scan targets: utilization, outline, macro positions, orientations and halos, pin sides and layers, routing layers, supply layers and pins, every flop on a chain of one tree, chain count
-     - written, runs in CI
-   * - four-state simulation (Icarus)
-     - no control output is unknown after reset
-     - not written
-   * - structural check of the SRAM wrappers and the request crossing
-     - flops that drive SRAM address, data and mask have no reset, and the flops that feed SRAM enables and the host-to-core request use the clocked reset
-     - not written
-   * - scan shift simulation
-     - every chain shifts from scan_in to scan_out on the layout netlist, with 0 and 1 in every synchronizer stage
-     - not written
-   * - skew and insertion per domain
-     - 0.6 ns skew and 2.7 ns insertion with SRAM clock pins, in func and in shift, and hclk matched to clk_core within 100 ps
-     - not written
-   * - hold-buffer split
-     - inserted hold-buffer area by cause, from the routed database, summing to the total
-     - not written
+     - Planted fault (make target)
+   * - scripts/check_floorplan.py (``check-floorplan``)
+     - the flow settings and the placed design against the floorplan and scan targets: utilization at start, outline, macro positions, orientations and halos, pin sides and layers, routing layers, supply layers and pins, every flop on a chain of one tree, chain count
+     - hop_table moved 20 um east (``check-floorplan-broken``, in CI)
+   * - scripts/check_latency.py (``check-latency``)
+     - the 8-cycle control-frame close, proved unbounded with abc pdr on mdm_decoder and its stream queue, beside the bench assertion in mdm_decoder
+     - the frame close delayed by four flops (``check-latency-broken``)
+   * - scripts/check_xprop.py (``check-xprop``)
+     - a short four-state Icarus run of the RTL in which no control output is unknown after reset
+     - the reset of the stream queue's valid bits removed (``check-xprop-broken``)
+   * - scripts/check_structure.py (``check-structure``)
+     - on the synthesized netlist, flops that drive SRAM address, data and mask have no reset, the flops that feed SRAM enables and the host-to-core request use the clocked reset
+     - the single-port wrapper's address flops reset (``check-structure-broken``)
+   * - scripts/scan_chains.tcl and scripts/check_scan.py (``check-scan``)
+     - the chains traced in the final database from scan_in to scan_out, each within one tree and 800 flops, none ending on a first synchronizer stage, and a shift simulation of the final netlist in Icarus that flushes every chain and puts a 0 and a 1 into both stages of every synchronizer
+     - the scan input of one first synchronizer stage tied to its own output (``check-scan-broken``)
+   * - scripts/clock_report.py (``clock-report``)
+     - skew and insertion delay per domain in func and shift at slow, typical and fast on the final SPEF, SRAM clock pins included, against 0.6 ns and 2.7 ns, hclk against clk_core within 100 ps, and the plan's 1.0 ns for the local clk_adc tree
+     - two delay cells in front of slot_table's clock pin (``clock-report-broken``)
+   * - scripts/hold_split.py (``hold-split``)
+     - the area of the hold buffers that repair_timing inserted (hold<N>), split by the plan's rule into SRAM pin, scan shift and domain pair, summing to a separate count of the total, against 8% of the standard-cell area
+     - a clock-tree buffer renamed as a hold buffer (``hold-split-broken``)
+   * - flow/views_check.py (``views``)
+     - every hand-off view is present and not empty, and the LEF, the Liberty models and the pin table list the netlist's ports with their directions
+     - a LEF with one pin removed (run by hand)
 
 Sign-off
 --------

@@ -23,6 +23,35 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# buffer the nets over their capacitance limit
+# repair_design times these nets on wire-load estimates here and misses the
+# SRAM output pins that the extracted wires put over their limit, so each
+# driver over its limit gets a buffer next to it.
+proc buffer_overloaded_drivers {buffer_cell} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $buffer_cell -net $net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_cap_$count -net_name eco_cap_net_$count
+        puts "ECO: buffered $name ([get_full_name $net])"
+        incr count
+    }
+    return $count
+}
+
 # note every cell's place and type, to find the nets that change
 set block [ord::get_db_block]
 set before [dict create]
@@ -36,6 +65,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+buffer_overloaded_drivers sg13g2_buf_4
 repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
