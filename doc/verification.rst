@@ -156,9 +156,11 @@ CI and make signoff
 #. the flow from synthesis through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check (``make ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
-Coverage runs in CI already, before RTL freeze, because it passes. ``make model`` runs outside CI.
+Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` is to rebuild every stage from a clean checkout to GDS and run the whole sign-off and the own checks above. It takes hours and runs outside CI. The target is not written yet, and the flow ends at detailed placement.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. It runs outside CI. The flow takes about 1 hour 50 minutes on this machine (4 threads, 8 for routing), and the kit's DRC deck alone more than 2 hours of the sign-off run, since two of its rule groups run flat on one thread.
+
+The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
 Results
 -------

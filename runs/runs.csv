@@ -17,3 +17,7 @@ backend_fix_cts,584b390,8_cts,0.154,0.000,0.045,,,892538
 backend_fix_grt,584b390,9_grt,0.037,0.000,0.058,0,,893028
 backend_fix_route,584b390,10_route stopped in iteration 3,,,,,1865,
 ci_global_placement,5e118dc,5_place,0.600,0.000,-0.618,,,767068
+full_pass_grt,042a4f3,9_grt,0.010,0.000,0.054,0,,891419
+full_pass_route,042a4f3,10_route,,,,0,0,891452
+full_pass_final,715a28e,12_final (own extraction),0.567,0.000,0.001,0,0,892528
+eco_test,7f890bc,12_final ECO on a copy of full_pass (sign-off timing),0.578,0.000,0.043,,,

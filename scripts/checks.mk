@@ -2,7 +2,7 @@
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= build/checks
-SCAN_DB ?= build/mdm_top/12_final.odb
+SCAN_DB ?= $(B)/12_final.odb
 
 .PHONY: checks checks-broken check-latency check-xprop check-structure check-scan check-scan-trace check-scan-broken \
   check-latency-broken check-xprop-broken check-structure-broken
@@ -27,8 +27,8 @@ check-xprop:
 	python3 $(CHECKS_ROOT)/scripts/check_xprop.py --out $(CHECKS_BUILD)/xprop
 
 # reset structure at the SRAM inputs and the request crossing
-check-structure:
-	python3 $(CHECKS_ROOT)/scripts/check_structure.py --out $(CHECKS_BUILD)/structure
+check-structure: $(B)/1_synth.v
+	python3 $(CHECKS_ROOT)/scripts/check_structure.py --netlist $(B)/1_synth.v --out $(CHECKS_BUILD)/structure
 
 # trace the chains in the database and write its netlist
 SCAN_OUT = $(CHECKS_BUILD)/scan

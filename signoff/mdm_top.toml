@@ -92,9 +92,8 @@ reason = "scan chain tails: scan_out is read only in shift, where every flop is 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.wr_gray", "u_sample_fifo.rd_gray", "u_symbol_fifo.wr_gray", "u_symbol_fifo.rd_gray",
-        "u_symbol_fifo.wr_binary[3]", "u_symbol_fifo.rd_binary[3]"]
-reason = "Gray pointers of the two asynchronous FIFOs; synthesis merges each pointer's top binary bit with its equal Gray bit"
+from = ["u_sample_fifo.wr_gray", "u_sample_fifo.rd_gray", "u_symbol_fifo.wr_gray", "u_symbol_fifo.rd_gray"]
+reason = "Gray pointers of the two asynchronous FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"
