@@ -36,7 +36,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - In shift mode a 0 shifted into the last stage of the core reset synchronizer clears every core flop, so the flush fails.
      - medium
      - In test_mode each domain reset comes from its pin, bypassing the synchronizer.
-     - scan shift simulation through every chain with 0 and 1 in every synchronizer stage
+     - scan shift simulation through every chain with 0 and 1 in every synchronizer stage (run freeze_pass: 12 chains flushed, both stages of all 29 synchronizers took a 0 and a 1)
    * - R6
      - An ack that arrives while the encoder re-reads a frame frees its region, the host refills it, and the retransmission carries new data under the old seq with a valid CRC-24.
      - high
@@ -46,12 +46,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - Useful skew at the SRAM clock pins that helps hold at the fast corner breaks the 0.6 ns skew target at the slow corner.
      - high
      - SRAM clock pins are balanced with their registers, and SRAM input hold is closed with delay cells.
-     - skew and insertion script per domain with SRAM pins; hold-buffer split from the routed database
+     - skew and insertion script per domain with SRAM pins; hold-buffer split from the routed database (run freeze_pass: clk_core skew 0.277 ns at slow with the SRAM pins; 614 hold buffers, 1.12% of the cell area, 93.6% of it at SRAM pins)
    * - R8
      - clk_scan entering at the south edge ahead of the clk_core tree gives 2.4 to 2.9 ns insertion in shift, and cross-tree paths see 0.9 ns of skew.
      - high
      - Each clock mux sits where its tree begins to branch, and clk_scan reaches the three muxes through a balanced branch.
-     - skew and insertion script in shift mode; sign-off hold in shift at every corner
+     - skew and insertion script in shift mode; sign-off hold in shift at every corner (run freeze_pass: clk_scan 1.869 ns insertion and 0.308 ns skew at slow; shift hold +0.0495 ns at fast)
    * - R9
      - slot_table centred on the north edge overlaps telemetry_buf below a core width of 1,788 um.
      - medium

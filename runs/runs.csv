@@ -21,3 +21,7 @@ full_pass_grt,042a4f3,9_grt,0.010,0.000,0.054,0,,891419
 full_pass_route,042a4f3,10_route,,,,0,0,891452
 full_pass_final,715a28e,12_final (own extraction),0.567,0.000,0.001,0,0,892528
 eco_test,7f890bc,12_final ECO on a copy of full_pass (sign-off timing),0.578,0.000,0.043,,,
+freeze_pass_grt,07616bd,9_grt,-0.076,-0.076,0.051,0,,892945
+freeze_pass_route,07616bd,10_route,,,,0,0,
+freeze_pass_final,07616bd,12_final (own extraction),0.506,0.000,0.050,0,0,894132
+freeze_record,bad10e1,sign-off (all but mutants gatesim rtl drc lvs),0.605,0.000,0.0495,0,,894046
