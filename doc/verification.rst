@@ -165,7 +165,7 @@ The design is flat, so mdm_top is its only level and the sign-off timing is its 
 Results
 -------
 
-Each figure below comes from the run named beside it. A clean clone of commit c227961 ran ``bash .ci/run`` to the end with exit code 0 in about 19 minutes.
+Each figure below comes from the run named beside it. Runs freeze_pass and freeze_record judged the second pass to GDS, on the RTL of commit 4f7f4e9 and the flow of commit 07616bd, and their records are in runs/. A clean clone of commit f5443a0 ran ``bash .ci/run`` to the end with exit code 0 in 1,226 s.
 
 .. list-table::
    :header-rows: 1
@@ -180,33 +180,49 @@ Each figure below comes from the run named beside it. A clean clone of commit c2
      - 26 passed, 0 failed; with --bad-input 14 passed, 12 failed
    * - bench runs
      - BENCH PASS in every run, under 40 s together
-     - run bench3, commit c227961
-     - 12 of 12 pass, 39.0 s on a loaded machine
+     - run2 of the near-tie frame, commit ba3945f
+     - 12 of 12 pass, 35.0 s
    * - coverage
      - 90% of lines and of branches
-     - run coverage1, commit c227961
+     - freeze_record
      - 97.4% of lines, 94.4% of branches
    * - mutants
      - 26 of 30 and 14 of 20 caught
-     - CI run of commit c227961
-     - 23 of 30 (open) and 18 of 20
+     - freeze_pass
+     - 27 of 30 and 18 of 20
+   * - gate-level simulation
+     - every bench run on both netlists from three random starts and all ones
+     - freeze_pass
+     - 96 of 96 runs end with BENCH PASS
    * - bench_transform_cycles
      - at most 4,200
-     - test=workload, run bench3
+     - test=workload, freeze_record
      - 4,107
    * - early sign-off
      - SIGNOFF PARTIAL
-     - CI run of commit c227961
+     - CI run of commit 07616bd
      - lock, sdc, constrained and exceptions pass
-   * - setup and hold slack, both modes, every corner
+   * - setup slack, both modes, slow, typical and fast
      - 0 ns or more
-     - ``make signoff``
-     - not run
+     - freeze_record
+     - +0.605 ns
+   * - hold slack, both modes, slow, typical and fast
+     - 0 ns or more
+     - freeze_record
+     - +0.0495 ns
    * - hold-buffer area
-     - under 8% of the standard-cell area
-     - ``make signoff``
-     - not run
+     - under 8% of the standard-cell area, split by cause
+     - ``make hold-split``, freeze_pass
+     - 1.12%, 614 buffers: SRAM pin 93.6%, scan shift 6.4%
+   * - skew and insertion
+     - 0.6 ns and 2.7 ns per domain and mode
+     - ``make clock-report``, freeze_pass
+     - at most 0.308 ns and 1.960 ns
    * - static IR drop
      - 3% per rail
-     - ``make signoff``
-     - not run
+     - freeze_pass
+     - 0.06% on VDD, 0.10% on VSS, at 38.7 mW
+   * - DRC
+     - no violation
+     - freeze_pass
+     - main groups and 4 of 6 extra groups: no violation; 2 extra groups unfinished after 100 min (open)

@@ -25,3 +25,4 @@ freeze_pass_grt,07616bd,9_grt,-0.076,-0.076,0.051,0,,892945
 freeze_pass_route,07616bd,10_route,,,,0,0,
 freeze_pass_final,07616bd,12_final (own extraction),0.506,0.000,0.050,0,0,894132
 freeze_record,bad10e1,sign-off (all but mutants gatesim rtl drc lvs),0.605,0.000,0.0495,0,,894046
+freeze_pass,07616bd,sign-off whole run stopped in drc (2 of 9 deck groups unfinished),0.605,0.000,0.0495,0,,894046
