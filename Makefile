@@ -6,6 +6,9 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/mdm_top.toml
 THREADS ?= 4
+# cores of the whole sign-off run, and its record of figures in runs/signoff.csv
+SIGNOFF_THREADS ?= 8
+SIGNOFF_RECORD ?= --record
 
 -include flow/flow.mk
 -include model/model.mk
@@ -42,7 +45,7 @@ early: $(FLOW_PLACED_ODB)
 # of them did.
 signoff: backend
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdm_top || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
