@@ -158,14 +158,14 @@ CI and make signoff
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. It runs outside CI. The flow takes about 1 hour 50 minutes on this machine (4 threads, 8 for routing), and the kit's DRC deck alone more than 2 hours of the sign-off run, since two of its rule groups run flat on one thread.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
 Results
 -------
 
-Each figure below comes from the run named beside it. Runs freeze_pass and freeze_record judged the second pass to GDS, on the RTL of commit 4f7f4e9 and the flow of commit 07616bd, and their records are in runs/. A clean clone of commit f5443a0 ran ``bash .ci/run`` to the end with exit code 0 in 1,226 s.
+Each figure below comes from the run named beside it. Runs clean_pass and final_pass judged the second pass to GDS, on the RTL of commit 4f7f4e9 and the flow of commit 07616bd: clean_pass ran ``make signoff`` from a clean clone of commit 07f4f5e, and final_pass ran the whole sign-off again on the same database with the configuration of commit a2faeff, ending with SIGNOFF PASS. Their records are in runs/. A clean clone of commit a2faeff ran ``bash .ci/run`` to the end with exit code 0 in 1,152 s.
 
 .. list-table::
    :header-rows: 1
@@ -180,23 +180,23 @@ Each figure below comes from the run named beside it. Runs freeze_pass and freez
      - 26 passed, 0 failed; with --bad-input 14 passed, 12 failed
    * - bench runs
      - BENCH PASS in every run, under 40 s together
-     - run2 of the near-tie frame, commit ba3945f
-     - 12 of 12 pass, 35.0 s
+     - clean_pass, final_pass
+     - 12 of 12 pass; 30.2 s in clean_pass, 38.7 s in final_pass with two other runs on the machine
    * - coverage
      - 90% of lines and of branches
-     - freeze_record
-     - 97.4% of lines, 94.4% of branches
+     - final_pass
+     - 97.4% of lines, 94.5% of branches
    * - mutants
      - 26 of 30 and 14 of 20 caught
-     - freeze_pass
+     - final_pass
      - 27 of 30 and 18 of 20
    * - gate-level simulation
      - every bench run on both netlists from three random starts and all ones
-     - freeze_pass
-     - 96 of 96 runs end with BENCH PASS
+     - final_pass
+     - 24 of 24 items: every run passes on both netlists from seed1, seed2, seed3 and all ones
    * - bench_transform_cycles
      - at most 4,200
-     - test=workload, freeze_record
+     - test=workload, final_pass
      - 4,107
    * - early sign-off
      - SIGNOFF PARTIAL
@@ -204,25 +204,29 @@ Each figure below comes from the run named beside it. Runs freeze_pass and freez
      - lock, sdc, constrained and exceptions pass
    * - setup slack, both modes, slow, typical and fast
      - 0 ns or more
-     - freeze_record
+     - final_pass
      - +0.605 ns
    * - hold slack, both modes, slow, typical and fast
      - 0 ns or more
-     - freeze_record
+     - final_pass
      - +0.0495 ns
    * - hold-buffer area
      - under 8% of the standard-cell area, split by cause
-     - ``make hold-split``, freeze_pass
+     - ``make hold-split``, clean_pass
      - 1.12%, 614 buffers: SRAM pin 93.6%, scan shift 6.4%
    * - skew and insertion
      - 0.6 ns and 2.7 ns per domain and mode
-     - ``make clock-report``, freeze_pass
+     - ``make clock-report``, clean_pass
      - at most 0.308 ns and 1.960 ns
    * - static IR drop
      - 3% per rail
-     - freeze_pass
+     - final_pass
      - 0.06% on VDD, 0.10% on VSS, at 38.7 mW
    * - DRC
      - no violation
-     - freeze_pass
-     - main groups and 4 of 6 extra groups: no violation; 2 extra groups unfinished after 100 min (open)
+     - final_pass (and drc_freeze)
+     - 0 markers on 862 rules, extra rules included; density rules not run
+   * - whole sign-off run
+     - SIGNOFF PASS
+     - final_pass
+     - SIGNOFF PASS, 29 checks passed; frozen, rebuilt, levels, faults and record not applicable

@@ -26,3 +26,6 @@ freeze_pass_route,07616bd,10_route,,,,0,0,
 freeze_pass_final,07616bd,12_final (own extraction),0.506,0.000,0.050,0,0,894132
 freeze_record,bad10e1,sign-off (all but mutants gatesim rtl drc lvs),0.605,0.000,0.0495,0,,894046
 freeze_pass,07616bd,sign-off whole run stopped in drc (2 of 9 deck groups unfinished),0.605,0.000,0.0495,0,,894046
+drc_freeze,1499041,sign-off drc alone on the freeze_pass GDS (every deck group ended),,,,,0,
+clean_pass,07f4f5e,make signoff from a clean checkout: GDS equal to freeze_pass; sign-off failed only on the stale drc pending row,0.605,0.000,0.0495,0,0,894046
+final_pass,a2faeff,sign-off whole run on the freeze_pass database: SIGNOFF PASS,0.605,0.000,0.0495,0,0,894046

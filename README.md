@@ -10,33 +10,38 @@ The picture shows the routing layers and the supply grid of the final database o
 
 ## Status
 
-The design is not signed off. The RTL is frozen, and the second pass to GDS (run freeze_pass, RTL of commit 4f7f4e9, flow scripts of commit 07616bd) meets every timing, electrical, layout and logic check of the sign-off command that has finished on it. Its whole sign-off run passed lock, design, size, structure, equivalence, the RTL match, the bench, coverage, mutants, placement, macros, grid, antennas, power, IR drop, parasitics, corners, clocks, sdc, constrained and exceptions. LVS, routing, electrical and slack (both modes, every corner) found nothing but pending rows that no longer failed, which were removed, and crossings failed on two names of its list that this netlist no longer has, which were dropped. All 96 gate-level bench runs ended with BENCH PASS. A second run with the corrected list (run freeze_record) passed all 23 checks that it took, crossings, slack and electrical among them, and wrote runs/signoff.csv. Its DRC had not finished when the run was stopped at the end of this session: the kit deck's main groups (front end, back end and wells) and four of its six extra rule groups found no violation, while the two extra groups that run flat on one thread (the NW, PWB, NBL and Activ rules, and the latch-up rules) were still running after 100 minutes. DRC therefore stays open, and so the run gave no verdict. Every open item stands in signoff/pending with its cause.
+mdm_top is signed off: run final_pass ended with SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), on the database that `make signoff` rebuilds from a clean checkout. That database is the second pass to GDS, on the RTL of commit 4f7f4e9 and the flow scripts of commit 07616bd, and run final_pass judged it with the sign-off configuration of commit a2faeff. The kit's DRC deck, extra rules included, ran to its end in 112 minutes with no marker on 862 rules.
+
+Run clean_pass ran `make signoff` once from a fresh clone of commit 07f4f5e with an empty build folder, in 222 minutes: the flow rebuilt a GDS equal to that of run freeze_pass (the same DEF and netlist, and GDS records that differ only in their dates), every own check passed and failed on its planted fault, and the views check passed. Its sign-off run failed only on a stale pending row for DRC, which commit a2faeff removed; run final_pass is that sign-off run again without the row.
+
+One item stays in signoff/pending, the project's own row limit_cells: the locked size limit allows twice the planned cell count, which the requirements do not state. It changes no verdict.
 
 RTL freeze is declared at commit 4f7f4e9. From there on an RTL change needs a reason from a report, a review or a failing test. The last change before it removed an unused clk_adc reset synchronizer, which the scan trace had found missing from the netlist.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | 12 runs at most, under 40 s | 12 runs pass, 35.0 s | run2 of the mutant work, commit ba3945f; bench passes in freeze_pass |
-| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, freeze_record |
-| Coverage | 90% of lines and branches | 97.4% of lines, 94.4% of branches | freeze_record |
-| Mutants | 85% of 30 and 70% of 20 control | 27 of 30, 18 of 20 | run2 of the mutant work, commit ba3945f; passes in freeze_pass |
-| Control-frame latency | at most 8 cycles | proved within 8 cycles (pdr, unbounded), assertion in every bench run | `make check-latency`, freeze_pass own checks |
-| Cell count | about 33,000 | 42,940 without buffers (ARQ_ENTRIES = 16), 55,146 in all | synthesis of freeze_pass |
-| Utilization at start | 53% | 53.0% | `make check-floorplan`, CI run of commit 07616bd |
-| Setup, slow, with 0.26 ns uncertainty | 0 ns or more | +0.605 ns (clk_core), every mode and corner met | freeze_record |
-| Hold, slow, typical and fast, both modes, 50 ps | 0 ns or more | +0.0495 ns worst (fast, func and shift) | freeze_record |
-| Hold buffers | under 8% of cell area, split by cause | 614 buffers, 10,026.4 um2, 1.12%: SRAM pin 93.6%, scan shift 6.4%, domain pairs 0% | `make hold-split`, freeze_pass |
-| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | clk_core 0.277 and 1.960 ns at slow, clk_scan in shift 0.308 and 1.869 ns, clk_adc 0.957 ns (local tree under 1.0 ns), hclk within 0.033 ns of clk_core | `make clock-report`, freeze_pass |
-| Static IR drop | 3% per rail | 0.06% on VDD, 0.10% on VSS at 38.7 mW, from 220 and 210 TopMetal2 feed points | freeze_pass, freeze_record |
-| Antennas, routing, LVS | clean | clean | freeze_pass, freeze_record |
-| DRC | clean with the kit's deck | no violation in the main groups and 4 of 6 extra groups; 2 extra groups unfinished after 100 min (open) | freeze_pass |
-| Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains (337 to 744 flops) flushed, 29 of 29 synchronizers both stages | `make check-scan`, freeze_pass |
+| Bench | 12 runs at most, under 40 s | 12 runs end with BENCH PASS; 30.2 s in clean_pass, 38.7 s in final_pass (machine shared with two other runs) | clean_pass, final_pass |
+| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, final_pass |
+| Coverage | 90% of lines and branches | 97.4% of lines, 94.5% of branches | final_pass |
+| Mutants | 85% of 30 and 70% of 20 control | 27 of 30, 18 of 20 | final_pass |
+| Control-frame latency | at most 8 cycles | proved within 8 cycles (pdr, unbounded), assertion in every bench run | `make check-latency`, clean_pass |
+| Cell count | about 33,000 | 42,938 without buffers and ties (ARQ_ENTRIES = 16), 55,146 in all | final_pass |
+| Utilization at start | 53% | 53.0% | `make check-floorplan`, CI run of commit 07616bd; floorplan of clean_pass |
+| Setup, slow, with 0.26 ns uncertainty | 0 ns or more | +0.605 ns (clk_core), every mode and corner met | final_pass |
+| Hold, slow, typical and fast, both modes, 50 ps | 0 ns or more | +0.0495 ns worst (fast, func and shift) | final_pass |
+| Hold buffers | under 8% of cell area, split by cause | 614 buffers, 10,026.4 um2, 1.12%: SRAM pin 93.6%, scan shift 6.4%, domain pairs 0% | `make hold-split`, clean_pass |
+| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | clk_core 0.277 and 1.960 ns at slow, clk_scan in shift 0.308 and 1.869 ns, clk_adc 0.957 ns (local tree under 1.0 ns), hclk within 0.033 ns of clk_core | `make clock-report`, clean_pass |
+| Static IR drop | 3% per rail | 0.06% on VDD, 0.10% on VSS at 38.7 mW, from 220 and 210 TopMetal2 feed points | final_pass |
+| Antennas, routing, LVS | clean | clean | final_pass |
+| DRC | clean with the kit's deck, no waiver | 0 markers, 862 rules, extra rules included | final_pass (and drc_freeze) |
+| Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains (337 to 744 flops) flushed, 29 of 29 synchronizers both stages | `make check-scan`, clean_pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | final_pass |
 
-The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that run freeze_record recorded.
+The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that run final_pass recorded (the same values as run freeze_record's).
 
 ## Worst paths
 
-From the sign-off timing of run freeze_pass (extracted parasitics, 5% derates).
+From the sign-off timing of run final_pass (extracted parasitics, 5% derates); run clean_pass printed the same 39 slack items, word for word.
 
 | Mode, corner, check | Slack | Startpoint | Endpoint |
 |---|---|---|---|
@@ -50,17 +55,18 @@ The setup path is the second stage of the dechirp multiplier into the SRAM write
 
 ## Known weaknesses
 
-- DRC is open. Two rule groups of the kit's deck (NW, PWB, NBL and Activ, and latch-up) run flat on one thread and had not finished after 100 minutes in run freeze_pass, nor after 107 minutes in run full_pass, when each run was stopped. Every other group found nothing on either GDS.
-- Mutants: three survivors remain (20, 22 and 27 in the sign-off tool's list, plus control mutants 93 and 104). doc/verification.rst argues 20, 22, 93 and 104 equivalent at the ports. 27 (core_rst_clk_n stuck at 1) is not equivalent, but no test written from the interface page can tell it apart.
+- DRC ran without the kit's density rules, which the sign-off configuration leaves off: the block has filler cells but no metal fill, so fill and density stay with chip assembly. DRC and LVS take the four SRAM masters as the kit's black boxes.
+- Mutants: five survivors remain, 20, 22 and 27 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (run final_pass). doc/verification.rst argues 20, 22, 93 and 104 equivalent at the ports. 27 (core_rst_clk_n stuck at 1) is not equivalent, but no test written from the interface page can tell it apart.
 - An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
 - The bench never wraps the rx_log ring index from 255 to 0. Only the wrap bit of the pointers is exercised.
 - A host write whose data phase overlaps an asynchronous hresetn can land in its own word with the reset-state data (0). It never lands in another word.
 - The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
 - The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.
 - The SRAM fast-corner Liberty is characterized at -55 C, and the standard cells at -40 C.
-- The LEF abstract has 24 supply pin rectangles and 57 obstruction rectangles up to 0.63 um beyond the outline, from supply straps that pdngen extends to the boundary.
+- The LEF abstract has 24 supply pin rectangles and 57 obstruction rectangles up to 0.63 um beyond the outline (run freeze_pass), from the Metal1 rails on the die edges and the supply straps and vias that pdngen extends to the boundary. The die equals the core, as the plan sets it, so a neighbour must keep 0.63 um from the outline.
 - The locked size limit allows 99,000 cells, twice the planned 33,000 (listed as limit_cells in signoff/pending).
-- make signoff has not yet run end to end from a clean checkout in one session. Its parts ran from this checkout in build/freeze: the flow to GDS, the sign-off run and every own check.
+- The bench took 38.7 s of its 40 s in run final_pass, with two other runs on the machine, and 30.2 s in run clean_pass.
+- `make signoff` takes about 3 hours 45 minutes, so CI runs the flow only through global placement.
 
 ## Documents
 
@@ -88,6 +94,6 @@ The setup path is the second stage of the dechirp multiplier into the SRAM write
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the testbench with coverage and mutants through the sign-off tool, the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` takes more than four hours on this machine, most of it in the flow and in the DRC deck, and runs outside CI.
+`.ci/run` calls it. It runs the model's self-test, the testbench with coverage and mutants through the sign-off tool, the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` took 222 minutes from a clean checkout on this machine (run clean_pass), most of it in the flow and in the DRC deck, and runs outside CI.
 
 The project needs the tools installed on this machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, KLayout, rumur, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
