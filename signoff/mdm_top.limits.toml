@@ -71,3 +71,17 @@ output_ns = [0.0, 3.9]
 [[goal]]
 figure = "bench_transform_cycles"
 max = 4200
+
+# outline: 53% utilization at start in a 3:2 rectangle, west and east the
+# short edges (core 1,866.72 x 1,243.62 um at RTL freeze), with room for a
+# die margin of a few micrometres around the core
+[[goal]]
+figure = "die_area_um2"
+min = 2300000
+max = 2370000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.47
+max = 1.53
