@@ -32,6 +32,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 53
 export CORE_ASPECT = 1.5
+# die margin around the core, rounded up to a whole site in x and row in y
+export DIE_MARGIN = 3.78
 export MACRO_HALO = 20
 export CHANNEL_HALO = 10
 export FFT_STACK_X = 150

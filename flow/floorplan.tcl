@@ -41,8 +41,29 @@ set core_height [expr {round($core_width / $::env(CORE_ASPECT) / $row_height) * 
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
           $cell_area $macro_area $core_width $core_height \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height] -site CoreSite
+
+# size the die
+# The die margin keeps the rails, straps, vias and macro grids inside the
+# outline, so a neighbour can abut it. The core must start on a site and a
+# row of the die's grid, so the margin is rounded up to a whole site in x and
+# a whole row in y. Positions below are in core coordinates and are shifted
+# by the margin where they are applied.
+set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height - 1e-6) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "die %.2f x %.2f um, margin %.2f um in x and %.2f um in y, area %.0f um2, aspect %.4f" \
+          $die_width $die_height $margin_x $margin_y [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]] \
+    -site CoreSite
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+if {[$core xMin] != round($margin_x * $dbu) || [$core yMin] != round($margin_y * $dbu)
+    || [$core dx] != round($core_width * $dbu) || [$core dy] != round($core_height * $dbu)} {
+    puts "ERROR: core is [$core xMin] [$core yMin] [$core xMax] [$core yMax] in database units, not as sized"
+    exit 1
+}
 
 # make tracks on the cells' grid
 # The platform's Metal1 to Metal5 tracks miss the cell pins; 0.48 um in x and
@@ -96,7 +117,7 @@ proc snap {value} {
 proc put_macro {name x y orient} {
     set inst [dict get $::macros $name]
     $inst setOrient $orient
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setLocation [expr {round(($x + $::margin_x) * $::dbu)}] [expr {round(($y + $::margin_y) * $::dbu)}]
     $inst setPlacementStatus FIRM
     dict set ::orients $name $orient
     puts [format "%-14s %-32s %9.2f %9.2f %s" $name [[$inst getMaster] getName] $x $y $orient]
@@ -194,11 +215,11 @@ proc span_bound {name side end} {
     }
     set box [[dict get $macros $name] getBBox]
     if {$side eq "south" || $side eq "north"} {
-        set low [expr {[$box xMin] / double($dbu)}]
-        set high [expr {[$box xMax] / double($dbu)}]
+        set low [expr {[$box xMin] / double($dbu) - $::margin_x}]
+        set high [expr {[$box xMax] / double($dbu) - $::margin_x}]
     } else {
-        set low [expr {[$box yMin] / double($dbu)}]
-        set high [expr {[$box yMax] / double($dbu)}]
+        set low [expr {[$box yMin] / double($dbu) - $::margin_y}]
+        set high [expr {[$box yMax] / double($dbu) - $::margin_y}]
     }
     return [expr {$end eq "from" ? $high + $halo : $low - $halo}]
 }
@@ -246,7 +267,8 @@ close $stream
 # keep south and north pins clear of the supply straps
 # The Metal1 rails meet every TopMetal1 strap (one every half strap pitch) in
 # a via stack, which reaches the edge rows, so a Metal2 pin under a strap
-# would short to it. Such a pin moves to the nearer side of the strap.
+# would crowd its via stack. Such a pin moves to the nearer side of the strap.
+# Strap positions count from the core's west edge.
 set strap_step [expr {$::env(STRAP_TM1_PITCH) / 2.0}]
 set strap_first [expr {$::env(STRAP_TM1_PITCH) / 4.0}]
 set strap_clearance [expr {$::env(STRAP_TM1_WIDTH) / 2.0 + 1.0}]
@@ -298,12 +320,12 @@ dict for {side spec} $sides {
             exit 1
         }
         if {$side eq "west" || $side eq "east"} {
-            set y [expr {round($position / 0.42) * 0.42}]
-            set x [expr {$side eq "west" ? 0.0 : $core_width}]
+            set y [expr {round(($position + $margin_y) / 0.42) * 0.42}]
+            set x [expr {$side eq "west" ? 0.0 : $die_width}]
             set size {1.0 0.3}
         } else {
-            set x [clear_of_straps $position]
-            set y [expr {$side eq "south" ? 0.0 : $core_height}]
+            set x [expr {[clear_of_straps $position] + $margin_x}]
+            set y [expr {$side eq "south" ? 0.0 : $die_height}]
             set size {0.3 1.0}
         }
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \

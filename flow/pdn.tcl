@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_TM1_WIDTH) \
-    -pitch $::env(STRAP_TM1_PITCH) -offset [expr {$::env(STRAP_TM1_PITCH) / 4}] -extend_to_boundary
+    -pitch $::env(STRAP_TM1_PITCH) -offset [expr {$::env(STRAP_TM1_PITCH) / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
@@ -51,22 +51,34 @@ define_pdn_grid -name straps -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid straps -layer Metal5 -width $::env(STRAP_M5_WIDTH) \
     -pitch $::env(STRAP_M5_PITCH) -offset [expr {$::env(STRAP_M5_PITCH) / 4}]
 add_pdn_stripe -grid straps -layer TopMetal1 -width $::env(STRAP_TM1_WIDTH) \
-    -pitch $::env(STRAP_TM1_PITCH) -offset [expr {$::env(STRAP_TM1_PITCH) / 4}] -extend_to_boundary
+    -pitch $::env(STRAP_TM1_PITCH) -offset [expr {$::env(STRAP_TM1_PITCH) / 4}]
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 pdngen
 
-# keep the TopMetal1 straps as the only supply pins
-# The core edge is the die edge, so pdngen also makes pin shapes of the Metal1
-# rail and Metal5 strap ends that touch it. They are removed so the block is
-# fed only from its TopMetal1 straps.
+# check the supply pins
+# The grid ends at the core edge, inside the die margin, so the only supply
+# pins are the TopMetal1 straps and no supply shape reaches the outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set errors 0
 foreach net {VDD VSS} {
-    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+    foreach bterm [[$block findNet $net] getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "TopMetal1"} {
-                    odb::dbBox_destroy $box
+                    puts "ERROR: $net pin shape on [[$box getTechLayer] getName]"
+                    incr errors
                 }
+            }
+        }
+    }
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin]
+                || [$box xMax] >= [$die xMax] || [$box yMax] >= [$die yMax]} {
+                puts "ERROR: $net shape [$box xMin] [$box yMin] [$box xMax] [$box yMax] reaches the outline"
+                incr errors
             }
         }
     }
@@ -75,8 +87,7 @@ foreach net {VDD VSS} {
 # check every supply pin
 # Each power and ground pin must sit on its supply net, and each net must reach
 # every instance through the grid.
-set errors 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type ne "POWER" && $type ne "GROUND"} {

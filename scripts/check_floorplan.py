@@ -2,6 +2,7 @@
 # mdm_top floorplan and scan check
 
 import argparse
+import math
 import re
 import sys
 
@@ -40,7 +41,7 @@ for line in open(args.config):
         settings[match.group(1)] = match.group(2)
 
 expected_settings = {
-    "CORE_UTILIZATION": "53", "CORE_ASPECT": "1.5", "MACRO_HALO": "20", "CHANNEL_HALO": "10",
+    "CORE_UTILIZATION": "53", "CORE_ASPECT": "1.5", "DIE_MARGIN": "3.78", "MACRO_HALO": "20", "CHANNEL_HALO": "10",
     "FFT_STACK_X": "150", "FFT_CHANNEL": "150", "TABLE_GAP": "40",
     "MIN_ROUTING_LAYER": "Metal2", "MAX_ROUTING_LAYER": "Metal5",
 }
@@ -96,11 +97,31 @@ check("utilization at start", abs(utilization - 53.0) <= 0.5, f"{utilization:.2f
 core = block.getCoreArea()
 die = block.getDieArea()
 width, height = um(width_of(core)), um(height_of(core))
-check("core origin", core.xMin() == 0 and core.yMin() == 0, f"({um(core.xMin())}, {um(core.yMin())})")
-check("die equals core", (die.xMin(), die.yMin(), die.xMax(), die.yMax())
-      == (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+margin = float(settings.get("DIE_MARGIN", "0"))
+margin_x = math.ceil(margin / 0.48 - 1e-6) * 0.48
+margin_y = math.ceil(margin / 3.78 - 1e-6) * 3.78
+check("die origin", die.xMin() == 0 and die.yMin() == 0, f"({um(die.xMin())}, {um(die.yMin())})")
+margins = (um(core.xMin() - die.xMin()), um(core.yMin() - die.yMin()),
+           um(die.xMax() - core.xMax()), um(die.yMax() - core.yMax()))
+check("die margin on every side", all(abs(a - b) < 0.001 for a, b in zip(margins, (margin_x, margin_y) * 2)),
+      "west {:.2f}, south {:.2f}, east {:.2f}, north {:.2f} um".format(*margins))
 check("core aspect 3:2, west and east short", width > height and abs(width / height - 1.5) <= 0.01,
       f"{width:.2f} x {height:.2f} um")
+die_width, die_height = um(width_of(die)), um(height_of(die))
+print(f"note: die {die_width:.2f} x {die_height:.2f} um, area {die_width * die_height:,.0f} um2, "
+      f"aspect {die_width / die_height:.4f}", flush=True)
+
+# check that every supply shape lies inside the outline
+outside = []
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    for swire in net.getSWires() if net else []:
+        for wire in swire.getWires():
+            if (wire.xMin() <= die.xMin() or wire.yMin() <= die.yMin()
+                    or wire.xMax() >= die.xMax() or wire.yMax() >= die.yMax()):
+                outside.append(f"{name} {um(wire.xMin()):.2f} {um(wire.yMin()):.2f} "
+                               f"{um(wire.xMax()):.2f} {um(wire.yMax()):.2f}")
+check("supply shapes inside the outline", not outside, "; ".join(outside[:3]))
 
 # check the macros against the plan
 rules = {
@@ -138,13 +159,13 @@ plan = {
 }
 for name, (x, y, orient) in plan.items():
     inst = macros[name]
-    at_x, at_y = um(box[name].xMin()), um(box[name].yMin())
+    at_x, at_y = um(box[name].xMin() - core.xMin()), um(box[name].yMin() - core.yMin())
     check(f"macro {name} position", abs(at_x - x) <= 0.48 and abs(at_y - y) <= 0.01,
           f"({at_x:.2f}, {at_y:.2f}), planned ({x:.2f}, {y:.2f})")
     check(f"macro {name} orientation", inst.getOrient() == orient, f"{inst.getOrient()}, planned {orient}")
     check(f"macro {name} fixed and legal", inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
           and box[name].xMin() % 5 == 0 and box[name].yMin() % 5 == 0
-          and box[name].xMin() >= 0 and box[name].yMin() >= 0
+          and box[name].xMin() >= core.xMin() and box[name].yMin() >= core.yMin()
           and box[name].xMax() <= core.xMax() and box[name].yMax() <= core.yMax())
 names = sorted(box)
 overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]

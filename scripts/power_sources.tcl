@@ -9,6 +9,7 @@ read_db $::env(POWER_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set height [expr {double([$die yMax]) / $dbu}]
 set pitch $::env(CHIP_TM2_PITCH)
 
@@ -21,7 +22,7 @@ foreach net {VDD VSS} {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
                 continue
             }
-            if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+            if {[$box yMin] > [$core yMin] || [$box yMax] < [$core yMax]} {
                 continue
             }
             lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -65,8 +65,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # power sources begin: written by make power-sources (scripts/power_sources.tcl)
 [power]
-sources.VDD = [["TopMetal1", 67.50, 30.00], ["TopMetal1", 157.50, 30.00], ["TopMetal1", 247.50, 30.00], ["TopMetal1", 337.50, 30.00], ["TopMetal1", 427.50, 30.00], ["TopMetal1", 517.50, 30.00], ["TopMetal1", 607.50, 30.00], ["TopMetal1", 697.50, 30.00], ["TopMetal1", 787.50, 30.00], ["TopMetal1", 877.50, 30.00], ["TopMetal1", 967.50, 30.00], ["TopMetal1", 1057.50, 30.00], ["TopMetal1", 1147.50, 30.00], ["TopMetal1", 1237.50, 30.00], ["TopMetal1", 1327.50, 30.00], ["TopMetal1", 1417.50, 30.00], ["TopMetal1", 1507.50, 30.00], ["TopMetal1", 1597.50, 30.00], ["TopMetal1", 1687.50, 30.00], ["TopMetal1", 1777.50, 30.00], ["TopMetal1", 67.50, 150.00], ["TopMetal1", 157.50, 150.00], ["TopMetal1", 247.50, 150.00], ["TopMetal1", 337.50, 150.00], ["TopMetal1", 427.50, 150.00], ["TopMetal1", 517.50, 150.00], ["TopMetal1", 607.50, 150.00], ["TopMetal1", 697.50, 150.00], ["TopMetal1", 787.50, 150.00], ["TopMetal1", 877.50, 150.00], ["TopMetal1", 967.50, 150.00], ["TopMetal1", 1057.50, 150.00], ["TopMetal1", 1147.50, 150.00], ["TopMetal1", 1237.50, 150.00], ["TopMetal1", 1327.50, 150.00], ["TopMetal1", 1417.50, 150.00], ["TopMetal1", 1507.50, 150.00], ["TopMetal1", 1597.50, 150.00], ["TopMetal1", 1687.50, 150.00], ["TopMetal1", 1777.50, 150.00], ["TopMetal1", 67.50, 270.00], ["TopMetal1", 157.50, 270.00], ["TopMetal1", 247.50, 270.00], ["TopMetal1", 337.50, 270.00], ["TopMetal1", 427.50, 270.00], ["TopMetal1", 517.50, 270.00], ["TopMetal1", 607.50, 270.00], ["TopMetal1", 697.50, 270.00], ["TopMetal1", 787.50, 270.00], ["TopMetal1", 877.50, 270.00], ["TopMetal1", 967.50, 270.00], ["TopMetal1", 1057.50, 270.00], ["TopMetal1", 1147.50, 270.00], ["TopMetal1", 1237.50, 270.00], ["TopMetal1", 1327.50, 270.00], ["TopMetal1", 1417.50, 270.00], ["TopMetal1", 1507.50, 270.00], ["TopMetal1", 1597.50, 270.00], ["TopMetal1", 1687.50, 270.00], ["TopMetal1", 1777.50, 270.00], ["TopMetal1", 67.50, 390.00], ["TopMetal1", 157.50, 390.00], ["TopMetal1", 247.50, 390.00], ["TopMetal1", 337.50, 390.00], ["TopMetal1", 427.50, 390.00], ["TopMetal1", 517.50, 390.00], ["TopMetal1", 607.50, 390.00], ["TopMetal1", 697.50, 390.00], ["TopMetal1", 787.50, 390.00], ["TopMetal1", 877.50, 390.00], ["TopMetal1", 967.50, 390.00], ["TopMetal1", 1057.50, 390.00], ["TopMetal1", 1147.50, 390.00], ["TopMetal1", 1237.50, 390.00], ["TopMetal1", 1327.50, 390.00], ["TopMetal1", 1417.50, 390.00], ["TopMetal1", 1507.50, 390.00], ["TopMetal1", 1597.50, 390.00], ["TopMetal1", 1687.50, 390.00], ["TopMetal1", 1777.50, 390.00], ["TopMetal1", 67.50, 510.00], ["TopMetal1", 157.50, 510.00], ["TopMetal1", 247.50, 510.00], ["TopMetal1", 337.50, 510.00], ["TopMetal1", 427.50, 510.00], ["TopMetal1", 517.50, 510.00], ["TopMetal1", 607.50, 510.00], ["TopMetal1", 697.50, 510.00], ["TopMetal1", 787.50, 510.00], ["TopMetal1", 877.50, 510.00], ["TopMetal1", 967.50, 510.00], ["TopMetal1", 1057.50, 510.00], ["TopMetal1", 1147.50, 510.00], ["TopMetal1", 1237.50, 510.00], ["TopMetal1", 1327.50, 510.00], ["TopMetal1", 1417.50, 510.00], ["TopMetal1", 1507.50, 510.00], ["TopMetal1", 1597.50, 510.00], ["TopMetal1", 1687.50, 510.00], ["TopMetal1", 1777.50, 510.00], ["TopMetal1", 67.50, 630.00], ["TopMetal1", 157.50, 630.00], ["TopMetal1", 247.50, 630.00], ["TopMetal1", 337.50, 630.00], ["TopMetal1", 427.50, 630.00], ["TopMetal1", 517.50, 630.00], ["TopMetal1", 607.50, 630.00], ["TopMetal1", 697.50, 630.00], ["TopMetal1", 787.50, 630.00], ["TopMetal1", 877.50, 630.00], ["TopMetal1", 967.50, 630.00], ["TopMetal1", 1057.50, 630.00], ["TopMetal1", 1147.50, 630.00], ["TopMetal1", 1237.50, 630.00], ["TopMetal1", 1327.50, 630.00], ["TopMetal1", 1417.50, 630.00], ["TopMetal1", 1507.50, 630.00], ["TopMetal1", 1597.50, 630.00], ["TopMetal1", 1687.50, 630.00], ["TopMetal1", 1777.50, 630.00], ["TopMetal1", 67.50, 750.00], ["TopMetal1", 157.50, 750.00], ["TopMetal1", 247.50, 750.00], ["TopMetal1", 337.50, 750.00], ["TopMetal1", 427.50, 750.00], ["TopMetal1", 517.50, 750.00], ["TopMetal1", 607.50, 750.00], ["TopMetal1", 697.50, 750.00], ["TopMetal1", 787.50, 750.00], ["TopMetal1", 877.50, 750.00], ["TopMetal1", 967.50, 750.00], ["TopMetal1", 1057.50, 750.00], ["TopMetal1", 1147.50, 750.00], ["TopMetal1", 1237.50, 750.00], ["TopMetal1", 1327.50, 750.00], ["TopMetal1", 1417.50, 750.00], ["TopMetal1", 1507.50, 750.00], ["TopMetal1", 1597.50, 750.00], ["TopMetal1", 1687.50, 750.00], ["TopMetal1", 1777.50, 750.00], ["TopMetal1", 67.50, 870.00], ["TopMetal1", 157.50, 870.00], ["TopMetal1", 247.50, 870.00], ["TopMetal1", 337.50, 870.00], ["TopMetal1", 427.50, 870.00], ["TopMetal1", 517.50, 870.00], ["TopMetal1", 607.50, 870.00], ["TopMetal1", 697.50, 870.00], ["TopMetal1", 787.50, 870.00], ["TopMetal1", 877.50, 870.00], ["TopMetal1", 967.50, 870.00], ["TopMetal1", 1057.50, 870.00], ["TopMetal1", 1147.50, 870.00], ["TopMetal1", 1237.50, 870.00], ["TopMetal1", 1327.50, 870.00], ["TopMetal1", 1417.50, 870.00], ["TopMetal1", 1507.50, 870.00], ["TopMetal1", 1597.50, 870.00], ["TopMetal1", 1687.50, 870.00], ["TopMetal1", 1777.50, 870.00], ["TopMetal1", 67.50, 990.00], ["TopMetal1", 157.50, 990.00], ["TopMetal1", 247.50, 990.00], ["TopMetal1", 337.50, 990.00], ["TopMetal1", 427.50, 990.00], ["TopMetal1", 517.50, 990.00], ["TopMetal1", 607.50, 990.00], ["TopMetal1", 697.50, 990.00], ["TopMetal1", 787.50, 990.00], ["TopMetal1", 877.50, 990.00], ["TopMetal1", 967.50, 990.00], ["TopMetal1", 1057.50, 990.00], ["TopMetal1", 1147.50, 990.00], ["TopMetal1", 1237.50, 990.00], ["TopMetal1", 1327.50, 990.00], ["TopMetal1", 1417.50, 990.00], ["TopMetal1", 1507.50, 990.00], ["TopMetal1", 1597.50, 990.00], ["TopMetal1", 1687.50, 990.00], ["TopMetal1", 1777.50, 990.00], ["TopMetal1", 67.50, 1110.00], ["TopMetal1", 157.50, 1110.00], ["TopMetal1", 247.50, 1110.00], ["TopMetal1", 337.50, 1110.00], ["TopMetal1", 427.50, 1110.00], ["TopMetal1", 517.50, 1110.00], ["TopMetal1", 607.50, 1110.00], ["TopMetal1", 697.50, 1110.00], ["TopMetal1", 787.50, 1110.00], ["TopMetal1", 877.50, 1110.00], ["TopMetal1", 967.50, 1110.00], ["TopMetal1", 1057.50, 1110.00], ["TopMetal1", 1147.50, 1110.00], ["TopMetal1", 1237.50, 1110.00], ["TopMetal1", 1327.50, 1110.00], ["TopMetal1", 1417.50, 1110.00], ["TopMetal1", 1507.50, 1110.00], ["TopMetal1", 1597.50, 1110.00], ["TopMetal1", 1687.50, 1110.00], ["TopMetal1", 1777.50, 1110.00], ["TopMetal1", 67.50, 1230.00], ["TopMetal1", 157.50, 1230.00], ["TopMetal1", 247.50, 1230.00], ["TopMetal1", 337.50, 1230.00], ["TopMetal1", 427.50, 1230.00], ["TopMetal1", 517.50, 1230.00], ["TopMetal1", 607.50, 1230.00], ["TopMetal1", 697.50, 1230.00], ["TopMetal1", 787.50, 1230.00], ["TopMetal1", 877.50, 1230.00], ["TopMetal1", 967.50, 1230.00], ["TopMetal1", 1057.50, 1230.00], ["TopMetal1", 1147.50, 1230.00], ["TopMetal1", 1237.50, 1230.00], ["TopMetal1", 1327.50, 1230.00], ["TopMetal1", 1417.50, 1230.00], ["TopMetal1", 1507.50, 1230.00], ["TopMetal1", 1597.50, 1230.00], ["TopMetal1", 1687.50, 1230.00], ["TopMetal1", 1777.50, 1230.00]]
-sources.VSS = [["TopMetal1", 22.50, 90.00], ["TopMetal1", 112.50, 90.00], ["TopMetal1", 202.50, 90.00], ["TopMetal1", 292.50, 90.00], ["TopMetal1", 382.50, 90.00], ["TopMetal1", 472.50, 90.00], ["TopMetal1", 562.50, 90.00], ["TopMetal1", 652.50, 90.00], ["TopMetal1", 742.50, 90.00], ["TopMetal1", 832.50, 90.00], ["TopMetal1", 922.50, 90.00], ["TopMetal1", 1012.50, 90.00], ["TopMetal1", 1102.50, 90.00], ["TopMetal1", 1192.50, 90.00], ["TopMetal1", 1282.50, 90.00], ["TopMetal1", 1372.50, 90.00], ["TopMetal1", 1462.50, 90.00], ["TopMetal1", 1552.50, 90.00], ["TopMetal1", 1642.50, 90.00], ["TopMetal1", 1732.50, 90.00], ["TopMetal1", 1822.50, 90.00], ["TopMetal1", 22.50, 210.00], ["TopMetal1", 112.50, 210.00], ["TopMetal1", 202.50, 210.00], ["TopMetal1", 292.50, 210.00], ["TopMetal1", 382.50, 210.00], ["TopMetal1", 472.50, 210.00], ["TopMetal1", 562.50, 210.00], ["TopMetal1", 652.50, 210.00], ["TopMetal1", 742.50, 210.00], ["TopMetal1", 832.50, 210.00], ["TopMetal1", 922.50, 210.00], ["TopMetal1", 1012.50, 210.00], ["TopMetal1", 1102.50, 210.00], ["TopMetal1", 1192.50, 210.00], ["TopMetal1", 1282.50, 210.00], ["TopMetal1", 1372.50, 210.00], ["TopMetal1", 1462.50, 210.00], ["TopMetal1", 1552.50, 210.00], ["TopMetal1", 1642.50, 210.00], ["TopMetal1", 1732.50, 210.00], ["TopMetal1", 1822.50, 210.00], ["TopMetal1", 22.50, 330.00], ["TopMetal1", 112.50, 330.00], ["TopMetal1", 202.50, 330.00], ["TopMetal1", 292.50, 330.00], ["TopMetal1", 382.50, 330.00], ["TopMetal1", 472.50, 330.00], ["TopMetal1", 562.50, 330.00], ["TopMetal1", 652.50, 330.00], ["TopMetal1", 742.50, 330.00], ["TopMetal1", 832.50, 330.00], ["TopMetal1", 922.50, 330.00], ["TopMetal1", 1012.50, 330.00], ["TopMetal1", 1102.50, 330.00], ["TopMetal1", 1192.50, 330.00], ["TopMetal1", 1282.50, 330.00], ["TopMetal1", 1372.50, 330.00], ["TopMetal1", 1462.50, 330.00], ["TopMetal1", 1552.50, 330.00], ["TopMetal1", 1642.50, 330.00], ["TopMetal1", 1732.50, 330.00], ["TopMetal1", 1822.50, 330.00], ["TopMetal1", 22.50, 450.00], ["TopMetal1", 112.50, 450.00], ["TopMetal1", 202.50, 450.00], ["TopMetal1", 292.50, 450.00], ["TopMetal1", 382.50, 450.00], ["TopMetal1", 472.50, 450.00], ["TopMetal1", 562.50, 450.00], ["TopMetal1", 652.50, 450.00], ["TopMetal1", 742.50, 450.00], ["TopMetal1", 832.50, 450.00], ["TopMetal1", 922.50, 450.00], ["TopMetal1", 1012.50, 450.00], ["TopMetal1", 1102.50, 450.00], ["TopMetal1", 1192.50, 450.00], ["TopMetal1", 1282.50, 450.00], ["TopMetal1", 1372.50, 450.00], ["TopMetal1", 1462.50, 450.00], ["TopMetal1", 1552.50, 450.00], ["TopMetal1", 1642.50, 450.00], ["TopMetal1", 1732.50, 450.00], ["TopMetal1", 1822.50, 450.00], ["TopMetal1", 22.50, 570.00], ["TopMetal1", 112.50, 570.00], ["TopMetal1", 202.50, 570.00], ["TopMetal1", 292.50, 570.00], ["TopMetal1", 382.50, 570.00], ["TopMetal1", 472.50, 570.00], ["TopMetal1", 562.50, 570.00], ["TopMetal1", 652.50, 570.00], ["TopMetal1", 742.50, 570.00], ["TopMetal1", 832.50, 570.00], ["TopMetal1", 922.50, 570.00], ["TopMetal1", 1012.50, 570.00], ["TopMetal1", 1102.50, 570.00], ["TopMetal1", 1192.50, 570.00], ["TopMetal1", 1282.50, 570.00], ["TopMetal1", 1372.50, 570.00], ["TopMetal1", 1462.50, 570.00], ["TopMetal1", 1552.50, 570.00], ["TopMetal1", 1642.50, 570.00], ["TopMetal1", 1732.50, 570.00], ["TopMetal1", 1822.50, 570.00], ["TopMetal1", 22.50, 690.00], ["TopMetal1", 112.50, 690.00], ["TopMetal1", 202.50, 690.00], ["TopMetal1", 292.50, 690.00], ["TopMetal1", 382.50, 690.00], ["TopMetal1", 472.50, 690.00], ["TopMetal1", 562.50, 690.00], ["TopMetal1", 652.50, 690.00], ["TopMetal1", 742.50, 690.00], ["TopMetal1", 832.50, 690.00], ["TopMetal1", 922.50, 690.00], ["TopMetal1", 1012.50, 690.00], ["TopMetal1", 1102.50, 690.00], ["TopMetal1", 1192.50, 690.00], ["TopMetal1", 1282.50, 690.00], ["TopMetal1", 1372.50, 690.00], ["TopMetal1", 1462.50, 690.00], ["TopMetal1", 1552.50, 690.00], ["TopMetal1", 1642.50, 690.00], ["TopMetal1", 1732.50, 690.00], ["TopMetal1", 1822.50, 690.00], ["TopMetal1", 22.50, 810.00], ["TopMetal1", 112.50, 810.00], ["TopMetal1", 202.50, 810.00], ["TopMetal1", 292.50, 810.00], ["TopMetal1", 382.50, 810.00], ["TopMetal1", 472.50, 810.00], ["TopMetal1", 562.50, 810.00], ["TopMetal1", 652.50, 810.00], ["TopMetal1", 742.50, 810.00], ["TopMetal1", 832.50, 810.00], ["TopMetal1", 922.50, 810.00], ["TopMetal1", 1012.50, 810.00], ["TopMetal1", 1102.50, 810.00], ["TopMetal1", 1192.50, 810.00], ["TopMetal1", 1282.50, 810.00], ["TopMetal1", 1372.50, 810.00], ["TopMetal1", 1462.50, 810.00], ["TopMetal1", 1552.50, 810.00], ["TopMetal1", 1642.50, 810.00], ["TopMetal1", 1732.50, 810.00], ["TopMetal1", 1822.50, 810.00], ["TopMetal1", 22.50, 930.00], ["TopMetal1", 112.50, 930.00], ["TopMetal1", 202.50, 930.00], ["TopMetal1", 292.50, 930.00], ["TopMetal1", 382.50, 930.00], ["TopMetal1", 472.50, 930.00], ["TopMetal1", 562.50, 930.00], ["TopMetal1", 652.50, 930.00], ["TopMetal1", 742.50, 930.00], ["TopMetal1", 832.50, 930.00], ["TopMetal1", 922.50, 930.00], ["TopMetal1", 1012.50, 930.00], ["TopMetal1", 1102.50, 930.00], ["TopMetal1", 1192.50, 930.00], ["TopMetal1", 1282.50, 930.00], ["TopMetal1", 1372.50, 930.00], ["TopMetal1", 1462.50, 930.00], ["TopMetal1", 1552.50, 930.00], ["TopMetal1", 1642.50, 930.00], ["TopMetal1", 1732.50, 930.00], ["TopMetal1", 1822.50, 930.00], ["TopMetal1", 22.50, 1050.00], ["TopMetal1", 112.50, 1050.00], ["TopMetal1", 202.50, 1050.00], ["TopMetal1", 292.50, 1050.00], ["TopMetal1", 382.50, 1050.00], ["TopMetal1", 472.50, 1050.00], ["TopMetal1", 562.50, 1050.00], ["TopMetal1", 652.50, 1050.00], ["TopMetal1", 742.50, 1050.00], ["TopMetal1", 832.50, 1050.00], ["TopMetal1", 922.50, 1050.00], ["TopMetal1", 1012.50, 1050.00], ["TopMetal1", 1102.50, 1050.00], ["TopMetal1", 1192.50, 1050.00], ["TopMetal1", 1282.50, 1050.00], ["TopMetal1", 1372.50, 1050.00], ["TopMetal1", 1462.50, 1050.00], ["TopMetal1", 1552.50, 1050.00], ["TopMetal1", 1642.50, 1050.00], ["TopMetal1", 1732.50, 1050.00], ["TopMetal1", 1822.50, 1050.00], ["TopMetal1", 22.50, 1170.00], ["TopMetal1", 112.50, 1170.00], ["TopMetal1", 202.50, 1170.00], ["TopMetal1", 292.50, 1170.00], ["TopMetal1", 382.50, 1170.00], ["TopMetal1", 472.50, 1170.00], ["TopMetal1", 562.50, 1170.00], ["TopMetal1", 652.50, 1170.00], ["TopMetal1", 742.50, 1170.00], ["TopMetal1", 832.50, 1170.00], ["TopMetal1", 922.50, 1170.00], ["TopMetal1", 1012.50, 1170.00], ["TopMetal1", 1102.50, 1170.00], ["TopMetal1", 1192.50, 1170.00], ["TopMetal1", 1282.50, 1170.00], ["TopMetal1", 1372.50, 1170.00], ["TopMetal1", 1462.50, 1170.00], ["TopMetal1", 1552.50, 1170.00], ["TopMetal1", 1642.50, 1170.00], ["TopMetal1", 1732.50, 1170.00], ["TopMetal1", 1822.50, 1170.00]]
+sources.VDD = [["TopMetal1", 71.34, 30.00], ["TopMetal1", 161.34, 30.00], ["TopMetal1", 251.34, 30.00], ["TopMetal1", 341.34, 30.00], ["TopMetal1", 431.34, 30.00], ["TopMetal1", 521.34, 30.00], ["TopMetal1", 611.34, 30.00], ["TopMetal1", 701.34, 30.00], ["TopMetal1", 791.34, 30.00], ["TopMetal1", 881.34, 30.00], ["TopMetal1", 971.34, 30.00], ["TopMetal1", 1061.34, 30.00], ["TopMetal1", 1151.34, 30.00], ["TopMetal1", 1241.34, 30.00], ["TopMetal1", 1331.34, 30.00], ["TopMetal1", 1421.34, 30.00], ["TopMetal1", 1511.34, 30.00], ["TopMetal1", 1601.34, 30.00], ["TopMetal1", 1691.34, 30.00], ["TopMetal1", 1781.34, 30.00], ["TopMetal1", 71.34, 150.00], ["TopMetal1", 161.34, 150.00], ["TopMetal1", 251.34, 150.00], ["TopMetal1", 341.34, 150.00], ["TopMetal1", 431.34, 150.00], ["TopMetal1", 521.34, 150.00], ["TopMetal1", 611.34, 150.00], ["TopMetal1", 701.34, 150.00], ["TopMetal1", 791.34, 150.00], ["TopMetal1", 881.34, 150.00], ["TopMetal1", 971.34, 150.00], ["TopMetal1", 1061.34, 150.00], ["TopMetal1", 1151.34, 150.00], ["TopMetal1", 1241.34, 150.00], ["TopMetal1", 1331.34, 150.00], ["TopMetal1", 1421.34, 150.00], ["TopMetal1", 1511.34, 150.00], ["TopMetal1", 1601.34, 150.00], ["TopMetal1", 1691.34, 150.00], ["TopMetal1", 1781.34, 150.00], ["TopMetal1", 71.34, 270.00], ["TopMetal1", 161.34, 270.00], ["TopMetal1", 251.34, 270.00], ["TopMetal1", 341.34, 270.00], ["TopMetal1", 431.34, 270.00], ["TopMetal1", 521.34, 270.00], ["TopMetal1", 611.34, 270.00], ["TopMetal1", 701.34, 270.00], ["TopMetal1", 791.34, 270.00], ["TopMetal1", 881.34, 270.00], ["TopMetal1", 971.34, 270.00], ["TopMetal1", 1061.34, 270.00], ["TopMetal1", 1151.34, 270.00], ["TopMetal1", 1241.34, 270.00], ["TopMetal1", 1331.34, 270.00], ["TopMetal1", 1421.34, 270.00], ["TopMetal1", 1511.34, 270.00], ["TopMetal1", 1601.34, 270.00], ["TopMetal1", 1691.34, 270.00], ["TopMetal1", 1781.34, 270.00], ["TopMetal1", 71.34, 390.00], ["TopMetal1", 161.34, 390.00], ["TopMetal1", 251.34, 390.00], ["TopMetal1", 341.34, 390.00], ["TopMetal1", 431.34, 390.00], ["TopMetal1", 521.34, 390.00], ["TopMetal1", 611.34, 390.00], ["TopMetal1", 701.34, 390.00], ["TopMetal1", 791.34, 390.00], ["TopMetal1", 881.34, 390.00], ["TopMetal1", 971.34, 390.00], ["TopMetal1", 1061.34, 390.00], ["TopMetal1", 1151.34, 390.00], ["TopMetal1", 1241.34, 390.00], ["TopMetal1", 1331.34, 390.00], ["TopMetal1", 1421.34, 390.00], ["TopMetal1", 1511.34, 390.00], ["TopMetal1", 1601.34, 390.00], ["TopMetal1", 1691.34, 390.00], ["TopMetal1", 1781.34, 390.00], ["TopMetal1", 71.34, 510.00], ["TopMetal1", 161.34, 510.00], ["TopMetal1", 251.34, 510.00], ["TopMetal1", 341.34, 510.00], ["TopMetal1", 431.34, 510.00], ["TopMetal1", 521.34, 510.00], ["TopMetal1", 611.34, 510.00], ["TopMetal1", 701.34, 510.00], ["TopMetal1", 791.34, 510.00], ["TopMetal1", 881.34, 510.00], ["TopMetal1", 971.34, 510.00], ["TopMetal1", 1061.34, 510.00], ["TopMetal1", 1151.34, 510.00], ["TopMetal1", 1241.34, 510.00], ["TopMetal1", 1331.34, 510.00], ["TopMetal1", 1421.34, 510.00], ["TopMetal1", 1511.34, 510.00], ["TopMetal1", 1601.34, 510.00], ["TopMetal1", 1691.34, 510.00], ["TopMetal1", 1781.34, 510.00], ["TopMetal1", 71.34, 630.00], ["TopMetal1", 161.34, 630.00], ["TopMetal1", 251.34, 630.00], ["TopMetal1", 341.34, 630.00], ["TopMetal1", 431.34, 630.00], ["TopMetal1", 521.34, 630.00], ["TopMetal1", 611.34, 630.00], ["TopMetal1", 701.34, 630.00], ["TopMetal1", 791.34, 630.00], ["TopMetal1", 881.34, 630.00], ["TopMetal1", 971.34, 630.00], ["TopMetal1", 1061.34, 630.00], ["TopMetal1", 1151.34, 630.00], ["TopMetal1", 1241.34, 630.00], ["TopMetal1", 1331.34, 630.00], ["TopMetal1", 1421.34, 630.00], ["TopMetal1", 1511.34, 630.00], ["TopMetal1", 1601.34, 630.00], ["TopMetal1", 1691.34, 630.00], ["TopMetal1", 1781.34, 630.00], ["TopMetal1", 71.34, 750.00], ["TopMetal1", 161.34, 750.00], ["TopMetal1", 251.34, 750.00], ["TopMetal1", 341.34, 750.00], ["TopMetal1", 431.34, 750.00], ["TopMetal1", 521.34, 750.00], ["TopMetal1", 611.34, 750.00], ["TopMetal1", 701.34, 750.00], ["TopMetal1", 791.34, 750.00], ["TopMetal1", 881.34, 750.00], ["TopMetal1", 971.34, 750.00], ["TopMetal1", 1061.34, 750.00], ["TopMetal1", 1151.34, 750.00], ["TopMetal1", 1241.34, 750.00], ["TopMetal1", 1331.34, 750.00], ["TopMetal1", 1421.34, 750.00], ["TopMetal1", 1511.34, 750.00], ["TopMetal1", 1601.34, 750.00], ["TopMetal1", 1691.34, 750.00], ["TopMetal1", 1781.34, 750.00], ["TopMetal1", 71.34, 870.00], ["TopMetal1", 161.34, 870.00], ["TopMetal1", 251.34, 870.00], ["TopMetal1", 341.34, 870.00], ["TopMetal1", 431.34, 870.00], ["TopMetal1", 521.34, 870.00], ["TopMetal1", 611.34, 870.00], ["TopMetal1", 701.34, 870.00], ["TopMetal1", 791.34, 870.00], ["TopMetal1", 881.34, 870.00], ["TopMetal1", 971.34, 870.00], ["TopMetal1", 1061.34, 870.00], ["TopMetal1", 1151.34, 870.00], ["TopMetal1", 1241.34, 870.00], ["TopMetal1", 1331.34, 870.00], ["TopMetal1", 1421.34, 870.00], ["TopMetal1", 1511.34, 870.00], ["TopMetal1", 1601.34, 870.00], ["TopMetal1", 1691.34, 870.00], ["TopMetal1", 1781.34, 870.00], ["TopMetal1", 71.34, 990.00], ["TopMetal1", 161.34, 990.00], ["TopMetal1", 251.34, 990.00], ["TopMetal1", 341.34, 990.00], ["TopMetal1", 431.34, 990.00], ["TopMetal1", 521.34, 990.00], ["TopMetal1", 611.34, 990.00], ["TopMetal1", 701.34, 990.00], ["TopMetal1", 791.34, 990.00], ["TopMetal1", 881.34, 990.00], ["TopMetal1", 971.34, 990.00], ["TopMetal1", 1061.34, 990.00], ["TopMetal1", 1151.34, 990.00], ["TopMetal1", 1241.34, 990.00], ["TopMetal1", 1331.34, 990.00], ["TopMetal1", 1421.34, 990.00], ["TopMetal1", 1511.34, 990.00], ["TopMetal1", 1601.34, 990.00], ["TopMetal1", 1691.34, 990.00], ["TopMetal1", 1781.34, 990.00], ["TopMetal1", 71.34, 1110.00], ["TopMetal1", 161.34, 1110.00], ["TopMetal1", 251.34, 1110.00], ["TopMetal1", 341.34, 1110.00], ["TopMetal1", 431.34, 1110.00], ["TopMetal1", 521.34, 1110.00], ["TopMetal1", 611.34, 1110.00], ["TopMetal1", 701.34, 1110.00], ["TopMetal1", 791.34, 1110.00], ["TopMetal1", 881.34, 1110.00], ["TopMetal1", 971.34, 1110.00], ["TopMetal1", 1061.34, 1110.00], ["TopMetal1", 1151.34, 1110.00], ["TopMetal1", 1241.34, 1110.00], ["TopMetal1", 1331.34, 1110.00], ["TopMetal1", 1421.34, 1110.00], ["TopMetal1", 1511.34, 1110.00], ["TopMetal1", 1601.34, 1110.00], ["TopMetal1", 1691.34, 1110.00], ["TopMetal1", 1781.34, 1110.00], ["TopMetal1", 71.34, 1230.00], ["TopMetal1", 161.34, 1230.00], ["TopMetal1", 251.34, 1230.00], ["TopMetal1", 341.34, 1230.00], ["TopMetal1", 431.34, 1230.00], ["TopMetal1", 521.34, 1230.00], ["TopMetal1", 611.34, 1230.00], ["TopMetal1", 701.34, 1230.00], ["TopMetal1", 791.34, 1230.00], ["TopMetal1", 881.34, 1230.00], ["TopMetal1", 971.34, 1230.00], ["TopMetal1", 1061.34, 1230.00], ["TopMetal1", 1151.34, 1230.00], ["TopMetal1", 1241.34, 1230.00], ["TopMetal1", 1331.34, 1230.00], ["TopMetal1", 1421.34, 1230.00], ["TopMetal1", 1511.34, 1230.00], ["TopMetal1", 1601.34, 1230.00], ["TopMetal1", 1691.34, 1230.00], ["TopMetal1", 1781.34, 1230.00]]
+sources.VSS = [["TopMetal1", 26.34, 90.00], ["TopMetal1", 116.34, 90.00], ["TopMetal1", 206.34, 90.00], ["TopMetal1", 296.34, 90.00], ["TopMetal1", 386.34, 90.00], ["TopMetal1", 476.34, 90.00], ["TopMetal1", 566.34, 90.00], ["TopMetal1", 656.34, 90.00], ["TopMetal1", 746.34, 90.00], ["TopMetal1", 836.34, 90.00], ["TopMetal1", 926.34, 90.00], ["TopMetal1", 1016.34, 90.00], ["TopMetal1", 1106.34, 90.00], ["TopMetal1", 1196.34, 90.00], ["TopMetal1", 1286.34, 90.00], ["TopMetal1", 1376.34, 90.00], ["TopMetal1", 1466.34, 90.00], ["TopMetal1", 1556.34, 90.00], ["TopMetal1", 1646.34, 90.00], ["TopMetal1", 1736.34, 90.00], ["TopMetal1", 1826.34, 90.00], ["TopMetal1", 26.34, 210.00], ["TopMetal1", 116.34, 210.00], ["TopMetal1", 206.34, 210.00], ["TopMetal1", 296.34, 210.00], ["TopMetal1", 386.34, 210.00], ["TopMetal1", 476.34, 210.00], ["TopMetal1", 566.34, 210.00], ["TopMetal1", 656.34, 210.00], ["TopMetal1", 746.34, 210.00], ["TopMetal1", 836.34, 210.00], ["TopMetal1", 926.34, 210.00], ["TopMetal1", 1016.34, 210.00], ["TopMetal1", 1106.34, 210.00], ["TopMetal1", 1196.34, 210.00], ["TopMetal1", 1286.34, 210.00], ["TopMetal1", 1376.34, 210.00], ["TopMetal1", 1466.34, 210.00], ["TopMetal1", 1556.34, 210.00], ["TopMetal1", 1646.34, 210.00], ["TopMetal1", 1736.34, 210.00], ["TopMetal1", 1826.34, 210.00], ["TopMetal1", 26.34, 330.00], ["TopMetal1", 116.34, 330.00], ["TopMetal1", 206.34, 330.00], ["TopMetal1", 296.34, 330.00], ["TopMetal1", 386.34, 330.00], ["TopMetal1", 476.34, 330.00], ["TopMetal1", 566.34, 330.00], ["TopMetal1", 656.34, 330.00], ["TopMetal1", 746.34, 330.00], ["TopMetal1", 836.34, 330.00], ["TopMetal1", 926.34, 330.00], ["TopMetal1", 1016.34, 330.00], ["TopMetal1", 1106.34, 330.00], ["TopMetal1", 1196.34, 330.00], ["TopMetal1", 1286.34, 330.00], ["TopMetal1", 1376.34, 330.00], ["TopMetal1", 1466.34, 330.00], ["TopMetal1", 1556.34, 330.00], ["TopMetal1", 1646.34, 330.00], ["TopMetal1", 1736.34, 330.00], ["TopMetal1", 1826.34, 330.00], ["TopMetal1", 26.34, 450.00], ["TopMetal1", 116.34, 450.00], ["TopMetal1", 206.34, 450.00], ["TopMetal1", 296.34, 450.00], ["TopMetal1", 386.34, 450.00], ["TopMetal1", 476.34, 450.00], ["TopMetal1", 566.34, 450.00], ["TopMetal1", 656.34, 450.00], ["TopMetal1", 746.34, 450.00], ["TopMetal1", 836.34, 450.00], ["TopMetal1", 926.34, 450.00], ["TopMetal1", 1016.34, 450.00], ["TopMetal1", 1106.34, 450.00], ["TopMetal1", 1196.34, 450.00], ["TopMetal1", 1286.34, 450.00], ["TopMetal1", 1376.34, 450.00], ["TopMetal1", 1466.34, 450.00], ["TopMetal1", 1556.34, 450.00], ["TopMetal1", 1646.34, 450.00], ["TopMetal1", 1736.34, 450.00], ["TopMetal1", 1826.34, 450.00], ["TopMetal1", 26.34, 570.00], ["TopMetal1", 116.34, 570.00], ["TopMetal1", 206.34, 570.00], ["TopMetal1", 296.34, 570.00], ["TopMetal1", 386.34, 570.00], ["TopMetal1", 476.34, 570.00], ["TopMetal1", 566.34, 570.00], ["TopMetal1", 656.34, 570.00], ["TopMetal1", 746.34, 570.00], ["TopMetal1", 836.34, 570.00], ["TopMetal1", 926.34, 570.00], ["TopMetal1", 1016.34, 570.00], ["TopMetal1", 1106.34, 570.00], ["TopMetal1", 1196.34, 570.00], ["TopMetal1", 1286.34, 570.00], ["TopMetal1", 1376.34, 570.00], ["TopMetal1", 1466.34, 570.00], ["TopMetal1", 1556.34, 570.00], ["TopMetal1", 1646.34, 570.00], ["TopMetal1", 1736.34, 570.00], ["TopMetal1", 1826.34, 570.00], ["TopMetal1", 26.34, 690.00], ["TopMetal1", 116.34, 690.00], ["TopMetal1", 206.34, 690.00], ["TopMetal1", 296.34, 690.00], ["TopMetal1", 386.34, 690.00], ["TopMetal1", 476.34, 690.00], ["TopMetal1", 566.34, 690.00], ["TopMetal1", 656.34, 690.00], ["TopMetal1", 746.34, 690.00], ["TopMetal1", 836.34, 690.00], ["TopMetal1", 926.34, 690.00], ["TopMetal1", 1016.34, 690.00], ["TopMetal1", 1106.34, 690.00], ["TopMetal1", 1196.34, 690.00], ["TopMetal1", 1286.34, 690.00], ["TopMetal1", 1376.34, 690.00], ["TopMetal1", 1466.34, 690.00], ["TopMetal1", 1556.34, 690.00], ["TopMetal1", 1646.34, 690.00], ["TopMetal1", 1736.34, 690.00], ["TopMetal1", 1826.34, 690.00], ["TopMetal1", 26.34, 810.00], ["TopMetal1", 116.34, 810.00], ["TopMetal1", 206.34, 810.00], ["TopMetal1", 296.34, 810.00], ["TopMetal1", 386.34, 810.00], ["TopMetal1", 476.34, 810.00], ["TopMetal1", 566.34, 810.00], ["TopMetal1", 656.34, 810.00], ["TopMetal1", 746.34, 810.00], ["TopMetal1", 836.34, 810.00], ["TopMetal1", 926.34, 810.00], ["TopMetal1", 1016.34, 810.00], ["TopMetal1", 1106.34, 810.00], ["TopMetal1", 1196.34, 810.00], ["TopMetal1", 1286.34, 810.00], ["TopMetal1", 1376.34, 810.00], ["TopMetal1", 1466.34, 810.00], ["TopMetal1", 1556.34, 810.00], ["TopMetal1", 1646.34, 810.00], ["TopMetal1", 1736.34, 810.00], ["TopMetal1", 1826.34, 810.00], ["TopMetal1", 26.34, 930.00], ["TopMetal1", 116.34, 930.00], ["TopMetal1", 206.34, 930.00], ["TopMetal1", 296.34, 930.00], ["TopMetal1", 386.34, 930.00], ["TopMetal1", 476.34, 930.00], ["TopMetal1", 566.34, 930.00], ["TopMetal1", 656.34, 930.00], ["TopMetal1", 746.34, 930.00], ["TopMetal1", 836.34, 930.00], ["TopMetal1", 926.34, 930.00], ["TopMetal1", 1016.34, 930.00], ["TopMetal1", 1106.34, 930.00], ["TopMetal1", 1196.34, 930.00], ["TopMetal1", 1286.34, 930.00], ["TopMetal1", 1376.34, 930.00], ["TopMetal1", 1466.34, 930.00], ["TopMetal1", 1556.34, 930.00], ["TopMetal1", 1646.34, 930.00], ["TopMetal1", 1736.34, 930.00], ["TopMetal1", 1826.34, 930.00], ["TopMetal1", 26.34, 1050.00], ["TopMetal1", 116.34, 1050.00], ["TopMetal1", 206.34, 1050.00], ["TopMetal1", 296.34, 1050.00], ["TopMetal1", 386.34, 1050.00], ["TopMetal1", 476.34, 1050.00], ["TopMetal1", 566.34, 1050.00], ["TopMetal1", 656.34, 1050.00], ["TopMetal1", 746.34, 1050.00], ["TopMetal1", 836.34, 1050.00], ["TopMetal1", 926.34, 1050.00], ["TopMetal1", 1016.34, 1050.00], ["TopMetal1", 1106.34, 1050.00], ["TopMetal1", 1196.34, 1050.00], ["TopMetal1", 1286.34, 1050.00], ["TopMetal1", 1376.34, 1050.00], ["TopMetal1", 1466.34, 1050.00], ["TopMetal1", 1556.34, 1050.00], ["TopMetal1", 1646.34, 1050.00], ["TopMetal1", 1736.34, 1050.00], ["TopMetal1", 1826.34, 1050.00], ["TopMetal1", 26.34, 1170.00], ["TopMetal1", 116.34, 1170.00], ["TopMetal1", 206.34, 1170.00], ["TopMetal1", 296.34, 1170.00], ["TopMetal1", 386.34, 1170.00], ["TopMetal1", 476.34, 1170.00], ["TopMetal1", 566.34, 1170.00], ["TopMetal1", 656.34, 1170.00], ["TopMetal1", 746.34, 1170.00], ["TopMetal1", 836.34, 1170.00], ["TopMetal1", 926.34, 1170.00], ["TopMetal1", 1016.34, 1170.00], ["TopMetal1", 1106.34, 1170.00], ["TopMetal1", 1196.34, 1170.00], ["TopMetal1", 1286.34, 1170.00], ["TopMetal1", 1376.34, 1170.00], ["TopMetal1", 1466.34, 1170.00], ["TopMetal1", 1556.34, 1170.00], ["TopMetal1", 1646.34, 1170.00], ["TopMetal1", 1736.34, 1170.00], ["TopMetal1", 1826.34, 1170.00]]
 # power sources end
 
 # AHB transfer types
