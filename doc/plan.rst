@@ -381,7 +381,7 @@ Input hold at the SRAM pins is 0.37 to 1.2 ns at the slow corner. The launching 
 Floorplan
 ---------
 
-The core size follows from the macro area, the logic area and the 53% utilization at start, with a 3:2 outline whose short edges are west and east. The origin is the south-west corner of the core, and the die equals the core.
+The core size follows from the macro area, the logic area and the 53% utilization at start, with a 3:2 outline whose short edges are west and east. The die extends beyond the core by a margin of 3.78 um, rounded up to a whole site in x (3.84 um) and a whole row in y (3.78 um), so that the core stays on the die's site and row grid. The Metal1 rails, the ends of the supply straps, their vias and the SRAM grids reach up to 2.2 um beyond the core, so the margin keeps every shape of the layout and of its abstract inside the outline, and a neighbour can abut the block. Signal pins sit on the die edge. The origin is the south-west corner of the die, and macro positions below are given from the south-west corner of the core.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +404,9 @@ The core size follows from the macro area, the logic area and the 53% utilizatio
    * - core height
      - 1,213.4 um
      - width / 1.5, rounded to 321 rows of 3.78 um
+   * - die
+     - 1,829.3 x 1,221.0 um
+     - core plus 3.84 um west and east and 3.78 um south and north
 
 Every width and position below that depends on the outline is therefore an estimate until the first synthesis. The floorplan script measures the synthesized cell area, sizes the core from it and places every macro relative to the core edges and its neighbours, so the layout follows the outline without edits.
 
@@ -482,7 +485,7 @@ Logic is placed by data flow from west to east. The clk_adc logic (front end, ch
      - none
      - 0
 
-Pins between two fixed pins are spread evenly, each on a routing track. Each receive chain's 20 inputs stay together at the end of the west edge nearer its FFT stack, and the east pins stay between the two-port macros, close to the decoder and the AHB slave.
+Spans are given from the south-west corner of the core, and every pin sits on the die edge, 3.84 um west or east of the core or 3.78 um south of it. Pins between two fixed pins are spread evenly, each on a routing track. Each receive chain's 20 inputs stay together at the end of the west edge nearer its FFT stack, and the east pins stay between the two-port macros, close to the decoder and the AHB slave.
 
 Power
 -----
