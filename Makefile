@@ -17,11 +17,12 @@ SIGNOFF_RECORD ?= --record
 -include flow/backend.mk
 -include flow/views.mk
 
-.PHONY: help test bench mutants early ci signoff own-checks picture
+.PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff own-checks picture
 
 help:
 	@echo "make test      the CI sequence (what .ci/run calls)"
 	@echo "make bench     testbench runs on the RTL through the sign-off tool"
+	@echo "make rxlog-test  rx_log unit testbench (ring wrap, release, drops)"
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
@@ -31,6 +32,16 @@ help:
 # run the testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+# rx_log unit testbench against the model's records
+rxlog-test:
+	python3 tests/test_rxlog.py --out build/rxlog --threads $(THREADS)
+
+# Each copy of the RTL with one wrap fault must fail the unit testbench, so
+# this target passes only when both do.
+rxlog-test-broken:
+	python3 tests/test_rxlog.py --out build/rxlog/broken_wrap_bit --broken wrap-bit --threads $(THREADS)
+	python3 tests/test_rxlog.py --out build/rxlog/broken_index_254 --broken index-254 --threads $(THREADS)
 
 # run the bench and its mutants
 mutants:
@@ -49,12 +60,15 @@ signoff: backend
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views
+own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views
 
-# CI: model self-test, bench with mutants, flow through global placement, early sign-off, floorplan check
+# CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, flow through global
+# placement, early sign-off, floorplan check
 test: ci
 ci:
 	python3 tests/test_model.py
+	$(MAKE) rxlog-test
+	$(MAKE) rxlog-test-broken
 	$(MAKE) mutants
 	$(MAKE) ci-flow
 	$(MAKE) early

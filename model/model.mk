@@ -5,6 +5,7 @@
 # regenerate tests/cases and compare it with the committed files
 vectors:
 	python3 model/gen_vectors.py
+	python3 model/gen_rxlog_wrap.py
 	@changed="$$(git status --porcelain --untracked-files=all -- tests/cases)"; \
 	if [ -n "$$changed" ]; then \
 		echo "vectors: tests/cases differs from the committed files:"; \

@@ -34,6 +34,16 @@ FAULTS = {
                   "payload words wrap from ring word 254 to word 0, so ring word 255 is skipped"),
 }
 
+
+def count_errors(lines):
+    """Error count from the bench's closing summary."""
+    for line in reversed(lines):
+        match = re.search(r"drains, (\d+) errors$", line)
+        if match:
+            return match.group(1)
+    return "an unknown number of"
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", default=os.path.join(ROOT, "build", "rxlog"))
 parser.add_argument("--broken", choices=sorted(FAULTS), help="plant this wrap fault in a copy of the RTL")
@@ -98,13 +108,13 @@ elif arguments.broken:
     # the copy must fail on a check of the bench, not on a crash
     caught = verdicts == ["RXLOG FAIL"] and failures and not errors
     first = failures[0] if failures else "none"
-    tally.item(bool(caught), f"the bench on the copy with fault {arguments.broken}: {len(failures)} failures shown, "
-                             f"first {first}")
+    tally.item(bool(caught), f"the bench fails on the copy with fault {arguments.broken} ({count_errors(lines)} "
+                             f"errors), first {first}")
 else:
     for line in errors:
         tally.item(False, f"simulation reported: {line}")
     if verdicts == ["RXLOG PASS"] and status == 0:
         tally.item(True, "every record, RXLOG_RPTR, RXLOG_WPTR, RX_DROPS, the interrupt and the ring against the model")
     else:
-        tally.item(False, f"the bench failed with {len(failures)} errors shown, see {out}/sim.log")
+        tally.item(False, f"the bench failed with {count_errors(lines)} errors, see {out}/sim.log")
 sys.exit(tally.finish())
