@@ -14,6 +14,8 @@ rx_samples.hex holds ADC samples rather than symbols. Two SF6 control frames wit
 
 The same stream ends with a frame of near ties, built by model/ties.py. At 16 of its 32 data symbols, chain 0 sends the symbol and chain 1 sends a competing symbol, at an amplitude that leaves the two diversity sums within 2 x 10^-4 of the peak sum (a few thousand in about 10^8). Each near tie shares its codeword with a one-bit error in the symbol beside it, and one of the two is a data bit. A tie that falls the other way therefore turns a corrected codeword into a flagged one with a wrong data bit, and the stream word shows it. A rounding step of the dechirp, the transform or the magnitude that differs from the plan changes the frame. The tie levels reach near full scale, and chain 1 has its own carrier phase, so the two bins of a tie have different I and Q. ``python3 model/gen_vectors.py --tune-ties`` finds the chain 1 amplitudes, which gen_vectors.py holds, and the generator refuses to write rx_samples.hex when a tie has drifted apart.
 
+model/gen_rxlog_wrap.py writes tests/cases/rxlog_wrap.hex, the steps of the rx_log unit testbench below, from the model's decoder and its rx_log ring. It refuses to write the file when the case no longer reaches what it is for (three write wraps, straddling records read, the ring full, drops when full and one word short). ``make vectors`` regenerates this file as well.
+
 tests/test_model.py is the model's self-test. It checks the CRC check values, hand-worked Hamming codewords, correction of every one-bit and flagging of every two-bit error, the interleaver and Gray round trip at every SF, the first chirp samples and phases, a slot timer case with rate correction, end-to-end reception at SF6, SF7 and SF8, and every ARQ scenario. With ``--bad-input`` it corrupts the input of every check, and the run must then fail.
 
 Murphi models
@@ -58,6 +60,17 @@ The testbench is tb/mdm_tb.sv (top mdm_tb) with tb/mdm_tb_pkg.sv and tb/mdm_tb_t
 
 The runs are listed in design.json under bench.plusargs, and the sign-off command names each run after its plusargs. There may be at most 12 runs, and together they must take under 40 s, because gate-level simulation and mutants repeat them many times. The workload's FIGURE line becomes the figure bench_transform_cycles, held to the 4,200-cycle limit, and the same run gives the activity for the power and IR analysis.
 
+rx_log unit testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The runs above never take rx_log round its 256 words, because every symbol at the ports lasts thousands of clk_core cycles. tb/mdm_rxlog_tb.sv therefore tests the ring at unit level. It connects mdm_decoder, the rx_log wrapper, mdm_host_if, mdm_core_port and mdm_reset_ctrl as mdm_top does, feeds symbol decisions straight into the decoder (one every 16 clk_core cycles, the spacing of the latency proof), and acts as the host over AHB. Its steps come from tests/cases/rxlog_wrap.hex.
+
+The case has 55 frames at SF6, SF7 and SF8, with a CRC-16 failure and an invalid length among them. The write index passes from word 255 to word 0 three times, each time inside a record, and the host reads and releases all three straddling records. The ring is filled to exactly 256 words three times, once with the 9-bit write pointer wrapped and the release pointer not, and the frame that arrives then is dropped. One more frame is dropped with one word too few. Eight releases are written while the next frame is decoded, and the generator refuses a release whose timing could change the outcome.
+
+The bench checks every stream word, every record word read from RXLOG_RPTR on, RXLOG_RPTR read back after each release (written with bits 31:9 set), RXLOG_WPTR and RX_DROPS after every frame, IRQ_STATUS bits 1, 2 and 4, host_irq with only the log-drop cause enabled, and at the end all 256 rx_log words against the model's ring. It also checks that every decoder write lands in the region that the host has released. You run it with ``make rxlog-test``, which builds it with Verilator and ends with RXLOG PASS or RXLOG FAIL. ``make rxlog-test-broken`` runs it on two copies of the RTL with one wrap fault each and passes only when the bench fails on both.
+
+Note that the bench repeats mdm_top's connections of these units, so the connection of RXLOG_RPTR inside mdm_top is covered only by +test=stream. The bench is not one of the sign-off command's runs, so it does not count towards coverage or mutants.
+
 Converter clock
 ~~~~~~~~~~~~~~~
 
@@ -101,6 +114,9 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - scripts/check_floorplan.py (``check-floorplan``)
      - the flow settings and the placed design against the floorplan and scan targets: utilization at start, outline, macro positions, orientations and halos, pin sides and layers, routing layers, supply layers and pins, every flop on a chain of one tree, chain count
      - hop_table moved 20 um east (``check-floorplan-broken``, in CI)
+   * - tests/test_rxlog.py (``rxlog-test``, in CI)
+     - the rx_log unit testbench: ring wrap, straddling records, releases, drops when full, RXLOG_WPTR, RX_DROPS and the interrupt against the model
+     - the decoder's room check without the wrap bits, and payload words wrapping from word 254 to word 0 (``rxlog-test-broken``, in CI)
    * - scripts/check_latency.py (``check-latency``)
      - the 8-cycle control-frame close, proved unbounded with abc pdr on mdm_decoder and its stream queue, beside the bench assertion in mdm_decoder
      - the frame close delayed by four flops (``check-latency-broken``)
@@ -152,6 +168,7 @@ CI and make signoff
 ``make test``, which CI runs on every landing, performs these steps in order and stops at the first failure:
 
 #. the model self-test (``python3 tests/test_model.py``)
+#. the rx_log unit testbench and its two planted faults (``make rxlog-test`` and ``make rxlog-test-broken``)
 #. ``signoff run signoff/mdm_top.toml --only lock,design,bench,coverage,mutants`` (``make mutants``)
 #. the flow from synthesis through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check (``make ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)

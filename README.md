@@ -58,7 +58,7 @@ The setup path is the second stage of the dechirp multiplier into the SRAM write
 - DRC ran without the kit's density rules, which the sign-off configuration leaves off: the block has filler cells but no metal fill, so fill and density stay with chip assembly. DRC and LVS take the four SRAM masters as the kit's black boxes.
 - Mutants: five survivors remain, 20, 22 and 27 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (run final_pass). doc/verification.rst argues 20, 22, 93 and 104 equivalent at the ports. 27 (core_rst_clk_n stuck at 1) is not equivalent, but no test written from the interface page can tell it apart.
 - An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
-- The bench never wraps the rx_log ring index from 255 to 0. Only the wrap bit of the pointers is exercised.
+- The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (`make rxlog-test`) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it.
 - A host write whose data phase overlaps an asynchronous hresetn can land in its own word with the reset-state data (0). It never lands in another word.
 - The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
 - The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.
@@ -85,6 +85,7 @@ The setup path is the second stage of the dechirp multiplier into the SRAM write
 | `make signoff` | the whole flow from a clean checkout to GDS with the ECO, the whole sign-off run, every own check and the hand-off views |
 | `make gds` | the flow to the final database and GDS in build/mdm_top |
 | `make views` | the hand-off views of the final database (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of both modes, pin table) |
+| `make rxlog-test`, `make rxlog-test-broken` | the rx_log unit testbench, and the same bench on two planted wrap faults |
 | `make checks`, `make checks-broken` | the own checks, and each of them on its planted fault |
 | `make model` | the Murphi models of the ARQ protocol |
 | `make picture` | the two layout pictures of the final database |
@@ -94,6 +95,6 @@ The setup path is the second stage of the dechirp multiplier into the SRAM write
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the testbench with coverage and mutants through the sign-off tool, the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` took 222 minutes from a clean checkout on this machine (run clean_pass), most of it in the flow and in the DRC deck, and runs outside CI.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench with its planted faults, the testbench with coverage and mutants through the sign-off tool, the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` took 222 minutes from a clean checkout on this machine (run clean_pass), most of it in the flow and in the DRC deck, and runs outside CI.
 
 The project needs the tools installed on this machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, KLayout, rumur, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
