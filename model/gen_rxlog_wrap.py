@@ -7,7 +7,8 @@ over AHB. The model's RxLog decides for every frame whether it is logged, and
 where, and gives the records and the final ring contents.
 
 rxlog_wrap.hex is read with $readmemh into a 32-bit memory: the first line is a
-comment, then one 8-digit hex value per line. The first value is the step count.
+comment, then one 8-digit hex value per line. The first value is the step count,
+and the last is END_MARK, which the testbench expects right after the last step.
 
 Frame step:
     S0  {8'h01, sf[7:0], n_sym[15:0]}
@@ -51,6 +52,7 @@ READ_ONLY = 2
 DURING_FRAME = 0x10
 
 RING_WORDS = 256
+END_MARK = 0x00454E44
 
 
 def frame(sf, length, kind="good"):
@@ -194,6 +196,7 @@ def build(scenario, trace=False):
             if any(word is None for word in log.memory):
                 raise RuntimeError("the ring check needs every word written")
             values += [(OP_RING << 24) | RING_WORDS] + list(log.memory)
+    values.append(END_MARK)
     return values, facts, log
 
 

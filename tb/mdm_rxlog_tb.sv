@@ -25,6 +25,8 @@ module mdm_rxlog_tb;
   localparam int OP_DRAIN = 2;
   localparam int OP_RING  = 3;
 
+  localparam logic [31:0] END_MARK = 32'h0045_4E44;
+
   localparam int RELEASE_EACH = 0;
   localparam int RELEASE_LAST = 1;
   localparam int READ_ONLY    = 2;
@@ -591,6 +593,7 @@ module mdm_rxlog_tb;
   end
 
   initial begin
+    int          case_file;
     int          steps;
     int          offset;
     int          op;
@@ -606,16 +609,17 @@ module mdm_rxlog_tb;
     if (!$value$plusargs("gap=%d", symbol_gap)) begin
       symbol_gap = 16;
     end
-    for (int index = 0; index < CASE_WORDS; index++) begin
-      case_words[index] = 32'hxxxx_xxxx;
-    end
-    $readmemh(case_path, case_words);
-    if ($isunknown(case_words[0])) begin
-      $display("rxlog: FAIL cannot read %s", case_path);
-      $display("RXLOG FAIL");
-      $finish;
+    case_file = $fopen(case_path, "r");
+    if (case_file == 0) begin
+      fail($sformatf("cannot open %s", case_path));
+    end else begin
+      $fclose(case_file);
+      $readmemh(case_path, case_words);
     end
     steps = case_words[0];
+    if (steps == 0) begin
+      fail($sformatf("%s holds no steps", case_path));
+    end
     $display("rxlog: %s, %0d steps, a decision every %0d clk_core cycles", case_path, steps, symbol_gap);
 
     // release the resets, hresetn on an hclk edge
@@ -715,6 +719,12 @@ module mdm_rxlog_tb;
         fail($sformatf("step %0d: unknown step 0x%08h at word %0d", step, case_words[offset], offset));
         break;
       end
+    end
+
+    // the case must end right after its last step
+    if (case_words[offset] !== END_MARK) begin
+      fail($sformatf("the steps end at word %0d, where the case holds 0x%08h instead of its end mark", offset,
+                     case_words[offset]));
     end
 
     $display("rxlog: %0d frames (%0d dropped), %0d drains, %0d errors", frames, drops, drains, errors);
