@@ -199,6 +199,10 @@ Each figure below comes from the run named beside it. Runs clean_pass and final_
      - BENCH PASS in every run, under 40 s together
      - clean_pass, final_pass
      - 12 of 12 pass; 30.2 s in clean_pass, 38.7 s in final_pass with two other runs on the machine
+   * - rx_log unit testbench
+     - RXLOG PASS, and RXLOG FAIL on both planted faults
+     - ``make rxlog-test`` and ``make rxlog-test-broken`` from a clean clone of commit b497c38
+     - pass in 15 s, 12 s of it the Verilator build; both faults caught in 27 s, the wrap bits by 826 errors and the payload wrap by 25
    * - coverage
      - 90% of lines and of branches
      - final_pass
