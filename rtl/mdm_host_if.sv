@@ -86,9 +86,11 @@ module mdm_host_if (
     ST_READ_HOLD,
     ST_READ_ISSUE,
     ST_WRITE,
+    ST_WRITE_ISSUE,
     ST_WRITE_HOLD,
     ST_CORE_HOLD,
     ST_CORE_ISSUE,
+    ST_CORE_SEND,
     ST_CORE_WAIT
   } state_t;
 
@@ -105,9 +107,11 @@ module mdm_host_if (
   logic [3:0]  dp_be_q;
   logic        dp_write_q;
   logic        dp_telem_q;
+  logic [31:0] write_data_q;
   logic        write_issue_q;
   logic        read_late_q;
   logic        core_issue_q;
+  logic        core_send_q;
   logic        irq_q;
 
   // host registers
@@ -264,6 +268,9 @@ module mdm_host_if (
         state_next = ST_READ1;
       end
       ST_WRITE: begin
+        state_next = ST_WRITE_ISSUE;
+      end
+      ST_WRITE_ISSUE: begin
         state_next = ST_READY;
       end
       ST_WRITE_HOLD: begin
@@ -279,6 +286,13 @@ module mdm_host_if (
         end
       end
       ST_CORE_ISSUE: begin
+        if (dp_write_q) begin
+          state_next = ST_CORE_SEND;
+        end else begin
+          state_next = ST_CORE_WAIT;
+        end
+      end
+      ST_CORE_SEND: begin
         state_next = ST_CORE_WAIT;
       end
       ST_CORE_WAIT: begin
@@ -326,19 +340,38 @@ module mdm_host_if (
 
   assign dp_index = dp_addr_q[5:2];
 
-  // Issue SRAM and core accesses from flops on the clocked reset, so that an
-  // asynchronous hresetn cannot start one with a half-cleared address.
+  // issue reads on the clocked reset
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
-      port_ready_q  <= 1'b0;
-      write_issue_q <= 1'b0;
-      read_late_q   <= 1'b0;
-      core_issue_q  <= 1'b0;
+      port_ready_q <= 1'b0;
+      read_late_q  <= 1'b0;
     end else begin
-      port_ready_q  <= (state_next == ST_READY) | (state_next == ST_REG_WRITE) | (state_next == ST_ERROR2);
-      write_issue_q <= (state_next == ST_WRITE);
-      read_late_q   <= (state_next == ST_READ_ISSUE);
+      port_ready_q <= (state_next == ST_READY) | (state_next == ST_REG_WRITE) | (state_next == ST_ERROR2);
+      read_late_q  <= (state_next == ST_READ_ISSUE);
+    end
+  end
+
+  // take write data in the first data phase cycle
+  always_ff @(posedge clk) begin
+    if (state_q == ST_WRITE) begin
+      write_data_q <= hwdata;
+    end
+  end
+
+  // The master may drive hwdata to its reset value as soon as hresetn falls.
+  // Writes and write requests are therefore issued one edge after their data
+  // is taken, from flops that hresetn clears at once, so a write goes ahead
+  // only if hresetn stayed high up to the issuing edge. The SRAM enable flops
+  // and the request toggle keep their clocked resets.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_issue_q <= 1'b0;
+      core_issue_q  <= 1'b0;
+      core_send_q   <= 1'b0;
+    end else begin
+      write_issue_q <= (state_next == ST_WRITE_ISSUE);
       core_issue_q  <= (state_next == ST_CORE_ISSUE);
+      core_send_q   <= (state_next == ST_CORE_SEND);
     end
   end
 
@@ -346,7 +379,7 @@ module mdm_host_if (
   assign telem_a_en    = write_issue_q | (read_late_q & dp_telem_q) | (read_now & in_telem);
   assign telem_a_we    = write_issue_q;
   assign telem_a_addr  = (write_issue_q | read_late_q) ? dp_addr_q[10:2] : haddr[10:2];
-  assign telem_a_wdata = hwdata;
+  assign telem_a_wdata = write_data_q;
   assign telem_a_bm    = {{8{dp_be_q[3]}}, {8{dp_be_q[2]}}, {8{dp_be_q[1]}}, {8{dp_be_q[0]}}};
 
   // drive rx_log port A
@@ -363,7 +396,7 @@ module mdm_host_if (
   always_ff @(posedge clk or negedge xrst_n) begin
     if (!xrst_n) begin
       hreq_toggle <= 1'b0;
-    end else if (core_issue_q) begin
+    end else if (core_send_q | (core_issue_q & ~dp_write_q)) begin
       hreq_toggle <= ~hreq_toggle;
     end
   end
