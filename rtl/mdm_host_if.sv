@@ -286,24 +286,34 @@ module mdm_host_if (
         end
       end
       ST_CORE_ISSUE: begin
-        if (dp_write_q) begin
+        if (!core_up) begin
+          state_next = ST_ERROR1;
+        end else if (dp_write_q) begin
           state_next = ST_CORE_SEND;
         end else begin
           state_next = ST_CORE_WAIT;
         end
       end
       ST_CORE_SEND: begin
-        state_next = ST_CORE_WAIT;
-      end
-      ST_CORE_WAIT: begin
         if (!core_up) begin
           state_next = ST_ERROR1;
-        end else if (core_done) begin
+        end else begin
+          state_next = ST_CORE_WAIT;
+        end
+      end
+      // Take an acknowledge ahead of a core reset. A table write is
+      // acknowledged at the edge that commits it, and the crossing keeps the
+      // toggles until the second clk_core edge after rst_core_n falls, so the
+      // first hclk edge after the fall still sees a committed write.
+      ST_CORE_WAIT: begin
+        if (core_done) begin
           if (hack_error) begin
             state_next = ST_ERROR1;
           end else begin
             state_next = ST_READY;
           end
+        end else if (!core_up) begin
+          state_next = ST_ERROR1;
         end
       end
       default: begin

@@ -248,15 +248,23 @@ module mdm_scheduler (
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
-      sched_read   <= 1'b0;
-      host_pending <= 1'b0;
+      sched_read <= 1'b0;
     end else begin
       sched_read <= (state == DIVIDE) & (divide_count == 4'd15);
-      if (tbl_req) begin
-        host_pending <= 1'b1;
-      end else if (host_issue) begin
-        host_pending <= 1'b0;
-      end
+    end
+  end
+
+  // Drop a waiting host access as soon as rst_core_n falls. A write then
+  // reaches the table only if it was issued before the fall, which is also
+  // when its acknowledge leaves, so the host never sees ERROR for a write
+  // that landed or OKAY for one that did not.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_pending <= 1'b0;
+    end else if (tbl_req) begin
+      host_pending <= 1'b1;
+    end else if (host_issue) begin
+      host_pending <= 1'b0;
     end
   end
 
@@ -278,16 +286,16 @@ module mdm_scheduler (
     hop_rdata_q  <= hop_a_rdata;
   end
 
-  // acknowledge the host access
+  // acknowledge a write as it is issued and a read with its data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_delay <= '0;
     end else begin
-      host_delay <= {host_delay[1:0], host_issue};
+      host_delay <= {host_delay[1:0], host_issue & ~tbl_we};
     end
   end
 
-  assign tbl_ack   = host_delay[2];
+  assign tbl_ack   = tbl_we ? host_issue : host_delay[2];
   assign tbl_rdata = tbl_sel ? {16'd0, hop_rdata_q} : slot_rdata_q;
 
   // run the slot timer on clk_adc
