@@ -153,9 +153,11 @@ AHB-Lite slave
 
 The slave accepts 8, 16 and 32-bit transfers to the SRAM regions and 32-bit transfers to the registers. A transfer of another size, to a register with a narrower size, to an unused address, or a write to a read-only region, gets a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY response. The slave never splits or retries.
 
-Accesses to hclk-side resources (telemetry_buf, rx_log and the host registers) complete with at most two wait states. Accesses to core-side resources (slot_table, hop_table and the core registers) are passed to clk_core as a request toggle and complete when the core returns its acknowledge toggle, so they take a few more wait states (about 6 hclk cycles when the core is idle). The slave holds hreadyout low until the acknowledge arrives and never loses a request while the core is busy.
+Accesses to hclk-side resources (telemetry_buf, rx_log and the host registers) complete with at most two wait states. A telemetry_buf write takes exactly two. The slave takes hwdata at the first hclk edge of the data phase and writes the word at the edge that ends it. Accesses to core-side resources (slot_table, hop_table and the core registers) are passed to clk_core as a request toggle and complete when the core returns its acknowledge toggle, so they take a few more wait states (about 6 hclk cycles when the core is idle). The slave holds hreadyout low until the acknowledge arrives and never loses a request while the core is busy.
 
 A core-side access while clk_core is in reset, or before the core has reported its release, gets an ERROR response and has no effect.
+
+The response to a core-side access tells you whether it took effect. OKAY means that it did, and ERROR means that it had none. A slot_table or hop_table write takes effect at the clk_core edge at which it is issued to the table, and its acknowledge leaves at that same edge. When rst_core_n falls, a table write issued at an earlier edge is kept and answered OKAY, and any other is dropped and answered ERROR. rst_core_n clears every core register and descriptor, so only the two tables keep the effect of an access through a core reset.
 
 After hresetn is released, the slave accepts the address phase in the first hclk cycle. It may add wait states to that first transfer while its clocked reset ends, but the transfer completes with correct data.
 
@@ -337,6 +339,10 @@ Where requests meet
      - ignored
    * - AHB access to a core-side resource while clk_core is in reset
      - ERROR, no effect
+   * - slot_table or hop_table write and the fall of rst_core_n
+     - the write lands and is answered OKAY if it was issued to the table at a clk_core edge before the fall; otherwise, also when it waits behind a scheduler read in the cycle of the fall, it is dropped and answered ERROR
+   * - telemetry_buf, slot_table or hop_table write and hresetn asserted in its data phase
+     - the write is issued at the second hclk edge of the data phase, from data taken at the first. If hresetn falls before the second edge, the word keeps its old value. If it falls later, a telemetry_buf write lands, and a table write lands if the core takes the request, which it does at the next clk_core edge unless it is still busy with an access that an earlier hresetn cut. No other word changes
    * - host write to slot_table or hop_table in the cycle that the scheduler reads the same word
      - the scheduler read takes the cycle and returns the old word; the host write follows in the next free cycle
    * - host write to telemetry_buf port A and encoder read on port B of the same word in one cycle
@@ -361,8 +367,8 @@ A reset of one domain alone returns that domain to its reset state and leaves th
    * - Reset
      - What happens
    * - rst_core_n alone
-     - every core unit returns to reset; cf_valid goes low; the transmit and sample FIFOs are emptied; tx_en and the DAC go idle; core-side AHB accesses get ERROR until STATUS.core_up is high again; host registers keep their values; all descriptors and queued reports are lost, so the host must treat every posted frame as released
+     - every core unit returns to reset; cf_valid goes low; the transmit and sample FIFOs are emptied; tx_en and the DAC go idle; core-side AHB accesses get ERROR until STATUS.core_up is high again, and a table write in progress lands, answered OKAY, only if it reached the table before the fall; host registers keep their values; all descriptors and queued reports are lost, so the host must treat every posted frame as released
    * - hresetn alone
-     - every host register returns to its reset value, and a transfer in progress is abandoned; a request already passed to the core is either completed or not at all, and never writes a word other than its own; the core keeps running
+     - every host register returns to its reset value, and a transfer in progress is abandoned; a request already passed to the core is either completed or not at all, and never writes a word other than its own; a write cut in its data phase leaves its word either old or new; the core keeps running
    * - rst_adc_n alone
      - the front end, chirp generator, slot timer and window guard return to reset (tx_en low, hop_load low, slot count restarts at 0); the core empties both FIFOs, expires every pending descriptor through the normal release path (cause expired), and restarts the scheduler from slot 0

@@ -259,7 +259,7 @@ A reset of one domain alone returns that domain to its reset state and leaves th
 
 Each crossing is reset as a unit. The clk_core to clk_adc crossing (xa) takes the OR of both resets (rst_core_n AND rst_adc_n), and a reset synchronizer brings it into each of the two clocks. The clk_core to hclk crossing (xh) takes the OR of rst_core_n and hresetn, clocked into clk_core, and the hclk half follows the core half one hclk edge later. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
 
-The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers and the flops that feed the host-to-core request. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing, and the request toggle cannot change before its held fields. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states.
+The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. The flops that decide whether a write goes ahead see the reset at once. The AHB slave takes hwdata at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, and the scheduler drops a waiting table access as soon as rst_core_n falls. A write therefore never carries data that the master drove while in reset, the request toggle never changes before its held fields, and a table write is acknowledged at the clk_core edge that commits it. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states.
 
 In test_mode every domain and crossing reset is taken from the pins instead of a synchronizer output. A 0 shifted through a synchronizer stage therefore never clears a domain. You must hold rst_core_n, hresetn and rst_adc_n high during shift.
 
