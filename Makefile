@@ -49,7 +49,7 @@ signoff: backend
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views
+own-checks: checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views views-broken
 
 # CI: model self-test, bench with mutants, flow through global placement, early sign-off, floorplan check
 test: ci

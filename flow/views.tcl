@@ -118,7 +118,7 @@ if {$spef ne ""} {
     read_spef $spef
 }
 
-# functional constraints with the tree built
+# constraints of the mode with the tree built
 # The SDC's driving cells are left out. write_timing_model would count the
 # driver of each clock port into every arc, and the chip times its own
 # drivers into these pins.
@@ -137,6 +137,20 @@ if {$failed} {
     exit 1
 }
 set_propagated_clock [all_clocks]
+
+# leave scan_en free in mode shift
+# The chip times its scan enable tree into the block, so scan_en needs setup
+# and hold arcs against clk_scan, which the case analysis of mode shift would
+# remove. test_mode keeps its case analysis, so clk_scan still clocks every
+# register.
+set mode $::env(VIEW_MODE)
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    puts "scan_en left free"
+} elseif {$mode ne "func"} {
+    puts "ERROR: VIEW_MODE is $mode, func or shift expected"
+    exit 1
+}
 
 # estimate or check the wires
 if {$spef eq ""} {
@@ -181,5 +195,10 @@ if {$spef eq ""} {
 }
 
 # timing model
-write_timing_model -library_name mdm_top_[dict get $corner_names $corner] -cell_name mdm_top $output
+# The functional models keep the library names of the first hand-off.
+set library mdm_top_[dict get $corner_names $corner]
+if {$mode eq "shift"} {
+    set library mdm_top_shift_[dict get $corner_names $corner]
+}
+write_timing_model -library_name $library -cell_name mdm_top $output
 finish $output
