@@ -120,8 +120,8 @@ The sign-off command does not cover the checks below, so the project writes its 
      - the area of the hold buffers that repair_timing inserted (hold<N>), split by the plan's rule into SRAM pin, scan shift and domain pair, summing to a separate count of the total, against 8% of the standard-cell area
      - a clock-tree buffer renamed as a hold buffer (``hold-split-broken``)
    * - flow/views_check.py (``views``)
-     - every hand-off view is present and not empty, and the LEF, the Liberty models and the pin table list the netlist's ports with their directions
-     - a LEF with one pin removed (run by hand)
+     - every hand-off view is present and not empty, the LEF, the Liberty models and the pin table list the netlist's ports with their directions, every LEF shape lies inside the outline with each signal pin on its edge, the shift models have the scan arcs, and the generated constraints give every port and endpoint the slack of the project's constraints within 1 ps in both modes at every corner
+     - one LEF pin shape moved 0.5 um beyond the outline and one AHB budget of the generated func constraints raised by 0.1 ns (``views-broken``)
 
 Sign-off
 --------

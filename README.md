@@ -84,7 +84,7 @@ The setup path is the second stage of the dechirp multiplier into the SRAM write
 | `make test` | the CI sequence (what `.ci/run` calls) |
 | `make signoff` | the whole flow from a clean checkout to GDS with the ECO, the whole sign-off run, every own check and the hand-off views |
 | `make gds` | the flow to the final database and GDS in build/mdm_top |
-| `make views` | the hand-off views of the final database (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of both modes, pin table) |
+| `make views` | the hand-off views of the final database (GDS, LEF, Liberty of both modes per corner, netlist, SPEF per corner, SDC of both modes per corner without the sign-off helper, pin table) and their check |
 | `make checks`, `make checks-broken` | the own checks, and each of them on its planted fault |
 | `make model` | the Murphi models of the ARQ protocol |
 | `make picture` | the two layout pictures of the final database |
