@@ -102,9 +102,10 @@ def lef_macro(path):
 
     def statement():
         nonlocal position
-        if ";" not in words[position:]:
-            raise ValueError(f"no ; after {' '.join(words[position:position + 3])}")
-        end = words.index(";", position)
+        try:
+            end = words.index(";", position)
+        except ValueError:
+            raise ValueError(f"no ; after {' '.join(words[position:position + 3])}") from None
         found = words[position:end]
         position = end + 1
         return found
@@ -192,6 +193,8 @@ def lef_macro(path):
         raise ValueError("no SIZE")
     if not shapes:
         raise ValueError("no pin or obstruction shapes")
+    # The shapes are given from the placement point, and ORIGIN places the
+    # lower-left corner of the SIZE box at minus ORIGIN from it.
     outline = (-origin[0], -origin[1], size[0] - origin[0], size[1] - origin[1])
     return {"units": units, "outline": outline, "foreign": foreign, "shapes": shapes, "uses": uses}
 
