@@ -60,7 +60,7 @@ signoff: backend
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views
+own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views views-broken
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, flow through global
 # placement, early sign-off, floorplan check
