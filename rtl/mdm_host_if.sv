@@ -303,7 +303,7 @@ module mdm_host_if (
       end
       // Take an acknowledge ahead of a core reset. A table write is
       // acknowledged at the edge that commits it, and the crossing keeps the
-      // toggles until the second clk_core edge after rst_core_n falls, so the
+      // toggles until the third clk_core edge after rst_core_n falls, so the
       // first hclk edge after the fall still sees a committed write.
       ST_CORE_WAIT: begin
         if (core_done) begin

@@ -31,6 +31,7 @@ module mdm_reset_ctrl (
   logic xa_pins_n;
   logic xh_pins_n;
   logic xh_core_clocked_n;
+  logic xh_core_late_q;
   logic xh_host_q;
   logic core_ready_q;
   logic adc_ready_q;
@@ -101,14 +102,23 @@ module mdm_reset_ctrl (
     .q     (xh_core_clocked_n)
   );
 
+  // Hold the core half one more clk_core edge. core_up_host falls at once
+  // with rst_core_n, but the slave may sample it an hclk edge late when the
+  // fall comes just before that edge. The acknowledge toggle must not return
+  // to 0 before the slave has seen the core go down, or a waiting access
+  // would read the reset as an acknowledge and end with OKAY.
+  always_ff @(posedge core_clk) begin
+    xh_core_late_q <= xh_core_clocked_n;
+  end
+
   // Follow the core half one hclk edge later. The core half then clears its
   // copy of the request toggle before the host toggle can return to 0, and
   // leaves reset before the host may raise it again.
   always_ff @(posedge host_clk) begin
-    xh_host_q <= xh_core_clocked_n;
+    xh_host_q <= xh_core_late_q;
   end
 
-  assign xh_core_rst_n = test_mode ? xh_pins_n : xh_core_clocked_n;
+  assign xh_core_rst_n = test_mode ? xh_pins_n : xh_core_late_q;
   assign xh_host_rst_n = test_mode ? xh_pins_n : xh_host_q;
 
   // report each side of the converter crossing
