@@ -16,6 +16,7 @@ SIGNOFF_RECORD ?= --record
 -include scripts/checks.mk
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/density.mk
 
 .PHONY: help test bench mutants early ci signoff own-checks picture
 
@@ -27,6 +28,7 @@ help:
 	@echo "make ci-flow   the flow through global placement with its checks"
 	@echo "make signoff   the whole flow to GDS and the whole sign-off run"
 	@echo "make views     the hand-off views of the final database"
+	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
 # run the testbench on the RTL
 bench:
