@@ -257,7 +257,7 @@ hresetn has no synchronizer because the AHB master already releases it on an hcl
 
 A reset of one domain alone returns that domain to its reset state and leaves the others running. The interface page lists what you see at the ports in each case.
 
-Each crossing is reset as a unit. The clk_core to clk_adc crossing (xa) takes the OR of both resets (rst_core_n AND rst_adc_n), and a reset synchronizer brings it into each of the two clocks. The clk_core to hclk crossing (xh) takes the OR of rst_core_n and hresetn, clocked into clk_core, and the hclk half follows the core half one hclk edge later. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
+Each crossing is reset as a unit. The clk_core to clk_adc crossing (xa) takes the OR of both resets (rst_core_n AND rst_adc_n), and a reset synchronizer brings it into each of the two clocks. The clk_core to hclk crossing (xh) takes the OR of rst_core_n and hresetn, clocked into clk_core through three flops, and the hclk half follows the core half one hclk edge later. The third flop keeps the acknowledge toggle until the AHB slave has seen core_up fall, which it does at the first or, for a fall just before an hclk edge, the second hclk edge after rst_core_n falls, so a waiting access never takes the toggle's reset for an acknowledge. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
 
 The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. The flops that decide whether a write goes ahead see the reset at once. The AHB slave takes hwdata at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, and the scheduler drops a waiting table access as soon as rst_core_n falls. A write therefore never carries data that the master drove while in reset, the request toggle never changes before its held fields, and a table write is acknowledged at the clk_core edge that commits it. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states.
 
