@@ -149,6 +149,10 @@ module mdm_tb;
   logic        s_hop_load;
   logic [7:0]  s_hop_word;
   logic        s_rst_adc_n;
+  int          core_edges;
+  bit          hclk_rise_odd;
+  int          adc_edge_core_edges;
+  int          s_adc_edge_core_edges;
 
   initial begin
     clk_core = 1'b0;
@@ -171,8 +175,11 @@ module mdm_tb;
         s_host_irq = host_irq;
         s_hresetn = hresetn;
       end
+      core_edges++;
       clk_core = 1'b1;
       hclk = !hclk;
+      if (hclk)
+        hclk_rise_odd = core_edges[0];
       #(core_half_ns);
       clk_core = 1'b0;
     end
@@ -203,6 +210,8 @@ module mdm_tb;
       s_hop_load = hop_load;
       s_hop_word = hop_word;
       s_rst_adc_n = rst_adc_n;
+      s_adc_edge_core_edges = adc_edge_core_edges;
+      adc_edge_core_edges = core_edges;
       clk_adc = 1'b1;
       #(adc_high_ns);
       clk_adc = 1'b0;
@@ -440,6 +449,12 @@ module mdm_tb;
     end
   end
 
+  // Clear hwdata and htrans as soon as hresetn falls, as a master in reset does.
+  always @(negedge hresetn) begin
+    hwdata = 32'h0;
+    htrans = 2'b00;
+  end
+
   task automatic ahb_single(input logic [13:0] addr, input bit write, input logic [2:0] size,
                             input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
     ahb_clear();
@@ -504,6 +519,7 @@ module mdm_tb;
   bit          length_check;
   bit          guard_check;
   int          length_skip;
+  int          hop_core_edge;
   event        slot_started;
 
   function automatic int kind_of_index(int index);
@@ -518,6 +534,7 @@ module mdm_tb;
       slot_length_seen = adc_cycle - slot_start_cycle;
       slot_start_cycle = adc_cycle;
       slot_starts++;
+      hop_core_edge = s_adc_edge_core_edges;
       slot_number = slot_number < 0 ? 0 : (slot_number + 1) & 16'hFFFF;
       if (hop_identify) begin
         slot_index = -1;
@@ -1422,6 +1439,7 @@ module mdm_tb;
 
   initial begin
     error_count = 0;
+    core_edges = 0;
     monitors_on = 1'b0;
     adc_cycle = 0;
     slot_start_cycle = 0;

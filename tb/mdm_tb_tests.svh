@@ -978,6 +978,209 @@
     start_schedule(6, traffic_slot_len, kinds, opens, closes, hops, 1'b1, 1'b1);
   endtask
 
+
+  // Pulse rst_core_n and wait for the slot start of the restarted scheduler.
+  // With parity 0 or 1 the pulse is repeated until hop_load comes on a
+  // clk_core edge of that parity.
+  task automatic core_reset_and_slot(input int parity, output int anchor);
+    int tries;
+    tries = 0;
+    do begin
+      wait_core(2);
+      #3.1;
+      rst_core_n = 1'b0;
+      wait_core(6);
+      #1.7;
+      rst_core_n = 1'b1;
+      wait_slot();
+      anchor = hop_core_edge;
+      tries++;
+    end while (parity >= 0 && anchor[0] != parity[0] && tries < 8);
+    if (parity >= 0 && anchor[0] != parity[0])
+      fail("hop_load never came on a clk_core edge of the wanted parity");
+  endtask
+
+  // Issue one table access with its address phase taken at clk_core edge
+  // issue, which must be an hclk edge, and return its response.
+  task automatic table_access_at(input int issue, input logic [13:0] addr, input bit write, input logic [31:0] value,
+                                 input int reset_edge, output bit error, output int waits,
+                                 output logic [31:0] rdata);
+    fork
+      begin
+        while (core_edges < issue - 2)
+          @(posedge clk_core);
+        #0.5;
+        ahb_clear();
+        ahb_queue(addr, write, 3'b010, value);
+        ahb_run(1'b1);
+      end
+      begin
+        if (reset_edge > 0) begin
+          while (core_edges < reset_edge)
+            @(posedge clk_core);
+          #3.1;
+          rst_core_n = 1'b0;
+        end
+      end
+    join
+    error = xfer_error[0];
+    waits = xfer_waits[0];
+    rdata = xfer_rdata[0];
+  endtask
+
+  // Drop rst_core_n at each clk_core edge from 3 before the address phase of
+  // a slot_table or hop_table write to 4 after its response, once with the
+  // write alone and once with it queued behind the scheduler's table read.
+  // OKAY must mean that the word took the new value and ERROR that it kept
+  // the old one. The scoreboard follows the response, and the neighbours and
+  // the words that the scheduler reads must not change.
+  task automatic core_reset_around_writes();
+    logic [31:0] model_slot[11];
+    logic [31:0] model_hop[11];
+    logic [31:0] words[$];
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    int          plain_waits;
+    int          queue_offset;
+    int          anchor;
+    int          issue;
+    int          hclk_parity;
+    int          serial;
+    int          took;
+    int          refused;
+
+    length_check = 1'b0;
+    hclk_parity = hclk_rise_odd;
+
+    // known words around index 9 of both tables
+    ahb_clear();
+    for (int j = 8; j <= 10; j++) begin
+      ahb_queue(ADDR_SLOT_TABLE + 14'(j * 4), 1'b1, 3'b010, 32'h0C0C_0000 + j);
+      ahb_queue(ADDR_HOP_TABLE + 14'(j * 4), 1'b1, 3'b010, 32'h0000_6600 + j);
+    end
+    ahb_run();
+    foreach (xfer_error[n])
+      check(!xfer_error[n], "table write before the core reset sweep answered ERROR");
+    read_words(ADDR_SLOT_TABLE, 0, 1, words);
+    model_slot[0] = words[0];
+    read_words(ADDR_HOP_TABLE, 0, 1, words);
+    model_hop[0] = words[0];
+    for (int j = 8; j <= 10; j++) begin
+      model_slot[j] = 32'h0C0C_0000 + j;
+      model_hop[j] = 32'h0000_6600 + j;
+    end
+
+    // wait states of a table read well after the scheduler's read
+    core_reset_and_slot(-1, anchor);
+    issue = anchor + 40;
+    if (issue[0] != hclk_parity[0])
+      issue++;
+    table_access_at(issue, ADDR_SLOT_TABLE + 14'd36, 1'b0, 32'h0, 0, error, plain_waits, rdata);
+    check(!error, "slot_table read after the core reset answered ERROR");
+
+    // find the issue edge, counted from hop_load, at which a table read waits
+    // for the read that prepares the next slot
+    queue_offset = -1;
+    for (int offset = 6; offset <= 30 && queue_offset < 0; offset++) begin
+      core_reset_and_slot((offset + hclk_parity) % 2 == 0 ? 0 : 1, anchor);
+      table_access_at(anchor + offset, ADDR_SLOT_TABLE + 14'd36, 1'b0, 32'h0, 0, error, waits, rdata);
+      check(!error, "slot_table read after hop_load answered ERROR");
+      if (waits > plain_waits)
+        queue_offset = offset;
+    end
+    if (queue_offset < 0)
+      fail("no slot_table read issued 6 to 30 clk_core cycles after hop_load waited for the scheduler");
+    else
+      note($sformatf("a table access issued %0d clk_core cycles after hop_load waits for the scheduler's read",
+                     queue_offset));
+
+    serial = 0;
+    took = 0;
+    refused = 0;
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int queued = 0; queued < 2; queued++) begin
+        if (queued && queue_offset < 0)
+          continue;
+        for (int offset = -3; offset <= 2 * (plain_waits + 1) + 4; offset++) begin
+          logic [13:0] base;
+          logic [31:0] old_word;
+          int          reset_edge;
+          string       what;
+
+          // new value for the word at index 9
+          serial++;
+          base = table_index == 0 ? ADDR_SLOT_TABLE : ADDR_HOP_TABLE;
+          value = table_index == 0 ? 32'h5A00_0000 + 32'(serial) : 32'h0000_A500 + 32'(serial);
+          old_word = table_index == 0 ? model_slot[9] : model_hop[9];
+          what = $sformatf("%s write with rst_core_n %0d cycles after its address phase", table_index == 0 ?
+                           "slot_table" : "hop_table", offset);
+          if (queued)
+            what = {what, " and queued behind the scheduler"};
+
+          // issue at the queueing edge or 40 edges after hop_load
+          if (queued) begin
+            core_reset_and_slot((queue_offset + hclk_parity) % 2 == 0 ? 0 : 1, anchor);
+            issue = anchor + queue_offset;
+          end else begin
+            core_reset_and_slot(-1, anchor);
+            issue = anchor + 40;
+            if (issue[0] != hclk_parity[0])
+              issue++;
+          end
+          reset_edge = issue + offset;
+          table_access_at(issue, base + 14'd36, 1'b1, value, reset_edge, error, waits, rdata);
+
+          // The access that is answered before the reset shows whether it queued.
+          if (queued && !error && offset > 2 * (waits + 1))
+            check(waits == plain_waits + 1,
+                  $sformatf("write issued %0d cycles after hop_load took %0d wait states, it did not queue behind the scheduler",
+                            queue_offset, waits));
+
+          // follow the response
+          if (error) begin
+            refused++;
+          end else begin
+            took++;
+            if (table_index == 0)
+              model_slot[9] = value;
+            else
+              model_hop[9] = value;
+          end
+
+          // release, wait for the core and read back
+          wait_core(6);
+          @(posedge hclk);
+          #0.5;
+          rst_core_n = 1'b1;
+          wait_status_up();
+          read_words(base, 8, 3, words);
+          begin
+            logic [31:0] expected[$];
+            expected = table_index == 0 ? '{model_slot[8], model_slot[9], model_slot[10]} :
+                                          '{model_hop[8], model_hop[9], model_hop[10]};
+            if (words[1] != expected[1])
+              fail($sformatf("%s answered %s, but word 9 reads 0x%08h (old 0x%08h, new 0x%08h)", what,
+                             error ? "ERROR" : "OKAY", words[1], old_word, value));
+            if (words[0] != expected[0] || words[2] != expected[2])
+              fail($sformatf("%s: words 8 and 10 read 0x%08h 0x%08h", what, words[0], words[2]));
+            if (table_index == 0)
+              model_slot[9] = words[1];
+            else
+              model_hop[9] = words[1];
+          end
+          read_words(base, 0, 1, words);
+          check(words[0] == (table_index == 0 ? model_slot[0] : model_hop[0]),
+                $sformatf("%s: word 0 changed to 0x%08h", what, words[0]));
+        end
+      end
+    end
+    note($sformatf("%0d table writes around a core reset: %0d answered OKAY, %0d ERROR", serial, took, refused));
+    length_skip = 3;
+    length_check = 1'b1;
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     logic [31:0] rdata;
@@ -1040,17 +1243,111 @@
     wait_hclk(2000);
     expect_read(REG_ARQ_STATUS, 32'h0, 32'hFFFF_FFFF, "ARQ_STATUS a while after the core reset");
 
+    note("rst_core_n around slot_table and hop_table writes");
+    core_reset_around_writes();
+
+    // Stop the schedule in a last core reset and start it after the post, so
+    // the first slot sends the new frame.
     note("traffic after the core reset");
+    wait_core(2);
+    #3.1;
+    rst_core_n = 1'b0;
+    reg_write(REG_CTRL, 32'h0000_0003);
+    wait_core(6);
+    @(posedge hclk);
+    #0.5;
+    rst_core_n = 1'b1;
+    wait_status_up();
     stream_frames.delete();
     stream_count = 0;
     post_ok(32, 1, 8'h73, 100);
     tx_expect.push_back(traffic_tx[2]);
+    length_skip = 2;
+    reg_write(REG_CTRL, 32'h0000_0007);
     wait_slot_index(0);
     @(tx_frame_done);
     wait_macroticks(4);
     reg_read(REG_ARQ_STATUS, value);
     check(value[6:0] == 7'd1, $sformatf("ARQ_STATUS 0x%08h, expected only the new post", value));
     expect_read(REG_TX_STATS, 32'h0000_0001, 32'hFFFF_FFFF, "TX_STATS after the core reset");
+  endtask
+
+
+  // Read count words from index first on.
+  task automatic read_words(input logic [13:0] base, input int first, input int count,
+                            ref logic [31:0] words[$]);
+    ahb_clear();
+    for (int n = 0; n < count; n++)
+      ahb_queue(base + 14'((first + n) * 4), 1'b0, 3'b010, 32'h0);
+    ahb_run();
+    words = xfer_rdata;
+    foreach (xfer_error[n])
+      if (xfer_error[n])
+        fail($sformatf("read of 0x%04h answered ERROR", base + 14'((first + n) * 4)));
+  endtask
+
+  // Assert hresetn between clk_core edges in each cycle of the data phase of
+  // a write, while the master clears hwdata. After the release the word
+  // holds its old or its new value, and both neighbours are unchanged.
+  task automatic host_reset_in_data_phase(input string name, input logic [13:0] base, input int index,
+                                          input logic [31:0] mask, input logic [31:0] pattern);
+    logic [31:0] old_words[$];
+    logic [31:0] new_words[$];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit          error;
+    int          cycles;
+    int          landed;
+
+    // give the word and its neighbours distinct values
+    ahb_clear();
+    for (int j = -1; j <= 1; j++)
+      ahb_queue(base + 14'((index + j) * 4), 1'b1, 3'b010, (pattern + 32'h0011_0011 * (j + 2)) & mask);
+    ahb_run();
+
+    // time an undisturbed write
+    ahb_single(base + 14'(index * 4), 1'b1, 3'b010, pattern & mask, rdata, error);
+    check(!error, $sformatf("%s write answered ERROR", name));
+    cycles = 2 * (xfer_waits[0] + 1);
+
+    landed = 0;
+    for (int offset = 0; offset < cycles; offset++) begin
+      read_words(base, index - 1, 3, old_words);
+      value = (pattern ^ (32'h0102_0304 * (offset + 1))) & mask;
+      if (value == old_words[1] || value == 0)
+        value = (value + 32'h0001_0001) & mask;
+
+      // address phase taken at the next hclk edge, hresetn 3.1 ns after a later clk_core edge
+      @(posedge hclk);
+      #0.5;
+      ahb_clear();
+      ahb_queue(base + 14'(index * 4), 1'b1, 3'b010, value);
+      fork
+        ahb_run(1'b1);
+        begin
+          #(2.0 * period_ns - 0.5 + offset * period_ns + 3.1);
+          hresetn = 1'b0;
+        end
+      join
+      check(ahb_aborted, $sformatf("%s write finished with hresetn low %0d clk_core cycles into its data phase", name,
+                                   offset));
+      wait_hclk(3);
+      #0.5;
+      hresetn = 1'b1;
+      ahb_first_after_reset = 1'b1;
+      wait_status_up();
+
+      read_words(base, index - 1, 3, new_words);
+      if (new_words[1] == value)
+        landed++;
+      else if (new_words[1] != old_words[1])
+        fail($sformatf("%s word %0d reads 0x%08h after hresetn %0d clk_core cycles into the data phase, old 0x%08h, new 0x%08h",
+                       name, index, new_words[1], offset, old_words[1], value));
+      check(new_words[0] == old_words[0] && new_words[2] == old_words[2],
+            $sformatf("%s words %0d and %0d changed from 0x%08h 0x%08h to 0x%08h 0x%08h after hresetn %0d cycles into the data phase",
+                      name, index - 1, index + 1, old_words[0], old_words[2], new_words[0], new_words[2], offset));
+    end
+    note($sformatf("%s: hresetn in each of %0d data phase cycles, the write landed in %0d", name, cycles, landed));
   endtask
 
   task automatic test_reset_host();
@@ -1156,6 +1453,12 @@
     check(value == previous[1] || value == 32'h000A_5A5A, $sformatf("slot_table word 5 became 0x%08h", value));
     reg_read(ADDR_SLOT_TABLE + 14'd24, value);
     check(value == previous[2], $sformatf("slot_table word 6 changed to 0x%08h", value));
+
+    note("hresetn in every data phase cycle of table and telemetry writes");
+    reg_write(REG_CTRL, 32'h0);
+    host_reset_in_data_phase("slot_table", ADDR_SLOT_TABLE, 40, 32'hFFFF_FFFF, 32'h5107_0A00);
+    host_reset_in_data_phase("hop_table", ADDR_HOP_TABLE, 40, 32'h0000_FFFF, 32'h0000_A6B5);
+    host_reset_in_data_phase("telemetry_buf", ADDR_TELEMETRY, 300, 32'hFFFF_FFFF, 32'h7E1E_0300);
 
     note("frame A sent with its own words");
     tx_expect.push_back(pending);
