@@ -154,68 +154,89 @@ module mdm_tb;
   int          adc_edge_core_edges;
   int          s_adc_edge_core_edges;
 
+  // Sample the outputs of both clk_core phases before the edge.
+  function automatic void sample_core_outputs();
+    s_cf_valid = cf_valid;
+    s_cf_last = cf_last;
+    s_cf_error = cf_error;
+    s_cf_data = cf_data;
+    s_cf_ready = cf_ready;
+    s_rst_core_n = rst_core_n;
+    if (!hclk) begin
+      s_hreadyout = hreadyout;
+      s_hresp = hresp;
+      s_hrdata = hrdata;
+      s_host_irq = host_irq;
+      s_hresetn = hresetn;
+    end
+  endfunction
+
+  // Every delay in the bench is a constant. Verilator 5.046 evaluates the
+  // whole design in its active region once any delay is computed at run time,
+  // which halves the simulation speed.
   initial begin
     clk_core = 1'b0;
     hclk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.6957;
-    core_half_ns = period_ns / 2.0;
+    if (period_ns < 8.69 || period_ns > 8.70) begin
+      $display("BENCH FAIL: +period_ns=%0.4f, the bench runs clk_core at 8.6957 ns", period_ns);
+      $finish;
+    end
     forever begin
-      #(core_half_ns);
-      s_cf_valid = cf_valid;
-      s_cf_last = cf_last;
-      s_cf_error = cf_error;
-      s_cf_data = cf_data;
-      s_cf_ready = cf_ready;
-      s_rst_core_n = rst_core_n;
-      if (!hclk) begin
-        s_hreadyout = hreadyout;
-        s_hresp = hresp;
-        s_hrdata = hrdata;
-        s_host_irq = host_irq;
-        s_hresetn = hresetn;
-      end
+      #4.348;
+      sample_core_outputs();
       core_edges++;
       clk_core = 1'b1;
       hclk = !hclk;
       if (hclk)
         hclk_rise_odd = core_edges[0];
-      #(core_half_ns);
+      #4.348;
       clk_core = 1'b0;
     end
   end
 
   // clk_adc runs at 39.0625 ns with its own phase. Runs that do not measure
-  // rates may shorten it with +adc_ns down to 13.02 ns, below which the
-  // dechirp receives a sample before it has finished the previous chip.
+  // rates may shorten it with +adc_ns=13.1, which is just above the 13.02 ns
+  // at which the dechirp receives a sample before it has finished the
+  // previous chip.
   real adc_ns;
-  real adc_high_ns;
-  real adc_low_ns;
+
+  function automatic void sample_adc_outputs();
+    s_dac_i = dac_i;
+    s_dac_q = dac_q;
+    s_tx_en = tx_en;
+    s_hop_load = hop_load;
+    s_hop_word = hop_word;
+    s_rst_adc_n = rst_adc_n;
+    s_adc_edge_core_edges = adc_edge_core_edges;
+    adc_edge_core_edges = core_edges;
+  endfunction
 
   initial begin
     if (!$value$plusargs("adc_ns=%f", adc_ns))
       adc_ns = 39.0625;
-    if (adc_ns < 13.02) begin
-      $display("BENCH FAIL: +adc_ns=%0.4f is below 13.02 ns", adc_ns);
-      $finish;
-    end
-    adc_high_ns = adc_ns / 2.0;
-    adc_low_ns = adc_ns - adc_high_ns;
     clk_adc = 1'b0;
     #3.217;
-    forever begin
-      s_dac_i = dac_i;
-      s_dac_q = dac_q;
-      s_tx_en = tx_en;
-      s_hop_load = hop_load;
-      s_hop_word = hop_word;
-      s_rst_adc_n = rst_adc_n;
-      s_adc_edge_core_edges = adc_edge_core_edges;
-      adc_edge_core_edges = core_edges;
-      clk_adc = 1'b1;
-      #(adc_high_ns);
-      clk_adc = 1'b0;
-      #(adc_low_ns);
+    if (adc_ns == 13.1) begin
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #6.55;
+        clk_adc = 1'b0;
+        #6.55;
+      end
+    end else if (adc_ns == 39.0625) begin
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #19.531;
+        clk_adc = 1'b0;
+        #19.531;
+      end
+    end else begin
+      $display("BENCH FAIL: +adc_ns=%0.4f, the bench runs clk_adc at 39.0625 or 13.1 ns", adc_ns);
+      $finish;
     end
   end
 
@@ -595,24 +616,19 @@ module mdm_tb;
     while (slot_index != index);
   endtask
 
-  // Waits run on delays rather than edge by edge, which keeps the simulator's
-  // process scheduling out of long idle stretches.
   task automatic wait_adc(int count);
-    if (count > 1)
-      #((count - 1) * adc_ns);
-    @(posedge clk_adc);
+    repeat (count)
+      @(posedge clk_adc);
   endtask
 
   task automatic wait_hclk(int count);
-    if (count > 1)
-      #((count - 1) * 2.0 * period_ns);
-    @(posedge hclk);
+    repeat (count)
+      @(posedge hclk);
   endtask
 
   task automatic wait_core(int count);
-    if (count > 1)
-      #((count - 1) * period_ns);
-    @(posedge clk_core);
+    repeat (count)
+      @(posedge clk_core);
   endtask
 
   task automatic wait_macroticks(int count);

@@ -890,7 +890,8 @@
       length_before = length_after;
       length_after = lengths[(trial + 1) % 2];
       if (trial < 8) begin
-        #(trial * period_ns);
+        repeat (trial)
+          @(posedge clk_core);
         reg_write(REG_TABLE_LEN, {16'h0, 8'(length_after - 1), 8'd0});
       end
     end
@@ -938,9 +939,11 @@
       check_stream_frame(ack, stream_frames[0]);
     tx_expect.delete();
 
-    // nothing is sent in the next transmit slot, and both losses count as cut
+    // Nothing is sent in the next transmit slot, and both losses count as
+    // cut. A frame selected for the slot would start at its window opening
+    // after 2 macroticks, so 8 macroticks of the slot are watched.
     wait_slot_index(3);
-    wait_macroticks(slot_len - 2);
+    wait_macroticks(8);
     check(tx_completed == 0 && !dac_active, $sformatf("%0d frames sent after the ack", tx_completed));
     reg_read(REG_TX_STATS, value);
     check(value[31:16] == 16'd2 && value[15:0] == 16'd2,
@@ -1325,7 +1328,9 @@
       fork
         ahb_run(1'b1);
         begin
-          #(2.0 * period_ns - 0.5 + offset * period_ns + 3.1);
+          repeat (offset + 2)
+            @(posedge clk_core);
+          #3.1;
           hresetn = 1'b0;
         end
       join
@@ -1602,9 +1607,12 @@
     clean = make_control("control K2 (after the cut)", '{32'h0000_4B32}, 6);
     stream_frames.delete();
     stream_count = 0;
-    wait_slot_index(0);
     reg_read(REG_RXLOG_WPTR, pointer);
-    wait_macroticks(traffic_slot_len - 80 - 2);
+
+    // both slots receive, so the current one serves when enough of it is left
+    if (adc_cycle - slot_start_cycle > (traffic_slot_len - 80 - 2) * 256)
+      wait_slot();
+    wait_adc((traffic_slot_len - 80 - 2) * 256 - (adc_cycle - slot_start_cycle));
     play_frame(cut);
     wait_stream_frames(1, 3 * 64 * 72, cut.name);
     if (stream_frames.size() >= 1)
@@ -1612,8 +1620,10 @@
     expect_read(REG_RXLOG_WPTR, pointer, 32'hFFFF_FFFF, "RXLOG_WPTR after a frame cut by the slot end");
 
     note("clean frame in the next receive slot");
-    wait_slot_index(0);
-    wait_macroticks(1);
+    if (adc_cycle - slot_start_cycle >= 8 * 256)
+      wait_slot();
+    if (adc_cycle - slot_start_cycle < 256)
+      wait_adc(256 - (adc_cycle - slot_start_cycle));
     play_frame(clean);
     wait_stream_frames(2, 3 * 64 * 72, clean.name);
     if (stream_frames.size() == 2)
@@ -1640,7 +1650,8 @@
     endcase
     fork
       begin
-        #(watchdog_us * 1000.0);
+        repeat (int'(watchdog_us))
+          #1000;
         fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
         $display("BENCH FAIL %s: watchdog", test_name);
         $finish;
