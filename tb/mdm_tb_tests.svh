@@ -1032,11 +1032,13 @@
   endtask
 
   // Drop rst_core_n at each clk_core edge from 3 before the address phase of
-  // a slot_table or hop_table write to 4 after its response, once with the
-  // write alone and once with it queued behind the scheduler's table read.
-  // OKAY must mean that the word took the new value and ERROR that it kept
-  // the old one. The scoreboard follows the response, and the neighbours and
-  // the words that the scheduler reads must not change.
+  // a slot_table or hop_table write to 4 after its response. The write is
+  // issued once well clear of the scheduler's table read, and then at each of
+  // the 7 edges around the edge at which a read waits for it, because a write
+  // may reach the table at another cycle than a read and its wait states do
+  // not show that it waited. OKAY must mean that the word took the new value
+  // and ERROR that it kept the old one. The scoreboard follows the response,
+  // and the neighbours and the words that the scheduler reads must not change.
   task automatic core_reset_around_writes();
     logic [31:0] model_slot[11];
     logic [31:0] model_hop[11];
@@ -1103,7 +1105,10 @@
     took = 0;
     refused = 0;
     for (int table_index = 0; table_index < 2; table_index++) begin
-      for (int queued = 0; queued < 2; queued++) begin
+      // shift -5 stands for the write issued clear of the scheduler's read
+      for (int shift = -5; shift <= 2; shift++) begin
+        bit queued;
+        queued = shift > -5;
         if (queued && queue_offset < 0)
           continue;
         for (int offset = -3; offset <= 2 * (plain_waits + 1) + 4; offset++) begin
@@ -1120,12 +1125,12 @@
           what = $sformatf("%s write with rst_core_n %0d cycles after its address phase", table_index == 0 ?
                            "slot_table" : "hop_table", offset);
           if (queued)
-            what = {what, " and queued behind the scheduler"};
+            what = {what, $sformatf(" and issued %0d cycles after hop_load", queue_offset + shift)};
 
           // issue at the queueing edge or 40 edges after hop_load
           if (queued) begin
-            core_reset_and_slot((queue_offset + hclk_parity) % 2 == 0 ? 0 : 1, anchor);
-            issue = anchor + queue_offset;
+            core_reset_and_slot((queue_offset + shift + hclk_parity + 8) % 2 == 0 ? 0 : 1, anchor);
+            issue = anchor + queue_offset + shift;
           end else begin
             core_reset_and_slot(-1, anchor);
             issue = anchor + 40;
@@ -1134,12 +1139,6 @@
           end
           reset_edge = issue + offset;
           table_access_at(issue, base + 14'd36, 1'b1, value, reset_edge, error, waits, rdata);
-
-          // The access that is answered before the reset shows whether it queued.
-          if (queued && !error && offset > 2 * (waits + 1))
-            check(waits == plain_waits + 1,
-                  $sformatf("write issued %0d cycles after hop_load took %0d wait states, it did not queue behind the scheduler",
-                            queue_offset, waits));
 
           // follow the response
           if (error) begin
