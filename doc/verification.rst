@@ -42,7 +42,7 @@ The testbench is tb/mdm_tb.sv (top mdm_tb) with tb/mdm_tb_pkg.sv and tb/mdm_tb_t
    * - +test=arq +adc_ns=13.1
      - every descriptor filled, a post of a pending seq and a post to the full table refused, expiry of every descriptor at its deadline, a released seq refused for two slot starts and taken after them, expiry across the wrap of the slot count, then TABLE_LEN.hops moved between 7 and 5 entries at slot number 0x9C4B and on, each write issued 0 to 7 clk_core cycles after hop_load, while the core reduces the next slot number, with every hop_word equal to hop_table[n mod 7] or hop_table[n mod 5]
    * - +test=retransmit +adc_ns=13.1
-     - a frame cut by its window, its retransmission coded for a slot whose window never opens and dropped at the next slot start, the ack in the following receive slot releasing the entry as acknowledged with a retry count of 2, nothing sent afterwards, and TX_STATS counting two transmissions, both cut. An ack cannot meet a frame in flight at the ports (acks arrive only in receive slots, and frames are dropped at the next slot start), so the ARQ's marking rule is covered only by the Murphi models
+     - a frame cut by its window, its retransmission coded for a slot whose window never opens and dropped at the next slot start, the ack in the following receive slot releasing the entry as acknowledged with a retry count of 2, nothing sent in the first 8 macroticks of the next transmit slot (its window opens after 2), and TX_STATS counting two transmissions, both cut. An ack cannot meet a frame in flight at the ports (acks arrive only in receive slots, and frames are dropped at the next slot start), so the ARQ's marking rule is covered only by the Murphi models
    * - +test=ahb +adc_ns=13.1
      - reset values and fields of every register, byte, halfword and word access, back-to-back transfers, wait states, slot_table and hop_table words at the same indices written in both orders, ERROR responses (a read of POST and a write to every read-only core register included, each register unchanged afterwards), IDLE and BUSY transfers, table writes and posts while the scheduler reads, back-to-back posts and a duplicate seq, expiry reports and host_irq
    * - +test=schedule
@@ -50,11 +50,13 @@ The testbench is tb/mdm_tb.sv (top mdm_tb) with tb/mdm_tb_pkg.sv and tb/mdm_tb_t
    * - +test=cut +adc_ns=13.1
      - an SF8 telemetry frame with sync symbols 0x5D and 0xA6 cut when its window closes, the cut counted and reported, and the frame sent whole from its start in a later slot (the only SF8 transmission)
    * - +test=reset_core +adc_ns=13.1
-     - rst_core_n in the middle of a transmission after an odd number of requests, ERROR for core-side accesses during the reset, an access in the first cycle after release, no request repeated, traffic afterwards
+     - rst_core_n in the middle of a transmission after an odd number of requests, ERROR for core-side accesses during the reset, an access in the first cycle after release, no request repeated, then rst_core_n falling at every clk_core edge from 3 before the address phase of a slot_table or hop_table write to 4 after its response (see below), and traffic afterwards
    * - +test=reset_host +adc_ns=13.1
-     - thirteen posts expired and held so that the pending frame takes descriptor 13, hresetn during the write of telemetry word 37 with that frame pending, a read in the first hclk cycle after release, host registers back to reset while the core runs, hresetn while a slot_table write waits for the core, the pending frame sent with its own words
+     - thirteen posts expired and held so that the pending frame takes descriptor 13, hresetn during the write of telemetry word 37 with that frame pending, a read in the first hclk cycle after release, host registers back to reset while the core runs, hresetn while a slot_table write waits for the core, hresetn in every clk_core cycle of the data phase of a slot_table, hop_table and telemetry_buf write while the master holds hwdata at 0 (the word old or new, both neighbours unchanged), the pending frame sent with its own words
    * - +test=reset_adc +adc_ns=13.1
      - rst_adc_n in the middle of a received frame, an access in the first cycle after release, pending frames expired through the release path, the schedule restarting from slot 0, reception afterwards, a late ack of a released seq ignored while the seq is held, and a frame cut by the end of its receive slot (closing word with cf_error, nothing logged) followed by a clean frame in the next receive slot
+
+In reset_core every write of the sweep starts just after the slot start of a scheduler restarted by a short core reset, and its response is checked against the word read back after STATUS.core_up rises. OKAY must have left the new value and ERROR the old one, the bench's copy of the table follows the response, and words 8 and 10 and the words that the scheduler reads must not change. A write that reaches the table in the cycle of the scheduler's read for the next slot waits one cycle behind it. Its wait states do not show this, so the bench first finds the issue edge, counted from hop_load, at which a read takes one more wait state, and then sweeps the fall of rst_core_n for writes issued at each of the 7 edges around it and once clear of the read. The sweep runs 320 writes.
 
 The runs are listed in design.json under bench.plusargs, and the sign-off command names each run after its plusargs. There may be at most 12 runs, and together they must take under 40 s, because gate-level simulation and mutants repeat them many times. The workload's FIGURE line becomes the figure bench_transform_cycles, held to the 4,200-cycle limit, and the same run gives the activity for the power and IR analysis.
 
@@ -63,7 +65,9 @@ Converter clock
 
 The time a run takes grows with the clk_core cycles that it simulates, and those are set by the frames on air and the slots around them. At the real clocks an SF6 symbol lasts 4,600 clk_core cycles and an SF8 symbol 18,400, so runs keep to the fewest and shortest frames that their checks need: one-word frames, the 8-symbol preamble, SF6 wherever the SF does not matter, and slots as short as the frames allow.
 
-+adc_ns sets the clk_adc period in ns (39.0625 when it is absent). Runs that measure no rate use 13.1 ns, which cuts every symbol and slot to a third of its clk_core cycles. The period must not go below 13.02 ns. The dechirp takes a chip every second decimated sample and then works on it for about 11 clk_core cycles, and at a window boundary the next chip may follow after one sample (8 clk_adc cycles), so a shorter period makes its sequence assertion fire. The bench refuses such a value. Expectations in clk_adc cycles (slot lengths, window edges, rate correction) hold at any period, and the port latency bound counts its three chips as 48 clk_adc periods. The workload and the schedule run keep all three clocks at their own periods, so the transform time is measured against the real symbol rate and the sign-off command sees every clock at its stated period.
++adc_ns sets the clk_adc period in ns (39.0625 when it is absent). Runs that measure no rate use 13.1 ns, which cuts every symbol and slot to a third of its clk_core cycles. The period must not go below 13.02 ns. The dechirp takes a chip every second decimated sample and then works on it for about 11 clk_core cycles, and at a window boundary the next chip may follow after one sample (8 clk_adc cycles), so a shorter period makes its sequence assertion fire.
+
+Every delay in the bench is a constant, and waits count clock edges. Verilator 5.046 evaluates the whole design in its active region once any delay in the bench is computed at run time, which makes every run 25 to 45% slower. The bench therefore takes +adc_ns=39.0625 or 13.1 and +period_ns=8.6957 only, and fails on any other value. Expectations in clk_adc cycles (slot lengths, window edges, rate correction) hold at any period, and the port latency bound counts its three chips as 48 clk_adc periods. The workload and the schedule run keep all three clocks at their own periods, so the transform time is measured against the real symbol rate and the sign-off command sees every clock at its stated period.
 
 Assertions in the RTL
 ---------------------
