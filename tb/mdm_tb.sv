@@ -93,7 +93,6 @@ module mdm_tb;
 
   string test_name;
   real   period_ns;
-  real   core_half_ns;
   int    error_count;
   bit    monitors_on;
 
@@ -173,7 +172,7 @@ module mdm_tb;
 
   // Every delay in the bench is a constant. Verilator 5.046 evaluates the
   // whole design in its active region once any delay is computed at run time,
-  // which halves the simulation speed.
+  // which slows every run by a quarter or more.
   initial begin
     clk_core = 1'b0;
     hclk = 1'b0;
@@ -202,6 +201,7 @@ module mdm_tb;
   // previous chip.
   real adc_ns;
 
+  // Sample the clk_adc outputs and the clk_core edge count before the edge.
   function automatic void sample_adc_outputs();
     s_dac_i = dac_i;
     s_dac_q = dac_q;
