@@ -93,7 +93,6 @@ module mdm_tb;
 
   string test_name;
   real   period_ns;
-  real   core_half_ns;
   int    error_count;
   bit    monitors_on;
 
@@ -149,64 +148,95 @@ module mdm_tb;
   logic        s_hop_load;
   logic [7:0]  s_hop_word;
   logic        s_rst_adc_n;
+  int          core_edges;
+  bit          hclk_rise_odd;
+  int          adc_edge_core_edges;
+  int          s_adc_edge_core_edges;
 
+  // Sample the outputs of both clk_core phases before the edge.
+  function automatic void sample_core_outputs();
+    s_cf_valid = cf_valid;
+    s_cf_last = cf_last;
+    s_cf_error = cf_error;
+    s_cf_data = cf_data;
+    s_cf_ready = cf_ready;
+    s_rst_core_n = rst_core_n;
+    if (!hclk) begin
+      s_hreadyout = hreadyout;
+      s_hresp = hresp;
+      s_hrdata = hrdata;
+      s_host_irq = host_irq;
+      s_hresetn = hresetn;
+    end
+  endfunction
+
+  // Every delay in the bench is a constant. Verilator 5.046 evaluates the
+  // whole design in its active region once any delay is computed at run time,
+  // which slows every run by a quarter or more.
   initial begin
     clk_core = 1'b0;
     hclk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.6957;
-    core_half_ns = period_ns / 2.0;
+    if (period_ns < 8.69 || period_ns > 8.70) begin
+      $display("BENCH FAIL: +period_ns=%0.4f, the bench runs clk_core at 8.6957 ns", period_ns);
+      $finish;
+    end
     forever begin
-      #(core_half_ns);
-      s_cf_valid = cf_valid;
-      s_cf_last = cf_last;
-      s_cf_error = cf_error;
-      s_cf_data = cf_data;
-      s_cf_ready = cf_ready;
-      s_rst_core_n = rst_core_n;
-      if (!hclk) begin
-        s_hreadyout = hreadyout;
-        s_hresp = hresp;
-        s_hrdata = hrdata;
-        s_host_irq = host_irq;
-        s_hresetn = hresetn;
-      end
+      #4.348;
+      sample_core_outputs();
+      core_edges++;
       clk_core = 1'b1;
       hclk = !hclk;
-      #(core_half_ns);
+      if (hclk)
+        hclk_rise_odd = core_edges[0];
+      #4.348;
       clk_core = 1'b0;
     end
   end
 
   // clk_adc runs at 39.0625 ns with its own phase. Runs that do not measure
-  // rates may shorten it with +adc_ns down to 13.02 ns, below which the
-  // dechirp receives a sample before it has finished the previous chip.
+  // rates may shorten it with +adc_ns=13.1, which is just above the 13.02 ns
+  // at which the dechirp receives a sample before it has finished the
+  // previous chip.
   real adc_ns;
-  real adc_high_ns;
-  real adc_low_ns;
+
+  // Sample the clk_adc outputs and the clk_core edge count before the edge.
+  function automatic void sample_adc_outputs();
+    s_dac_i = dac_i;
+    s_dac_q = dac_q;
+    s_tx_en = tx_en;
+    s_hop_load = hop_load;
+    s_hop_word = hop_word;
+    s_rst_adc_n = rst_adc_n;
+    s_adc_edge_core_edges = adc_edge_core_edges;
+    adc_edge_core_edges = core_edges;
+  endfunction
 
   initial begin
     if (!$value$plusargs("adc_ns=%f", adc_ns))
       adc_ns = 39.0625;
-    if (adc_ns < 13.02) begin
-      $display("BENCH FAIL: +adc_ns=%0.4f is below 13.02 ns", adc_ns);
-      $finish;
-    end
-    adc_high_ns = adc_ns / 2.0;
-    adc_low_ns = adc_ns - adc_high_ns;
     clk_adc = 1'b0;
     #3.217;
-    forever begin
-      s_dac_i = dac_i;
-      s_dac_q = dac_q;
-      s_tx_en = tx_en;
-      s_hop_load = hop_load;
-      s_hop_word = hop_word;
-      s_rst_adc_n = rst_adc_n;
-      clk_adc = 1'b1;
-      #(adc_high_ns);
-      clk_adc = 1'b0;
-      #(adc_low_ns);
+    if (adc_ns == 13.1) begin
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #6.55;
+        clk_adc = 1'b0;
+        #6.55;
+      end
+    end else if (adc_ns == 39.0625) begin
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #19.531;
+        clk_adc = 1'b0;
+        #19.531;
+      end
+    end else begin
+      $display("BENCH FAIL: +adc_ns=%0.4f, the bench runs clk_adc at 39.0625 or 13.1 ns", adc_ns);
+      $finish;
     end
   end
 
@@ -440,6 +470,12 @@ module mdm_tb;
     end
   end
 
+  // Clear hwdata and htrans as soon as hresetn falls, as a master in reset does.
+  always @(negedge hresetn) begin
+    hwdata = 32'h0;
+    htrans = 2'b00;
+  end
+
   task automatic ahb_single(input logic [13:0] addr, input bit write, input logic [2:0] size,
                             input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
     ahb_clear();
@@ -504,6 +540,7 @@ module mdm_tb;
   bit          length_check;
   bit          guard_check;
   int          length_skip;
+  int          hop_core_edge;
   event        slot_started;
 
   function automatic int kind_of_index(int index);
@@ -518,6 +555,7 @@ module mdm_tb;
       slot_length_seen = adc_cycle - slot_start_cycle;
       slot_start_cycle = adc_cycle;
       slot_starts++;
+      hop_core_edge = s_adc_edge_core_edges;
       slot_number = slot_number < 0 ? 0 : (slot_number + 1) & 16'hFFFF;
       if (hop_identify) begin
         slot_index = -1;
@@ -578,24 +616,19 @@ module mdm_tb;
     while (slot_index != index);
   endtask
 
-  // Waits run on delays rather than edge by edge, which keeps the simulator's
-  // process scheduling out of long idle stretches.
   task automatic wait_adc(int count);
-    if (count > 1)
-      #((count - 1) * adc_ns);
-    @(posedge clk_adc);
+    repeat (count)
+      @(posedge clk_adc);
   endtask
 
   task automatic wait_hclk(int count);
-    if (count > 1)
-      #((count - 1) * 2.0 * period_ns);
-    @(posedge hclk);
+    repeat (count)
+      @(posedge hclk);
   endtask
 
   task automatic wait_core(int count);
-    if (count > 1)
-      #((count - 1) * period_ns);
-    @(posedge clk_core);
+    repeat (count)
+      @(posedge clk_core);
   endtask
 
   task automatic wait_macroticks(int count);
@@ -1422,6 +1455,7 @@ module mdm_tb;
 
   initial begin
     error_count = 0;
+    core_edges = 0;
     monitors_on = 1'b0;
     adc_cycle = 0;
     slot_start_cycle = 0;
