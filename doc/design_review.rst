@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, and work on the specification and its tests added S1 to S5. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, and a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - R2
      - hresetn through a two-flop synchronizer loses the master's first transfer after release.
      - high
-     - hresetn resets the hclk flops directly and its release is timed as an AHB input. The flops that feed SRAMs and the request crossing use a clocked reset, and the slave adds wait states until it ends.
+     - hresetn resets the hclk flops directly and its release is timed as an AHB input. The SRAM enable flops and the request crossing use a clocked reset, and the slave adds wait states until it ends.
      - test=reset_host (access in the first hclk cycle after release); sign-off recovery and removal checks on hresetn
    * - R3
      - A post to a full descriptor table, or back-to-back posts, are lost because the request toggle has no acknowledge.
@@ -70,7 +70,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - P2
      - An asynchronous hresetn clears the host's address flops a little before the request toggle, so the core writes slot_table word 0x03 instead of 0x83.
      - high
-     - Every flop that feeds SRAM input flops or the host-to-core crossing is cleared by a reset whose assertion is also clocked, and the planned release timing is kept.
+     - The address and data of an SRAM write and of a core request are held in flops without reset, and the SRAM enable flops and the request toggle are cleared by a reset whose assertion is also clocked. The flops that issue a write or flip the toggle are cleared by hresetn at once (C2), so a request either goes with its held fields or not at all.
      - structural check of the flops feeding the crossing and the SRAM wrappers; test=reset_host
    * - P3
      - The decoder can overwrite an rx_log word that the host is reading once the log wraps.
@@ -112,3 +112,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - medium
      - The detector aborts a frame at every slot start, whatever the next slot's kind.
      - test=reset_adc (frame cut by the end of its receive slot, with two receive slots in a row)
+   * - C1
+     - The die equals the core, so the Metal1 rails, the TopMetal1 strap ends, their vias and the SRAM grids reach up to 0.63 um beyond the outline. The LEF of run freeze_pass has 12 supply pin and 59 obstruction rectangles outside it, and a neighbour abutted at the outline gets a short or a spacing error on the supply.
+     - high
+     - The die extends 3.84 um beyond the core in x and 3.78 um in y (a whole site and a whole row), the grid ends at the core edge, and signal pins sit on the die edge. The core keeps its 53% utilization at start and its 3:2 shape.
+     - floorplan check in CI (die margin on every side, every supply shape inside the outline; it fails on the database of run freeze_pass); views check, every LEF shape inside the outline and every signal pin on its edge (fails on the LEF of run freeze_pass and on a planted pin moved 0.5 um out); run outline_pass
+   * - C2
+     - hresetn asserted between edges in the data phase of a slot_table, hop_table or telemetry_buf write, while the master drives hwdata to its reset value: the write was issued from flops on the clocked reset and landed in its own word with the data 0, which the host never wrote.
+     - high
+     - The slave takes hwdata into a register at the first hclk edge of the data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears at once. A write cut before that edge leaves the old word, and a later one writes the new word.
+     - test=reset_host (hresetn in every clk_core cycle of the data phase of each of the three writes, the word old or new and both neighbours unchanged; it failed on the RTL of commit 4f7f4e9 with the word at 0)
+   * - C3
+     - A table write issued to the table shortly before rst_core_n falls landed while the host received ERROR, because its acknowledge left three clk_core cycles later. A write waiting behind a scheduler read at the fall could also reach the table from the clocked reset's two-cycle delay. With a fall just before an hclk edge, the acknowledge toggle could return to 0 before the slave saw core_up fall, so a waiting write that never landed would end with OKAY.
+     - high
+     - OKAY means the access took effect and ERROR that it had none. The scheduler drops a waiting table access as soon as rst_core_n falls, a table write is acknowledged at the clk_core edge that issues it, the slave takes a waiting acknowledge ahead of core_up, and the core half of the host crossing reset has a third flop, so the toggles hold until the slave has seen the core go down.
+     - test=reset_core (rst_core_n at every clk_core edge from 3 before the address phase to 4 after the response, for writes issued at 7 edges around a scheduler read and once clear of it, 320 writes, each read back against its response; it failed on the RTL of commit 4f7f4e9 at 20 offsets). The near-edge race of the third flop is below the resolution of a zero-delay simulation and rests on the argument in the plan (Resets). Mutant 27 is discussed in the verification page
+   * - C4
+     - No test wrapped the rx_log ring index from 255 to 0, so a wrong wrap of the write pointer, the payload or the room check passed every test.
+     - medium
+     - A unit testbench of the decoder, rx_log, the AHB slave and the core port, driven with the model's decisions, wraps the ring three times with records straddling the wrap read and released, fills the ring and drops four frames, all against the model.
+     - make rxlog-test in CI, and make rxlog-test-broken (the bench fails on a room check that ignores the wrap bits and on a payload that wraps at word 254)
+   * - C5
+     - The bench used 38.7 s of its 40 s in run final_pass on a loaded machine, so the tests of C2 and C3 would have passed the limit.
+     - medium
+     - Every delay in the bench is a constant and waits count clock edges, which avoids Verilator's slow path for computed delays, and idle slot waits were removed. No check was dropped. The retransmit run watches 8 macroticks of its last transmit slot instead of the whole slot.
+     - bench time in every sign-off run (21.9 to 25.4 s on a loaded machine with the new tests)
