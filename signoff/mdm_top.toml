@@ -65,7 +65,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # power sources begin: written by make power-sources (scripts/power_sources.tcl)
 [power]
-sources.VDD = [["TopMetal1", 71.34, 30.00], ["TopMetal1", 161.34, 30.00], ["TopMetal1", 251.34, 30.00], ["TopMetal1", 341.34, 30.00], ["TopMetal1", 431.34, 30.00], ["TopMetal1", 521.34, 30.00], ["TopMetal1", 611.34, 30.00], ["TopMetal1", 701.34, 30.00], ["TopMetal1", 791.34, 30.00], ["TopMetal1", 881.34, 30.00], ["TopMetal1", 971.34, 30.00], ["TopMetal1", 1061.34, 30.00], ["TopMetal1", 1151.34, 30.00], ["TopMetal1", 1241.34, 30.00], ["TopMetal1", 1331.34, 30.00], ["TopMetal1", 1421.34, 30.00], ["TopMetal1", 1511.34, 30.00], ["TopMetal1", 1601.34, 30.00], ["TopMetal1", 1691.34, 30.00], ["TopMetal1", 1781.34, 30.00], ["TopMetal1", 71.34, 150.00], ["TopMetal1", 161.34, 150.00], ["TopMetal1", 251.34, 150.00], ["TopMetal1", 341.34, 150.00], ["TopMetal1", 431.34, 150.00], ["TopMetal1", 521.34, 150.00], ["TopMetal1", 611.34, 150.00], ["TopMetal1", 701.34, 150.00], ["TopMetal1", 791.34, 150.00], ["TopMetal1", 881.34, 150.00], ["TopMetal1", 971.34, 150.00], ["TopMetal1", 1061.34, 150.00], ["TopMetal1", 1151.34, 150.00], ["TopMetal1", 1241.34, 150.00], ["TopMetal1", 1331.34, 150.00], ["TopMetal1", 1421.34, 150.00], ["TopMetal1", 1511.34, 150.00], ["TopMetal1", 1601.34, 150.00], ["TopMetal1", 1691.34, 150.00], ["TopMetal1", 1781.34, 150.00], ["TopMetal1", 71.34, 270.00], ["TopMetal1", 161.34, 270.00], ["TopMetal1", 251.34, 270.00], ["TopMetal1", 341.34, 270.00], ["TopMetal1", 431.34, 270.00], ["TopMetal1", 521.34, 270.00], ["TopMetal1", 611.34, 270.00], ["TopMetal1", 701.34, 270.00], ["TopMetal1", 791.34, 270.00], ["TopMetal1", 881.34, 270.00], ["TopMetal1", 971.34, 270.00], ["TopMetal1", 1061.34, 270.00], ["TopMetal1", 1151.34, 270.00], ["TopMetal1", 1241.34, 270.00], ["TopMetal1", 1331.34, 270.00], ["TopMetal1", 1421.34, 270.00], ["TopMetal1", 1511.34, 270.00], ["TopMetal1", 1601.34, 270.00], ["TopMetal1", 1691.34, 270.00], ["TopMetal1", 1781.34, 270.00], ["TopMetal1", 71.34, 390.00], ["TopMetal1", 161.34, 390.00], ["TopMetal1", 251.34, 390.00], ["TopMetal1", 341.34, 390.00], ["TopMetal1", 431.34, 390.00], ["TopMetal1", 521.34, 390.00], ["TopMetal1", 611.34, 390.00], ["TopMetal1", 701.34, 390.00], ["TopMetal1", 791.34, 390.00], ["TopMetal1", 881.34, 390.00], ["TopMetal1", 971.34, 390.00], ["TopMetal1", 1061.34, 390.00], ["TopMetal1", 1151.34, 390.00], ["TopMetal1", 1241.34, 390.00], ["TopMetal1", 1331.34, 390.00], ["TopMetal1", 1421.34, 390.00], ["TopMetal1", 1511.34, 390.00], ["TopMetal1", 1601.34, 390.00], ["TopMetal1", 1691.34, 390.00], ["TopMetal1", 1781.34, 390.00], ["TopMetal1", 71.34, 510.00], ["TopMetal1", 161.34, 510.00], ["TopMetal1", 251.34, 510.00], ["TopMetal1", 341.34, 510.00], ["TopMetal1", 431.34, 510.00], ["TopMetal1", 521.34, 510.00], ["TopMetal1", 611.34, 510.00], ["TopMetal1", 701.34, 510.00], ["TopMetal1", 791.34, 510.00], ["TopMetal1", 881.34, 510.00], ["TopMetal1", 971.34, 510.00], ["TopMetal1", 1061.34, 510.00], ["TopMetal1", 1151.34, 510.00], ["TopMetal1", 1241.34, 510.00], ["TopMetal1", 1331.34, 510.00], ["TopMetal1", 1421.34, 510.00], ["TopMetal1", 1511.34, 510.00], ["TopMetal1", 1601.34, 510.00], ["TopMetal1", 1691.34, 510.00], ["TopMetal1", 1781.34, 510.00], ["TopMetal1", 71.34, 630.00], ["TopMetal1", 161.34, 630.00], ["TopMetal1", 251.34, 630.00], ["TopMetal1", 341.34, 630.00], ["TopMetal1", 431.34, 630.00], ["TopMetal1", 521.34, 630.00], ["TopMetal1", 611.34, 630.00], ["TopMetal1", 701.34, 630.00], ["TopMetal1", 791.34, 630.00], ["TopMetal1", 881.34, 630.00], ["TopMetal1", 971.34, 630.00], ["TopMetal1", 1061.34, 630.00], ["TopMetal1", 1151.34, 630.00], ["TopMetal1", 1241.34, 630.00], ["TopMetal1", 1331.34, 630.00], ["TopMetal1", 1421.34, 630.00], ["TopMetal1", 1511.34, 630.00], ["TopMetal1", 1601.34, 630.00], ["TopMetal1", 1691.34, 630.00], ["TopMetal1", 1781.34, 630.00], ["TopMetal1", 71.34, 750.00], ["TopMetal1", 161.34, 750.00], ["TopMetal1", 251.34, 750.00], ["TopMetal1", 341.34, 750.00], ["TopMetal1", 431.34, 750.00], ["TopMetal1", 521.34, 750.00], ["TopMetal1", 611.34, 750.00], ["TopMetal1", 701.34, 750.00], ["TopMetal1", 791.34, 750.00], ["TopMetal1", 881.34, 750.00], ["TopMetal1", 971.34, 750.00], ["TopMetal1", 1061.34, 750.00], ["TopMetal1", 1151.34, 750.00], ["TopMetal1", 1241.34, 750.00], ["TopMetal1", 1331.34, 750.00], ["TopMetal1", 1421.34, 750.00], ["TopMetal1", 1511.34, 750.00], ["TopMetal1", 1601.34, 750.00], ["TopMetal1", 1691.34, 750.00], ["TopMetal1", 1781.34, 750.00], ["TopMetal1", 71.34, 870.00], ["TopMetal1", 161.34, 870.00], ["TopMetal1", 251.34, 870.00], ["TopMetal1", 341.34, 870.00], ["TopMetal1", 431.34, 870.00], ["TopMetal1", 521.34, 870.00], ["TopMetal1", 611.34, 870.00], ["TopMetal1", 701.34, 870.00], ["TopMetal1", 791.34, 870.00], ["TopMetal1", 881.34, 870.00], ["TopMetal1", 971.34, 870.00], ["TopMetal1", 1061.34, 870.00], ["TopMetal1", 1151.34, 870.00], ["TopMetal1", 1241.34, 870.00], ["TopMetal1", 1331.34, 870.00], ["TopMetal1", 1421.34, 870.00], ["TopMetal1", 1511.34, 870.00], ["TopMetal1", 1601.34, 870.00], ["TopMetal1", 1691.34, 870.00], ["TopMetal1", 1781.34, 870.00], ["TopMetal1", 71.34, 990.00], ["TopMetal1", 161.34, 990.00], ["TopMetal1", 251.34, 990.00], ["TopMetal1", 341.34, 990.00], ["TopMetal1", 431.34, 990.00], ["TopMetal1", 521.34, 990.00], ["TopMetal1", 611.34, 990.00], ["TopMetal1", 701.34, 990.00], ["TopMetal1", 791.34, 990.00], ["TopMetal1", 881.34, 990.00], ["TopMetal1", 971.34, 990.00], ["TopMetal1", 1061.34, 990.00], ["TopMetal1", 1151.34, 990.00], ["TopMetal1", 1241.34, 990.00], ["TopMetal1", 1331.34, 990.00], ["TopMetal1", 1421.34, 990.00], ["TopMetal1", 1511.34, 990.00], ["TopMetal1", 1601.34, 990.00], ["TopMetal1", 1691.34, 990.00], ["TopMetal1", 1781.34, 990.00], ["TopMetal1", 71.34, 1110.00], ["TopMetal1", 161.34, 1110.00], ["TopMetal1", 251.34, 1110.00], ["TopMetal1", 341.34, 1110.00], ["TopMetal1", 431.34, 1110.00], ["TopMetal1", 521.34, 1110.00], ["TopMetal1", 611.34, 1110.00], ["TopMetal1", 701.34, 1110.00], ["TopMetal1", 791.34, 1110.00], ["TopMetal1", 881.34, 1110.00], ["TopMetal1", 971.34, 1110.00], ["TopMetal1", 1061.34, 1110.00], ["TopMetal1", 1151.34, 1110.00], ["TopMetal1", 1241.34, 1110.00], ["TopMetal1", 1331.34, 1110.00], ["TopMetal1", 1421.34, 1110.00], ["TopMetal1", 1511.34, 1110.00], ["TopMetal1", 1601.34, 1110.00], ["TopMetal1", 1691.34, 1110.00], ["TopMetal1", 1781.34, 1110.00], ["TopMetal1", 71.34, 1230.00], ["TopMetal1", 161.34, 1230.00], ["TopMetal1", 251.34, 1230.00], ["TopMetal1", 341.34, 1230.00], ["TopMetal1", 431.34, 1230.00], ["TopMetal1", 521.34, 1230.00], ["TopMetal1", 611.34, 1230.00], ["TopMetal1", 701.34, 1230.00], ["TopMetal1", 791.34, 1230.00], ["TopMetal1", 881.34, 1230.00], ["TopMetal1", 971.34, 1230.00], ["TopMetal1", 1061.34, 1230.00], ["TopMetal1", 1151.34, 1230.00], ["TopMetal1", 1241.34, 1230.00], ["TopMetal1", 1331.34, 1230.00], ["TopMetal1", 1421.34, 1230.00], ["TopMetal1", 1511.34, 1230.00], ["TopMetal1", 1601.34, 1230.00], ["TopMetal1", 1691.34, 1230.00], ["TopMetal1", 1781.34, 1230.00]]
+sources.VDD = [["TopMetal1", 71.34, 30.00], ["TopMetal1", 161.34, 30.00], ["TopMetal1", 251.34, 30.00], ["TopMetal1", 341.34, 30.00], ["TopMetal1", 431.34, 30.00], ["TopMetal1", 521.34, 30.00], ["TopMetal1", 611.34, 30.00], ["TopMetal1", 701.34, 30.00], ["TopMetal1", 791.34, 30.00], ["TopMetal1", 881.34, 30.00], ["TopMetal1", 971.34, 30.00], ["TopMetal1", 1061.34, 30.00], ["TopMetal1", 1151.34, 30.00], ["TopMetal1", 1241.34, 30.00], ["TopMetal1", 1331.34, 30.00], ["TopMetal1", 1421.34, 30.00], ["TopMetal1", 1511.34, 30.00], ["TopMetal1", 1601.34, 30.00], ["TopMetal1", 1691.34, 30.00], ["TopMetal1", 1781.34, 30.00], ["TopMetal1", 1871.34, 30.00], ["TopMetal1", 71.34, 150.00], ["TopMetal1", 161.34, 150.00], ["TopMetal1", 251.34, 150.00], ["TopMetal1", 341.34, 150.00], ["TopMetal1", 431.34, 150.00], ["TopMetal1", 521.34, 150.00], ["TopMetal1", 611.34, 150.00], ["TopMetal1", 701.34, 150.00], ["TopMetal1", 791.34, 150.00], ["TopMetal1", 881.34, 150.00], ["TopMetal1", 971.34, 150.00], ["TopMetal1", 1061.34, 150.00], ["TopMetal1", 1151.34, 150.00], ["TopMetal1", 1241.34, 150.00], ["TopMetal1", 1331.34, 150.00], ["TopMetal1", 1421.34, 150.00], ["TopMetal1", 1511.34, 150.00], ["TopMetal1", 1601.34, 150.00], ["TopMetal1", 1691.34, 150.00], ["TopMetal1", 1781.34, 150.00], ["TopMetal1", 1871.34, 150.00], ["TopMetal1", 71.34, 270.00], ["TopMetal1", 161.34, 270.00], ["TopMetal1", 251.34, 270.00], ["TopMetal1", 341.34, 270.00], ["TopMetal1", 431.34, 270.00], ["TopMetal1", 521.34, 270.00], ["TopMetal1", 611.34, 270.00], ["TopMetal1", 701.34, 270.00], ["TopMetal1", 791.34, 270.00], ["TopMetal1", 881.34, 270.00], ["TopMetal1", 971.34, 270.00], ["TopMetal1", 1061.34, 270.00], ["TopMetal1", 1151.34, 270.00], ["TopMetal1", 1241.34, 270.00], ["TopMetal1", 1331.34, 270.00], ["TopMetal1", 1421.34, 270.00], ["TopMetal1", 1511.34, 270.00], ["TopMetal1", 1601.34, 270.00], ["TopMetal1", 1691.34, 270.00], ["TopMetal1", 1781.34, 270.00], ["TopMetal1", 1871.34, 270.00], ["TopMetal1", 71.34, 390.00], ["TopMetal1", 161.34, 390.00], ["TopMetal1", 251.34, 390.00], ["TopMetal1", 341.34, 390.00], ["TopMetal1", 431.34, 390.00], ["TopMetal1", 521.34, 390.00], ["TopMetal1", 611.34, 390.00], ["TopMetal1", 701.34, 390.00], ["TopMetal1", 791.34, 390.00], ["TopMetal1", 881.34, 390.00], ["TopMetal1", 971.34, 390.00], ["TopMetal1", 1061.34, 390.00], ["TopMetal1", 1151.34, 390.00], ["TopMetal1", 1241.34, 390.00], ["TopMetal1", 1331.34, 390.00], ["TopMetal1", 1421.34, 390.00], ["TopMetal1", 1511.34, 390.00], ["TopMetal1", 1601.34, 390.00], ["TopMetal1", 1691.34, 390.00], ["TopMetal1", 1781.34, 390.00], ["TopMetal1", 1871.34, 390.00], ["TopMetal1", 71.34, 510.00], ["TopMetal1", 161.34, 510.00], ["TopMetal1", 251.34, 510.00], ["TopMetal1", 341.34, 510.00], ["TopMetal1", 431.34, 510.00], ["TopMetal1", 521.34, 510.00], ["TopMetal1", 611.34, 510.00], ["TopMetal1", 701.34, 510.00], ["TopMetal1", 791.34, 510.00], ["TopMetal1", 881.34, 510.00], ["TopMetal1", 971.34, 510.00], ["TopMetal1", 1061.34, 510.00], ["TopMetal1", 1151.34, 510.00], ["TopMetal1", 1241.34, 510.00], ["TopMetal1", 1331.34, 510.00], ["TopMetal1", 1421.34, 510.00], ["TopMetal1", 1511.34, 510.00], ["TopMetal1", 1601.34, 510.00], ["TopMetal1", 1691.34, 510.00], ["TopMetal1", 1781.34, 510.00], ["TopMetal1", 1871.34, 510.00], ["TopMetal1", 71.34, 630.00], ["TopMetal1", 161.34, 630.00], ["TopMetal1", 251.34, 630.00], ["TopMetal1", 341.34, 630.00], ["TopMetal1", 431.34, 630.00], ["TopMetal1", 521.34, 630.00], ["TopMetal1", 611.34, 630.00], ["TopMetal1", 701.34, 630.00], ["TopMetal1", 791.34, 630.00], ["TopMetal1", 881.34, 630.00], ["TopMetal1", 971.34, 630.00], ["TopMetal1", 1061.34, 630.00], ["TopMetal1", 1151.34, 630.00], ["TopMetal1", 1241.34, 630.00], ["TopMetal1", 1331.34, 630.00], ["TopMetal1", 1421.34, 630.00], ["TopMetal1", 1511.34, 630.00], ["TopMetal1", 1601.34, 630.00], ["TopMetal1", 1691.34, 630.00], ["TopMetal1", 1781.34, 630.00], ["TopMetal1", 1871.34, 630.00], ["TopMetal1", 71.34, 750.00], ["TopMetal1", 161.34, 750.00], ["TopMetal1", 251.34, 750.00], ["TopMetal1", 341.34, 750.00], ["TopMetal1", 431.34, 750.00], ["TopMetal1", 521.34, 750.00], ["TopMetal1", 611.34, 750.00], ["TopMetal1", 701.34, 750.00], ["TopMetal1", 791.34, 750.00], ["TopMetal1", 881.34, 750.00], ["TopMetal1", 971.34, 750.00], ["TopMetal1", 1061.34, 750.00], ["TopMetal1", 1151.34, 750.00], ["TopMetal1", 1241.34, 750.00], ["TopMetal1", 1331.34, 750.00], ["TopMetal1", 1421.34, 750.00], ["TopMetal1", 1511.34, 750.00], ["TopMetal1", 1601.34, 750.00], ["TopMetal1", 1691.34, 750.00], ["TopMetal1", 1781.34, 750.00], ["TopMetal1", 1871.34, 750.00], ["TopMetal1", 71.34, 870.00], ["TopMetal1", 161.34, 870.00], ["TopMetal1", 251.34, 870.00], ["TopMetal1", 341.34, 870.00], ["TopMetal1", 431.34, 870.00], ["TopMetal1", 521.34, 870.00], ["TopMetal1", 611.34, 870.00], ["TopMetal1", 701.34, 870.00], ["TopMetal1", 791.34, 870.00], ["TopMetal1", 881.34, 870.00], ["TopMetal1", 971.34, 870.00], ["TopMetal1", 1061.34, 870.00], ["TopMetal1", 1151.34, 870.00], ["TopMetal1", 1241.34, 870.00], ["TopMetal1", 1331.34, 870.00], ["TopMetal1", 1421.34, 870.00], ["TopMetal1", 1511.34, 870.00], ["TopMetal1", 1601.34, 870.00], ["TopMetal1", 1691.34, 870.00], ["TopMetal1", 1781.34, 870.00], ["TopMetal1", 1871.34, 870.00], ["TopMetal1", 71.34, 990.00], ["TopMetal1", 161.34, 990.00], ["TopMetal1", 251.34, 990.00], ["TopMetal1", 341.34, 990.00], ["TopMetal1", 431.34, 990.00], ["TopMetal1", 521.34, 990.00], ["TopMetal1", 611.34, 990.00], ["TopMetal1", 701.34, 990.00], ["TopMetal1", 791.34, 990.00], ["TopMetal1", 881.34, 990.00], ["TopMetal1", 971.34, 990.00], ["TopMetal1", 1061.34, 990.00], ["TopMetal1", 1151.34, 990.00], ["TopMetal1", 1241.34, 990.00], ["TopMetal1", 1331.34, 990.00], ["TopMetal1", 1421.34, 990.00], ["TopMetal1", 1511.34, 990.00], ["TopMetal1", 1601.34, 990.00], ["TopMetal1", 1691.34, 990.00], ["TopMetal1", 1781.34, 990.00], ["TopMetal1", 1871.34, 990.00], ["TopMetal1", 71.34, 1110.00], ["TopMetal1", 161.34, 1110.00], ["TopMetal1", 251.34, 1110.00], ["TopMetal1", 341.34, 1110.00], ["TopMetal1", 431.34, 1110.00], ["TopMetal1", 521.34, 1110.00], ["TopMetal1", 611.34, 1110.00], ["TopMetal1", 701.34, 1110.00], ["TopMetal1", 791.34, 1110.00], ["TopMetal1", 881.34, 1110.00], ["TopMetal1", 971.34, 1110.00], ["TopMetal1", 1061.34, 1110.00], ["TopMetal1", 1151.34, 1110.00], ["TopMetal1", 1241.34, 1110.00], ["TopMetal1", 1331.34, 1110.00], ["TopMetal1", 1421.34, 1110.00], ["TopMetal1", 1511.34, 1110.00], ["TopMetal1", 1601.34, 1110.00], ["TopMetal1", 1691.34, 1110.00], ["TopMetal1", 1781.34, 1110.00], ["TopMetal1", 1871.34, 1110.00], ["TopMetal1", 71.34, 1230.00], ["TopMetal1", 161.34, 1230.00], ["TopMetal1", 251.34, 1230.00], ["TopMetal1", 341.34, 1230.00], ["TopMetal1", 431.34, 1230.00], ["TopMetal1", 521.34, 1230.00], ["TopMetal1", 611.34, 1230.00], ["TopMetal1", 701.34, 1230.00], ["TopMetal1", 791.34, 1230.00], ["TopMetal1", 881.34, 1230.00], ["TopMetal1", 971.34, 1230.00], ["TopMetal1", 1061.34, 1230.00], ["TopMetal1", 1151.34, 1230.00], ["TopMetal1", 1241.34, 1230.00], ["TopMetal1", 1331.34, 1230.00], ["TopMetal1", 1421.34, 1230.00], ["TopMetal1", 1511.34, 1230.00], ["TopMetal1", 1601.34, 1230.00], ["TopMetal1", 1691.34, 1230.00], ["TopMetal1", 1781.34, 1230.00], ["TopMetal1", 1871.34, 1230.00]]
 sources.VSS = [["TopMetal1", 26.34, 90.00], ["TopMetal1", 116.34, 90.00], ["TopMetal1", 206.34, 90.00], ["TopMetal1", 296.34, 90.00], ["TopMetal1", 386.34, 90.00], ["TopMetal1", 476.34, 90.00], ["TopMetal1", 566.34, 90.00], ["TopMetal1", 656.34, 90.00], ["TopMetal1", 746.34, 90.00], ["TopMetal1", 836.34, 90.00], ["TopMetal1", 926.34, 90.00], ["TopMetal1", 1016.34, 90.00], ["TopMetal1", 1106.34, 90.00], ["TopMetal1", 1196.34, 90.00], ["TopMetal1", 1286.34, 90.00], ["TopMetal1", 1376.34, 90.00], ["TopMetal1", 1466.34, 90.00], ["TopMetal1", 1556.34, 90.00], ["TopMetal1", 1646.34, 90.00], ["TopMetal1", 1736.34, 90.00], ["TopMetal1", 1826.34, 90.00], ["TopMetal1", 26.34, 210.00], ["TopMetal1", 116.34, 210.00], ["TopMetal1", 206.34, 210.00], ["TopMetal1", 296.34, 210.00], ["TopMetal1", 386.34, 210.00], ["TopMetal1", 476.34, 210.00], ["TopMetal1", 566.34, 210.00], ["TopMetal1", 656.34, 210.00], ["TopMetal1", 746.34, 210.00], ["TopMetal1", 836.34, 210.00], ["TopMetal1", 926.34, 210.00], ["TopMetal1", 1016.34, 210.00], ["TopMetal1", 1106.34, 210.00], ["TopMetal1", 1196.34, 210.00], ["TopMetal1", 1286.34, 210.00], ["TopMetal1", 1376.34, 210.00], ["TopMetal1", 1466.34, 210.00], ["TopMetal1", 1556.34, 210.00], ["TopMetal1", 1646.34, 210.00], ["TopMetal1", 1736.34, 210.00], ["TopMetal1", 1826.34, 210.00], ["TopMetal1", 26.34, 330.00], ["TopMetal1", 116.34, 330.00], ["TopMetal1", 206.34, 330.00], ["TopMetal1", 296.34, 330.00], ["TopMetal1", 386.34, 330.00], ["TopMetal1", 476.34, 330.00], ["TopMetal1", 566.34, 330.00], ["TopMetal1", 656.34, 330.00], ["TopMetal1", 746.34, 330.00], ["TopMetal1", 836.34, 330.00], ["TopMetal1", 926.34, 330.00], ["TopMetal1", 1016.34, 330.00], ["TopMetal1", 1106.34, 330.00], ["TopMetal1", 1196.34, 330.00], ["TopMetal1", 1286.34, 330.00], ["TopMetal1", 1376.34, 330.00], ["TopMetal1", 1466.34, 330.00], ["TopMetal1", 1556.34, 330.00], ["TopMetal1", 1646.34, 330.00], ["TopMetal1", 1736.34, 330.00], ["TopMetal1", 1826.34, 330.00], ["TopMetal1", 26.34, 450.00], ["TopMetal1", 116.34, 450.00], ["TopMetal1", 206.34, 450.00], ["TopMetal1", 296.34, 450.00], ["TopMetal1", 386.34, 450.00], ["TopMetal1", 476.34, 450.00], ["TopMetal1", 566.34, 450.00], ["TopMetal1", 656.34, 450.00], ["TopMetal1", 746.34, 450.00], ["TopMetal1", 836.34, 450.00], ["TopMetal1", 926.34, 450.00], ["TopMetal1", 1016.34, 450.00], ["TopMetal1", 1106.34, 450.00], ["TopMetal1", 1196.34, 450.00], ["TopMetal1", 1286.34, 450.00], ["TopMetal1", 1376.34, 450.00], ["TopMetal1", 1466.34, 450.00], ["TopMetal1", 1556.34, 450.00], ["TopMetal1", 1646.34, 450.00], ["TopMetal1", 1736.34, 450.00], ["TopMetal1", 1826.34, 450.00], ["TopMetal1", 26.34, 570.00], ["TopMetal1", 116.34, 570.00], ["TopMetal1", 206.34, 570.00], ["TopMetal1", 296.34, 570.00], ["TopMetal1", 386.34, 570.00], ["TopMetal1", 476.34, 570.00], ["TopMetal1", 566.34, 570.00], ["TopMetal1", 656.34, 570.00], ["TopMetal1", 746.34, 570.00], ["TopMetal1", 836.34, 570.00], ["TopMetal1", 926.34, 570.00], ["TopMetal1", 1016.34, 570.00], ["TopMetal1", 1106.34, 570.00], ["TopMetal1", 1196.34, 570.00], ["TopMetal1", 1286.34, 570.00], ["TopMetal1", 1376.34, 570.00], ["TopMetal1", 1466.34, 570.00], ["TopMetal1", 1556.34, 570.00], ["TopMetal1", 1646.34, 570.00], ["TopMetal1", 1736.34, 570.00], ["TopMetal1", 1826.34, 570.00], ["TopMetal1", 26.34, 690.00], ["TopMetal1", 116.34, 690.00], ["TopMetal1", 206.34, 690.00], ["TopMetal1", 296.34, 690.00], ["TopMetal1", 386.34, 690.00], ["TopMetal1", 476.34, 690.00], ["TopMetal1", 566.34, 690.00], ["TopMetal1", 656.34, 690.00], ["TopMetal1", 746.34, 690.00], ["TopMetal1", 836.34, 690.00], ["TopMetal1", 926.34, 690.00], ["TopMetal1", 1016.34, 690.00], ["TopMetal1", 1106.34, 690.00], ["TopMetal1", 1196.34, 690.00], ["TopMetal1", 1286.34, 690.00], ["TopMetal1", 1376.34, 690.00], ["TopMetal1", 1466.34, 690.00], ["TopMetal1", 1556.34, 690.00], ["TopMetal1", 1646.34, 690.00], ["TopMetal1", 1736.34, 690.00], ["TopMetal1", 1826.34, 690.00], ["TopMetal1", 26.34, 810.00], ["TopMetal1", 116.34, 810.00], ["TopMetal1", 206.34, 810.00], ["TopMetal1", 296.34, 810.00], ["TopMetal1", 386.34, 810.00], ["TopMetal1", 476.34, 810.00], ["TopMetal1", 566.34, 810.00], ["TopMetal1", 656.34, 810.00], ["TopMetal1", 746.34, 810.00], ["TopMetal1", 836.34, 810.00], ["TopMetal1", 926.34, 810.00], ["TopMetal1", 1016.34, 810.00], ["TopMetal1", 1106.34, 810.00], ["TopMetal1", 1196.34, 810.00], ["TopMetal1", 1286.34, 810.00], ["TopMetal1", 1376.34, 810.00], ["TopMetal1", 1466.34, 810.00], ["TopMetal1", 1556.34, 810.00], ["TopMetal1", 1646.34, 810.00], ["TopMetal1", 1736.34, 810.00], ["TopMetal1", 1826.34, 810.00], ["TopMetal1", 26.34, 930.00], ["TopMetal1", 116.34, 930.00], ["TopMetal1", 206.34, 930.00], ["TopMetal1", 296.34, 930.00], ["TopMetal1", 386.34, 930.00], ["TopMetal1", 476.34, 930.00], ["TopMetal1", 566.34, 930.00], ["TopMetal1", 656.34, 930.00], ["TopMetal1", 746.34, 930.00], ["TopMetal1", 836.34, 930.00], ["TopMetal1", 926.34, 930.00], ["TopMetal1", 1016.34, 930.00], ["TopMetal1", 1106.34, 930.00], ["TopMetal1", 1196.34, 930.00], ["TopMetal1", 1286.34, 930.00], ["TopMetal1", 1376.34, 930.00], ["TopMetal1", 1466.34, 930.00], ["TopMetal1", 1556.34, 930.00], ["TopMetal1", 1646.34, 930.00], ["TopMetal1", 1736.34, 930.00], ["TopMetal1", 1826.34, 930.00], ["TopMetal1", 26.34, 1050.00], ["TopMetal1", 116.34, 1050.00], ["TopMetal1", 206.34, 1050.00], ["TopMetal1", 296.34, 1050.00], ["TopMetal1", 386.34, 1050.00], ["TopMetal1", 476.34, 1050.00], ["TopMetal1", 566.34, 1050.00], ["TopMetal1", 656.34, 1050.00], ["TopMetal1", 746.34, 1050.00], ["TopMetal1", 836.34, 1050.00], ["TopMetal1", 926.34, 1050.00], ["TopMetal1", 1016.34, 1050.00], ["TopMetal1", 1106.34, 1050.00], ["TopMetal1", 1196.34, 1050.00], ["TopMetal1", 1286.34, 1050.00], ["TopMetal1", 1376.34, 1050.00], ["TopMetal1", 1466.34, 1050.00], ["TopMetal1", 1556.34, 1050.00], ["TopMetal1", 1646.34, 1050.00], ["TopMetal1", 1736.34, 1050.00], ["TopMetal1", 1826.34, 1050.00], ["TopMetal1", 26.34, 1170.00], ["TopMetal1", 116.34, 1170.00], ["TopMetal1", 206.34, 1170.00], ["TopMetal1", 296.34, 1170.00], ["TopMetal1", 386.34, 1170.00], ["TopMetal1", 476.34, 1170.00], ["TopMetal1", 566.34, 1170.00], ["TopMetal1", 656.34, 1170.00], ["TopMetal1", 746.34, 1170.00], ["TopMetal1", 836.34, 1170.00], ["TopMetal1", 926.34, 1170.00], ["TopMetal1", 1016.34, 1170.00], ["TopMetal1", 1106.34, 1170.00], ["TopMetal1", 1196.34, 1170.00], ["TopMetal1", 1286.34, 1170.00], ["TopMetal1", 1376.34, 1170.00], ["TopMetal1", 1466.34, 1170.00], ["TopMetal1", 1556.34, 1170.00], ["TopMetal1", 1646.34, 1170.00], ["TopMetal1", 1736.34, 1170.00], ["TopMetal1", 1826.34, 1170.00]]
 # power sources end
 
