@@ -29,3 +29,4 @@ freeze_pass,07616bd,sign-off whole run stopped in drc (2 of 9 deck groups unfini
 drc_freeze,1499041,sign-off drc alone on the freeze_pass GDS (every deck group ended),,,,,0,
 clean_pass,07f4f5e,make signoff from a clean checkout: GDS equal to freeze_pass; sign-off failed only on the stale drc pending row,0.605,0.000,0.0495,0,0,894046
 final_pass,a2faeff,sign-off whole run on the freeze_pass database: SIGNOFF PASS,0.605,0.000,0.0495,0,0,894046
+outline_trial,12eb9b0,12_final on the RTL of 4f7f4e9 (die margin trial): route and ECO clean; views check 63 of 63 with every LEF shape inside the outline,,,,0,0,
