@@ -98,7 +98,7 @@ u_reset_ctrl.u_core_up_adc.sync_stage2_q never reset (mdm_sync.sv). This is equi
 
 u_decoder.u_crc_length, 'crc[15] ^ data[bit_index]' stuck at 1 (mdm_crc16_update.sv). This is equivalent. The length byte always enters the CRC-16 at 0xFFFF, so this feedback term (the third step) equals the inverse of length bit 5. It differs only for length bytes of 32 and above, which are invalid, and such a frame fails whatever its CRC. A 16-word frame does not reach it.
 
-u_reset_ctrl.core_rst_clk_n stuck at 1 (mdm_reset_ctrl.sv). This is equivalent at the ports. rst_core_n clears every source of the SRAM enables at once, the scheduler's host_pending included, except sched_read, whose input the reset of the scheduler state holds at 0 from the fall. Every enable flop on the clocked reset therefore takes a 0 at the second clk_core edge after the fall, where the clocked reset would clear it, and keeps it until the clocked reset releases at the same edge as core_rst_n. Without the clocked reset these flops differ only at power-up, before the first clock edge, when every SRAM word is still undefined. A slot_table or hop_table write that waits behind a scheduler read when rst_core_n falls is dropped and answered ERROR with or without the mutant, and a write issued to the table at an earlier edge lands and is answered OKAY, because its acknowledge leaves at the edge that issues it.
+u_reset_ctrl.core_rst_clk_n stuck at 1 (mdm_reset_ctrl.sv). This mutant was number 27 in the draw of the RTL of commit 4f7f4e9, where it survived. The RTL of run outline_pass draws another mutant under that number (u_clkmux_adc.clk_func stuck at 1, caught by test=ahb), so this one is no longer judged by the sign-off command. It was tried by hand against test=reset_core, with its sweep of rst_core_n around table writes, on the RTL of commit 9ce327f (``+signoff_mutant=27``), and the run passed, so it still survives that test. It is equivalent at the ports. rst_core_n clears every source of the SRAM enables at once, the scheduler's host_pending included, except sched_read, whose input the reset of the scheduler state holds at 0 from the fall. Every enable flop on the clocked reset therefore takes a 0 at the second clk_core edge after the fall, where the clocked reset would clear it, and keeps it until the clocked reset releases at the same edge as core_rst_n. Without the clocked reset these flops differ only at power-up, before the first clock edge, when every SRAM word is still undefined. A slot_table or hop_table write that waits behind a scheduler read when rst_core_n falls is dropped and answered ERROR with or without the mutant, and a write issued to the table at an earlier edge lands and is answered OKAY, because its acknowledge leaves at the edge that issues it.
 
 u_decoder.abort_take stuck at 0 in the logic of block_ready (mdm_decoder.sv). This is equivalent at the ports. When a receive slot ends in the cycle after the eighth symbol of a block (not the last block) was taken, the mutant decodes that block after the abort. The stream is already closed and the block holds no CRC, so nothing is sent, counted or published. Its words can only go to rx_log words past RXLOG_WPTR, which the next record overwrites before it publishes, and every decoder field that it changes is set again at the next frame start.
 
