@@ -186,7 +186,7 @@ The design is flat, so mdm_top is its only level and the sign-off timing is its 
 Results
 -------
 
-Each figure below comes from the run named beside it. Runs clean_pass and final_pass judged the second pass to GDS, on the RTL of commit 4f7f4e9 and the flow of commit 07616bd: clean_pass ran ``make signoff`` from a clean clone of commit 07f4f5e, and final_pass ran the whole sign-off again on the same database with the configuration of commit a2faeff, ending with SIGNOFF PASS. Their records are in runs/. A clean clone of commit a2faeff ran ``bash .ci/run`` to the end with exit code 0 in 1,152 s.
+Each figure below comes from the run named beside it. Run outline_signoff judged the third pass to GDS (run outline_pass, built from commit 4d46199 with the RTL of commit 70568a8) and ended with SIGNOFF PASS, and ``make -k own-checks`` ran every own check on the same database. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit 4d46199 ran ``bash .ci/run`` to the end with exit code 0 in 1,165 s.
 
 .. list-table::
    :header-rows: 1
@@ -201,27 +201,27 @@ Each figure below comes from the run named beside it. Runs clean_pass and final_
      - 26 passed, 0 failed; with --bad-input 14 passed, 12 failed
    * - bench runs
      - BENCH PASS in every run, under 40 s together
-     - clean_pass, final_pass
-     - 12 of 12 pass; 30.2 s in clean_pass, 38.7 s in final_pass with two other runs on the machine
+     - outline_signoff
+     - 12 of 12 pass in 25.3 s, with the DRC, the own checks and the density analysis on the machine
    * - rx_log unit testbench
      - RXLOG PASS, and RXLOG FAIL on both planted faults
      - ``make rxlog-test`` and ``make rxlog-test-broken`` from a clean clone of commit b497c38
      - pass in 15 s, 12 s of it the Verilator build; both faults caught in 27 s, the wrap bits by 826 errors and the payload wrap by 25
    * - coverage
      - 90% of lines and of branches
-     - final_pass
-     - 97.4% of lines, 94.5% of branches
+     - outline_signoff
+     - 97.5% of lines, 94.4% of branches
    * - mutants
      - 26 of 30 and 14 of 20 caught
-     - final_pass
-     - 27 of 30 and 18 of 20
+     - outline_signoff
+     - 28 of 30 and 18 of 20
    * - gate-level simulation
      - every bench run on both netlists from three random starts and all ones
-     - final_pass
+     - outline_signoff
      - 24 of 24 items: every run passes on both netlists from seed1, seed2, seed3 and all ones
    * - bench_transform_cycles
      - at most 4,200
-     - test=workload, final_pass
+     - test=workload, outline_signoff
      - 4,107
    * - early sign-off
      - SIGNOFF PARTIAL
@@ -229,29 +229,29 @@ Each figure below comes from the run named beside it. Runs clean_pass and final_
      - lock, sdc, constrained and exceptions pass
    * - setup slack, both modes, slow, typical and fast
      - 0 ns or more
-     - final_pass
-     - +0.605 ns
+     - outline_signoff
+     - +0.389 ns
    * - hold slack, both modes, slow, typical and fast
      - 0 ns or more
-     - final_pass
-     - +0.0495 ns
+     - outline_signoff
+     - +0.032 ns
    * - hold-buffer area
      - under 8% of the standard-cell area, split by cause
-     - ``make hold-split``, clean_pass
-     - 1.12%, 614 buffers: SRAM pin 93.6%, scan shift 6.4%
+     - ``make hold-split``, outline_pass
+     - 1.12%, 615 buffers: SRAM pin 93.5%, scan shift 6.5%
    * - skew and insertion
      - 0.6 ns and 2.7 ns per domain and mode
-     - ``make clock-report``, clean_pass
-     - at most 0.308 ns and 1.960 ns
+     - ``make clock-report``, outline_pass
+     - at most 0.248 ns and 2.007 ns
    * - static IR drop
      - 3% per rail
-     - final_pass
-     - 0.06% on VDD, 0.10% on VSS, at 38.7 mW
+     - outline_signoff
+     - 0.045% on VDD, 0.062% on VSS, at 38.9 mW
    * - DRC
      - no violation
-     - final_pass (and drc_freeze)
-     - 0 markers on 862 rules, extra rules included; density rules not run
+     - outline_signoff
+     - 0 markers on 862 rules, extra rules included; density rules run apart by ``make density`` (run density_outline)
    * - whole sign-off run
      - SIGNOFF PASS
-     - final_pass
+     - outline_signoff
      - SIGNOFF PASS, 29 checks passed; frozen, rebuilt, levels, faults and record not applicable

@@ -30,3 +30,5 @@ drc_freeze,1499041,sign-off drc alone on the freeze_pass GDS (every deck group e
 clean_pass,07f4f5e,make signoff from a clean checkout: GDS equal to freeze_pass; sign-off failed only on the stale drc pending row,0.605,0.000,0.0495,0,0,894046
 final_pass,a2faeff,sign-off whole run on the freeze_pass database: SIGNOFF PASS,0.605,0.000,0.0495,0,0,894046
 outline_trial,12eb9b0,12_final on the RTL of 4f7f4e9 (die margin trial): route and ECO clean; views check 63 of 63 with every LEF shape inside the outline,,,,0,0,
+outline_pass,4d46199,12_final (die margin; RTL of 70568a8): route and ECO clean,0.389,0.000,0.008,0,0,898427
+outline_signoff,4d46199,sign-off whole run on the outline_pass database: SIGNOFF PASS,0.389,0.000,0.0318,0,0,898427

@@ -1,0 +1,208 @@
+Hold closure
+============
+
+mdm_top meets hold in both modes (func and shift) at the slow, typical and fast corners, with 50 ps of hold uncertainty, extracted parasitics and 5% derates on cells and wires, and it does so with 1.12% of the standard-cell area in hold buffers. This page tells you where hold was hard, how it was closed, what it cost, and what is left for the chip. Every figure comes from the signed-off database of run outline_pass and the sign-off run outline_signoff, unless a row names another run.
+
+Where hold is hard
+------------------
+
+Four kinds of path set the hold buffers in this block.
+
+SRAM input pins
+   The macros need 0.37 to 1.2 ns of input hold at the slow corner. Their clock pins are balanced with the registers that drive them, as the plan sets it, because an offset built from buffers would be about twice as large at the slow corner as at the fast one and would break the 0.6 ns skew target alone. The launching register's clock-to-output delay does not cover the larger hold values, so most SRAM inputs get a delay cell (sg13g2_dlygate4sd3_1).
+
+Two-port macros between the hclk and clk_core trees
+   Port A of telemetry_buf and rx_log is clocked by hclk and port B by clk_core, and synchronous paths run between the two domains in both directions. The hclk root is delayed with the same buffer type as the clk_core trunk, so the two trees match within 100 ps at the slow and the fast corner. The mismatch counts as skew on every path between the two trees, so it is measured at every corner (see the table under What it cost).
+
+clk_adc input registers against the pin
+   The converter inputs are held only 1.0 ns after the clk_adc edge at the pin, and the input registers see their clock one insertion delay later. clk_adc is therefore a short local tree, under 1.0 ns at the slow corner, and its ports are timed against the pin.
+
+Scan shift across the trees
+   In mode shift, clk_scan clocks every register and SRAM through the three clock muxes, one at the root of each functional tree, and reaches them through a balanced branch from the south edge centre. Chains never leave one tree, but the functional paths between the trees are still timed in shift, because the scan flops' D checks carry no scan-enable condition. Their hold is closed with the rest.
+
+How it was closed
+-----------------
+
+Hold is repaired three times, each with a margin of 50 ps above the 50 ps uncertainty. The flow loads the slow and fast corners together and times both modes at once from one merged constraint file (flow/merged.sdc), in which scan_en and test_mode are left free, so shift paths get their hold repair with the functional ones. The typical corner lies between the two and is not repaired on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Wires
+     - What it repairs
+   * - after the clock trees
+     - flow/cts.tcl
+     - placement estimates, propagated clocks
+     - setup first, then hold with HOLD_SLACK_MARGIN (0.05 ns)
+   * - after global routing
+     - flow/grt.tcl
+     - global-route estimates
+     - setup, then hold with the same margin, routed again incrementally
+   * - ECO on the routed database
+     - flow/eco.tcl
+     - the slow and fast SPEF extracted from the routed database
+     - capacitance and slew with a 10% margin, hold with ECO_HOLD_MARGIN (0.05 ns), then setup; new and moved cells are legalized and only their nets are routed again
+
+The ECO is a scripted stage (make eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run outline_signoff the worst hold slack was +0.032 ns, at the fast corner on rx_log.a_addr_q[4] into the macro's A_ADDR pin. That leaf of the hclk tree was routed again after the ECO's hold repair, because the ECO moved one of its flops to make room for an antenna diode, so the repair did not see its final wire (runs/outline_pass.rst). Every other hold path kept more of the margin (shift, fast: +0.044 ns).
+
+What it cost
+------------
+
+The hold buffers are the cells that repair_timing -hold inserted (instances hold<N>). scripts/hold_split.py lists them in the routed database, finds every endpoint that each one serves, and splits the area by the plan's rule: a buffer on a path into an SRAM pin counts as SRAM pin, one on a path into a scan input as scan shift, and any other as the domain pair of its launch and capture clocks. A buffer that serves endpoints of more than one cause goes to the first of these, so the causes sum to the total.
+
+.. list-table:: Hold buffers by cause, run outline_pass (``make hold-split``)
+   :header-rows: 1
+
+   * - Cause
+     - Area (um2)
+     - Share
+   * - SRAM pin
+     - 9,389.5
+     - 93.5%
+   * - scan shift
+     - 653.2
+     - 6.5%
+   * - domain pair
+     - 0
+     - 0%
+   * - total
+     - 10,042.7 (615 sg13g2_dlygate4sd3_1)
+     - 1.12% of the standard-cell area of 898,427 um2, against a limit of 8%
+
+Every hold buffer is a delay cell. The domain pairs need none: the paths between hclk and clk_core meet hold through the matched trees and the launching registers' clock-to-output delay, and the clk_adc crossings have their hold checks dropped under the bounded max delay that the plan states for them.
+
+.. list-table:: Clock trees, run outline_pass (``make clock-report``, SRAM clock pins included)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Domain
+     - Skew (ns)
+     - Insertion, max (ns)
+   * - func, slow
+     - clk_core, hclk, clk_adc
+     - 0.248, 0.092, 0.091
+     - 2.007, 1.871, 0.947
+   * - func, typical
+     - clk_core, hclk, clk_adc
+     - 0.181, 0.074, 0.073
+     - 1.348, 1.228, 0.632
+   * - func, fast
+     - clk_core, hclk, clk_adc
+     - 0.164, 0.063, 0.063
+     - 0.976, 0.872, 0.451
+   * - shift, slow, typical, fast
+     - clk_scan
+     - 0.248, 0.194, 0.164
+     - 1.917, 1.285, 0.933
+
+The mean hclk latency is 0.023, 0.032 and 0.028 ns below that of clk_core at the slow, typical and fast corners.
+
+Worst setup and hold
+--------------------
+
+Setup and hold of each mode and corner, with the endpoint, from run outline_signoff (written by scripts/slack_table.py from its report).
+
+.. list-table:: Worst slack by mode, corner and check, run outline_signoff (change against run final_pass)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack (ns)
+     - Change (ps)
+     - Startpoint
+     - Endpoint
+   * - func
+     - slow
+     - setup
+     - +0.389
+     - -216
+     - u_dechirp0.u_multiplier.product[1]
+     - u_dechirp0.wr_data[15]/D
+   * - func
+     - slow
+     - hold
+     - +0.166
+     - +10
+     - slot_table.wdata_q[22]
+     - slot_table.g_256x32.u_macro/A_DIN[22]
+   * - func
+     - typ
+     - setup
+     - +2.197
+     - +73
+     - cf_ready
+     - u_decoder.u_queue.entry_data[198]/D
+   * - func
+     - typ
+     - hold
+     - +0.101
+     - +3
+     - hop_table.addr_q[6]
+     - hop_table.g_256x16.u_macro/A_ADDR[6]
+   * - func
+     - fast
+     - setup
+     - +3.039
+     - +35
+     - cf_ready
+     - u_decoder.u_queue.entry_data[65]/D
+   * - func
+     - fast
+     - hold
+     - +0.032
+     - -18
+     - rx_log.a_addr_q[4]
+     - rx_log.g_256x32.u_macro/A_ADDR[4]
+   * - shift
+     - slow
+     - setup
+     - +20.427
+     - +657
+     - rst_core_n
+     - u_reset_ctrl.u_core_up_host.sync_stage1_q/D
+   * - shift
+     - slow
+     - hold
+     - +0.247
+     - +15
+     - u_fft0.pong_read_q[19]
+     - fft0_ping.wdata_q[19]/SCD
+   * - shift
+     - typ
+     - setup
+     - +22.275
+     - +324
+     - rst_core_n
+     - u_reset_ctrl.u_core_up_host.sync_stage1_q/D
+   * - shift
+     - typ
+     - hold
+     - +0.130
+     - +13
+     - u_fft0.b_q[19]
+     - fft0_ping.wdata_q[26]/SCD
+   * - shift
+     - fast
+     - setup
+     - +23.249
+     - +90
+     - cf_ready
+     - u_decoder.u_queue.entry_data[65]/D
+   * - shift
+     - fast
+     - hold
+     - +0.044
+     - -6
+     - u_fft0.b_q[19]
+     - fft0_ping.wdata_q[26]/SCD
+
+What is left for the chip
+-------------------------
+
+* The offset between hclk and clk_core at the block's pins. The block times the two as one synchronous pair with aligned edges at its pins, and its own trees match within the figures above. Any offset that the chip leaves between the two nets adds directly to the skew of every path between the domains and at both two-port macros. Report the offset at each corner, because it has to be added to the block's timing. An offset with hclk late eats into the hold slack of the clk_core to hclk paths, and one with hclk early into that of the hclk to clk_core paths.
+* Drive and load. Every port is timed as if driven by, and driving, one sg13g2_buf_4 about 100 um away (20 fF on an output). A faster driver at a clk_adc input or a lighter load at an output changes the hold of the port registers.
+* The SRAM views of the fast corner are characterized at -55 C, and the standard cells at -40 C. The fast corner therefore mixes two temperatures. The SRAM input hold values at -40 C are not available in the kit, so the block's SRAM hold at the fast corner rests on the -55 C views.
+* The 50 ps hold uncertainty covers the block's own jitter and variation only. Any extra uncertainty that the chip applies to its clocks at the block's pins must be checked against the slack above.
