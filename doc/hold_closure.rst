@@ -45,7 +45,7 @@ Hold is repaired three times, each with a margin of 50 ps above the 50 ps uncert
      - the slow and fast SPEF extracted from the routed database
      - capacitance and slew with a 10% margin, hold with ECO_HOLD_MARGIN (0.05 ns), then setup; new and moved cells are legalized and only their nets are routed again
 
-The ECO is a scripted stage (make eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run outline_signoff the worst hold slack was +0.032 ns, at the fast corner on rx_log.a_addr_q[4] into the macro's A_ADDR pin. That leaf of the hclk tree was routed again after the ECO's hold repair, because the ECO moved one of its flops to make room for an antenna diode, so the repair did not see its final wire (runs/outline_pass.rst). Every other hold path kept more of the margin (shift, fast: +0.044 ns).
+The ECO is a scripted stage (make eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run outline_signoff the worst hold slack was +0.032 ns, at the fast corner on rx_log.a_addr_q[4] into the macro's A_ADDR pin. That leaf of the hclk tree was routed again after the ECO's hold repair, because the ECO moved one of its flops to make room for an antenna diode, so the repair did not see its final wire (runs/outline_pass.rst). The route stage now makes that move in its antenna rounds, before the last detailed route, so the ECO's repair sees the final leaf (runs/leaf_move.rst). Every other hold path kept more of the margin (shift, fast: +0.044 ns).
 
 What it cost
 ------------

@@ -65,11 +65,11 @@ $(B)/stamps/cts: flow-force
 $(B)/stamps/grt: flow-force
 	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/grt.tcl,$(GRT_SETTINGS) $(CTS_SETTINGS))
 $(B)/stamps/route: flow-force
-	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/route.tcl,$(ROUTE_SETTINGS))
+	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/route.tcl $(MDM_ROOT)/flow/clock_leaves.tcl,$(ROUTE_SETTINGS))
 $(B)/stamps/fill: flow-force
 	$(call write_stamp,$(FLOW_TCL) $(MDM_ROOT)/flow/fill.tcl,FILL_CELLS)
 $(B)/stamps/eco: flow-force
-	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/eco.tcl $(MDM_ROOT)/flow/extract.tcl,$(ECO_SETTINGS) $(GRT_SETTINGS))
+	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/eco.tcl $(MDM_ROOT)/flow/clock_leaves.tcl $(MDM_ROOT)/flow/extract.tcl,$(ECO_SETTINGS) $(GRT_SETTINGS))
 
 # own stages in openroad
 $(B)/8_cts.odb: $(B)/7_dplace.odb $(B)/stamps/cts

@@ -18,12 +18,16 @@ set route_args [list -output_drc $build/reports/10_route.drc.rpt -output_maze $b
 detailed_route {*}$route_args
 
 # repair antennas that routing left
-# Each round reroutes only the changed nets.
+# Each round reroutes only the changed nets. A diode on a clock leaf that
+# already drives the fanout limit moves one of its flops here, so that the
+# ECO's hold repair later sees that leaf's final wire.
+source $::env(MDM_ROOT)/flow/clock_leaves.tcl
 for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
     if {![check_antennas -report_file $build/reports/10_route.antennas_$round.rpt]} {
         break
     }
     repair_antennas $::env(ANTENNA_DIODE)
+    make_room_for_diodes
     check_placement -verbose
     global_connect
     detailed_route {*}$route_args

@@ -103,7 +103,7 @@ Run outline_signoff: 38.94 mW on the workload at the typical corner (38.74 mW in
 
 ## Known weaknesses
 
-- Hold margin on one leaf. The ECO repairs hold on the wires of the filled database and then routes the nets that it changed. It moved one flop off the hclk leaf that carries rx_log's port A clock to make room for an antenna diode, and after that leaf was routed again the hold of rx_log.a_addr_q[4] to the macro came out 8 ps above its limit at the fast corner (run outline_pass's own report), where the rest of the block keeps the ECO's 50 ps margin. Moving such a flop at global route, before detailed routing, would let the ECO see the final clock wire.
+- Hold margin on one leaf in run outline_signoff. The ECO of that database repaired hold on the wires of the filled database and then moved one flop off the hclk leaf that carries rx_log's port A clock to make room for an antenna diode, so after that leaf was routed again the hold of rx_log.a_addr_q[4] to the macro came out 8 ps above its limit at the fast corner (run outline_pass's own report), where the rest of the block kept the ECO's 50 ps margin. The route stage now moves such a flop in its antenna rounds, before the last detailed route, so the ECO times the final leaf wire. On the same netlist this took the flow's own worst fast-corner hold from +0.008 to +0.048 ns, with setup unchanged at +0.389 ns (run leaf_move); the figures above are still those of run outline_signoff.
 - One hclk flop (rx_log.a_addr_q[0]) is clocked from a leaf 639 um away, the nearest leaf of its tree with room (run outline_pass).
 - Sign-off DRC runs without the kit's density rules. `make density` runs them as an analysis (run density_outline): no window is above a maximum, and Metal2 to Metal5, TopMetal1 and Activ are below their minimum, so the chip's fill must add metal (doc/integration.rst). The block has no metal fill. DRC and LVS take the four SRAM masters as the kit's black boxes.
 - Mutants: four survivors remain, 20 and 22 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (run outline_signoff). doc/verification.rst argues each equivalent at the ports. The mutant that was number 27 in the draw of the frozen RTL (core_rst_clk_n stuck at 1) is no longer drawn; it still passes test=reset_core by hand and is argued equivalent there.
