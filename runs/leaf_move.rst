@@ -37,9 +37,12 @@ the rebuild of run outline_pass from commit 338f95a on the same machine:
    * - Figure
      - Move in the ECO
      - Move at the route stage
-   * - ECO: hold before repair, hold buffers, nets routed again
-     - -0.118 ns, 5, 227
-     - -0.100 ns, 62, 236
+   * - ECO: hold before repair, endpoints under the margin, nets routed again
+     - -0.118 ns, 66, 227
+     - -0.100 ns, 63, 236
+   * - hold buffers in the final database (``make hold-split``)
+     - 615
+     - 617, 10,075.4 um2, 1.12%
    * - setup, slow, clk_core
      - +0.389 ns
      - +0.389 ns
@@ -50,7 +53,8 @@ the rebuild of run outline_pass from commit 338f95a on the same machine:
      - 0 violations
      - 0 violations
 
-With the final leaf wire in its extraction, the ECO repaired 57 more
-endpoints into that leaf's registers to the 50 ps margin. The trial was not
-run through sign-off. The release run of the commit that carries the change
+Both ECOs repaired about 60 endpoints to the 50 ps margin (RSZ-0032 reports
+5 and 62 buffers, but the totals of the final databases differ by two). In
+the trial the leaf's final wire was in the ECO's extraction, so its margin
+held there too. The trial was not run through sign-off. The release run of the commit that carries the change
 gives its sign-off figures.

@@ -33,3 +33,4 @@ outline_trial,12eb9b0,12_final on the RTL of 4f7f4e9 (die margin trial): route a
 outline_pass,4d46199,12_final (die margin; RTL of 70568a8): route and ECO clean,0.389,0.000,0.008,0,0,898427
 outline_signoff,4d46199,sign-off whole run on the outline_pass database: SIGNOFF PASS,0.389,0.000,0.0318,0,0,898427
 leaf_move,338f95a+route.tcl,12_final (flop moved in the route stage's antenna rounds): route and ECO clean; flow's own report,0.389,0.000,0.048,0,0,
+outline_rebuild,338f95a,make signoff from a clean checkout and --release: both SIGNOFF PASS; runs/signoff.csv reproduced byte for byte,0.389,0.000,0.0318,0,0,898427
