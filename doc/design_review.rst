@@ -136,4 +136,4 @@ The plan was reviewed before design work by readers who had only the requirement
      - The bench used 38.7 s of its 40 s in run final_pass on a loaded machine, so the tests of C2 and C3 would have passed the limit.
      - medium
      - Every delay in the bench is a constant and waits count clock edges, which avoids Verilator's slow path for computed delays, and idle slot waits were removed. No check was dropped. The retransmit run watches 8 macroticks of its last transmit slot instead of the whole slot.
-     - bench time in every sign-off run (25.3 s in run outline_signoff, on a loaded machine with the new tests)
+     - bench time in every sign-off run (13.9 s in run release_1_0)

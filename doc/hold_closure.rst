@@ -1,7 +1,7 @@
 Hold closure
 ============
 
-mdm_top meets hold in both modes (func and shift) at the slow, typical and fast corners, with 50 ps of hold uncertainty, extracted parasitics and 5% derates on cells and wires, and it does so with 1.12% of the standard-cell area in hold buffers. This page tells you where hold was hard, how it was closed, what it cost, and what is left for the chip. Every figure comes from the signed-off database of run outline_pass and the sign-off run outline_signoff, unless a row names another run.
+mdm_top meets hold in both modes (func and shift) at the slow, typical and fast corners, with 50 ps of hold uncertainty, extracted parasitics and 5% derates on cells and wires, and it does so with 1.12% of the standard-cell area in hold buffers. This page tells you where hold was hard, how it was closed, what it cost, and what is left for the chip. Every figure comes from release 1.0, built and signed off from a clean checkout by run release_1_0, unless a row names another run.
 
 Where hold is hard
 ------------------
@@ -45,35 +45,35 @@ Hold is repaired three times, each with a margin of 50 ps above the 50 ps uncert
      - the slow and fast SPEF extracted from the routed database
      - capacitance and slew with a 10% margin, hold with ECO_HOLD_MARGIN (0.05 ns), then setup; new and moved cells are legalized and only their nets are routed again
 
-The ECO is a scripted stage (make eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run outline_signoff the worst hold slack was +0.032 ns, at the fast corner on rx_log.a_addr_q[4] into the macro's A_ADDR pin. That leaf of the hclk tree was routed again after the ECO's hold repair, because the ECO moved one of its flops to make room for an antenna diode, so the repair did not see its final wire (runs/outline_pass.rst). The route stage now makes that move in its antenna rounds, before the last detailed route, so the ECO's repair sees the final leaf (runs/leaf_move.rst). Every other hold path kept more of the margin (shift, fast: +0.044 ns).
+The ECO is a scripted stage (make eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run release_1_0 the worst hold slack was +0.039 ns, at the fast corner on the scan input path from u_fft1.out_a[10] into fft1_pong.wdata_q[21]/SCD, which the ECO had repaired to +0.051 ns in its own view. In run outline_signoff it was +0.032 ns, on rx_log.a_addr_q[4] into the macro's A_ADDR pin, because the ECO of that database moved a flop off the macro's clock leaf to make room for an antenna diode and routed the leaf again after its hold repair (runs/outline_pass.rst). The route stage now makes that move in its antenna rounds, before the last detailed route, so the ECO's repair sees the final leaf (runs/leaf_move.rst).
 
 What it cost
 ------------
 
 The hold buffers are the cells that repair_timing -hold inserted (instances hold<N>). scripts/hold_split.py lists them in the routed database, finds every endpoint that each one serves, and splits the area by the plan's rule: a buffer on a path into an SRAM pin counts as SRAM pin, one on a path into a scan input as scan shift, and any other as the domain pair of its launch and capture clocks. A buffer that serves endpoints of more than one cause goes to the first of these, so the causes sum to the total.
 
-.. list-table:: Hold buffers by cause, run outline_pass (``make hold-split``)
+.. list-table:: Hold buffers by cause, run release_1_0 (``make hold-split``)
    :header-rows: 1
 
    * - Cause
      - Area (um2)
      - Share
    * - SRAM pin
-     - 9,389.5
-     - 93.5%
+     - 9,438.5
+     - 93.7%
    * - scan shift
-     - 653.2
-     - 6.5%
+     - 636.9
+     - 6.3%
    * - domain pair
      - 0
      - 0%
    * - total
-     - 10,042.7 (615 sg13g2_dlygate4sd3_1)
-     - 1.12% of the standard-cell area of 898,427 um2, against a limit of 8%
+     - 10,075.4 (617 sg13g2_dlygate4sd3_1)
+     - 1.12% of the standard-cell area of 898,529 um2, against a limit of 8%
 
 Every hold buffer is a delay cell. The domain pairs need none: the paths between hclk and clk_core meet hold through the matched trees and the launching registers' clock-to-output delay, and the clk_adc crossings have their hold checks dropped under the bounded max delay that the plan states for them.
 
-.. list-table:: Clock trees, run outline_pass (``make clock-report``, SRAM clock pins included)
+.. list-table:: Clock trees, run release_1_0 (``make clock-report``, SRAM clock pins included)
    :header-rows: 1
 
    * - Mode, corner
@@ -82,12 +82,12 @@ Every hold buffer is a delay cell. The domain pairs need none: the paths between
      - Insertion, max (ns)
    * - func, slow
      - clk_core, hclk, clk_adc
-     - 0.248, 0.092, 0.091
+     - 0.248, 0.093, 0.091
      - 2.007, 1.871, 0.947
    * - func, typical
      - clk_core, hclk, clk_adc
      - 0.181, 0.074, 0.073
-     - 1.348, 1.228, 0.632
+     - 1.348, 1.229, 0.632
    * - func, fast
      - clk_core, hclk, clk_adc
      - 0.164, 0.063, 0.063
@@ -97,14 +97,14 @@ Every hold buffer is a delay cell. The domain pairs need none: the paths between
      - 0.248, 0.194, 0.164
      - 1.917, 1.285, 0.933
 
-The mean hclk latency is 0.023, 0.032 and 0.028 ns below that of clk_core at the slow, typical and fast corners.
+The mean hclk latency is 0.022, 0.032 and 0.028 ns below that of clk_core at the slow, typical and fast corners.
 
 Worst setup and hold
 --------------------
 
-Setup and hold of each mode and corner, with the endpoint, from run outline_signoff (written by scripts/slack_table.py from its report).
+Setup and hold of each mode and corner, with the endpoint, from run release_1_0 (written by scripts/slack_table.py from the report of its --release run, which judged the same database as its whole run).
 
-.. list-table:: Worst slack by mode, corner and check, run outline_signoff (change against run final_pass)
+.. list-table:: Worst slack by mode, corner and check, run release_1_0 (change against run outline_rebuild, which reproduced run outline_signoff)
    :header-rows: 1
 
    * - Mode
@@ -118,86 +118,86 @@ Setup and hold of each mode and corner, with the endpoint, from run outline_sign
      - slow
      - setup
      - +0.389
-     - -216
+     - +0
      - u_dechirp0.u_multiplier.product[1]
      - u_dechirp0.wr_data[15]/D
    * - func
      - slow
      - hold
-     - +0.166
-     - +10
+     - +0.168
+     - +3
      - slot_table.wdata_q[22]
      - slot_table.g_256x32.u_macro/A_DIN[22]
    * - func
      - typ
      - setup
      - +2.197
-     - +73
+     - +0
      - cf_ready
      - u_decoder.u_queue.entry_data[198]/D
    * - func
      - typ
      - hold
-     - +0.101
-     - +3
-     - hop_table.addr_q[6]
-     - hop_table.g_256x16.u_macro/A_ADDR[6]
+     - +0.102
+     - +1
+     - rx_log.a_addr_q[6]
+     - rx_log.g_256x32.u_macro/A_ADDR[6]
    * - func
      - fast
      - setup
      - +3.039
-     - +35
+     - -0
      - cf_ready
      - u_decoder.u_queue.entry_data[65]/D
    * - func
      - fast
      - hold
-     - +0.032
-     - -18
-     - rx_log.a_addr_q[4]
-     - rx_log.g_256x32.u_macro/A_ADDR[4]
+     - +0.039
+     - +8
+     - u_fft1.out_a[10]
+     - fft1_pong.wdata_q[21]/SCD
    * - shift
      - slow
      - setup
-     - +20.427
-     - +657
+     - +20.425
+     - -2
      - rst_core_n
      - u_reset_ctrl.u_core_up_host.sync_stage1_q/D
    * - shift
      - slow
      - hold
      - +0.247
-     - +15
+     - +0
      - u_fft0.pong_read_q[19]
      - fft0_ping.wdata_q[19]/SCD
    * - shift
      - typ
      - setup
-     - +22.275
-     - +324
+     - +22.274
+     - -1
      - rst_core_n
      - u_reset_ctrl.u_core_up_host.sync_stage1_q/D
    * - shift
      - typ
      - hold
-     - +0.130
-     - +13
-     - u_fft0.b_q[19]
-     - fft0_ping.wdata_q[26]/SCD
+     - +0.127
+     - -3
+     - u_fft1.out_a[10]
+     - fft1_pong.wdata_q[21]/SCD
    * - shift
      - fast
      - setup
      - +23.249
-     - +90
+     - +0
      - cf_ready
      - u_decoder.u_queue.entry_data[65]/D
    * - shift
      - fast
      - hold
-     - +0.044
-     - -6
-     - u_fft0.b_q[19]
-     - fft0_ping.wdata_q[26]/SCD
+     - +0.039
+     - -4
+     - u_fft1.out_a[10]
+     - fft1_pong.wdata_q[21]/SCD
 
 What is left for the chip
 -------------------------

@@ -186,7 +186,7 @@ The design is flat, so mdm_top is its only level and the sign-off timing is its 
 Results
 -------
 
-Each figure below comes from the run named beside it. Run outline_signoff judged the third pass to GDS (run outline_pass, built from commit 4d46199 with the RTL of commit 70568a8) and ended with SIGNOFF PASS, and ``make -k own-checks`` ran every own check on the same database. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit 4d46199 ran ``bash .ci/run`` to the end with exit code 0 in 1,165 s.
+Each figure below comes from the run named beside it. Run release_1_0 built release 1.0 (commit b70d401, with the RTL of commit 70568a8) from a clean clone into an empty build folder with ``make signoff``: its whole sign-off run ended with SIGNOFF PASS, ``make -k own-checks`` ran every own check on the same database, and ``signoff run --release`` on the same build ended with SIGNOFF PASS with nothing open. ``make model`` ran in the same clone. Run outline_rebuild did the same for commit 338f95a and reproduced the figures of run outline_signoff, the sign-off of the third pass. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit b70d401 ran ``bash .ci/run`` to the end with exit code 0 in 478 s, with an empty HOME.
 
 .. list-table::
    :header-rows: 1
@@ -201,27 +201,27 @@ Each figure below comes from the run named beside it. Run outline_signoff judged
      - 26 passed, 0 failed; with --bad-input 14 passed, 12 failed
    * - bench runs
      - BENCH PASS in every run, under 40 s together
-     - outline_signoff
-     - 12 of 12 pass in 25.3 s, with the DRC, the own checks and the density analysis on the machine
+     - release_1_0
+     - 12 of 12 pass in 13.9 s
    * - rx_log unit testbench
      - RXLOG PASS, and RXLOG FAIL on both planted faults
      - ``make rxlog-test`` and ``make rxlog-test-broken`` from a clean clone of commit b497c38
      - pass in 15 s, 12 s of it the Verilator build; both faults caught in 27 s, the wrap bits by 826 errors and the payload wrap by 25
    * - coverage
      - 90% of lines and of branches
-     - outline_signoff
+     - release_1_0
      - 97.5% of lines, 94.4% of branches
    * - mutants
      - 26 of 30 and 14 of 20 caught
-     - outline_signoff
+     - release_1_0
      - 28 of 30 and 18 of 20
    * - gate-level simulation
      - every bench run on both netlists from three random starts and all ones
-     - outline_signoff
+     - release_1_0
      - 24 of 24 items: every run passes on both netlists from seed1, seed2, seed3 and all ones
    * - bench_transform_cycles
      - at most 4,200
-     - test=workload, outline_signoff
+     - test=workload, release_1_0
      - 4,107
    * - early sign-off
      - SIGNOFF PARTIAL
@@ -229,29 +229,37 @@ Each figure below comes from the run named beside it. Run outline_signoff judged
      - lock, sdc, constrained and exceptions pass
    * - setup slack, both modes, slow, typical and fast
      - 0 ns or more
-     - outline_signoff
+     - release_1_0
      - +0.389 ns
    * - hold slack, both modes, slow, typical and fast
      - 0 ns or more
-     - outline_signoff
-     - +0.032 ns
+     - release_1_0
+     - +0.039 ns
    * - hold-buffer area
      - under 8% of the standard-cell area, split by cause
-     - ``make hold-split``, outline_pass
-     - 1.12%, 615 buffers: SRAM pin 93.5%, scan shift 6.5%
+     - ``make hold-split``, release_1_0
+     - 1.12%, 617 buffers: SRAM pin 93.7%, scan shift 6.3%
    * - skew and insertion
      - 0.6 ns and 2.7 ns per domain and mode
-     - ``make clock-report``, outline_pass
+     - ``make clock-report``, release_1_0
      - at most 0.248 ns and 2.007 ns
    * - static IR drop
      - 3% per rail
-     - outline_signoff
+     - release_1_0
      - 0.045% on VDD, 0.062% on VSS, at 38.9 mW
    * - DRC
      - no violation
-     - outline_signoff
-     - 0 markers on 862 rules, extra rules included; density rules run apart by ``make density`` (run density_outline)
+     - release_1_0
+     - 0 markers, 862 rules, extra rules included; density rules run apart by ``make density`` (run density_release)
    * - whole sign-off run
      - SIGNOFF PASS
-     - outline_signoff
+     - release_1_0
      - SIGNOFF PASS, 29 checks passed; frozen, rebuilt, levels, faults and record not applicable
+   * - release sign-off run
+     - SIGNOFF PASS with ``--release``, nothing open
+     - release_1_0
+     - SIGNOFF PASS, 30 checks passed, record within 2% of runs/signoff.csv; frozen, rebuilt, levels and faults not applicable
+   * - Murphi models of the ARQ protocol
+     - both models pass and each faulty variant fails
+     - ``make model`` in the clone of run release_1_0 (rumur 2025.02.02)
+     - 2 models pass (79,920 and 33,064 states), 6 faulty variants fail, 54 s

@@ -34,3 +34,5 @@ outline_pass,4d46199,12_final (die margin; RTL of 70568a8): route and ECO clean,
 outline_signoff,4d46199,sign-off whole run on the outline_pass database: SIGNOFF PASS,0.389,0.000,0.0318,0,0,898427
 leaf_move,338f95a+route.tcl,12_final (flop moved in the route stage's antenna rounds): route and ECO clean; flow's own report,0.389,0.000,0.048,0,0,
 outline_rebuild,338f95a,make signoff from a clean checkout and --release: both SIGNOFF PASS; runs/signoff.csv reproduced byte for byte,0.389,0.000,0.0318,0,0,898427
+density_release,b70d401,make density on the release 1.0 GDS: no maximum exceeded; within 0.01 points of density_outline,,,,,,
+release_1_0,b70d401,make signoff from a clean checkout (SIGNOFF PASS 29) and --release (SIGNOFF PASS 30; nothing open),0.389,0.000,0.0394,0,0,898529

@@ -1,16 +1,16 @@
 name,figure,value
 mdm_top,bench_transform_cycles,4107
-mdm_top,cell_area_um2,898427
+mdm_top,cell_area_um2,898529
 mdm_top,core_area_um2,2.33154e+06
 mdm_top,die_area_um2,2.35531e+06
 mdm_top,die_aspect,1.49551
 mdm_top,excepted_endpoints,6294
 mdm_top,exceptions,17
-mdm_top,hold_slack_ns,0.031785
+mdm_top,hold_slack_ns,0.039412
 mdm_top,max_delays_ns,50.5
 mdm_top,period_ns,8.6957
-mdm_top,power_mw,38.9426
-mdm_top,setup_slack_ns,0.389377
+mdm_top,power_mw,38.9432
+mdm_top,setup_slack_ns,0.389388
 mdm_top,synth_cells,55227
 mdm_top,timed_endpoints,35546
-mdm_top,wire_length_um,2.26172e+06
+mdm_top,wire_length_um,2.26198e+06
