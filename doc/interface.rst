@@ -351,6 +351,10 @@ Where requests meet
      - cannot happen: the decoder writes only words that the host has released (outside RXLOG_RPTR to RXLOG_WPTR), and the host reads only published words
    * - rx_log full when a frame arrives
      - the whole frame is dropped from the log and counted in RX_DROPS; it is still sent on the stream
+   * - host write to RXLOG_RPTR while a frame is decoded
+     - the room check reads RXLOG_RPTR once for each frame, at the clk_core edge that takes the frame's first block (the length). A release written after that edge counts from the next frame on. A frame that finds too little room is counted in RX_DROPS 15:0 when it closes
+   * - frame cut by an abort (its receive slot ends)
+     - the frame is not logged and counts in neither RX_STATS nor RX_DROPS 15:0. Payload words that it has already written lie beyond RXLOG_WPTR and are never published. The stream closes it with cf_error, and counts that close in RX_DROPS 31:16 only if the frame had already overrun the stream
    * - transmit window closes during a frame
      - tx_en and the DAC go idle at once; the rest of the frame is discarded up to its end marker, the next frame starts clean, and the cut frame stays pending and is sent again
    * - post with a seq that a held entry has

@@ -127,7 +127,7 @@ Run release_1_0: 38.94 mW on the workload at the typical corner, 13.0 mW of it i
 - Mutants: four survivors remain, 20 and 22 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (run release_1_0). doc/verification.rst argues each equivalent at the ports. The mutant that was number 27 in the draw of the frozen RTL (core_rst_clk_n stuck at 1) is no longer drawn; it still passes test=reset_core by hand and is argued equivalent there.
 - A reset that falls within the setup window of the edge that decides a write can leave the SRAM enable flop and the acknowledge toggle metastable for a cycle, and the two can resolve differently. The third flop of the host crossing reset closes a wider race at the fall of rst_core_n, which a zero-delay simulation cannot show, so that case rests on the argument in the plan (Resets).
 - An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
-- The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (`make rxlog-test`, in CI) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it. The interface page does not say whether a frame cut by an abort counts in RX_DROPS, or when the room check reads RXLOG_RPTR.
+- The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (`make rxlog-test`, in CI) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it. The interface page states, after v1.0, that a frame cut by an abort counts in neither RX_STATS nor RX_DROPS and when the room check reads RXLOG_RPTR, as read from the RTL. No bench test checks either statement.
 - The bench takes only its two clock settings (+period_ns=8.6957, +adc_ns of 39.0625 or 13.1), because its delays are constants.
 - The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
 - The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. Their values are not compared with netlist timing.
