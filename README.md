@@ -30,7 +30,7 @@ To rebuild release 1.0:
     signoff run signoff/mdm_top.toml --release -j 6 --out build/signoff/release
     make density DENSITY_RUN=density_release       # density analysis for chip fill
 
-The flow pins its thread counts (4, and 8 for routing), so the database repeats exactly: the flow of run release_1_0 wrote the same DEF and netlist, byte for byte, as that of run leaf_move before it. The views are in build/mdm_top/views.
+The flow pins its thread counts (4, and 8 for routing), so the database repeats exactly: the flow of run release_1_0 wrote the same DEF and netlist, byte for byte, as that of run leaf_move before it, and so did a fresh clone of the tag v1.0 after it (run release_check), whose `--release` run passed with the same figures and whose own checks all passed. The views are in build/mdm_top/views.
 
 RTL freeze is at commit 70568a8. The RTL changed after the freeze of commit 4f7f4e9 for two failing cases of the design review, each found by a test that failed on the frozen RTL: a host write cut by hresetn in its data phase landed with zero data (C2), and a table write at the fall of rst_core_n landed while the host received ERROR (C3). Commit 70568a8 added the third flop of the host crossing reset, for the near-edge case of C3.
 
