@@ -17,6 +17,7 @@ SIGNOFF_RECORD ?= --record
 -include flow/backend.mk
 -include flow/views.mk
 -include flow/density.mk
+-include flow/eco.mk
 
 .PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff own-checks picture
 
@@ -27,7 +28,8 @@ help:
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
-	@echo "make signoff   the whole flow to GDS and the whole sign-off run"
+	@echo "make signoff   the whole flow to GDS, the ECO of release 1.1, and the sign-off of both"
+	@echo "make eco       the ECO of release 1.1 on the built database of release 1.0"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -60,18 +62,21 @@ signoff: backend
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views views-broken
 
-# CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, flow through global
-# placement, early sign-off, floorplan check
+# CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched bench of
+# the ECO, flow through global placement, early sign-off, floorplan check
 test: ci
 ci:
 	python3 tests/test_model.py
 	$(MAKE) rxlog-test
 	$(MAKE) rxlog-test-broken
 	$(MAKE) mutants
+	$(MAKE) eco-bench
 	$(MAKE) ci-flow
 	$(MAKE) early
 

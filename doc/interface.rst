@@ -3,6 +3,8 @@ mdm_top interface
 
 This page gives what is seen at the ports and registers of mdm_top: every port, the address map, every register, and the outcome wherever two requests can meet on one address or resource. A testbench can be written from it and from the signal processing and frame formats in the plan.
 
+It describes release 1.1. Release 1.0 differs in one rule: a received frame cut by an abort was counted in neither RX_STATS nor RX_DROPS, and it did not raise IRQ_STATUS bit 2. Ports, addresses and every other register are the same in both releases.
+
 Ports
 -----
 
@@ -288,7 +290,7 @@ These are in the clk_core domain and are reset by rst_core_n. Every access goes 
    * - 0x210C
      - IRQ_STATUS
      - read, write 1 to clear; 0 release, 1 frame logged, 2 log drop, 3 transmit cut, 4 CRC error
-     - bit 0 is high while a release report is queued and ignores writes
+     - bit 0 is high while a release report is queued and ignores writes. Bit 2 is set whenever RX_DROPS 15:0 counts a frame, also when the counter is saturated
    * - 0x2110
      - SLOT
      - read; 15:0 slot number, 17:16 kind. write; 15:0 next slot number
@@ -304,7 +306,7 @@ These are in the clk_core domain and are reset by rst_core_n. Every access goes 
    * - 0x211C
      - RX_DROPS
      - read; 15:0 frames not logged, 31:16 stream overruns
-     -
+     - 15:0 counts a frame that finds too little room in rx_log when it closes (it is also counted in RX_STATS) and a frame cut by an abort after its first block (the length) was taken (it is counted nowhere else). 31:16 counts frames whose stream overran. Both saturate at 0xFFFF
    * - 0x2120
      - TX_STATS
      - read; 15:0 transmissions coded, 31:16 transmissions cut by the window or dropped at a slot start
@@ -354,7 +356,7 @@ Where requests meet
    * - host write to RXLOG_RPTR while a frame is decoded
      - the room check reads RXLOG_RPTR once for each frame, at the clk_core edge that takes the frame's first block (the length). A release written after that edge counts from the next frame on. A frame that finds too little room is counted in RX_DROPS 15:0 when it closes
    * - frame cut by an abort (its receive slot ends)
-     - the frame is not logged and counts in neither RX_STATS nor RX_DROPS 15:0. Payload words that it has already written lie beyond RXLOG_WPTR and are never published. The stream closes it with cf_error, and counts that close in RX_DROPS 31:16 only if the frame had already overrun the stream
+     - the frame is not logged and is not counted in RX_STATS. If the decoder took its first block (the length) at a clk_core edge before the one that takes the abort, the frame counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, as a frame that finds too little room does. A frame cut at that edge or earlier counts nowhere. Payload words that it has already written lie beyond RXLOG_WPTR and are never published. The stream closes it with cf_error, and counts that close in RX_DROPS 31:16 only if the frame had already overrun the stream
    * - transmit window closes during a frame
      - tx_en and the DAC go idle at once; the rest of the frame is discarded up to its end marker, the next frame starts clean, and the cut frame stays pending and is sent again
    * - post with a seq that a held entry has

@@ -41,13 +41,13 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 FINAL_ODB := $(B)/12_final.odb
 FINAL_GDS := $(B)/12_final.gds
 
-.PHONY: cts grt route fill eco final gds clock-report hold-split clock-report-broken hold-split-broken backend power-sources
+.PHONY: cts grt route fill timing-eco final gds clock-report hold-split clock-report-broken hold-split-broken backend power-sources
 
 cts: $(B)/8_cts.odb
 grt: $(B)/9_grt.odb
 route: $(B)/10_route.odb
 fill: $(B)/11_fill.odb
-eco: $(FINAL_ODB)
+timing-eco: $(FINAL_ODB)
 final: $(B)/12_final.def
 gds: $(FINAL_GDS)
 backend: $(FINAL_GDS) $(B)/12_final.spef
@@ -129,6 +129,7 @@ hold-split-broken: $(FINAL_ODB) $(B)/12_final.spef
 	grep -E '^FAIL hold[0-9]+ \(sg13g2_buf_[0-9]+\) drives a clock network' $(B)/reports/hold_broken/hold_split.txt
 
 # feed points of the IR check, from the TopMetal1 straps of the power grid
+POWER_CONFIG := signoff/mdm_top.common.toml
 POWER_BEGIN := \# power sources begin
 POWER_END := \# power sources end
 power-sources: $(B)/4_pdn.odb
@@ -137,4 +138,4 @@ power-sources: $(B)/4_pdn.odb
 	  begin = text.index("$(POWER_BEGIN)"); end = text.index("$(POWER_END)"); \
 	  head = text[begin:].split("\n", 1)[0]; \
 	  open(path, "w").write(text[:begin] + head + "\n[power]\n" + open(block).read() + text[end:])' \
-	  $(SIGNOFF_CONFIG) $(B)/power_sources.toml
+	  $(POWER_CONFIG) $(B)/power_sources.toml
