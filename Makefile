@@ -19,7 +19,8 @@ SIGNOFF_RECORD ?= --record
 -include flow/density.mk
 -include flow/eco.mk
 
-.PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff own-checks picture
+.PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff signoff-release-1-0 signoff-release-1-1 \
+  own-checks picture
 
 help:
 	@echo "make test      the CI sequence (what .ci/run calls)"
@@ -55,13 +56,22 @@ mutants:
 early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
-# whole flow to GDS, the whole sign-off run and the project's own checks
+# whole flow to GDS, the ECO of release 1.1, and the whole sign-off run and
+# the project's own checks on both databases
+# Release 1.0's sign-off runs beside the ECO, which needs only its database.
 # Every check runs even when an earlier one fails, and the target fails if any
 # of them did.
 signoff: backend
+	$(MAKE) -k -j 2 signoff-release-1-0 signoff-release-1-1
+
+signoff-release-1-0: backend
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-release-1-1: backend
+	status=0; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, and a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, and the register table against the outcome of an aborted frame added C6. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was reviewed before design work by readers who had only the requirement
      - medium
      - Every delay in the bench is a constant and waits count clock edges, which avoids Verilator's slow path for computed delays, and idle slot waits were removed. No check was dropped. The retransmit run watches 8 macroticks of its last transmit slot instead of the whole slot.
      - bench time in every sign-off run (13.9 s in run release_1_0)
+   * - C6
+     - The register table gave RX_DROPS 15:0 as frames not logged, but a frame cut by an abort after its length was counted in neither RX_STATS nor RX_DROPS, so a host that saw a frame begin could not account for it (release 1.0).
+     - low
+     - Release 1.1 counts such a frame once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, by a functional ECO on release 1.0's routed database. A frame cut before its first block still counts nowhere.
+     - test=stream of the patched bench (X1 to X3; fails on release 1.0's RTL, run eco_first), the rx_log unit testbench's cut cases, the ECO's sign-off (run eco_signoff)

@@ -69,9 +69,22 @@ The runs above never take rx_log round its 256 words, because every symbol at th
 
 The case has 55 frames at SF6, SF7 and SF8, with a CRC-16 failure and an invalid length among them. The write index passes from word 255 to word 0 three times, each time inside a record, and the host reads and releases all three straddling records. The ring is filled to exactly 256 words three times, once with the 9-bit write pointer wrapped and the release pointer not, and the frame that arrives then is dropped. One more frame is dropped with one word too few. Eight releases are written while the next frame is decoded, and the generator refuses a release whose timing could change the outcome.
 
-The bench checks every stream word, every record word read from RXLOG_RPTR on, RXLOG_RPTR read back after each release (written with bits 31:9 set), RXLOG_WPTR and RX_DROPS after every frame, IRQ_STATUS bits 1, 2 and 4, host_irq with only the log-drop cause enabled, and at the end all 256 rx_log words against the model's ring. It also checks that every decoder write lands in the region that the host has released. You run it with ``make rxlog-test``, which builds it with Verilator and ends with RXLOG PASS or RXLOG FAIL. ``make rxlog-test-broken`` runs it on two copies of the RTL with one wrap fault each and passes only when the bench fails on both.
+The bench checks every stream word, every record word read from RXLOG_RPTR on, RXLOG_RPTR read back after each release (written with bits 31:9 set), RXLOG_WPTR and RX_DROPS after every frame, IRQ_STATUS bits 1, 2 and 4, host_irq with only the log-drop cause enabled, and at the end all 256 rx_log words against the model's ring. It also checks that every decoder write lands in the region that the host has released. You run it with ``make rxlog-test``, which builds it with Verilator and ends with RXLOG PASS or RXLOG FAIL. ``make rxlog-test-broken`` runs it on two copies of the RTL with one wrap fault each and passes only when the bench fails on both (three faults in release 1.1, below).
 
 Note that the bench repeats mdm_top's connections of these units, so the connection of RXLOG_RPTR inside mdm_top is covered only by +test=stream. The bench is not one of the sign-off command's runs, so it does not count towards coverage or mutants.
+
+Release 1.1 changes
+~~~~~~~~~~~~~~~~~~~
+
+The RTL, model and bench of release 1.1 are release 1.0's with the three patches in eco/ applied, in the order rtl.patch, model.patch and bench.patch. ``make eco-src`` applies them to a copy in build/eco/src, and the sign-off configuration signoff/mdm_top_eco.toml judges that copy. Everything above describes release 1.0's files in tb/ and tests/, and the patches add the following.
+
+The model's rx_log counts a frame cut by an abort after its first block, once, with saturation at 0xFFFF (model/coding.py). Its self-test cuts an SF6 frame after 7 symbol decisions (no drop), after 8 (one drop) and one decision before its end (one drop), cuts one with rx_log full after a dropped frame, and drives the counter into saturation. The generated vectors do not change.
+
++test=stream first runs three SF6 control frames in slots of 136 macroticks, each cut on air by the end of its slot. X1 is cut 4 data symbols after its sync word, before its first block, and must count nowhere. X2 is cut 23 data symbols after its sync word with room in rx_log, after its first payload word was decoded and written but not published, and X3 at the same point with rx_log exactly full. For each, the bench checks one stream frame closed with cf_error whose earlier words match the frame, RX_DROPS as a 32-bit value (plus 1 for X2 and X3, so bits 31:16 stay), RX_STATS and RXLOG_WPTR unchanged, IRQ_STATUS bits 4:1 (0x04 for X2 and X3, none for X1) and host_irq. The run then goes on as in release 1.0, with its RX_DROPS checks taken relative to the value before them. With the patched bench, release 1.0's RTL fails this run on RX_DROPS, IRQ_STATUS and host_irq of X2 and X3 (run eco_first).
+
+The rx_log unit testbench drives frm_abort. It cuts a frame after 7, 8 and 20 decisions with room, and after 20 and 5 decisions with rx_log full, and checks the exact stream, IRQ_STATUS, RX_DROPS, RX_STATS, RXLOG_WPTR and host_irq. It then tests when the room check reads RXLOG_RPTR. With rx_log one word short, an AHB write releases that word so that the register changes one clk_core edge before the edge that takes the frame's first block, and, for a second frame, at that edge. The bench knows that edge because it feeds the decisions itself: it is the third clk_core edge after the eighth decision. It checks the edge at which the register changed, that the early release logs the frame (record against the model) and that the late one drops it, and that the frame after it is logged. This test passes on release 1.0's RTL too. ``make rxlog-test-broken`` adds a third planted fault, rptr-late, in which the room check reads a copy of RXLOG_RPTR registered one clk_core cycle later, and the bench must fail on the early release.
+
+Note that the top bench cannot see the edge that takes the first block, so the timing of the room check is tested only in the unit testbench, which coverage and mutants do not count.
 
 Converter clock
 ~~~~~~~~~~~~~~~

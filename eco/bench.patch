@@ -1,8 +1,7 @@
 diff --git a/Makefile b/Makefile
-index 256b932..9108439 100644
 --- a/Makefile
 +++ b/Makefile
-@@ -23,7 +23,7 @@ SIGNOFF_RECORD ?= --record
+@@ -25,7 +25,7 @@
  help:
  	@echo "make test      the CI sequence (what .ci/run calls)"
  	@echo "make bench     testbench runs on the RTL through the sign-off tool"
@@ -11,7 +10,7 @@ index 256b932..9108439 100644
  	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
  	@echo "make vectors   regenerate the bench vectors and compare them"
  	@echo "make ci-flow   the flow through global placement with its checks"
-@@ -39,11 +39,12 @@ bench:
+@@ -42,11 +42,12 @@
  rxlog-test:
  	python3 tests/test_rxlog.py --out build/rxlog --threads $(THREADS)
  

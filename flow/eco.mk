@@ -20,7 +20,10 @@ ifneq ($(MDM_BUILD),$(ECO_BUILD))
 # Release 1.0's rules finish the ECO's database and run its own checks in
 # the ECO's build folder. They see the ECO's stages as given and never remake
 # them, so a target is removed before it is made again.
+# VERILOG_FILES is given too, because the main make has exported release
+# 1.0's list to the environment, where the flow's settings would find it.
 ECO_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(E) MDM_VERILOG_FILES="$(ECO_VERILOG_FILES)" \
+  VERILOG_FILES="$(ECO_VERILOG_FILES)" \
   CHECKS_BUILD=$(E)/checks -o $(E)/1_synth.v -o $(E)/11_fill.odb -o $(E)/12_final.odb
 
 .PHONY: eco eco-src eco-synth eco-patch eco-bench eco-mutants eco-rtl-checks eco-own-checks eco-signoff eco-picture \
@@ -52,7 +55,8 @@ $(E)/design.json: $(E)/stamps/src
 
 # synthesize the patched copy with the flow's settings
 $(E)/1_synth.v: $(E)/design.json
-	$(MAKE) --no-print-directory MDM_BUILD=$(E) MDM_VERILOG_FILES="$(ECO_VERILOG_FILES)" $@
+	$(MAKE) --no-print-directory MDM_BUILD=$(E) MDM_VERILOG_FILES="$(ECO_VERILOG_FILES)" \
+	  VERILOG_FILES="$(ECO_VERILOG_FILES)" $@
 
 # Take the changed registers' fan-in cones of the patched netlist into the
 # routed database of release 1.0, then place, route, repair antennas and fill.

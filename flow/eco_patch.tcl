@@ -12,8 +12,20 @@ set patch [json::json2dict [read $stream]]
 close $stream
 
 # find an instance by its netlist name
-# Names with brackets are stored escaped in the database.
+# Names with brackets are stored escaped in the database. A register is
+# found by the part of its name before the suffix that synthesis adds for
+# its flop type, because that type can change with the patch (an enable
+# flop becomes a plain one, say).
+set registers [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^(.*)\$_[A-Z]+_[A-Z0-9]+_$} $name -> register]} {
+        dict lappend registers $register $inst
+    }
+}
+
 proc find_inst {name} {
+    global registers
     set block [ord::get_db_block]
     foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
         set inst [$block findInst $candidate]
@@ -21,7 +33,13 @@ proc find_inst {name} {
             return $inst
         }
     }
-    puts "ERROR: instance $name is not in the database"
+    if {[regexp {^(.*)\$_[A-Z]+_[A-Z0-9]+_$} $name -> register] && [dict exists $registers $register]} {
+        set found [dict get $registers $register]
+        if {[llength $found] == 1} {
+            return [lindex $found 0]
+        }
+    }
+    puts "ERROR: instance $name is not in the database, or not once"
     exit 1
 }
 

@@ -19,8 +19,9 @@ puts [format "before the repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # repair with the fill taken out
-# Every cell of the patched database stays in place, and sizing keeps each
-# cell's footprint, so only new buffers need room. Margins are the flow's.
+# Every cell of the patched database stays in place, sizing keeps each
+# cell's footprint and no buffer is taken out, so only new buffers need
+# room. Margins are the flow's.
 set start [eco_snapshot]
 remove_fillers
 global_route -start_incremental
@@ -28,7 +29,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -match_cell_footprint -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
-    -match_cell_footprint -verbose
+    -match_cell_footprint -skip_buffer_removal -verbose
 eco_legalize $start
 
 set touched [eco_touched_nets $start]

@@ -270,8 +270,22 @@ def main():
         sys.exit("eco_cones: FAIL  no register changed, so the patch does nothing")
     print(f"eco_cones: {len(changed)} changed register bits: {', '.join(changed)}", flush=True)
 
-    # find them in the gate netlist
+    # find them in the gate netlist, which must come from the new RTL alone
     module = gate_netlist(os.path.abspath(arguments.netlist), arguments.out)
+    new_design = json.load(open(arguments.new_design))
+    base = os.path.dirname(os.path.abspath(arguments.new_design))
+    new_files = {os.path.realpath(os.path.join(base, name)) for name in new_design["files"]}
+    sources = set()
+    for cell in module["cells"].values():
+        for item in str(cell.get("attributes", {}).get("src", "")).split("|"):
+            if item:
+                sources.add(os.path.realpath(item.rsplit(":", 1)[0]))
+    sources.discard(os.path.realpath(arguments.netlist))
+    foreign = sorted(sources - new_files)
+    if not sources or foreign:
+        sys.exit(f"eco_cones: FAIL  the netlist was not synthesized from the new design's files alone: "
+                 f"{len(sources)} sources named, {foreign[:3]} not among them")
+    print(f"eco_cones: the netlist names {len(sources)} source files, all of the new design", flush=True)
     registers = []
     for name in changed:
         matches = [cell for cell in module["cells"] if cell.startswith(name + "$")]
