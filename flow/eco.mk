@@ -27,7 +27,7 @@ ECO_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(E) MDM_VERILOG_FILES="$(E
   CHECKS_BUILD=$(E)/checks -o $(E)/1_synth.v -o $(E)/11_fill.odb -o $(E)/12_final.odb
 
 .PHONY: eco eco-src eco-synth eco-patch eco-bench eco-mutants eco-rtl-checks eco-own-checks eco-signoff eco-picture \
-  eco-check-floorplan eco-check-floorplan-broken
+  eco-check-floorplan eco-check-floorplan-broken eco-bench-rtl-1-0
 
 eco: $(E)/12_final.gds
 eco-src: $(E)/design.json
@@ -85,12 +85,28 @@ $(E)/12_final.gds: $(E)/12_final.odb
 eco-bench: $(E)/design.json
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/eco_bench
 
+# The patched bench on release 1.0's RTL must fail, on the frames cut after
+# their first block and on nothing else.
+ECO_RTL_1_0 := build/eco_rtl_1_0
+eco-bench-rtl-1-0:
+	$(MAKE) --no-print-directory ECO_BUILD=$(ECO_RTL_1_0) \
+	  ECO_PATCHES="$(MDM_ROOT)/eco/model.patch $(MDM_ROOT)/eco/bench.patch" $(ECO_RTL_1_0)/design.json
+	rm -rf build/signoff/eco_bench_rtl_1_0
+	set -o pipefail; ! signoff run $(ECO_CONFIG) -D build=$(ECO_RTL_1_0) -j $(THREADS) --only lock,design,bench \
+	  --out build/signoff/eco_bench_rtl_1_0 2>&1 | tee $(ECO_RTL_1_0)/bench.log
+	grep -rhI '^BENCH FAIL' build/signoff/eco_bench_rtl_1_0 | sort -u | tee $(ECO_RTL_1_0)/bench_fail.txt
+	grep -q 'BENCH FAIL stream: RX_DROPS after control X2' $(ECO_RTL_1_0)/bench_fail.txt
+	grep -q 'BENCH FAIL stream: RX_DROPS after control X3' $(ECO_RTL_1_0)/bench_fail.txt
+	! grep -v '^BENCH FAIL stream: ' $(ECO_RTL_1_0)/bench_fail.txt
+	grep -q '^FAIL  bench .*16 of 17 items passed' $(ECO_RTL_1_0)/bench.log
+
 eco-mutants: $(E)/design.json
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_mutants
 
 # model self-test, rx_log unit bench and its faults, X-propagation and latency proof on the copy
 eco-rtl-checks: $(E)/design.json
 	cd $(ECO_SRC) && python3 tests/test_model.py
+	$(MAKE) --no-print-directory eco-bench-rtl-1-0
 	$(MAKE) --no-print-directory -C $(ECO_SRC) rxlog-test rxlog-test-broken check-latency check-latency-broken \
 	  check-xprop check-xprop-broken CHECKS_BUILD=$(abspath $(E))/checks THREADS=$(THREADS)
 
@@ -114,7 +130,7 @@ eco-check-floorplan-broken: eco
 eco-own-checks: eco $(E)/views/mdm_top.gds
 	status=0; \
 	$(MAKE) --no-print-directory eco-rtl-checks || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-broken || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-broken eco-bench-rtl-1-0 || status=1; \
 	$(ECO_SUBMAKE) -k clock-report clock-report-broken hold-split hold-split-broken views-check views-broken \
 	  check-scan check-scan-broken check-structure check-structure-broken SCAN_DB=$(E)/12_final.odb || status=1; \
 	exit $$status

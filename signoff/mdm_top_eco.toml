@@ -2,9 +2,10 @@
 
 include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml"]
 name = "mdm_top-eco"
-design = "build/eco/design.json"
+design = "$build/design.json"
 patience = 4
 
+# -D build=FOLDER judges another patched copy (make eco-bench-rtl-1-0).
 [vars]
 build = "build/eco"
 stage = "12_final"
