@@ -155,6 +155,11 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - flow/views_check.py (``views``)
      - every hand-off view is present and not empty, the LEF, the Liberty models and the pin table list the netlist's ports with their directions, every LEF shape lies inside the outline with each signal pin on its edge, the shift models have the scan arcs, and the generated constraints give every port and endpoint the slack of the project's constraints within 1 ps in both modes at every corner
      - one LEF pin shape moved 0.5 um beyond the outline and one AHB budget of the generated func constraints raised by 0.1 ns (``views-broken``)
+   * - flow/eco.mk (``eco-bench-rtl-1-0``, release 1.1)
+     - the patched bench on release 1.0's RTL fails in +test=stream on the two frames cut after their first block, and on nothing else
+     - the target itself is the failing case: it passes only when the bench fails in exactly that way
+
+``make eco-own-checks`` runs every check of this table on the ECO's database and on the patched copy, with the same planted faults. The structure check reads the ECO's synthesized netlist, and its planted fault goes into a copy of release 1.0's RTL, which has the same SRAM wrappers.
 
 Sign-off
 --------
@@ -187,12 +192,13 @@ CI and make signoff
 #. the model self-test (``python3 tests/test_model.py``)
 #. the rx_log unit testbench and its two planted faults (``make rxlog-test`` and ``make rxlog-test-broken``)
 #. ``signoff run signoff/mdm_top.toml --only lock,design,bench,coverage,mutants`` (``make mutants``)
+#. the patched copy of release 1.1 and its bench through ``signoff run signoff/mdm_top_eco.toml --only lock,design,bench`` (``make eco-bench``)
 #. the flow from synthesis through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check (``make ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.1 it also builds the functional ECO on that database and runs the ECO's sign-off and own checks, beside release 1.0's (see the ECO page). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 

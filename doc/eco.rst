@@ -1,0 +1,73 @@
+Release 1.1 functional ECO
+==========================
+
+Release 1.1 changes one rule of mdm_top after freeze: a received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log. The interface page gives the rule. No port, register address or memory changes.
+
+The change is made as an ECO on the routed database of release 1.0. Release 1.0's RTL, bench and flow scripts stay as they are, so ``make`` still rebuilds release 1.0's database, and the ECO is a scripted set of stages on that database.
+
+The patches
+-----------
+
+eco/ holds the change as three patches against release 1.0's files, applied in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - What it changes
+   * - rtl.patch
+     - rtl/mdm_decoder.sv
+     - counts an abort taken while the frame's length is known in stat_rx_drop and raises ev_log_drop
+   * - model.patch
+     - model/coding.py, tests/test_model.py
+     - the reference model's rx_log counts the cut frame, with saturation, and the model's self-test checks it
+   * - bench.patch
+     - tb/mdm_tb_tests.svh, tb/mdm_rxlog_tb.sv, tests/test_rxlog.py, Makefile
+     - the cut frames of +test=stream, the cut cases and the RXLOG_RPTR timing test of the rx_log unit testbench, and its third planted fault (see the verification page)
+
+``make eco-src`` copies the sources into build/eco/src, applies the patches there and writes build/eco/design.json, which names the copy's files from the project's root. The patched bench fails on release 1.0's RTL in +test=stream, on the RX_DROPS, IRQ_STATUS and host_irq checks of the two frames cut after their first block, and passes on the patched RTL. ``make eco-bench-rtl-1-0`` applies only the model and bench patches and passes only when the bench fails in exactly that way.
+
+The stages
+----------
+
+The block has no spare cells, so the ECO is an all-layer ECO: it adds and removes cells and routes on every signal layer. ``make eco`` runs these stages on build/mdm_top/12_final.odb, the final database of release 1.0, and writes build/eco:
+
+#. Synthesis of the patched copy with the flow's settings (flow/config.mk, the same ORFS step as release 1.0) into build/eco/1_synth.v. The synthesized netlist differs from release 1.0's almost everywhere, because ABC maps the flat design anew, so it is not copied as a whole.
+#. scripts/eco_cones.py elaborates both RTL designs with Yosys, hashes the fan-in cone of every register bit by its structure, and takes the bits whose hash differs as changed. It then takes each changed register's D cone from the new netlist, down to register and macro outputs, ports and constants, with buffers collapsed. Registers are matched by name, and gate and net names are new. The script stops if registers were added or removed, if nothing changed, or if the netlist names a source file outside the patched copy.
+#. flow/eco_patch.tcl removes the fill, creates the cone cells and nets, connects their inputs to the nets of the matching registers in the database, moves each changed register's D pin to its new cone, and removes every gate that then drives nothing, back through its inputs. Each new cell starts at the mean of its neighbours. Detailed placement then legalizes the new cells with every start cell locked, and the stage stops if a start cell moved. The nets of new and moved cells and the nets that lost a load lose their wires and are routed again incrementally, antennas are repaired, and the rows are filled. It writes build/eco/11_fill.odb.
+#. Release 1.0's extraction writes the three SPEF files of that database.
+#. flow/eco_repair.tcl repairs slew, capacitance, fanout, hold and setup with the flow's margins (50 ps of hold at both corners, none for setup). Start cells stay locked, sizing keeps a cell's footprint and no buffer is removed. Touched nets are routed again, antennas repaired and the rows filled. It writes build/eco/12_final.odb.
+#. Release 1.0's rules extract the final database and write its netlist, DEF and GDS in build/eco, and its views in build/eco/views.
+
+The ECO's own checks (``make eco-own-checks``) are release 1.0's, run on the ECO's database and the patched copy: the model's self-test, the rx_log unit testbench and its three planted faults, the latency proof and the X-propagation check with their planted faults, the floorplan and scan targets, the clock report, the hold-buffer split, the scan flush through every chain, the structure check of the synthesized netlist and the hand-off views with their check. Each planted fault must fail, as for release 1.0.
+
+Sign-off
+--------
+
+signoff/mdm_top_eco.toml is the ECO's sign-off configuration, named mdm_top-eco. It includes the locked limits of mdm_top and the settings that both releases share (signoff/mdm_top.common.toml), so every bar is release 1.0's. Its design is the patched copy, its synthesized netlist for the equivalence check is build/eco/1_synth.v, and its database and GDS are build/eco/12_final.odb and build/eco/12_final.gds.
+
+Its [frozen] table starts from release 1.0's final database and keeps the ports, pin shapes, pin order, outline, clock tree and placement. The placement check counts a removed start cell, so the 51 gates that the patch stage removes are listed under except. They are the gates of release 1.0's cones of stat_rx_drop and ev_log_drop that read nothing once the new cones drive those registers, and build/eco/reports/11_patch.removed.txt lists them. The ECO resizes and moves no start cell.
+
+Its goals bound what the ECO may change, from the size of the patch (run eco_first): 80 cells in the new cones, 54 in release 1.0's cones of the same 17 register bits, 101 nets on the new cells and 71 on the removed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derived from
+   * - cells_added
+     - at most 100
+     - the 80 cone cells and a quarter more for repair buffers, tie cells and antenna diodes
+   * - cells_removed
+     - at most 54
+     - release 1.0's cones of the changed registers, the only cells that can die
+   * - cells_moved
+     - 0
+     - every start cell keeps its place
+   * - nets_rerouted
+     - at most 344
+     - twice the 172 nets on added and removed cells, for the neighbours that the detailed router moves while it clears the new wires
+
+``make eco-signoff`` runs the whole sign-off on the ECO, and ``make signoff`` runs it beside release 1.0's, after both databases are built.
