@@ -40,6 +40,11 @@ The block has no spare cells, so the ECO is an all-layer ECO: it adds and remove
 #. flow/eco_repair.tcl repairs slew, capacitance, fanout, hold and setup with the flow's margins (50 ps of hold at both corners, none for setup). Start cells stay locked, sizing keeps a cell's footprint and no buffer is removed. Touched nets are routed again, antennas repaired and the rows filled. It writes build/eco/12_final.odb.
 #. Release 1.0's rules extract the final database and write its netlist, DEF and GDS in build/eco, and its views in build/eco/views.
 
+.. image:: images/mdm_top_eco_change.png
+   :alt: Cells that the ECO added (red) and removed (blue), with the cells of release 1.0 in grey
+
+The picture (``make eco-picture``, scripts/eco_picture.py) frames the cells that the ECO added, in red, and removed, in blue, over release 1.0's cells in grey and the macros in dark grey. The new cones sit beside the decoder in the north-east of the frame, where the removed gates were. The few red cells away from them are the repair stage's buffers. The frame spans 583 by 704 um, from (843, -17) um.
+
 The ECO's own checks (``make eco-own-checks``) are release 1.0's, run on the ECO's database and the patched copy: the model's self-test, the rx_log unit testbench and its three planted faults, the latency proof and the X-propagation check with their planted faults, the floorplan and scan targets, the clock report, the hold-buffer split, the scan flush through every chain, the structure check of the synthesized netlist and the hand-off views with their check. Each planted fault must fail, as for release 1.0.
 
 Sign-off

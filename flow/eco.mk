@@ -142,5 +142,6 @@ eco-picture: eco
 	klayout -zz -rd gds=$(E)/12_final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=doc/images/mdm_top_eco_routed.png \
 	  -r scripts/routed_picture.py
 	openroad -python -no_splash -exit scripts/layout_picture.py $(E)/12_final.odb doc/images/mdm_top_eco_placed.png
+	openroad -python -no_splash -exit scripts/eco_picture.py $(ECO_START) $(E)/12_final.odb doc/images/mdm_top_eco_change.png
 
 endif
