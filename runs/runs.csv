@@ -38,3 +38,4 @@ density_release,b70d401,make density on the release 1.0 GDS: no maximum exceeded
 release_1_0,b70d401,make signoff from a clean checkout (SIGNOFF PASS 29) and --release (SIGNOFF PASS 30; nothing open),0.389,0.000,0.0394,0,0,898529
 release_check,0472792,v1.0 from a clean clone: flow byte for byte as release_1_0; --release SIGNOFF PASS (30); own checks pass,0.389,0.000,0.0394,0,0,898529
 eco_first,788fa6e,functional ECO on a rebuild of release 1.0 and its sign-off: 30 passed; record not run (no row yet),0.389,0.000,0.0394,0,0,898709
+release_1_1,5a59dcd,make signoff from a clean checkout (mdm_top SIGNOFF PASS 29; mdm_top-eco SIGNOFF PASS 30) and --release on mdm_top-eco (SIGNOFF PASS 31; nothing open); 187 min,0.389,0.000,0.0394,0,0,898709

@@ -14,3 +14,18 @@ mdm_top,setup_slack_ns,0.389388
 mdm_top,synth_cells,55227
 mdm_top,timed_endpoints,35546
 mdm_top,wire_length_um,2.26198e+06
+mdm_top-eco,bench_transform_cycles,4107
+mdm_top-eco,cell_area_um2,898709
+mdm_top-eco,core_area_um2,2.33154e+06
+mdm_top-eco,die_area_um2,2.35531e+06
+mdm_top-eco,die_aspect,1.49551
+mdm_top-eco,excepted_endpoints,6294
+mdm_top-eco,exceptions,17
+mdm_top-eco,hold_slack_ns,0.039411
+mdm_top-eco,max_delays_ns,50.5
+mdm_top-eco,period_ns,8.6957
+mdm_top-eco,power_mw,38.9439
+mdm_top-eco,setup_slack_ns,0.389388
+mdm_top-eco,synth_cells,55430
+mdm_top-eco,timed_endpoints,35546
+mdm_top-eco,wire_length_um,2.26388e+06
