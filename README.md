@@ -1,6 +1,6 @@
 # mdm_top
 
-mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, with an AHB-Lite slave on hclk (57.5 MHz, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (run release_1_0).
+mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, with an AHB-Lite slave on hclk (57.5 MHz, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 and release_1_1).
 
 The design is flat. mdm_top is its only level, so the sign-off timing below is the block's flat timing, and the whole IR-drop limit belongs to it.
 
@@ -12,7 +12,7 @@ The picture shows the routing layers and the supply grid of the final database o
 
 Release 1.1 changes one rule: a received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log (doc/interface.rst). It is a functional ECO on the routed database of release 1.0 (doc/eco.rst). Release 1.0's RTL, bench and flow scripts are unchanged, so `make` still rebuilds release 1.0's database byte for byte. The RTL, model and bench changes are the patches in eco/, which make applies to a copy, and the ECO is a scripted set of stages on release 1.0's final database with its own sign-off configuration, signoff/mdm_top_eco.toml.
 
-Release 1.1 is the commit that adds this section and the record of run release_1_1. Its build inputs are those of commit 5a59dcd: the commits between change only README.md, doc/, runs/ and the third picture of `make eco-picture` (scripts/eco_picture.py and one line of flow/eco.mk), none of which `make signoff` reads. Run release_1_1 built commit 5a59dcd from a fresh clone into an empty build folder with `make signoff`, which ended with exit code 0 in 187 minutes: release 1.0's flow to GDS, then release 1.0's sign-off run and own checks beside the ECO, its sign-off run and own checks. Both sign-off runs ended with SIGNOFF PASS (mdm_top: 29 checks passed; mdm_top-eco: 30 checks passed, frozen and goals included), and `signoff run signoff/mdm_top_eco.toml --release` on the same build ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole runs included. Release 1.0's database came out byte for byte as in the working build of run eco_first, and so did the ECO's.
+Release 1.1 is commit 8393df7, which added this section and the record of run release_1_1. Its build inputs are those of commit 5a59dcd: the commits between change only README.md, doc/, runs/ and the third picture of `make eco-picture` (scripts/eco_picture.py and one line of flow/eco.mk), none of which `make signoff` reads. Run release_1_1 built commit 5a59dcd from a fresh clone into an empty build folder with `make signoff`, which ended with exit code 0 in 187 minutes: release 1.0's flow to GDS, then release 1.0's sign-off run and own checks beside the ECO, its sign-off run and own checks. Both sign-off runs ended with SIGNOFF PASS (mdm_top: 29 checks passed; mdm_top-eco: 30 checks passed, frozen and goals included), and `signoff run signoff/mdm_top_eco.toml --release` on the same build ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole runs included. Release 1.0's database came out byte for byte as in the working build of run eco_first, and so did the ECO's.
 
 What is closed in release 1.1:
 
@@ -24,7 +24,7 @@ What stays open is listed under Known weaknesses below. None of it is a failing 
 
 To rebuild release 1.1, or only its ECO on a built release 1.0:
 
-    git clone <repository> mdm_top && cd mdm_top && git checkout <release 1.1 commit>
+    git clone <repository> mdm_top && cd mdm_top && git checkout 8393df7
     make signoff                                   # release 1.0 and the ECO, both sign-off runs, own checks, views
     signoff run signoff/mdm_top_eco.toml --release -j 6 --out build/signoff/release_1_1
     make eco                                       # the ECO alone, from build/mdm_top/12_final.odb
