@@ -76,3 +76,11 @@ Its goals bound what the ECO may change, from the size of the patch (run eco_fir
      - twice the 172 nets on added and removed cells, for the neighbours that the detailed router moves while it clears the new wires
 
 ``make eco-signoff`` runs the whole sign-off on the ECO, and ``make signoff`` runs it beside release 1.0's, after both databases are built.
+
+Result
+------
+
+Run release_1_1 built release 1.0 and the ECO from a clean checkout of commit 5a59dcd with ``make signoff`` in 187 minutes. Both sign-off runs ended with SIGNOFF PASS, every own check of both passed with its planted fault caught, and ``signoff run signoff/mdm_top_eco.toml --release`` passed with nothing open. The ECO added 84 cells (the 80 cone cells, three buffers on nets over the fanout limit and one hold buffer), removed 51, moved and resized none, and routed 189 nets again. Every worst slack of every mode and corner stayed within 2 ps of release 1.0, and the clock report did not move. The README's before-and-after table gives the other figures.
+
+To rebuild only the ECO, build release 1.0 first (``make gds``) and run ``make eco``. ``make eco-signoff`` and ``make eco-own-checks`` then judge it.
+
