@@ -10,7 +10,7 @@ acknowledged at the clk_core edge that issues it and a waiting table access
 is dropped as soon as rst_core_n falls, and the core half of the host
 crossing reset has a third flop. The database was built from commit
 4d46199 in 2 hours 25 minutes of wall time, with a second detailed routing
-run and helpers' simulations on the machine beside it.
+run and other simulations on the machine beside it.
 
 Synthesis and floorplan
 -----------------------
