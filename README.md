@@ -194,6 +194,6 @@ Run release_1_1, ECO's database: 38.94 mW on the workload at the typical corner,
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench with its planted faults, the testbench with coverage and mutants through the sign-off tool, release 1.1's patched bench through the sign-off tool (`make eco-bench`), the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` runs outside CI (two to four hours, see Known weaknesses). A clean clone of commit 7c1c541 ran `bash .ci/run` to the end with exit code 0 in 703 s, with an empty HOME, while two sign-off runs shared the machine; the commits after it change only README.md, doc/ and runs/.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench with its planted faults, the testbench with coverage and mutants through the sign-off tool, release 1.1's patched bench through the sign-off tool (`make eco-bench`), the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` runs outside CI (two to four hours, see Known weaknesses). A clean clone of commit eeeca37 ran `bash .ci/run` to the end with exit code 0 in 623 s, with an empty HOME (703 s for commit 7c1c541 while two sign-off runs shared the machine). The commits after eeeca37 change only README.md, doc/ and runs/.
 
 The project needs the tools installed on this machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, KLayout, rumur (Debian package, for `make model` only), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
