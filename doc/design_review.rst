@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, and the register table against the outcome of an aborted frame added C6. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, the register table against the outcome of an aborted frame added C6, a receive miss that the bench met while release 1.1 was written added C7, and a reading of release 1.2's frame synchronization rule, by a reader who had only the requirements, the plan and the rule, added V1 and V2. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,18 @@ The plan was reviewed before design work by readers who had only the requirement
      - low
      - Release 1.1 counts such a frame once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, by a functional ECO on release 1.0's routed database. A frame cut before its first block still counts nowhere.
      - test=stream of the patched bench (X1 to X3; fails on release 1.0's RTL, run eco_first), the rx_log unit testbench's cut cases, the ECO's sign-off (run eco_signoff)
+   * - C7
+     - With all-zero input the detector locked on silence (every bin ties and bin 0 wins), returned to search after 16 sync decisions, and missed a frame whose preamble peak lay within one bin of 0 and was under way at that return. A receive slot after an idle slot missed SF6 frames starting 52 to 64 and 136 to 148 macroticks in, and the miss repeats every 21 windows at every SF and preamble length. A DC offset of 16 LSB on every input gave misses at SF8, and at SF6 and SF7 with a 15-symbol preamble (release 1.1).
+     - high
+     - Release 1.2 removes the limit, so preamble decisions are skipped in sync however many arrive, by a functional ECO on release 1.1's routed database. A lock on silence or a DC offset now lasts until a peak that is not preamble or the slot's end.
+     - the model's sync sweep before and after (run sync_sweep), the RTL sweep at the edges of each miss, the frames of the patched bench that start inside the misses (they fail on release 1.1's RTL), the ECO's sign-off
+   * - V1
+     - A sync state entered on a DC offset of one chain, with zero on the other, lasts the whole slot once the limit is gone. Its skipped decisions still step the timing loop with a steady error, so the loop walks that chain away from the other, a chip within 64 SF6 windows, and a frame at equal gains then decodes with flagged codewords or is missed.
+     - medium
+     - Sync decisions after the 16th give a step of 0, so a long sync moves a chain by at most 16 steps (half a chip), as the limit did. A preamble has at most 15 symbols, so a lock on a frame loses no step. The step of a decision that returns to search is dropped, because the loop is held from then on (the RTL already did so, and the plan now says it).
+     - the model's drift run in one slot of 384 quiet windows, six DC offsets on chain 0 (all received, two missed on release 1.1's rule), and the patched bench's frame after a DC offset on chain 0
+   * - V2
+     - Over a run of receive slots the dechirps run on, and search clears mu but keeps the sample that a negative wrap took. With a DC offset on one chain and exact zero on the other, that chain can trail the other by one sample more in each quiet slot. After 8 slots of 48 SF6 windows it trailed by 8 samples and a 2-word frame at equal gains was missed (release 1.1 trailed by 16 and missed two of the six offsets).
+     - low
+     - None in release 1.2. A fix must restart the dechirps' windows at every slot start or align the chains when search clears mu, which changes the window grid of every run of receive slots. Noise on either chain makes the errors random, and an idle or transmit slot between receive slots restarts both chains.
+     - the model's drift run in 8 slots (a listed miss, run sync_sweep); README, Known weaknesses

@@ -34,7 +34,7 @@ Each chain has its own dechirp. It takes samples x[m] (12-bit I and Q) at two pe
 - y = x[m] + (((x[m+1] - x[m]) * mu) >>> 8), for I and Q alike, with 13-bit differences and an arithmetic shift
 - m then advances by 2 for the next chip
 
-At window boundaries the timing loop applies the step e (-1, 0 or +1) that the detector returned: mu = mu + 8 e. The decision on window w is taken while window w + 1 fills, and its step is applied at the boundary that starts window w + 2. When mu reaches 256 it wraps to mu - 256 and m advances by one extra sample; when it falls below 0 it wraps to mu + 256 and m advances by one sample fewer. The loop is held while the detector searches for a preamble: mu is cleared at the next window boundary, and m is not changed. Only decisions taken in the sync and frame states give a step; the decision that gives preamble lock and the discarded decision after the sample drop give a step of 0.
+At window boundaries the timing loop applies the step e (-1, 0 or +1) that the detector returned: mu = mu + 8 e. The decision on window w is taken while window w + 1 fills, and its step is applied at the boundary that starts window w + 2. When mu reaches 256 it wraps to mu - 256 and m advances by one extra sample; when it falls below 0 it wraps to mu + 256 and m advances by one sample fewer. The loop is held while the detector searches for a preamble: mu is cleared at the next window boundary, and m is not changed. Only decisions taken in the sync and frame states give a step; the decision that gives preamble lock, the discarded decision after the sample drop, a decision that returns to search and every sync decision after the 16th give a step of 0. While the loop is held, mu is cleared and m keeps any extra or missing sample of an earlier wrap.
 
 Each chip value y[k] (k = 0 to M - 1 within the window) is multiplied by the reference down-chirp r[k] = exp(-j 2 pi (k^2 - M k) / (2M)):
 
@@ -66,8 +66,10 @@ In the last stage the outputs X[i] and X[i + h] of each butterfly go to the dete
 Frame synchronization, while the slot is a receive slot and rx_en is high:
 
 1. Search: three consecutive windows with the same peak p0 give preamble lock. The detector requests the sample drop and discards the next decision.
-2. Sync: decisions within one bin of 0 (0, 1 or M - 1) are preamble and are skipped. A decision sync_a + d, with d = -1, 0 or +1, followed by one equal to sync_b + d starts the frame, and the detector then hands (p - d) mod M to the decoder for every data symbol of the frame. Any other decision, or more than 16 decisions without sync, returns to search. sync_a must therefore be at least 3 bins from 0 (modulo M).
+2. Sync: decisions within one bin of 0 (0, 1 or M - 1) are preamble and are skipped, however many arrive. A decision sync_a + d, with d = -1, 0 or +1, followed by one equal to sync_b + d starts the frame, and the detector then hands (p - d) mod M to the decoder for every data symbol of the frame. Any other decision returns to search. sync_a must therefore be at least 3 bins from 0 (modulo M).
 3. Frame: every decision is a data symbol and goes to the decoder, until the decoder reports the end of the frame. The detector then returns to search.
+
+Search also locks where no frame is on air. On all-zero input every bin has the same sum and bin 0 wins every window, so the detector locks on bin 0 with no sample drop. A DC offset on the converters gives the same peak in every window as well. Sync therefore has no limit on the number of preamble decisions. An earlier rule returned to search after 16 decisions without sync, and when that return fell inside the preamble of a frame whose peak lay within one bin of 0, too few preamble symbols were left to lock again, and the frame was missed (the sync sweep in the verification page shows this for every SF and preamble length). With no limit, such a preamble is skipped in sync and its sync_a is taken, and a preamble with any other peak returns the detector to search at its first window, so the lock is taken on the preamble symbols that follow, as on a frame that arrives in search. A sync state entered on silence or a DC offset lasts until the first decision that is not preamble, or until the slot ends. Its timing errors are not zero where one chain carries a DC offset and the other none, and a loop that stepped on every such decision would move that chain a chip away from the other within 64 windows, so the sync decisions after the 16th give no step. A preamble has at most 15 symbols, so the loop still takes every preamble decision after a lock on a frame.
 
 When the receive slot ends during a frame, the detector aborts it at the next slot start, whatever that slot's kind, and the decoder closes the frame with cf_error. A frame never continues into the next slot, because that slot has its own hop channel.
 
