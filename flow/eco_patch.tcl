@@ -10,6 +10,7 @@ set db [ord::get_db]
 set stream [open $::env(ECO_PATCH)]
 set patch [json::json2dict [read $stream]]
 close $stream
+set prefix [dict get $patch prefix]
 
 # find an instance by its netlist name
 # Names with brackets are stored escaped in the database. A register is
@@ -59,7 +60,7 @@ set tie_count 0
 dict for {key entry} [dict get $patch nets] {
     switch [dict get $entry kind] {
         new {
-            set net [odb::dbNet_create $block eco_net_$net_count]
+            set net [odb::dbNet_create $block ${prefix}_net_$net_count]
             incr net_count
         }
         pin {
@@ -90,10 +91,10 @@ dict for {key entry} [dict get $patch nets] {
         const {
             set value [dict get $entry value]
             set tie_master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-            set tie [odb::dbInst_create $block [$db findMaster $tie_master] eco_tie_$tie_count]
+            set tie [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}_tie_$tie_count]
             incr tie_count
             lappend new_insts $tie
-            set net [odb::dbNet_create $block eco_net_$net_count]
+            set net [odb::dbNet_create $block ${prefix}_net_$net_count]
             incr net_count
             [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
         }
@@ -155,6 +156,8 @@ proc dead_net {net} {
 set removed {}
 set removed_nets [dict create]
 set lost_loads [dict create]
+
+# sweep the dead gates
 while {[llength $worklist] > 0} {
     set net [lindex $worklist 0]
     set worklist [lrange $worklist 1 end]
@@ -221,6 +224,40 @@ while {[llength $worklist] > 0} {
     }
 }
 puts "ECO: [llength $removed] dead cells removed"
+
+# check that every net with loads still has a driver
+set undriven {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set drivers 0
+    set loads 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 0 && $drivers == 0} {
+        lappend undriven $net
+    }
+}
+foreach net $undriven {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    puts "ERROR: net [$net getName] has no driver but feeds [join $pins {, }]"
+}
+if {[llength $undriven] > 0} {
+    exit 1
+}
 set report [open $build/reports/11_patch.removed.txt w]
 puts $report [join [lsort $removed] \n]
 close $report

@@ -27,6 +27,8 @@ REGISTER_TYPES = {"$dff", "$adff", "$aldff", "$dffsr", "$dffe", "$adffe", "$aldf
 # cells whose outputs end a gate-level cone
 STATE_CELL = re.compile(r"^(sg13g2_s?df|sg13g2_dl|sg13g2_s?lgcp|RM_IHPSG13)")
 BUFFER_CELL = re.compile(r"^sg13g2_buf_\d+$")
+# a flop of the netlist, named after its register bit and flop type
+FLOP_NAME = re.compile(r"^(.*)\$_[A-Z]+_[A-Z0-9]+_$")
 
 
 def libraries():
@@ -88,6 +90,10 @@ def register_name(labels, cell_name):
     scope = scope[:scope.rfind(".") + 1]
     inside = [label for label in labels if label.startswith(scope) and "." not in label[len(scope):]]
     return sorted(inside or labels, key=lambda label: (label.count("."), len(label), label))[0]
+
+
+def vector_name(label):
+    return re.sub(r"\[\d+\]$", "", label)
 
 
 def register_hashes(module):
@@ -167,7 +173,7 @@ def gate_netlist(path, out):
     return json.load(open(target))["modules"]["mdm_top"]
 
 
-def cone_patch(module, registers):
+def cone_patch(module, registers, prefix):
     """New cells and nets that rebuild the D input of each changed register."""
     cells = module["cells"]
     drivers = {}
@@ -239,7 +245,7 @@ def cone_patch(module, registers):
     new_cells = []
     for index, name in enumerate(order):
         entry = copied[name]
-        entry["name"] = f"eco_cell_{index}"
+        entry["name"] = f"{prefix}_cell_{index}"
         new_cells.append(entry)
     return {"registers": registers, "drives": drives, "cells": new_cells, "nets": nets}
 
@@ -250,6 +256,7 @@ def main():
     parser.add_argument("--new-design", required=True)
     parser.add_argument("--netlist", required=True, help="gate netlist of the new design")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="eco", help="first word of every name that the patch creates")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     for path in (arguments.old_design, arguments.new_design, arguments.netlist):
@@ -286,6 +293,18 @@ def main():
         sys.exit(f"eco_cones: FAIL  the netlist was not synthesized from the new design's files alone: "
                  f"{len(sources)} sources named, {foreign[:3]} not among them")
     print(f"eco_cones: the netlist names {len(sources)} source files, all of the new design", flush=True)
+
+    # A register that synthesis recoded (a state machine made one-hot) has
+    # flops that the RTL lacks, and their encoding goes together: once any
+    # bit of it changes, every flop of it is taken.
+    labels = [match.group(1) for match in map(FLOP_NAME.match, module["cells"]) if match]
+    recoded = {vector_name(label) for label in labels if label not in new}
+    changed_vectors = {vector_name(name) for name in changed}
+    extra = sorted(label for label in labels
+                   if vector_name(label) in recoded & changed_vectors and label not in changed)
+    if extra:
+        print(f"eco_cones: flops of recoded registers taken with them: {', '.join(extra)}", flush=True)
+    changed = changed + extra
     registers = []
     for name in changed:
         matches = [cell for cell in module["cells"] if cell.startswith(name + "$")]
@@ -294,7 +313,8 @@ def main():
         registers.append(matches[0])
 
     # copy their cones
-    patch = cone_patch(module, registers)
+    patch = cone_patch(module, registers, arguments.prefix)
+    patch["prefix"] = arguments.prefix
     leaves = sorted(key for key, net in patch["nets"].items() if net["kind"] != "new")
     masters = {}
     for cell in patch["cells"]:
