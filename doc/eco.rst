@@ -84,3 +84,32 @@ Run release_1_1 built release 1.0 and the ECO from a clean checkout of commit 5a
 
 To rebuild only the ECO, build release 1.0 first (``make gds``) and run ``make eco``. ``make eco-signoff`` and ``make eco-own-checks`` then judge it.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the frame synchronization rule: sync no longer returns to search after 16 decisions, so a preamble that arrives while the detector sits in sync after a lock on silence or a DC offset is skipped and its sync word taken, and the timing loop takes no step from the 17th sync decision on (the plan, Detector, and run sync_sweep). It is a second functional ECO, on release 1.1's final database, made by the same stages. Release 1.1's patches, stages and configuration stay as they are, so ``make eco`` still rebuilds release 1.1's database byte for byte.
+
+eco/sync/ holds three patches against release 1.1's files, applied after release 1.1's three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - What it changes
+   * - rtl.patch
+     - rtl/mdm_detector.sv
+     - removes the return to search after 16 sync decisions, and holds the loop's step from the 17th sync decision on; sync_count stops at 16
+   * - model.patch
+     - model/mdm_model.py, model/sync_sweep.py, tests/cases/sync_sweep_1_1.txt, tests/cases/sync_sweep_points.txt
+     - the model's rule, slots in its receive function, the sync sweep with its drift runs, release 1.1's miss table and the RTL sweep's points
+   * - bench.patch
+     - tb/mdm_tb.sv, tb/mdm_tb_tests.svh, scripts/sync_sweep_rtl.py
+     - a background of zero, DC or noise under the ADC stimulus, the frames after quiet input in test=sf6, test=sf7 and test=cut, the +test=sync_sweep run and its runner (see the verification page)
+
+``make sync-src`` copies the sources into build/sync/src and applies all six patches. ``make sync`` runs release 1.1's stages with build/eco/12_final.odb as the start and release 1.1's patched copy as the old design, and writes build/sync. The names that the patch creates begin with sync, because release 1.1's begin with eco. Synthesis recodes the detector's state register one-hot, so its three flops have no names in the RTL's two bits. eco_cones.py takes every flop of such a register when any bit of it changes, and the patch stage checks afterwards that no net with loads has lost its driver. The change adds no register, so no clock leaf or scan chain changes.
+
+signoff/mdm_top_sync.toml is release 1.2's sign-off configuration, named mdm_top-sync. It includes the locked limits and the shared settings, judges build/sync/src and build/sync, and starts its [frozen] table from build/eco/12_final.odb with the same items kept as release 1.1's. The gates of release 1.1's cones of the changed registers that the patch removes are listed under except. Its goals come from the size of the patch, as release 1.1's did.
+
+``make signoff`` builds release 1.0, release 1.1 and release 1.2 in turn. It then checks that release 1.0's and release 1.1's DEF and netlist equal those of run release_1_1 (runs/release_1_1.sha256, ``make release-check``, which also fails on a hash file with one digit changed), so that the sign-off of both in that run stands for them, and runs release 1.2's whole sign-off beside its own checks. ``make signoff-release-1-0`` and ``make signoff-release-1-1`` still run the sign-off of those releases.
+

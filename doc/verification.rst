@@ -86,6 +86,19 @@ The rx_log unit testbench drives frm_abort. It cuts a frame after 7, 8 and 20 de
 
 Note that the top bench cannot see the edge that takes the first block, so the timing of the room check is tested only in the unit testbench, which coverage and mutants do not count.
 
+Release 1.2 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the frame synchronization rule (see the plan, Detector). Its RTL, model and bench are release 1.1's with the three patches in eco/sync/ applied after release 1.1's, in the order rtl.patch, model.patch and bench.patch. ``make sync-src`` applies all six to a copy in build/sync/src, and signoff/mdm_top_sync.toml judges that copy.
+
+The model's detector skips preamble in sync however many decisions arrive, and its loop takes no step from the 17th sync decision on. Its receive function takes an optional slot length in windows, at whose slot starts the detector returns to search while the dechirps run on, as in a run of receive slots. The self-test and the generated vectors do not change.
+
+model/sync_sweep.py sends one 1-word control frame (gains 256 and 112, sync_a 0x08, sync_b 0x10) at every start offset of a receive slot that follows an idle slot, one macrotick apart, from the slot start to the last start at which the frame ends two windows before the slot end. The slot holds the frame and 48 windows more. It runs SF6, SF7 and SF8, preambles of 8 (the bench's usual one, and the shortest) and 15 symbols, and three backgrounds on every ADC input, before, during and after the frame: all zero, a converter offset of +16 LSB on I and Q of both chains, and white noise of about 37 LSB rms from an xorshift32 generator (the byte sum of the state less 510, shifted right by two). Samples are clipped to the converter range. The first window begins ALIGN clk_adc cycles after the slot start, and ALIGN is -8 on the RTL (below). The whole sweep is 7,746 frames and takes about 10 minutes on 14 processes, so CI runs a reduced sweep, ``--cross``, which sends only the offsets that cross each run of misses of release 1.1's model (both edges, the offsets just outside them and one miss inside, 60 frames), and fails on any miss. The same reduced sweep on release 1.1's model must give exactly its misses. ``--drift N`` runs 384 quiet SF6 windows in N receive slots with a DC offset on chain 0 alone, six offsets from +-16 to 24 LSB, and then a 2-word frame at equal gains of 128, which must be received. The release 1.1 tables and the results before and after are in run sync_sweep.
+
++test=sync_sweep repeats chosen offsets on the RTL. It is not one of the bench's runs in design.json, because it reads which decimated word the dechirp takes first through references into the design, and the sign-off command allows none in its own build, so those references are compiled only with MDM_TB_PROBES defined. The run alternates idle and receive slots of the model's length, keeps adc_valid low until 8 cycles after the first slot start, so that the decimation groups begin a whole number of groups after every slot start, and restarts the noise generator 64 cycles before each receive slot. The frame starts exactly offset times 256 clk_adc cycles after the slot start. The run prints ``SWEEP align=-8`` and one ``SWEEP sf=6 preamble=8 input=zero offset=52 received=0`` line for each offset, where received means that the stream closed the frame's word with cf_last and without cf_error before the slot ended. A missed frame is a result there, and the run fails only on a problem of the bench. rx_active rises a few clk_core cycles after the slot start, and a group reaches the dechirp about 14 clk_adc cycles and two clk_core cycles after its first sample, so the first group that the dechirp takes began 8 cycles before the slot start. scripts/sync_sweep_rtl.py builds the bench once with the sign-off command's Verilator flags, runs the points of tests/cases/sync_sweep_points.txt in parallel at +adc_ns=13.1, and fails on a crash, a time-out, an offset without its SWEEP line, or, with ``--model``, on any result that differs from the model's at the measured ALIGN. ``make sync-sweep-rtl`` runs it on the patched RTL against the patched model and on release 1.1's RTL against release 1.1's model, outside CI.
+
+The patched bench adds frames after quiet input to three runs. Each restarts the schedule with one receive slot, names slot 0 in SLOT so that the core prepares it from the new tables, and sends the frame at a fixed offset into that first slot, which the dechirps start afresh because rx_active rose with it. test=sf6 sends Q6 56 macroticks in on zero input, inside release 1.1's first SF6 miss, and D6, a 4-word frame at equal gains of 128, 512 macroticks (128 windows) in with a DC offset of -16 LSB on I and Q of chain 0 and zero on chain 1. test=sf7 sends Q7 112 macroticks in and test=cut sends Q8 at SF8 224 macroticks in, each inside release 1.1's first miss at its SF. Each must give its stream frame without cf_error. The bench uses the 8-symbol preamble only, so the misses of the 15-symbol preamble are covered by the RTL sweep and not by the bench.
+
 Converter clock
 ~~~~~~~~~~~~~~~
 

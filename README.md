@@ -149,7 +149,8 @@ Run release_1_1, ECO's database: 38.94 mW on the workload at the typical corner,
 - An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
 - The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (`make rxlog-test`, in CI) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it. The same holds for release 1.1's test of when the room check reads RXLOG_RPTR, which only the unit testbench can time to the clk_core edge. That test relies on the decoder taking a block at the third clk_core edge after the block's eighth decision.
 - Release 1.1: an abort in the same clk_core cycle as the edge that takes the first block counts nowhere (interface page), and RX_DROPS 15:0 saturating at 0xFFFF through cut frames is checked only by the model's self-test. No bench test reaches either case. The top bench checks that a cut frame's stream words match the frame, but not how many words leave before the cut, because the decision time varies at the ports; the unit testbench checks the exact stream.
-- While its cut frames were written, the bench found that with all-zero input between frames the detector does not synchronize a frame that starts 48 to 64 macroticks (12 to 16 symbols) into a receive slot, while frames starting 3 to 44 and 68 to 88 macroticks in are received. Whether real input can meet this has not been analysed, and no test covers it.
+- Release 1.2 closes the receive miss after quiet input (run sync_sweep): the model misses no offset of the whole sweep at SF6 to SF8, with preambles of 8 and 15 symbols, on zero input, a DC offset and noise, and the RTL receives every one of the 72 offsets that cross release 1.1's misses. What is left: over a run of receive slots with a DC offset on one chain and exact zero on the other, that chain can trail the other by up to one sample more in each quiet slot, because search clears mu but keeps a sample that the loop's wrap took and the dechirps run on between receive slots (review finding V2). In the model a 2-word frame at equal gains was missed after 8 quiet slots of 48 SF6 windows with +24 LSB on Q of chain 0 (chain 0 trailing by 8 samples, 16 in release 1.1). `python3 model/sync_sweep.py --drift 8` in build/sync/src fails on it, and it stays as a listed miss outside CI. Noise on either chain, or an idle or transmit slot between receive slots, removes it.
+- The sync sweep uses one frame length, one pair of gains, one noise level and one DC level, and the RTL runs only the offsets that cross the misses. The bench's frames after quiet input use the 8-symbol preamble only; the 15-symbol misses are covered by the RTL sweep, outside CI and outside the sign-off's coverage and mutants. The RTL sweep reads the first window through references into the design, compiled only in its own build.
 - Release 1.1 is an all-layer ECO, because the block carries no spare cells: it adds 84 cells, removes 51 and routes 189 nets again on every signal layer, and a metal-only change is not possible on this block. Its repair stage added one hold buffer on a path that release 1.0's database already left 2 ps under the flow's 50 ps margin, away from the change.
 - The bench takes only its two clock settings (+period_ns=8.6957, +adc_ns of 39.0625 or 13.1), because its delays are constants.
 - The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
