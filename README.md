@@ -1,79 +1,34 @@
 # mdm_top
 
-mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, with an AHB-Lite slave on hclk (57.5 MHz, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 and release_1_1).
+mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, with an AHB-Lite slave on hclk (57.5 MHz, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 to release_1_2).
 
 The design is flat. mdm_top is its only level, so the sign-off timing below is the block's flat timing, and the whole IR-drop limit belongs to it.
 
-![Routed layout of mdm_top release 1.1, Metal2 to TopMetal1](doc/images/mdm_top_eco_routed.png)
+![Routed layout of mdm_top release 1.2, Metal2 to TopMetal1](doc/images/mdm_top_sync_routed.png)
 
-The picture shows the routing layers and the supply grid of the final database of release 1.1 (made by `make eco-picture`). The four FFT macros stand in two stacks on the west side, slot_table and hop_table beside them on the north and south edges, and the two-port macros telemetry_buf and rx_log in the east corners. doc/images/mdm_top_eco_placed.png shows the same database with the cells coloured by unit. Release 1.0's pictures (`make picture`) are doc/images/mdm_top_routed.png and doc/images/mdm_top_placed.png.
+The picture shows the routing layers and the supply grid of the final database of release 1.2 (made by `make sync-picture`). The four FFT macros stand in two stacks on the west side, slot_table and hop_table beside them on the north and south edges, and the two-port macros telemetry_buf and rx_log in the east corners. doc/images/mdm_top_sync_placed.png shows the same database with the cells coloured by unit. Release 1.1's pictures (`make eco-picture`) are doc/images/mdm_top_eco_*.png, and release 1.0's (`make picture`) doc/images/mdm_top_routed.png and doc/images/mdm_top_placed.png.
+
+## Release 1.2
+
+Release 1.2 receives frames that release 1.1 missed after quiet input. On all-zero input every bin ties and the detector locks on bin 0; release 1.1 then returned to search after 16 sync decisions, and a frame whose preamble met that return was missed, every 21 windows through a receive slot, at every SF and preamble length, and on a DC offset at some alignments (run sync_sweep). Release 1.2's detector skips preamble in sync however long it lasts, and its timing loop takes no step from the 17th sync decision on, so a long sync on a one-chain DC offset cannot walk that chain away (the plan, Detector; review findings C7, V1 and V2 in doc/design_review.rst). No port, register or memory changes, and the transform time and the 8-cycle latency are untouched.
+
+It is a second functional ECO, on release 1.1's final database (doc/eco.rst). The RTL, model and bench changes are the patches in eco/sync/, which make applies after release 1.1's to a copy, and the ECO reuses release 1.1's stages with its own sign-off configuration, signoff/mdm_top_sync.toml. Release 1.1's and 1.0's sources, patches and stages are unchanged, so make still rebuilds both byte for byte.
+
+![Cells that release 1.2's ECO added (red) and removed (blue) over release 1.1's cells](doc/images/mdm_top_sync_change.png)
+
+The new cones of the detector's sync state, count, offset and loop steps (red) sit beside the removed ones (blue), between the two chains; the few red cells away from them are repair buffers. The frame spans 837 by 647 um from (410, 187) um.
+
+RELEASE_1_2_BODY
 
 ## Release 1.1
 
-Release 1.1 changes one rule: a received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log (doc/interface.rst). It is a functional ECO on the routed database of release 1.0 (doc/eco.rst). Release 1.0's RTL, bench and flow scripts are unchanged, so `make` still rebuilds release 1.0's database byte for byte. The RTL, model and bench changes are the patches in eco/, which make applies to a copy, and the ECO is a scripted set of stages on release 1.0's final database with its own sign-off configuration, signoff/mdm_top_eco.toml.
+Release 1.1 counts a received control frame cut by an abort after the decoder took its first block (the length) once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2 (doc/interface.rst). It is a functional ECO on release 1.0's routed database with the patches in eco/ and the configuration signoff/mdm_top_eco.toml (doc/eco.rst). Release 1.1 is commit 8393df7, with the build inputs of commit 5a59dcd. Run release_1_1 built that commit from a fresh clone with `make signoff` in 187 minutes: SIGNOFF PASS on release 1.0 (29 checks) and on the ECO (30 checks, frozen and goals included), every own check passing, and `--release` on the ECO passing with nothing open (runs/release_1_1.rst). The ECO added 84 cells, removed 51, moved none and routed 189 nets again, with every worst slack within 2 ps of release 1.0 (setup +0.389 ns, hold +0.039 ns). The README of commit 8393df7 gives its whole targets table.
 
-Release 1.1 is commit 8393df7, which added this section and the record of run release_1_1. Its build inputs are those of commit 5a59dcd: the commits between change only README.md, doc/, runs/ and the third picture of `make eco-picture` (scripts/eco_picture.py and one line of flow/eco.mk), none of which `make signoff` reads. Run release_1_1 built commit 5a59dcd from a fresh clone into an empty build folder with `make signoff`, which ended with exit code 0 in 187 minutes: release 1.0's flow to GDS, then release 1.0's sign-off run and own checks beside the ECO, its sign-off run and own checks. Both sign-off runs ended with SIGNOFF PASS (mdm_top: 29 checks passed; mdm_top-eco: 30 checks passed, frozen and goals included), and `signoff run signoff/mdm_top_eco.toml --release` on the same build ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole runs included. Release 1.0's database came out byte for byte as in the working build of run eco_first, and so did the ECO's.
-
-What is closed in release 1.1:
-
-- The change: the patched bench fails on release 1.0's RTL in +test=stream on the two frames cut after their first block and passes on the patched RTL (`make eco-bench-rtl-1-0`); the rx_log unit testbench checks the cut frames and when the room check reads RXLOG_RPTR, and catches a room check that reads it a cycle late.
-- Function, timing, layout and decks: every check of the sign-off command on the ECO's database, as for release 1.0, with equivalence against the patched RTL synthesized by the flow's settings, and the [frozen] check against release 1.0's database (ports, pin shapes, pin order, outline, clock tree and placement kept, the 51 removed gates listed).
-- Own checks on the ECO: the model's self-test, the rx_log unit testbench with three planted faults, the latency proof, the X-propagation check, the floorplan and scan targets, the clock report, the hold-buffer split, the scan flush and the hand-off views with their check, each with its planted fault.
-
-What stays open is listed under Known weaknesses below. None of it is a failing check. signoff/pending holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count, which the requirements do not state. It changes no verdict.
-
-To rebuild release 1.1, or only its ECO on a built release 1.0:
-
-    git clone <repository> mdm_top && cd mdm_top && git checkout 8393df7
-    make signoff                                   # release 1.0 and the ECO, both sign-off runs, own checks, views
-    signoff run signoff/mdm_top_eco.toml --release -j 6 --out build/signoff/release_1_1
-    make eco                                       # the ECO alone, from build/mdm_top/12_final.odb
-
-The ECO's database, GDS and views are in build/eco (12_final.odb, 12_final.gds, views/), beside release 1.0's in build/mdm_top. `make signoff` took 187 minutes in run release_1_1, 127 in run release_1_0 (release 1.0 alone) and 240 for release 1.0 alone on another machine, so allow two to four hours.
-
-| Target | Specification | Measured in release 1.1 | Run |
-|---|---|---|---|
-| Bench | 12 runs at most, under 40 s | 12 runs end with BENCH PASS in 17.3 s on a loaded machine (release 1.0's bench: 17.6 s in the same run) | release_1_1 |
-| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, release_1_1 |
-| Coverage | 90% of lines and branches | 97.5% of lines, 94.3% of branches | release_1_1 |
-| Mutants | 85% of 30 and 70% of 20 control | 28 of 30, 18 of 20 | release_1_1 |
-| Control-frame latency | at most 8 cycles | proved within 8 cycles (pdr, unbounded) on the patched decoder, assertion in every bench run | `make eco-own-checks`, release_1_1 |
-| Cell count | about 33,000 | 42,975 without buffers and ties in release 1.0's synthesis (43,147 in the patched synthesis, which the ECO copies only in part); 55,341 placed cells in release 1.0's database and 55,374 after the ECO (84 added, 51 removed) | release_1_1 |
-| Outline, utilization, pins | as release 1.0 | unchanged (frozen: outline, ports, pin shapes, pin order); floorplan check passes | release_1_1 |
-| Setup, slow, with 0.26 ns uncertainty | 0 ns or more | +0.389 ns (clk_core), every mode and corner met | release_1_1 |
-| Hold, slow, typical and fast, both modes, 50 ps | 0 ns or more | +0.039 ns worst (fast, func and shift) | release_1_1 |
-| Hold buffers | under 8% of cell area, split by cause | 618 buffers, 10,091.7 um2, 1.12%: SRAM pin 93.5%, scan shift 6.5%, domain pairs 0% | `make eco-own-checks`, release_1_1 |
-| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | at most 0.248 ns and 2.007 ns (clk_core at slow), as release 1.0 to the picosecond | `make eco-own-checks`, release_1_1 |
-| Static IR drop | 3% per rail | 0.045% on VDD, 0.062% on VSS at 38.94 mW, from 231 and 210 TopMetal2 feed points | release_1_1 |
-| Antennas, routing, LVS | clean | clean | release_1_1 |
-| DRC | clean with the kit's deck, no waiver | 0 markers, 862 rules, extra rules included | release_1_1 |
-| Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains flushed, 29 of 29 synchronizers both stages | `make eco-own-checks`, release_1_1 |
-| Frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement | all kept; 51 removed gates listed under except | release_1_1 |
-| ECO size (goals of the ECO) | cells_added at most 100, cells_removed at most 54, cells_moved 0, nets_rerouted at most 344 | 84, 51, 0, 189 | release_1_1 |
-| Sign-off | SIGNOFF PASS | both configurations SIGNOFF PASS; the ECO's with --release, SIGNOFF PASS, nothing open | release_1_1 |
-
-Release 1.1 against release 1.0, from the same run:
-
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Placed cells | 55,341 | 55,374: 84 added, 51 removed, none moved or resized |
-| Standard-cell area | 898,529 um2 | 898,709 um2 |
-| Worst setup / hold | +0.389 / +0.039 ns | +0.389 / +0.039 ns |
-| Hold buffers | 617, 10,075.4 um2 | 618, 10,091.7 um2 (one added by the ECO's repair) |
-| Power on the workload, typical corner | 38.943 mW, 12.979 in the clock network | 38.944 mW, 12.980 in the clock network |
-| Static IR drop, VDD and VSS | 0.045% and 0.062% | 0.045% and 0.062% |
-| Wire length and vias | 2,261,984 um, 361,599 | 2,263,876 um, 362,032 |
-| Coverage of lines and branches | 97.5% and 94.4% | 97.5% and 94.3% |
-| Worst slack of every check, mode and corner | table below | within 2 ps of release 1.0 (table below) |
-| Views check | 63 of 63 | 63 of 63 |
-
-The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that run release_1_1 recorded for both configurations.
+`make signoff-release-1-1` still runs release 1.1's sign-off and own checks in a checkout of release 1.2, and `make eco` builds its database in build/eco.
 
 ## Release 1.0
 
-Release 1.0 is commit 0472792, with the build inputs of commit b70d401. The repository where it was made tagged it v1.0, but the repository as kept holds no tags, so check out the commit. Run release_1_0 built it from a fresh clone of commit b70d401 with `make signoff` in 127 minutes, with SIGNOFF PASS (29 checks), every own check passing, and `--release` passing with nothing open (runs/release_1_0.rst). Its figures are those of the ECO's table above where the two columns agree, and the README of commit 0472792 gives them all.
-
-To rebuild release 1.0 alone, check out commit 0472792 and run `make signoff`, or run `make signoff-release-1-0` in a checkout of release 1.1, which builds the same database from the same scripts.
+Release 1.0 is commit 0472792, with the build inputs of commit b70d401. Run release_1_0 built it from a fresh clone with `make signoff` in 127 minutes, with SIGNOFF PASS (29 checks), every own check passing, and `--release` passing with nothing open (runs/release_1_0.rst). The README of commit 0472792 gives its figures. `make signoff-release-1-0` runs its sign-off and own checks in a checkout of release 1.2, on the same database, which `make gds` builds in build/mdm_top.
 
 ## Timing by mode and corner
 
@@ -152,6 +107,7 @@ Run release_1_1, ECO's database: 38.94 mW on the workload at the typical corner,
 - Release 1.2 closes the receive miss after quiet input (run sync_sweep): the model misses no offset of the whole sweep at SF6 to SF8, with preambles of 8 and 15 symbols, on zero input, a DC offset and noise, and the RTL receives every one of the 72 offsets that cross release 1.1's misses. What is left: over a run of receive slots with a DC offset on one chain and exact zero on the other, that chain can trail the other by up to one sample more in each quiet slot, because search clears mu but keeps a sample that the loop's wrap took and the dechirps run on between receive slots (review finding V2). In the model a 2-word frame at equal gains was missed after 8 quiet slots of 48 SF6 windows with +24 LSB on Q of chain 0 (chain 0 trailing by 8 samples, 16 in release 1.1). `python3 model/sync_sweep.py --drift 8` in build/sync/src fails on it, and it stays as a listed miss outside CI. Noise on either chain, or an idle or transmit slot between receive slots, removes it.
 - The sync sweep uses one frame length, one pair of gains, one noise level and one DC level, and the RTL runs only the offsets that cross the misses. The bench's frames after quiet input use the 8-symbol preamble only; the 15-symbol misses are covered by the RTL sweep, outside CI and outside the sign-off's coverage and mutants. The RTL sweep reads the first window through references into the design, compiled only in its own build.
 - Release 1.1 is an all-layer ECO, because the block carries no spare cells: it adds 84 cells, removes 51 and routes 189 nets again on every signal layer, and a metal-only change is not possible on this block. Its repair stage added one hold buffer on a path that release 1.0's database already left 2 ps under the flow's 50 ps margin, away from the change.
+- Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In this work's build folder the DEF and netlist of the redone release 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256).
 - The bench takes only its two clock settings (+period_ns=8.6957, +adc_ns of 39.0625 or 13.1), because its delays are constants.
 - The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
 - The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. Their values are not compared with netlist timing.
@@ -169,16 +125,21 @@ Run release_1_1, ECO's database: 38.94 mW on the workload at the typical corner,
 - doc/verification.rst: the model, the bench, the project's own checks and the CI sequence.
 - doc/integration.rst: what chip integration needs, with the hand-off views.
 - doc/hold_closure.rst: how hold was closed in every mode and corner, at what cost, and what is left for the chip.
-- doc/eco.rst: the functional ECO of release 1.1, its stages, sign-off configuration and goals.
+- doc/eco.rst: the functional ECOs of releases 1.1 and 1.2, their stages, sign-off configurations and goals.
 
 ## Make targets
 
 | Target | What it does |
 |---|---|
 | `make test` | the CI sequence (what `.ci/run` calls) |
-| `make signoff` | release 1.0's flow from a clean checkout to GDS, the ECO of release 1.1, the whole sign-off run, every own check and the hand-off views of both |
-| `make signoff-release-1-0`, `make signoff-release-1-1` | the sign-off run and own checks of one release (the second builds the ECO first) |
+| `make signoff` | release 1.0's flow from a clean checkout to GDS, the ECOs of releases 1.1 and 1.2, the check of releases 1.0 and 1.1 against run release_1_1's hashes, and release 1.2's whole sign-off run, every own check and its hand-off views |
+| `make signoff-release-1-0`, `make signoff-release-1-1`, `make signoff-release-1-2` | the sign-off run and own checks of one release (the later ones build their ECOs first) |
+| `make release-check`, `make release-check-broken` | release 1.0's and 1.1's DEF and netlist against runs/release_1_1.sha256, and the same check on a hash list with one digit changed, which must fail |
 | `make eco` | the ECO of release 1.1 on the built database of release 1.0, into build/eco |
+| `make sync` | the ECO of release 1.2 on the built database of release 1.1, into build/sync |
+| `make sync-src`, `make sync-bench`, `make sync-bench-rtl-1-1` | release 1.2's patched copy, its bench through the sign-off tool, and the patched bench on release 1.1's RTL, which must fail on the three frames after quiet input |
+| `make sync-sweep-model`, `make sync-sweep-rtl` | the reduced model sweep of CI on both models and the drift run in one slot, and the RTL sweep at the offsets that cross release 1.1's misses on both RTLs |
+| `make sync-signoff`, `make sync-own-checks`, `make sync-picture` | release 1.2's whole sign-off run, every own check on its database and patched copy, and its three pictures |
 | `make eco-src`, `make eco-bench`, `make eco-bench-rtl-1-0` | the patched copy of the sources, its bench through the sign-off tool, and the patched bench on release 1.0's RTL, which must fail on the cut frames |
 | `make eco-signoff`, `make eco-own-checks` | the ECO's whole sign-off run, and every own check on the ECO's database and patched copy |
 | `make timing-eco` | release 1.0's timing ECO stage (build/mdm_top/12_final.odb) |
@@ -187,7 +148,7 @@ Run release_1_1, ECO's database: 38.94 mW on the workload at the typical corner,
 | `make rxlog-test`, `make rxlog-test-broken` | the rx_log unit testbench, and the same bench on two planted wrap faults (three faults in the patched copy) |
 | `make checks`, `make checks-broken` | the own checks, and each of them on its planted fault |
 | `make model` | the Murphi models of the ARQ protocol |
-| `make picture`, `make eco-picture` | the two layout pictures of release 1.0's and of the ECO's final database |
+| `make picture`, `make eco-picture` | the two layout pictures of release 1.0's and of release 1.1's final database |
 | `make power-sources` | the IR feed points from the chip's TopMetal2 pitch |
 | `make density`, `make density-broken` | the kit's density rules on the final GDS as an analysis, and the analysis on two planted faults |
 
@@ -195,6 +156,6 @@ Run release_1_1, ECO's database: 38.94 mW on the workload at the typical corner,
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench with its planted faults, the testbench with coverage and mutants through the sign-off tool, release 1.1's patched bench through the sign-off tool (`make eco-bench`), the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` runs outside CI (two to four hours, see Known weaknesses). A clean clone of commit eeeca37 ran `bash .ci/run` to the end with exit code 0 in 623 s, with an empty HOME (703 s for commit 7c1c541 while two sign-off runs shared the machine). The commits after eeeca37 change only README.md, doc/ and runs/.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench with its planted faults, the testbench with coverage and mutants through the sign-off tool, release 1.1's patched bench (`make eco-bench`), release 1.2's reduced model sweep (`make sync-sweep-model`) and patched bench (`make sync-bench`) through the sign-off tool, the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` runs outside CI (two to four hours, see Known weaknesses). A clean clone of commit 406d662 ran `bash .ci/run` to the end with exit code 0 in 723 s, with an empty HOME, while the release run and another flow shared the machine (623 s for commit eeeca37 of release 1.1). The commits after 406d662 change only README.md, doc/ and runs/.
 
 The project needs the tools installed on this machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, KLayout, rumur (Debian package, for `make model` only), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
