@@ -146,7 +146,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - With all-zero input the detector locked on silence (every bin ties and bin 0 wins), returned to search after 16 sync decisions, and missed a frame whose preamble peak lay within one bin of 0 and was under way at that return. A receive slot after an idle slot missed SF6 frames starting 52 to 64 and 136 to 148 macroticks in, and the miss repeats every 21 windows at every SF and preamble length. A DC offset of 16 LSB on every input gave misses at SF8, and at SF6 and SF7 with a 15-symbol preamble (release 1.1).
      - high
      - Release 1.2 removes the limit, so preamble decisions are skipped in sync however many arrive, by a functional ECO on release 1.1's routed database. A lock on silence or a DC offset now lasts until a peak that is not preamble or the slot's end.
-     - the model's sync sweep before and after (run sync_sweep), the RTL sweep at the edges of each miss, the frames of the patched bench that start inside the misses (they fail on release 1.1's RTL), the ECO's sign-off
+     - the model's sync sweep before and after (run sync_sweep), the RTL sweep at the edges of each miss, the frames Q6, Q7 and Q8 of the patched bench, inside the misses (they fail on release 1.1's RTL), the ECO's sign-off (run release_1_2)
    * - V1
      - A sync state entered on a DC offset of one chain, with zero on the other, lasts the whole slot once the limit is gone. Its skipped decisions still step the timing loop with a steady error, so the loop walks that chain away from the other, a chip within 64 SF6 windows, and a frame at equal gains then decodes with flagged codewords or is missed.
      - medium

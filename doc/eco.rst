@@ -1,5 +1,5 @@
-Release 1.1 functional ECO
-==========================
+Functional ECOs
+===============
 
 Release 1.1 changes one rule of mdm_top after freeze: a received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log. The interface page gives the rule. No port, register address or memory changes.
 
@@ -75,7 +75,7 @@ Its goals bound what the ECO may change, from the size of the patch (run eco_fir
      - at most 344
      - twice the 172 nets on added and removed cells, for the neighbours that the detailed router moves while it clears the new wires
 
-``make eco-signoff`` runs the whole sign-off on the ECO, and ``make signoff`` runs it beside release 1.0's, after both databases are built.
+``make eco-signoff`` runs the whole sign-off on the ECO, and ``make signoff-release-1-1`` runs it with the ECO's own checks. Run release_1_1 ran it beside release 1.0's in ``make signoff``, which since release 1.2 signs off release 1.2 only (below).
 
 Result
 ------
@@ -109,7 +109,32 @@ eco/sync/ holds three patches against release 1.1's files, applied after release
 
 ``make sync-src`` copies the sources into build/sync/src and applies all six patches. ``make sync`` runs release 1.1's stages with build/eco/12_final.odb as the start and release 1.1's patched copy as the old design, and writes build/sync. The names that the patch creates begin with sync, because release 1.1's begin with eco. Synthesis recodes the detector's state register one-hot, so its three flops have no names in the RTL's two bits. eco_cones.py takes every flop of such a register when any bit of it changes, and the patch stage checks afterwards that no net with loads has lost its driver. The change adds no register, so no clock leaf or scan chain changes.
 
-signoff/mdm_top_sync.toml is release 1.2's sign-off configuration, named mdm_top-sync. It includes the locked limits and the shared settings, judges build/sync/src and build/sync, and starts its [frozen] table from build/eco/12_final.odb with the same items kept as release 1.1's. The gates of release 1.1's cones of the changed registers that the patch removes are listed under except. Its goals come from the size of the patch, as release 1.1's did.
+signoff/mdm_top_sync.toml is release 1.2's sign-off configuration, named mdm_top-sync. It includes the locked limits and the shared settings, judges build/sync/src and build/sync, and starts its [frozen] table from build/eco/12_final.odb with the same items kept as release 1.1's. The gates of release 1.1's cones of the changed registers that the patch removes are listed under except. Its goals come from the size of the patch, as release 1.1's did: 233 cells in the new cones of the 20 changed register bits and the third flop of the one-hot state, 234 in release 1.1's cones of the same 21 flops, 302 nets on the new cells and 193 on the removed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derived from
+   * - cells_added
+     - at most 291
+     - the 233 cone cells and a quarter more for repair buffers, tie cells and antenna diodes
+   * - cells_removed
+     - at most 234
+     - release 1.1's cones of the changed registers, the only cells that can die
+   * - cells_moved
+     - 0
+     - every start cell keeps its place
+   * - nets_rerouted
+     - at most 990
+     - twice the 495 nets on added and removed cells
+
+The ECO removed 121 of the 234 old cone cells, because the rest still drive other logic. The repair stage added 15 buffers on 11 nets over the fanout limit and one hold buffer, on the scan input fft1_pong.wdata_q[21]/SCD, which release 1.1's database left 1 ps under the flow's 50 ps margin in the flow's own view. In all the ECO added 249 cells, removed 121, moved and resized none, and routed 559 nets again (runs sync_first and release_1_2).
 
 ``make signoff`` builds release 1.0, release 1.1 and release 1.2 in turn. It then checks that release 1.0's and release 1.1's DEF and netlist equal those of run release_1_1 (runs/release_1_1.sha256, ``make release-check``, which also fails on a hash file with one digit changed), so that the sign-off of both in that run stands for them, and runs release 1.2's whole sign-off beside its own checks. ``make signoff-release-1-0`` and ``make signoff-release-1-1`` still run the sign-off of those releases.
+
+Run release_1_2 built releases 1.0, 1.1 and 1.2 from a clean checkout of commit 406d662 with ``make signoff`` in 137 minutes, exit code 0. Releases 1.0 and 1.1 came out byte for byte as in run release_1_1, and release 1.2's database byte for byte as in the working build of run sync_first. Release 1.2's sign-off run ended with SIGNOFF PASS (30 checks, frozen and goals included), every own check passed with its planted fault caught, and ``signoff run signoff/mdm_top_sync.toml --release`` on the same build ended with SIGNOFF PASS with nothing open (31 checks). Every worst slack of every mode and corner stayed within 12 ps of release 1.1's, the worst hold rose from +0.039 to +0.042 ns, and the hold buffers grew by one, to 619. The README's before-and-after table gives the other figures.
+
+To rebuild only release 1.2's ECO, build releases 1.0 and 1.1 first (``make eco``) and run ``make sync``. ``make sync-signoff`` and ``make sync-own-checks`` then judge it.
 

@@ -45,7 +45,7 @@ Hold is repaired three times, each with a margin of 50 ps above the 50 ps uncert
      - the slow and fast SPEF extracted from the routed database
      - capacitance and slew with a 10% margin, hold with ECO_HOLD_MARGIN (0.05 ns), then setup; new and moved cells are legalized and only their nets are routed again
 
-The timing ECO is a scripted stage (make timing-eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run release_1_0 the worst hold slack was +0.039 ns, at the fast corner on the scan input path from u_fft1.out_a[10] into fft1_pong.wdata_q[21]/SCD, which the ECO had repaired to +0.051 ns in its own view. In run outline_signoff it was +0.032 ns, on rx_log.a_addr_q[4] into the macro's A_ADDR pin, because the ECO of that database moved a flop off the macro's clock leaf to make room for an antenna diode and routed the leaf again after its hold repair (runs/outline_pass.rst). The route stage now makes that move in its antenna rounds, before the last detailed route, so the ECO's repair sees the final leaf (runs/leaf_move.rst).
+The timing ECO is a scripted stage (make timing-eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run release_1_0 the worst hold slack was +0.039 ns, at the fast corner on the scan input path from u_fft1.out_a[10] into fft1_pong.wdata_q[21]/SCD, which the ECO had repaired to +0.051 ns in its own view. In run outline_signoff it was +0.032 ns, on rx_log.a_addr_q[4] into the macro's A_ADDR pin, because the ECO of that database moved a flop off the macro's clock leaf to make room for an antenna diode and routed the leaf again after its hold repair (runs/outline_pass.rst). The route stage now makes that move in its antenna rounds, before the last detailed route, so the ECO's repair sees the final leaf (runs/leaf_move.rst). The functional ECOs repair hold to the same margin in their repair stages. Release 1.1's added one hold buffer (618 in all). Release 1.2's added one on the scan input of fft1_pong.wdata_q[21], the worst path above, which its view put at +0.049 ns, so the worst hold slack of release 1.2 is +0.042 ns, on the scan input from u_fft0.b_q[19] into fft0_ping.wdata_q[26]/SCD, with 619 hold buffers, 1.12% of the cell area (run release_1_2).
 
 What it cost
 ------------

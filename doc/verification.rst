@@ -206,12 +206,14 @@ CI and make signoff
 #. the rx_log unit testbench and its two planted faults (``make rxlog-test`` and ``make rxlog-test-broken``)
 #. ``signoff run signoff/mdm_top.toml --only lock,design,bench,coverage,mutants`` (``make mutants``)
 #. the patched copy of release 1.1 and its bench through ``signoff run signoff/mdm_top_eco.toml --only lock,design,bench`` (``make eco-bench``)
+#. release 1.2's reduced model sweep on both models and its drift run in one slot (``make sync-sweep-model``)
+#. the patched copy of release 1.2 and its bench through ``signoff run signoff/mdm_top_sync.toml --only lock,design,bench`` (``make sync-bench``)
 #. the flow from synthesis through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check (``make ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.1 it also builds the functional ECO on that database and runs the ECO's sign-off and own checks, beside release 1.0's (see the ECO page). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
@@ -219,6 +221,8 @@ Results
 -------
 
 Each figure below comes from the run named beside it. Run release_1_0 built release 1.0 (commit b70d401, with the RTL of commit 70568a8) from a clean clone into an empty build folder with ``make signoff``: its whole sign-off run ended with SIGNOFF PASS, ``make -k own-checks`` ran every own check on the same database, and ``signoff run --release`` on the same build ended with SIGNOFF PASS with nothing open. ``make model`` ran in the same clone. Run outline_rebuild did the same for commit 338f95a and reproduced the figures of run outline_signoff, the sign-off of the third pass. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit b70d401 ran ``bash .ci/run`` to the end with exit code 0 in 478 s, with an empty HOME.
+
+The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the README's targets table: the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s.
 
 .. list-table::
    :header-rows: 1

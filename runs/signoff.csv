@@ -29,3 +29,18 @@ mdm_top-eco,setup_slack_ns,0.389388
 mdm_top-eco,synth_cells,55430
 mdm_top-eco,timed_endpoints,35546
 mdm_top-eco,wire_length_um,2.26388e+06
+mdm_top-sync,bench_transform_cycles,4107
+mdm_top-sync,cell_area_um2,899823
+mdm_top-sync,core_area_um2,2.33154e+06
+mdm_top-sync,die_area_um2,2.35531e+06
+mdm_top-sync,die_aspect,1.49551
+mdm_top-sync,excepted_endpoints,6294
+mdm_top-sync,exceptions,17
+mdm_top-sync,hold_slack_ns,0.04236
+mdm_top-sync,max_delays_ns,50.5
+mdm_top-sync,period_ns,8.6957
+mdm_top-sync,power_mw,38.9495
+mdm_top-sync,setup_slack_ns,0.389455
+mdm_top-sync,synth_cells,55382
+mdm_top-sync,timed_endpoints,35546
+mdm_top-sync,wire_length_um,2.27657e+06
