@@ -18,7 +18,7 @@ It is a second functional ECO, on release 1.1's final database (doc/eco.rst). Th
 
 The new cones of the detector's sync state, count, offset and loop steps (red) sit beside the removed ones (blue), among the detector's cells near the middle of the die. The few red cells away from them are the repair stage's buffers, one of them the hold buffer on fft1_pong's scan input in the south-west. The picture (`make sync-picture`, scripts/eco_picture.py) spans 837 by 647 um from (410, 187) um, with release 1.1's cells in grey and a macro in dark grey.
 
-Release 1.2 is the commit that adds this section and the record of run release_1_2. Its build inputs are those of commit 406d662: the commits after it change only README.md, doc/ and runs/, none of which `make signoff` reads. Run release_1_2 built commit 406d662 from a fresh clone into an empty build folder with `make signoff`, which ended with exit code 0 in 137 minutes: release 1.0's flow to GDS, release 1.1's ECO and release 1.2's ECO in turn, the check that release 1.0's and release 1.1's DEF and netlist equal those of run release_1_1 byte for byte (which passed, and failed on a hash list with one digit changed), and release 1.2's whole sign-off run beside its own checks. The sign-off run ended with SIGNOFF PASS (30 checks passed, frozen and goals included), and `signoff run signoff/mdm_top_sync.toml --release` on the same build ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable), in 13 minutes. At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole run included. `make signoff` no longer runs the sign-off of releases 1.0 and 1.1: their databases came out byte for byte as in run release_1_1, whose sign-off of both (SIGNOFF PASS, and --release on release 1.1) stands for them.
+Release 1.2 is commit e6a4019, which added this section and the record of run release_1_2. Its build inputs are those of commit 406d662: the commits after it change only README.md, doc/ and runs/, none of which `make signoff` reads. Run release_1_2 built commit 406d662 from a fresh clone into an empty build folder with `make signoff`, which ended with exit code 0 in 137 minutes: release 1.0's flow to GDS, release 1.1's ECO and release 1.2's ECO in turn, the check that release 1.0's and release 1.1's DEF and netlist equal those of run release_1_1 byte for byte (which passed, and failed on a hash list with one digit changed), and release 1.2's whole sign-off run beside its own checks. The sign-off run ended with SIGNOFF PASS (30 checks passed, frozen and goals included), and `signoff run signoff/mdm_top_sync.toml --release` on the same build ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable), in 13 minutes. At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole run included. `make signoff` no longer runs the sign-off of releases 1.0 and 1.1: their databases came out byte for byte as in run release_1_1, whose sign-off of both (SIGNOFF PASS, and --release on release 1.1) stands for them.
 
 What is closed in release 1.2:
 
@@ -31,7 +31,7 @@ What stays open is listed under Known weaknesses, the drift of one chain over a 
 
 To rebuild release 1.2, or only its ECO on a built release 1.1:
 
-    git clone <repository> mdm_top && cd mdm_top && git checkout 406d662
+    git clone <repository> mdm_top && cd mdm_top && git checkout e6a4019
     make signoff                                   # releases 1.0, 1.1 and 1.2, release 1.2's sign-off run, own checks, views
     signoff run signoff/mdm_top_sync.toml --release -j 6 --out build/signoff/release_1_2
     make sync                                      # the ECO alone, from build/eco/12_final.odb
