@@ -216,6 +216,6 @@ Run release_1_2, release 1.2's database: 38.95 mW on the workload at the typical
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench with its planted faults, the testbench with coverage and mutants through the sign-off tool, release 1.1's patched bench (`make eco-bench`), release 1.2's reduced model sweep (`make sync-sweep-model`) and patched bench (`make sync-bench`) through the sign-off tool, the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` runs outside CI (two to four hours, see Known weaknesses). A clean clone of commit 406d662 ran `bash .ci/run` to the end with exit code 0 in 723 s, with an empty HOME, while the release run and another flow shared the machine (623 s for commit eeeca37 of release 1.1). The commits after 406d662 change only README.md, doc/ and runs/.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench with its planted faults, the testbench with coverage and mutants through the sign-off tool, release 1.1's patched bench (`make eco-bench`), release 1.2's reduced model sweep (`make sync-sweep-model`) and patched bench (`make sync-bench`) through the sign-off tool, the flow through global placement with its floorplan check (and that check on a planted fault), and the early sign-off run on the placed database. `make signoff` runs outside CI (two to four hours, see Known weaknesses). A clean clone of commit 406d662 ran `bash .ci/run` to the end with exit code 0 in 723 s, with an empty HOME, while the release run and another flow shared the machine, and a clean clone of commit 9e958a9 in 508 s (623 s for commit eeeca37 of release 1.1). The commits after 406d662 change only README.md, doc/ and runs/.
 
 The project needs the tools installed on this machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, KLayout, rumur (Debian package, for `make model` only), Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
