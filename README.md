@@ -84,11 +84,11 @@ The run table is runs/runs.csv, with a record of each deciding run beside it. ru
 
 Release 1.1 counts a received control frame cut by an abort after the decoder took its first block (the length) once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2 (doc/interface.rst). It is a functional ECO on release 1.0's routed database with the patches in eco/ and the configuration signoff/mdm_top_eco.toml (doc/eco.rst). Release 1.1 is commit 8393df7, with the build inputs of commit 5a59dcd. Run release_1_1 built that commit from a fresh clone with `make signoff` in 187 minutes: SIGNOFF PASS on release 1.0 (29 checks) and on the ECO (30 checks, frozen and goals included), every own check passing, and `--release` on the ECO passing with nothing open (runs/release_1_1.rst). The ECO added 84 cells, removed 51, moved none and routed 189 nets again, with every worst slack within 2 ps of release 1.0 (setup +0.389 ns, hold +0.039 ns). The README of commit 8393df7 gives its whole targets table.
 
-`make signoff-release-1-1` still runs release 1.1's sign-off and own checks in a checkout of release 1.2, and `make eco` builds its database in build/eco.
+`make signoff-release-1-1` runs release 1.1's sign-off and own checks in a checkout of release 1.2 with unchanged rules (not run since run release_1_1), and `make eco` builds its database in build/eco.
 
 ## Release 1.0
 
-Release 1.0 is commit 0472792, with the build inputs of commit b70d401. Run release_1_0 built it from a fresh clone with `make signoff` in 127 minutes, with SIGNOFF PASS (29 checks), every own check passing, and `--release` passing with nothing open (runs/release_1_0.rst). The README of commit 0472792 gives its figures. `make signoff-release-1-0` runs its sign-off and own checks in a checkout of release 1.2, on the same database, which `make gds` builds in build/mdm_top.
+Release 1.0 is commit 0472792, with the build inputs of commit b70d401. Run release_1_0 built it from a fresh clone with `make signoff` in 127 minutes, with SIGNOFF PASS (29 checks), every own check passing, and `--release` passing with nothing open (runs/release_1_0.rst). The README of commit 0472792 gives its figures. `make signoff-release-1-0` runs its sign-off and own checks in a checkout of release 1.2 with unchanged rules (not run since run release_1_1), on the same database, which `make gds` builds in build/mdm_top.
 
 ## Timing by mode and corner
 
