@@ -80,7 +80,7 @@ Its goals bound what the ECO may change, from the size of the patch (run eco_fir
 Result
 ------
 
-Run release_1_1 built release 1.0 and the ECO from a clean checkout of commit 5a59dcd with ``make signoff`` in 187 minutes. Both sign-off runs ended with SIGNOFF PASS, every own check of both passed with its planted fault caught, and ``signoff run signoff/mdm_top_eco.toml --release`` passed with nothing open. The ECO added 84 cells (the 80 cone cells, three buffers on nets over the fanout limit and one hold buffer), removed 51, moved and resized none, and routed 189 nets again. Every worst slack of every mode and corner stayed within 2 ps of release 1.0, and the clock report did not move. The README's before-and-after table gives the other figures.
+Run release_1_1 built release 1.0 and the ECO from a clean checkout of commit 5a59dcd with ``make signoff`` in 187 minutes. Both sign-off runs ended with SIGNOFF PASS, every own check of both passed with its planted fault caught, and ``signoff run signoff/mdm_top_eco.toml --release`` passed with nothing open. The ECO added 84 cells (the 80 cone cells, three buffers on nets over the fanout limit and one hold buffer), removed 51, moved and resized none, and routed 189 nets again. Every worst slack of every mode and corner stayed within 2 ps of release 1.0, and the clock report did not move. The release notes (Release 1.1) give the other figures in a before-and-after table.
 
 To rebuild only the ECO, build release 1.0 first (``make gds``) and run ``make eco``. ``make eco-signoff`` and ``make eco-own-checks`` then judge it.
 
@@ -134,7 +134,7 @@ The ECO removed 121 of the 234 old cone cells, because the rest still drive othe
 
 ``make signoff`` builds release 1.0, release 1.1 and release 1.2 in turn. It then checks that release 1.0's and release 1.1's DEF and netlist equal those of run release_1_1 (runs/release_1_1.sha256, ``make release-check``, which also fails on a hash file with one digit changed), so that the sign-off of both in that run stands for them, and runs release 1.2's whole sign-off beside its own checks. ``make signoff-release-1-0`` and ``make signoff-release-1-1`` still run the sign-off of those releases.
 
-Run release_1_2 built releases 1.0, 1.1 and 1.2 from a clean checkout of commit 406d662 with ``make signoff`` in 137 minutes, exit code 0. Releases 1.0 and 1.1 came out byte for byte as in run release_1_1, and release 1.2's database byte for byte as in the working build of run sync_first. Release 1.2's sign-off run ended with SIGNOFF PASS (30 checks, frozen and goals included), every own check passed with its planted fault caught, and ``signoff run signoff/mdm_top_sync.toml --release`` on the same build ended with SIGNOFF PASS with nothing open (31 checks). Every worst slack of every mode and corner stayed within 12 ps of release 1.1's, the worst hold rose from +0.039 to +0.042 ns, and the hold buffers grew by one, to 619. The README's before-and-after table gives the other figures.
+Run release_1_2 built releases 1.0, 1.1 and 1.2 from a clean checkout of commit 406d662 with ``make signoff`` in 137 minutes, exit code 0. Releases 1.0 and 1.1 came out byte for byte as in run release_1_1, and release 1.2's database byte for byte as in the working build of run sync_first. Release 1.2's sign-off run ended with SIGNOFF PASS (30 checks, frozen and goals included), every own check passed with its planted fault caught, and ``signoff run signoff/mdm_top_sync.toml --release`` on the same build ended with SIGNOFF PASS with nothing open (31 checks). Every worst slack of every mode and corner stayed within 12 ps of release 1.1's, the worst hold rose from +0.039 to +0.042 ns, and the hold buffers grew by one, to 619. The release notes (Release 1.2) give the other figures in a before-and-after table.
 
 To rebuild only release 1.2's ECO, build releases 1.0 and 1.1 first (``make eco``) and run ``make sync``. ``make sync-signoff`` and ``make sync-own-checks`` then judge it.
 

@@ -73,6 +73,34 @@ The hold buffers are the cells that repair_timing -hold inserted (instances hold
 
 Every hold buffer is a delay cell. The domain pairs need none: the paths between hclk and clk_core meet hold through the matched trees and the launching registers' clock-to-output delay, and the clk_adc crossings have their hold checks dropped under the bounded max delay that the plan states for them.
 
+The functional ECOs add hold buffers only in their repair stages. In run release_1_2 the hold split of ``make sync-own-checks`` gave these figures for release 1.2, beside release 1.1's from run release_1_1.
+
+.. list-table:: Hold buffers by cause, run release_1_2 (``make sync-own-checks``) against run release_1_1
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.2 (um2)
+     - Share
+     - Release 1.1
+   * - SRAM pin
+     - 9,438.5
+     - 93.4%
+     - 9,438.5, 93.5%
+   * - scan shift
+     - 669.5
+     - 6.6%
+     - 653.2, 6.5%
+   * - domain pair
+     - 0
+     - 0%
+     - 0
+   * - total
+     - 10,108.0 (619 sg13g2_dlygate4sd3_1)
+     - 1.12% of 899,823 um2
+     - 10,091.7 (618), 1.12% of 898,709 um2
+
+Release 1.2's repair stage added one hold buffer, on the scan input that was release 1.1's worst hold path, which release 1.1's database left 1 ps under the flow's 50 ps margin in the flow's own view. The release notes give release 1.1's own split against release 1.0.
+
 .. list-table:: Clock trees, run release_1_0 (``make clock-report``, SRAM clock pins included)
    :header-rows: 1
 
@@ -97,7 +125,7 @@ Every hold buffer is a delay cell. The domain pairs need none: the paths between
      - 0.248, 0.194, 0.164
      - 1.917, 1.285, 0.933
 
-The mean hclk latency is 0.022, 0.032 and 0.028 ns below that of clk_core at the slow, typical and fast corners.
+The mean hclk latency is 0.022, 0.032 and 0.028 ns below that of clk_core at the slow, typical and fast corners. The integration notes give the clock trees of release 1.2 under Sign-off figures.
 
 Worst setup and hold
 --------------------

@@ -217,12 +217,63 @@ Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
+Make targets
+------------
+
+``make help`` prints the main targets. The table lists the targets that you run by hand, and the table under Own checks gives the target of each own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make test``
+     - the CI sequence (what ``.ci/run`` calls)
+   * - ``make signoff``
+     - release 1.0's flow from a clean checkout to GDS, the ECOs of releases 1.1 and 1.2, the check of releases 1.0 and 1.1 against run release_1_1's hashes, and release 1.2's whole sign-off run, every own check and its hand-off views
+   * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``
+     - the sign-off run and own checks of one release (the later ones build their ECOs first)
+   * - ``make release-check``, ``make release-check-broken``
+     - release 1.0's and 1.1's DEF and netlist against runs/release_1_1.sha256, and the same check on a hash list with one digit changed, which must fail
+   * - ``make eco``
+     - the ECO of release 1.1 on the built database of release 1.0, into build/eco
+   * - ``make sync``
+     - the ECO of release 1.2 on the built database of release 1.1, into build/sync
+   * - ``make sync-src``, ``make sync-bench``, ``make sync-bench-rtl-1-1``
+     - release 1.2's patched copy, its bench through the sign-off tool, and the patched bench on release 1.1's RTL, which must fail on the three frames after quiet input
+   * - ``make sync-sweep-model``, ``make sync-sweep-rtl``
+     - the reduced model sweep of CI on both models and the drift run in one slot, and the RTL sweep at the offsets that cross release 1.1's misses on both RTLs
+   * - ``make sync-signoff``, ``make sync-own-checks``, ``make sync-picture``
+     - release 1.2's whole sign-off run, every own check on its database and patched copy, and its three pictures
+   * - ``make eco-src``, ``make eco-bench``, ``make eco-bench-rtl-1-0``
+     - the patched copy of the sources, its bench through the sign-off tool, and the patched bench on release 1.0's RTL, which must fail on the cut frames
+   * - ``make eco-signoff``, ``make eco-own-checks``
+     - the ECO's whole sign-off run, and every own check on the ECO's database and patched copy
+   * - ``make timing-eco``
+     - release 1.0's timing ECO stage (build/mdm_top/12_final.odb)
+   * - ``make gds``
+     - the flow to the final database and GDS in build/mdm_top
+   * - ``make views``
+     - the hand-off views of the final database (GDS, LEF, Liberty of both modes per corner, netlist, SPEF per corner, SDC of both modes per corner without the sign-off helper, pin table) and their check
+   * - ``make rxlog-test``, ``make rxlog-test-broken``
+     - the rx_log unit testbench, and the same bench on two planted wrap faults (three faults in the patched copy)
+   * - ``make checks``, ``make checks-broken``
+     - the own checks, and each of them on its planted fault
+   * - ``make model``
+     - the Murphi models of the ARQ protocol
+   * - ``make picture``, ``make eco-picture``
+     - the two layout pictures of release 1.0's and of release 1.1's final database
+   * - ``make power-sources``
+     - the IR feed points from the chip's TopMetal2 pitch
+   * - ``make density``, ``make density-broken``
+     - the kit's density rules on the final GDS as an analysis, and the analysis on two planted faults
+
 Results
 -------
 
 Each figure below comes from the run named beside it. Run release_1_0 built release 1.0 (commit b70d401, with the RTL of commit 70568a8) from a clean clone into an empty build folder with ``make signoff``: its whole sign-off run ended with SIGNOFF PASS, ``make -k own-checks`` ran every own check on the same database, and ``signoff run --release`` on the same build ended with SIGNOFF PASS with nothing open. ``make model`` ran in the same clone. Run outline_rebuild did the same for commit 338f95a and reproduced the figures of run outline_signoff, the sign-off of the third pass. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit b70d401 ran ``bash .ci/run`` to the end with exit code 0 in 478 s, with an empty HOME.
 
-The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the README's targets table: the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s.
+The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the release notes (Release 1.2): the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s.
 
 .. list-table::
    :header-rows: 1

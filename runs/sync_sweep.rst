@@ -110,7 +110,7 @@ release 1.1's sync rule put back:
 The 8-slot case is V2 of the design review. Search clears mu but keeps the
 sample that a negative wrap took, and in a run of receive slots the dechirps
 run on, so each quiet slot can take one more sample from that chain. Release
-1.2 halves it and leaves it open (README, Known weaknesses).
+1.2 halves it and leaves it open (release notes, Known weaknesses).
 
 The patched bench on release 1.1's RTL
 --------------------------------------

@@ -1,0 +1,715 @@
+mdm_top releases
+================
+
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and each later release is an ECO on the final database of the release before it. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
+
+The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
+
+Release 1.2
+-----------
+
+Release 1.2 receives frames that release 1.1 missed after quiet input. On all-zero input every bin ties and the detector locks on bin 0. Release 1.1 then returned to search after 16 sync decisions, and a frame whose preamble met that return was missed, every 21 windows through a receive slot, at every SF and preamble length, and on a DC offset at some alignments (run sync_sweep). Release 1.2's detector skips preamble in sync however long it lasts, and its timing loop takes no step from the 17th sync decision on, so a long sync on a one-chain DC offset cannot walk that chain away (the plan, Detector, and findings C7, V1 and V2 of the design review). No port, register or memory changes, and the transform time and the 8-cycle latency are untouched.
+
+It is a second functional ECO, on release 1.1's final database (Functional ECOs, Release 1.2). The RTL, model and bench changes are the patches in eco/sync/, which make applies after release 1.1's to a copy. The ECO reuses release 1.1's stages with its own sign-off configuration, signoff/mdm_top_sync.toml.
+
+.. figure:: images/mdm_top_sync_change.png
+   :alt: Cells that release 1.2's ECO added (red) and removed (blue) over release 1.1's cells
+
+   Cells that release 1.2's ECO added (red) and removed (blue), over release 1.1's cells in grey and the macros in dark grey.
+
+The new cones of the detector's sync state, count, offset and loop steps (red) sit beside the removed ones (blue), among the detector's cells near the middle of the die. The few red cells away from them are the repair stage's buffers, one of them the hold buffer on fft1_pong's scan input in the south-west. The picture (``make sync-picture``, scripts/eco_picture.py) spans 837 by 647 um from (410, 187) um. The same target draws the routing layers and supply grid of release 1.2's final database (images/mdm_top_sync_routed.png) and its cells coloured by unit (images/mdm_top_sync_placed.png). In them the four FFT macros stand in two stacks on the west side, slot_table and hop_table beside them on the north and south edges, and the two-port macros telemetry_buf and rx_log in the east corners.
+
+Release 1.2 is commit e6a4019, which added its release notes and the record of run release_1_2. Its build inputs are those of commit 406d662, because the commits after it change only README.md, doc/ and runs/, none of which ``make signoff`` reads. Run release_1_2 built commit 406d662 from a fresh clone into an empty build folder with ``make signoff``, which ended with exit code 0 in 137 minutes. It ran release 1.0's flow to GDS, release 1.1's ECO and release 1.2's ECO in turn, then the check that release 1.0's and release 1.1's DEF and netlist equal those of run release_1_1 byte for byte (which passed, and failed on a hash list with one digit changed), and release 1.2's whole sign-off run beside its own checks. The sign-off run ended with SIGNOFF PASS (30 checks passed, frozen and goals included). ``signoff run signoff/mdm_top_sync.toml --release`` on the same build ended with SIGNOFF PASS in 13 minutes, with 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole run included.
+
+``make signoff`` no longer runs the sign-off of releases 1.0 and 1.1. Their databases came out byte for byte as in run release_1_1, whose sign-off of both (SIGNOFF PASS, and ``--release`` on release 1.1) stands for them. ``make signoff-release-1-0`` and ``make signoff-release-1-1`` still run those sign-offs and own checks with unchanged rules, and have not been run since run release_1_1.
+
+These were closed in release 1.2:
+
+* The receive miss. The model's sweep misses no offset at SF6, SF7 and SF8, with preambles of 8 and 15 symbols, on zero input, a DC offset and noise (7,746 frames), where release 1.1's model missed 48 offsets on zero input. The RTL receives all 72 offsets that cross release 1.1's misses and agrees with the model at every one, as release 1.1's RTL agrees with release 1.1's model (run sync_sweep). A long sync on a DC offset of one chain no longer walks that chain away (finding V1, the model's drift run in one slot, and the bench's frame D6).
+* The bench. Frames inside release 1.1's first miss at SF6, SF7 and SF8 (Q6, Q7 and Q8) fail on release 1.1's RTL, and on nothing else, and pass on the patched RTL (``make sync-bench-rtl-1-1``). CI runs the patched bench and the reduced sweep.
+* Function, timing, layout and decks. Every check of the sign-off command passed on release 1.2's database, with equivalence against the patched RTL synthesized by the flow's settings, and the frozen check against release 1.1's database (ports, pin shapes, pin order, outline, clock tree and placement kept, the 121 removed gates listed).
+* Own checks on release 1.2. The model's self-test, the reduced sweep on both models, the RTL sweep on both RTLs, the rx_log unit testbench with three planted faults, the latency proof, the X-propagation check, the floorplan and scan targets, the clock report, the hold-buffer split, the scan flush and the hand-off views with their check all passed, each with its planted fault caught.
+
+What stays open is listed under Known weaknesses, the drift of one chain over a run of quiet receive slots (finding V2) first.
+
+To rebuild release 1.2, or only its ECO on a built release 1.1:
+
+.. code-block:: sh
+
+   git clone <repository> mdm_top && cd mdm_top && git checkout e6a4019
+   make signoff                                   # releases 1.0, 1.1 and 1.2, release 1.2's sign-off run, own checks, views
+   signoff run signoff/mdm_top_sync.toml --release -j 6 --out build/signoff/release_1_2
+   make sync                                      # the ECO alone, from build/eco/12_final.odb
+
+Release 1.2's database, GDS and views are in build/sync (12_final.odb, 12_final.gds and views/), beside release 1.1's in build/eco and release 1.0's in build/mdm_top. A clean clone of commit 406d662 ran ``bash .ci/run`` to the end with exit code 0 in 723 s, with an empty HOME, while the release run and another flow shared the machine, and a clean clone of commit 9e958a9 in 508 s.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured in release 1.2
+     - Run
+   * - Bench
+     - 12 runs at most, under 40 s
+     - 12 runs end with BENCH PASS in 17.9 s of simulation on a loaded machine
+     - release_1_2
+   * - Transform time
+     - at most 4,200 cycles
+     - 4,107 cycles
+     - bench workload, release_1_2
+   * - Coverage
+     - 90% of lines and branches
+     - 97.5% of lines, 94.3% of branches
+     - release_1_2
+   * - Mutants
+     - 85% of 30 and 70% of 20 control
+     - 28 of 30, 18 of 20 (the survivors of release 1.1)
+     - release_1_2
+   * - Control-frame latency
+     - at most 8 cycles
+     - proved within 8 cycles (pdr, unbounded) on the patched decoder, assertion in every bench run
+     - ``make sync-own-checks``, release_1_2
+   * - Frame synchronization
+     - every frame received after zero, DC and noise input
+     - no miss in 7,746 model frames, 72 of 72 RTL offsets as the model, all received
+     - sync_sweep, release_1_2
+   * - Cell count
+     - about 33,000
+     - 43,039 without buffers and ties in the patched synthesis, which the ECO copies only in part, 55,502 placed cells after the ECO (249 added, 121 removed)
+     - release_1_2
+   * - Outline, utilization, pins
+     - as release 1.0
+     - unchanged (frozen: outline, ports, pin shapes, pin order), floorplan check passes
+     - release_1_2
+   * - Setup, slow, with 0.26 ns uncertainty
+     - 0 ns or more
+     - +0.389 ns (clk_core), every mode and corner met
+     - release_1_2
+   * - Hold, slow, typical and fast, both modes, 50 ps
+     - 0 ns or more
+     - +0.042 ns worst (fast, func and shift)
+     - release_1_2
+   * - Hold buffers
+     - under 8% of cell area, split by cause
+     - 619 buffers, 10,108.0 um2, 1.12%: SRAM pin 93.4%, scan shift 6.6%, domain pairs 0%
+     - ``make sync-own-checks``, release_1_2
+   * - Skew and insertion, SRAM pins included
+     - 0.6 ns and 2.7 ns per domain
+     - at most 0.250 ns and 2.012 ns (clk_core at slow)
+     - ``make sync-own-checks``, release_1_2
+   * - Static IR drop
+     - 3% per rail
+     - 0.045% on VDD, 0.062% on VSS at 38.95 mW, from 231 and 210 TopMetal2 feed points
+     - release_1_2
+   * - Antennas, routing, LVS
+     - clean
+     - clean
+     - release_1_2
+   * - DRC
+     - clean with the kit's deck, no waiver
+     - 0 markers, 862 rules, extra rules included
+     - release_1_2
+   * - Scan flush
+     - every chain, 0 and 1 in every synchronizer stage
+     - 12 chains flushed, 29 of 29 synchronizers both stages
+     - ``make sync-own-checks``, release_1_2
+   * - Frozen against release 1.1
+     - ports, pins, pin order, outline, clock tree, placement
+     - all kept, 121 removed gates listed under except
+     - release_1_2
+   * - ECO size (goals of the ECO)
+     - cells_added at most 291, cells_removed at most 234, cells_moved 0, nets_rerouted at most 990
+     - 249, 121, 0, 559
+     - release_1_2
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, with --release, SIGNOFF PASS, nothing open
+     - release_1_2
+
+Release 1.1's figures in the table below come from run release_1_1, on the same database that run release_1_2 rebuilt byte for byte.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Frames missed in the model's sweep (ALIGN -8)
+     - 48 of 7,746, on zero input
+     - none
+   * - Placed cells
+     - 55,374
+     - 55,502: 249 added, 121 removed, none moved or resized
+   * - Standard-cell area
+     - 898,709 um2
+     - 899,823 um2
+   * - Worst setup / hold
+     - +0.389 / +0.039 ns
+     - +0.389 / +0.042 ns
+   * - Hold buffers
+     - 618, 10,091.7 um2
+     - 619, 10,108.0 um2 (one added by the ECO's repair)
+   * - Power on the workload, typical corner
+     - 38.944 mW, 12.980 in the clock network
+     - 38.950 mW, 12.985 in the clock network
+   * - Static IR drop, VDD and VSS
+     - 0.045% and 0.062%
+     - 0.045% and 0.062%
+   * - Wire length and vias
+     - 2,263,876 um, 362,032
+     - 2,276,566 um, 363,619
+   * - Coverage of lines and branches
+     - 97.5% and 94.3%
+     - 97.5% and 94.3%
+   * - Mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20, the same survivors
+   * - Bench simulation
+     - 17.3 s
+     - 17.9 s (three runs gained frames after quiet input)
+   * - Worst slack of every check, mode and corner
+     - table below
+     - within 12 ps of release 1.1 (table below)
+   * - Views check
+     - 63 of 63
+     - 63 of 63
+
+The worst slack of each check, mode and corner, with the worst path, is in the integration notes (Sign-off figures), and the hold buffers by cause in Hold closure.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule. A received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log (the interface page). It is a functional ECO on the routed database of release 1.0, with the patches in eco/ and the configuration signoff/mdm_top_eco.toml (Functional ECOs). Release 1.0's RTL, bench and flow scripts are unchanged, so make still rebuilds release 1.0's database byte for byte. The ECO's change picture, ``make eco-picture``, is shown on the ECO page, and the same target draws the routed layout (images/mdm_top_eco_routed.png) and the cells by unit (images/mdm_top_eco_placed.png).
+
+Release 1.1 is commit 8393df7, which added its release notes and the record of run release_1_1. Its build inputs are those of commit 5a59dcd. The commits between change only README.md, doc/, runs/ and the third picture of ``make eco-picture`` (scripts/eco_picture.py and one line of flow/eco.mk), none of which ``make signoff`` reads. Run release_1_1 built commit 5a59dcd from a fresh clone into an empty build folder with ``make signoff``, which ended with exit code 0 in 187 minutes. It ran release 1.0's flow to GDS, then release 1.0's sign-off run and own checks beside the ECO with its sign-off run and own checks. Both sign-off runs ended with SIGNOFF PASS (mdm_top: 29 checks passed, mdm_top-eco: 30 checks passed, frozen and goals included). ``signoff run signoff/mdm_top_eco.toml --release`` on the same build ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole runs included. Release 1.0's database came out byte for byte as in the working build of run eco_first, and so did the ECO's.
+
+These were closed in release 1.1:
+
+* The change. The patched bench fails on release 1.0's RTL in +test=stream on the two frames cut after their first block and passes on the patched RTL (``make eco-bench-rtl-1-0``). The rx_log unit testbench checks the cut frames and when the room check reads RXLOG_RPTR, and catches a room check that reads it a cycle late.
+* Function, timing, layout and decks. Every check of the sign-off command passed on the ECO's database, as for release 1.0, with equivalence against the patched RTL synthesized by the flow's settings, and the frozen check against release 1.0's database (ports, pin shapes, pin order, outline, clock tree and placement kept, the 51 removed gates listed).
+* Own checks on the ECO. The model's self-test, the rx_log unit testbench with three planted faults, the latency proof, the X-propagation check, the floorplan and scan targets, the clock report, the hold-buffer split, the scan flush and the hand-off views with their check all passed, each with its planted fault caught.
+
+Release 1.1 left one receive miss open, which release 1.2 closed. The bench's tests of cut frames showed that, with all-zero input between frames, the detector did not synchronize a frame that started 48 to 64 macroticks (12 to 16 symbols) into a receive slot, while frames starting 3 to 44 and 68 to 88 macroticks in were received.
+
+To rebuild release 1.1, or only its ECO on a built release 1.0:
+
+.. code-block:: sh
+
+   git clone <repository> mdm_top && cd mdm_top && git checkout 8393df7
+   make signoff                                   # release 1.0 and the ECO, both sign-off runs, own checks, views
+   signoff run signoff/mdm_top_eco.toml --release -j 6 --out build/signoff/release_1_1
+   make eco                                       # the ECO alone, from build/mdm_top/12_final.odb
+
+In a checkout of release 1.2, ``make eco`` builds the same database in build/eco and ``make signoff-release-1-1`` runs its sign-off and own checks. A clean clone of commit eeeca37 ran ``bash .ci/run`` to the end with exit code 0 in 623 s, with an empty HOME, and one of commit 7c1c541 in 703 s while two sign-off runs shared the machine.
+
+.. list-table:: Targets of release 1.1
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured in release 1.1
+     - Run
+   * - Bench
+     - 12 runs at most, under 40 s
+     - 12 runs end with BENCH PASS in 17.3 s on a loaded machine (release 1.0's bench: 17.6 s in the same run)
+     - release_1_1
+   * - Transform time
+     - at most 4,200 cycles
+     - 4,107 cycles
+     - bench workload, release_1_1
+   * - Coverage
+     - 90% of lines and branches
+     - 97.5% of lines, 94.3% of branches
+     - release_1_1
+   * - Mutants
+     - 85% of 30 and 70% of 20 control
+     - 28 of 30, 18 of 20
+     - release_1_1
+   * - Control-frame latency
+     - at most 8 cycles
+     - proved within 8 cycles (pdr, unbounded) on the patched decoder, assertion in every bench run
+     - ``make eco-own-checks``, release_1_1
+   * - Cell count
+     - about 33,000
+     - 42,975 without buffers and ties in release 1.0's synthesis (43,147 in the patched synthesis, which the ECO copies only in part), 55,341 placed cells in release 1.0's database and 55,374 after the ECO (84 added, 51 removed)
+     - release_1_1
+   * - Outline, utilization, pins
+     - as release 1.0
+     - unchanged (frozen: outline, ports, pin shapes, pin order), floorplan check passes
+     - release_1_1
+   * - Setup, slow, with 0.26 ns uncertainty
+     - 0 ns or more
+     - +0.389 ns (clk_core), every mode and corner met
+     - release_1_1
+   * - Hold, slow, typical and fast, both modes, 50 ps
+     - 0 ns or more
+     - +0.039 ns worst (fast, func and shift)
+     - release_1_1
+   * - Hold buffers
+     - under 8% of cell area, split by cause
+     - 618 buffers, 10,091.7 um2, 1.12%: SRAM pin 93.5%, scan shift 6.5%, domain pairs 0%
+     - ``make eco-own-checks``, release_1_1
+   * - Skew and insertion, SRAM pins included
+     - 0.6 ns and 2.7 ns per domain
+     - at most 0.248 ns and 2.007 ns (clk_core at slow), as release 1.0 to the picosecond
+     - ``make eco-own-checks``, release_1_1
+   * - Static IR drop
+     - 3% per rail
+     - 0.045% on VDD, 0.062% on VSS at 38.94 mW, from 231 and 210 TopMetal2 feed points
+     - release_1_1
+   * - Antennas, routing, LVS
+     - clean
+     - clean
+     - release_1_1
+   * - DRC
+     - clean with the kit's deck, no waiver
+     - 0 markers, 862 rules, extra rules included
+     - release_1_1
+   * - Scan flush
+     - every chain, 0 and 1 in every synchronizer stage
+     - 12 chains flushed, 29 of 29 synchronizers both stages
+     - ``make eco-own-checks``, release_1_1
+   * - Frozen against release 1.0
+     - ports, pins, pin order, outline, clock tree, placement
+     - all kept, 51 removed gates listed under except
+     - release_1_1
+   * - ECO size (goals of the ECO)
+     - cells_added at most 100, cells_removed at most 54, cells_moved 0, nets_rerouted at most 344
+     - 84, 51, 0, 189
+     - release_1_1
+   * - Sign-off
+     - SIGNOFF PASS
+     - both configurations SIGNOFF PASS, the ECO's with --release, SIGNOFF PASS, nothing open
+     - release_1_1
+
+.. list-table:: Release 1.1 against release 1.0, run release_1_1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Placed cells
+     - 55,341
+     - 55,374: 84 added, 51 removed, none moved or resized
+   * - Standard-cell area
+     - 898,529 um2
+     - 898,709 um2
+   * - Worst setup / hold
+     - +0.389 / +0.039 ns
+     - +0.389 / +0.039 ns
+   * - Hold buffers
+     - 617, 10,075.4 um2
+     - 618, 10,091.7 um2 (one added by the ECO's repair)
+   * - Power on the workload, typical corner
+     - 38.943 mW, 12.979 in the clock network
+     - 38.944 mW, 12.980 in the clock network
+   * - Static IR drop, VDD and VSS
+     - 0.045% and 0.062%
+     - 0.045% and 0.062%
+   * - Wire length and vias
+     - 2,261,984 um, 361,599
+     - 2,263,876 um, 362,032
+   * - Coverage of lines and branches
+     - 97.5% and 94.4%
+     - 97.5% and 94.3%
+   * - Worst slack of every check, mode and corner
+     - table below
+     - within 2 ps of release 1.0 (table below)
+   * - Views check
+     - 63 of 63
+     - 63 of 63
+
+Every worst slack moved by 2 ps or less, and every worst path is release 1.0's. The ECO's cones lie beside the decoder in the north-east, and none of their paths is near the worst of any check. The table below gives both releases from run release_1_1, which judged release 1.0's database to the picosecond as run release_1_0 did, because the database is the same byte for byte. It also gives release 1.0's change against run outline_rebuild, which reproduced the figures of run outline_signoff (``python3 scripts/slack_table.py`` with ``--against``). Mode shift has no removal item, because its resets are held by case analysis.
+
+.. list-table:: Worst slack of releases 1.0 and 1.1 by mode, corner and check
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Release 1.0 (ns)
+     - Against outline_rebuild (ps)
+     - Release 1.1 (ns)
+     - Against release 1.0 (ps)
+     - Startpoint
+     - Endpoint
+   * - func
+     - slow
+     - setup
+     - +0.389
+     - +0
+     - +0.389
+     - +0
+     - u_dechirp0.u_multiplier.product[1]
+     - u_dechirp0.wr_data[15]/D
+   * - func
+     - slow
+     - hold
+     - +0.168
+     - +3
+     - +0.168
+     - -0
+     - slot_table.wdata_q[22]
+     - slot_table.g_256x32.u_macro/A_DIN[22]
+   * - func
+     - slow
+     - recovery
+     - +3.742
+     - -4
+     - +3.740
+     - -2
+     - u_reset_ctrl.u_core_sync.sync_stage2_q
+     - u_encoder.crc[9]/RESET_B
+   * - func
+     - slow
+     - removal
+     - +0.965
+     - +6
+     - +0.965
+     - +0
+     - u_reset_ctrl.xh_host_q
+     - u_host_if.hreq_toggle/RESET_B
+   * - func
+     - typ
+     - setup
+     - +2.197
+     - +0
+     - +2.197
+     - -0
+     - cf_ready
+     - u_decoder.u_queue.entry_data[198]/D
+   * - func
+     - typ
+     - hold
+     - +0.102
+     - +1
+     - +0.102
+     - -0
+     - rx_log.a_addr_q[6]
+     - rx_log.g_256x32.u_macro/A_ADDR[6]
+   * - func
+     - typ
+     - recovery
+     - +5.583
+     - -2
+     - +5.582
+     - -1
+     - u_reset_ctrl.u_core_sync.sync_stage2_q
+     - u_encoder.crc[9]/RESET_B
+   * - func
+     - typ
+     - removal
+     - +0.561
+     - +4
+     - +0.561
+     - +0
+     - u_reset_ctrl.xh_host_q
+     - u_host_if.hreq_toggle/RESET_B
+   * - func
+     - fast
+     - setup
+     - +3.039
+     - -0
+     - +3.039
+     - +0
+     - cf_ready
+     - u_decoder.u_queue.entry_data[65]/D
+   * - func
+     - fast
+     - hold
+     - +0.039
+     - +8
+     - +0.039
+     - -0
+     - u_fft1.out_a[10]
+     - fft1_pong.wdata_q[21]/SCD
+   * - func
+     - fast
+     - recovery
+     - +6.661
+     - -1
+     - +6.660
+     - -1
+     - u_reset_ctrl.u_core_sync.sync_stage2_q
+     - u_encoder.crc[9]/RESET_B
+   * - func
+     - fast
+     - removal
+     - +0.284
+     - -0
+     - +0.284
+     - +0
+     - hresetn
+     - u_host_if.state_q[0]/RESET_B
+   * - shift
+     - slow
+     - setup
+     - +20.425
+     - -2
+     - +20.424
+     - -1
+     - rst_core_n
+     - u_reset_ctrl.u_core_up_host.sync_stage1_q/D
+   * - shift
+     - slow
+     - hold
+     - +0.247
+     - +0
+     - +0.247
+     - -0
+     - u_fft0.pong_read_q[19]
+     - fft0_ping.wdata_q[19]/SCD
+   * - shift
+     - slow
+     - recovery
+     - +18.772
+     - +0
+     - +18.773
+     - +1
+     - rst_core_n
+     - u_reset_ctrl.adc_ready_q/RESET_B
+   * - shift
+     - typ
+     - setup
+     - +22.274
+     - -1
+     - +22.273
+     - -1
+     - rst_core_n
+     - u_reset_ctrl.u_core_up_host.sync_stage1_q/D
+   * - shift
+     - typ
+     - hold
+     - +0.127
+     - -3
+     - +0.127
+     - -0
+     - u_fft1.out_a[10]
+     - fft1_pong.wdata_q[21]/SCD
+   * - shift
+     - typ
+     - recovery
+     - +21.245
+     - +0
+     - +21.246
+     - +1
+     - rst_core_n
+     - u_reset_ctrl.adc_ready_q/RESET_B
+   * - shift
+     - fast
+     - setup
+     - +23.249
+     - +0
+     - +23.249
+     - +0
+     - cf_ready
+     - u_decoder.u_queue.entry_data[65]/D
+   * - shift
+     - fast
+     - hold
+     - +0.039
+     - -4
+     - +0.039
+     - -0
+     - u_fft1.out_a[10]
+     - fft1_pong.wdata_q[21]/SCD
+   * - shift
+     - fast
+     - recovery
+     - +22.669
+     - +0
+     - +22.669
+     - +0
+     - rst_core_n
+     - u_reset_ctrl.adc_ready_q/RESET_B
+
+The ECO keeps the clock tree (frozen), and the clock report of run release_1_1 gives release 1.0's figures to the picosecond (Hold closure, What it cost). The ECO's repair stage added one hold buffer, on a scan input that release 1.0's database left 2 ps under the flow's 50 ps margin in the flow's own view.
+
+.. list-table:: Hold buffers by cause, run release_1_1 (``make eco-own-checks``)
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.1 (um2)
+     - Share
+     - Release 1.0
+   * - SRAM pin
+     - 9,438.5
+     - 93.5%
+     - 9,438.5, 93.7%
+   * - scan shift
+     - 653.2
+     - 6.5%
+     - 636.9, 6.3%
+   * - domain pair
+     - 0
+     - 0%
+     - 0
+   * - total
+     - 10,091.7 (618 sg13g2_dlygate4sd3_1)
+     - 1.12% of 898,709 um2
+     - 10,075.4 (617), 1.12% of 898,529 um2
+
+On the workload at the typical corner release 1.1 drew 38.94 mW, 13.0 mW of it in the clock network, with a static drop of 0.045% on VDD (0.54 mV) and 0.062% on VSS (0.74 mV). Release 1.0's figures in the same run differ by 1 uW.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 0472792, with the build inputs of commit b70d401. It was tagged v1.0, but the repository as kept holds no tags, so check out the commit. Run release_1_0 built commit b70d401 from a fresh clone into an empty build folder with ``make signoff``, which ended with exit code 0 in 127 minutes. It ran the flow to GDS with the timing ECO, the whole sign-off run with SIGNOFF PASS (29 checks passed, with frozen, rebuilt, levels, faults and record not applicable), every own check with its planted fault, and the hand-off views. ``signoff run signoff/mdm_top.toml --release`` judged the same build and ended with SIGNOFF PASS, 30 checks passed and nothing open (frozen, rebuilt, levels and faults not applicable). Its record check found every main figure within 2% of runs/signoff.csv. The commits from b70d401 to release 1.0 change only README.md, doc/ and runs/.
+
+Release 1.0 differs from the signed-off third pass (runs outline_pass and outline_signoff, commit 4d46199) in one flow script. The flop that makes room for an antenna diode on a full clock leaf now moves in the route stage's antenna rounds, where the diode is inserted, instead of in the timing ECO, so the ECO's hold repair times that leaf's final wire (run leaf_move). The RTL is that of commit 70568a8, unchanged since the third pass. Run outline_rebuild rebuilt the third pass from a clean clone of commit 338f95a on the same day and reproduced its recorded figures exactly, and its ``--release`` run passed too.
+
+RTL freeze is at commit 70568a8. The RTL changed after the freeze of commit 4f7f4e9 for two failing cases of the design review, each found by a test that failed on the frozen RTL. A host write cut by hresetn in its data phase landed with zero data (C2), and a table write at the fall of rst_core_n landed while the host received ERROR (C3). Commit 70568a8 added the third flop of the host crossing reset, for the near-edge case of C3.
+
+These were closed in release 1.0:
+
+* Function. The sign-off command passed 12 bench runs, coverage, mutants, gate-level simulation of both netlists, equivalence of RTL, synthesis and the routed netlist, crossings and structure. The own checks passed the control-frame latency proof, the X-propagation check, the scan flush and the rx_log unit testbench, and the Murphi models of the ARQ protocol passed (``make model`` in the same clone).
+* Timing. Setup, hold, recovery and removal in modes func and shift at the slow, typical and fast corners on extracted parasitics, with clocks, port budgets, exceptions and electrical limits.
+* Layout. DRC with the kit's deck and extra rules, LVS, antennas, routing, placement, macros, the supply grid, static IR drop and power.
+* Hand-off. GDS, LEF, Liberty of both modes at three corners, netlist, SPEF per corner, SDC of both modes per corner without the sign-off helper, the pin table and the IR feed points, each checked by ``make views``.
+
+To rebuild release 1.0:
+
+.. code-block:: sh
+
+   git clone <repository> mdm_top && cd mdm_top && git checkout 0472792
+   make signoff                                   # flow, sign-off run, own checks, views
+   signoff run signoff/mdm_top.toml --release -j 6 --out build/signoff/release
+   make density DENSITY_RUN=density_release       # density analysis for chip fill
+
+The flow pins its thread counts (4, and 8 for routing), so the database repeats exactly. The flow of run release_1_0 wrote the same DEF and netlist, byte for byte, as that of run leaf_move before it, and so did a fresh clone of release 1.0 after it (run release_check), whose ``--release`` run passed with the same figures and whose own checks all passed. The views are in build/mdm_top/views. ``make picture`` draws the routing layers of release 1.0's final database (images/mdm_top_routed.png) and its cells coloured by unit (images/mdm_top_placed.png). In a checkout of release 1.2, ``make gds`` builds the same database in build/mdm_top and ``make signoff-release-1-0`` runs its sign-off and own checks. A clean clone of commit b70d401 ran ``bash .ci/run`` to the end with exit code 0 in 478 s, with an empty HOME.
+
+.. list-table:: Targets of release 1.0
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Bench
+     - 12 runs at most, under 40 s
+     - 12 runs end with BENCH PASS in 13.9 s
+     - release_1_0
+   * - Transform time
+     - at most 4,200 cycles
+     - 4,107 cycles
+     - bench workload, release_1_0
+   * - Coverage
+     - 90% of lines and branches
+     - 97.5% of lines, 94.4% of branches
+     - release_1_0
+   * - Mutants
+     - 85% of 30 and 70% of 20 control
+     - 28 of 30, 18 of 20
+     - release_1_0
+   * - Control-frame latency
+     - at most 8 cycles
+     - proved within 8 cycles (pdr, unbounded), assertion in every bench run
+     - ``make check-latency``, release_1_0
+   * - Cell count
+     - about 33,000
+     - 42,975 without buffers and ties (ARQ_ENTRIES = 16), 55,227 in all
+     - release_1_0
+   * - Utilization at start
+     - 53%
+     - 52.94%
+     - floorplan of release_1_0
+   * - Outline
+     - 3:2, west and east short, die 2,300,000 to 2,370,000 um2, aspect 1.47 to 1.53
+     - die 1,876.80 x 1,254.96 um (2,355,309 um2, aspect 1.4955), core 1,869.12 x 1,247.40 um, margin 3.84 um in x and 3.78 um in y
+     - release_1_0
+   * - Shapes inside the outline
+     - every shape of the GDS, DEF and LEF
+     - supply shapes inside the die (floorplan check), 10,328 LEF shapes inside, 229 signal pins on the edge (views check)
+     - release_1_0
+   * - Setup, slow, with 0.26 ns uncertainty
+     - 0 ns or more
+     - +0.389 ns (clk_core), every mode and corner met
+     - release_1_0
+   * - Hold, slow, typical and fast, both modes, 50 ps
+     - 0 ns or more
+     - +0.039 ns worst (fast, func and shift)
+     - release_1_0
+   * - Hold buffers
+     - under 8% of cell area, split by cause
+     - 617 buffers, 10,075.4 um2, 1.12%: SRAM pin 93.7%, scan shift 6.3%, domain pairs 0%
+     - ``make hold-split``, release_1_0
+   * - Skew and insertion, SRAM pins included
+     - 0.6 ns and 2.7 ns per domain
+     - at most 0.248 ns and 2.007 ns (clk_core at slow), clk_adc 0.947 ns, hclk within 0.032 ns of clk_core
+     - ``make clock-report``, release_1_0
+   * - Static IR drop
+     - 3% per rail
+     - 0.045% on VDD, 0.062% on VSS at 38.9 mW, from 231 and 210 TopMetal2 feed points
+     - release_1_0
+   * - Antennas, routing, LVS
+     - clean
+     - clean
+     - release_1_0
+   * - DRC
+     - clean with the kit's deck, no waiver
+     - 0 markers, 862 rules, extra rules included
+     - release_1_0
+   * - Scan flush
+     - every chain, 0 and 1 in every synchronizer stage
+     - 12 chains (372 to 744 flops) flushed, 29 of 29 synchronizers both stages
+     - ``make check-scan``, release_1_0
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks, with --release, SIGNOFF PASS, 30 checks, nothing open
+     - release_1_0
+
+Every worst slack moved by 8 ps or less against run outline_rebuild (table under Release 1.1). The worst hold rose from +0.032 to +0.039 ns at the fast corner. The rx_log port A path that set it in run outline_signoff now keeps the ECO's margin, and the worst path is a scan input, u_fft1.out_a[10] into fft1_pong.wdata_q[21]/SCD, which the ECO repaired to +0.051 ns in its own view with both corners loaded. Setup is unchanged, on the second stage of a dechirp multiplier into its SRAM write data register.
+
+Against run outline_pass only the hclk tree moved, by 1 ps, because one of its leaves now gets its extra flop before detailed routing. The clock trees of run release_1_0 are in Hold closure (What it cost).
+
+.. list-table:: Hold buffers by cause, run release_1_0 against run outline_pass (``make hold-split``)
+   :header-rows: 1
+
+   * - Cause
+     - Area (um2)
+     - Share
+     - outline_pass
+   * - SRAM pin
+     - 9,438.5
+     - 93.7%
+     - 9,389.5, 93.5%
+   * - scan shift
+     - 636.9
+     - 6.3%
+     - 653.2, 6.5%
+   * - domain pair
+     - 0
+     - 0%
+     - 0
+   * - total
+     - 10,075.4 (617 sg13g2_dlygate4sd3_1)
+     - 1.12% of 898,529 um2
+     - 10,042.7 (615), 1.12%
+
+On the workload at the typical corner release 1.0 drew 38.94 mW, 13.0 mW of it in the clock network, with a static drop of 0.045% on VDD (0.54 mV) and 0.062% on VSS (0.74 mV), the figures of run outline_signoff.
+
+Known weaknesses
+----------------
+
+None of these is a failing check. Where a run shows an item, the item names it. A later release adds its own items to this list and marks those that it closes.
+
+* Hold margin after the timing ECO. The timing ECO of release 1.0 and the repair stages of the functional ECOs repair hold to 50 ps in the flow's own view, with the slow and fast corners loaded in one session, and sign-off times one corner at a time with its own extraction. On the worst path sign-off kept 39 of the 50 ps in releases 1.0 and 1.1 and 42 in release 1.2 (runs release_1_0, release_1_1 and release_1_2). Before the leaf move of run leaf_move, one path of run outline_signoff kept only 32 ps, because its clock leaf was routed again after the repair.
+* One hclk flop (rx_log.a_addr_q[0]) is clocked from a leaf 639 um away, the nearest leaf of its tree with room (runs leaf_move and release_1_0). Its own hold and setup are met, but the long wire loads that leaf.
+* Sign-off DRC runs without the kit's density rules. ``make density`` runs them as an analysis (run density_release). No window is above a maximum, and Metal2 to Metal5, TopMetal1 and Activ are below their minimum, so the chip's fill must add metal (the integration notes, Metal density). The block has no metal fill. DRC and LVS take the four SRAM masters as the kit's black boxes.
+* Four mutants survive, 20 and 22 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (runs release_1_0 and release_1_2, the same four). The verification page (Surviving mutants) argues each equivalent at the ports. The mutant that was number 27 in the draw of the frozen RTL (core_rst_clk_n stuck at 1) is no longer drawn. It still passes test=reset_core by hand and is argued equivalent on the same page.
+* A reset that falls within the setup window of the edge that decides a write can leave the SRAM enable flop and the acknowledge toggle metastable for a cycle, and the two can resolve differently. The third flop of the host crossing reset closes a wider race at the fall of rst_core_n, which a zero-delay simulation cannot show, so that case rests on the argument in the plan (Resets).
+* An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
+* The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (``make rxlog-test``, in CI) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it. The same holds for release 1.1's test of when the room check reads RXLOG_RPTR, which only the unit testbench can time to the clk_core edge. That test relies on the decoder taking a block at the third clk_core edge after the block's eighth decision.
+* In release 1.1 and later, an abort in the same clk_core cycle as the edge that takes the first block counts nowhere (the interface page), and RX_DROPS 15:0 saturating at 0xFFFF through cut frames is checked only by the model's self-test. No bench test reaches either case. The top bench checks that a cut frame's stream words match the frame, but not how many words leave before the cut, because the decision time varies at the ports. The unit testbench checks the exact stream.
+* Release 1.2 closes the receive miss after quiet input (run sync_sweep). The model misses no offset of the whole sweep at SF6 to SF8, with preambles of 8 and 15 symbols, on zero input, a DC offset and noise, and the RTL receives every one of the 72 offsets that cross release 1.1's misses. What is left is a drift. Over a run of receive slots with a DC offset on one chain and exact zero on the other, that chain can trail the other by up to one sample more in each quiet slot, because search clears mu but keeps a sample that the loop's wrap took and the dechirps run on between receive slots (review finding V2). In the model a 2-word frame at equal gains was missed after 8 quiet slots of 48 SF6 windows with +24 LSB on Q of chain 0 (chain 0 trailing by 8 samples, 16 in release 1.1). ``python3 model/sync_sweep.py --drift 8`` in build/sync/src fails on it, and it stays as a listed miss outside CI. Noise on either chain, or an idle or transmit slot between receive slots, removes it.
+* The sync sweep uses one frame length, one pair of gains, one noise level and one DC level, and the RTL runs only the offsets that cross the misses. The bench's frames after quiet input use the 8-symbol preamble only, so the 15-symbol misses are covered by the RTL sweep, outside CI and outside the sign-off's coverage and mutants. The RTL sweep reads the first window through references into the design, compiled only in its own build.
+* Both functional ECOs are all-layer ECOs, because the block carries no spare cells. Release 1.1 adds 84 cells, removes 51 and routes 189 nets again, and release 1.2 adds 249, removes 121 and routes 559 again, on every signal layer, so a metal-only change is not possible on this block. Each repair stage added one hold buffer on a path that the database before it already left 1 or 2 ps under the flow's 50 ps margin, away from the change.
+* Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In the working build folder the DEF and netlist of the redone releases 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256).
+* The bench takes only its two clock settings (+period_ns=8.6957, +adc_ns of 39.0625 or 13.1), because its delays are constants.
+* The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
+* The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. Their values are not compared with netlist timing.
+* The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.
+* The SRAM fast-corner Liberty is characterized at -55 C, and the standard cells at -40 C.
+* The locked size limit allows 99,000 cells, twice the planned 33,000 (listed as limit_cells in signoff/pending).
+* ``make signoff`` takes two to four hours (137 minutes for all three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement.
