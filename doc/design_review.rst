@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, the register table against the outcome of an aborted frame added C6, a receive miss that the bench met while release 1.1 was written added C7, and a reading of release 1.2's frame synchronization rule, by a reader who had only the requirements, the plan and the rule, added V1 and V2. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, the register table against the outcome of an aborted frame added C6, a receive miss that the bench met while release 1.1 was written added C7, a reading of release 1.2's frame synchronization rule, by a reader who had only the requirements, the plan and the rule, added V1 and V2, and a reading of the spare-cell plan of release 1.3 (the plan, Spare cells and Clock leaves), by a reader who had only the requirements, the plan and that section, added M1 to M9. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
 
 .. list-table::
    :header-rows: 1
@@ -156,4 +156,49 @@ The plan was reviewed before design work by readers who had only the requirement
      - Over a run of receive slots the dechirps run on, and search clears mu but keeps the sample that a negative wrap took. With a DC offset on one chain and exact zero on the other, that chain can trail the other by one sample more in each quiet slot. After 8 slots of 48 SF6 windows it trailed by 8 samples and a 2-word frame at equal gains was missed (release 1.1 trailed by 16 and missed two of the six offsets).
      - low
      - None in release 1.2. A fix must restart the dechirps' windows at every slot start or align the chains when search clears mu, which changes the window grid of every run of receive slots. Noise on either chain makes the errors random, and an idle or transmit slot between receive slots restarts both chains.
-     - the model's drift run in 8 slots (a listed miss, run sync_sweep); README, Known weaknesses
+     - the model's drift run in 8 slots (a listed miss, run sync_sweep); release notes, Known weaknesses
+   * - M1
+     - A spare flop given the nearest leaf of its domain can sit behind the wrong clock gate. In an FFT stack's channel the nearest clk_core leaf clocks the engine's read-data registers behind u_datapath_gate, which opens only during transforms (about 4,100 of 18,400 cycles at SF8), so a new flop there would miss most edges. The ARQ descriptor gates in the east are the same trap. The equivalence check compares D cones, not clock pins, so it would pass.
+     - high
+     - The clock of a used spare flop comes from a leaf under the same clock gate, or on the same ungated branch, as the registers that it joins or that read it, and the check of a metal-only change compares them. The spare-cell check prints, for each cluster, the nearest leaf of each functional clock with its load count and its clock gate.
+     - make spare-own-checks (check-spares: the nearest-leaf table, 918 leaves traced to their clock ports, and its planted fault clock-open). The comparison of a change's flops with their registers comes with the first metal-only change, which has not been made
+   * - M2
+     - A used spare flop keeps RESET_B on its tie, so it is held in reset and Q stays 0 whatever the change needs.
+     - medium
+     - The plan gives the reset of each domain for a used spare flop (hresetn, the synchronized core reset, the synchronized converter reset) through a reset buffer with a free load, and no reset for a flop that drives an SRAM pin.
+     - the plan, Spare flops; none until the first metal-only change
+   * - M3
+     - The spare buffer used as a sub-leaf took one flop's place on a full leaf, so the leaf, which the change touches, still drove 8 loads against the plan's rule of 7, and a diode on its longer net would take it to 9. The plan also said that no leaf had room, while release 1.3's new hclk leaf drives 4.
+     - medium
+     - The sub-leaf takes two flops off the leaf, which drops to 7 loads, and drives those two and the spare flop. The plan names the hclk leaves with room from release 1.3 on.
+     - make spare-own-checks (check-spares: leaves with room near each cluster, 5 clusters for hclk and none for clk_core or clk_adc); the clock report of release 1.3
+   * - M4
+     - A flop moved onto a sub-leaf is clocked 0.08 to 0.09 ns later at fast, which costs hold on its D and SCD paths. With its clock-to-output and SCD hold at fast and 50 ps uncertainty, such a path can fail, and one flop could then need more delay cells than a cluster holds.
+     - medium
+     - Only flops whose fast hold slack exceeds 0.1 ns on D and on SCD move to a sub-leaf, so they need no delay cell.
+     - the plan, Spare flops; none until the first metal-only change
+   * - M5
+     - The sub-leaf rule checked clk_core's skew in func only. clk_adc's input registers must see their clock within 1.0 ns at slow, hclk must match clk_core within 100 ps, and clk_scan spans all three trees in shift.
+     - medium
+     - The plan gives the arrival ranges of every tree at slow and fast from release 1.2's clock report and the latest leaf arrival each admits. The clk_adc port registers never move to a sub-leaf.
+     - the plan, Spare flops; the clock report of release 1.3 (make spare-own-checks)
+   * - M6
+     - A spare flop stitched into the nearest chain could join a chain of another tree, which needs a lockup latch the plan rules out. Unused spare flops are in no chain, against the rule that every register is on clk_scan in shift.
+     - medium
+     - A used spare flop joins a chain only next to a flop of its own tree. An unused spare flop, whose clock pin is tied, is the one exception to the scan rule, and the scan checks leave out flops with a tied clock and count them.
+     - make spare-own-checks (check-scan and the floorplan check, each printing the 50 spare flops that it leaves out)
+   * - M7
+     - D was measured to the clusters' target points, but legalization spreads a cluster's cells up to about 18 um in x and y, so a cell 247 um from a target can be 283 um from a placed spare.
+     - low
+     - D is measured from every logic cell to the nearest placed spare of each kind on the routed database, and is 300 um. The farthest is a spare flop, 272 um from an input buffer on the west edge.
+     - make spare-own-checks (check-spares, every kind within 300 um)
+   * - M8
+     - The placement rule kept targets 30 um from every macro edge, which a point inside telemetry_buf meets.
+     - low
+     - Targets lie at least 30 um outside every macro's outline and 30 um inside the core edge.
+     - make spare (the ECO stage prints every cluster point) and check-spares (every spare inside the core)
+   * - M9
+     - Text errors: the spare flop's cell name, 'release 1.3 changes no leaf load' beside the new hclk leaf, the count of nor2 in the alternative hand map of release 1.2, and no rule for a spare delay cell that a change takes for hold repair.
+     - low
+     - Corrected. A spare that a metal-only change takes for hold repair counts as a hold buffer in the split by cause from then on, and an unused spare never does.
+     - make spare-own-checks (hold-split leaves the spare and tie cells out and counts them). The hold split tells spares by name, so it cannot yet count a spare that a change has taken. That comes with the script of the first metal-only change

@@ -366,7 +366,7 @@ A read issued in cycle 0 is registered by the wrapper at edge 1, performed by th
    * - access time at slow, with the 5% late derate
      - 5.46
      - 6.93
-   * - setup of the capturing scan flop at slow (sg13g2_sdfrbp_1)
+   * - setup of the capturing scan flop at slow (sg13g2_sdfrbpq_1)
      - 0.3
      - 0.3
    * - DOUT wire and load, estimate
@@ -574,10 +574,60 @@ SRAM clock pins are balanced with their registers. An offset that helped hold at
 
 In shift, clk_scan is the one clock on every register and SRAM. Each mux sits where its functional tree begins to branch (clk_core at the die centre after its trunk, hclk in the east, clk_adc in the west band). clk_scan enters at the south edge centre and reaches the three muxes through a balanced branch, whose delays are set so that every register sees clk_scan within the same 0.6 ns skew and 2.7 ns insertion. Functional paths between the trees are still timed in shift, because the D checks of the scan flops carry no scan-enable condition, and their hold is closed with the rest.
 
+Clock leaves
+~~~~~~~~~~~~
+
+A leaf buffer drives at most 8 loads, the Liberty's fanout limit, and an antenna diode on a leaf net counts as one of them. The clock tree stage builds leaves of 8 loads. When antenna repair puts a diode on a full leaf, one flop moves to the nearest leaf of the same tree that has room and the same depth (flow/clock_leaves.tcl). In release 1.2 every leaf buffer drives 7 or 8 loads.
+
+.. list-table:: Leaf buffers of release 1.2
+   :header-rows: 1
+
+   * - Clock
+     - Leaves
+     - With 8 loads
+     - With 7 loads
+   * - clk_core
+     - 684
+     - 649
+     - 35
+   * - hclk
+     - 47
+     - 46
+     - 1
+   * - clk_adc
+     - 186
+     - 185
+     - 1
+
+A leaf that an ECO builds or changes keeps one load free for a diode, so it drives at most 7 loads. A change that needs one more sink on a full leaf builds a sub-leaf from a spare buffer instead, which takes two of the leaf's flops (see Spare flops).
+
+Release 1.3 gives the hclk flop rx_log.a_addr_q[0] a leaf near it. In release 1.2, antenna repair put a diode on its own leaf hclk_tree_0_11_x, which was then over the limit, so the flop moved to hclk_tree_0_46_x in the north-east, about 640 um away. The parent of hclk_tree_0_11, hclk_tree_1_0, already drives 8 leaves and cannot take another. A new pair of sg13g2_buf_16 therefore hangs from the hclk root net hclk_tree_2_0_x. hclk_split_1 sits halfway between the root buffer and the flops, and the leaf hclk_split_0 below it sits at the mean of its flops, so every hclk sink keeps three buffers below the root net. The new leaf takes rx_log.a_addr_q[0] from hclk_tree_0_46_x and rx_log.a_addr_q[1], [4] and [5] from hclk_tree_0_11_x.
+
+.. list-table:: hclk nets that the new leaf changes
+   :header-rows: 1
+
+   * - Net
+     - Loads in release 1.2
+     - Loads in release 1.3
+   * - hclk_tree_2_0_x
+     - 6
+     - 7
+   * - hclk_tree_0_11_x
+     - 8 (6 flops, rx_log A_CLK, diode)
+     - 5 (3 flops, rx_log A_CLK, diode)
+   * - hclk_tree_0_46_x
+     - 8
+     - 7
+   * - hclk_split_0_x
+     -
+     - 4
+
+The new branch carries about 450 um of wire to each of its flops, against about 1,050 um through hclk_tree_1_0, so the four flops are expected to see their clock earlier than today's 1.83 to 1.87 ns at the slow corner. The other four rx_log address flops already arrive at 1.79 to 1.84 ns against 1.87 ns at the macro's A_CLK, and the repair stage closes the SRAM input hold that the move changes. The ECO's clock report gives the measured latencies.
+
 Scan
 ----
 
-Every flop is replaced by its scan twin (sg13g2_sdfrbp) after the floorplan, with SCE on scan_en. The chains are stitched after global placement, in placement order.
+Every flop is replaced by its scan twin (sg13g2_sdfrbpq_1) after the floorplan, with SCE on scan_en. The chains are stitched after global placement, in placement order.
 
 A chain never leaves one functional tree, so no chain needs a lockup latch and a shift path sees the skew of one tree only. A chain holds at most about 800 flops. The count per tree is that tree's flop count divided by 800, rounded up, and the total N sets the width of scan_in and scan_out. N is provisional at 12 until the first synthesis fixes it.
 
@@ -598,6 +648,332 @@ A chain never leaves one functional tree, so no chain needs a lockup latch and a
      - 800
 
 The chains of a tree are vertical strips of equal flop count, numbered west to east. A chain runs north through the west half of its strip and back south through the east half, so both of its ends come back to the scan pins on the south edge. A flop whose output feeds only the D input of one flop of its own tree is followed by that flop in the chain. The first stage of a synchronizer is therefore always followed by its second stage, and no chain ends on it. The reset synchronizers are bypassed in test_mode (see Resets), so shifting any value through them clears nothing.
+
+Spare cells
+-----------
+
+From release 1.3 on, the block carries clusters of spare cells, so that a later change of function can be made in the metal layers alone with every cell of the base layers in place. Release 1.3 adds them, with no change of function, as a physical ECO on release 1.2's final database. flow/eco_spare.tcl places and ties the clusters, builds the new hclk leaf (see Clock leaves), routes, repairs antennas and fills, and scripts/check_spares.py holds the routed database to this section.
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Input levels
+     - Leakage at the tied state (pW)
+   * - inv
+     - sg13g2_inv_2
+     - 2
+     - A = 0
+     - 87.1
+   * - nand2
+     - sg13g2_nand2_1
+     - 2
+     - A = 1, B = 0
+     - 43.4
+   * - nor2
+     - sg13g2_nor2_1
+     - 2
+     - A = 1, B = 1
+     - 65.7
+   * - a21oi
+     - sg13g2_a21oi_1
+     - 1
+     - A1 = 1, A2 = 0, B1 = 0
+     - 86.9
+   * - o21ai
+     - sg13g2_o21ai_1
+     - 1
+     - A1 = 0, A2 = 0, B1 = 0
+     - 81.5
+   * - nand3
+     - sg13g2_nand3_1
+     - 1
+     - A = 1, B = 1, C = 0
+     - 45.3
+   * - xnor2
+     - sg13g2_xnor2_1
+     - 1
+     - A = 0, B = 0
+     - 120.3
+   * - mux2
+     - sg13g2_mux2_1
+     - 1
+     - A0 = 0, A1 = 1, S = 0
+     - 220.2
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 1
+     - CLK = 0, D = 0, SCD = 0, SCE = 0, RESET_B = 0
+     - 624.5
+   * - buf
+     - sg13g2_buf_4
+     - 2
+     - A = 1
+     - 291.9
+   * - delay
+     - sg13g2_dlygate4sd3_1
+     - 2
+     - A = 1
+     - 389.9
+   * - diode
+     - sg13g2_antennanp
+     - 1
+     - open
+     - 4.3
+   * - tielo
+     - sg13g2_tielo
+     - 3
+     -
+     - 57.8
+   * - tiehi
+     - sg13g2_tiehi
+     - 2
+     -
+     - 58.1
+
+Each input is tied to the level that gives the cell its lowest leakage in the typical Liberty (1.20 V, 25 C) among the states with a defined output. The flop is therefore held in reset. Outputs stay open. A cluster holds two buffers because a buffer serves both as the sub-leaf of a spare flop and as the slew repair of a metal-only change.
+
+The ties are the cluster's own sg13g2_tielo and sg13g2_tiehi, and each drives at most 7 spare inputs, one below the Liberty's fanout limit of 8, so that a later change can take a constant from it. A cluster has 19 low inputs on three tielo cells and 14 high inputs on two tiehi cells. The tiehi cells are therefore full at 7 and keep only the eighth load that the fanout limit allows, and the three tielo cells keep 5 free loads below that limit between them. A spare that a change uses frees the tie loads of its inputs. Cells are named spare_<k>_<kind>_<n> after their cluster k, the ties spare_<k>_tielo_<n> and spare_<k>_tiehi_<n>, and the tie nets spare_<k>_lo_<n> and spare_<k>_hi_<n>.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flop is sg13g2_sdfrbpq_1, the design's scan flop. While it is unused, its clock pin is tied low and it is in no scan chain, so the spares change no leaf, skew, insertion delay or chain. The timer carries the tie's constant to its clock pin, and sign-off counts the flop as tied, not as an unclocked register. An unused spare flop is the one exception to the rule that every register is on clk_scan in shift.
+
+To use a spare flop, you connect its clock pin to a leaf under the same clock gate, or on the same ungated branch, as the registers that it joins or that read it. A leaf of the right domain is not enough. In an FFT stack's channel, for example, the engine's read-data registers are clocked behind u_datapath_gate, which opens only during transforms, while the SRAM wrapper's registers beside them are on the ungated clk_core. The ARQ in the east clocks each descriptor's fields behind a gate of its own. The check of a metal-only change compares the clock source of each new flop with that of these registers. As the starting point for the choice, scripts/check_spares.py prints for each cluster the nearest leaf of each functional clock, with its load count and whether a clock gate lies between it and the root.
+
+Most leaves have no room under the leaf rule (see Clock leaves). From release 1.3 on, hclk_split_0_x drives 4 loads and hclk_tree_0_11_x drives 5, so an hclk flop near rx_log can join either leaf directly as long as the leaf stays at 7 loads. hclk has no clock gate. Elsewhere one of the cluster's two sg13g2_buf_4 becomes a sub-leaf. Its input takes the place of two flops on the chosen leaf, and it drives those two flops and the spare flop. The leaf then drives 7 loads and the sub-leaf 3, so both keep a load free for a diode.
+
+The three flops on the sub-leaf see one buffer delay more, 0.15 to 0.17 ns at slow and 0.08 to 0.09 ns at fast for a 10 fF load. The later capture clock costs hold on the D and SCD paths of the two moved flops, so you move only flops whose hold slack at fast exceeds 0.1 ns on both D and SCD. The change then needs no delay cell for them. The paths that the moved flops launch lose up to 0.17 ns of setup at slow. Choose flops that are not port registers, because the port budgets rest on the clock arrival at those registers.
+
+A sub-leaf is allowed only where the latest arrival on its leaf, plus 0.17 ns at slow, stays within the limits of its tree. Every tree has 0.6 ns skew and 2.7 ns insertion, the clk_adc port registers must stay under 1.0 ns at slow, hclk must stay within 100 ps of the mean latency of clk_core, and clk_scan must stay within 0.6 ns over all three trees in shift. The table gives the arrival ranges of release 1.2 from its clock report, SRAM clock pins included, and the latest leaf arrival that each tree admits.
+
+.. list-table:: Clock arrival in release 1.2 (ns)
+   :header-rows: 1
+
+   * - Tree
+     - Mode
+     - Slow, earliest
+     - Slow, latest
+     - Fast, earliest
+     - Fast, latest
+     - Latest leaf for a sub-leaf, slow
+   * - clk_core
+     - func
+     - 1.763
+     - 2.012
+     - 0.813
+     - 0.979
+     - 2.193
+   * - hclk
+     - func
+     - 1.778
+     - 1.871
+     - 0.810
+     - 0.872
+     - 2.208
+   * - clk_adc
+     - func
+     - 0.857
+     - 0.947
+     - 0.388
+     - 0.451
+     - 1.287
+   * - clk_scan
+     - shift
+     - 1.672
+     - 1.922
+     - 0.770
+     - 0.935
+     - 2.102
+
+The 1.0 ns bound of clk_adc belongs to the converter input registers and the registers of the DAC, hop and transmit-enable outputs, whose port budgets count from the clock pin (see Clock trees). They never move onto a sub-leaf, so a sub-leaf of two other clk_adc flops and the spare flop reaches at most 0.947 + 0.17 = 1.12 ns at slow, within the tree's skew. The skew limit admits every leaf of every tree with at least 0.18 ns to spare, and the fast corner leaves more room. A sub-leaf of three hclk sinks moves the mean hclk latency by less than 2 ps, against an offset of 27 ps from clk_core at slow. The ECO's clock report gives the figures of release 1.3.
+
+A used spare flop takes RESET_B off its tie and onto the reset of its domain, through a buffer of that reset's tree that has a free load.
+
+.. list-table:: Reset of a used spare flop
+   :header-rows: 1
+
+   * - Flop
+     - RESET_B from
+     - Reset buffers with a free load in release 1.2
+   * - hclk
+     - hresetn
+     - 10 of 24
+   * - clk_core
+     - core_rst_n, the synchronized core reset
+     - 146 of 276
+   * - clk_adc
+     - adc_rst_n, the synchronized adc reset
+     - 55 of 115
+   * - any clock, driving an SRAM address, data or mask pin
+     - a tiehi of the cluster, so no reset
+     -
+
+Recovery and removal on a new hresetn load are signed off against hclk with the rest of the hclk flops. A flop that drives an SRAM address, data or mask pin keeps no reset, as the SRAM rule in Resets requires, and its RESET_B takes a tiehi load of the cluster, such as the one that the sub-leaf's input frees. A flop that joins a crossing or the enable flops of an SRAM wrapper takes the reset of those registers instead.
+
+A spare flop joins a scan chain only next to a neighbour of its own functional tree. Chains never leave one tree, so no lockup latch is needed. The flop takes SCD from the Q of the neighbour before it, passes its own Q to the SCD of the one after it, and takes SCE from a scan_en buffer that has a free load (466 of the 1,176 scan_en nets drive fewer than 8 loads). The chain then grows by one flop, and the scan flush must run with its new length.
+
+Placement
+~~~~~~~~~
+
+Clusters follow the logic density. The core is divided into squares of 250 um from its south-west corner, and each square gets one cluster for every 1,200 logic cells placed in it, rounded, and at least one. Logic cells are all standard cells except fill, tie cells, antenna diodes and the cells of the clock trees. The targets are spread evenly over the square, and each moves to the nearest point of a 5 um grid that lies at least 30 um outside the outline of every macro and at least 30 um inside the core edge. A point inside a macro is excluded. This keeps the clusters outside the macro halos (20 um, and 10 um on the channel faces) and out of the routing channels along the macros. The middle of an FFT stack's 150 um channel lies 75 um from both macros, so it can take a cluster, and the channel holds that engine's SRAM registers, which a change may need. A square with no such point gets no cluster. In release 1.2 these are the three squares that telemetry_buf covers in the north-east corner, which hold 42 logic cells that the neighbouring clusters cover. Fill is removed where a cluster goes, the cells are legalized into free sites near the target with every start cell locked, and the rows are filled again. The free sites around every target hold a whole cluster within 18 um of it in x and in y.
+
+The table is computed from release 1.2's final database with each cluster at its target point. The ECO database gives the measured figures.
+
+.. list-table:: Spare-cell figures, computed from release 1.2's final database
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - logic cells
+     - 48,872
+   * - squares (8 by 5) with logic cells
+     - 40
+   * - clusters
+     - 50
+   * - cells in a cluster
+     - 22 (17 spares, 5 ties)
+   * - area of a cluster
+     - 270.3 um2
+   * - area of all clusters
+     - 13,517 um2
+   * - standard-cell area of release 1.2, fill excluded
+     - 899,823 um2
+   * - clusters as a share of it
+     - 1.50%
+   * - leakage of a cluster at typical, tied
+     - 3.23 nW
+   * - leakage of all clusters at typical, tied
+     - 0.161 uW, 1.4% of the standard cells' 11.3 uW (the Liberty's mean leakage)
+   * - D, from every logic cell to the nearest placed spare of each kind
+     - 300 um
+
+Sizing rule
+~~~~~~~~~~~
+
+The clusters are sized by distance. Each change that the block has had so far maps onto no more gates of each kind than one cluster holds (see Hand-mapped changes), so one cluster within reach of the changed logic is enough. From every logic cell the nearest placed spare of each kind must lie within D = 300 um, measured as the Manhattan distance between cell centres. scripts/check_spares.py measures it for every kind on the routed database. Legalization spreads a cluster's cells up to about 18 um from the target in x and in y, so a placed spare can lie up to 36 um farther from a cell than its target point, which is why D is 300 um where the farthest target lies 247 um away. The farthest cells are the input and output buffers on the west and south edges, which lie more than 100 um outside the nearest cluster in x because no target lies within 30 um of the core edge.
+
+Measured to the target points on release 1.2's database, the farthest logic cell is the output buffer of scan_out[7] on the south edge between hop_table and rx_log, 247 um from its nearest target. 99% of the logic cells have a target within 198 um, and every logic cell has a second target within 480 um. Logic cells below are given the clock of the registers that their cone feeds, or of the nearest register where they feed none.
+
+.. list-table:: Distance from a logic cell to its nearest target point
+   :header-rows: 1
+
+   * - Clock
+     - Logic cells
+     - 99% within (um)
+     - Farthest (um)
+   * - clk_core
+     - 37,192
+     - 196
+     - 247
+   * - hclk (east)
+     - 1,632
+     - 189
+     - 219
+   * - clk_adc (west band)
+     - 10,048
+     - 205
+     - 244
+
+Hand-mapped changes
+~~~~~~~~~~~~~~~~~~~
+
+Both functional ECOs were resynthesized (see the Functional ECOs page). Mapped by hand onto single gates of the spare kinds, with nets that the netlist before each change already holds, they need far fewer cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Cone cells from resynthesis
+     - Hand-mapped gates
+     - Tie inputs
+     - Flops
+   * - 1.1, a cut frame counts in RX_DROPS
+     - 80
+     - a21oi 1, inv 1
+     - none
+     - none
+   * - 1.2, no sync limit
+     - 233
+     - inv 1, a21oi 1, nor2 1
+     - 2 high
+     - none
+
+Each hand map fits one cluster, so D covers both from every logic cell. Each gate list was compared with the final netlist of its ECO by a SAT proof over the cones of the changed registers (a Yosys miter), and the two are equal on every register bit. The netlist before the change fails the same proof.
+
+In release 1.1 the drop condition close_pending & !log_space gains the term abort_take & length_known. Release 1.0's netlist holds the old condition as one net, which drives ev_log_drop and the three gates that enable the stat_rx_drop incrementer, and it holds abort_take as an inverter output. The four loads of drop_old move to drop.
+
+.. code-block:: text
+
+   drop_n = a21oi(A1 = abort_take, A2 = length_known, B1 = drop_old)
+   drop   = inv(drop_n)
+
+.. list-table:: Nets of release 1.0 that release 1.1's hand map uses
+   :header-rows: 1
+
+   * - Net
+     - In the netlist
+     - Function
+   * - drop_old
+     - _19186_, from nor2 _62078_
+     - close_pending & !log_space
+   * - abort_take
+     - _10042_, from inv _52322_
+     - frm_abort & frame_active
+   * - length_known
+     - u_decoder.length_known
+     - register output
+   * - loads moved to drop
+     - ev_log_drop D, _73505_ A2, _73507_ A, _73513_ B1
+     - drop condition and incrementer enable
+
+In release 1.2, 16 of the 21 register bits that the ECO rebuilt change function. These are step0, step1, sync_count[0], the SEARCH and SYNC flops of the one-hot state, seen_sync_a and sync_offset. sync_count[1] to [4] keep theirs, because sync_held holds only at a count of 16, where the increment would change bit 0 alone. The FRAME flop keeps its function, because the old limit applied only before sync_a was seen. Release 1.1's netlist decodes sync_count != 16 in one nand4, whose two loads feed only the state, seen_sync_a and sync_offset logic. Tying both loads high removes the return to search, with two constants from the free loads of a cluster's tiehi cells. The three new gates carry sync_held to the loop steps and to the count.
+
+.. code-block:: text
+
+   count16_n loads  = tiehi                       (sync_expired is 0)
+   expired          = inv(count16_n)
+   keep_step        = a21oi(A1 = sync, A2 = expired, B1 = search)
+   run_count        = nor2(A = sync_n, B = expired)
+
+keep_step is !(search | sync_held) and replaces !search at the four gates that pass timing0 and timing1 to step0 and step1. run_count is sync & !expired and replaces sync at the gate that loads sync_count[0]. sync_n is the output of the nand2 whose other input is now tied high. The same change with nor2 gates in place of the inv and the a21oi needs four nor2, two more than a cluster holds.
+
+.. list-table:: Nets of release 1.1 that release 1.2's hand map uses
+   :header-rows: 1
+
+   * - Net
+     - In the netlist
+     - Function
+   * - count16_n
+     - _05987_, from nand4 _47772_
+     - !(sync_count == 16), loads _47774_ A and _47864_ B
+   * - sync
+     - net16501, buffer of u_detector.state[2]
+     - state SYNC
+   * - search
+     - _06072_, from inv _47857_
+     - state SEARCH (u_detector.state[0] holds its inverse)
+   * - sync_n
+     - _05989_, from nand2 _47774_
+     - !sync once its A input is high
+   * - pins moved to keep_step
+     - _68574_, _68577_, _85707_ and _85710_, pin C
+     - were on net16502, !search
+   * - pin moved to run_count
+     - _68468_ B
+     - was on net16501, sync
+
+Metal-only repair
+~~~~~~~~~~~~~~~~~
+
+A metal-only change repairs timing with the spares that it reaches. A cluster holds two delay cells (0.29 to 0.31 ns each at fast, 0.64 to 0.67 ns at slow), two sg13g2_buf_4 and two sg13g2_inv_2, which can serve as a buffer pair. A hold repair takes the delay cells of the nearest cluster, about 0.6 ns at fast for the two in series, and costs about 1.3 ns of setup at slow on the same path. Every logic cell has two clusters within 480 um, so a change can take four delay cells where the path has the setup slack. A slew repair takes one buf_4 and leaves the other free for a sub-leaf. A delay cell or buffer that a change takes for hold repair counts as a hold buffer in the split by cause from then on (see Timing budgets). An unused spare never does.
+
+A long new wire can break the antenna rule. The kit allows a cumulative metal area of 200 times the gate area on a part of a net that is not yet joined to its driver. A logic input such as the flop's D (0.226 um2) therefore takes about 45 um2, or about 225 um of minimum-width wire, and the delay cell's input (0.109 um2, the smallest of the design) about 110 um. A new wire of length D onto one such input is beyond the limit. You break the long run with a jumper, so that it lies on a higher layer than the stretch at the gate and reaches the gate only together with its driver. Where the gate is a spare, the cluster's diode can go on its net instead. A diode on a clock net counts as a load of its leaf.
+
+A metal-only change therefore has these limits. Each cluster gives one flop, two buf_4 of which one can be the flop's sub-leaf, and one each of a21oi, o21ai, nand3, xnor2 and mux2. A spare flop can serve clk_core, hclk and clk_adc (see Spare flops). A change that needs more of a kind than the clusters within reach hold, or more delay than their delay cells give, is made as an all-layer ECO, as releases 1.1 and 1.2 were.
 
 Timing budgets
 --------------
