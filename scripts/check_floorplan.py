@@ -366,7 +366,17 @@ def next_scan_inputs(net, seen=0):
     return found
 
 
-scan_flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("sg13g2_sdf")]
+# leave out spare flops, whose clock pin is on a tie cell
+def tied_spare(inst):
+    clock = inst.findITerm("CLK").getNet()
+    source = driver(clock) if clock else None
+    return (re.fullmatch(r"spare_\d+_flop_\d+", inst.getName()) is not None and source is not None
+            and source.getInst().getMaster().getName() == "sg13g2_tielo")
+
+
+scan_flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("sg13g2_sdf") and not tied_spare(i)]
+spare_flops = sum(1 for i in block.getInsts() if i.getMaster().getName().startswith("sg13g2_sdf") and tied_spare(i))
+print(f"{spare_flops} spare flops with a tied clock left out of the chains")
 plain_flops = [i.getName() for i in block.getInsts() if re.match(r"sg13g2_dfr", i.getMaster().getName())]
 check("every flop scanned", not plain_flops, ", ".join(plain_flops[:5]))
 visited = {}

@@ -127,6 +127,15 @@ module = json.load(open(netlist_json))["modules"][arguments.top]
 kit = read_liberty(CELL_LIBERTY)
 flops = {name for name, cell in module["cells"].items()
          if kit.get(cell["type"]) and kit[cell["type"]].flop and kit[cell["type"]].flop["kind"] == "ff"}
+
+# leave out spare flops, whose clock pin is on a tie cell
+tie_low_bits = {bit for cell in module["cells"].values() if cell["type"] == "sg13g2_tielo"
+                for bit in cell["connections"].get("L_LO", [])}
+spares = {name for name in flops if re.fullmatch(r"spare_\d+_flop_\d+", bare(name))
+          and set(module["cells"][name]["connections"].get("CLK", [])) <= tie_low_bits
+          and module["cells"][name]["connections"].get("CLK")}
+flops -= spares
+print(f"scan: {len(spares)} spare flops with a tied clock left out of the chains", flush=True)
 latches = sorted(name for name, cell in module["cells"].items()
                  if kit.get(cell["type"]) and kit[cell["type"]].flop and kit[cell["type"]].flop["kind"] == "latch")
 plain = sorted(name for name in flops if "SCD" not in module["cells"][name]["connections"])

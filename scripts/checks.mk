@@ -3,9 +3,12 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= build/checks
 SCAN_DB ?= $(B)/12_final.odb
+SPARE_DB ?= $(B)/12_final.odb
+SPARE_CLUSTERS ?= 1
+SPARE_DISTANCE ?= 1000
 
 .PHONY: checks checks-broken check-latency check-xprop check-structure check-scan check-scan-trace check-scan-broken \
-  check-latency-broken check-xprop-broken check-structure-broken
+  check-latency-broken check-xprop-broken check-structure-broken check-spares check-spares-broken
 
 checks: check-latency check-xprop check-structure check-scan
 
@@ -58,3 +61,29 @@ check-scan-broken: check-scan-trace
 	  else \
 	    echo "scan: FAIL  the broken copy did not fail as expected, see $$log"; exit 1; \
 	  fi
+
+# spare clusters, their ties and their reach on the routed database
+SPARE_OUT = $(CHECKS_BUILD)/spares
+SPARE_CHECK = openroad -no_init -no_splash -threads 1 -exit -python $(CHECKS_ROOT)/scripts/check_spares.py \
+  --db $(SPARE_DB) --config $(CHECKS_ROOT)/flow/spare_cells.json --clusters $(SPARE_CLUSTERS) --distance $(SPARE_DISTANCE)
+check-spares:
+	@mkdir -p $(SPARE_OUT)
+	$(SPARE_CHECK) 2>&1 | tee $(SPARE_OUT)/check_spares.log; exit $${PIPESTATUS[0]}
+
+# Each fault is planted in memory and must fail the check on a line that
+# names the cell or cluster it touched, so this target passes only then.
+SPARE_FAULTS := cluster-missing input-open output-loaded clock-open
+check-spares-broken:
+	@mkdir -p $(SPARE_OUT)
+	@status=0; \
+	for fault in $(SPARE_FAULTS); do \
+	  log=$(SPARE_OUT)/broken_$$fault.log; \
+	  $(SPARE_CHECK) --broken $$fault 2>&1 | tee $$log; code=$${PIPESTATUS[0]}; \
+	  victim=$$(sed -n "s/^spares: broken copy, $$fault, \([^:]*\):.*/\1/p" $$log); \
+	  if [ $$code -ne 0 ] && [ -n "$$victim" ] && grep -q -F "spares: FAIL  $$victim " $$log; then \
+	    echo "spares: $$fault fails on $$victim, as it must"; \
+	  else \
+	    echo "spares: FAIL  $$fault did not fail as expected, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -51,17 +51,17 @@ def measure(mode, sdc, corner):
                CLOCK_BROKEN=args.broken_sink if args.broken else "")
     if args.spef:
         if not os.path.exists(args.spef):
-            return mode, corner, None, f"no parasitics {args.spef}"
+            return mode, corner, None, 0, f"no parasitics {args.spef}"
         env["CLOCK_SPEF"] = os.path.abspath(args.spef)
     with open(log, "w") as stream:
         try:
             done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", session_script],
                                   env=env, stdout=stream, stderr=subprocess.STDOUT, timeout=1800)
         except (OSError, subprocess.TimeoutExpired) as error:
-            return mode, corner, None, f"session failed: {error}"
+            return mode, corner, None, 0, f"session failed: {error}"
     if done.returncode != 0 or not os.path.exists(table):
         errors = [line.strip() for line in open(log, errors="replace") if line.startswith(("ERROR", "Error"))]
-        return mode, corner, None, f"session failed ({errors[-1] if errors else f'exit {done.returncode}'}), see {log}"
+        return mode, corner, None, 0, f"session failed ({errors[-1] if errors else f'exit {done.returncode}'}), see {log}"
     sinks = []
     header = {}
     for number, line in enumerate(open(table), 1):
@@ -70,30 +70,34 @@ def measure(mode, sdc, corner):
             header[key] = value
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 4 or "end" in header:
-            return mode, corner, None, f"{table}:{number}: unparsed line"
-        clock, pin, kind, latency = fields
+        if len(fields) != 6 or "end" in header:
+            return mode, corner, None, 0, f"{table}:{number}: unparsed line"
+        clock, pin, kind, latency, driver, distance = fields
         if clock == "-" or latency == "-":
-            return mode, corner, None, f"{pin} has no clock in {mode}"
+            return mode, corner, None, 0, f"{pin} has no clock in {mode}"
+        if driver == "-":
+            return mode, corner, None, 0, f"{pin} has no leaf driver"
         try:
-            sinks.append((clock, pin, kind, float(latency)))
+            sinks.append((clock, pin, kind, float(latency), driver, float(distance)))
         except ValueError:
-            return mode, corner, None, f"{table}:{number}: unparsed latency"
+            return mode, corner, None, 0, f"{table}:{number}: unparsed latency or distance"
 
     # check the sections of the table
     if header.get("end") != str(len(sinks)):
-        return mode, corner, None, f"{table} ends early or has no closing line"
+        return mode, corner, None, 0, f"{table} ends early or has no closing line"
     if header.get("parasitics", "").split(" ")[0] != parasitics:
-        return mode, corner, None, f"{table} names no {parasitics} parasitics"
+        return mode, corner, None, 0, f"{table} names no {parasitics} parasitics"
     if header.get("bare_clock_nets", "-").split(" ")[0] != "0":
-        return mode, corner, None, f"clock nets without parasitics: {header.get('bare_clock_nets', 'not reported')}"
-    srams = sum(1 for _, _, kind, _ in sinks if kind == "sram")
+        return mode, corner, None, 0, f"clock nets without parasitics: {header.get('bare_clock_nets', 'not reported')}"
+    srams = sum(1 for _, _, kind, _, _, _ in sinks if kind == "sram")
     if not header.get("sram_clock_pins", "").isdigit() or int(header["sram_clock_pins"]) != srams or srams == 0:
-        return mode, corner, None, (f"{srams} SRAM clock pins measured, "
-                                    f"{header.get('sram_clock_pins', 'none')} in the database")
+        return mode, corner, None, 0, (f"{srams} SRAM clock pins measured, "
+                                       f"{header.get('sram_clock_pins', 'none')} in the database")
+    if not header.get("spare_clock_pins", "").isdigit():
+        return mode, corner, None, 0, f"{table} does not count the spare flops"
     if args.broken and "planted" not in header:
-        return mode, corner, None, "no delay was planted"
-    return mode, corner, sinks, ""
+        return mode, corner, None, 0, "no delay was planted"
+    return mode, corner, sinks, int(header["spare_clock_pins"]), ""
 
 
 described = {"spef": f"extracted parasitics from {args.spef}, read at each corner",
@@ -105,14 +109,16 @@ if args.broken:
 jobs = [(mode, sdc, corner) for mode, sdc in (("func", args.func_sdc), ("shift", args.shift_sdc))
         for corner in args.corners]
 results = {}
+spare_pins = set()
 failures = []
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-    for mode, corner, sinks, error in pool.map(lambda job: measure(*job), jobs):
+    for mode, corner, sinks, spares, error in pool.map(lambda job: measure(*job), jobs):
         print(f"  measured {mode} {corner}: " + (error if error else f"{len(sinks)} sinks"), flush=True)
         if error:
             failures.append(f"{mode} {corner}: {error}")
         else:
             results[(mode, corner)] = sinks
+            spare_pins.add(spares)
 
 # summarize each clock
 lines = [f"{'mode':6} {'corner':6} {'clock':9} {'sinks':>6} {'srams':>5} {'min_ns':>7} {'mean_ns':>7} "
@@ -120,9 +126,9 @@ lines = [f"{'mode':6} {'corner':6} {'clock':9} {'sinks':>6} {'srams':>5} {'min_n
 means = {}
 for (mode, corner), sinks in sorted(results.items()):
     by_clock = {}
-    for clock, pin, kind, latency in sinks:
+    for clock, pin, kind, latency, _, _ in sinks:
         by_clock.setdefault(clock, []).append((kind, latency))
-    pins = [pin for _, pin, _, _ in sinks]
+    pins = [pin for _, pin, _, _, _, _ in sinks]
     if len(set(pins)) != len(pins):
         failures.append(f"{mode} {corner}: a sink is reached by more than one clock")
     expected = ("clk_scan",) if mode == "shift" else FUNC_CLOCKS
@@ -161,6 +167,22 @@ for corner in args.corners:
         lines.append(f"func   {corner:6} hclk - clk_core mean latency {offset:+.3f} ns  {verdict}")
         if abs(offset) > MATCH_NS:
             failures.append(f"func {corner}: hclk mean latency is {offset:+.3f} ns from clk_core's")
+
+# find the longest leaf wire of each tree
+# The wires do not change with the corner, so every corner gives the same.
+leaves = {}
+for (mode, corner), sinks in sorted(results.items()):
+    for clock, pin, kind, _, driver, distance in sinks:
+        if (mode, clock) not in leaves or distance > leaves[(mode, clock)][2]:
+            leaves[(mode, clock)] = (driver, pin, distance)
+lines.append("longest leaf wire of each tree, Manhattan from the leaf driver's cell centre to the sink's cell centre "
+             "(an SRAM's clock pin)")
+lines.append(f"{'mode':6} {'clock':9} {'distance_um':>11}  driver, sink")
+for (mode, clock), (driver, pin, distance) in sorted(leaves.items()):
+    lines.append(f"{mode:6} {clock:9} {distance:11.1f}  {driver}, {pin}")
+if len(spare_pins) > 1:
+    failures.append(f"spare flop counts differ between runs: {sorted(spare_pins)}")
+lines.append(f"spare flops left out, their clock pins tied low: {max(spare_pins) if spare_pins else 0}")
 
 # every sink must be seen in both modes
 counts = {mode: {len(sinks) for (m, _), sinks in results.items() if m == mode} for mode in ("func", "shift")}

@@ -2,7 +2,8 @@
 
 # One session reads one database in one mode at one corner, so no corner's
 # library can lend its delays to another. It writes one line per register or
-# SRAM clock pin: clock, pin, kind and the late arrival of the rising edge.
+# SRAM clock pin: clock, pin, kind, the late arrival of the rising edge, and
+# the leaf driver with its distance from the pin.
 foreach name {CLOCK_DB CLOCK_SDC CLOCK_CORNER CLOCK_OUT CLOCK_PARASITICS} {
     if {![info exists ::env($name)]} {
         puts "ERROR: $name is not set"
@@ -145,9 +146,50 @@ if {[info exists ::env(CLOCK_BROKEN)] && $::env(CLOCK_BROKEN) ne ""} {
     puts "broken: two sg13g2_dlygate4sd3_1 in front of $planted"
 }
 
+set dbu [$block getDbUnitsPerMicron]
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# find the leaf driver of a sink and its distance
+# The distance is Manhattan, from the driver's cell centre to the sink's
+# cell centre. An SRAM is measured to its clock pin instead, since the
+# macro's centre lies hundreds of um from it.
+proc leaf_of {pin kind} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {- -}
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]
+            set from [box_centre [[$other getInst] getBBox]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {$driver eq "" && [$bterm getIoType] eq "INPUT"} {
+            set driver [$bterm getName]
+            set from [box_centre [$bterm getBBox]]
+        }
+    }
+    if {$driver eq ""} {
+        return {- -}
+    }
+    if {$kind eq "sram"} {
+        set to [lrange [$iterm getAvgXY] 1 2]
+    } else {
+        set to [box_centre [[$iterm getInst] getBBox]]
+    }
+    set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $::dbu}]
+    return [list $driver [format %.2f $distance]]
+}
+
 # write one line per clock sink
 # An SRAM clock pin is a sink like any register clock pin, so it is listed
-# with the registers and judged with them.
+# with the registers and judged with them. A spare flop has its clock pin on
+# a tie cell, so it is on no tree and is only counted.
 set stream [open $::env(CLOCK_OUT) w]
 puts $stream "# parasitics $::env(CLOCK_PARASITICS) $parasitics"
 puts $stream "# sram_clock_pins $sram_clock_pins"
@@ -156,20 +198,27 @@ if {$planted ne ""} {
     puts $stream "# planted $planted"
 }
 set count 0
+set spare_clock_pins 0
 foreach pin [all_registers -clock_pins] {
     set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macros ? "sram" : "register"}]
     set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 && [string match spare_* [get_full_name $pin]]} {
+        incr spare_clock_pins
+        continue
+    }
+    lassign [leaf_of $pin $kind] driver distance
     if {[llength $clocks] == 0} {
-        puts $stream "-\t[get_full_name $pin]\t$kind\t-"
+        puts $stream "-\t[get_full_name $pin]\t$kind\t-\t$driver\t$distance"
         incr count
         continue
     }
     foreach clock $clocks {
         set arrival [get_property $pin arrival_max_rise]
-        puts $stream "[get_name $clock]\t[get_full_name $pin]\t$kind\t[format %.4f $arrival]"
+        puts $stream "[get_name $clock]\t[get_full_name $pin]\t$kind\t[format %.4f $arrival]\t$driver\t$distance"
         incr count
     }
 }
+puts $stream "# spare_clock_pins $spare_clock_pins"
 puts $stream "# end $count"
 close $stream
 puts "clock report: $count sink lines at $corner in [file tail $::env(CLOCK_SDC)], $parasitics"

@@ -89,7 +89,7 @@ for number, line in enumerate(open(table), 1):
         header[key] = value
         continue
     fields = line.rstrip("\n").split("\t")
-    shapes = {"hold": 9, "other": 4, "total": 3, "cells": 2}
+    shapes = {"hold": 9, "other": 4, "total": 3, "cells": 2, "spare": 6}
     if "end" in header or fields[0] not in shapes or len(fields) != shapes[fields[0]]:
         fail(f"{table}:{number}: unparsed line")
     try:
@@ -100,6 +100,8 @@ for number, line in enumerate(open(table), 1):
             others.append((fields[1], fields[2], int(fields[3])))
         elif fields[0] == "total":
             totals["count"], totals["area"] = int(fields[1]), float(fields[2])
+        elif fields[0] == "spare":
+            totals["spare"] = [int(field) for field in fields[1:5]] + [float(fields[5])]
         else:
             totals["cells"] = float(fields[1])
     except ValueError:
@@ -111,9 +113,9 @@ for key in ("parasitics", "pattern", "end"):
         fail(f"{table} has no {key} line")
 if header["end"] != str(len(buffers)):
     fail(f"{table} closes on {header['end']} buffers, {len(buffers)} read")
-for key in ("count", "cells"):
+for key, line in (("count", "total"), ("cells", "cells"), ("spare", "spare")):
     if key not in totals:
-        fail(f"{table} has no {'total' if key == 'count' else 'cells'} line")
+        fail(f"{table} has no {line} line")
 if totals["cells"] <= 0:
     fail("no standard-cell area in the table")
 source_name, _, described = header["parasitics"].partition(" ")
@@ -167,6 +169,9 @@ lines.append("masters: " + (", ".join(f"{master} {count}" for master, count in s
 lines.append("other buffers and delay cells, not counted: "
              + (", ".join(f"{prefix}* {count}" for _, prefix, count in sorted(others, key=lambda item: -item[2])[:8])
                 or "none"))
+spare_count, spare_delays, spare_buffers, tie_count, spare_area = totals["spare"]
+lines.append(f"spare cells left out: {spare_count} ({spare_delays} delay cells, {spare_buffers} buffers) and "
+             f"{tie_count} tie cells, {spare_area:.1f} um2")
 share = total / totals["cells"]
 lines.append(f"hold-buffer area {total:.1f} um2 of {totals['cells']:.1f} um2 standard-cell area, "
              f"{100 * share:.2f}% (limit {100 * limit:g}%)")

@@ -36,7 +36,8 @@ if {[info exists ::env(HOLD_BROKEN)] && $::env(HOLD_BROKEN) eq "1"} {
         }
     }
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [regexp $pattern [$inst getName]]} {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [regexp $pattern [$inst getName]]
+            || [string match spare_* [$inst getName]]} {
             continue
         }
         set output [$inst findITerm X]
@@ -154,15 +155,32 @@ proc endpoints {net} {
 
 # add up the standard cells and the hold buffers
 # This count is kept apart from the classification below, so that the split
-# can be held to it.
+# can be held to it. Spare cells and their ties are counted on their own and
+# left out of both, because they serve no function until a later change.
 set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
 set others [dict create]
+set spares [dict create spare 0 delay 0 buffer 0 tie 0]
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        if {$name in {sg13g2_tielo sg13g2_tiehi}} {
+            dict incr spares tie
+        } else {
+            dict incr spares spare
+            if {[string match sg13g2_dlygate* $name]} {
+                dict incr spares delay
+            } elseif {[string match sg13g2_buf_* $name]} {
+                dict incr spares buffer
+            }
+        }
+        set spare_area [expr {$spare_area + [area_of $master]}]
         continue
     }
     set cell_area [expr {$cell_area + [area_of $master]}]
@@ -187,7 +205,7 @@ if {$planted ne ""} {
 }
 set count 0
 foreach inst [$block getInsts] {
-    if {![regexp $pattern [$inst getName]]} {
+    if {![regexp $pattern [$inst getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set master [$inst getMaster]
@@ -232,6 +250,8 @@ dict for {key number} $others {
 }
 puts $stream [join [list total $hold_count [format %.4f $hold_area]] \t]
 puts $stream [join [list cells [format %.4f $cell_area]] \t]
+puts $stream [join [list spare {*}[dict values $spares] [format %.4f $spare_area]] \t]
 puts $stream "# end $count"
 close $stream
-puts "hold split: $count hold buffers, standard-cell area [format %.1f $cell_area] um2"
+puts "hold split: $count hold buffers, standard-cell area [format %.1f $cell_area] um2,\
+    [dict get $spares spare] spare and [dict get $spares tie] tie cells left out"
