@@ -19,9 +19,10 @@ SIGNOFF_RECORD ?= --record
 -include flow/density.mk
 -include flow/eco.mk
 -include flow/eco_sync.mk
+-include flow/eco_spare.mk
 
 .PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff signoff-release-1-0 signoff-release-1-1 \
-  signoff-release-1-2 release-check release-check-broken own-checks picture
+  signoff-release-1-2 signoff-release-1-3 release-check release-check-broken own-checks picture
 
 help:
 	@echo "make test      the CI sequence (what .ci/run calls)"
@@ -30,9 +31,10 @@ help:
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
-	@echo "make signoff   the whole flow to GDS, the ECOs of releases 1.1 and 1.2, and the sign-off of release 1.2"
+	@echo "make signoff   the whole flow to GDS, the ECOs of releases 1.1 to 1.3, and the sign-off of release 1.3"
 	@echo "make eco       the ECO of release 1.1 on the built database of release 1.0"
 	@echo "make sync      the ECO of release 1.2 on the built database of release 1.1"
+	@echo "make spare     the ECO of release 1.3 (spare cells, near hclk leaf) on the built database of release 1.2"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -58,26 +60,27 @@ mutants:
 early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
-# whole flow to GDS, the ECOs of releases 1.1 and 1.2, the check that
-# releases 1.0 and 1.1 came out as in their release run, and the whole
-# sign-off run and the project's own checks on release 1.2
+# whole flow to GDS, the ECOs of releases 1.1 to 1.3, the check that
+# releases 1.0 to 1.2 came out as in their release run, and the whole
+# sign-off run and the project's own checks on release 1.3
 # Every check runs even when an earlier one fails, and the target fails if any
 # of them did.
 signoff: backend
 	status=0; \
 	$(MAKE) -k release-check release-check-broken || status=1; \
-	$(MAKE) signoff-release-1-2 || status=1; \
+	$(MAKE) signoff-release-1-3 || status=1; \
 	exit $$status
 
-# Release 1.0's and 1.1's DEF and netlist must equal those of run
-# release_1_1, whose sign-off of both then stands for them.
-RELEASE_HASHES := runs/release_1_1.sha256
-release-check: backend eco
+# The DEF and netlist of releases 1.0, 1.1 and 1.2 must equal those of run
+# release_1_2, whose sign-off of release 1.2 and run release_1_1's of
+# releases 1.0 and 1.1 then stand for them.
+RELEASE_HASHES := runs/release_1_2.sha256
+release-check: backend eco sync
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco
+release-check-broken: backend eco sync
 	@mkdir -p build/checks
-	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release_1_1.broken.sha256
-	! sha256sum --strict -c build/checks/release_1_1.broken.sha256
+	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release_1_2.broken.sha256
+	! sha256sum --strict -c build/checks/release_1_2.broken.sha256
 
 signoff-release-1-0: backend
 	status=0; \
@@ -91,9 +94,11 @@ signoff-release-1-1: backend
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
-# Release 1.2's sign-off runs beside its own checks.
+# Each release's sign-off runs beside its own checks.
 signoff-release-1-2: backend
 	$(MAKE) -k -j 2 sync-signoff sync-own-checks
+signoff-release-1-3: backend
+	$(MAKE) -k -j 2 spare-signoff spare-own-checks
 
 own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views views-broken
 

@@ -161,13 +161,30 @@ proc fail {text} {
 }
 
 # list the scan flops
+# Spare flops, whose clock pin is on a tie cell, are on no chain and are
+# counted apart.
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[dict exists $scan_in_pin [[$inst getMaster] getName]]} {
-        dict set scan_flops [$inst getName] $inst
+    if {![dict exists $scan_in_pin [[$inst getMaster] getName]]} {
+        continue
     }
+    set clock [[$inst findITerm CLK] getNet]
+    if {[regexp {^spare_\d+_flop_\d+$} [$inst getName]] && $clock ne "NULL"} {
+        set tied 0
+        foreach iterm [$clock getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            incr spare_flops
+            continue
+        }
+    }
+    dict set scan_flops [$inst getName] $inst
 }
-puts "[dict size $scan_flops] scan flops"
+puts "[dict size $scan_flops] scan flops, $spare_flops spare flops with a tied clock left out"
 
 # find the synchronizer stages
 # The synchronizer wrappers name their first register sync_stage1_q. The
