@@ -1,5 +1,5 @@
-Functional ECOs
-===============
+ECOs
+====
 
 Release 1.1 changes one rule of mdm_top after freeze: a received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log. The interface page gives the rule. No port, register address or memory changes.
 
@@ -138,3 +138,59 @@ Run release_1_2 built releases 1.0, 1.1 and 1.2 from a clean checkout of commit 
 
 To rebuild only release 1.2's ECO, build releases 1.0 and 1.1 first (``make eco``) and run ``make sync``. ``make sync-signoff`` and ``make sync-own-checks`` then judge it.
 
+
+Release 1.3
+-----------
+
+Release 1.3 changes no function. It adds the spare-cell clusters of the plan (Spare cells), so that later changes can be made in the metal layers alone, and gives the hclk flop rx_log.a_addr_q[0] a leaf near it (the plan, Clock leaves). It is a physical ECO on release 1.2's final database. The sources stay release 1.2's patched copy in build/sync/src, and the synthesized netlist for the equivalence check stays build/sync/1_synth.v.
+
+``make spare`` runs these stages on build/sync/12_final.odb and writes build/spare:
+
+#. flow/eco_spare.tcl removes the fill, counts the logic cells in each 250 um square of the core, and sets the cluster points by the plan's rule. It creates each cluster's 17 spares from flow/spare_cells.json at its point, with every input on a tie cell of the cluster at the listed level and at most 7 inputs on a tie, and leaves the outputs open. It then builds the new hclk leaf: hclk_split_1 on the root net hclk_tree_2_0_x, halfway to the flops, and below it hclk_split_0 at the mean of rx_log.a_addr_q[0], [1], [4] and [5], whose clock pins move onto it. Detailed placement legalizes the new cells with every start cell locked, and the stage stops if a start cell moved. The nets of the new cells, the root net and the two leaves that lost a load are routed again incrementally, antennas are repaired and the rows are filled. It writes build/spare/11_fill.odb.
+#. Release 1.0's extraction writes the three SPEF files of that database.
+#. flow/eco_repair.tcl, release 1.1's stage, repairs slew, capacitance, fanout, hold and setup with the flow's margins, with every cell in place. It writes build/spare/12_final.odb.
+#. Release 1.0's rules extract the final database and write its netlist, DEF and GDS in build/spare, and its views in build/spare/views.
+
+signoff/mdm_top_spare.toml is release 1.3's sign-off configuration, named mdm_top-spare. Its [frozen] table starts from release 1.2's final database and keeps the ports, pin shapes, pin order, outline, logic, clock tree and placement. The spare and tie cells (spare_*), the two new buffers (hclk_split_*) and the four flops that change leaf are listed under except. Its goals follow from the plan's count: 50 clusters of 22 cells and the two buffers make 1,102 cells, and their nets with the three hclk nets that gain or lose a load make 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derived from
+   * - cells_added
+     - at most 1,152
+     - the 1,102 cells of the plan and one repair buffer or antenna diode a cluster
+   * - cells_removed
+     - 0
+     - the ECO removes nothing
+   * - cells_resized
+     - 0
+     - sizing is left to the repair stage, which keeps every footprint and found nothing to resize
+   * - cells_moved
+     - 0
+     - every start cell keeps its place
+   * - nets_rerouted
+     - at most 1,357
+     - the 255 nets on new and changed cells and one neighbour a new cell, for the wires that the detailed router moves off the new cells' pins
+
+``make spare-own-checks`` runs release 1.2's checks on the new database (floorplan and scan targets, clock report, hold-buffer split, scan flush, views and their check, each with its planted fault), the spare-cell check with its four planted faults, and the proofs of the plan's hand maps with their planted faults.
+
+Metal-only changes
+------------------
+
+From release 1.3 on, a change of function can be made in the metal layers alone, with every cell of release 1.3 in its place. The base layers are every layer up to and including Cont, with the cells, their orientation and the fill. A metal-only change may redraw Metal1 to Metal5 and Via1 to Via4 outside the cells. The cells' own Metal1, TopVia1, TopMetal1 and TopVia2 (the supply grid) and the pins stay as they are.
+
+The change starts as for a functional ECO, with patches in eco/ that make applies to a copy of the sources, the bench run on the patched RTL and the patched RTL synthesized for the equivalence check. Hand-map the change onto the spares of the clusters within D of the changed logic, as the plan does for releases 1.1 and 1.2, and prove the map against the patched synthesis (scripts/hand_map_proof.py shows the method). A script on build/spare/12_final.odb then makes the change:
+
+#. Read the database and its SPEF files, and start incremental global routing. Do not remove the fill.
+#. Take each spare into the logic: disconnect each of its inputs from the tie net, connect it to its new net, and connect the output to the loads that move. A tie cell whose loads have all left stays where it is with its output open. A spare flop takes its clock, reset and scan connections as the plan gives them (Spare flops).
+#. Destroy the wires of every net whose pins changed, end the incremental global routing and run the detailed router. Place no cell: no detailed placement, no fill, no buffer insertion. repair_timing and repair_antennas both add cells, so neither may run. Hold and slew are repaired with the spare delay cells and buffers in the same way as the logic, and an antenna is broken with a jumper to a higher layer or with the cluster's spare diode (the plan, Metal-only repair).
+#. Extract, time every mode and corner, and write the netlist, DEF, GDS and views as for release 1.3.
+
+The equivalence check compares the final netlist, register by register, with the patched synthesis. The unused spares drive nothing, so they play no part in it, as in release 1.3's own sign-off run. The bench runs on the patched RTL as for every ECO.
+
+The change's sign-off configuration starts its [frozen] table from release 1.3's final database and keeps base_layers, ports, pins, pin_order, outline and placement, with layers naming TopVia1, TopMetal1 and TopVia2 and every signal layer that the change leaves alone. base_layers holds every cell, its place and its orientation, fill included, so no cell may be added, removed, moved or resized. layers holds the wires, vias and fill on the layers it names, and a change confined to Metal2 and above names Metal1 too. A short trial on release 1.3's database showed the command's reading of layers: with one signal net's wire destroyed on Metal1 to Metal3, the frozen check passed with layers = ["TopMetal1"] and failed on the missing Via1 with layers = ["Metal2"]. logic and clock_tree are not kept, because the change alters the function, and a spare flop that is taken changes a leaf. Its goals are cells_added, cells_removed, cells_resized and cells_moved all 0.
+
+The script itself is written with the first such change. The hold split tells spares by name, so that change must also count a spare that it takes for hold repair as a hold buffer (finding M9 of the design review).

@@ -622,7 +622,7 @@ Release 1.3 gives the hclk flop rx_log.a_addr_q[0] a leaf near it. In release 1.
      -
      - 4
 
-The new branch carries about 450 um of wire to each of its flops, against about 1,050 um through hclk_tree_1_0, so the four flops are expected to see their clock earlier than today's 1.83 to 1.87 ns at the slow corner. The other four rx_log address flops already arrive at 1.79 to 1.84 ns against 1.87 ns at the macro's A_CLK, and the repair stage closes the SRAM input hold that the move changes. The ECO's clock report gives the measured latencies.
+The new branch carries about 450 um of wire to each of its flops, against about 1,050 um through hclk_tree_1_0, so the four flops are expected to see their clock earlier than today's 1.83 to 1.87 ns at the slow corner. The other four rx_log address flops already arrive at 1.79 to 1.84 ns against 1.87 ns at the macro's A_CLK, and the repair stage closes the SRAM input hold that the move changes. In release 1.3's clock report the four flops arrive at 1.739 to 1.740 ns at slow, against 1.887 ns at A_CLK, and the repair stage added three delay cells on rx_log's address pins for them (run spare_first). rx_log.a_addr_q[0] now lies 124 um from its leaf driver, and the longest hclk leaf wire, 338 um, runs from hclk_tree_0_11 to A_CLK.
 
 Scan
 ----
@@ -821,7 +821,7 @@ Placement
 
 Clusters follow the logic density. The core is divided into squares of 250 um from its south-west corner, and each square gets one cluster for every 1,200 logic cells placed in it, rounded, and at least one. Logic cells are all standard cells except fill, tie cells, antenna diodes and the cells of the clock trees. The targets are spread evenly over the square, and each moves to the nearest point of a 5 um grid that lies at least 30 um outside the outline of every macro and at least 30 um inside the core edge. A point inside a macro is excluded. This keeps the clusters outside the macro halos (20 um, and 10 um on the channel faces) and out of the routing channels along the macros. The middle of an FFT stack's 150 um channel lies 75 um from both macros, so it can take a cluster, and the channel holds that engine's SRAM registers, which a change may need. A square with no such point gets no cluster. In release 1.2 these are the three squares that telemetry_buf covers in the north-east corner, which hold 42 logic cells that the neighbouring clusters cover. Fill is removed where a cluster goes, the cells are legalized into free sites near the target with every start cell locked, and the rows are filled again. The free sites around every target hold a whole cluster within 18 um of it in x and in y.
 
-The table is computed from release 1.2's final database with each cluster at its target point. The ECO database gives the measured figures.
+The table is computed from release 1.2's final database with each cluster at its target point. On release 1.3's database the spare-cell check counts 850 spares and 250 ties in 50 clusters, 13,517.3 um2 or 1.48% of the 913,480 um2 of standard cells with them, and the sign-off's power run gives them 0.166 uW of leakage at the typical corner (run spare_first).
 
 .. list-table:: Spare-cell figures, computed from release 1.2's final database
    :header-rows: 1
@@ -881,7 +881,7 @@ Measured to the target points on release 1.2's database, the farthest logic cell
 Hand-mapped changes
 ~~~~~~~~~~~~~~~~~~~
 
-Both functional ECOs were resynthesized (see the Functional ECOs page). Mapped by hand onto single gates of the spare kinds, with nets that the netlist before each change already holds, they need far fewer cells.
+Both functional ECOs were resynthesized (see the ECOs page). Mapped by hand onto single gates of the spare kinds, with nets that the netlist before each change already holds, they need far fewer cells.
 
 .. list-table::
    :header-rows: 1
