@@ -3,7 +3,7 @@ mdm_top interface
 
 This page gives what is seen at the ports and registers of mdm_top: every port, the address map, every register, and the outcome wherever two requests can meet on one address or resource. A testbench can be written from it and from the signal processing and frame formats in the plan.
 
-It describes release 1.2. Release 1.2 changes no port or register. It receives frames that release 1.1 missed after quiet input, because its detector waits in sync for a preamble however long it takes (the plan, Detector). Release 1.0 also differs in one rule: a received frame cut by an abort was counted in neither RX_STATS nor RX_DROPS, and it did not raise IRQ_STATUS bit 2. Ports, addresses and every other register are the same in all three releases.
+It describes releases 1.2 and 1.3, which behave alike: release 1.3 adds spare cells and a clock leaf and changes no function. Release 1.2 changes no port or register. It receives frames that release 1.1 missed after quiet input, because its detector waits in sync for a preamble however long it takes (the plan, Detector). Release 1.0 also differs in one rule: a received frame cut by an abort was counted in neither RX_STATS nor RX_DROPS, and it did not raise IRQ_STATUS bit 2. Ports, addresses and every other register are the same in all four releases.
 
 Ports
 -----

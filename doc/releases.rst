@@ -5,12 +5,99 @@ mdm_top is released as a routed database with its hand-off views. Release 1.0 is
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
 
+Release 1.3
+-----------
+
+Release 1.3 changes no function. It adds 50 clusters of spare cells, so that a later change can be made in the metal layers alone, and gives the hclk flop rx_log.a_addr_q[0] a leaf near it. Each cluster holds 17 spares (two inverters, two nand2, two nor2, an a21oi, an o21ai, a nand3, an xnor2, a mux2, a scan flop, two sg13g2_buf_4, two delay cells and a diode) and 5 tie cells, with every input tied to the level of its lowest leakage and every output open (the plan, Spare cells). The plan sizes the clusters from the two functional ECOs mapped by hand onto single gates: release 1.1's change needs an a21oi and an inverter, and release 1.2's an inverter, an a21oi and a nor2, where resynthesis gave 80 and 233 cone cells. One cluster holds either, and every logic cell has a spare of every kind within D = 300 um. The section was reviewed once by a reader who had only the requirements, the plan and the section, and its findings M1 to M9 changed the plan (the design review). A first trial of the ECO, with one buffer a cluster, ran while the review was under way, and the release's ECO ran after it (run spare_first).
+
+In release 1.2 the flop rx_log.a_addr_q[0] hung on hclk_tree_0_46_x, 636.5 um away, because its own leaf was full when antenna repair gave it a diode. The parent of that leaf already drives the fanout limit, so release 1.3 hangs a new pair of sg13g2_buf_16 from the hclk root net. The new leaf hclk_split_0 clocks rx_log.a_addr_q[0], [1], [4] and [5], each sink keeps three buffers to the root, and the crowded leaf drops to 5 loads. The longest hclk leaf wire is now 337.9 um, from hclk_tree_0_11 to rx_log's A_CLK pin.
+
+It is a physical ECO on release 1.2's final database (ECOs, Release 1.3), with its own sign-off configuration, signoff/mdm_top_spare.toml. Its [frozen] table keeps the ports, pin shapes, pin order, outline, logic, clock tree and placement of release 1.2, with the spare and tie cells, the two new buffers and the four flops that change leaf listed under except. No start cell moved or changed size. The sources of releases 1.0 to 1.2 and their stages are unchanged, so make rebuilds all three byte for byte.
+
+.. figure:: images/mdm_top_spare_change.png
+   :alt: Cells that release 1.3's ECO added (red) over release 1.2's cells
+
+   Cells that release 1.3's ECO added (red), over release 1.2's cells in grey and the macros in dark grey.
+
+The clusters follow the grid of 250 um squares, two in each square of more than 1,800 logic cells, and none where telemetry_buf covers the north-east squares. The picture (``make spare-picture``, scripts/eco_picture.py) spans 1,893 by 1,112 um from (13, 73) um. The same target draws the routing layers and supply grid of release 1.3's final database (images/mdm_top_spare_routed.png) and its cells coloured by unit (images/mdm_top_spare_placed.png).
+
+Release 1.3 is the commit that added its release notes and the record of run release_1_3. Its build inputs are those of commit fe5d068, because the commits after it change only README.md, doc/ and runs/, none of which ``make signoff`` reads. Run release_1_3 built commit fe5d068 from a fresh clone into an empty build folder with ``make signoff``, which ended with exit code 0 in 121 minutes. It ran release 1.0's flow to GDS and the ECOs of releases 1.1, 1.2 and 1.3 in turn, then the check that the DEF and netlist of releases 1.0, 1.1 and 1.2 equal those of run release_1_2 byte for byte (which passed, and failed on a hash list with one digit changed), and release 1.3's whole sign-off run beside its own checks. Release 1.3's DEF and netlist came out byte for byte as in the working build of run spare_first. The sign-off run ended with SIGNOFF PASS (30 checks passed, frozen and goals included, recorded with --record). ``signoff run signoff/mdm_top_spare.toml --release`` on the same build ended with SIGNOFF PASS in 16 minutes, with 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole run included.
+
+``make signoff`` no longer runs the sign-off of release 1.2. Its database came out byte for byte as in run release_1_2, whose sign-off (SIGNOFF PASS, and ``--release``) stands for it, as run release_1_1's stands for releases 1.0 and 1.1. ``make signoff-release-1-0``, ``make signoff-release-1-1`` and ``make signoff-release-1-2`` still run those sign-offs and own checks with unchanged rules, and were not run in release 1.3's work.
+
+A clean clone of commit fe5d068 ran ``bash .ci/run`` to the end with exit code 0 in 534 s, with an empty HOME, while the release run shared the machine.
+
+These were closed in release 1.3:
+
+* Spare cells. 50 clusters of 850 spares and 250 ties take 13,517.3 um2, 1.48% of the standard-cell area, and leak 0.166 uW at the typical corner in the sign-off's power run. The spare-cell check (scripts/check_spares.py) finds every cluster complete, every input on a tie of its cluster at the plan's level, every output open and the spare flops on no clock and in no chain, and it fails on each of its four planted faults. The worst distance from a logic cell to a spare of a kind is 271.9 um, for the flop. Both hand maps are proved equal to their ECO's netlist (scripts/hand_map_proof.py), which fails on a map with a wrong input.
+* The far leaf. rx_log.a_addr_q[0] is 124 um from its leaf driver. Every leaf drives at most 8 loads, every domain's skew and insertion stay within 0.6 and 2.7 ns with the SRAM pins counted, and the clock report gives the longest leaf wire of every tree.
+* Function, timing, layout and decks. Every check of the sign-off command on release 1.3's database, with equivalence against release 1.2's patched RTL synthesized by the flow's settings, and the frozen check against release 1.2's database.
+
+The table gives release 1.3's figures against release 1.2's. Release 1.2's come from run release_1_2. Timing, power, wire length and vias come from the sign-off runs, the hold buffers and standard-cell area from the hold-buffer split, and skew, insertion and leaf wires from the clock report, all on databases that the release runs built.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run release_1_3)
+     - Release 1.2 (run release_1_2)
+   * - Placed standard cells
+     - 56,607, of which 1,100 spares and ties
+     - 55,502
+   * - Standard-cell area, spares and ties left out
+     - 899,962 um2
+     - 899,823 um2
+   * - Spare and tie cells
+     - 850 spares and 250 ties in 50 clusters, 13,517.3 um2, 1.48% of all standard cells
+     - none
+   * - Leakage, typical, on the workload's power run
+     - 12.37 uW, of which spares and ties 0.17 uW
+     - 12.20 uW
+   * - Total power on the workload, typical
+     - 38.97 mW
+     - 38.95 mW
+   * - Static IR drop, VDD and VSS
+     - 0.045% and 0.062%
+     - 0.045% and 0.062%
+   * - Wire length, vias
+     - 2,287,919 um, 367,637
+     - 2,276,566 um, 363,619
+   * - Setup, func slow
+     - +0.389 ns
+     - +0.389 ns
+   * - Hold, worst (fast, func and shift)
+     - +0.042 ns
+     - +0.042 ns
+   * - Every worst slack by mode, corner and check
+     - within 14 ps of release 1.2 (integration notes, Sign-off figures)
+     - 
+   * - Hold buffers
+     - 622, 10,157.0 um2, 1.13%
+     - 619, 10,108.0 um2, 1.12%
+   * - Longest leaf wire, clk_core, hclk, clk_adc
+     - 243.1, 337.9, 241.7 um
+     - 243.1, 636.5, 241.7 um
+   * - Skew at slow, clk_core, hclk, clk_adc, clk_scan
+     - 0.250, 0.162, 0.091, 0.286 ns
+     - 0.250, 0.093, 0.091, 0.250 ns
+   * - Insertion at slow, clk_core, hclk, clk_adc, clk_scan
+     - 2.013, 1.901, 0.947, 1.922 ns
+     - 2.012, 1.871, 0.947, 1.922 ns
+   * - hclk against clk_core, mean latency at slow
+     - -0.000 ns
+     - -0.027 ns
+   * - ECO size: cells added, removed, resized, moved, nets rerouted
+     - 1,055, 0, 0, 0, 516
+     - 249, 121, 0, 0, 559
+
+The sign-off command counts 1,055 added cells, the 1,105 of the stages (1,102 planned and three hold buffers) less the 50 spare diodes, which it takes as physical cells like fill.
+
 Release 1.2
 -----------
 
 Release 1.2 receives frames that release 1.1 missed after quiet input. On all-zero input every bin ties and the detector locks on bin 0. Release 1.1 then returned to search after 16 sync decisions, and a frame whose preamble met that return was missed, every 21 windows through a receive slot, at every SF and preamble length, and on a DC offset at some alignments (run sync_sweep). Release 1.2's detector skips preamble in sync however long it lasts, and its timing loop takes no step from the 17th sync decision on, so a long sync on a one-chain DC offset cannot walk that chain away (the plan, Detector, and findings C7, V1 and V2 of the design review). No port, register or memory changes, and the transform time and the 8-cycle latency are untouched.
 
-It is a second functional ECO, on release 1.1's final database (Functional ECOs, Release 1.2). The RTL, model and bench changes are the patches in eco/sync/, which make applies after release 1.1's to a copy. The ECO reuses release 1.1's stages with its own sign-off configuration, signoff/mdm_top_sync.toml.
+It is a second functional ECO, on release 1.1's final database (ECOs, Release 1.2). The RTL, model and bench changes are the patches in eco/sync/, which make applies after release 1.1's to a copy. The ECO reuses release 1.1's stages with its own sign-off configuration, signoff/mdm_top_sync.toml.
 
 .. figure:: images/mdm_top_sync_change.png
    :alt: Cells that release 1.2's ECO added (red) and removed (blue) over release 1.1's cells
@@ -180,7 +267,7 @@ The worst slack of each check, mode and corner, with the worst path, is in the i
 Release 1.1
 -----------
 
-Release 1.1 changes one rule. A received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log (the interface page). It is a functional ECO on the routed database of release 1.0, with the patches in eco/ and the configuration signoff/mdm_top_eco.toml (Functional ECOs). Release 1.0's RTL, bench and flow scripts are unchanged, so make still rebuilds release 1.0's database byte for byte. The ECO's change picture, ``make eco-picture``, is shown on the ECO page, and the same target draws the routed layout (images/mdm_top_eco_routed.png) and the cells by unit (images/mdm_top_eco_placed.png).
+Release 1.1 changes one rule. A received control frame cut by an abort after the decoder took its first block (the length) now counts once in RX_DROPS 15:0 and sets IRQ_STATUS bit 2, like a frame that finds too little room in rx_log (the interface page). It is a functional ECO on the routed database of release 1.0, with the patches in eco/ and the configuration signoff/mdm_top_eco.toml (ECOs). Release 1.0's RTL, bench and flow scripts are unchanged, so make still rebuilds release 1.0's database byte for byte. The ECO's change picture, ``make eco-picture``, is shown on the ECO page, and the same target draws the routed layout (images/mdm_top_eco_routed.png) and the cells by unit (images/mdm_top_eco_placed.png).
 
 Release 1.1 is commit 8393df7, which added its release notes and the record of run release_1_1. Its build inputs are those of commit 5a59dcd. The commits between change only README.md, doc/, runs/ and the third picture of ``make eco-picture`` (scripts/eco_picture.py and one line of flow/eco.mk), none of which ``make signoff`` reads. Run release_1_1 built commit 5a59dcd from a fresh clone into an empty build folder with ``make signoff``, which ended with exit code 0 in 187 minutes. It ran release 1.0's flow to GDS, then release 1.0's sign-off run and own checks beside the ECO with its sign-off run and own checks. Both sign-off runs ended with SIGNOFF PASS (mdm_top: 29 checks passed, mdm_top-eco: 30 checks passed, frozen and goals included). ``signoff run signoff/mdm_top_eco.toml --release`` on the same build ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole runs included. Release 1.0's database came out byte for byte as in the working build of run eco_first, and so did the ECO's.
 
@@ -695,7 +782,7 @@ Known weaknesses
 None of these is a failing check. Where a run shows an item, the item names it. A later release adds its own items to this list and marks those that it closes.
 
 * Hold margin after the timing ECO. The timing ECO of release 1.0 and the repair stages of the functional ECOs repair hold to 50 ps in the flow's own view, with the slow and fast corners loaded in one session, and sign-off times one corner at a time with its own extraction. On the worst path sign-off kept 39 of the 50 ps in releases 1.0 and 1.1 and 42 in release 1.2 (runs release_1_0, release_1_1 and release_1_2). Before the leaf move of run leaf_move, one path of run outline_signoff kept only 32 ps, because its clock leaf was routed again after the repair.
-* One hclk flop (rx_log.a_addr_q[0]) is clocked from a leaf 639 um away, the nearest leaf of its tree with room (runs leaf_move and release_1_0). Its own hold and setup are met, but the long wire loads that leaf.
+* One hclk flop (rx_log.a_addr_q[0]) is clocked from a leaf 639 um away, the nearest leaf of its tree with room (runs leaf_move and release_1_0). Its own hold and setup are met, but the long wire loads that leaf. Closed in release 1.3, which gives the flop a new leaf 124 um away (run release_1_3).
 * Sign-off DRC runs without the kit's density rules. ``make density`` runs them as an analysis (run density_release). No window is above a maximum, and Metal2 to Metal5, TopMetal1 and Activ are below their minimum, so the chip's fill must add metal (the integration notes, Metal density). The block has no metal fill. DRC and LVS take the four SRAM masters as the kit's black boxes.
 * Four mutants survive, 20 and 22 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (runs release_1_0 and release_1_2, the same four). The verification page (Surviving mutants) argues each equivalent at the ports. The mutant that was number 27 in the draw of the frozen RTL (core_rst_clk_n stuck at 1) is no longer drawn. It still passes test=reset_core by hand and is argued equivalent on the same page.
 * A reset that falls within the setup window of the edge that decides a write can leave the SRAM enable flop and the acknowledge toggle metastable for a cycle, and the two can resolve differently. The third flop of the host crossing reset closes a wider race at the fall of rst_core_n, which a zero-delay simulation cannot show, so that case rests on the argument in the plan (Resets).
@@ -704,12 +791,17 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * In release 1.1 and later, an abort in the same clk_core cycle as the edge that takes the first block counts nowhere (the interface page), and RX_DROPS 15:0 saturating at 0xFFFF through cut frames is checked only by the model's self-test. No bench test reaches either case. The top bench checks that a cut frame's stream words match the frame, but not how many words leave before the cut, because the decision time varies at the ports. The unit testbench checks the exact stream.
 * Release 1.2 closes the receive miss after quiet input (run sync_sweep). The model misses no offset of the whole sweep at SF6 to SF8, with preambles of 8 and 15 symbols, on zero input, a DC offset and noise, and the RTL receives every one of the 72 offsets that cross release 1.1's misses. What is left is a drift. Over a run of receive slots with a DC offset on one chain and exact zero on the other, that chain can trail the other by up to one sample more in each quiet slot, because search clears mu but keeps a sample that the loop's wrap took and the dechirps run on between receive slots (review finding V2). In the model a 2-word frame at equal gains was missed after 8 quiet slots of 48 SF6 windows with +24 LSB on Q of chain 0 (chain 0 trailing by 8 samples, 16 in release 1.1). ``python3 model/sync_sweep.py --drift 8`` in build/sync/src fails on it, and it stays as a listed miss outside CI. Noise on either chain, or an idle or transmit slot between receive slots, removes it.
 * The sync sweep uses one frame length, one pair of gains, one noise level and one DC level, and the RTL runs only the offsets that cross the misses. The bench's frames after quiet input use the 8-symbol preamble only, so the 15-symbol misses are covered by the RTL sweep, outside CI and outside the sign-off's coverage and mutants. The RTL sweep reads the first window through references into the design, compiled only in its own build.
-* Both functional ECOs are all-layer ECOs, because the block carries no spare cells. Release 1.1 adds 84 cells, removes 51 and routes 189 nets again, and release 1.2 adds 249, removes 121 and routes 559 again, on every signal layer, so a metal-only change is not possible on this block. Each repair stage added one hold buffer on a path that the database before it already left 1 or 2 ps under the flow's 50 ps margin, away from the change.
-* Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In the working build folder the DEF and netlist of the redone releases 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256).
+* Both functional ECOs are all-layer ECOs, because the block carries no spare cells. Release 1.1 adds 84 cells, removes 51 and routes 189 nets again, and release 1.2 adds 249, removes 121 and routes 559 again, on every signal layer, so a metal-only change is not possible on this block. Each repair stage added one hold buffer on a path that the database before it already left 1 or 2 ps under the flow's 50 ps margin, away from the change. Release 1.3 adds spare cells, so a later change can be made in the metal layers alone. Releases 1.1 and 1.2 stay all-layer ECOs.
+* Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In the working build folder the DEF and netlist of the redone releases 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256). make's -o option does not reach the makes that a recipe starts, so in a kept build folder ``make -o`` on an earlier release's database does not stop the own checks of release 1.3 from redoing release 1.0's extraction and timing ECO (seen and stopped in run spare_first). A clean build is not affected.
+* No metal-only change has been made on release 1.3 yet, and its script is written with the first one (ECOs, Metal-only changes). The plan's rules for a used spare flop, its clock source under the same clock gate (finding M1), its reset (M2) and the hold slack of the flops that a sub-leaf takes (M4), are tested by no run. The hold split tells spares by name, so it cannot yet count a spare that a change takes for hold repair (M9).
+* Few leaves have room for a new flop. Only hclk_split_0_x (4 loads) and hclk_tree_0_11_x (5 loads) keep room under the plan's 7-load rule, and no cluster has a clk_core or clk_adc leaf with room within 250 um (the spare-cell check's nearest-leaf table, run release_1_3). Every other use of a spare flop needs a sub-leaf from a spare buffer, which adds one buffer delay to three sinks.
+* D is 300 um. The input and output buffers on the west and south edges lie more than 100 um outside the nearest cluster in x, and the farthest, input16898, is 271.9 um from a spare flop (run release_1_3). A new wire of that length onto a spare input needs a jumper to a higher layer for the antenna rule (the plan, Metal-only repair).
+* The new hclk leaf clocks four rx_log address flops 0.148 ns before the macro's A_CLK at slow, so hclk's skew rose from 0.093 to 0.162 ns and three delay cells went onto rx_log's address pins (run release_1_3). Both are far within their limits.
+* In the first trial of release 1.3's ECO, the extracted network of one tie net (spare_40_lo_1) fell into two pieces where the routing check found it whole, in the flow's extraction as in the sign-off command's, so the parasitics check failed (run spare_first). The release's routing has no such net, and no fix went into the stage. A later ECO can meet the same fault, which the parasitics check will catch.
 * The bench takes only its two clock settings (+period_ns=8.6957, +adc_ns of 39.0625 or 13.1), because its delays are constants.
 * The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
 * The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. Their values are not compared with netlist timing.
 * The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.
 * The SRAM fast-corner Liberty is characterized at -55 C, and the standard cells at -40 C.
 * The locked size limit allows 99,000 cells, twice the planned 33,000 (listed as limit_cells in signoff/pending).
-* ``make signoff`` takes two to four hours (137 minutes for all three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement.
+* ``make signoff`` takes two to four hours (121 minutes for all four releases and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement.

@@ -168,11 +168,17 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - flow/views_check.py (``views``)
      - every hand-off view is present and not empty, the LEF, the Liberty models and the pin table list the netlist's ports with their directions, every LEF shape lies inside the outline with each signal pin on its edge, the shift models have the scan arcs, and the generated constraints give every port and endpoint the slack of the project's constraints within 1 ps in both modes at every corner
      - one LEF pin shape moved 0.5 um beyond the outline and one AHB budget of the generated func constraints raised by 0.1 ns (``views-broken``)
+   * - scripts/check_spares.py (``check-spares``, release 1.3)
+     - on the routed database, every cluster complete with the kinds and counts of flow/spare_cells.json, every spare input on a tie of its cluster at the listed level with at most 7 inputs on a tie, every spare output open, the spare flops tied (clock included), every spare placed inside the core, a spare of every kind within D of every logic cell, and for each cluster the nearest leaf of each functional clock with its load count and clock gate, traced to its clock port
+     - a cluster removed, a spare input opened, a spare output loaded, and the clock trunk's input opened (``check-spares-broken``)
+   * - scripts/hand_map_proof.py (``hand-map-proof``, release 1.3)
+     - the plan's hand maps of releases 1.1 and 1.2 equal each ECO's netlist on every rebuilt register bit, by a Yosys miter and SAT, after the unchanged netlist is shown to differ
+     - one a21oi input of each map on a wrong net (``hand-map-proof-broken``)
    * - flow/eco.mk (``eco-bench-rtl-1-0``, release 1.1)
      - the patched bench on release 1.0's RTL fails in +test=stream on the two frames cut after their first block, and on nothing else
      - the target itself is the failing case: it passes only when the bench fails in exactly that way
 
-``make eco-own-checks`` runs every check of this table on the ECO's database and on the patched copy, with the same planted faults. The structure check reads the ECO's synthesized netlist, and its planted fault goes into a copy of release 1.0's RTL, which has the same SRAM wrappers.
+``make spare-own-checks`` runs on release 1.3's database the floorplan check, the clock report, the hold split, the scan trace and flush, and the views check, each with its planted fault, and the spare-cell check and the hand-map proofs with theirs. From release 1.3 on, the scan checks and the clock report leave out the spare flops, whose clock pins are tied, and say how many, and the hold split leaves out the spare and tie cells. ``make eco-own-checks`` runs every check of this table on the ECO's database and on the patched copy, with the same planted faults. The structure check reads the ECO's synthesized netlist, and its planted fault goes into a copy of release 1.0's RTL, which has the same SRAM wrappers.
 
 Sign-off
 --------
@@ -213,7 +219,7 @@ CI and make signoff
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
@@ -230,11 +236,19 @@ Make targets
    * - ``make test``
      - the CI sequence (what ``.ci/run`` calls)
    * - ``make signoff``
-     - release 1.0's flow from a clean checkout to GDS, the ECOs of releases 1.1 and 1.2, the check of releases 1.0 and 1.1 against run release_1_1's hashes, and release 1.2's whole sign-off run, every own check and its hand-off views
-   * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``
+     - release 1.0's flow from a clean checkout to GDS, the ECOs of releases 1.1, 1.2 and 1.3, the check of releases 1.0 to 1.2 against run release_1_2's hashes, and release 1.3's whole sign-off run, every own check and its hand-off views
+   * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``, ``make signoff-release-1-3``
      - the sign-off run and own checks of one release (the later ones build their ECOs first)
    * - ``make release-check``, ``make release-check-broken``
-     - release 1.0's and 1.1's DEF and netlist against runs/release_1_1.sha256, and the same check on a hash list with one digit changed, which must fail
+     - the DEF and netlist of releases 1.0, 1.1 and 1.2 against runs/release_1_2.sha256, and the same check on a hash list with one digit changed, which must fail
+   * - ``make spare``, ``make spare-place``
+     - the ECO of release 1.3 (spare cells and the near hclk leaf) on the built database of release 1.2, into build/spare, or its first stage alone
+   * - ``make spare-signoff``, ``make spare-own-checks``, ``make spare-picture``
+     - release 1.3's whole sign-off run, every own check on its database (the spare-cell check and the hand-map proofs among them), and its three pictures
+   * - ``make check-spares``, ``make check-spares-broken``
+     - the spare-cell check on SPARE_DB, and the same check on four planted faults (a cluster missing, an input open, an output loaded, the clock trunk open), each of which must fail
+   * - ``make hand-map-proof``, ``make hand-map-proof-broken``
+     - the SAT proofs of the plan's hand maps of releases 1.1 and 1.2 against their ECOs' netlists, and the same proofs with a wrong a21oi input, which must fail
    * - ``make eco``
      - the ECO of release 1.1 on the built database of release 1.0, into build/eco
    * - ``make sync``

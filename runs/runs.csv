@@ -43,3 +43,4 @@ sync_sweep,0ce9c3b,model sweep of the sync rule (release 1.1: zero-input misses 
 sync_first,32d0a51,release 1.2 ECO in the working build and its sign-off without --record: 30 passed; record error (no row yet); own checks pass,0.389,0.000,0.0424,0,0,899823
 release_1_2,406d662,make signoff from a clean checkout (releases 1.0 and 1.1 byte for byte as release_1_1; mdm_top-sync SIGNOFF PASS 30) and --release on mdm_top-sync (SIGNOFF PASS 31; nothing open); 137 min,0.389,0.000,0.0424,0,0,899823
 spare_first,fe5d068,release 1.3 ECO in the working build (second run: 1102 cells added; 0 moved) and its sign-off without --record: 29 passed; frozen failed on except patterns (passed alone with full names); record error (no row yet); own checks pass after the scan-trace fix,0.389,0.000,0.0423,0,0,899962
+release_1_3,fe5d068,make signoff from a clean checkout (releases 1.0 to 1.2 byte for byte as release_1_2; mdm_top-spare SIGNOFF PASS 30; own checks pass) and --release on mdm_top-spare (SIGNOFF PASS 31; nothing open); 121 min,0.389,0.000,0.0423,0,0,899962

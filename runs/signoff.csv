@@ -29,6 +29,21 @@ mdm_top-eco,setup_slack_ns,0.389388
 mdm_top-eco,synth_cells,55430
 mdm_top-eco,timed_endpoints,35546
 mdm_top-eco,wire_length_um,2.26388e+06
+mdm_top-spare,bench_transform_cycles,4107
+mdm_top-spare,cell_area_um2,913480
+mdm_top-spare,core_area_um2,2.33154e+06
+mdm_top-spare,die_area_um2,2.35531e+06
+mdm_top-spare,die_aspect,1.49551
+mdm_top-spare,excepted_endpoints,6294
+mdm_top-spare,exceptions,17
+mdm_top-spare,hold_slack_ns,0.04229
+mdm_top-spare,max_delays_ns,50.5
+mdm_top-spare,period_ns,8.6957
+mdm_top-spare,power_mw,38.9721
+mdm_top-spare,setup_slack_ns,0.388925
+mdm_top-spare,synth_cells,55382
+mdm_top-spare,timed_endpoints,35546
+mdm_top-spare,wire_length_um,2.28792e+06
 mdm_top-sync,bench_transform_cycles,4107
 mdm_top-sync,cell_area_um2,899823
 mdm_top-sync,core_area_um2,2.33154e+06

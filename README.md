@@ -1,6 +1,6 @@
 # mdm_top
 
-mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, with an AHB-Lite slave on hclk (57.5 MHz, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 to release_1_2).
+mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, with an AHB-Lite slave on hclk (57.5 MHz, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 to release_1_3).
 
 The design is flat. mdm_top is its only level, so its sign-off timing is the block's flat timing, and the whole IR-drop limit belongs to it.
 
@@ -12,37 +12,36 @@ The picture shows the routing layers and the supply grid of the final database o
 
 ## Targets and results
 
-The table gives the figures of release 1.2, commit e6a4019, built from the inputs of commit 406d662. The [release notes](doc/releases.rst) give every release with its changes against the one before.
+The table gives the figures of release 1.3, from run release_1_3. Release 1.3 is the commit that added the record of run release_1_3, and its build inputs are those of commit fe5d068. The [release notes](doc/releases.rst) give every release with its changes against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 17.9 s of simulation on a loaded machine | release_1_2 |
-| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, release_1_2 |
-| Coverage | 90% of lines and branches | 97.5% of lines, 94.3% of branches | release_1_2 |
-| Mutants | 85% of 30 and 70% of 20 control | 28 of 30, 18 of 20 | release_1_2 |
-| Control-frame latency | at most 8 cycles | proved within 8 cycles (pdr, unbounded), assertion in every bench run | `make sync-own-checks`, release_1_2 |
+| Bench | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 16.6 s of simulation | release_1_3 |
+| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, release_1_3 |
+| Coverage | 90% of lines and branches | 97.5% of lines, 94.3% of branches | release_1_3 |
+| Mutants | 85% of 30 and 70% of 20 control | 28 of 30, 18 of 20 | release_1_3 |
+| Control-frame latency | at most 8 cycles | proved within 8 cycles (pdr, unbounded) on release 1.2's decoder, which release 1.3 keeps, assertion in every bench run | release_1_2, release_1_3 |
 | Frame synchronization | every frame received after zero, DC and noise input | no miss in 7,746 model frames, 72 of 72 RTL offsets received as the model | sync_sweep, release_1_2 |
-| Cell count | about 33,000 | 43,039 without buffers and ties in the patched synthesis, 55,502 placed cells | release_1_2 |
-| Outline, utilization, pins | as release 1.0 | unchanged (frozen), floorplan check passes | release_1_2 |
-| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.389 ns (clk_core), every mode and corner met | release_1_2 |
-| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.042 ns worst (fast, func and shift) | release_1_2 |
-| Hold buffers | under 8% of cell area, split by cause | 619 buffers, 10,108.0 um2, 1.12%: SRAM pin 93.4%, scan shift 6.6%, domain pairs 0% | `make sync-own-checks`, release_1_2 |
-| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | at most 0.250 ns and 2.012 ns (clk_core at slow) | `make sync-own-checks`, release_1_2 |
-| Static IR drop | 3% per rail | 0.045% on VDD, 0.062% on VSS at 38.95 mW | release_1_2 |
-| Antennas, routing, LVS | clean | clean | release_1_2 |
-| DRC | clean with the kit's deck, no waiver | 0 markers, 862 rules, extra rules included | release_1_2 |
-| Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains, 29 of 29 synchronizers | `make sync-own-checks`, release_1_2 |
-| Frozen against release 1.1 | ports, pins, pin order, outline, clock tree, placement | all kept, 121 removed gates listed | release_1_2 |
-| ECO size | at most 291 cells added, 234 removed, 0 moved, 990 nets rerouted | 249, 121, 0, 559 | release_1_2 |
-| Spare cells | clusters for metal-only changes, from release 1.3 | none | release_1_2 |
-| Longest leaf wire, driver to sink | a near leaf for every sink, from release 1.3 | 639 um (hclk, rx_log.a_addr_q[0]) | leaf_move, release_1_0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_1_2 |
+| Cell count | about 33,000 | 43,039 without buffers and ties in synthesis, 56,607 placed cells of which 1,100 are spares and ties | release_1_3 |
+| Outline, utilization, pins | as release 1.0 | unchanged (frozen), floorplan check passes | release_1_3 |
+| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.389 ns (clk_core), every mode and corner met | release_1_3 |
+| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.042 ns worst (fast, func and shift) | release_1_3 |
+| Hold buffers | under 8% of cell area, split by cause | 622 buffers, 10,157.0 um2, 1.13%: SRAM pin 93.4%, scan shift 6.6%, domain pairs 0% | release_1_3 |
+| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | at most 0.286 ns (clk_scan at slow) and 2.013 ns (clk_core at slow) | release_1_3 |
+| Static IR drop | 3% per rail | 0.045% on VDD, 0.062% on VSS at 38.97 mW | release_1_3 |
+| Antennas, routing, LVS | clean | clean | release_1_3 |
+| DRC | clean with the kit's deck, no waiver | 0 markers, 862 rules, extra rules included | release_1_3 |
+| Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains, 29 of 29 synchronizers, the 50 spare flops with tied clocks left out | release_1_3 |
+| Spare cells | clusters for metal-only changes (the plan, Spare cells) | 50 clusters, 850 spares and 250 ties, 13,517.3 um2 (1.48% of standard-cell area), 0.166 uW leakage, every kind within 300 um of every logic cell | release_1_3 |
+| Longest leaf wire, driver to sink | a near leaf for rx_log.a_addr_q[0] | hclk 337.9 um (was 636.5 um), rx_log.a_addr_q[0] 124 um from its leaf | release_1_3 |
+| Frozen against release 1.2 | ports, pins, pin order, outline, logic, clock tree, placement | all kept, spares, the new leaf and its four flops listed | release_1_3 |
+| ECO size (goals of the ECO) | at most 1,152 cells added, none removed, resized or moved, 1,357 nets rerouted | 1,055, 0, 0, 0, 516 | release_1_3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_1_3 |
 
 ## What is open
 
-- A receive chain that alone carries a DC offset can drift over a run of quiet receive slots, and the model then misses a frame after 8 such slots. This stays a listed miss outside CI (run sync_sweep).
-- Releases 1.1 and 1.2 are all-layer ECOs, because the block had no spare cells.
-- rx_log.a_addr_q[0] is clocked from a leaf 639 um away (run leaf_move).
+- A receive chain that alone carries a DC offset can drift over a run of quiet receive slots, and the model then misses a frame after 8 such slots. This stays a listed miss outside CI (run sync_sweep). Its fix is meant as the first metal-only change on release 1.3.
+- No metal-only change has been made yet, so the rules of the plan for using a spare flop (clock source, reset, sub-leaf, scan) and the hold split's count of a taken spare are not yet tested on one (findings M1 to M9).
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
 
@@ -50,17 +49,17 @@ None of these is a failing check. signoff/pending holds one row of the project's
 
 ## Build and sign-off
 
-From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks releases 1.0 and 1.1 against the hashes of run release_1_1, and runs the current release's whole sign-off run, own checks and views. It took 137 minutes in run release_1_2. The second command judges the same build for release.
+From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.2 against the hashes of run release_1_2, and runs release 1.3's whole sign-off run, own checks and views. It took 121 minutes in run release_1_3. The second command judges the same build for release.
 
     make signoff
-    signoff run signoff/mdm_top_sync.toml --release -j 6 --out build/signoff/release_1_2
+    signoff run signoff/mdm_top_spare.toml --release -j 6 --out build/signoff/release_1_3
 
-The databases of releases 1.0, 1.1 and 1.2 (12_final.odb, 12_final.gds and views/) land in build/mdm_top, build/eco and build/sync, and each sign-off run's report in build/signoff/NAME/report.json.
+The databases of releases 1.0 to 1.3 (12_final.odb, 12_final.gds and views/) land in build/mdm_top, build/eco, build/sync and build/spare, and each sign-off run's report in build/signoff/NAME/report.json.
 
 | Target | What it does |
 |---|---|
-| `make gds`, `make eco`, `make sync` | the database of release 1.0, 1.1 or 1.2 |
-| `make signoff-release-1-0`, `-1-1`, `-1-2` | the sign-off run and own checks of one release |
+| `make gds`, `make eco`, `make sync`, `make spare` | the database of release 1.0, 1.1, 1.2 or 1.3 |
+| `make signoff-release-1-0`, `-1-1`, `-1-2`, `-1-3` | the sign-off run and own checks of one release |
 | `make views` | the hand-off views and their check |
 | `make model` | the Murphi models of the ARQ protocol, outside CI |
 
@@ -70,7 +69,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches and the reduced sync sweep, the flow through global placement with its floorplan check, and the early sign-off run. A clean clone of commit 9e958a9 ran `bash .ci/run` to the end with exit code 0 in 508 s, with an empty HOME.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches and the reduced sync sweep, the flow through global placement with its floorplan check, and the early sign-off run. A clean clone of commit fe5d068 ran `bash .ci/run` to the end with exit code 0 in 534 s, with an empty HOME.
 
 ## Tools
 
@@ -78,4 +77,4 @@ The project's sign-off is the `signoff` command installed on this machine, and o
 
 ## Documents
 
-The [plan](doc/plan.rst) is the specification, with the floorplan, clocking and budgets. The [interface](doc/interface.rst) page gives the ports and registers, and the [ARQ descriptor protocol](doc/arq_protocol.rst) page its Murphi models. The [design review](doc/design_review.rst), [verification](doc/verification.rst), [integration notes](doc/integration.rst), [hold closure](doc/hold_closure.rst), [functional ECOs](doc/eco.rst) and [release notes](doc/releases.rst) follow the work from there.
+The [plan](doc/plan.rst) is the specification, with the floorplan, clocking and budgets. The [interface](doc/interface.rst) page gives the ports and registers, and the [ARQ descriptor protocol](doc/arq_protocol.rst) page its Murphi models. The [design review](doc/design_review.rst), [verification](doc/verification.rst), [integration notes](doc/integration.rst), [hold closure](doc/hold_closure.rst), [ECOs](doc/eco.rst) and [release notes](doc/releases.rst) follow the work from there.
