@@ -21,7 +21,7 @@ It is a physical ECO on release 1.2's final database (ECOs, Release 1.3), with i
 
 The clusters follow the grid of 250 um squares, two in each square of more than 1,800 logic cells, and none where telemetry_buf covers the north-east squares. The picture (``make spare-picture``, scripts/eco_picture.py) spans 1,893 by 1,112 um from (13, 73) um. The same target draws the routing layers and supply grid of release 1.3's final database (images/mdm_top_spare_routed.png) and its cells coloured by unit (images/mdm_top_spare_placed.png).
 
-Release 1.3 is the commit that added its release notes and the record of run release_1_3. Its build inputs are those of commit fe5d068, because the commits after it change only README.md, doc/ and runs/, none of which ``make signoff`` reads. Run release_1_3 built commit fe5d068 from a fresh clone into an empty build folder with ``make signoff``, which ended with exit code 0 in 121 minutes. It ran release 1.0's flow to GDS and the ECOs of releases 1.1, 1.2 and 1.3 in turn, then the check that the DEF and netlist of releases 1.0, 1.1 and 1.2 equal those of run release_1_2 byte for byte (which passed, and failed on a hash list with one digit changed), and release 1.3's whole sign-off run beside its own checks. Release 1.3's DEF and netlist came out byte for byte as in the working build of run spare_first. The sign-off run ended with SIGNOFF PASS (30 checks passed, frozen and goals included, recorded with --record). ``signoff run signoff/mdm_top_spare.toml --release`` on the same build ended with SIGNOFF PASS in 16 minutes, with 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole run included.
+Release 1.3 is commit fc3418f, which added its release notes and the record of run release_1_3. Its build inputs are those of commit fe5d068, because the commits after it change only README.md, doc/ and runs/, none of which ``make signoff`` reads. Run release_1_3 built commit fe5d068 from a fresh clone into an empty build folder with ``make signoff``, which ended with exit code 0 in 121 minutes. It ran release 1.0's flow to GDS and the ECOs of releases 1.1, 1.2 and 1.3 in turn, then the check that the DEF and netlist of releases 1.0, 1.1 and 1.2 equal those of run release_1_2 byte for byte (which passed, and failed on a hash list with one digit changed), and release 1.3's whole sign-off run beside its own checks. Release 1.3's DEF and netlist came out byte for byte as in the working build of run spare_first. The sign-off run ended with SIGNOFF PASS (30 checks passed, frozen and goals included, recorded with --record). ``signoff run signoff/mdm_top_spare.toml --release`` on the same build ended with SIGNOFF PASS in 16 minutes, with 31 checks passed and nothing open (rebuilt, levels and faults not applicable). At a release of this size the sign-off command leaves out the kit's extra DRC rules, which the whole run included.
 
 ``make signoff`` no longer runs the sign-off of release 1.2. Its database came out byte for byte as in run release_1_2, whose sign-off (SIGNOFF PASS, and ``--release``) stands for it, as run release_1_1's stands for releases 1.0 and 1.1. ``make signoff-release-1-0``, ``make signoff-release-1-1`` and ``make signoff-release-1-2`` still run those sign-offs and own checks with unchanged rules, and were not run in release 1.3's work.
 

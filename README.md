@@ -12,7 +12,7 @@ The picture shows the routing layers and the supply grid of the final database o
 
 ## Targets and results
 
-The table gives the figures of release 1.3, from run release_1_3. Release 1.3 is the commit that added the record of run release_1_3, and its build inputs are those of commit fe5d068. The [release notes](doc/releases.rst) give every release with its changes against the one before.
+The table gives the figures of release 1.3, from run release_1_3. Release 1.3 is commit fc3418f, and its build inputs are those of commit fe5d068. The [release notes](doc/releases.rst) give every release with its changes against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
