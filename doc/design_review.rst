@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, the register table against the outcome of an aborted frame added C6, a receive miss that the bench met while release 1.1 was written added C7, a reading of release 1.2's frame synchronization rule, by a reader who had only the requirements, the plan and the rule, added V1 and V2, and a reading of the spare-cell plan of release 1.3 (the plan, Spare cells and Clock leaves), by a reader who had only the requirements, the plan and that section, added M1 to M9. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, the register table against the outcome of an aborted frame added C6, a receive miss that the bench met while release 1.1 was written added C7, a reading of release 1.2's frame synchronization rule, by a reader who had only the requirements, the plan and the rule, added V1 and V2, and a reading of the spare-cell plan of release 1.3 (the plan, Spare cells and Clock leaves), by a reader who had only the requirements, the plan and that section, added M1 to M9, and a reading of release 1.4's rule for the slot start (the plan, Frame synchronization), by a reader who had only the requirements, the plan and the rule, added W1 to W8. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +155,13 @@ The plan was reviewed before design work by readers who had only the requirement
    * - V2
      - Over a run of receive slots the dechirps run on, and search clears mu but keeps the sample that a negative wrap took. With a DC offset on one chain and exact zero on the other, that chain can trail the other by one sample more in each quiet slot. After 8 slots of 48 SF6 windows it trailed by 8 samples and a 2-word frame at equal gains was missed (release 1.1 trailed by 16 and missed two of the six offsets).
      - low
-     - None in release 1.2. A fix must restart the dechirps' windows at every slot start or align the chains when search clears mu, which changes the window grid of every run of receive slots. Noise on either chain makes the errors random, and an idle or transmit slot between receive slots restarts both chains.
-     - the model's drift run in 8 slots (a listed miss, run sync_sweep); release notes, Known weaknesses
+     - None in release 1.2. Release 1.4 makes the receive path inactive in the first clk_core cycle of every slot, so both dechirps restart their windows together at every slot start, also in a run of receive slots (the plan, Dechirp). It is a metal-only change on release 1.3 that takes one spare mux2.
+     - the model's drift runs in 8 and in 64 quiet slots of 48 SF6 windows, with DC on either chain, on both in opposite directions and on neither (17 frames each, all received; release 1.3's model misses 6 and 9 of them, make drift-sweep-model), the patched bench's frames V6, V7 and V8 (they fail on release 1.3's RTL, make drift-bench-rtl-1-3), the sign-off of release 1.4 (run release_1_4)
    * - M1
      - A spare flop given the nearest leaf of its domain can sit behind the wrong clock gate. In an FFT stack's channel the nearest clk_core leaf clocks the engine's read-data registers behind u_datapath_gate, which opens only during transforms (about 4,100 of 18,400 cycles at SF8), so a new flop there would miss most edges. The ARQ descriptor gates in the east are the same trap. The equivalence check compares D cones, not clock pins, so it would pass.
      - high
      - The clock of a used spare flop comes from a leaf under the same clock gate, or on the same ungated branch, as the registers that it joins or that read it, and the check of a metal-only change compares them. The spare-cell check prints, for each cluster, the nearest leaf of each functional clock with its load count and its clock gate.
-     - make spare-own-checks (check-spares: the nearest-leaf table, 918 leaves traced to their clock ports, and its planted fault clock-open). The comparison of a change's flops with their registers comes with the first metal-only change, which has not been made
+     - make spare-own-checks (check-spares: the nearest-leaf table, 918 leaves traced to their clock ports, and its planted fault clock-open). From release 1.4 on, check-spares with the change file compares the clock of a taken spare flop with that of every register that it feeds or that feeds it. Release 1.4 takes no flop, so that comparison has run only on its planted fault taken-flop-clock and on one trial database
    * - M2
      - A used spare flop keeps RESET_B on its tie, so it is held in reset and Q stays 0 whatever the change needs.
      - medium
@@ -201,4 +201,44 @@ The plan was reviewed before design work by readers who had only the requirement
      - Text errors: the spare flop's cell name, 'release 1.3 changes no leaf load' beside the new hclk leaf, the count of nor2 in the alternative hand map of release 1.2, and no rule for a spare delay cell that a change takes for hold repair.
      - low
      - Corrected. A spare that a metal-only change takes for hold repair counts as a hold buffer in the split by cause from then on, and an unused spare never does.
-     - make spare-own-checks (hold-split leaves the spare and tie cells out and counts them). The hold split tells spares by name, so it cannot yet count a spare that a change has taken. That comes with the script of the first metal-only change
+     - make spare-own-checks (hold-split leaves the spare and tie cells out and counts them). From release 1.4 on, the hold split reads the change file and counts a spare taken for hold as a hold buffer (make drift-own-checks, with the planted fault spare-open). Release 1.4 takes no spare for hold, so that count has run only on its planted fault and on one trial database
+   * - W1
+     - The rule of release 1.4 listed what the restart clears (sample drop, chip counter, mu, pending step, multiplier sequence) but not the count of samples still needed for the next chip. A dechirp that kept that count after a negative wrap at the last chip of a slot would form its first chip of the next slot from one old and one new sample, one sample behind the other chain, which is the drift again. The Dechirp section also still said that m keeps the sample of an earlier wrap, with no exception for the slot start.
+     - high
+     - The RTL clears the count with the rest (every dechirp register that rx_active clears). The plan now names it, says that the first chip after the restart is formed from the first two samples taken after the slot start on both chains, and ends the kept wrap sample at the slot start.
+     - the patched bench's frames V6, V7 and V8 after 8 quiet receive slots with DC on chain 0 (they fail on release 1.3's RTL, make drift-bench-rtl-1-3), the model's drift runs (make drift-sweep-model), the hand-map proof (make drift-hand-map)
+   * - W2
+     - The rule did not say what the detector does when rx_en falls in mid-frame and rises again in the same slot. If it stayed in the frame state, it would take decisions from restarted windows as data symbols.
+     - medium
+     - No change. The detector already takes its slot-start action whenever rx_active is low, so a fall of rx_en aborts a frame at once and returns to search. The plan now says so.
+     - the plan, Frame synchronization. No bench run pulses rx_en in mid-frame, so this stays without a test (release notes, Known weaknesses)
+   * - W3
+     - After a reset of clk_core alone in mid-slot the plan does not say which slot kind and number the core holds until the next slot number arrives from clk_adc. If the core handed over the entries of slot 1, a transmit entry there could send in another station's slot.
+     - medium
+     - Not changed by release 1.4, whose rule reads only the slot kind and slot_start of the core. The behaviour after a core reset is that of release 1.0 and is left open for a reading of the scheduler against this case.
+     - test=reset_core resets the core in mid-slot but does not check the slot kinds that follow against the table. Listed in the release notes, Known weaknesses
+   * - W4
+     - The rule clears the decision-valid flag for one cycle. A transform that runs across the slot start would still hand a decision to the new slot's search if the flag were set again before its last bin.
+     - low
+     - No change. The flag is set again only when the next transform starts, so a transform in flight at the slot start gives no decision, and the search count, discard flag and sample drop are cleared at the slot start. The plan now says so.
+     - the hand-map proof (decision_ok, seen0 and seen1 change with the rule, every other detector register keeps its next state); no bench run places a slot start inside a transform on purpose
+   * - W5
+     - A frame whose last decision falls after the slot end is aborted, and the last decision comes 0.8, 1.7 or 3.7 macroticks after the last symbol ends (SF6, SF7, SF8).
+     - low
+     - No change. A frame never continues into the next slot (the plan, Frame synchronization), so the schedule must leave that time at the end of a receive slot. The plan gives the figure.
+     - the plan; no bench run aims at the last macroticks of a slot
+   * - W6
+     - If the sample FIFO held its words while rx_active is low, the first window after a non-receive slot would begin with samples from the previous slot.
+     - low
+     - No change. The core reads the FIFO on every valid word whatever rx_active is, so nothing waits in it. The plan now says so.
+     - the plan, Front end
+   * - W7
+     - A reset of clk_adc alone in mid-frame does not lower rx_active, so the dechirps splice samples from before the reset and from the restarted decimators into one window.
+     - low
+     - Not changed by release 1.4. The frame's CRC fails and the detector returns to search at the next non-preamble decision or slot start.
+     - test=reset_adc (no frame in flight); listed in the release notes, Known weaknesses
+   * - W8
+     - If SF changed between receive slots, a transform that runs across the slot start would take the new SF in mid-transform.
+     - low
+     - No change. SF is a field of CTRL, not a slot entry, so it changes only when the host writes it. The register table now says to change sf only while rx_en is low.
+     - the register table (CTRL); no test

@@ -226,7 +226,7 @@ These are in the hclk domain and keep their values through a core or converter-s
      - CTRL
      - 0 rx_en, 1 tx_en, 2 sched_en, 5:4 sf
      - 0
-     - rx_en enables reception in receive slots, tx_en transmission in transmit slots, sched_en starts the slot timer; sf selects the spreading factor (0 is SF6, 1 is SF7, 2 is SF8, 3 reads back as written and acts as SF8)
+     - rx_en enables reception in receive slots, tx_en transmission in transmit slots, sched_en starts the slot timer; sf selects the spreading factor (0 is SF6, 1 is SF7, 2 is SF8, 3 reads back as written and acts as SF8) and must be changed only while rx_en is low
    * - 0x2008
      - FRAME
      - 7:0 sync_a, 15:8 sync_b, 19:16 preamble

@@ -24,7 +24,7 @@ COS[p] = round(511 cos(2 pi p / 1024)) and SIN[p] = round(511 sin(2 pi p / 1024)
 Front end
 ~~~~~~~~~
 
-Each of the four sample inputs feeds a cascaded integrator-comb decimator of order 4, rate 8 and differential delay 1, in 22-bit two's complement arithmetic that wraps. The integrators step only in cycles with adc_valid high, each taking the new value of the one before it in the same cycle (I1 = I1 + x, I2 = I2 + I1, and so on, with no register between the stages). On the 8th, 16th and every further eighth valid sample counted from reset, the combs run on the integrator value that includes that sample, and the output sample is comb[21:10], a 12-bit value. The four outputs of one decimation instant form one 48-bit word {ch1_q, ch1_i, ch0_q, ch0_i} (ch0_i in bits 11:0), written into the sample FIFO. This gives 3.2 MS/s, two samples per chip. When the FIFO is full the word is dropped.
+Each of the four sample inputs feeds a cascaded integrator-comb decimator of order 4, rate 8 and differential delay 1, in 22-bit two's complement arithmetic that wraps. The integrators step only in cycles with adc_valid high, each taking the new value of the one before it in the same cycle (I1 = I1 + x, I2 = I2 + I1, and so on, with no register between the stages). On the 8th, 16th and every further eighth valid sample counted from reset, the combs run on the integrator value that includes that sample, and the output sample is comb[21:10], a 12-bit value. The four outputs of one decimation instant form one 48-bit word {ch1_q, ch1_i, ch0_q, ch0_i} (ch0_i in bits 11:0), written into the sample FIFO. This gives 3.2 MS/s, two samples per chip. When the FIFO is full the word is dropped. The core reads the FIFO on every valid word, whether or not the receive path is active, so no word waits in it between receive slots.
 
 Dechirp
 ~~~~~~~
@@ -34,7 +34,7 @@ Each chain has its own dechirp. It takes samples x[m] (12-bit I and Q) at two pe
 - y = x[m] + (((x[m+1] - x[m]) * mu) >>> 8), for I and Q alike, with 13-bit differences and an arithmetic shift
 - m then advances by 2 for the next chip
 
-At window boundaries the timing loop applies the step e (-1, 0 or +1) that the detector returned: mu = mu + 8 e. The decision on window w is taken while window w + 1 fills, and its step is applied at the boundary that starts window w + 2. When mu reaches 256 it wraps to mu - 256 and m advances by one extra sample; when it falls below 0 it wraps to mu + 256 and m advances by one sample fewer. The loop is held while the detector searches for a preamble: mu is cleared at the next window boundary, and m is not changed. Only decisions taken in the sync and frame states give a step; the decision that gives preamble lock, the discarded decision after the sample drop, a decision that returns to search and every sync decision after the 16th give a step of 0. While the loop is held, mu is cleared and m keeps any extra or missing sample of an earlier wrap.
+At window boundaries the timing loop applies the step e (-1, 0 or +1) that the detector returned: mu = mu + 8 e. The decision on window w is taken while window w + 1 fills, and its step is applied at the boundary that starts window w + 2. When mu reaches 256 it wraps to mu - 256 and m advances by one extra sample; when it falls below 0 it wraps to mu + 256 and m advances by one sample fewer. The loop is held while the detector searches for a preamble: mu is cleared at the next window boundary, and m is not changed. Only decisions taken in the sync and frame states give a step; the decision that gives preamble lock, the discarded decision after the sample drop, a decision that returns to search and every sync decision after the 16th give a step of 0. While the loop is held, mu is cleared and m keeps any extra or missing sample of an earlier wrap until the next slot start.
 
 Each chip value y[k] (k = 0 to M - 1 within the window) is multiplied by the reference down-chirp r[k] = exp(-j 2 pi (k^2 - M k) / (2M)):
 
@@ -45,6 +45,8 @@ Each chip value y[k] (k = 0 to M - 1 within the window) is multiplied by the ref
 z[k] is written to the filling buffer at the bit-reversed address of k over SF bits, as {zQ, zI} with zI in bits 15:0. After M chips the window is complete, the filling buffer becomes the transform buffer, and the dechirp fills the other buffer of its ping-pong pair.
 
 After preamble lock at peak bin p0, the detector asks both dechirps to drop D = 2 ((M - p0) mod M) input samples. The dechirps drop them from the window being filled (where inside that window does not matter), and that window's decision is discarded.
+
+Both dechirps restart at every slot start. The receive path is inactive in the first clk_core cycle of every slot (rx_active is low while slot_start is high), so it restarts at a slot start inside a run of receive slots just as it does after an idle or transmit slot. Each dechirp abandons the window that it is filling, clears mu, its pending step, any pending sample drop and the count of samples still needed for its next chip, and restarts its chip count at chip 0. Both chains then form their first chip from the same two samples, the first two decimated samples taken after the slot start, whatever steps, wraps or drops came before. The window grid therefore starts afresh in every slot, and a window never spans a slot start. No frame is lost by this, because a frame never continues into the next slot. Without the restart, a sample that one chain's loop took or gave in a slot was carried into the next, so over a run of quiet receive slots with a DC offset on one chain and none on the other, that chain could fall one sample further behind the other in every slot.
 
 Transform
 ~~~~~~~~~
@@ -63,7 +65,7 @@ Detector
 
 In the last stage the outputs X[i] and X[i + h] of each butterfly go to the detector as well as to the SRAM. For every bin b of chain c the detector forms mag_c[b] = I^2 + Q^2 (32-bit, unsigned) and the diversity sum mag_0[b] + mag_1[b]. The peak p is the bin with the largest sum, the lowest bin on a tie. The timing error of chain c is e_c = sign(mag_c[(p - 1) mod M] - mag_c[(p + 1) mod M]), returned to that chain's dechirp. A signal that arrives late leaks energy into the bin below the peak, so a positive error moves the sampling point later.
 
-Frame synchronization, while the slot is a receive slot and rx_en is high:
+Frame synchronization runs while the receive path is active, that is in a receive slot with rx_en high, from the second clk_core cycle of the slot on:
 
 1. Search: three consecutive windows with the same peak p0 give preamble lock. The detector requests the sample drop and discards the next decision.
 2. Sync: decisions within one bin of 0 (0, 1 or M - 1) are preamble and are skipped, however many arrive. A decision sync_a + d, with d = -1, 0 or +1, followed by one equal to sync_b + d starts the frame, and the detector then hands (p - d) mod M to the decoder for every data symbol of the frame. Any other decision returns to search. sync_a must therefore be at least 3 bins from 0 (modulo M).
@@ -71,7 +73,7 @@ Frame synchronization, while the slot is a receive slot and rx_en is high:
 
 Search also locks where no frame is on air. On all-zero input every bin has the same sum and bin 0 wins every window, so the detector locks on bin 0 with no sample drop. A DC offset on the converters gives the same peak in every window as well. Sync therefore has no limit on the number of preamble decisions. An earlier rule returned to search after 16 decisions without sync, and when that return fell inside the preamble of a frame whose peak lay within one bin of 0, too few preamble symbols were left to lock again, and the frame was missed (the sync sweep in the verification page shows this for every SF and preamble length). With no limit, such a preamble is skipped in sync and its sync_a is taken, and a preamble with any other peak returns the detector to search at its first window, so the lock is taken on the preamble symbols that follow, as on a frame that arrives in search. A sync state entered on silence or a DC offset lasts until the first decision that is not preamble, or until the slot ends. Its timing errors are not zero where one chain carries a DC offset and the other none, and a loop that stepped on every such decision would move that chain a chip away from the other within 64 windows, so the sync decisions after the 16th give no step. A preamble has at most 15 symbols, so the loop still takes every preamble decision after a lock on a frame.
 
-When the receive slot ends during a frame, the detector aborts it at the next slot start, whatever that slot's kind, and the decoder closes the frame with cf_error. A frame never continues into the next slot, because that slot has its own hop channel.
+When the receive slot ends during a frame, the detector aborts it at the next slot start, whatever that slot's kind, and the decoder closes the frame with cf_error. A frame never continues into the next slot, because that slot has its own hop channel. The detector takes the same action whenever the receive path is inactive, so a fall of rx_en in mid-frame aborts the frame at once. At every slot start the detector also returns to search, forgets a window that one chain has completed while the other chain's window is still filling, and clears its decision-valid flag, which is set again only when the next transform starts. A transform that is still running therefore gives no decision. Every slot, including each slot of a run of receive slots, begins in search with both chains on the same window grid. The last decision of a frame comes about one transform time after its last symbol ends (0.8, 1.7 and 3.7 macroticks at SF6, SF7 and SF8), so a receive slot must end at least that long after the last frame that it is meant to carry.
 
 The detector counts transforms per chain and keeps the longest transform time in cycles (from the start of the transform to the last bin handed to the detector), readable as FFTn_COUNT and FFTn_MAXCYC.
 
