@@ -20,9 +20,10 @@ SIGNOFF_RECORD ?= --record
 -include flow/eco.mk
 -include flow/eco_sync.mk
 -include flow/eco_spare.mk
+-include flow/eco_drift.mk
 
 .PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff signoff-release-1-0 signoff-release-1-1 \
-  signoff-release-1-2 signoff-release-1-3 release-check release-check-broken own-checks picture
+  signoff-release-1-2 signoff-release-1-3 signoff-release-1-4 release-check release-check-broken own-checks picture
 
 help:
 	@echo "make test      the CI sequence (what .ci/run calls)"
@@ -31,10 +32,11 @@ help:
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
-	@echo "make signoff   the whole flow to GDS, the ECOs of releases 1.1 to 1.3, and the sign-off of release 1.3"
+	@echo "make signoff   the whole flow to GDS, the ECOs of releases 1.1 to 1.4, and the sign-off of release 1.4"
 	@echo "make eco       the ECO of release 1.1 on the built database of release 1.0"
 	@echo "make sync      the ECO of release 1.2 on the built database of release 1.1"
 	@echo "make spare     the ECO of release 1.3 (spare cells, near hclk leaf) on the built database of release 1.2"
+	@echo "make drift     the metal-only change of release 1.4 on the built database of release 1.3"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -60,27 +62,27 @@ mutants:
 early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
-# whole flow to GDS, the ECOs of releases 1.1 to 1.3, the check that
-# releases 1.0 to 1.2 came out as in their release run, and the whole
-# sign-off run and the project's own checks on release 1.3
+# whole flow to GDS, the ECOs of releases 1.1 to 1.4, the check that
+# releases 1.0 to 1.3 came out as in their release run, and the whole
+# sign-off run and the project's own checks on release 1.4
 # Every check runs even when an earlier one fails, and the target fails if any
 # of them did.
 signoff: backend
 	status=0; \
 	$(MAKE) -k release-check release-check-broken || status=1; \
-	$(MAKE) signoff-release-1-3 || status=1; \
+	$(MAKE) signoff-release-1-4 || status=1; \
 	exit $$status
 
-# The DEF and netlist of releases 1.0, 1.1 and 1.2 must equal those of run
-# release_1_2, whose sign-off of release 1.2 and run release_1_1's of
-# releases 1.0 and 1.1 then stand for them.
-RELEASE_HASHES := runs/release_1_2.sha256
-release-check: backend eco sync
+# The DEF and netlist of releases 1.0 to 1.3 must equal those of run
+# release_1_3, whose sign-off of release 1.3 and the earlier release runs'
+# sign-offs of releases 1.0 to 1.2 then stand for them.
+RELEASE_HASHES := runs/release_1_3.sha256
+release-check: backend eco sync spare
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco sync
+release-check-broken: backend eco sync spare
 	@mkdir -p build/checks
-	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release_1_2.broken.sha256
-	! sha256sum --strict -c build/checks/release_1_2.broken.sha256
+	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release_1_3.broken.sha256
+	! sha256sum --strict -c build/checks/release_1_3.broken.sha256
 
 signoff-release-1-0: backend
 	status=0; \
@@ -99,11 +101,14 @@ signoff-release-1-2: backend
 	$(MAKE) -k -j 2 sync-signoff sync-own-checks
 signoff-release-1-3: backend
 	$(MAKE) -k -j 2 spare-signoff spare-own-checks
+signoff-release-1-4: backend
+	$(MAKE) -k -j 2 drift-signoff drift-own-checks
 
 own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views views-broken
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
-# both ECOs and the reduced sync sweep, flow through global placement, early sign-off, floorplan check
+# releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, flow through global
+# placement, early sign-off, floorplan check
 test: ci
 ci:
 	python3 tests/test_model.py
@@ -113,6 +118,8 @@ ci:
 	$(MAKE) eco-bench
 	$(MAKE) sync-sweep-model
 	$(MAKE) sync-bench
+	$(MAKE) drift-sweep-model
+	$(MAKE) drift-bench
 	$(MAKE) ci-flow
 	$(MAKE) early
 

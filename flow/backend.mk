@@ -109,9 +109,12 @@ $(FINAL_GDS): $(B)/12_final.def $(B)/klayout.lyt
 clock-report: $(FINAL_ODB) $(B)/12_final.spef
 	python3 $(MDM_ROOT)/scripts/clock_report.py --db $(FINAL_ODB) --spef $(B)/12_final.spef \
 	  --func-sdc $(MODE_SDC_FUNC) --shift-sdc $(MODE_SDC_SHIFT) --jobs $(NUM_CORES) --out $(B)/reports/clock
+
+# HOLD_CHANGE names a metal-only change, whose spares taken for hold count as
+# hold buffers.
 hold-split: $(FINAL_ODB) $(B)/12_final.spef
 	python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
-	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold
+	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold $(if $(HOLD_CHANGE),--change $(HOLD_CHANGE))
 
 # plant a late SRAM clock pin, which must fail clk_core skew at the slow corner
 clock-report-broken: $(FINAL_ODB) $(B)/12_final.spef
@@ -121,12 +124,19 @@ clock-report-broken: $(FINAL_ODB) $(B)/12_final.spef
 	  --out $(B)/reports/clock_broken --broken
 	grep '^FAIL func slow clk_core: skew' $(B)/reports/clock_broken/clock_report.txt
 
-# name a clock-tree buffer as a hold buffer, which the split must refuse
+# name a clock-tree buffer as a hold buffer, which the split must refuse, and
+# with a change, list for hold a spare delay cell that is still on its tie
 hold-split-broken: $(FINAL_ODB) $(B)/12_final.spef
-	rm -rf $(B)/reports/hold_broken
+	rm -rf $(B)/reports/hold_broken $(B)/reports/hold_spare_broken
 	! python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
-	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold_broken --broken
+	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold_broken --broken \
+	  $(if $(HOLD_CHANGE),--change $(HOLD_CHANGE))
 	grep -E '^FAIL hold[0-9]+ \(sg13g2_buf_[0-9]+\) drives a clock network' $(B)/reports/hold_broken/hold_split.txt
+	$(if $(HOLD_CHANGE),! python3 $(MDM_ROOT)/scripts/hold_split.py --sdc $(BACKEND_SDC) --spef $(B)/12_final.spef \
+	  --db $(FINAL_ODB) --threads $(NUM_CORES) --out $(B)/reports/hold_spare_broken --change $(HOLD_CHANGE) \
+	  --broken spare-open)
+	$(if $(HOLD_CHANGE),grep -E '^FAIL spare_[0-9]+_delay_[0-9]+ \(sg13g2_dlygate4sd3_1\) is taken for hold but is not wired in' \
+	  $(B)/reports/hold_spare_broken/hold_split.txt)
 
 # feed points of the IR check, from the TopMetal1 straps of the power grid
 POWER_CONFIG := signoff/mdm_top.common.toml

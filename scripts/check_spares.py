@@ -11,6 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import Tally
 
 FAULTS = ("cluster-missing", "input-open", "output-loaded", "clock-open")
+CHANGE_FAULTS = ("taken-input-tied", "taken-output-unloaded", "unlisted-input-moved", "taken-flop-clock")
+USES = ("logic", "hold")
+HOLD_MASTER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 TIE_MASTERS = {"tielo": ("sg13g2_tielo", 0), "tiehi": ("sg13g2_tiehi", 1)}
 SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Za-z0-9]+)_(\d+)$")
 LISTED = 20
@@ -21,6 +24,7 @@ STAGE_MASTER = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
 CLOCK_MUX = re.compile(r"^u_clkmux_\w+[./]")
 LEAF_LOADS = 7
 LEAF_REACH = 250.0
+FANOUT_LIMIT = 8
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True, help="routed database with the spare clusters")
@@ -28,8 +32,11 @@ parser.add_argument("--config", required=True, help="cluster definition, flow/sp
 parser.add_argument("--clusters", type=int, required=True, help="fewest clusters allowed")
 parser.add_argument("--distance", type=float, required=True,
                     help="largest distance in um from a logic cell to the nearest spare of each kind")
-parser.add_argument("--broken", choices=FAULTS, help="plant this fault in memory, which must fail")
+parser.add_argument("--change", help="metal-only change that takes spares, such as eco/drift/change.json")
+parser.add_argument("--broken", choices=FAULTS + CHANGE_FAULTS, help="plant this fault in memory, which must fail")
 arguments = parser.parse_args()
+if arguments.broken in CHANGE_FAULTS and not arguments.change:
+    parser.error(f"--broken {arguments.broken} needs --change")
 
 
 class SpareTally(Tally):
@@ -70,6 +77,25 @@ if (not kinds or tie_fanout < 1 or len(set(kind_names)) != len(kind_names) or se
                          f"tie_fanout {tie_fanout}, levels other than 0 and 1 on {', '.join(bad_levels) or 'none'})"))
 print(f"spares: {len(kinds)} kinds, {sum(count for _, _, count, _ in kinds)} spare cells per cluster, "
       f"tie fanout {tie_fanout}", flush=True)
+
+# read the change
+taken = {}
+moves = []
+if arguments.change:
+    try:
+        change = json.load(open(arguments.change))
+        for entry in change["spares"]:
+            taken[entry["cell"]] = {"kind": entry["kind"], "use": entry["use"],
+                                    "inputs": {str(pin): str(net) for pin, net in dict(entry["inputs"]).items()},
+                                    "output": entry.get("output")}
+        moves = [{key: str(move[key]) for key in ("cell", "pin", "from", "to")} for move in change["moves"]]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        sys.exit(tally.abort(f"cannot read the change {arguments.change}: {error}"))
+    if len(taken) != len(change["spares"]):
+        sys.exit(tally.abort(f"the change {arguments.change} lists a spare twice"))
+    uses = ", ".join(f"{cell} for {entry['use']}" for cell, entry in taken.items()) or "none"
+    print(f"spares: change {arguments.change}, release {change.get('release', '-')}, {len(taken)} spares taken "
+          f"({uses}), {len(moves)} loads moved", flush=True)
 
 # read the database
 if not os.path.exists(arguments.db):
@@ -207,6 +233,64 @@ def trace(net):
     return None, gates, pins, f"more than 64 stages above net {net.getName()}"
 
 
+def clock_source(net):
+    """Clock port and clock gates above a clock net, or None and the reason."""
+    port, gates, _, problem = trace(net)
+    return (port, tuple(gates)) if problem is None else (None, problem)
+
+
+def describe(source):
+    port, gates = source
+    if port is None:
+        return gates
+    return f"{port} through {'+'.join(gates)}" if gates else f"{port}, ungated"
+
+
+def clock_pin(inst, pin=None):
+    """Clock pin of a register, or the SRAM port's clock pin beside a data pin."""
+    if inst.getMaster().isBlock():
+        return inst.findITerm(f"{pin.split('_')[0]}_CLK") if pin else None
+    return next((iterm for iterm in inst.getITerms()
+                 if iterm.isInputSignal() and iterm.getMTerm().getSigType() == "CLOCK"), None)
+
+
+def registers_around(net, forward):
+    """Registers, clock gates and SRAM ports that a net feeds through logic, or that feed it.
+
+    Each comes as its name and clock pin. The scan, reset and clock pins of a
+    register are not data, so the search stops there.
+    """
+    found = {}
+    seen = set()
+    pending = [net]
+    while pending and len(seen) < 20000:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if forward != iterm.isInputSignal() or master.getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+                continue
+            if master.isBlock():
+                if not pin.endswith("CLK"):
+                    found[f"{inst.getName()}/{pin}"] = clock_pin(inst, pin)
+            elif GATE_MASTER.match(master.getName()):
+                if pin == "GATE":
+                    found[inst.getName()] = inst.findITerm("CLK")
+            elif master.isSequential():
+                if not forward or pin == "D":
+                    found[inst.getName()] = clock_pin(inst)
+            else:
+                for other in inst.getITerms():
+                    onward = other.isOutputSignal() if forward else other.isInputSignal()
+                    if onward and other.getNet() is not None:
+                        pending.append(other.getNet())
+    return found
+
+
 # plant the fault
 # The database is not written, so only this run sees the fault.
 if arguments.broken:
@@ -232,14 +316,15 @@ if arguments.broken:
         pins[-1].disconnect()
         victim = f"input {plain(pins[-1].getInst().getName())}/{pins[-1].getMTerm().getName()}"
         action = f"disconnected, next to port {port} above leaf {leaf.getName()}, the nearest to cluster {target}"
-    else:
-        kind = next(kind for kind, _, _, ties in kinds if ties)
-        inst = block.findInst(f"spare_{target}_{kind}_0")
+    elif arguments.broken in ("input-open", "output-loaded"):
+        name = next(name for name in (f"spare_{target}_{kind}_{index}" for kind, _, count, ties in kinds if ties
+                                      for index in range(count)) if name not in taken)
+        inst = block.findInst(name)
         wanted = (lambda iterm: iterm.isInputSignal()) if arguments.broken == "input-open" else (
             lambda iterm: iterm.isOutputSignal())
         iterm = next((iterm for iterm in inst.getITerms() if wanted(iterm)), None) if inst else None
         if iterm is None:
-            sys.exit(tally.abort(f"no pin of spare_{target}_{kind}_0 to plant {arguments.broken} on"))
+            sys.exit(tally.abort(f"no pin of {name} to plant {arguments.broken} on"))
         if arguments.broken == "input-open":
             iterm.disconnect()
             victim, action = f"input {pin_name(iterm)}", "disconnected"
@@ -256,6 +341,112 @@ if arguments.broken:
             load.disconnect()
             load.connect(net)
             victim, action = f"output {pin_name(iterm)}", f"drives {pin_name(load)} on a new net spare_broken_x"
+
+    # faults of the change
+    # These start from the first taken spare, so the change must take one.
+    else:
+        first = next((name for name in sorted(taken) if block.findInst(name) is not None), None)
+        if first is None:
+            sys.exit(tally.abort(f"the change takes no spare that is in the database, so {arguments.broken} "
+                                 "has nowhere to go"))
+        inst = block.findInst(first)
+        entry = taken[first]
+        number = cluster_of(inst)
+        output = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
+        if arguments.broken == "taken-input-tied":
+            if not entry["inputs"]:
+                sys.exit(tally.abort(f"{first} has no listed input to plant {arguments.broken} on"))
+            pin = next(iter(entry["inputs"]))
+            level = next(ties for kind, _, _, ties in kinds if kind == entry["kind"])[pin]
+            suffix = "hi" if level else "lo"
+            tie_nets = [net for net in block.getNets() if re.fullmatch(rf"spare_{number}_{suffix}_\d+", net.getName())]
+            if not tie_nets:
+                sys.exit(tally.abort(f"cluster {number} has no {suffix} tie net to plant {arguments.broken} on"))
+            net = min(tie_nets, key=lambda net: (len(net.getITerms()), net.getName()))
+            iterm = inst.findITerm(pin)
+            iterm.disconnect()
+            iterm.connect(net)
+            victim, action = f"input {pin_name(iterm)}", f"put back on tie net {net.getName()}"
+        elif arguments.broken == "taken-output-unloaded":
+            if output is None or output.getNet() is None:
+                sys.exit(tally.abort(f"{first} drives no net to plant {arguments.broken} on"))
+            returned = []
+            for load in [load for load in output.getNet().getITerms() if load.isInputSignal()]:
+                move = next((move for move in moves if move["cell"] == load.getInst().getName()
+                             and move["pin"] == load.getMTerm().getName()), None)
+                load.disconnect()
+                if move and block.findNet(move["from"]) is not None:
+                    load.connect(block.findNet(move["from"]))
+                returned.append(pin_name(load))
+            victim = f"output {pin_name(output)}"
+            action = f"{len(returned)} loads taken off {output.getNet().getName()} ({', '.join(returned[:5])})"
+        elif arguments.broken == "unlisted-input-moved":
+            if output is None or output.getNet() is None:
+                sys.exit(tally.abort(f"{first} drives no net to plant {arguments.broken} on"))
+            name = next((name for name in (f"spare_{number}_{kind}_{index}" for kind, _, count, ties in kinds if ties
+                                           for index in range(count)) if name not in taken), None)
+            other = block.findInst(name) if name else None
+            iterm = next((iterm for iterm in other.getITerms() if iterm.isInputSignal()), None) if other else None
+            if iterm is None:
+                sys.exit(tally.abort(f"cluster {number} has no untaken spare input to plant {arguments.broken} on"))
+            iterm.disconnect()
+            iterm.connect(output.getNet())
+            victim, action = f"input {pin_name(iterm)}", f"moved onto {output.getNet().getName()}, not in the change"
+        else:
+            # Take the cluster's flop onto the nearest leaf of another clock
+            # source than the register beside it, which both feeds the flop
+            # and reads it.
+            kind = next(kind for kind, master, _, _ in kinds
+                        if database.findMaster(master) is not None and database.findMaster(master).isSequential())
+            name = f"spare_{number}_{kind}_0"
+            flop = block.findInst(name)
+            if flop is None or name in taken:
+                sys.exit(tally.abort(f"no untaken {name} to plant {arguments.broken} on"))
+            x, y = centre(flop)
+            registers = []
+            for other in block.getInsts():
+                master = other.getMaster()
+                if (not master.isSequential() or GATE_MASTER.match(master.getName())
+                        or other.getName().startswith("spare_")):
+                    continue
+                clock = clock_pin(other)
+                data, result = other.findITerm("D"), other.findITerm("Q")
+                if clock is None or clock.getNet() is None or data is None or data.getNet() is None or result is None \
+                        or result.getNet() is None:
+                    continue
+                registers.append((abs(centre(other)[0] - x) + abs(centre(other)[1] - y), other.getName(), other))
+            register = None
+            for _, _, other in sorted(registers, key=lambda item: item[:2]):
+                source = clock_source(clock_pin(other).getNet())
+                if source[0] in CLOCKS:
+                    register = other
+                    break
+            leaves = [(net, source_of(net)[1]) for net in clock_leaves()]
+            leaves = [(abs(position[0] - x) + abs(position[1] - y), net.getName(), net) for net, position in leaves
+                      if position is not None]
+            leaf = next((net for _, _, net in sorted(leaves, key=lambda item: item[:2])
+                         if clock_source(net)[0] in CLOCKS and clock_source(net) != source), None)
+            if register is None or leaf is None:
+                sys.exit(tally.abort(f"no register or no leaf of another clock source near {name}"))
+            data = register.findITerm("D")
+            old = data.getNet()
+            feed = register.findITerm("Q").getNet()
+            new = odb.dbNet.create(block, "spare_broken_q")
+            for pin, net in (("CLK", leaf), ("D", feed)):
+                flop.findITerm(pin).disconnect()
+                flop.findITerm(pin).connect(net)
+            result = next(iterm for iterm in flop.getITerms() if iterm.isOutputSignal())
+            if result.getNet() is not None:
+                result.disconnect()
+            result.connect(new)
+            data.disconnect()
+            data.connect(new)
+            taken[name] = {"kind": kind, "use": "logic", "inputs": {"CLK": leaf.getName(), "D": feed.getName()},
+                           "output": new.getName()}
+            moves.append({"cell": register.getName(), "pin": "D", "from": old.getName(), "to": new.getName()})
+            victim = f"flop {name}"
+            action = (f"CLK on leaf {leaf.getName()} ({describe(clock_source(leaf))}), D from and Q to "
+                      f"{register.getName()} ({describe(source)})")
     print(f"spares: broken copy, {arguments.broken}, {victim}: {action}", flush=True)
 
 # sort the cells named spare_*
@@ -320,8 +511,12 @@ for kind, master, _, levels in kinds:
 report(problems, "the definition gives a tie level for every input of every kind but the diode")
 
 # check each tie's net
-# A tie drives its own cluster's spare inputs and nothing else.
+# A tie drives its own cluster's spare inputs and nothing else, but a change
+# can take its constant for the pins that it lists, up to the fanout limit.
+listed = {f"{cell}/{pin}": net for cell, entry in taken.items() for pin, net in entry["inputs"].items()}
+listed.update({f"{move['cell']}/{move['pin']}": move["to"] for move in moves})
 tied = {}
+tie_loads = {}
 problems = []
 notes = []
 for name, (number, kind, inst) in sorted(ties.items()):
@@ -331,19 +526,54 @@ for name, (number, kind, inst) in sorted(ties.items()):
         notes.append(name)
         continue
     others = [iterm for iterm in net.getITerms() if iterm.getInst().getName() != name]
-    strangers = [pin_name(iterm) for iterm in others if not iterm.isInputSignal()
-                 or iterm.getInst().getName() not in spares or spares[iterm.getInst().getName()][0] != number
-                 or spares[iterm.getInst().getName()][1] in diodes]
+    constants = [iterm for iterm in others if listed.get(pin_name(iterm)) == net.getName()]
+    strangers = [pin_name(iterm) for iterm in others if iterm not in constants and (
+                 not iterm.isInputSignal() or iterm.getInst().getName() not in spares
+                 or spares[iterm.getInst().getName()][0] != number or spares[iterm.getInst().getName()][1] in diodes)]
     strangers += [f"port {bterm.getName()}" for bterm in net.getBTerms()]
     if strangers:
         problems.append(f"tie {name} net {net.getName()} also holds {', '.join(strangers[:5])}")
-    if len(others) > tie_fanout:
-        problems.append(f"tie {name} drives {len(others)} inputs, more than {tie_fanout}")
+    if len(others) - len(constants) > tie_fanout:
+        problems.append(f"tie {name} drives {len(others) - len(constants)} inputs, more than {tie_fanout}")
+    if constants and len(others) > FANOUT_LIMIT:
+        problems.append(f"tie {name} drives {len(others)} inputs with the change's constants, more than the fanout "
+                        f"limit of {FANOUT_LIMIT}")
     for iterm in others:
         tied[pin_name(iterm)] = (name, TIE_MASTERS[kind][1], net, number)
-report(problems, f"{len(ties)} tie cells, each driving only spare inputs of its own cluster, at most {tie_fanout}")
+    tie_loads[net.getName()] = (number, kind, name, len(others) - len(constants),
+                                [pin_name(iterm) for iterm in constants])
+text_ties = f"{len(ties)} tie cells, each driving only spare inputs of its own cluster, at most {tie_fanout}"
+if arguments.change:
+    text_ties += f", and {sum(len(entry[4]) for entry in tie_loads.values())} constants that the change takes"
+report(problems, text_ties)
 if notes:
     print(f"spares: note: {len(notes)} tie cells drive nothing ({', '.join(notes[:5])})", flush=True)
+
+# count the tie loads that the change frees
+# The clusters were tied in the order of the definition, so a cluster's
+# first ties of each level are full and the last takes the rest.
+if arguments.change:
+    per_level = {level: sum(count * list(levels.values()).count(level) for kind, _, count, levels in kinds
+                            if kind not in diodes) for level in (0, 1)}
+    rows = []
+    for net_name, (number, kind, name, loads, constants) in sorted(
+            tie_loads.items(), key=lambda item: (item[1][0], item[0])):
+        level = TIE_MASTERS[kind][1]
+        index = int(name.rsplit("_", 1)[1])
+        planned = max(0, min(tie_fanout, per_level[level] - index * tie_fanout))
+        if loads != planned or constants:
+            rows.append((net_name, str(level), str(planned), str(loads), str(planned - loads), str(len(constants)),
+                         str(loads + len(constants))))
+    freed = sum(int(row[4]) for row in rows)
+    print(f"spares: {freed} tie loads freed by the change on {len(rows)} tie nets", flush=True)
+    header = ("tie net", "level", "planned", "spare inputs", "freed", "constants", "loads")
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    for row in [header] + rows:
+        print("  " + "  ".join(value.ljust(width) if column == 0 else value.rjust(width)
+                               for column, (value, width) in enumerate(zip(row, widths))).rstrip())
+    empty = sorted(net_name for net_name, entry in tie_loads.items() if entry[3] + len(entry[4]) == 0)
+    if empty:
+        print(f"spares: note: {len(empty)} tie nets left with no load ({', '.join(empty[:5])})", flush=True)
 
 # check every spare input
 problems = []
@@ -352,7 +582,7 @@ for name, (number, kind, inst) in sorted(spares.items()):
     if kind in diodes:
         continue
     for iterm in inst.getITerms():
-        if not iterm.isInputSignal():
+        if not iterm.isInputSignal() or (name in taken and iterm.getMTerm().getName() in taken[name]["inputs"]):
             continue
         input_count += 1
         pin = pin_name(iterm)
@@ -367,12 +597,17 @@ for name, (number, kind, inst) in sorted(spares.items()):
                             f"not by a tie of cluster {number}")
         elif tied[pin][1] != level:
             problems.append(f"input {pin} is tied to {tied[pin][1]} by {tied[pin][0]}, the definition asks for {level}")
-report(problems, f"{input_count} spare inputs, each on a tie of its own cluster at the level of the definition")
+text_inputs = f"{input_count} spare inputs, each on a tie of its own cluster at the level of the definition"
+if arguments.change:
+    text_inputs += ", inputs that the change lists left out"
+report(problems, text_inputs)
 
 # check every spare output
 problems = []
 output_count = 0
 for name, (number, kind, inst) in sorted(spares.items()):
+    if name in taken:
+        continue
     for iterm in inst.getITerms():
         if not iterm.isOutputSignal():
             continue
@@ -385,11 +620,13 @@ for name, (number, kind, inst) in sorted(spares.items()):
         if others:
             problems.append(f"output {pin_name(iterm)} is loaded: net {net.getName()} also holds "
                             f"{', '.join(others[:5])}")
-report(problems, f"{output_count} spare outputs, none with a load or a second driver")
+report(problems, f"{output_count} spare outputs, none with a load or a second driver"
+                 + (", taken spares left out" if arguments.change else ""))
 
 # check the spare flops and diodes
 problems = []
-flops = [(name, inst) for name, (_, kind, inst) in sorted(spares.items()) if inst.getMaster().isSequential()]
+flops = [(name, inst) for name, (_, kind, inst) in sorted(spares.items())
+         if inst.getMaster().isSequential() and name not in taken]
 flop_pins = sorted({iterm.getMTerm().getName() for _, inst in flops for iterm in inst.getITerms()
                     if iterm.isInputSignal()})
 for name, inst in flops:
@@ -400,9 +637,163 @@ for name, inst in flops:
 report(problems, f"{len(flops)} spare flops have {', '.join(flop_pins)} on tielo nets, "
                  "so none is on a clock tree or in a scan chain")
 problems = [f"diode {pin_name(iterm)} is on net {iterm.getNet().getName()}"
-            for name, (_, kind, inst) in sorted(spares.items()) if kind in diodes
+            for name, (_, kind, inst) in sorted(spares.items()) if kind in diodes and name not in taken
             for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
-report(problems, f"{sum(1 for entry in spares.values() if entry[1] in diodes)} spare diodes with their pin open")
+report(problems, f"{sum(1 for name, entry in spares.items() if entry[1] in diodes and name not in taken)} "
+                 "spare diodes with their pin open")
+
+# check the taken spares
+if arguments.change:
+    problems = []
+    for cell, entry in sorted(taken.items()):
+        if cell not in spares:
+            problems.append(f"taken spare {cell} is not in the database as a spare of the definition")
+            continue
+        number, kind, inst = spares[cell]
+        master = inst.getMaster().getName()
+        inputs = {iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isInputSignal()}
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        if entry["kind"] != kind:
+            problems.append(f"taken spare {cell} is a {kind}, the change says {entry['kind']}")
+        if entry["use"] not in USES:
+            problems.append(f"taken spare {cell} is taken for {entry['use']}, neither {' nor '.join(USES)}")
+        elif entry["use"] == "hold" and not HOLD_MASTER.match(master):
+            problems.append(f"taken spare {cell} ({master}) is taken for hold but is no buffer or delay cell")
+        unknown = sorted(set(entry["inputs"]) - inputs)
+        if unknown:
+            problems.append(f"taken spare {cell} ({master}) has no input {', '.join(unknown)}")
+        if bool(outputs) != bool(entry["output"]):
+            problems.append(f"taken spare {cell} ({master}) has {len(outputs)} outputs, the change gives "
+                            f"{'net ' + str(entry['output']) if entry['output'] else 'no output net'}")
+    for move in moves:
+        inst = block.findInst(move["cell"])
+        iterm = inst.findITerm(move["pin"]) if inst else None
+        if iterm is None or not iterm.isInputSignal():
+            problems.append(f"moved load {move['cell']}/{move['pin']} is no input pin in the database")
+    report(problems, f"the change's {len(taken)} taken spares are spares of their kind, taken for logic or for hold "
+                     f"(buffers and delay cells only), with the pins it lists, and its {len(moves)} moved loads are "
+                     "input pins")
+
+    # report each taken spare
+    for cell, entry in sorted(taken.items()):
+        inst = block.findInst(cell)
+        if inst is None:
+            continue
+        pins = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            if iterm.isInputSignal() and pin in entry["inputs"]:
+                pins.append(f"{pin} on {net.getName() if net else 'nothing'}")
+            elif iterm.isOutputSignal() and net is not None:
+                loads = [pin_name(other) for other in net.getITerms() if other.isInputSignal()]
+                pins.append(f"{pin} drives {net.getName()}, loads {', '.join(loads[:3]) or 'none'}"
+                            + (f" and {len(loads) - 3} more" if len(loads) > 3 else ""))
+        print(f"spares: taken {cell} ({entry['kind']}, {entry['use']}): {', '.join(pins)}", flush=True)
+
+    # check the listed inputs
+    problems = []
+    count = 0
+    for cell, entry in sorted(taken.items()):
+        inst = block.findInst(cell)
+        for pin, wanted in entry["inputs"].items():
+            iterm = inst.findITerm(pin) if inst else None
+            if iterm is None:
+                continue
+            count += 1
+            net = iterm.getNet()
+            if net is None:
+                problems.append(f"input {cell}/{pin} is open, the change lists {wanted}")
+            elif net.getName() != wanted:
+                where = "tie net" if f"{cell}/{pin}" in tied else "net"
+                problems.append(f"input {cell}/{pin} is on {where} {net.getName()}, the change lists {wanted}")
+    report(problems, f"{count} inputs of taken spares on the nets that the change lists, off their ties")
+
+    # check the outputs of the taken spares
+    problems = []
+    count = 0
+    load_count = 0
+    for cell, entry in sorted(taken.items()):
+        inst = block.findInst(cell)
+        iterm = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None) if inst else None
+        if iterm is None or not entry["output"]:
+            continue
+        count += 1
+        net = iterm.getNet()
+        if net is None:
+            problems.append(f"output {pin_name(iterm)} is open, the change lists {entry['output']}")
+            continue
+        if net.getName() != entry["output"]:
+            problems.append(f"output {pin_name(iterm)} drives {net.getName()}, the change lists {entry['output']}")
+            continue
+        drivers = [pin_name(other) for other in net.getITerms() if other.isOutputSignal() and other.getInst() != inst]
+        drivers += [f"port {bterm.getName()}" for bterm in net.getBTerms() if bterm.getIoType() != "OUTPUT"]
+        loads = [other for other in net.getITerms() if other.isInputSignal()]
+        loads += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        load_count += len(loads)
+        if drivers:
+            problems.append(f"output {pin_name(iterm)} shares {net.getName()} with {', '.join(drivers[:5])}")
+        if not loads:
+            problems.append(f"output {pin_name(iterm)} drives {net.getName()}, which has no load")
+    report(problems, f"{count} outputs of taken spares drive the nets that the change lists, alone, "
+                     f"with {load_count} loads")
+
+    # check the moved loads
+    problems = []
+    for move in moves:
+        inst = block.findInst(move["cell"])
+        iterm = inst.findITerm(move["pin"]) if inst else None
+        if iterm is None:
+            continue
+        net = iterm.getNet()
+        if net is None or net.getName() != move["to"]:
+            problems.append(f"moved load {move['cell']}/{move['pin']} is on {net.getName() if net else 'no net'}, "
+                            f"the change moves it from {move['from']} to {move['to']}")
+    report(problems, f"{len(moves)} moved loads on the nets that the change gives")
+
+    # compare each taken flop's clock with its registers'
+    # A flop must be clocked under the same clock gate, or on the same
+    # ungated branch, as the registers that feed it and read it, because a
+    # leaf of the right domain can still sit behind a gate that is mostly shut.
+    sources = {}
+    taken_flops = [cell for cell in sorted(taken) if block.findInst(cell) is not None
+                   and block.findInst(cell).getMaster().isSequential()]
+    if not taken_flops:
+        print("spares: the change takes no spare flop, so no clock is compared", flush=True)
+    for cell in taken_flops:
+        inst = block.findInst(cell)
+        clock = clock_pin(inst)
+        if clock is None or clock.getNet() is None:
+            tally.item(False, f"flop {cell} has its clock pin open")
+            continue
+        source = clock_source(clock.getNet())
+        neighbours = {}
+        for iterm in inst.getITerms():
+            if iterm.getNet() is None:
+                continue
+            if iterm.isOutputSignal():
+                neighbours.update(registers_around(iterm.getNet(), True))
+            elif iterm.getMTerm().getName() == "D":
+                neighbours.update(registers_around(iterm.getNet(), False))
+        neighbours.pop(cell, None)
+        others = []
+        for name, pin in sorted(neighbours.items()):
+            net = pin.getNet() if pin is not None else None
+            if net is None:
+                others.append(f"{name} (clock pin open)")
+                continue
+            if net.getName() not in sources:
+                sources[net.getName()] = clock_source(net)
+            if sources[net.getName()] != source:
+                others.append(f"{name} ({describe(sources[net.getName()])})")
+        if source[0] is None:
+            tally.item(False, f"flop {cell} has a clock that reaches no clock port: {source[1]}")
+        elif others:
+            tally.item(False, f"flop {cell} is clocked from {describe(source)}, but {len(others)} of the "
+                              f"{len(neighbours)} registers that feed it or read it are not: {', '.join(others[:4])}")
+        else:
+            tally.item(True, f"flop {cell} is clocked from {describe(source)}, as are the {len(neighbours)} registers "
+                             "that feed it or read it")
 
 # check the placement
 problems = []
@@ -418,13 +809,14 @@ report(problems, f"{len(spares) + len(ties)} spare and tie cells PLACED inside t
 
 # measure the distance from every logic cell to each kind
 logic = [inst for inst in block.getInsts() if is_logic(inst)]
-print(f"spares: measuring {len(logic)} logic cells against {len(spares)} spares, limit {arguments.distance:g} um",
+left = {name: entry for name, entry in spares.items() if name not in taken}
+print(f"spares: measuring {len(logic)} logic cells against {len(left)} spares, limit {arguments.distance:g} um",
       flush=True)
 if not logic:
     sys.exit(tally.abort("no logic cell in the database"))
 cells = numpy.array([centre(inst) for inst in logic]) / dbu
 for kind in kind_names:
-    members = sorted(name for name, entry in spares.items() if entry[1] == kind)
+    members = sorted(name for name, entry in left.items() if entry[1] == kind)
     if not members:
         tally.item(False, f"{kind}: no spare of this kind in the database")
         continue
@@ -460,6 +852,21 @@ print(f"  {'tie cells':30} {len(ties):6d} {tie_area:10.1f}")
 print(f"  spares and ties take {spare_area + tie_area:.1f} um2, {100 * (spare_area + tie_area) / cell_area:.3f}% of "
       f"{cell_area:.1f} um2 standard-cell area (fill left out)", flush=True)
 
+# print the spares left
+if arguments.change:
+    print("spares: spares left of each kind per cluster", flush=True)
+    header = ["cluster"] + kind_names + ["all"]
+    rows = []
+    for number in numbers:
+        counts = [sum(1 for entry in left.values() if entry[0] == number and entry[1] == kind) for kind in kind_names]
+        rows.append([str(number)] + [str(count) for count in counts] + [str(sum(counts))])
+    counts = [sum(1 for entry in left.values() if entry[1] == kind) for kind in kind_names]
+    rows.append(["total"] + [str(count) for count in counts] + [str(sum(counts))])
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    for row in [header] + rows:
+        print("  " + "  ".join(value.rjust(width) for value, width in zip(row, widths)), flush=True)
+    print(f"spares: {len(left)} of {len(spares)} spares left, {len(spares) - len(left)} taken", flush=True)
+
 # trace every clock leaf to its port
 leaves = clock_leaves()
 print(f"spares: tracing {len(leaves)} clock leaves to their ports", flush=True)
@@ -490,6 +897,10 @@ rows = []
 with_room = {clock: 0 for clock in CLOCKS}
 for number in numbers:
     flop = next((inst for name, inst in flops if spares[name][0] == number), None)
+    if flop is None and any(spares[name][0] == number and spares[name][2].getMaster().isSequential()
+                            for name in taken if name in spares):
+        rows.append([str(number), "taken", "-"] + ["-"] * 4 * len(CLOCKS))
+        continue
     if flop is None:
         problems.append(f"cluster {number} has no spare flop to measure from")
         rows.append([str(number), "-", "-"] + ["-"] * 4 * len(CLOCKS))

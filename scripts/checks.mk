@@ -6,6 +6,7 @@ SCAN_DB ?= $(B)/12_final.odb
 SPARE_DB ?= $(B)/12_final.odb
 SPARE_CLUSTERS ?= 1
 SPARE_DISTANCE ?= 1000
+SPARE_CHANGE ?=
 
 .PHONY: checks checks-broken check-latency check-xprop check-structure check-scan check-scan-trace check-scan-broken \
   check-latency-broken check-xprop-broken check-structure-broken check-spares check-spares-broken
@@ -63,16 +64,20 @@ check-scan-broken: check-scan-trace
 	  fi
 
 # spare clusters, their ties and their reach on the routed database
+# SPARE_CHANGE names a metal-only change whose taken spares are checked
+# against it, with the rest held to the plan.
 SPARE_OUT = $(CHECKS_BUILD)/spares
 SPARE_CHECK = openroad -no_init -no_splash -threads 1 -exit -python $(CHECKS_ROOT)/scripts/check_spares.py \
-  --db $(SPARE_DB) --config $(CHECKS_ROOT)/flow/spare_cells.json --clusters $(SPARE_CLUSTERS) --distance $(SPARE_DISTANCE)
+  --db $(SPARE_DB) --config $(CHECKS_ROOT)/flow/spare_cells.json --clusters $(SPARE_CLUSTERS) --distance $(SPARE_DISTANCE) \
+  $(if $(SPARE_CHANGE),--change $(SPARE_CHANGE))
 check-spares:
 	@mkdir -p $(SPARE_OUT)
 	$(SPARE_CHECK) 2>&1 | tee $(SPARE_OUT)/check_spares.log; exit $${PIPESTATUS[0]}
 
 # Each fault is planted in memory and must fail the check on a line that
 # names the cell or cluster it touched, so this target passes only then.
-SPARE_FAULTS := cluster-missing input-open output-loaded clock-open
+SPARE_FAULTS = cluster-missing input-open output-loaded clock-open \
+  $(if $(SPARE_CHANGE),taken-input-tied taken-output-unloaded unlisted-input-moved taken-flop-clock)
 check-spares-broken:
 	@mkdir -p $(SPARE_OUT)
 	@status=0; \

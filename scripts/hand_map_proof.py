@@ -76,8 +76,31 @@ HAND_MAPS = {
         "all_loads": ["_05987_"],
         "broken": ("keep_step", "A2", "_05987_", "count16_n"),
     },
+    # The receive path goes inactive in the first cycle of every slot. The
+    # register bits are every flop whose next state reads the old inactive
+    # net or release 1.2's copy of it, found in the netlist before the change.
+    "1.4": {
+        "before": "1.3",
+        "registers": {"reach": ["_05961_", "sync_net_4"]},
+        "kept": {"prefix": "u_detector.", "except": ["u_detector.decision_ok$_DFFE_PN0P_", "u_detector.seen0$_DFF_PN0_",
+                                                     "u_detector.seen1$_DFF_PN0_"]},
+        "nets": {
+            "inactive_old": ("_05961_", "_47746_", "nand3"),
+            "slot_start": ("slot_start", "u_scheduler.slot_start$_DFF_PN0_", "sdfrbpq"),
+        },
+        "gates": [
+            ("high", "tiehi", {}),
+            ("inactive", "mux2", {"A0": "inactive_old", "A1": "high", "S": "slot_start"}),
+        ],
+        "moves": [
+            ("place15666", "A", "_05961_", "inactive"),
+        ],
+        "all_loads": ["_05961_"],
+        "broken": ("inactive", "S", "_05958_", "!slot_kind[1]"),
+    },
 }
-NETLISTS = {"1.0": "build/mdm_top/12_final.v", "1.1": "build/eco/12_final.v", "1.2": "build/sync/12_final.v"}
+NETLISTS = {"1.0": "build/mdm_top/12_final.v", "1.1": "build/eco/12_final.v", "1.2": "build/sync/12_final.v",
+            "1.3": "build/spare/12_final.v", "1.4": "build/drift/1_synth.v"}
 TIE_MASTERS = {"tiehi": "sg13g2_tiehi", "tielo": "sg13g2_tielo"}
 CONSTANTS = {"1'b0": "1'b0", "1'b1": "1'b1", "1'h0": "1'b0", "1'h1": "1'b1"}
 VERDICTS = {"equal": "equals", "differ": "differs from", "undecided": "is undecided against"}
@@ -330,8 +353,40 @@ for role, path in (("old", arguments.old), ("new", arguments.new)):
     print(f"hand_map: {len(netlists[role].cells)} instances in {path}", flush=True)
 old, new = netlists["old"], netlists["new"]
 
+# find the register bits whose next state reads the given nets
+def reaching(netlist, nets):
+    found = []
+    for name, (master, connections) in sorted(netlist.cells.items()):
+        if master not in netlist.library or not netlist.library[master]["sequential"] or "D" not in connections:
+            continue
+        stack = [connections["D"]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in nets:
+                found.append(name)
+                break
+            if net in seen or netlist.leaf(net) is not None:
+                continue
+            seen.add(net)
+            driver, _ = netlist.drivers[net]
+            driver_master, driver_connections = netlist.cells[driver]
+            stack.extend(driver_connections[pin] for pin in netlist.library[driver_master]["inputs"])
+    return found
+
+
 # check the rebuilt register bits
 registers = hand_map["registers"]
+if isinstance(registers, dict):
+    registers = reaching(old, set(registers["reach"]))
+    print(f"hand_map: {len(registers)} register bits read {', '.join(hand_map['registers']['reach'])}", flush=True)
+
+# The detector's state registers are cleared at every slot start already,
+# so reading the new inactive net leaves them as they were.
+kept = hand_map["kept"]
+if isinstance(kept, dict):
+    kept = [name for name in registers if name.startswith(kept["prefix"]) and name not in kept["except"]]
+    print(f"hand_map: {len(kept)} of them must keep their next state", flush=True)
 for role, netlist in netlists.items():
     missing = [name for name in registers if name not in netlist.cells or "D" not in netlist.cells[name][1]]
     tally.item(not missing, f"{len(registers) - len(missing)} of {len(registers)} register bits in the {role} netlist"
@@ -340,10 +395,10 @@ if tally.failed:
     sys.exit(tally.finish())
 
 # compare each bit unchanged, which must differ where the release changes it
-changed = [name for name in registers if name not in hand_map["kept"]]
+changed = [name for name in registers if name not in kept]
 for index, register in enumerate(registers):
     verdict, _, _, log = prove(f"unchanged_{index:02d}", old, new, [register])
-    expected = "equal" if register in hand_map["kept"] else "differ"
+    expected = "equal" if register in kept else "differ"
     must = "equal" if expected == "equal" else "differ from"
     tally.item(verdict == expected, f"unchanged release {before} {VERDICTS[verdict]} release {arguments.release} "
                f"at {register}" + ("" if verdict == expected else f", but must {must} it, see {log}"))
