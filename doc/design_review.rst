@@ -156,7 +156,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Over a run of receive slots the dechirps run on, and search clears mu but keeps the sample that a negative wrap took. With a DC offset on one chain and exact zero on the other, that chain can trail the other by one sample more in each quiet slot. After 8 slots of 48 SF6 windows it trailed by 8 samples and a 2-word frame at equal gains was missed (release 1.1 trailed by 16 and missed two of the six offsets).
      - low
      - None in release 1.2. Release 1.4 makes the receive path inactive in the first clk_core cycle of every slot, so both dechirps restart their windows together at every slot start, also in a run of receive slots (the plan, Dechirp). It is a metal-only change on release 1.3 that takes one spare mux2.
-     - the model's drift runs in 8 and in 64 quiet slots of 48 SF6 windows, with DC on either chain, on both in opposite directions and on neither (17 frames each, all received; release 1.3's model misses 6 and 9 of them, make drift-sweep-model), the patched bench's frames V6, V7 and V8 (they fail on release 1.3's RTL, make drift-bench-rtl-1-3), the sign-off of release 1.4 (run release_1_4)
+     - the model's drift runs in 8 and in 64 quiet slots of 48 SF6 windows, with DC on either chain, on both in opposite directions and on neither (17 frames each, all received, make drift-sweep-model). Release 1.3's model misses 6 and 9 of them. A trial copy of it that places slot starts by sample, as the RTL does, misses 2 and 4, and those are the drift, the patched bench's frames V6, V7 and V8 (they fail on release 1.3's RTL, make drift-bench-rtl-1-3), the sign-off of release 1.4 (run release_1_4)
    * - M1
      - A spare flop given the nearest leaf of its domain can sit behind the wrong clock gate. In an FFT stack's channel the nearest clk_core leaf clocks the engine's read-data registers behind u_datapath_gate, which opens only during transforms (about 4,100 of 18,400 cycles at SF8), so a new flop there would miss most edges. The ARQ descriptor gates in the east are the same trap. The equivalence check compares D cones, not clock pins, so it would pass.
      - high

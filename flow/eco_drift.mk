@@ -103,7 +103,7 @@ drift-bench-rtl-1-3:
 drift-sweep-model: $(DR)/design.json
 	cd $(DRIFT_SRC) && python3 model/sync_sweep.py --drift 8 --jobs $(THREADS)
 	cd $(DRIFT_SRC) && python3 model/sync_sweep.py --drift 64 --slot-windows 48 --jobs $(THREADS)
-	cd $(DRIFT_SRC) && set -o pipefail; ! python3 model/sync_sweep.py --drift 8 --jobs $(THREADS) \
+	set -o pipefail; cd $(DRIFT_SRC) && ! python3 model/sync_sweep.py --drift 8 --jobs $(THREADS) \
 	  --model $(abspath $(SYNC_SRC))/model 2>&1 | tee $(abspath $(DR))/drift_rtl_1_3_model.log
 	grep -q '^sync sweep: FAIL  [1-9][0-9]* of 17 drift frames missed' $(DR)/drift_rtl_1_3_model.log
 
