@@ -44,3 +44,5 @@ sync_first,32d0a51,release 1.2 ECO in the working build and its sign-off without
 release_1_2,406d662,make signoff from a clean checkout (releases 1.0 and 1.1 byte for byte as release_1_1; mdm_top-sync SIGNOFF PASS 30) and --release on mdm_top-sync (SIGNOFF PASS 31; nothing open); 137 min,0.389,0.000,0.0424,0,0,899823
 spare_first,fe5d068,release 1.3 ECO in the working build (second run: 1102 cells added; 0 moved) and its sign-off without --record: 29 passed; frozen failed on except patterns (passed alone with full names); record error (no row yet); own checks pass after the scan-trace fix,0.389,0.000,0.0423,0,0,899962
 release_1_3,fe5d068,make signoff from a clean checkout (releases 1.0 to 1.2 byte for byte as release_1_2; mdm_top-spare SIGNOFF PASS 30; own checks pass) and --release on mdm_top-spare (SIGNOFF PASS 31; nothing open); 121 min,0.389,0.000,0.0423,0,0,899962
+drift_first,53fa176,release 1.4 metal-only change in the working build (spare_28_mux2_0 taken; 0 cells added removed resized or moved; 4 nets rerouted; detailed route 0 violations; 0 antennas) and its sign-off without --record: 30 passed; record error (no row yet); own checks pass,0.389,0.000,0.0423,0,0,899962
+drift_signoff,65ef3c1,release 1.4 sign-off with --record in the working build (patched bench and model in): mdm_top-drift SIGNOFF PASS 30; goals 0 0 0 0 and 4 nets rerouted; own checks pass,0.389,0.000,0.0423,0,0,899962

@@ -14,6 +14,21 @@ mdm_top,setup_slack_ns,0.389388
 mdm_top,synth_cells,55227
 mdm_top,timed_endpoints,35546
 mdm_top,wire_length_um,2.26198e+06
+mdm_top-drift,bench_transform_cycles,4107
+mdm_top-drift,cell_area_um2,913480
+mdm_top-drift,core_area_um2,2.33154e+06
+mdm_top-drift,die_area_um2,2.35531e+06
+mdm_top-drift,die_aspect,1.49551
+mdm_top-drift,excepted_endpoints,6294
+mdm_top-drift,exceptions,17
+mdm_top-drift,hold_slack_ns,0.042288
+mdm_top-drift,max_delays_ns,50.5
+mdm_top-drift,period_ns,8.6957
+mdm_top-drift,power_mw,38.9722
+mdm_top-drift,setup_slack_ns,0.388925
+mdm_top-drift,synth_cells,55408
+mdm_top-drift,timed_endpoints,35546
+mdm_top-drift,wire_length_um,2.2881e+06
 mdm_top-eco,bench_transform_cycles,4107
 mdm_top-eco,cell_area_um2,898709
 mdm_top-eco,core_area_um2,2.33154e+06

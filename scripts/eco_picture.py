@@ -16,6 +16,7 @@ added = (0xd6, 0x27, 0x28)
 removed = (0x1f, 0x77, 0xb4)
 kept = (0xc8, 0xc8, 0xc8)
 macro = (0x40, 0x40, 0x40)
+wire = (0xff, 0x7f, 0x0e)
 
 
 def load(path):
@@ -38,12 +39,46 @@ final_names = {inst.getName() for inst in final.getInsts()}
 added_boxes = [inst.getBBox() for inst in final.getInsts() if inst.getName() not in start_boxes and not is_fill(inst)]
 removed_boxes = [box for name, box in start_boxes.items() if name not in final_names]
 print(f"eco_picture: {len(added_boxes)} cells added, {len(removed_boxes)} removed", flush=True)
-if not added_boxes and not removed_boxes:
+
+
+# find the cells that a metal-only change rewired, and the wires of their nets
+def pins(instance):
+    return {iterm.getMTerm().getName(): iterm.getNet().getName() for iterm in instance.getITerms()
+            if iterm.getNet() is not None and not iterm.getNet().isSpecial()}
+
+
+start_pins = {inst.getName(): pins(inst) for inst in start.getInsts() if not is_fill(inst)}
+rewired_boxes = []
+rewired_nets = set()
+for instance in final.getInsts():
+    name = instance.getName()
+    if name not in start_pins or is_fill(instance):
+        continue
+    now = pins(instance)
+    if now != start_pins[name]:
+        rewired_boxes.append(instance.getBBox())
+        rewired_nets |= {net for pin, net in now.items() if start_pins[name].get(pin) != net}
+        rewired_nets |= {net for pin, net in start_pins[name].items() if now.get(pin) != net}
+# Each net on a changed pin is drawn as lines from its driver to its loads.
+def center(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+flight_lines = []
+for name in sorted(rewired_nets):
+    net = final.findNet(name)
+    if net is None:
+        continue
+    ends = [(iterm.isOutputSignal(), center(iterm.getInst().getBBox())) for iterm in net.getITerms()]
+    drivers = [point for output, point in ends if output]
+    flight_lines += [(drivers[0], point) for output, point in ends if drivers and not output]
+print(f"eco_picture: {len(rewired_boxes)} cells rewired, {len(rewired_nets)} nets on their changed pins", flush=True)
+if not added_boxes and not removed_boxes and not rewired_boxes:
     sys.exit("eco_picture: nothing changed")
 
 # frame the changes
 dbu = final.getDbUnitsPerMicron()
-changed = added_boxes + removed_boxes
+changed = added_boxes + removed_boxes + rewired_boxes
 x_low = min(box.xMin() for box in changed) - margin_um * dbu
 x_high = max(box.xMax() for box in changed) + margin_um * dbu
 y_low = min(box.yMin() for box in changed) - margin_um * dbu
@@ -64,13 +99,22 @@ def paint(box, colour):
         image[y0:y1, x0:x1] = colour
 
 
-# paint kept cells, then removed and added ones on top
+# paint kept cells, then removed ones, the rewired nets, and added and rewired cells on top
 for instance in final.getInsts():
     if instance.isPlaced() and not is_fill(instance) and instance.getMaster().getType() != "CORE_WELLTAP":
         paint(instance.getBBox(), macro if instance.getMaster().isBlock() else kept)
 for box in removed_boxes:
     paint(box, removed)
-for box in added_boxes:
+for (x0, y0), (x1, y1) in flight_lines:
+    steps = int(max(abs(x1 - x0), abs(y1 - y0)) * scale) + 1
+    for step in range(steps + 1):
+        x = x0 + (x1 - x0) * step / steps
+        y = y0 + (y1 - y0) * step / steps
+        column = int((x - x_low) * scale)
+        row = height_px - 1 - int((y - y_low) * scale)
+        if 0 <= column < width_px and 0 <= row < height_px:
+            image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = wire
+for box in added_boxes + rewired_boxes:
     paint(box, added)
 
 # write the PNG
