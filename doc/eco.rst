@@ -182,15 +182,101 @@ Metal-only changes
 
 From release 1.3 on, a change of function can be made in the metal layers alone, with every cell of release 1.3 in its place. The base layers are every layer up to and including Cont, with the cells, their orientation and the fill. A metal-only change may redraw Metal1 to Metal5 and Via1 to Via4 outside the cells. The cells' own Metal1, TopVia1, TopMetal1 and TopVia2 (the supply grid) and the pins stay as they are.
 
-The change starts as for a functional ECO, with patches in eco/ that make applies to a copy of the sources, the bench run on the patched RTL and the patched RTL synthesized for the equivalence check. Hand-map the change onto the spares of the clusters within D of the changed logic, as the plan does for releases 1.1 and 1.2, and prove the map against the patched synthesis (scripts/hand_map_proof.py shows the method). A script on build/spare/12_final.odb then makes the change:
+The change starts as for a functional ECO, with patches in eco/ that make applies to a copy of the sources, the bench run on the patched RTL and the patched RTL synthesized for the equivalence check. Hand-map the change onto the spares of the clusters within D of the changed logic, as the plan does for releases 1.1 and 1.2, and prove the map against the patched synthesis (scripts/hand_map_proof.py). flow/eco_metal.tcl then makes the change on build/spare/12_final.odb, from a change file that names the spares and the pins that move (Release 1.4, below):
 
-#. Read the database and its SPEF files, and start incremental global routing. Do not remove the fill.
-#. Take each spare into the logic: disconnect each of its inputs from the tie net, connect it to its new net, and connect the output to the loads that move. A tie cell whose loads have all left stays where it is with its output open. A spare flop takes its clock, reset and scan connections as the plan gives them (Spare flops).
-#. Destroy the wires of every net whose pins changed, end the incremental global routing and run the detailed router. Place no cell: no detailed placement, no fill, no buffer insertion. repair_timing and repair_antennas both add cells, so neither may run. Hold and slew are repaired with the spare delay cells and buffers in the same way as the logic, and an antenna is broken with a jumper to a higher layer or with the cluster's spare diode (the plan, Metal-only repair).
+#. Read the database and start incremental global routing. Do not remove the fill.
+#. Take each spare into the logic: disconnect each listed input from its tie net, connect it to its new net, create the output net, and move the listed loads onto it. A tie cell whose loads have all left stays where it is with its output open. A spare flop takes its clock, reset and scan connections as the plan gives them (Spare flops), listed in the change file like any other input.
+#. Destroy the wires of every net whose pins changed, end the incremental global routing and run the detailed router. Place no cell: no detailed placement, no fill, no buffer insertion. repair_timing and repair_antennas both add cells, so neither runs. Hold and slew are repaired with the spare delay cells and buffers in the same way as the logic, and an antenna is broken with a jumper to a higher layer or with the cluster's spare diode (the plan, Metal-only repair). The script stops on any antenna, any net left open and any cell that is not as in the start database.
 #. Extract, time every mode and corner, and write the netlist, DEF, GDS and views as for release 1.3.
 
 The equivalence check compares the final netlist, register by register, with the patched synthesis. The unused spares drive nothing, so they play no part in it, as in release 1.3's own sign-off run. The bench runs on the patched RTL as for every ECO.
 
-The change's sign-off configuration starts its [frozen] table from release 1.3's final database and keeps base_layers, ports, pins, pin_order, outline and placement, with layers naming TopVia1, TopMetal1 and TopVia2 and every signal layer that the change leaves alone. base_layers holds every cell, its place and its orientation, fill included, so no cell may be added, removed, moved or resized. layers holds the wires, vias and fill on the layers it names, and a change confined to Metal2 and above names Metal1 too. A short trial on release 1.3's database showed the command's reading of layers: with one signal net's wire destroyed on Metal1 to Metal3, the frozen check passed with layers = ["TopMetal1"] and failed on the missing Via1 with layers = ["Metal2"]. logic and clock_tree are not kept, because the change alters the function, and a spare flop that is taken changes a leaf. Its goals are cells_added, cells_removed, cells_resized and cells_moved all 0.
+The change's sign-off configuration starts its [frozen] table from release 1.3's final database and keeps base_layers, ports, pins, pin_order, outline and placement, with layers naming TopVia1, TopMetal1 and TopVia2 and every signal layer that the change leaves alone. base_layers holds every cell, its place and its orientation, fill included, so no cell may be added, removed, moved or resized. layers holds the wires, vias and fill on the layers it names. The detailed router reaches a moved pin again with a Via1 and its Metal1 pad, so a change that moves a pin changes Metal1 and Via1 too, and layers may name only the layers that the mask comparison finds unchanged (Release 1.4). A short trial on release 1.3's database showed the command's reading of layers: with one signal net's wire destroyed on Metal1 to Metal3, the frozen check passed with layers = ["TopMetal1"] and failed on the missing Via1 with layers = ["Metal2"]. logic and clock_tree are not kept, because the change alters the function, and a spare flop that is taken changes a leaf. Its goals are cells_added, cells_removed, cells_resized and cells_moved all 0.
 
-The script itself is written with the first such change. The hold split tells spares by name, so that change must also count a spare that it takes for hold repair as a hold buffer (finding M9 of the design review).
+flow/eco_metal.tcl came with the first such change, release 1.4. The spare-cell check and the hold split read the same change file, so the check compares a taken flop's clock with the clocks of the registers around it (finding M1 of the design review), and the split counts a spare taken for hold repair as a hold buffer (M9).
+
+Release 1.4
+-----------
+
+Release 1.4 makes the receive path inactive in the first clk_core cycle of every slot, so both dechirps restart their windows together at each slot start (the plan, Dechirp, and finding V2 of the design review). It is the block's first metal-only change, made on release 1.3's final database by flow/eco_metal.tcl. The sources and stages of releases 1.0 to 1.3 stay as they are, and ``make release-check`` holds their DEF and netlist to the hashes of run release_1_3.
+
+eco/drift/ holds three patches against release 1.2's patched files, applied after the six of releases 1.1 and 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Files
+     - What it changes
+   * - rtl.patch
+     - rtl/mdm_scheduler.sv
+     - rx_active is low while slot_start is high
+   * - model.patch
+     - model/dsp.py, model/mdm_model.py, model/sync_sweep.py, tests/test_model.py
+     - the dechirp's restart, slot starts placed by sample on both chains, the drift runs with 17 cases and --slot-windows, and a self-test check that slot starts restart both chains
+   * - bench.patch
+     - tb/mdm_tb.sv, tb/mdm_tb_tests.svh
+     - an offset on Q of chain 0 alone, and the frames V6, V7 and V8 after 8 quiet receive slots in test=sf6, test=sf7 and test=cut (see the verification page)
+
+eco/drift/change.json is the change file. It lists the spares that the change takes, each with its kind, its use (logic or hold), the net of each input that leaves its tie and the name of its new output net, and the loads that move, each with its cell, pin and old and new net:
+
+.. code-block:: json
+
+   {
+     "release": "1.4",
+     "spares": [
+       {"cell": "spare_28_mux2_0", "kind": "mux2", "use": "logic",
+        "inputs": {"A0": "_05961_", "S": "slot_start"}, "output": "drift_rx_inactive"}
+     ],
+     "moves": [
+       {"cell": "place15666", "pin": "A", "from": "_05961_", "to": "drift_rx_inactive"}
+     ]
+   }
+
+``make drift`` runs these stages and writes build/drift:
+
+#. ``make drift-src`` copies the sources into build/drift/src and applies all nine patches.
+#. Synthesis of the copy with the flow's settings writes build/drift/1_synth.v, the reference of the hand-map proof and of the sign-off's equivalence check. The metal-only stage does not read it.
+#. flow/eco_metal.tcl reads build/spare/12_final.odb and the change file (DRIFT_START and DRIFT_CHANGE), takes each listed input off its tie, creates the output net, moves the loads, destroys the wires of every touched net, and routes them with ``global_route -start_incremental`` and ``-end_incremental`` and ``detailed_route``. It runs no repair_timing, repair_antennas, detailed placement or filler insertion, and stops on any antenna, open net or changed cell. It writes build/drift/11_fill.odb.
+#. build/drift/12_final.odb is a copy of 11_fill.odb, because no repair runs.
+#. Release 1.0's extraction, final and view rules write the SPEF files, netlist, DEF, GDS and views.
+
+signoff/mdm_top_drift.toml is release 1.4's sign-off configuration, named mdm_top-drift. Its synthesized netlist is build/drift/1_synth.v. Its [frozen] table starts from release 1.3's final database and keeps base_layers, ports, pins, pin_order, outline and placement, with layers naming Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, the layers that ``make drift-masks`` finds unchanged. It lists no except item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derived from
+   * - cells_added
+     - 0
+     - a metal-only change places no cell
+   * - cells_removed
+     - 0
+     - every cell of release 1.3 stays, the taken spare included
+   * - cells_resized
+     - 0
+     - every cell keeps its master
+   * - cells_moved
+     - 0
+     - every cell keeps its place
+   * - nets_rerouted
+     - at most 12
+     - the 4 nets of the hand map (the two nets that the mux2 joins, its output and the tie net that its inputs leave) and 8 for neighbours that the detailed router may move off the new wires
+
+In run drift_first the stage took about 6 minutes. It routed the 4 nets spare_28_lo_1, _05961_, slot_start and drift_rx_inactive. The detailed router ended its first pass with 4 violations (two Metal2 spacing, one short on Metal2 and one on Metal3) and cleared them in one optimization pass, and no antenna was found. Wire length rose from 2,287,919 to 2,288,099 um and vias from 367,637 to 367,650, and no cell was added, removed, resized or moved. The sign-off command counts 4 nets rerouted. The release notes (Release 1.4) give the other figures in a before-and-after table.
+
+``make drift-own-checks`` runs release 1.3's checks on the new database (floorplan and scan targets, clock report, views and their check, each with its planted fault), the spare-cell check and the hold split with the change file and their planted faults, the hand-map proof (``make drift-hand-map``) and the mask comparison (``make drift-masks``). ``make drift-signoff`` runs the whole sign-off, and ``make signoff-release-1-4`` runs both. ``make signoff`` builds releases 1.0 to 1.4 in turn, checks that the DEF and netlist of releases 1.0 to 1.3 equal those of run release_1_3 (runs/release_1_3.sha256), and runs ``make signoff-release-1-4``.
+
+The next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change on release 1.4 starts from build/drift/12_final.odb in the same way. You make it in these steps:
+
+#. Write the patches in a folder of their own under eco/, and check the patched bench on the patched RTL and on release 1.4's RTL, as ``make drift-bench`` and ``make drift-bench-rtl-1-3`` do.
+#. Hand-map the change onto spares of the clusters within D of the changed logic. The check-spares table of release 1.4 (build/drift/checks/spares/check_spares.log) gives the spares that are left in each cluster and, for a flop, the nearest leaf of each clock with its load count and clock gate. Add the map to scripts/hand_map_proof.py beside release 1.4's and prove it against the patched synthesis, with a wrong input as its planted fault.
+#. Write the change file. List every input that a spare takes, clock, reset and scan pins of a flop included, and give each spare its use, because the hold split counts a spare with use hold as a hold buffer.
+#. Copy flow/eco_drift.mk under the change's name, with the change's build folder, patches and change file, and build/drift/12_final.odb as the start. flow/eco_metal.tcl reads the start and the change file from DRIFT_START and DRIFT_CHANGE whatever the change is called. The copy's targets run the stage, the hand-map proof, the mask comparison and the own checks as release 1.4's do.
+#. Run the mask comparison against release 1.4's GDS and name in the [frozen] layers of the change's sign-off configuration every layer that it finds unchanged. Give the copy's list of expected masks (DRIFT_MASKS in release 1.4's, passed to scripts/gds_layer_diff.py as --expect) the layers that it finds changed, so that the comparison fails when a later edit reaches a further mask.
+#. Set nets_rerouted to the nets that the change file touches and a margin for neighbours, and keep the four cell goals at 0.

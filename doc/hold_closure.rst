@@ -45,7 +45,7 @@ Hold is repaired three times, each with a margin of 50 ps above the 50 ps uncert
      - the slow and fast SPEF extracted from the routed database
      - capacitance and slew with a 10% margin, hold with ECO_HOLD_MARGIN (0.05 ns), then setup; new and moved cells are legalized and only their nets are routed again
 
-The timing ECO is a scripted stage (make timing-eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run release_1_0 the worst hold slack was +0.039 ns, at the fast corner on the scan input path from u_fft1.out_a[10] into fft1_pong.wdata_q[21]/SCD, which the ECO had repaired to +0.051 ns in its own view. In run outline_signoff it was +0.032 ns, on rx_log.a_addr_q[4] into the macro's A_ADDR pin, because the ECO of that database moved a flop off the macro's clock leaf to make room for an antenna diode and routed the leaf again after its hold repair (runs/outline_pass.rst). The route stage now makes that move in its antenna rounds, before the last detailed route, so the ECO's repair sees the final leaf (runs/leaf_move.rst). The functional ECOs repair hold to the same margin in their repair stages. Release 1.1's added one hold buffer (618 in all). Release 1.2's added one on the scan input of fft1_pong.wdata_q[21], the worst path above, which its view put at +0.049 ns, so the worst hold slack of release 1.2 is +0.042 ns, on the scan input from u_fft0.b_q[19] into fft0_ping.wdata_q[26]/SCD, with 619 hold buffers, 1.12% of the cell area (run release_1_2). Release 1.3's repair stage added three on rx_log's address pins for the new hclk leaf, and its worst hold slack stays +0.042 ns on the same path, with 622 hold buffers, 1.13% of the cell area (run release_1_3).
+The timing ECO is a scripted stage (make timing-eco) on the filled database, so make rebuilds it from the committed files. The 50 ps margin covers the difference between the flow's view, with both corners loaded, and sign-off, which times one corner at a time with its own extraction. In run release_1_0 the worst hold slack was +0.039 ns, at the fast corner on the scan input path from u_fft1.out_a[10] into fft1_pong.wdata_q[21]/SCD, which the ECO had repaired to +0.051 ns in its own view. In run outline_signoff it was +0.032 ns, on rx_log.a_addr_q[4] into the macro's A_ADDR pin, because the ECO of that database moved a flop off the macro's clock leaf to make room for an antenna diode and routed the leaf again after its hold repair (runs/outline_pass.rst). The route stage now makes that move in its antenna rounds, before the last detailed route, so the ECO's repair sees the final leaf (runs/leaf_move.rst). The functional ECOs repair hold to the same margin in their repair stages. Release 1.1's added one hold buffer (618 in all). Release 1.2's added one on the scan input of fft1_pong.wdata_q[21], the worst path above, which its view put at +0.049 ns, so the worst hold slack of release 1.2 is +0.042 ns, on the scan input from u_fft0.b_q[19] into fft0_ping.wdata_q[26]/SCD, with 619 hold buffers, 1.12% of the cell area (run release_1_2). Release 1.3's repair stage added three on rx_log's address pins for the new hclk leaf, and its worst hold slack stays +0.042 ns on the same path, with 622 hold buffers, 1.13% of the cell area (run release_1_3). Release 1.4 is a metal-only change and has no repair stage. It routes 4 nets again and adds no cell, its worst hold slack stays +0.042 ns on the same path, and its new mux2 has 0.56 ns of hold slack at fast on its worst path (run drift_first). A later metal-only change that needs hold repair takes a spare delay cell or buffer for it, named with use hold in its change file (ECOs, Metal-only changes).
 
 What it cost
 ------------
@@ -99,6 +99,32 @@ The ECOs add hold buffers only in their repair stages. In run release_1_3 the ho
      - 1.13% of 899,962 um2
      - 10,108.0 (619), 1.12% of 899,823 um2
 
+In run drift_first the hold split of ``make drift-own-checks`` gave release 1.4 the same 622 hold buffers as release 1.3. From release 1.4 on the split reads the change file. It counts a spare taken for hold as a hold buffer, split by cause like the others, and one taken for logic apart from them, and fails when a spare listed for hold is not wired in (its planted fault spare-open). Release 1.4 takes no spare for hold and one for logic, spare_28_mux2_0 (18.1 um2), which now counts in the standard-cell area, and leaves out the other 849 spares and the 250 ties (13,499.1 um2).
+
+.. list-table:: Hold buffers by cause, run drift_first (``make drift-own-checks``) against run release_1_3
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.4 (um2)
+     - Share
+     - Release 1.3
+   * - SRAM pin
+     - 9,487.5
+     - 93.4%
+     - 9,487.5, 93.4%
+   * - scan shift
+     - 669.5
+     - 6.6%
+     - 669.5, 6.6%
+   * - domain pair
+     - 0
+     - 0%
+     - 0
+   * - total
+     - 10,157.0 (622 sg13g2_dlygate4sd3_1)
+     - 1.13% of 899,980.5 um2
+     - 10,157.0 (622), 1.13% of 899,962.4 um2
+
 Release 1.3's repair stage added three hold buffers, on rx_log's address pins, because the new hclk leaf clocks four of the address flops at 1.739 ns at slow, 0.148 ns before the macro's A_CLK (1.887 ns), where release 1.2 clocked them at 1.832 to 1.868 ns against 1.871 ns. Release 1.2's repair stage added one, on the scan input that was release 1.1's worst hold path, which release 1.1's database left 1 ps under the flow's 50 ps margin in the flow's own view. The release notes give the earlier splits.
 
 .. list-table:: Clock trees, run release_1_0 (``make clock-report``, SRAM clock pins included)
@@ -125,7 +151,7 @@ Release 1.3's repair stage added three hold buffers, on rx_log's address pins, b
      - 0.248, 0.194, 0.164
      - 1.917, 1.285, 0.933
 
-The mean hclk latency is 0.022, 0.032 and 0.028 ns below that of clk_core at the slow, typical and fast corners. The integration notes give the clock trees of release 1.3 under Sign-off figures.
+The mean hclk latency is 0.022, 0.032 and 0.028 ns below that of clk_core at the slow, typical and fast corners. The integration notes give the clock trees of release 1.4 under Sign-off figures.
 
 Worst setup and hold
 --------------------

@@ -1,9 +1,178 @@
 mdm_top releases
 ================
 
-mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and each later release is an ECO on the final database of the release before it. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and each later release is an ECO on the final database of the release before it. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. Release 1.4's release run has not been made yet, so its section names the runs on the working build. The known weaknesses of the block close the page.
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
+
+Release 1.4
+-----------
+
+Release 1.4 removes the drift of one receive chain over a run of quiet receive slots (finding V2 of the design review). The receive path is now inactive in the first clk_core cycle of every slot (rx_active is the receive kind and rx_en and not slot_start), so both dechirps restart their windows together at each slot start, in a run of receive slots as after an idle or transmit slot (the plan, Dechirp). In release 1.3 a chain with a DC offset beside a chain at exact zero could keep the sample that its timing loop took in each quiet slot and fall one sample further behind in every slot, and after 8 quiet slots of 48 SF6 windows the model missed a 2-word frame. No port, register or memory changes. The register table now says that CTRL.sf must change only while rx_en is low.
+
+The change is one line of rtl/mdm_scheduler.sv. eco/drift/ holds it as rtl.patch, with model.patch (Dechirp.restart and slot starts placed by sample) and bench.patch (frames V6, V7 and V8), applied after the patches of releases 1.1 and 1.2. It is the block's first metal-only change, made on release 1.3's final database with every cell in its place (ECOs, Release 1.4).
+
+The hand map takes one spare mux2, spare_28_mux2_0 in cluster 28, whose output X follows A1 while S is high and A0 otherwise.
+
+.. list-table:: Hand map of release 1.4
+   :header-rows: 1
+
+   * - Pin or net
+     - Connection
+     - Distance from the mux2
+   * - A0
+     - _05961_, the old inactive net, driven by the nand3 _47746_ (the inverse of receive kind and rx_en)
+     - 91 um to _47746_
+   * - S
+     - slot_start, from the flop u_scheduler.slot_start
+     - 46 um to the flop
+   * - A1
+     - left on its tie-high
+     -
+   * - X
+     - the new net drift_rx_inactive, which takes the only load of _05961_, the buffer place15666 that drives the old inactive tree
+     - 87 um to place15666
+
+Two mux2 inputs leave the tie net spare_28_lo_1, which drops from 7 loads to 5. No flop, buffer or delay cell is taken. Release 1.2's copy of the inactive net, sync_net_4, needed no change. scripts/hand_map_proof.py proves the map (``make drift-hand-map``, about 30 s). It takes the 334 register bits whose next state reads _05961_ or sync_net_4. The 281 bits that the rule must change differ on release 1.3's netlist as it is, the 53 detector state registers keep their next state because they are already cleared at every slot start, and the hand-mapped release 1.3 netlist equals the synthesized patched RTL (build/drift/1_synth.v) on all 334 bits. With the mux2's S on _05958_ the proof fails (``make drift-hand-map-broken``).
+
+The change needs 7 new masks, Metal1 to Metal4 and Via1 to Via3. scripts/gds_layer_diff.py compares the GDS of releases 1.3 and 1.4 layer by layer (``make drift-masks``). Metal1 and Via1 differ only at pin-access vias of the moved pins, and Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged. A Metal5 box planted in a copy must fail the comparison, and does (``make drift-masks-broken``).
+
+.. list-table:: Shapes that differ between the GDS of releases 1.3 and 1.4 (``make drift-masks``, run drift_first)
+   :header-rows: 1
+
+   * - Layer
+     - Only in release 1.3
+     - Only in release 1.4
+   * - Metal1
+     - 2
+     - 3
+   * - Via1
+     - 2
+     - 3
+   * - Metal2
+     - 29
+     - 40
+   * - Via2
+     - 8
+     - 14
+   * - Metal3
+     - 16
+     - 36
+   * - Via3
+     - 0
+     - 6
+   * - Metal4
+     - 0
+     - 9
+   * - every other layer
+     - 0
+     - 0
+
+signoff/mdm_top_drift.toml is the change's sign-off configuration, named mdm_top-drift. Its [frozen] table starts from release 1.3's final database and keeps base_layers, ports, pins, pin_order, outline and placement, with layers naming Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and no except item. Its goals allow no cell added, removed, resized or moved, and at most 12 nets rerouted (the 4 of the hand map and 8 for neighbours). The sources of releases 1.0 to 1.3 and their stages are unchanged.
+
+Run drift_first made the change in the working build (about 6 minutes for the metal-only stage) and judged it with the whole sign-off run without --record. 30 checks passed and record failed only because mdm_top-drift had no row yet. Run drift_signoff judged the same database, GDS and synthesized netlist with --record and ended with SIGNOFF PASS, with 30 checks passed, frozen (12 items) and goals (4 nets rerouted against at most 12) among them, and release 1.4's row written to runs/signoff.csv. Its bench held the frames V6 to V8, which that of run drift_first did not yet hold, and passed in 23.7 s of simulation, with 97.5% of lines and 94.3% of branches covered, 28 of 30 and 18 of 20 mutants caught (release 1.3's four survivors) and 24 of 24 gate-level items. DRC took 3,127 s with the kit's extra rules. Every figure of the two runs is the same but the simulation time. The record of run drift_first covers both runs.
+
+**Run release_1_4 has not been made yet.** It will build a fresh clone of the commit that carries these notes into an empty build folder with ``make signoff``: release 1.0's flow to GDS, the ECOs of releases 1.1 to 1.3 and the change of release 1.4 in turn, the check that the DEF and netlist of releases 1.0 to 1.3 equal those of run release_1_3 (runs/release_1_3.sha256, ``make release-check``, with ``make release-check-broken`` on a hash list with one digit changed), and release 1.4's whole sign-off run with --record beside its own checks. ``signoff run signoff/mdm_top_drift.toml --release`` then judges the same build. Its commit, build time and verdicts will be given here. Until then the figures of release 1.4 come from runs drift_first and drift_signoff on the working build, and release 1.4 is not released.
+
+``make signoff`` no longer runs the sign-off of release 1.3. Its DEF and netlist must equal those of run release_1_3, whose sign-off (SIGNOFF PASS, and ``--release``) stands for it, as the earlier release runs stand for releases 1.0 to 1.2. ``make signoff-release-1-0`` to ``make signoff-release-1-3`` still run those sign-offs and own checks with unchanged rules, and were not run in release 1.4's work.
+
+CI gains two steps, ``make drift-sweep-model`` (about 90 s) and ``make drift-bench`` (about 40 s). ``bash .ci/run`` has not yet run from a clean clone with them.
+
+These were closed in release 1.4:
+
+* The drift of one chain (V2). The model's drift runs in 8 quiet slots of 48 SF6 windows and in 64 such slots (``make drift-sweep-model``), each with 17 cases (a DC offset on chain 0, on chain 1, opposite offsets on both, none), received all 17 frames in run drift_first. After the quiet slots the chains lie at most one sample apart within a slot, and they are aligned at every slot start. Release 1.3's model misses 6 of the 17 after 8 slots and 9 after 64, with one chain up to 8 and 64 samples behind. A trial copy of release 1.3's model that places slot starts by sample, as the RTL does, misses 2 and 4, which are the drift. The rest of release 1.3's misses come from its model's slot starts counted in windows. In run drift_first the whole sweep of run sync_sweep (7,746 frames) on release 1.4's model received every frame (27 minutes on 4 cores), and the model's self-test passed 32 checks, one of them that slot starts restart both chains.
+* The bench. Frames V6, V7 and V8 follow 8 quiet receive slots of 8 windows, with +24 LSB on Q of chain 0 and zero elsewhere, in test=sf6, test=sf7 and test=cut. They fail on release 1.3's RTL (``make drift-bench-rtl-1-3``) and pass on the patched RTL (``make drift-bench``, and the bench of run drift_signoff). The 12 runs now simulate 40.9 ms of bench time, against 31.3 ms in release 1.3.
+* Metal-only changes. flow/eco_metal.tcl makes a change from a change file on release 1.3's final database, and the command judges it with base_layers frozen. The spare-cell check and the hold split read the same change file (findings M1 and M9 of the design review).
+* Function, timing, layout and decks. Every check of the sign-off command on release 1.4's database (run drift_signoff), with equivalence against the patched RTL synthesized by the flow's settings, and the frozen check against release 1.3's final database.
+* Own checks on release 1.4 (``make drift-own-checks``, run drift_first). The floorplan check, the hand-map proof, the mask comparison, the spare-cell check with the change file, the hold split with the change file, the clock report, the views check and the scan trace and flush all passed, each failing on its planted faults. The spare-cell check has four new faults (taken-input-tied, taken-output-unloaded, unlisted-input-moved, taken-flop-clock) beside release 1.3's four, and the hold split one (spare-open).
+
+The table gives release 1.4's figures against release 1.3's, which come from run release_1_3. Timing, power, IR drop, wire length, vias and the ECO size come from run drift_signoff. The hold buffers, the standard-cell area, the clock trees and the spares come from ``make drift-own-checks``, and the mask count from ``make drift-masks``, on the database of run drift_first, which is the same database.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3 (run release_1_3)
+   * - Placed standard cells
+     - 56,607, of which 1,100 spares and ties, one spare taken
+     - 56,607, of which 1,100 spares and ties
+   * - Standard-cell area, spares and ties left out
+     - 899,980.5 um2 (the taken mux2 counts as logic)
+     - 899,962.4 um2
+   * - Spares left
+     - 849 of 850 (mux2 49, every other kind as in release 1.3), cluster 28 holds 16 with no mux2, every other cluster 17
+     - 850 (inv, nand2, nor2, buf and delay 100 each, a21oi, o21ai, nand3, xnor2, mux2, flop and diode 50 each), 17 in every cluster
+   * - Tie loads on spare_28_lo_1
+     - 5
+     - 7
+   * - Worst distance from a logic cell to a spare left, mux2 and flop
+     - 248.6 and 271.9 um
+     - 248.6 and 271.9 um
+   * - Nets routed again (ECO size)
+     - 4 (spare_28_lo_1, _05961_, slot_start, drift_rx_inactive), no cell added, removed, resized or moved
+     - 516, with 1,055 cells added
+   * - Wire length
+     - 2,288,099 um (Metal2 +58, Metal3 +9, Metal4 +113, Metal5 +0 um)
+     - 2,287,919 um
+   * - Vias
+     - 367,650
+     - 367,637
+   * - Masks changed
+     - 7 (Metal1 to Metal4, Via1 to Via3)
+     - every layer
+   * - Setup, func slow
+     - +0.389 ns
+     - +0.389 ns
+   * - Hold, worst (fast, func and shift)
+     - +0.042 ns
+     - +0.042 ns
+   * - Every worst slack by mode, corner and check
+     - within 4 ps of release 1.3 (integration notes, Sign-off figures)
+     -
+   * - Worst paths through the new mux2
+     - setup +2.33 ns at slow (u_host_if.cfg_rx_en to u_dechirp1.first_i[3]), hold +0.56 ns at fast
+     -
+   * - Hold buffers
+     - 622, 10,157.0 um2, 1.13%, no spare taken for hold
+     - 622, 10,157.0 um2, 1.13%
+   * - Skew at slow, clk_core, hclk, clk_adc, clk_scan
+     - 0.249, 0.162, 0.091, 0.286 ns
+     - 0.250, 0.162, 0.091, 0.286 ns
+   * - Insertion at slow, clk_core, hclk, clk_adc, clk_scan
+     - 2.013, 1.901, 0.947, 1.922 ns
+     - 2.013, 1.901, 0.947, 1.922 ns
+   * - hclk against clk_core, mean latency at slow
+     - -0.000 ns
+     - -0.000 ns
+   * - Total power on the workload, typical
+     - 38.97 mW
+     - 38.97 mW
+   * - Leakage, typical
+     - 12.37 uW
+     - 12.37 uW
+   * - Static IR drop, VDD and VSS
+     - 0.045% and 0.062%
+     - 0.045% and 0.062%
+
+The worst paths through the mux2 were timed in the flow's view (merged constraints, slow and fast SPEF of the final database) in run drift_first, because the sign-off reports give only the worst path of each check.
+
+.. figure:: images/mdm_top_drift_change.png
+   :alt: Cells that release 1.4 rewired (red) and the nets on their changed pins (orange) over release 1.3's cells
+
+   Cells that release 1.4 rewired (red), the mux2 below and place15666 above, with the nets on their changed pins drawn from driver to loads (orange), over release 1.3's cells in grey.
+
+The change adds no cell, so the picture (``make drift-picture``, scripts/eco_picture.py) marks the cells whose pins changed net instead. The same target draws the routing layers and supply grid of release 1.4's final database (images/mdm_top_drift_routed.png).
+
+To rebuild release 1.4, or only its change on a built release 1.3:
+
+.. code-block:: sh
+
+   make signoff                                   # releases 1.0 to 1.4, release 1.4's sign-off run, own checks, views
+   signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
+   make drift                                     # the change alone, from build/spare/12_final.odb
+
+Release 1.4's database, GDS and views are in build/drift (12_final.odb, 12_final.gds and views/), beside those of the earlier releases.
 
 Release 1.3
 -----------
@@ -789,11 +958,19 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
 * The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (``make rxlog-test``, in CI) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it. The same holds for release 1.1's test of when the room check reads RXLOG_RPTR, which only the unit testbench can time to the clk_core edge. That test relies on the decoder taking a block at the third clk_core edge after the block's eighth decision.
 * In release 1.1 and later, an abort in the same clk_core cycle as the edge that takes the first block counts nowhere (the interface page), and RX_DROPS 15:0 saturating at 0xFFFF through cut frames is checked only by the model's self-test. No bench test reaches either case. The top bench checks that a cut frame's stream words match the frame, but not how many words leave before the cut, because the decision time varies at the ports. The unit testbench checks the exact stream.
-* Release 1.2 closes the receive miss after quiet input (run sync_sweep). The model misses no offset of the whole sweep at SF6 to SF8, with preambles of 8 and 15 symbols, on zero input, a DC offset and noise, and the RTL receives every one of the 72 offsets that cross release 1.1's misses. What is left is a drift. Over a run of receive slots with a DC offset on one chain and exact zero on the other, that chain can trail the other by up to one sample more in each quiet slot, because search clears mu but keeps a sample that the loop's wrap took and the dechirps run on between receive slots (review finding V2). In the model a 2-word frame at equal gains was missed after 8 quiet slots of 48 SF6 windows with +24 LSB on Q of chain 0 (chain 0 trailing by 8 samples, 16 in release 1.1). ``python3 model/sync_sweep.py --drift 8`` in build/sync/src fails on it, and it stays as a listed miss outside CI. Noise on either chain, or an idle or transmit slot between receive slots, removes it.
+* Release 1.2 closes the receive miss after quiet input (run sync_sweep). The model misses no offset of the whole sweep at SF6 to SF8, with preambles of 8 and 15 symbols, on zero input, a DC offset and noise, and the RTL receives every one of the 72 offsets that cross release 1.1's misses. The drift of one chain over a run of quiet receive slots, which release 1.2 left, is closed in release 1.4 (runs drift_first and drift_signoff).
 * The sync sweep uses one frame length, one pair of gains, one noise level and one DC level, and the RTL runs only the offsets that cross the misses. The bench's frames after quiet input use the 8-symbol preamble only, so the 15-symbol misses are covered by the RTL sweep, outside CI and outside the sign-off's coverage and mutants. The RTL sweep reads the first window through references into the design, compiled only in its own build.
-* Both functional ECOs are all-layer ECOs, because the block carries no spare cells. Release 1.1 adds 84 cells, removes 51 and routes 189 nets again, and release 1.2 adds 249, removes 121 and routes 559 again, on every signal layer, so a metal-only change is not possible on this block. Each repair stage added one hold buffer on a path that the database before it already left 1 or 2 ps under the flow's 50 ps margin, away from the change. Release 1.3 adds spare cells, so a later change can be made in the metal layers alone. Releases 1.1 and 1.2 stay all-layer ECOs.
-* Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In the working build folder the DEF and netlist of the redone releases 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256). make's -o option does not reach the makes that a recipe starts, so in a kept build folder ``make -o`` on an earlier release's database does not stop the own checks of release 1.3 from redoing release 1.0's extraction and timing ECO (seen and stopped in run spare_first). A clean build is not affected.
-* No metal-only change has been made on release 1.3 yet, and its script is written with the first one (ECOs, Metal-only changes). The plan's rules for a used spare flop, its clock source under the same clock gate (finding M1), its reset (M2) and the hold slack of the flops that a sub-leaf takes (M4), are tested by no run. The hold split tells spares by name, so it cannot yet count a spare that a change takes for hold repair (M9).
+* Both functional ECOs are all-layer ECOs, because the block carries no spare cells. Release 1.1 adds 84 cells, removes 51 and routes 189 nets again, and release 1.2 adds 249, removes 121 and routes 559 again, on every signal layer, so a metal-only change is not possible on this block. Each repair stage added one hold buffer on a path that the database before it already left 1 or 2 ps under the flow's 50 ps margin, away from the change. Release 1.3 adds spare cells, and release 1.4 is the first change made in the metal layers alone. Releases 1.1 and 1.2 stay all-layer ECOs.
+* Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In the working build folder the DEF and netlist of the redone releases 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256). make's -o option does not reach the makes that a recipe starts, so in a kept build folder ``make -o`` on an earlier release's database does not stop the own checks of release 1.3 or 1.4 from redoing release 1.0's extraction and timing ECO (seen and stopped in run spare_first). A clean build is not affected.
+* Release 1.4 takes one spare mux2 and no flop, buffer or delay cell. The plan's rules for a used spare flop are therefore tested by no change: its clock source under the same clock gate (finding M1), its reset (M2), the hold slack of the flops that a sub-leaf takes (M4), the arrival of a sub-leaf (M5) and its place in a chain (M6). The spare-cell check compares the clock of a taken spare flop with the clocks of the registers that it feeds or that feed it (M1), and the hold split counts a spare taken for hold as a hold buffer (M9), but both counts have run only on their planted faults (taken-flop-clock and spare-open) and on one trial database each.
+* No bench run lowers rx_en in mid-frame. The detector takes its slot-start action whenever the receive path is inactive, so such a fall aborts the frame at once and returns to search (the plan, Frame synchronization, finding W2), and only the plan and the RTL show it.
+* The plan does not say which slot kind and number the core holds after a reset of clk_core alone in mid-slot, until the next slot number arrives from clk_adc. The behaviour is that of release 1.0. test=reset_core resets the core in mid-slot but does not check the slot kinds that follow against the table (finding W3).
+* No bench run places a slot start inside a transform on purpose. That a transform in flight at a slot start gives no decision rests on the plan and on the hand-map proof, in which only the detector registers that the rule names change (finding W4).
+* A frame whose last decision falls after the end of its receive slot is aborted. The last decision comes 0.8, 1.7 and 3.7 macroticks after the last symbol ends at SF6, SF7 and SF8, so the schedule must leave that time at the end of a receive slot (the plan, Frame synchronization, finding W5). No bench run aims at the last macroticks of a slot.
+* A reset of clk_adc alone in mid-frame does not lower rx_active, so the dechirps join samples from before the reset and from the restarted decimators in one window. The frame fails its CRC and the detector returns to search at its next decision that is not preamble or at the slot start (finding W7). test=reset_adc does not check this case.
+* The bench's frames V6, V7 and V8 fail on release 1.3's RTL only when they start within a band after the slot start, about 192 to 848 clk_adc cycles at SF6, 480 to 1,856 at SF7 and 1,216 to 3,904 at SF8, and the bench places them inside it. With the frame 20 macroticks into the slot, release 1.3 missed 0 to 6 of 64 starts. The bench therefore shows the restart at one start offset of each SF.
+* At a slot start the model still takes the last decision of a window completed before it, where the RTL drops that decision if its transform is still running. The drift runs do not reach this case, so the model and the RTL are compared on it by no run.
+* Release 1.3's model misses 6 and 9 of the 17 drift frames, but a trial copy of it that places slot starts by sample misses 2 and 4. The other misses come from that model's slot starts counted in windows, so the comparison with release 1.3's model overstates the drift.
 * Few leaves have room for a new flop. Only hclk_split_0_x (4 loads) and hclk_tree_0_11_x (5 loads) keep room under the plan's 7-load rule, and no cluster has a clk_core or clk_adc leaf with room within 250 um (the spare-cell check's nearest-leaf table, run release_1_3). Every other use of a spare flop needs a sub-leaf from a spare buffer, which adds one buffer delay to three sinks.
 * D is 300 um. The input and output buffers on the west and south edges lie more than 100 um outside the nearest cluster in x, and the farthest, input16898, is 271.9 um from a spare flop (run release_1_3). A new wire of that length onto a spare input needs a jumper to a higher layer for the antenna rule (the plan, Metal-only repair).
 * The new hclk leaf clocks four rx_log address flops 0.148 ns before the macro's A_CLK at slow, so hclk's skew rose from 0.093 to 0.162 ns and three delay cells went onto rx_log's address pins (run release_1_3). Both are far within their limits.
@@ -804,4 +981,4 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.
 * The SRAM fast-corner Liberty is characterized at -55 C, and the standard cells at -40 C.
 * The locked size limit allows 99,000 cells, twice the planned 33,000 (listed as limit_cells in signoff/pending).
-* ``make signoff`` takes two to four hours (121 minutes for all four releases and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement.
+* ``make signoff`` takes two to four hours (121 minutes for releases 1.0 to 1.3 and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement. Its time with release 1.4 will be measured by run release_1_4.

@@ -91,13 +91,24 @@ Release 1.2 changes
 
 Release 1.2 changes the frame synchronization rule (see the plan, Detector). Its RTL, model and bench are release 1.1's with the three patches in eco/sync/ applied after release 1.1's, in the order rtl.patch, model.patch and bench.patch. ``make sync-src`` applies all six to a copy in build/sync/src, and signoff/mdm_top_sync.toml judges that copy.
 
-The model's detector skips preamble in sync however many decisions arrive, and its loop takes no step from the 17th sync decision on. Its receive function takes an optional slot length in windows, at whose slot starts the detector returns to search while the dechirps run on, as in a run of receive slots. The self-test and the generated vectors do not change.
+The model's detector skips preamble in sync however many decisions arrive, and its loop takes no step from the 17th sync decision on. Its receive function takes an optional slot length in windows, at whose slot starts the detector returns to search while the dechirps run on, as in a run of receive slots (release 1.4 restarts them, below). The self-test and the generated vectors do not change.
 
-model/sync_sweep.py sends one 1-word control frame (gains 256 and 112, sync_a 0x08, sync_b 0x10) at every start offset of a receive slot that follows an idle slot, one macrotick apart, from the slot start to the last start at which the frame ends two windows before the slot end. The slot holds the frame and 48 windows more. It runs SF6, SF7 and SF8, preambles of 8 (the bench's usual one, and the shortest) and 15 symbols, and three backgrounds on every ADC input, before, during and after the frame: all zero, a converter offset of +16 LSB on I and Q of both chains, and white noise of about 37 LSB rms from an xorshift32 generator (the byte sum of the state less 510, shifted right by two). Samples are clipped to the converter range. The first window begins ALIGN clk_adc cycles after the slot start, and ALIGN is -8 on the RTL (below). The whole sweep is 7,746 frames and takes about 10 minutes on 14 processes, so CI runs a reduced sweep, ``--cross``, which sends only the offsets that cross each run of misses of release 1.1's model (both edges, the offsets just outside them and one miss inside, 60 frames), and fails on any miss. The same reduced sweep on release 1.1's model must give exactly its misses. ``--drift N`` runs 384 quiet SF6 windows in N receive slots with a DC offset on chain 0 alone, six offsets from +-16 to 24 LSB, and then a 2-word frame at equal gains of 128, which must be received. The release 1.1 tables and the results before and after are in run sync_sweep.
+model/sync_sweep.py sends one 1-word control frame (gains 256 and 112, sync_a 0x08, sync_b 0x10) at every start offset of a receive slot that follows an idle slot, one macrotick apart, from the slot start to the last start at which the frame ends two windows before the slot end. The slot holds the frame and 48 windows more. It runs SF6, SF7 and SF8, preambles of 8 (the bench's usual one, and the shortest) and 15 symbols, and three backgrounds on every ADC input, before, during and after the frame: all zero, a converter offset of +16 LSB on I and Q of both chains, and white noise of about 37 LSB rms from an xorshift32 generator (the byte sum of the state less 510, shifted right by two). Samples are clipped to the converter range. The first window begins ALIGN clk_adc cycles after the slot start, and ALIGN is -8 on the RTL (below). The whole sweep is 7,746 frames and takes about 10 minutes on 14 processes, so CI runs a reduced sweep, ``--cross``, which sends only the offsets that cross each run of misses of release 1.1's model (both edges, the offsets just outside them and one miss inside, 60 frames), and fails on any miss. The same reduced sweep on release 1.1's model must give exactly its misses. In release 1.2's copy, ``--drift N`` runs 384 quiet SF6 windows in N receive slots of equal length with a DC offset on chain 0 alone and zero on chain 1, six cases of (I, Q) offsets ((+-16, +-16), (0, 24) and (24, 0) LSB), and then a 2-word frame at equal gains of 128 in the next slot, which must be received. CI runs it in one slot (``--drift 1``). Release 1.4 extends it to both chains and to slots of a given length (Release 1.4 changes, below). The release 1.1 tables and the results before and after are in run sync_sweep.
 
 +test=sync_sweep repeats chosen offsets on the RTL. It is not one of the bench's runs in design.json, because it reads which decimated word the dechirp takes first through references into the design, and the sign-off command allows none in its own build, so those references are compiled only with MDM_TB_PROBES defined. The run alternates idle and receive slots of the model's length, keeps adc_valid low until 8 cycles after the first slot start, so that the decimation groups begin a whole number of groups after every slot start, and restarts the noise generator 64 cycles before each receive slot. The frame starts exactly offset times 256 clk_adc cycles after the slot start. The run prints ``SWEEP align=-8`` and one ``SWEEP sf=6 preamble=8 input=zero offset=52 received=0`` line for each offset, where received means that the stream closed the frame's word with cf_last and without cf_error before the slot ended. A missed frame is a result there, and the run fails only on a problem of the bench. rx_active rises a few clk_core cycles after the slot start, and a group reaches the dechirp about 14 clk_adc cycles and two clk_core cycles after its first sample, so the first group that the dechirp takes began 8 cycles before the slot start. scripts/sync_sweep_rtl.py builds the bench once with the sign-off command's Verilator flags, runs the points of tests/cases/sync_sweep_points.txt in parallel at +adc_ns=13.1, and fails on a crash, a time-out, an offset without its SWEEP line, or, with ``--model``, on any result that differs from the model's at the measured ALIGN. ``make sync-sweep-rtl`` runs it on the patched RTL against the patched model and on release 1.1's RTL against release 1.1's model, outside CI.
 
 The patched bench adds frames after quiet input to three runs. Each restarts the schedule with one receive slot, names slot 0 in SLOT so that the core prepares it from the new tables, and sends the frame at a fixed offset into that first slot, which the dechirps start afresh because rx_active rose with it. test=sf6 sends Q6 56 macroticks in on zero input, inside release 1.1's first SF6 miss, and D6, a 4-word frame at equal gains of 128, 512 macroticks (128 windows) in with a DC offset of -16 LSB on I and Q of chain 0 and zero on chain 1. test=sf7 sends Q7 112 macroticks in and test=cut sends Q8 at SF8 224 macroticks in, each inside release 1.1's first miss at its SF. Each must give its stream frame without cf_error. The bench uses the 8-symbol preamble only, so the misses of the 15-symbol preamble are covered by the RTL sweep and not by the bench.
+
+Release 1.4 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 makes the receive path inactive in the first clk_core cycle of every slot, so both dechirps restart their windows together at each slot start (the plan, Dechirp). Its RTL, model and bench are release 1.2's with the three patches in eco/drift/ applied after the six of releases 1.1 and 1.2. ``make drift-src`` applies all nine to a copy in build/drift/src, and signoff/mdm_top_drift.toml judges that copy.
+
+The model places slot starts by sample on both chains, as the RTL does, where release 1.2's counted them in windows. At each slot start the detector returns to search, a window that needs a sample of the new slot is abandoned, and both dechirps restart on the slot's first sample with mu and the pending steps cleared (Dechirp.restart). The self-test adds one check, that slot starts restart both chains on the slot grid with mu 0 after chain 0 slipped on a DC offset, and passed 32 checks in run drift_first.
+
+In release 1.4's copy, ``--drift N`` runs N quiet receive slots back to back, each of ``--slot-windows`` SF6 windows (384 / N by default, at least 48, which hold the frame), and then the 2-word frame at equal gains of 128 in the next slot of the same length, starting 5 windows and 37 chips into it. It runs 17 cases of quiet input: the six offsets above on chain 0 with zero on chain 1, the same on chain 1 with zero on chain 0, four with opposite offsets on both chains, and zero on both. For each case it prints how many samples one chain trails the other after the quiet slots and at the end, and it fails when any frame is missed. ``make drift-sweep-model`` (in CI, about 90 s) runs ``--drift 8`` and ``--drift 64 --slot-windows 48`` on the patched model, which must receive all 17 frames in both, and ``--drift 8`` on release 1.3's model, which must miss at least one (6 in run drift_first). The whole sweep of 7,746 frames, ``python3 model/sync_sweep.py`` in build/drift/src, received every frame on the patched model in 27 minutes on 4 cores (run drift_first). It runs outside CI.
+
+The patched bench adds one frame to each of three runs. test=sf6, test=sf7 and test=cut stop the schedule, reset the converter domain alone and run 8 quiet receive slots of 8 windows at the run's SF, with +24 LSB on Q of chain 0 and zero on every other input. The slot after them is long enough for a 2-word control frame at equal gains of 128, which starts half a symbol into it: V6 at SF6, V7 at SF7 and V8 at SF8. Each must give its stream frame without cf_error, closed in that slot. In release 1.3 chain 0 trailed chain 1 by 8 samples when the frame came, the two chains' preamble peaks lay 4 bins apart, and the frame was missed. ``make drift-bench`` runs the patched bench through the sign-off command (in CI, about 40 s), and ``make drift-bench-rtl-1-3`` runs it on release 1.3's RTL, where it must fail on V6, V7 and V8 and on nothing else (14 of 17 bench items). The 12 runs simulate 40.9 ms of bench time, against 31.3 ms in release 1.3.
 
 Converter clock
 ~~~~~~~~~~~~~~~
@@ -177,8 +188,23 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - flow/eco.mk (``eco-bench-rtl-1-0``, release 1.1)
      - the patched bench on release 1.0's RTL fails in +test=stream on the two frames cut after their first block, and on nothing else
      - the target itself is the failing case: it passes only when the bench fails in exactly that way
+   * - scripts/check_spares.py with SPARE_CHANGE (``check-spares``, release 1.4)
+     - with a change file, each taken spare is a spare of its kind and use, its listed inputs are off their ties on the listed nets, its output drives the listed net alone and has loads, each moved load sits on its new net, the tie loads freed are counted, the distance rule holds over the spares left, and the clock of a taken flop is compared with those of the registers that it feeds or that feed it (finding M1)
+     - release 1.3's four faults and four of the change: a taken input left on its tie, a taken output without load, an input moved that the change does not list, a taken flop on another clock (``check-spares-broken``)
+   * - scripts/hold_split.py with HOLD_CHANGE (``hold-split``, release 1.4)
+     - with a change file, a spare taken for hold counts as a hold buffer once it is wired in, split by cause like the others, and every taken spare counts in the standard-cell area (finding M9)
+     - a spare delay cell listed for hold but left on its tie (spare-open, in ``hold-split-broken``)
+   * - scripts/hand_map_proof.py (``drift-hand-map``, release 1.4)
+     - the mux2 map on release 1.3's netlist equals the synthesized patched RTL on all 334 register bits whose next state reads the old inactive net or release 1.2's copy of it, after the 281 bits that the rule changes are shown to differ on the unchanged netlist
+     - the mux2's S on _05958_ instead of slot_start (``drift-hand-map-broken``)
+   * - scripts/gds_layer_diff.py (``drift-masks``, release 1.4)
+     - the layers whose shapes differ between release 1.3's and release 1.4's GDS are exactly the expected masks, Metal1 to Metal4 and Via1 to Via3
+     - a Metal5 box added to release 1.4's GDS in memory (``drift-masks-broken``)
+   * - flow/eco_drift.mk (``drift-bench-rtl-1-3``, release 1.4)
+     - the patched bench on release 1.3's RTL fails on the frames V6, V7 and V8 after quiet receive slots, and on nothing else
+     - the target itself is the failing case
 
-``make spare-own-checks`` runs on release 1.3's database the floorplan check, the clock report, the hold split, the scan trace and flush, and the views check, each with its planted fault, and the spare-cell check and the hand-map proofs with theirs. From release 1.3 on, the scan checks and the clock report leave out the spare flops, whose clock pins are tied, and say how many, and the hold split leaves out the spare and tie cells. ``make eco-own-checks`` runs every check of this table on the ECO's database and on the patched copy, with the same planted faults. The structure check reads the ECO's synthesized netlist, and its planted fault goes into a copy of release 1.0's RTL, which has the same SRAM wrappers.
+``make spare-own-checks`` runs on release 1.3's database the floorplan check, the clock report, the hold split, the scan trace and flush, and the views check, each with its planted fault, and the spare-cell check and the hand-map proofs with theirs. From release 1.3 on, the scan checks and the clock report leave out the spare flops, whose clock pins are tied, and say how many, and the hold split leaves out the spare and tie cells. ``make drift-own-checks`` runs on release 1.4's database the floorplan check, the clock report, the scan trace and flush and the views check, the spare-cell check and the hold split with eco/drift/change.json (SPARE_CHANGE and HOLD_CHANGE), the hand-map proof and the mask comparison, each with its planted faults. ``make eco-own-checks`` runs every check of this table on the ECO's database and on the patched copy, with the same planted faults. The structure check reads the ECO's synthesized netlist, and its planted fault goes into a copy of release 1.0's RTL, which has the same SRAM wrappers.
 
 Sign-off
 --------
@@ -214,12 +240,14 @@ CI and make signoff
 #. the patched copy of release 1.1 and its bench through ``signoff run signoff/mdm_top_eco.toml --only lock,design,bench`` (``make eco-bench``)
 #. release 1.2's reduced model sweep on both models and its drift run in one slot (``make sync-sweep-model``)
 #. the patched copy of release 1.2 and its bench through ``signoff run signoff/mdm_top_sync.toml --only lock,design,bench`` (``make sync-bench``)
+#. release 1.4's drift runs on the patched model and on release 1.3's model (``make drift-sweep-model``, about 90 s)
+#. the patched copy of release 1.4 and its bench through ``signoff run signoff/mdm_top_drift.toml --only lock,design,bench`` (``make drift-bench``, about 40 s)
 #. the flow from synthesis through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check (``make ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
@@ -236,17 +264,29 @@ Make targets
    * - ``make test``
      - the CI sequence (what ``.ci/run`` calls)
    * - ``make signoff``
-     - release 1.0's flow from a clean checkout to GDS, the ECOs of releases 1.1, 1.2 and 1.3, the check of releases 1.0 to 1.2 against run release_1_2's hashes, and release 1.3's whole sign-off run, every own check and its hand-off views
-   * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``, ``make signoff-release-1-3``
+     - release 1.0's flow from a clean checkout to GDS, the changes of releases 1.1 to 1.4, the check of releases 1.0 to 1.3 against run release_1_3's hashes, and release 1.4's whole sign-off run, every own check and its hand-off views
+   * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``, ``make signoff-release-1-3``, ``make signoff-release-1-4``
      - the sign-off run and own checks of one release (the later ones build their ECOs first)
    * - ``make release-check``, ``make release-check-broken``
-     - the DEF and netlist of releases 1.0, 1.1 and 1.2 against runs/release_1_2.sha256, and the same check on a hash list with one digit changed, which must fail
+     - the DEF and netlist of releases 1.0 to 1.3 against runs/release_1_3.sha256, and the same check on a hash list with one digit changed, which must fail
+   * - ``make drift``, ``make drift-src``, ``make drift-synth``, ``make drift-metal``
+     - release 1.4's metal-only change on the built database of release 1.3, into build/drift, or its patched copy, synthesis or metal-only stage alone
+   * - ``make drift-bench``, ``make drift-bench-rtl-1-3``, ``make drift-sweep-model``
+     - release 1.4's patched bench through the sign-off tool, the patched bench on release 1.3's RTL, which must fail on V6, V7 and V8 only, and the model's drift runs on both models
+   * - ``make drift-hand-map``, ``make drift-hand-map-broken``
+     - the proof of release 1.4's mux2 map against the synthesized patched RTL, and the same proof with the mux2's S on a wrong net, which must fail
+   * - ``make drift-masks``, ``make drift-masks-broken``
+     - the layer-by-layer comparison of release 1.3's and release 1.4's GDS against the expected masks, and the same with a planted Metal5 box, which must fail
+   * - ``make drift-signoff``, ``make drift-own-checks``, ``make drift-picture``
+     - release 1.4's whole sign-off run, every own check on its database, and its two pictures
    * - ``make spare``, ``make spare-place``
      - the ECO of release 1.3 (spare cells and the near hclk leaf) on the built database of release 1.2, into build/spare, or its first stage alone
    * - ``make spare-signoff``, ``make spare-own-checks``, ``make spare-picture``
      - release 1.3's whole sign-off run, every own check on its database (the spare-cell check and the hand-map proofs among them), and its three pictures
    * - ``make check-spares``, ``make check-spares-broken``
-     - the spare-cell check on SPARE_DB, and the same check on four planted faults (a cluster missing, an input open, an output loaded, the clock trunk open), each of which must fail
+     - the spare-cell check on SPARE_DB, and the same check on four planted faults (a cluster missing, an input open, an output loaded, the clock trunk open), each of which must fail. With SPARE_CHANGE set to a change file, the taken spares are checked against it and four more faults run
+   * - ``make hold-split``, ``make hold-split-broken``
+     - the hold-buffer split, and the split with a clock-tree buffer named as a hold buffer. With HOLD_CHANGE set to a change file, spares taken for hold count as hold buffers, and the broken target also lists a spare delay cell on its tie for hold, which must fail
    * - ``make hand-map-proof``, ``make hand-map-proof-broken``
      - the SAT proofs of the plan's hand maps of releases 1.1 and 1.2 against their ECOs' netlists, and the same proofs with a wrong a21oi input, which must fail
    * - ``make eco``
@@ -287,7 +327,7 @@ Results
 
 Each figure below comes from the run named beside it. Run release_1_0 built release 1.0 (commit b70d401, with the RTL of commit 70568a8) from a clean clone into an empty build folder with ``make signoff``: its whole sign-off run ended with SIGNOFF PASS, ``make -k own-checks`` ran every own check on the same database, and ``signoff run --release`` on the same build ended with SIGNOFF PASS with nothing open. ``make model`` ran in the same clone. Run outline_rebuild did the same for commit 338f95a and reproduced the figures of run outline_signoff, the sign-off of the third pass. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit b70d401 ran ``bash .ci/run`` to the end with exit code 0 in 478 s, with an empty HOME.
 
-The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the release notes (Release 1.2): the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s.
+The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the release notes (Release 1.2): the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s. Release 1.4's figures, from runs drift_first and drift_signoff on the working build, stand in the release notes (Release 1.4). Its release run, run release_1_4, has not been made yet.
 
 .. list-table::
    :header-rows: 1
