@@ -236,7 +236,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A reset of clk_adc alone in mid-frame does not lower rx_active, so the dechirps splice samples from before the reset and from the restarted decimators into one window.
      - low
      - Not changed by release 1.4. The frame's CRC fails and the detector returns to search at the next non-preamble decision or slot start.
-     - test=reset_adc (no frame in flight); listed in the release notes, Known weaknesses
+     - test=reset_adc resets clk_adc in the middle of a received frame and checks reception afterwards, but discards what the cut frame gave without checking it. Listed in the release notes, Known weaknesses
    * - W8
      - If SF changed between receive slots, a transform that runs across the slot start would take the new SF in mid-transform.
      - low

@@ -1,7 +1,7 @@
 mdm_top releases
 ================
 
-mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and each later release is an ECO on the final database of the release before it. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. Release 1.4's release run has not been made yet, so its section names the runs on the working build. The known weaknesses of the block close the page.
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and each later release is an ECO on the final database of the release before it. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
 
@@ -72,11 +72,11 @@ signoff/mdm_top_drift.toml is the change's sign-off configuration, named mdm_top
 
 Run drift_first made the change in the working build (about 6 minutes for the metal-only stage) and judged it with the whole sign-off run without --record. 30 checks passed and record failed only because mdm_top-drift had no row yet. Run drift_signoff judged the same database, GDS and synthesized netlist with --record and ended with SIGNOFF PASS, with 30 checks passed, frozen (12 items) and goals (4 nets rerouted against at most 12) among them, and release 1.4's row written to runs/signoff.csv. Its bench held the frames V6 to V8, which that of run drift_first did not yet hold, and passed in 23.7 s of simulation, with 97.5% of lines and 94.3% of branches covered, 28 of 30 and 18 of 20 mutants caught (release 1.3's four survivors) and 24 of 24 gate-level items. DRC took 3,127 s with the kit's extra rules. Every figure of the two runs is the same but the simulation time. The record of run drift_first covers both runs.
 
-**Run release_1_4 has not been made yet.** It will build a fresh clone of the commit that carries these notes into an empty build folder with ``make signoff``: release 1.0's flow to GDS, the ECOs of releases 1.1 to 1.3 and the change of release 1.4 in turn, the check that the DEF and netlist of releases 1.0 to 1.3 equal those of run release_1_3 (runs/release_1_3.sha256, ``make release-check``, with ``make release-check-broken`` on a hash list with one digit changed), and release 1.4's whole sign-off run with --record beside its own checks. ``signoff run signoff/mdm_top_drift.toml --release`` then judges the same build. Its commit, build time and verdicts will be given here. Until then the figures of release 1.4 come from runs drift_first and drift_signoff on the working build, and release 1.4 is not released.
+Run release_1_4 built a fresh clone of commit 65ef3c1 into an empty build folder with ``make signoff`` in 141 minutes, exit code 0: release 1.0's flow to GDS, the ECOs of releases 1.1 to 1.3 and the change of release 1.4 in turn. The DEF and netlist of releases 1.0 to 1.3 equal those of run release_1_3 (runs/release_1_3.sha256, ``make release-check``), and the same check fails on a hash list with one digit changed (``make release-check-broken``). Release 1.4's DEF and netlist equal those of the working build byte for byte. Its whole sign-off run ended with SIGNOFF PASS (30 checks, recorded with --record, the same figures as run drift_signoff) beside every own check with its planted fault, and ``signoff run signoff/mdm_top_drift.toml --release`` then judged the same build in 17 minutes and ended with SIGNOFF PASS, 31 checks passed and nothing open. Release 1.4 is the commit that carries these notes, and its build inputs are those of commit 65ef3c1. The commits after 65ef3c1 change only README.md, doc/, runs/ and scripts/eco_picture.py, which draws the change picture and takes no part in the build (runs/release_1_4.rst).
 
 ``make signoff`` no longer runs the sign-off of release 1.3. Its DEF and netlist must equal those of run release_1_3, whose sign-off (SIGNOFF PASS, and ``--release``) stands for it, as the earlier release runs stand for releases 1.0 to 1.2. ``make signoff-release-1-0`` to ``make signoff-release-1-3`` still run those sign-offs and own checks with unchanged rules, and were not run in release 1.4's work.
 
-CI gains two steps, ``make drift-sweep-model`` (about 90 s) and ``make drift-bench`` (about 40 s). ``bash .ci/run`` has not yet run from a clean clone with them.
+CI gains two steps, ``make drift-sweep-model`` (about 90 s) and ``make drift-bench`` (about 40 s). A clean clone of commit 65ef3c1 ran ``bash .ci/run`` with them to the end with exit code 0 in 726 s, with an empty HOME.
 
 These were closed in release 1.4:
 
@@ -967,7 +967,7 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The plan does not say which slot kind and number the core holds after a reset of clk_core alone in mid-slot, until the next slot number arrives from clk_adc. The behaviour is that of release 1.0. test=reset_core resets the core in mid-slot but does not check the slot kinds that follow against the table (finding W3).
 * No bench run places a slot start inside a transform on purpose. That a transform in flight at a slot start gives no decision rests on the plan and on the hand-map proof, in which only the detector registers that the rule names change (finding W4).
 * A frame whose last decision falls after the end of its receive slot is aborted. The last decision comes 0.8, 1.7 and 3.7 macroticks after the last symbol ends at SF6, SF7 and SF8, so the schedule must leave that time at the end of a receive slot (the plan, Frame synchronization, finding W5). No bench run aims at the last macroticks of a slot.
-* A reset of clk_adc alone in mid-frame does not lower rx_active, so the dechirps join samples from before the reset and from the restarted decimators in one window. The frame fails its CRC and the detector returns to search at its next decision that is not preamble or at the slot start (finding W7). test=reset_adc does not check this case.
+* A reset of clk_adc alone in mid-frame does not lower rx_active, so the dechirps join samples from before the reset and from the restarted decimators in one window. The frame fails its CRC and the detector returns to search at its next decision that is not preamble or at the slot start (finding W7). test=reset_adc resets clk_adc in the middle of a received frame and checks reception afterwards, but does not check what the cut frame gives.
 * The bench's frames V6, V7 and V8 fail on release 1.3's RTL only when they start within a band after the slot start, about 192 to 848 clk_adc cycles at SF6, 480 to 1,856 at SF7 and 1,216 to 3,904 at SF8, and the bench places them inside it. With the frame 20 macroticks into the slot, release 1.3 missed 0 to 6 of 64 starts. The bench therefore shows the restart at one start offset of each SF.
 * At a slot start the model still takes the last decision of a window completed before it, where the RTL drops that decision if its transform is still running. The drift runs do not reach this case, so the model and the RTL are compared on it by no run.
 * Release 1.3's model misses 6 and 9 of the 17 drift frames, but a trial copy of it that places slot starts by sample misses 2 and 4. The other misses come from that model's slot starts counted in windows, so the comparison with release 1.3's model overstates the drift.
@@ -981,4 +981,4 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.
 * The SRAM fast-corner Liberty is characterized at -55 C, and the standard cells at -40 C.
 * The locked size limit allows 99,000 cells, twice the planned 33,000 (listed as limit_cells in signoff/pending).
-* ``make signoff`` takes two to four hours (121 minutes for releases 1.0 to 1.3 and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement. Its time with release 1.4 will be measured by run release_1_4.
+* ``make signoff`` takes two to four hours (121 minutes for releases 1.0 to 1.3 and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement. Releases 1.0 to 1.4 with release 1.4's sign-off took 141 minutes in run release_1_4.

@@ -327,7 +327,7 @@ Results
 
 Each figure below comes from the run named beside it. Run release_1_0 built release 1.0 (commit b70d401, with the RTL of commit 70568a8) from a clean clone into an empty build folder with ``make signoff``: its whole sign-off run ended with SIGNOFF PASS, ``make -k own-checks`` ran every own check on the same database, and ``signoff run --release`` on the same build ended with SIGNOFF PASS with nothing open. ``make model`` ran in the same clone. Run outline_rebuild did the same for commit 338f95a and reproduced the figures of run outline_signoff, the sign-off of the third pass. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit b70d401 ran ``bash .ci/run`` to the end with exit code 0 in 478 s, with an empty HOME.
 
-The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the release notes (Release 1.2): the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s. Release 1.4's figures, from runs drift_first and drift_signoff on the working build, stand in the release notes (Release 1.4). Its release run, run release_1_4, has not been made yet.
+The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the release notes (Release 1.2): the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s. Release 1.4's figures, from runs drift_first and drift_signoff on the working build, stand in the release notes (Release 1.4). Its release run, run release_1_4 (a clean clone of commit 65ef3c1), built the same database, passed the bench in 23.1 s of simulation with the same coverage and mutant figures, and passed every own check with its planted fault caught.
 
 .. list-table::
    :header-rows: 1

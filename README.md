@@ -4,7 +4,7 @@ mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range rad
 
 The design is flat. mdm_top is its only level, so its sign-off timing is the block's flat timing, and the whole IR-drop limit belongs to it.
 
-The current release is 1.3, which adds spare cells for metal-only changes. Release 1.4, the first such change, makes both receive chains restart together at every slot start, so that one chain can no longer drift behind the other over quiet receive slots. Its release run (run release_1_4) is pending, so release 1.4 is not yet released.
+The current release is 1.4, the first metal-only change on the spare cells that release 1.3 added. It makes both receive chains restart together at every slot start, so that one chain can no longer drift behind the other over quiet receive slots. It takes one spare mux2 and changes only Metal1 to Metal4 and Via1 to Via3.
 
 ![Routed layout of mdm_top release 1.4, Metal2 to TopMetal1](doc/images/mdm_top_drift_routed.png)
 
@@ -12,37 +12,36 @@ The picture shows the routing layers and supply grid of release 1.4 (`make drift
 
 ## Targets and results
 
-The table gives release 1.4's figures from runs drift_signoff (recorded sign-off) and drift_first (change and own checks) on one database in the working build. Release 1.3 is commit fc3418f (run release_1_3). The [release notes](doc/releases.rst) give every release against the one before.
+The table gives the figures of release 1.4, from run release_1_4 unless another run is named. Release 1.4 is the commit that carries its release notes, and its build inputs are those of commit 65ef3c1. The [release notes](doc/releases.rst) give every release against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 23.7 s of simulation | drift_signoff |
-| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, drift_signoff |
-| Coverage | 90% of lines and branches | 97.5% of lines, 94.3% of branches | drift_signoff |
-| Mutants | 85% of 30 and 70% of 20 control | 28 of 30, 18 of 20 | drift_signoff |
-| Control-frame latency | at most 8 cycles | proved (pdr, unbounded) on release 1.2's decoder, kept since, assertion in every bench run | release_1_2, drift_signoff |
+| Bench | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 23.1 s of simulation | release_1_4 |
+| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, release_1_4 |
+| Coverage | 90% of lines and branches | 97.5% of lines, 94.3% of branches | release_1_4 |
+| Mutants | 85% of 30 and 70% of 20 control | 28 of 30, 18 of 20 | release_1_4 |
+| Control-frame latency | at most 8 cycles | proved (pdr, unbounded) on release 1.2's decoder, kept since, assertion in every bench run | release_1_2, release_1_4 |
 | Frame synchronization | every frame received after zero, DC and noise input | no miss in 7,746 model frames, 17 of 17 after 8 and 64 quiet receive slots, V6 to V8 received by the bench | sync_sweep, drift_first |
-| Cell count | about 33,000 | 43,017 in synthesis without buffers and ties, 56,607 placed with 1,100 spares and ties | drift_signoff |
-| Outline, utilization, pins | as release 1.0 | unchanged (frozen), floorplan check passes | drift_signoff, drift_first |
-| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.389 ns (clk_core), every mode and corner met | drift_signoff |
-| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.042 ns worst (fast, func and shift) | drift_signoff |
-| Hold buffers | under 8% of cell area, split by cause | 622 buffers, 10,157.0 um2, 1.13%: SRAM pin 93.4%, scan shift 6.6%, domain pairs 0% | drift_first |
-| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | at most 0.286 ns (clk_scan at slow) and 2.013 ns (clk_core at slow) | drift_first |
-| Static IR drop | 3% per rail | 0.045% on VDD, 0.062% on VSS at 38.97 mW | drift_signoff |
-| Antennas, routing, LVS | clean | clean | drift_signoff |
-| DRC | clean with the kit's deck, no waiver | 0 markers, 862 rules, extra rules included | drift_signoff |
-| Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains, 29 of 29 synchronizers, 50 tied spare flops left out | drift_first |
-| Spare cells | clusters for metal-only changes (the plan, Spare cells) | 849 of 850 left (one mux2 taken), every kind within 300 um of every logic cell | drift_first |
-| Masks of the change | metal layers only | Metal1 to Metal4 and Via1 to Via3, every other layer unchanged | drift_first |
-| Frozen against release 1.3 | base layers, ports, pins, pin order, outline, placement, Via4 to TopMetal2 | all kept | drift_signoff |
-| ECO size (goals of the change) | no cell added, removed, resized or moved, at most 12 nets rerouted | 0, 0, 0, 0, 4 | drift_signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with --record, --release not yet run | drift_signoff |
+| Cell count | about 33,000 | 43,017 in synthesis without buffers and ties, 56,607 placed with 1,100 spares and ties | release_1_4 |
+| Outline, utilization, pins | as release 1.0 | unchanged (frozen), floorplan check passes | release_1_4 |
+| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.389 ns (clk_core), every mode and corner met | release_1_4 |
+| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.042 ns worst (fast, func and shift) | release_1_4 |
+| Hold buffers | under 8% of cell area, split by cause | 622 buffers, 10,157.0 um2, 1.13%: SRAM pin 93.4%, scan shift 6.6%, domain pairs 0% | release_1_4 |
+| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | at most 0.286 ns (clk_scan at slow) and 2.013 ns (clk_core at slow) | release_1_4 |
+| Static IR drop | 3% per rail | 0.045% on VDD, 0.062% on VSS at 38.97 mW | release_1_4 |
+| Antennas, routing, LVS | clean | clean | release_1_4 |
+| DRC | clean with the kit's deck, no waiver | 0 markers, 862 rules, extra rules included | release_1_4 |
+| Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains, 29 of 29 synchronizers, 50 tied spare flops left out | release_1_4 |
+| Spare cells | clusters for metal-only changes (the plan, Spare cells) | 849 of 850 left (one mux2 taken), every kind within 300 um of every logic cell | release_1_4 |
+| Masks of the change | metal layers only | Metal1 to Metal4 and Via1 to Via3, every other layer unchanged | release_1_4 |
+| Frozen against release 1.3 | base layers, ports, pins, pin order, outline, placement, Via4 to TopMetal2 | all kept | release_1_4 |
+| ECO size (goals of the change) | no cell added, removed, resized or moved, at most 12 nets rerouted | 0, 0, 0, 0, 4 | release_1_4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_1_4 |
 
 ## What is open
 
-- Release 1.4's release run (run release_1_4) is pending.
 - Release 1.4 takes no spare flop or delay cell, so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
-- No bench run lowers rx_en in mid-frame, starts a slot inside a transform, aims a frame at a slot's last macroticks or resets clk_adc alone in mid-frame, and the slot kinds after a core-only reset are not checked (findings W2 to W7).
+- No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7).
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
 
@@ -50,7 +49,7 @@ None of these is a failing check. signoff/pending holds one row of the project's
 
 ## Build and sign-off
 
-From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.3 against the hashes of run release_1_3, and runs release 1.4's whole sign-off run, own checks and views (121 minutes up to release 1.3 in run release_1_3, not yet timed with release 1.4). The second command judges the same build for release, and has not yet run on release 1.4.
+From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.3 against the hashes of run release_1_3, and runs release 1.4's whole sign-off run, own checks and views. It took 141 minutes in run release_1_4. The second command judges the same build for release.
 
     make signoff
     signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
