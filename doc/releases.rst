@@ -72,7 +72,7 @@ signoff/mdm_top_drift.toml is the change's sign-off configuration, named mdm_top
 
 Run drift_first made the change in the working build (about 6 minutes for the metal-only stage) and judged it with the whole sign-off run without --record. 30 checks passed and record failed only because mdm_top-drift had no row yet. Run drift_signoff judged the same database, GDS and synthesized netlist with --record and ended with SIGNOFF PASS, with 30 checks passed, frozen (12 items) and goals (4 nets rerouted against at most 12) among them, and release 1.4's row written to runs/signoff.csv. Its bench held the frames V6 to V8, which that of run drift_first did not yet hold, and passed in 23.7 s of simulation, with 97.5% of lines and 94.3% of branches covered, 28 of 30 and 18 of 20 mutants caught (release 1.3's four survivors) and 24 of 24 gate-level items. DRC took 3,127 s with the kit's extra rules. Every figure of the two runs is the same but the simulation time. The record of run drift_first covers both runs.
 
-Run release_1_4 built a fresh clone of commit 65ef3c1 into an empty build folder with ``make signoff`` in 141 minutes, exit code 0: release 1.0's flow to GDS, the ECOs of releases 1.1 to 1.3 and the change of release 1.4 in turn. The DEF and netlist of releases 1.0 to 1.3 equal those of run release_1_3 (runs/release_1_3.sha256, ``make release-check``), and the same check fails on a hash list with one digit changed (``make release-check-broken``). Release 1.4's DEF and netlist equal those of the working build byte for byte. Its whole sign-off run ended with SIGNOFF PASS (30 checks, recorded with --record, the same figures as run drift_signoff) beside every own check with its planted fault, and ``signoff run signoff/mdm_top_drift.toml --release`` then judged the same build in 17 minutes and ended with SIGNOFF PASS, 31 checks passed and nothing open. Release 1.4 is the commit that carries these notes, and its build inputs are those of commit 65ef3c1. The commits after 65ef3c1 change only README.md, doc/, runs/ and scripts/eco_picture.py, which draws the change picture and takes no part in the build (runs/release_1_4.rst).
+Run release_1_4 built a fresh clone of commit 65ef3c1 into an empty build folder with ``make signoff`` in 141 minutes, exit code 0: release 1.0's flow to GDS, the ECOs of releases 1.1 to 1.3 and the change of release 1.4 in turn. The DEF and netlist of releases 1.0 to 1.3 equal those of run release_1_3 (runs/release_1_3.sha256, ``make release-check``), and the same check fails on a hash list with one digit changed (``make release-check-broken``). Release 1.4's DEF and netlist equal those of the working build byte for byte. Its whole sign-off run ended with SIGNOFF PASS (30 checks, recorded with --record, the same figures as run drift_signoff) beside every own check with its planted fault, and ``signoff run signoff/mdm_top_drift.toml --release`` then judged the same build in 17 minutes and ended with SIGNOFF PASS, 31 checks passed and nothing open. Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. The commits after 65ef3c1 change only README.md, doc/, runs/ and scripts/eco_picture.py, which draws the change picture and takes no part in the build (runs/release_1_4.rst).
 
 ``make signoff`` no longer runs the sign-off of release 1.3. Its DEF and netlist must equal those of run release_1_3, whose sign-off (SIGNOFF PASS, and ``--release``) stands for it, as the earlier release runs stand for releases 1.0 to 1.2. ``make signoff-release-1-0`` to ``make signoff-release-1-3`` still run those sign-offs and own checks with unchanged rules, and were not run in release 1.4's work.
 

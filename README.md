@@ -12,7 +12,7 @@ The picture shows the routing layers and supply grid of release 1.4 (`make drift
 
 ## Targets and results
 
-The table gives the figures of release 1.4, from run release_1_4 unless another run is named. Release 1.4 is the commit that carries its release notes, and its build inputs are those of commit 65ef3c1. The [release notes](doc/releases.rst) give every release against the one before.
+The table gives the figures of release 1.4, from run release_1_4 unless another run is named. Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. The [release notes](doc/releases.rst) give every release against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
