@@ -19,7 +19,8 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 
 # size the core
 # The core is a 3:2 rectangle, west and east the short edges, holding cells and
-# macros at the utilization target. Its origin is the core's south-west corner.
+# macros at the utilization target, unless FIXED_CORE_SIZE gives its width and
+# height. Its origin is the core's south-west corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -33,11 +34,23 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+if {[info exists ::env(FIXED_CORE_SIZE)] && $::env(FIXED_CORE_SIZE) ne ""} {
+    # A speed grade takes an earlier release's core as fixed values, so the
+    # outline, macro places and pins repeat whatever its netlist's area.
+    lassign $::env(FIXED_CORE_SIZE) core_width core_height
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+        || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+        puts "ERROR: fixed core $core_width x $core_height um is not whole sites and rows"
+        exit 1
+    }
+    puts "core fixed at $core_width x $core_height um"
+} else {
+    set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+    set core_width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
+    set core_height [expr {round($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+}
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
           $cell_area $macro_area $core_width $core_height \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
