@@ -21,6 +21,7 @@ SIGNOFF_RECORD ?= --record
 -include flow/eco_sync.mk
 -include flow/eco_spare.mk
 -include flow/eco_drift.mk
+-include flow/g130.mk
 
 .PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff signoff-release-1-0 signoff-release-1-1 \
   signoff-release-1-2 signoff-release-1-3 signoff-release-1-4 release-check release-check-broken own-checks picture

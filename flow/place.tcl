@@ -18,6 +18,12 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # stitch the scan chains by location
 source $::env(MDM_ROOT)/flow/scan_stitch.tcl
 
+# place the spare clusters, for a build that carries them from its first
+# placement (SPARE_PLAN names the plan; unset, none are placed)
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+    source $::env(MDM_ROOT)/flow/spare_place.tcl
+}
+
 # check and report
 estimate_parasitics -placement
 check_constraints 5_place

@@ -1,16 +1,8 @@
-# mdm_top sign-off settings of every release
+# mdm_top sign-off settings of every release and speed grade
 
 # hclk is clk_core divided by two upstream, with rising edges aligned, and
 # every path between the two is timed in the SDC.
 related_clocks = [["clk_core", "hclk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mdm_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mdm_top_shift.sdc"]
 
 # scan chain tails outside shift, and every port in shift
 [[timing.port]]

@@ -1,0 +1,85 @@
+# mdm_top_130: the 130 MHz speed grade of mdm_top (the plan, Speed grade
+# mdm_top_130)
+#
+# The grade has release 1.4's function: its sources are a copy with the
+# patches of releases 1.1, 1.2 and 1.4 applied in order, as for release 1.4.
+# It is a new implementation from synthesis at 7.6923 ns, built by release
+# 1.0's stages in a build folder of its own, with these differences, each
+# given to the stages on make's command line:
+# - ABC maps for the grade's clk_core period;
+# - the floorplan takes release 1.0's core as fixed values, so the outline,
+#   macro places and pins repeat release 1.0's (FIXED_CORE_SIZE);
+# - the constraints of both modes are the grade's (the shift mode's file has
+#   no bound from the clk_core period and is shared);
+# - the spare clusters of release 1.3's plan are placed after global
+#   placement (SPARE_PLAN).
+G130_BUILD := build/g130
+G130_SRC := $(G130_BUILD)/src
+G130_CONFIG := signoff/mdm_top_130.toml
+G130_PERIOD := 7.6923
+G130_ABC_PERIOD_PS := 7692
+# the dechirp's clk_core cycles per sample at a window boundary in release
+# 1.4's RTL, which sets the fastest clk_adc that the bench may run
+G130_CYCLES_PER_SAMPLE := 12
+# release 1.0's core (run release_1_0), width and height in um
+G130_CORE_SIZE := 1869.12 1247.40
+G130_SDC_FUNC := $(MDM_ROOT)/constraints/mdm_top_130_func.sdc
+G130_SDC_SHIFT := $(MDM_ROOT)/constraints/mdm_top_shift.sdc
+G130_VERILOG_FILES = $(shell python3 $(MDM_ROOT)/scripts/design_files.py $(G130_SRC)/design.json)
+
+ifneq ($(MDM_BUILD),$(G130_BUILD))
+
+G := $(G130_BUILD)
+G130_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(G) MDM_VERILOG_FILES="$(G130_VERILOG_FILES)" \
+  VERILOG_FILES="$(G130_VERILOG_FILES)" ABC_CLOCK_PERIOD_IN_PS=$(G130_ABC_PERIOD_PS) \
+  FIXED_CORE_SIZE="$(G130_CORE_SIZE)" SDC_FILE=$(G130_SDC_FUNC) SDC_FILES=$(G130_SDC_FUNC) \
+  BACKEND_SDC=$(MDM_ROOT)/flow/merged_130.sdc MODE_SDC_FUNC=$(G130_SDC_FUNC) MODE_SDC_SHIFT=$(G130_SDC_SHIFT) \
+  SPARE_PLAN=$(MDM_ROOT)/flow/spare_cells.json CHECKS_BUILD=$(G)/checks
+
+.PHONY: g130 g130-src g130-synth g130-floorplan g130-place g130-cts g130-grt g130-route g130-ci-flow \
+  g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early
+
+g130: $(G)/12_final.gds
+g130-src: $(G)/design.json
+
+$(G)/stamps/src: flow-force
+	$(call write_stamp,$(ECO_PATCHES) $(SYNC_PATCHES) $(DRIFT_PATCHES) $(addprefix $(MDM_ROOT)/,$(ECO_COPIED_FILES)) \
+	  $(MDM_ROOT)/scripts/eco_design.py $(MDM_ROOT)/scripts/grade_design.py,G130_PERIOD G130_CYCLES_PER_SAMPLE)
+
+# copy the sources, apply the three patch sets in order, and write the
+# grade's design file from release 1.4's
+$(G)/design.json: $(G)/stamps/src
+	rm -rf $(G130_SRC)
+	mkdir -p $(G130_SRC)
+	cd $(MDM_ROOT) && cp -r --parents $(ECO_COPIED) $(abspath $(G130_SRC))
+	for patch in $(ECO_PATCHES) $(SYNC_PATCHES) $(DRIFT_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 -s -d $(G130_SRC) < $$patch || exit 1; \
+	done
+	python3 $(MDM_ROOT)/scripts/eco_design.py $(G130_SRC)/design.json $(G130_SRC) $(G)/design_1_4.json
+	python3 $(MDM_ROOT)/scripts/grade_design.py --source $(G)/design_1_4.json --out $@ \
+	  --period $(G130_PERIOD) --cycles-per-sample $(G130_CYCLES_PER_SAMPLE)
+
+# the stages, each in the grade's build folder
+g130-synth: $(G)/design.json
+	$(G130_SUBMAKE) synth
+g130-floorplan: $(G)/design.json
+	$(G130_SUBMAKE) floorplan
+g130-place: $(G)/design.json
+	$(G130_SUBMAKE) place
+g130-cts: $(G)/design.json
+	$(G130_SUBMAKE) cts
+g130-grt: $(G)/design.json
+	$(G130_SUBMAKE) grt
+g130-route: $(G)/design.json
+	$(G130_SUBMAKE) route
+$(G)/12_final.gds: $(G)/design.json
+	$(G130_SUBMAKE) backend $(G)/12_final.def
+
+# constraints and taps of the placed grade, before routing
+g130-early: g130-place
+	signoff run $(G130_CONFIG) -j $(THREADS) --early $(G)/5_place.odb --out build/signoff/g130_early
+
+g130-signoff signoff-130: g130
+	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/mdm_top_130
+
+endif
