@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, the register table against the outcome of an aborted frame added C6, a receive miss that the bench met while release 1.1 was written added C7, a reading of release 1.2's frame synchronization rule, by a reader who had only the requirements, the plan and the rule, added V1 and V2, and a reading of the spare-cell plan of release 1.3 (the plan, Spare cells and Clock leaves), by a reader who had only the requirements, the plan and that section, added M1 to M9, and a reading of release 1.4's rule for the slot start (the plan, Frame synchronization), by a reader who had only the requirements, the plan and the rule, added W1 to W8. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that a failing case could show. A second reading of the plan and the requirements added the cases P1 to P5, work on the specification and its tests added S1 to S5, a reading of the first signed-off database, its constraints, flow, run records and documents added C1 to C5, the register table against the outcome of an aborted frame added C6, a receive miss that the bench met while release 1.1 was written added C7, a reading of release 1.2's frame synchronization rule, by a reader who had only the requirements, the plan and the rule, added V1 and V2, and a reading of the spare-cell plan of release 1.3 (the plan, Spare cells and Clock leaves), by a reader who had only the requirements, the plan and that section, added M1 to M9, and a reading of release 1.4's rule for the slot start (the plan, Frame synchronization), by a reader who had only the requirements, the plan and the rule, added W1 to W8, and a reading of the speed grade mdm_top_130 (the plan, Speed grade mdm_top_130), by a reader who had the requirements, the plan and the grade's limits, added G1 to G4. The plan was changed as the table says, and each row names the test or run that covers it. The bench runs are named by their plusargs (for example test=reset_core), and the scripts and checks are described in the verification page.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,23 @@ The plan was reviewed before design work by readers who had only the requirement
      - low
      - No change. SF is a field of CTRL, not a slot entry, so it changes only when the host writes it. The register table now says to change sf only while rx_en is low.
      - the register table (CTRL); no test
+   * - G1
+     - The read of telemetry_buf's port B into the encoder's word_data has a clock-to-output of 6.56 to 6.70 ns at slow, 6.9 ns with the 5% derate, against 7.6923 - 0.26 = 7.43 ns less setup and wire. No synthesis, sizing or retiming of logic shortens a macro arc.
+     - high
+     - The grade gives the read two clk_core cycles: word_data loads only at the second edge after the read, with a multicycle path of 2 and an assertion that the macro reads at the edge two cycles before each load and not at the edge between (the plan, Telemetry read in two cycles). The RTL change comes after the bench is held fixed.
+     - the grade's sign-off slack at slow on telemetry_buf's B_DOUT (run g130_first, on release 1.4's RTL, before the change); the assertion in every bench run and the model and bench on the encoder's frames, once the change is in
+   * - G2
+     - The constraints' bounds derived from the 115 MHz period would be copied: 8.4 ns on the Gray pointers and on rst_core_n and rst_adc_n, 17.1 ns on hresetn into clk_core. At 7.6923 ns a Gray pointer that advances on consecutive edges can then be captured with bits of two pointers, and a reset's assertion no longer reaches every stage within one core cycle. No limit sets these bounds, so a copied file would pass sign-off.
+     - high
+     - The grade's constraints compute every bound from the period: 7.4 ns for the crossings and the domain reset pins, 15.1 ns for hresetn into clk_core, 7.7 ns for the AHB ports and 3.45 ns for the control-frame stream. The plan states them (Bounds from the clk_core period).
+     - constraints/mdm_top_130_func.sdc, which prints the derived bounds when it is read; sign-off's sdc, constrained and crossings checks on mdm_top_130 (run g130_first)
+   * - G3
+     - The bench's fast clk_adc rate of 13.1 ns is derived from 115 MHz. At 7.6923 ns the bound is 12 x 7.6923 / 8 = 11.54 ns, so a run reusing 13.1 ns never tests the grade's limit, and a pipeline stage in the dechirp moves the bound again.
+     - medium
+     - The grade's fast rate is derived from the grade's RTL (cycles per sample at a window boundary times the period over 8, plus about 0.5%), which gives 11.6 ns for release 1.4's RTL. The grade's design file carries its clocks and plusargs (the plan, Bench at both grades).
+     - make g130-bench (12 runs at 7.6923 ns, 10 of them with clk_adc at 11.6 ns); make g130-bench-slow-adc, which passes only when a run at 11.5 ns fails on the dechirp's sequence
+   * - G4
+     - The floorplan script sizes the core from the synthesized area at 53%, and the floorplan check holds 53 +/- 0.5%. With the outline fixed the grade's netlist can grow by only about 11,600 um2 before the check fails, and with the core sized again any growth moves pins and macros, and about 7,800 um2 takes the die past the 2,370,000 um2 goal.
+     - medium
+     - The grade takes release 1.0's core and die as fixed values (FIXED_CORE_SIZE). Its utilization at start is reported beside 52.94%, not held to 53%, and the first synthesis at the new clock is compared with release 1.0's area before placement.
+     - make g130-check-floorplan (die, core, every macro and every pin equal to release 1.0's floorplan; it fails with hop_table moved in memory, make g130-check-floorplan-broken); frozen check of mdm_top_130 (ports, pins, pin order and outline against release 1.4's final database, run g130_first)

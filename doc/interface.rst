@@ -139,6 +139,44 @@ Every port is a plain input or output. Clocked inputs are sampled on the rising 
      - clk_scan
      - scan chain ends; scan_out is low in the RTL and the chains are stitched at layout
 
+Speed grade mdm_top_130
+-----------------------
+
+mdm_top_130 has the ports, pin positions, registers and behaviour of release 1.4 and runs clk_core and hclk faster. Every clocked port keeps its clock, and the timing that the chip must provide changes as the table shows. The converter ports and scan timing do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or clock
+     - mdm_top
+     - mdm_top_130
+   * - clk_core
+     - 8.6957 ns (115 MHz)
+     - 7.6923 ns (130 MHz)
+   * - hclk, clk_core divided by two, rising edges aligned
+     - 17.3914 ns (57.5 MHz)
+     - 15.3846 ns (65 MHz)
+   * - clk_adc, clk_scan
+     - 39.0625 ns, 50.0 ns
+     - unchanged
+   * - AHB inputs, hresetn, AHB outputs, host_irq: input and output delay against the mean hclk register clock
+     - 8.7 ns
+     - 7.7 ns
+   * - cf_data, cf_valid, cf_last, cf_error, cf_ready: input and output delay against the mean clk_core register clock
+     - 3.9 ns
+     - 3.45 ns
+   * - rst_core_n and rst_adc_n, assertion to every stage
+     - 8.4 ns
+     - 7.4 ns
+   * - hresetn into clk_core
+     - 17.1 ns
+     - 15.1 ns
+   * - adc_*, dac_*, hop_*, tx_en against the clk_adc pin
+     - 15.6 ns
+     - unchanged
+
+The plan derives each value from the clk_core period (Speed grade mdm_top_130).
+
 Control-frame stream
 --------------------
 

@@ -1052,3 +1052,190 @@ Sizing
 ARQ_ENTRIES, a parameter of mdm_top, sets the number of descriptor entries. It was 32 in the plan, to be set between 16 and 48 after the first synthesis to bring the cell count nearest 33,000. The first full synthesis gave 47,481 cells without buffers at 32 entries, of which the ARQ took about 10,800, so ARQ_ENTRIES is 16, the smallest size accepted, and the block has 16 descriptor entries. The telemetry buffer is addressed by each descriptor's start and length, so the entry count does not change the buffer layout. The register fields have room for the whole range (entry number in RELEASE bits 21:16, entries in use in ARQ_STATUS bits 6:0).
 
 The level is mdm_top, the modes are func and shift, and the clocks are named after their ports.
+
+Speed grade mdm_top_130
+-----------------------
+
+mdm_top_130 is a second speed grade of the block, with clk_core at 130 MHz. It has the function of release 1.4, which is the RTL of release 1.0 with the changes of releases 1.1, 1.2 and 1.4, and adds none. It drops into the same place on the chip as release 1.4, with the same ports, pin positions, pin order, outline, supply grid and feed points, and the same macro places. It is a new implementation from synthesis at the new clock to the GDS, built by the stages of release 1.0 in a build folder of its own (build/g130), so releases 1.0 to 1.4 still come out byte for byte.
+
+.. list-table:: Clocks of mdm_top_130
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Frequency
+     - Change from mdm_top
+   * - clk_core
+     - 7.6923
+     - 130 MHz
+     - faster
+   * - hclk
+     - 15.3846
+     - 65 MHz
+     - faster, still clk_core divided by two with rising edges aligned
+   * - clk_adc
+     - 39.0625
+     - 25.6 MHz
+     - none (the radio's)
+   * - clk_scan
+     - 50.0
+     - 20 MHz
+     - none
+
+Every path between hclk and clk_core still gets one clk_core period, now 7.6923 ns, and hold between them does not depend on the period. Setup uncertainty stays 0.26 ns and hold uncertainty 50 ps, and every target of mdm_top holds for the grade.
+
+Bounds from the clk_core period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric's budgets keep their share of the period, and every other bound that follows from the clk_core period is derived again. The grade's constraints (constraints/mdm_top_130_func.sdc) compute each of them from the period, so a later period change moves them all. Shift mode has no bound from clk_core and keeps mdm_top's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Rule
+     - mdm_top
+     - mdm_top_130
+   * - AHB input and output delay (hclk)
+     - half the hclk period, rounded up to 0.1 ns
+     - 8.7 ns
+     - 7.7 ns
+   * - control-frame stream input and output delay (clk_core)
+     - 45% of the clk_core period, rounded down to 0.05 ns
+     - 3.9 ns
+     - 3.45 ns
+   * - Gray pointers, FIFO words and toggles between clk_adc and clk_core, clk_adc into hclk
+     - one clk_core period less the setup uncertainty, rounded down to 0.1 ns
+     - 8.4 ns
+     - 7.4 ns
+   * - rst_core_n and rst_adc_n to every stage
+     - one clk_core period less the setup uncertainty, rounded down to 0.1 ns
+     - 8.4 ns
+     - 7.4 ns
+   * - hresetn into clk_core
+     - two clk_core periods less the setup uncertainty, rounded down to 0.1 ns
+     - 17.1 ns
+     - 15.1 ns
+   * - converter ports (clk_adc)
+     - the radio's, unchanged
+     - 15.6 ns
+     - 15.6 ns
+
+.. list-table:: Timing budgets of mdm_top_130
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Counted from
+     - Left inside
+   * - adc_ch0_*, adc_ch1_*, adc_valid
+     - clk_adc
+     - input valid 15.6 ns max after the edge, held 1.0 ns min
+     - clock pin
+     - 23.2 ns
+   * - dac_i, dac_q, hop_word, hop_load, tx_en
+     - clk_adc
+     - output required 15.6 ns before the next edge
+     - clock pin
+     - 23.2 ns
+   * - AHB inputs, hresetn, AHB outputs, host_irq
+     - hclk
+     - input and output delay 7.7 ns
+     - mean register clock
+     - 7.42 ns
+   * - cf_data, cf_valid, cf_last, cf_error, cf_ready
+     - clk_core
+     - input and output delay 3.45 ns
+     - mean register clock
+     - 3.98 ns
+   * - scan_in, scan_out in shift
+     - clk_scan
+     - input and output delay 20 ns
+     - clock pin
+     - 29.74 ns
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes release 1.0's core and die as fixed values and does not size them again from its own cell area. The floorplan script gets the core as 1,869.12 by 1,247.40 um (FIXED_CORE_SIZE) and places the macros, pins and supply grid by the same rules as for mdm_top, so they repeat release 1.0's exactly. The grade's utilization at start is its own netlist's area, spares not yet included, over that core, and you compare it with release 1.0's 52.94%. Its floorplan check (make g130-check-floorplan) holds the die, the core, every macro and every pin equal to release 1.0's floorplan, and its sign-off holds ports, pins, pin order and outline equal to release 1.4's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die
+     - 1,876.80 x 1,254.96 um (2,355,309 um2, aspect 1.4955)
+   * - core
+     - 1,869.12 x 1,247.40 um, 3.84 um inside the west and east edges and 3.78 um inside the south and north edges
+   * - macros
+     - the places and orientations of Floorplan
+   * - pins
+     - the positions and layers of release 1.0, from flow/pin_order.cfg
+   * - supply grid and feed points
+     - as in Power, the same TopMetal1 straps and feed points
+
+The first synthesis at the new clock is compared with release 1.0's cell area before placement, and any growth is explained by cause in the grade's run record. The outline leaves room for about 11,600 um2 of growth before the utilization at start passes 53.5%, the upper edge of mdm_top's floorplan rule.
+
+Spares and clock leaves
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries release 1.3's spare plan from its first placement. After global placement and scan stitching, the placement stage puts one cluster of the kinds in Spare cells for every 1,200 logic cells in each 250 um square, clear of the macros by 30 um, with every input on a tie cell of its cluster (flow/spare_place.tcl with flow/spare_cells.json). Repair and detailed placement then legalize the spares with the rest of the logic. The spares stay out of the scan chains and their clock pins stay tied, as in release 1.3. Every spare except the flop is kept from resizing and removal. The clock tree and route stages are those of mdm_top, so the grade keeps the rule of Clock leaves.
+
+Bench at both grades
+~~~~~~~~~~~~~~~~~~~~
+
+The bench takes +period_ns=7.6923 for the grade and derives hclk from clk_core as before. The fastest clk_adc at which the dechirp still finishes one chip before the next sample comes is the dechirp's clk_core cycles per sample at a window boundary, times the period, divided by the 8 clk_adc cycles of a sample. Release 1.4's dechirp needs 12 cycles, so the bound is 11.54 ns at 7.6923 ns and 13.04 ns at 8.6957 ns. The bench's fast runs add about 0.5% and use 11.6 ns and 13.1 ns. A pipeline stage in the dechirp moves the bound, and scripts/grade_design.py derives the rate again from the cycle count. The grade's design file (build/g130/design.json, written by make g130-src from release 1.4's) gives the periods and the rate to every run.
+
+Telemetry read in two cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder reads telemetry_buf's port B into word_data. The macro's clock-to-output at slow is 6.56 to 6.70 ns, 6.9 ns with the 5% derate, against 7.43 ns less setup and wire, and no synthesis, sizing or retiming shortens a macro arc. The grade therefore gives that read two clk_core cycles.
+
+Today the encoder raises rd_en in cycle 1, the wrapper registers the enable and address at edge 2, the macro reads at edge 3, and word_data, which loads on every edge, takes B_DOUT at edge 4, one cycle after the read. read_stage2 then sets word_ready at edge 4. In the grade, word_data loads only when a new register read_stage3 (read_stage2 one cycle later) is high, which is edge 5, two cycles after the read, and word_ready and tx_done move to read_stage3 as well. read_issue also waits while read_stage3 is high, so the next read cannot reach the macro before edge 6, and B_DOUT holds its value from the read until word_data has taken it. Each word then takes one clk_core cycle more. The symbols of one word last thousands of clk_core cycles and the first word is read during the preamble, so the transmit output at the converter ports is expected to stay as it is. The unit's cycle timing inside changes, so the change is shown by the bench and the model, not by an equivalence run.
+
+The constraints then give the path its second cycle:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup 2 -from [get_pins telemetry_buf.g_512x32.u_macro/B_CLK] -to [get_cells {u_encoder.word_data[*]*}]
+   set_multicycle_path -hold 1 -from [get_pins telemetry_buf.g_512x32.u_macro/B_CLK] -to [get_cells {u_encoder.word_data[*]*}]
+
+The multicycle path is true only while two conditions hold, and an assertion in mdm_encoder checks both in every bench run:
+
+* word_data loads only at the second edge after a read of port B (the macro enable high at edge n - 2),
+* port B does not read at the edge between (the macro enable low at edge n - 1), so B_DOUT does not change in the two cycles.
+
+Other macro reads fit one cycle with about 1.3 ns to spare (rx_log 5.25 to 5.39 ns, the FFT and table macros 5.13 to 5.26 ns at slow).
+
+Targets of mdm_top_130
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - setup at slow, 0.26 ns uncertainty
+     - 0 ns or more in both modes
+   * - hold at slow, typical and fast, 50 ps uncertainty
+     - 0 ns or more in both modes
+   * - hold buffers
+     - under 8% of standard-cell area, split by cause
+   * - skew and insertion, SRAM pins included
+     - 0.6 ns and 2.7 ns per domain
+   * - static IR drop
+     - 3% per rail at the grade's power
+   * - DRC, LVS, antennas
+     - clean, no waiver
+   * - transform time
+     - at most 4,200 clk_core cycles
+   * - control-frame latency
+     - at most 8 clk_core cycles, proved again after any pipeline change
+   * - outline
+     - release 1.0's die, 2,300,000 to 2,370,000 um2, aspect 1.47 to 1.53
+   * - ports, pins, pin order
+     - equal to release 1.4's
+   * - bench
+     - at most 12 runs, under 40 s, at each grade

@@ -79,22 +79,59 @@ proc read_constraints {} {
     }
 }
 
+# test for a pin on a tie cell
+proc tied_clock_pin {name} {
+    set block [ord::get_db_block]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Stop on an unclocked register, an unconstrained endpoint, a register with
 # several clocks, a loop or a bad generated clock. Asynchronous inputs have no
-# input delay on purpose, so that check is left out.
+# input delay on purpose, so that check is left out. An unused spare flop keeps its clock pin
+# on a tie cell, so it is no unclocked register.
 proc check_constraints {stage} {
     global build
     set report $build/reports/$stage.check_setup.rpt
     check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops \
         -generated_clocks > $report
     set findings {}
+    set section {}
+    set tied 0
     set stream [open $report]
     foreach line [split [read $stream] \n] {
-        if {[string trim $line] ne ""} {
-            lappend findings $line
+        if {[string trim $line] eq ""} {
+            continue
         }
+        # leave out spare flops whose clock pin is on its tie cell
+        if {![string match " *" $line]} {
+            set section $line
+        } elseif {[string match "*unclocked register/latch pins*" $section] && [tied_clock_pin [string trim $line]]} {
+            incr tied
+            continue
+        }
+        lappend findings $line
     }
     close $stream
+    if {[llength $findings] == 1 && $tied && [string match "*unclocked register/latch pins*" [lindex $findings 0]]} {
+        set findings {}
+    }
+    if {$tied} {
+        puts "check_setup: $tied spare flop clock pins on tie cells left out"
+    }
     if {[llength $findings]} {
         puts [join [lrange $findings 0 40] \n]
         puts "ERROR: check_setup found [llength $findings] lines of problems, see $report"

@@ -39,12 +39,17 @@ set row_height 3.78
 if {[info exists ::env(FIXED_CORE_SIZE)] && $::env(FIXED_CORE_SIZE) ne ""} {
     # A speed grade takes an earlier release's core as fixed values, so the
     # outline, macro places and pins repeat whatever its netlist's area.
-    lassign $::env(FIXED_CORE_SIZE) core_width core_height
-    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
-        || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
-        puts "ERROR: fixed core $core_width x $core_height um is not whole sites and rows"
+    # Take the width and height as counts of sites and rows times their
+    # pitch, the same products as a sized core, so pins that fall between two
+    # tracks round the same way.
+    lassign $::env(FIXED_CORE_SIZE) fixed_width fixed_height
+    if {abs($fixed_width / $site_width - round($fixed_width / $site_width)) > 1e-6
+        || abs($fixed_height / $row_height - round($fixed_height / $row_height)) > 1e-6} {
+        puts "ERROR: fixed core $fixed_width x $fixed_height um is not whole sites and rows"
         exit 1
     }
+    set core_width [expr {round($fixed_width / $site_width) * $site_width}]
+    set core_height [expr {round($fixed_height / $row_height) * $row_height}]
     puts "core fixed at $core_width x $core_height um"
 } else {
     set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]

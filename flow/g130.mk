@@ -75,6 +75,24 @@ g130-route: $(G)/design.json
 $(G)/12_final.gds: $(G)/design.json
 	$(G130_SUBMAKE) backend $(G)/12_final.def
 
+# floorplan and scan check of the placed grade, with release 1.0's outline,
+# macro places and pins as the reference, and the same check with hop_table
+# moved in memory, which must fail
+G130_CHECK_FLOORPLAN = openroad -no_init -no_splash -threads 1 -exit -python $(MDM_ROOT)/scripts/check_floorplan.py \
+  --floorplan $(G)/2_floorplan.odb --placed $(G)/5_place.odb --config $(MDM_ROOT)/flow/config.mk \
+  --reference $(B)/2_floorplan.odb
+g130-check-floorplan: g130-place $(B)/2_floorplan.odb
+	@mkdir -p $(G)/reports
+	$(G130_CHECK_FLOORPLAN) 2>&1 | tee $(G)/reports/check_floorplan.log; exit $${PIPESTATUS[0]}
+g130-check-floorplan-broken: g130-place $(B)/2_floorplan.odb
+	@mkdir -p $(G)/reports
+	set -o pipefail; ! $(G130_CHECK_FLOORPLAN) --broken 2>&1 | tee $(G)/reports/check_floorplan_broken.log
+	grep '^FAIL macro hop_table position' $(G)/reports/check_floorplan_broken.log
+	grep '^FAIL macro hop_table as reference' $(G)/reports/check_floorplan_broken.log
+
+# the grade's flow through global placement with its checks, as CI runs it
+g130-ci-flow: g130-check-floorplan g130-check-floorplan-broken
+
 # constraints and taps of the placed grade, before routing
 g130-early: g130-place
 	signoff run $(G130_CONFIG) -j $(THREADS) --early $(G)/5_place.odb --out build/signoff/g130_early

@@ -12,6 +12,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True)
 parser.add_argument("--placed", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--reference",
+                    help="floorplan of an earlier release whose outline, macro places and pins must repeat exactly; "
+                         "utilization at start is then reported beside the reference's, not held to 53%%")
 parser.add_argument("--broken", action="store_true",
                     help="move hop_table 20 um east in memory before the checks, which must fail")
 args = parser.parse_args()
@@ -91,7 +94,16 @@ core = start.getCoreArea()
 core_area = um(width_of(core)) * um(height_of(core))
 used = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in start.getInsts())
 utilization = 100.0 * used / core_area
-check("utilization at start", abs(utilization - 53.0) <= 0.5, f"{utilization:.2f}% (target 53%)")
+if args.reference:
+    print(f"reading {args.reference}", flush=True)
+    reference = load(args.reference)
+    ref_core = reference.getCoreArea()
+    ref_used = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in reference.getInsts())
+    ref_utilization = 100.0 * ref_used / (um(width_of(ref_core)) * um(height_of(ref_core)))
+    print(f"note: utilization at start {utilization:.2f}% on the fixed core, reference {ref_utilization:.2f}%",
+          flush=True)
+else:
+    check("utilization at start", abs(utilization - 53.0) <= 0.5, f"{utilization:.2f}% (target 53%)")
 
 # check the outline
 core = block.getCoreArea()
@@ -315,6 +327,42 @@ check("grid on Metal1, Metal5 and TopMetal1", supply_layers == {"Metal1", "Metal
 supply_pin_layers = {b.getTechLayer().getName() for name in ("VDD", "VSS")
                      for bterm in [block.findBTerm(name)] if bterm for bpin in bterm.getBPins() for b in bpin.getBoxes()}
 check("supply pins on TopMetal1", supply_pin_layers == {"TopMetal1"}, ", ".join(sorted(supply_pin_layers)))
+
+# compare outline, macros and pins with the reference
+if args.reference:
+    def box_of(rect):
+        return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+    def show(value):
+        return "(" + ", ".join(f"{um(v):.2f}" for v in value) + ")"
+
+    for name, mine, theirs in (("die", block.getDieArea(), reference.getDieArea()),
+                               ("core", block.getCoreArea(), reference.getCoreArea())):
+        check(f"{name} as reference", box_of(mine) == box_of(theirs), f"{show(box_of(mine))}, reference {show(box_of(theirs))}")
+    ref_macros = {}
+    for inst in reference.getInsts():
+        if inst.getMaster().isBlock():
+            match = re.match(r"^(\w+)(?:[./]\w+)*[./]u_macro$", inst.getName())
+            if match:
+                ref_macros[match.group(1)] = inst
+    for name, inst in sorted(macros.items()):
+        other = ref_macros.get(name)
+        same = (other is not None and box_of(inst.getBBox()) == box_of(other.getBBox())
+                and inst.getOrient() == other.getOrient() and inst.getMaster().getName() == other.getMaster().getName())
+        check(f"macro {name} as reference", same, f"{show(box_of(inst.getBBox()))} {inst.getOrient()}" + (
+            f", reference {show(box_of(other.getBBox()))} {other.getOrient()}" if other else ", not in reference"))
+
+    def pin_shapes(source):
+        shapes = {}
+        for bterm in source.getBTerms():
+            shapes[bterm.getName()] = sorted((b.getTechLayer().getName(), box_of(b)) for bpin in bterm.getBPins()
+                                             for b in bpin.getBoxes())
+        return shapes
+
+    mine, theirs = pin_shapes(block), pin_shapes(reference)
+    moved = sorted(name for name in set(mine) | set(theirs) if mine.get(name) != theirs.get(name))
+    check("pins as reference", not moved, f"{len(mine)} pins, reference {len(theirs)}" + (
+        "; differ: " + ", ".join(moved[:5]) if moved else ""))
 
 # trace the scan chains
 tree_of_mux = {"u_clkmux_core": "clk_core", "u_clkmux_host": "hclk", "u_clkmux_adc": "clk_adc"}
