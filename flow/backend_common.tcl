@@ -126,7 +126,8 @@ proc report_corners {stage} {
 # that the merged file makes on purpose: every register has its functional
 # clock and clk_scan, and scan_en is left free without an input delay, so the
 # SCE pins are unconstrained. Sign-off holds scan_en by case analysis in both
-# modes. Every other finding stops the stage.
+# modes. An unused spare flop's clock pin on its tie cell is excused too.
+# Every other finding stops the stage.
 proc check_merged_constraints {stage} {
     global build
     set report $build/reports/$stage.check_setup.rpt
@@ -145,7 +146,8 @@ proc check_merged_constraints {stage} {
             continue
         }
         if {[string match "*multiple clocks*" $section]
-            || ([string match "*unconstrained endpoints*" $section] && [string match */SCE [string trim $line]])} {
+            || ([string match "*unconstrained endpoints*" $section] && [string match */SCE [string trim $line]])
+            || ([string match "*unclocked register/latch pins*" $section] && [tied_clock_pin [string trim $line]])} {
             incr excused
             continue
         }
@@ -157,5 +159,5 @@ proc check_merged_constraints {stage} {
         puts "ERROR: check_setup found [llength $findings] problems, see $report"
         exit 1
     }
-    puts "check_setup: clean apart from $excused multiple-clock and SCE lines of the merged modes"
+    puts "check_setup: clean apart from $excused multiple-clock, SCE and tied spare clock lines of the merged modes"
 }

@@ -37,7 +37,7 @@ G130_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(G) MDM_VERILOG_FILES="$(
   SPARE_PLAN=$(MDM_ROOT)/flow/spare_cells.json CHECKS_BUILD=$(G)/checks
 
 .PHONY: g130 g130-src g130-synth g130-floorplan g130-place g130-cts g130-grt g130-route g130-ci-flow \
-  g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early
+  g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early g130-own-checks
 
 g130: $(G)/12_final.gds
 g130-src: $(G)/design.json
@@ -96,6 +96,16 @@ g130-ci-flow: g130-check-floorplan g130-check-floorplan-broken
 # constraints and taps of the placed grade, before routing
 g130-early: g130-place
 	signoff run $(G130_CONFIG) -j $(THREADS) --early $(G)/5_place.odb --out build/signoff/g130_early
+
+# own checks on the grade's final database: hold buffers by cause, clock
+# report, spare clusters and scan chains
+# The clusters follow the logic placed at global placement, before repair
+# buffers and the clock trees, which gave 47 clusters where release 1.3's
+# routed logic gave 50; the distance rule binds.
+G130_SPARE_CLUSTERS := 47
+g130-own-checks: g130
+	$(G130_SUBMAKE) -k hold-split clock-report check-spares check-scan SPARE_DB=$(G)/12_final.odb \
+	  SPARE_CLUSTERS=$(G130_SPARE_CLUSTERS) SPARE_DISTANCE=300 SCAN_DB=$(G)/12_final.odb
 
 g130-signoff signoff-130: g130
 	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/mdm_top_130
