@@ -170,35 +170,52 @@ module mdm_tb;
     end
   endfunction
 
+  // Start a clk_core cycle, with hclk at half its rate.
+  function automatic void rise_core();
+    sample_core_outputs();
+    core_edges++;
+    clk_core = 1'b1;
+    hclk = !hclk;
+    if (hclk)
+      hclk_rise_odd = core_edges[0];
+  endfunction
+
   // Every delay in the bench is a constant. Verilator 5.046 evaluates the
   // whole design in its active region once any delay is computed at run time,
-  // which slows every run by a quarter or more.
+  // which slows every run by a quarter or more. Each speed grade therefore
+  // has its own loop.
   initial begin
     clk_core = 1'b0;
     hclk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.6957;
-    if (period_ns < 8.69 || period_ns > 8.70) begin
-      $display("BENCH FAIL: +period_ns=%0.4f, the bench runs clk_core at 8.6957 ns", period_ns);
+    if (period_ns == 8.6957) begin
+      forever begin
+        #4.348;
+        rise_core();
+        #4.348;
+        clk_core = 1'b0;
+      end
+    end else if (period_ns == 7.6923) begin
+      forever begin
+        #3.846;
+        rise_core();
+        #3.846;
+        clk_core = 1'b0;
+      end
+    end else begin
+      $display("BENCH FAIL: +period_ns=%0.4f, the bench runs clk_core at 8.6957 or 7.6923 ns", period_ns);
       $finish;
-    end
-    forever begin
-      #4.348;
-      sample_core_outputs();
-      core_edges++;
-      clk_core = 1'b1;
-      hclk = !hclk;
-      if (hclk)
-        hclk_rise_odd = core_edges[0];
-      #4.348;
-      clk_core = 1'b0;
     end
   end
 
-  // clk_adc runs at 39.0625 ns with its own phase. Runs that do not measure
-  // rates may shorten it with +adc_ns=13.1, which is just above the 13.02 ns
-  // at which the dechirp receives a sample before it has finished the
-  // previous chip.
+  // clk_adc runs at 39.0625 ns with its own phase at either grade. Runs that
+  // measure no rate may shorten it to the fast rate of their grade, 13.1 ns
+  // at 8.6957 ns and 11.6 ns at 7.6923 ns. At a window boundary the dechirp
+  // may take a sample (8 clk_adc cycles) in 12 clk_core cycles, so each rate
+  // lies about 0.5% above 1.5 clk_core periods. The probe rates 13.0 and
+  // 11.5 ns lie just below that bound, and their runs are expected to fail
+  // on the dechirp's sequence assertion.
   real adc_ns;
 
   // Sample the clk_adc outputs and the clk_core edge count before the edge.
@@ -213,12 +230,21 @@ module mdm_tb;
     adc_edge_core_edges = core_edges;
   endfunction
 
+  // Run one of the clk_adc loops, once period_ns is known.
   initial begin
     if (!$value$plusargs("adc_ns=%f", adc_ns))
       adc_ns = 39.0625;
     clk_adc = 1'b0;
     #3.217;
-    if (adc_ns == 13.1) begin
+    if (adc_ns == 39.0625) begin
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #19.531;
+        clk_adc = 1'b0;
+        #19.531;
+      end
+    end else if (adc_ns == 13.1 && period_ns == 8.6957) begin
       forever begin
         sample_adc_outputs();
         clk_adc = 1'b1;
@@ -226,16 +252,37 @@ module mdm_tb;
         clk_adc = 1'b0;
         #6.55;
       end
-    end else if (adc_ns == 39.0625) begin
+    end else if (adc_ns == 11.6 && period_ns == 7.6923) begin
       forever begin
         sample_adc_outputs();
         clk_adc = 1'b1;
-        #19.531;
+        #5.8;
         clk_adc = 1'b0;
-        #19.531;
+        #5.8;
+      end
+    end else if (adc_ns == 13.0 && period_ns == 8.6957) begin
+      $display("clk_adc at the probe rate of 13.0 ns, below the bound of %0.3f ns: this run is expected to fail",
+               1.5 * period_ns);
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #6.5;
+        clk_adc = 1'b0;
+        #6.5;
+      end
+    end else if (adc_ns == 11.5 && period_ns == 7.6923) begin
+      $display("clk_adc at the probe rate of 11.5 ns, below the bound of %0.3f ns: this run is expected to fail",
+               1.5 * period_ns);
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #5.75;
+        clk_adc = 1'b0;
+        #5.75;
       end
     end else begin
-      $display("BENCH FAIL: +adc_ns=%0.4f, the bench runs clk_adc at 39.0625 or 13.1 ns", adc_ns);
+      $display("BENCH FAIL: +adc_ns=%0.4f with +period_ns=%0.4f, the bench runs clk_adc at 39.0625 ns, %s", adc_ns,
+               period_ns, "at 13.1 or 13.0 ns with clk_core at 8.6957 ns, and at 11.6 or 11.5 ns with 7.6923 ns");
       $finish;
     end
   end
