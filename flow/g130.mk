@@ -37,7 +37,8 @@ G130_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(G) MDM_VERILOG_FILES="$(
   SPARE_PLAN=$(MDM_ROOT)/flow/spare_cells.json CHECKS_BUILD=$(G)/checks
 
 .PHONY: g130 g130-src g130-synth g130-floorplan g130-place g130-cts g130-grt g130-route g130-ci-flow \
-  g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early
+  g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early g130-bench g130-bench-slow-adc \
+  g115-bench-slow-adc
 
 g130: $(G)/12_final.gds
 g130-src: $(G)/design.json
@@ -58,6 +59,47 @@ $(G)/design.json: $(G)/stamps/src
 	python3 $(MDM_ROOT)/scripts/eco_design.py $(G130_SRC)/design.json $(G130_SRC) $(G)/design_1_4.json
 	python3 $(MDM_ROOT)/scripts/grade_design.py --source $(G)/design_1_4.json --out $@ \
 	  --period $(G130_PERIOD) --cycles-per-sample $(G130_CYCLES_PER_SAMPLE)
+
+# the grade's bench through the sign-off tool
+g130-bench: $(G)/design.json
+	signoff run $(G130_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/g130_bench
+
+# One run at the probe rate, the bound rounded down to 0.1 ns (11.5 ns at
+# 7.6923 ns), must fail on the dechirp's sequence assertion and on nothing
+# else. In sf7 mu wraps below 0 at window boundaries, where the dechirp takes
+# the next chip one sample after the last. The 115 MHz probe (13.0 ns) runs
+# on release 1.4's copy.
+PROBE_TEST := sf7
+PROBE_FAIL = '^ *fail run/period_ns=$(1),test=$(PROBE_TEST),adc_ns=$(2): %Error: mdm_dechirp.sv:[0-9]*: Assertion failed in mdm_tb\.dut\.u_dechirp[01]\.sequence_check: dechirp sample arrived during a chip;'
+G130_SLOW_ADC := build/g130_slow_adc
+G115_SLOW_ADC := build/g115_slow_adc
+G115_PERIOD := 8.6957
+
+# write the probe's design file, run it and keep the run's log
+# (build, period, source design file, configuration)
+define probe_bench
+	rm -rf $(1) build/signoff/$(notdir $(1))
+	mkdir -p $(1)
+	python3 $(MDM_ROOT)/scripts/grade_design.py --source $(3) --out $(1)/design.json --period $(2) \
+	  --cycles-per-sample $(G130_CYCLES_PER_SAMPLE) --probe $(PROBE_TEST)
+	set -o pipefail; ! signoff run $(4) -D build=$(1) -j $(THREADS) --only lock,design,bench \
+	  --out build/signoff/$(notdir $(1)) 2>&1 | tee $(1)/bench.log
+	cp build/signoff/$(notdir $(1))/bench/run.*.log $(1)/run.log
+	grep -q '^PASS  lock' $(1)/bench.log
+	grep -q '^PASS  design' $(1)/bench.log
+	grep -q '^FAIL  bench  *0 of 1 items passed' $(1)/bench.log
+	grep -q $(call PROBE_FAIL,$(2),$(shell python3 $(MDM_ROOT)/scripts/grade_design.py --period $(2) \
+	  --cycles-per-sample $(G130_CYCLES_PER_SAMPLE) --probe-rate)) $(1)/bench.log
+	! grep '^BENCH ' $(1)/run.log
+	! grep '%Error' $(1)/run.log | grep -v -e 'Assertion failed in mdm_tb\.dut\.u_dechirp[01]\.sequence_check' \
+	  -e 'mdm_dechirp\.sv:[0-9]*: Verilog $$stop'
+endef
+
+g130-bench-slow-adc: $(G)/design.json
+	$(call probe_bench,$(G130_SLOW_ADC),$(G130_PERIOD),$(G)/design_1_4.json,$(G130_CONFIG))
+
+g115-bench-slow-adc: $(DRIFT_BUILD)/design.json
+	$(call probe_bench,$(G115_SLOW_ADC),$(G115_PERIOD),$(DRIFT_BUILD)/design.json,$(DRIFT_CONFIG))
 
 # the stages, each in the grade's build folder
 g130-synth: $(G)/design.json

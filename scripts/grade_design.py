@@ -9,6 +9,10 @@
 # clk_core cycles per sample at a window boundary (the plan, Speed grade
 # mdm_top_130): cycles x period / 8 clk_adc cycles a sample, plus the margin,
 # rounded to 0.1 ns. Run with --fast-rate only, it prints that rate.
+#
+# The probe rate is the bound rounded down to 0.1 ns. With --probe TEST the
+# design file holds the one run TEST at that rate, with clk_adc stated at it,
+# and the run is expected to fail. --probe-rate prints the rate and stops.
 
 import argparse
 import json
@@ -25,14 +29,22 @@ parser.add_argument("--cycles-per-sample", type=int, required=True,
                     help="the dechirp's clk_core cycles per sample at a window boundary")
 parser.add_argument("--margin", type=float, default=0.005, help="share added to the bound (0.005 is 0.5%%)")
 parser.add_argument("--fast-rate", action="store_true", help="print the fast clk_adc rate and stop")
+parser.add_argument("--probe", metavar="TEST", help="write only the run +test=TEST, at the probe rate")
+parser.add_argument("--probe-rate", action="store_true", help="print the probe clk_adc rate and stop")
 args = parser.parse_args()
 
 bound = args.cycles_per_sample * args.period / 8.0
 fast = round(bound * (1.0 + args.margin), 1)
 if fast <= bound:
     sys.exit(f"grade_design: fast rate {fast} ns is not above the bound {bound:.4f} ns")
+probe = math.floor(bound * 10.0) / 10.0
+if probe >= bound:
+    probe = round(probe - 0.1, 1)
 if args.fast_rate:
     print(f"{fast:g}")
+    sys.exit(0)
+if args.probe_rate:
+    print(f"{probe:g}")
     sys.exit(0)
 if not args.source or not args.out:
     sys.exit("grade_design: --source and --out are needed")
@@ -55,21 +67,31 @@ if design["clocks"][0]["port"] != "clk_core":
 
 # bench runs: the grade's period in front, the fast clk_adc rate in place
 # of the release's
+rate = probe if args.probe else fast
 runs = []
 fast_runs = 0
 for plusargs in design["bench"]["plusargs"]:
     if "+period_ns=" in plusargs:
         sys.exit(f"grade_design: run '{plusargs}' already sets +period_ns")
-    plusargs, count = re.subn(r"\+adc_ns=[0-9.]+", f"+adc_ns={fast:g}", plusargs)
+    if args.probe and f"+test={args.probe}" not in plusargs.split():
+        continue
+    plusargs, count = re.subn(r"\+adc_ns=[0-9.]+", f"+adc_ns={rate:g}", plusargs)
     fast_runs += count
     runs.append(f"+period_ns={args.period:g} {plusargs}")
 if not fast_runs:
-    sys.exit("grade_design: no bench run sets +adc_ns")
+    sys.exit(f"grade_design: no bench run{' +test=' + args.probe if args.probe else ''} sets +adc_ns")
 design["bench"]["plusargs"] = runs
+
+# state clk_adc at the probe rate, which the one run applies
+if args.probe:
+    for clock in design["clocks"]:
+        if clock["port"] == "clk_adc":
+            clock["period_ns"] = rate
+            clock["target_ns"] = rate
 
 with open(args.out, "w") as stream:
     json.dump(design, stream, indent=2)
     stream.write("\n")
 print(f"grade_design: wrote {args.out}: clk_core {args.period:g} ns, hclk {periods['hclk']:g} ns, "
-      f"{len(runs)} bench runs, {fast_runs} with clk_adc at {fast:g} ns "
+      f"{len(runs)} bench runs, {fast_runs} with clk_adc at {rate:g} ns "
       f"(bound {args.cycles_per_sample} x {args.period:g} / 8 = {bound:.4f} ns)")
