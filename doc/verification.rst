@@ -115,9 +115,67 @@ Converter clock
 
 The time a run takes grows with the clk_core cycles that it simulates, and those are set by the frames on air and the slots around them. At the real clocks an SF6 symbol lasts 4,600 clk_core cycles and an SF8 symbol 18,400, so runs keep to the fewest and shortest frames that their checks need: one-word frames, the 8-symbol preamble, SF6 wherever the SF does not matter, and slots as short as the frames allow.
 
-+adc_ns sets the clk_adc period in ns (39.0625 when it is absent). Runs that measure no rate use 13.1 ns, which cuts every symbol and slot to a third of its clk_core cycles. The period must not go below 13.02 ns. The dechirp takes a chip every second decimated sample and then works on it for about 11 clk_core cycles, and at a window boundary the next chip may follow after one sample (8 clk_adc cycles), so a shorter period makes its sequence assertion fire.
++adc_ns sets the clk_adc period in ns (39.0625 when it is absent). Runs that measure no rate use the fast rate of their speed grade (13.1 ns at 115 MHz), which cuts every symbol and slot to a third of its clk_core cycles. The dechirp takes a chip every second decimated sample and then works on it for about 11 clk_core cycles, and at a window boundary the next chip may follow after one sample (8 clk_adc cycles). The plan allows 12 clk_core cycles for that sample, so clk_adc is kept above 12 x period / 8 (13.04 ns at 115 MHz), below which the dechirp's sequence assertion is meant to fire. Speed grades, below, gives the rates of both grades and what a run just below that bound shows.
 
-Every delay in the bench is a constant, and waits count clock edges. Verilator 5.046 evaluates the whole design in its active region once any delay in the bench is computed at run time, which makes every run 25 to 45% slower. The bench therefore takes +adc_ns=39.0625 or 13.1 and +period_ns=8.6957 only, and fails on any other value. Expectations in clk_adc cycles (slot lengths, window edges, rate correction) hold at any period, and the port latency bound counts its three chips as 48 clk_adc periods. The workload and the schedule run keep all three clocks at their own periods, so the transform time is measured against the real symbol rate and the sign-off command sees every clock at its stated period.
+Every delay in the bench is a constant, and waits count clock edges. Verilator 5.046 evaluates the whole design in its active region once any delay in the bench is computed at run time, which makes every run 25 to 45% slower. The bench therefore takes only the periods listed under Speed grades, and fails on any other value. Expectations in clk_adc cycles (slot lengths, window edges, rate correction) hold at any period, and the port latency bound counts its three chips as 48 clk_adc periods. The workload and the schedule run keep all three clocks at their own periods, so the transform time is measured against the real symbol rate and the sign-off command sees every clock at its stated period.
+
+Speed grades
+~~~~~~~~~~~~
+
+One bench serves both speed grades of the block, mdm_top at 115 MHz and mdm_top_130 at 130 MHz (the plan, Speed grade mdm_top_130). +period_ns selects the clk_core period, and hclk runs at half that rate with its rising edges on those of clk_core. clk_adc runs at 39.0625 ns at either grade, or at the grade's fast rate. Each period has its own clock loop with constant half periods, and a fast rate is accepted only with the period of its own grade. Any other value or pairing ends the run with a BENCH FAIL line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - +period_ns (ns)
+     - +adc_ns (ns)
+     - Bound, 12 x period / 8 (ns)
+     - Probe rate (ns)
+   * - mdm_top
+     - 8.6957, also when absent
+     - 39.0625 or 13.1
+     - 13.04
+     - 13.0
+   * - mdm_top_130
+     - 7.6923
+     - 39.0625 or 11.6
+     - 11.54
+     - 11.5
+
+The fast rate is derived from the grade's RTL. At a window boundary the dechirp may have 12 clk_core cycles for a sample of 8 clk_adc cycles, so clk_adc is kept above 12 x period / 8, and the fast rate is that bound plus about 0.5%, rounded to 0.1 ns. ``python3 scripts/grade_design.py --period 7.6923 --cycles-per-sample 12 --fast-rate`` prints it. The same script writes the grade's design file from release 1.4's (``make g130-src``, build/g130/design.json), with clk_core at 7.6923 ns, hclk at 15.3846 ns and the 12 runs of the table above, each with +period_ns=7.6923 in front and 11.6 in place of 13.1. A pipeline stage in the dechirp changes its cycles per sample (G130_CYCLES_PER_SAMPLE in flow/g130.mk) and so the fast rate, which the bench then does not accept.
+
+``make g130-bench`` runs the grade's design file through the sign-off command with lock, design and bench. ``make bench``, ``make eco-bench``, ``make sync-bench`` and ``make drift-bench`` run the same bench at 115 MHz on releases 1.0, 1.1, 1.2 and 1.4.
+
+The probe rate is the bound rounded down to 0.1 ns, and a run at that rate is expected to fail. ``make g130-bench-slow-adc`` writes build/g130_slow_adc/design.json with the one run test=sf7 at 11.5 ns on the grade's copy (``grade_design.py --probe sf7``), runs it through the sign-off command, and passes only when that run fails on the dechirp's sequence assertion and on nothing else. Verilator stops the run at the first failed assertion, and the tool gives its line as the reason of the run's item, as here for a run at 10.5 ns (below). The target also requires that the run's log holds no BENCH line and no other error. ``make g115-bench-slow-adc`` does the same at 13.0 ns and 8.6957 ns on release 1.4's copy.
+
+.. code-block:: text
+
+   fail run/period_ns=7.6923,test=sf7,adc_ns=10.5: %Error: mdm_dechirp.sv:307: Assertion failed in mdm_tb.dut.u_dechirp0.sequence_check: dechirp sample arrived during a chip
+
+Both probe runs passed, so both targets fail. A chip keeps the dechirp busy for 10 clk_core edges after the edge that starts it, so the assertion fires only when two chips start 10 or fewer cycles apart. Both probe rates give a sample every 11.96 cycles, and the sample crossing hands each sample to the dechirp 11 or 12 cycles after the one before, so no sample is lost and no check fails. A copy of the bench that accepted 10.5 ns at 7.6923 ns (10.92 cycles a sample) fired the assertion in test=sf7 after 0.99 ms, and the target's checks passed on that run. The plan's bound of 12 cycles therefore lies one cycle above the rate at which RTL simulation fails, and a probe just below it cannot show the bound.
+
+The grade's bench is made up of tb/, the bench patches of releases 1.1, 1.2 and 1.4 (eco/bench.patch, eco/sync/bench.patch and eco/drift/bench.patch, applied in that order) and tests/cases. These are held fixed from now on, while the RTL changes for speed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make g130-bench`` (release 1.4 at 7.6923 ns)
+     - 17 of 17 bench items, every run BENCH PASS, 36.8 ms of bench time in 19.9 s of simulation, bench_transform_cycles 4,107
+   * - ``make g130-bench-slow-adc`` (release 1.4 at 7.6923 ns, clk_adc 11.5 ns)
+     - target fails, the probe run gave BENCH PASS (6 of 6 bench items)
+   * - ``make g115-bench-slow-adc`` (release 1.4 at 8.6957 ns, clk_adc 13.0 ns)
+     - target fails, the probe run gave BENCH PASS (6 of 6 bench items)
+   * - ``make bench``, ``make eco-bench``, ``make sync-bench``, ``make drift-bench``
+     - 17 of 17 bench items each, bench_transform_cycles 4,107
+   * - bench, coverage and mutants of releases 1.0, 1.1, 1.2 and 1.4 (release 1.3 uses release 1.2's design file)
+     - pass each, coverage 97.47% of lines and 94.3 to 94.4% of branches, mutants 28 of 30 and 18 of 20
+   * - ``make eco-bench-rtl-1-0``, ``make sync-bench-rtl-1-1``, ``make drift-bench-rtl-1-3``
+     - pass each, with 16, 14 and 14 of 17 bench items and the expected BENCH FAIL lines only
+
+At 7.6923 ns the port latency bound of test=workload is 4,358.8 cycles, 243.8 of them for the three chips at 39.0625 ns, and the closing word left after 4,204.9 cycles.
 
 Assertions in the RTL
 ---------------------
@@ -271,6 +329,10 @@ Make targets
      - the DEF and netlist of releases 1.0 to 1.3 against runs/release_1_3.sha256, and the same check on a hash list with one digit changed, which must fail
    * - ``make drift``, ``make drift-src``, ``make drift-synth``, ``make drift-metal``
      - release 1.4's metal-only change on the built database of release 1.3, into build/drift, or its patched copy, synthesis or metal-only stage alone
+   * - ``make g130-src``, ``make g130-bench``
+     - the 130 MHz grade's patched copy and design file, and its bench through the sign-off tool
+   * - ``make g130-bench-slow-adc``, ``make g115-bench-slow-adc``
+     - one run at the probe rate of each grade, which must fail on the dechirp's sequence assertion only
    * - ``make drift-bench``, ``make drift-bench-rtl-1-3``, ``make drift-sweep-model``
      - release 1.4's patched bench through the sign-off tool, the patched bench on release 1.3's RTL, which must fail on V6, V7 and V8 only, and the model's drift runs on both models
    * - ``make drift-hand-map``, ``make drift-hand-map-broken``
