@@ -38,6 +38,8 @@ help:
 	@echo "make sync      the ECO of release 1.2 on the built database of release 1.1"
 	@echo "make spare     the ECO of release 1.3 (spare cells, near hclk leaf) on the built database of release 1.2"
 	@echo "make drift     the metal-only change of release 1.4 on the built database of release 1.3"
+	@echo "make g130      the database of the speed grade mdm_top_130, on release 1.4's RTL"
+	@echo "make signoff-130  the whole sign-off run of mdm_top_130"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -108,8 +110,9 @@ signoff-release-1-4: backend
 own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock-report-broken hold-split hold-split-broken views views-broken
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
-# releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, flow through global
-# placement, early sign-off, floorplan check
+# releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130,
+# flow through global placement, early sign-off, floorplan check, and mdm_top_130's flow through global
+# placement with its floorplan check
 test: ci
 ci:
 	python3 tests/test_model.py
@@ -121,8 +124,10 @@ ci:
 	$(MAKE) sync-bench
 	$(MAKE) drift-sweep-model
 	$(MAKE) drift-bench
+	$(MAKE) g130-bench
 	$(MAKE) ci-flow
 	$(MAKE) early
+	$(MAKE) g130-ci-flow
 
 # layout pictures of the final database: routing layers, and cells by unit
 picture: $(FINAL_GDS) $(FINAL_ODB)
