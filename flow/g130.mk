@@ -38,7 +38,7 @@ G130_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(G) MDM_VERILOG_FILES="$(
 
 .PHONY: g130 g130-src g130-synth g130-floorplan g130-place g130-cts g130-grt g130-route g130-ci-flow \
   g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early g130-own-checks g130-bench \
-  g130-bench-slow-adc g115-bench-slow-adc
+  g130-bench-slow-adc g115-bench-slow-adc g130-slack-classes
 
 g130: $(G)/12_final.gds
 g130-src: $(G)/design.json
@@ -148,6 +148,17 @@ G130_SPARE_CLUSTERS := 47
 g130-own-checks: g130
 	$(G130_SUBMAKE) -k hold-split clock-report check-spares check-scan SPARE_DB=$(G)/12_final.odb \
 	  SPARE_CLUSTERS=$(G130_SPARE_CLUSTERS) SPARE_DISTANCE=300 SCAN_DB=$(G)/12_final.odb
+
+# endpoint slack by path class, setup at slow and hold at fast, for the
+# closure plan
+G130_CLASSES = CLASS_DB=$(G)/12_final.odb CLASS_SDC=$(G130_SDC_FUNC) CLASS_LIMIT=0.5 \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(MDM_ROOT)/scripts/slack_classes.tcl
+g130-slack-classes: g130
+	@mkdir -p $(G)/reports
+	CLASS_SPEF=$(G)/12_final.slow.spef CLASS_CORNER=slow CLASS_CHECK=max CLASS_OUT=$(G)/reports/setup_classes.tsv \
+	  $(G130_CLASSES) 2>&1 | tee $(G)/reports/setup_classes.log; exit $${PIPESTATUS[0]}
+	CLASS_SPEF=$(G)/12_final.fast.spef CLASS_CORNER=fast CLASS_CHECK=min CLASS_OUT=$(G)/reports/hold_classes.tsv \
+	  $(G130_CLASSES) 2>&1 | tee $(G)/reports/hold_classes.log; exit $${PIPESTATUS[0]}
 
 g130-signoff signoff-130: g130
 	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/mdm_top_130

@@ -199,6 +199,33 @@ foreach point $points {
 }
 puts "spares: $cluster clusters, $spare_count spare cells, $tie_count tie cells"
 
+# connect the spares to the supplies
+# global_connect passes over a dont_touch cell, so it must run before the
+# spares are kept from repair.
+global_connect
+
+# check the spares' supply pins
+set unconnected 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    puts "ERROR: $unconnected supply pins of spare cells are on no supply net"
+    exit 1
+}
+
 # keep the spares from repair
 set flop_masters [lmap kind [dict get $plan kinds] {
     if {[dict get $kind kind] eq "flop"} {dict get $kind master} else continue
