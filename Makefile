@@ -66,7 +66,7 @@ early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
 # whole flow to GDS, the ECOs of releases 1.1 to 1.4, the check that
-# releases 1.0 to 1.3 came out as in their release run, and the whole
+# releases 1.0 to 1.4 came out as in their release runs, and the whole
 # sign-off run and the project's own checks on release 1.4
 # Every check runs even when an earlier one fails, and the target fails if any
 # of them did.
@@ -76,16 +76,16 @@ signoff: backend
 	$(MAKE) signoff-release-1-4 || status=1; \
 	exit $$status
 
-# The DEF and netlist of releases 1.0 to 1.3 must equal those of run
-# release_1_3, whose sign-off of release 1.3 and the earlier release runs'
-# sign-offs of releases 1.0 to 1.2 then stand for them.
-RELEASE_HASHES := runs/release_1_3.sha256
-release-check: backend eco sync spare
+# The DEF and netlist of releases 1.0 to 1.4 must equal those of run
+# release_1_4, whose sign-off of release 1.4 and the earlier release runs'
+# sign-offs of releases 1.0 to 1.3 then stand for them.
+RELEASE_HASHES := runs/release_1_4.sha256
+release-check: backend eco sync spare drift
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco sync spare
+release-check-broken: backend eco sync spare drift
 	@mkdir -p build/checks
-	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release_1_3.broken.sha256
-	! sha256sum --strict -c build/checks/release_1_3.broken.sha256
+	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release.broken.sha256
+	! sha256sum --strict -c build/checks/release.broken.sha256
 
 signoff-release-1-0: backend
 	status=0; \

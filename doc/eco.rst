@@ -267,7 +267,7 @@ signoff/mdm_top_drift.toml is release 1.4's sign-off configuration, named mdm_to
 
 In run drift_first the stage took about 6 minutes. It routed the 4 nets spare_28_lo_1, _05961_, slot_start and drift_rx_inactive. The detailed router ended its first pass with 4 violations (two Metal2 spacing, one short on Metal2 and one on Metal3) and cleared them in one optimization pass, and no antenna was found. Wire length rose from 2,287,919 to 2,288,099 um and vias from 367,637 to 367,650, and no cell was added, removed, resized or moved. The sign-off command counts 4 nets rerouted. The release notes (Release 1.4) give the other figures in a before-and-after table.
 
-``make drift-own-checks`` runs release 1.3's checks on the new database (floorplan and scan targets, clock report, views and their check, each with its planted fault), the spare-cell check and the hold split with the change file and their planted faults, the hand-map proof (``make drift-hand-map``) and the mask comparison (``make drift-masks``). ``make drift-signoff`` runs the whole sign-off, and ``make signoff-release-1-4`` runs both. ``make signoff`` builds releases 1.0 to 1.4 in turn, checks that the DEF and netlist of releases 1.0 to 1.3 equal those of run release_1_3 (runs/release_1_3.sha256), and runs ``make signoff-release-1-4``.
+``make drift-own-checks`` runs release 1.3's checks on the new database (floorplan and scan targets, clock report, views and their check, each with its planted fault), the spare-cell check and the hold split with the change file and their planted faults, the hand-map proof (``make drift-hand-map``) and the mask comparison (``make drift-masks``). ``make drift-signoff`` runs the whole sign-off, and ``make signoff-release-1-4`` runs both. ``make signoff`` builds releases 1.0 to 1.4 in turn, checks that the DEF and netlist of releases 1.0 to 1.4 equal those of their release runs (runs/release_1_4.sha256), and runs ``make signoff-release-1-4``.
 
 The next metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -305,7 +305,7 @@ CI and make signoff
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). Since the speed grade mdm_top_130 it checks the DEF and netlist of releases 1.0 to 1.4 (runs/release_1_4.sha256, whose release 1.4 lines are the hashes that run release_1_4 recorded). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
@@ -322,11 +322,11 @@ Make targets
    * - ``make test``
      - the CI sequence (what ``.ci/run`` calls)
    * - ``make signoff``
-     - release 1.0's flow from a clean checkout to GDS, the changes of releases 1.1 to 1.4, the check of releases 1.0 to 1.3 against run release_1_3's hashes, and release 1.4's whole sign-off run, every own check and its hand-off views
+     - release 1.0's flow from a clean checkout to GDS, the changes of releases 1.1 to 1.4, the check of releases 1.0 to 1.4 against runs/release_1_4.sha256, and release 1.4's whole sign-off run, every own check and its hand-off views
    * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``, ``make signoff-release-1-3``, ``make signoff-release-1-4``
      - the sign-off run and own checks of one release (the later ones build their ECOs first)
    * - ``make release-check``, ``make release-check-broken``
-     - the DEF and netlist of releases 1.0 to 1.3 against runs/release_1_3.sha256, and the same check on a hash list with one digit changed, which must fail
+     - the DEF and netlist of releases 1.0 to 1.4 against runs/release_1_4.sha256, and the same check on a hash list with one digit changed, which must fail
    * - ``make drift``, ``make drift-src``, ``make drift-synth``, ``make drift-metal``
      - release 1.4's metal-only change on the built database of release 1.3, into build/drift, or its patched copy, synthesis or metal-only stage alone
    * - ``make g130-src``, ``make g130-bench``

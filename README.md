@@ -49,7 +49,7 @@ None of these is a failing check. signoff/pending holds one row of the project's
 
 ## Build and sign-off
 
-From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.3 against the hashes of run release_1_3, and runs release 1.4's whole sign-off run, own checks and views. It took 141 minutes in run release_1_4. The second command judges the same build for release.
+From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.4 against runs/release_1_4.sha256, and runs release 1.4's whole sign-off run, own checks and views. It took 141 minutes in run release_1_4. The second command judges the same build for release.
 
     make signoff
     signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
