@@ -352,16 +352,20 @@ if args.reference:
         check(f"macro {name} as reference", same, f"{show(box_of(inst.getBBox()))} {inst.getOrient()}" + (
             f", reference {show(box_of(other.getBBox()))} {other.getOrient()}" if other else ", not in reference"))
 
+    # The reference is a floorplan, before the supply grid, so supply pins
+    # are left to the grid checks below.
     def pin_shapes(source):
         shapes = {}
         for bterm in source.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
             shapes[bterm.getName()] = sorted((b.getTechLayer().getName(), box_of(b)) for bpin in bterm.getBPins()
                                              for b in bpin.getBoxes())
         return shapes
 
     mine, theirs = pin_shapes(block), pin_shapes(reference)
     moved = sorted(name for name in set(mine) | set(theirs) if mine.get(name) != theirs.get(name))
-    check("pins as reference", not moved, f"{len(mine)} pins, reference {len(theirs)}" + (
+    check("signal pins as reference", not moved, f"{len(mine)} pins, reference {len(theirs)}" + (
         "; differ: " + ", ".join(moved[:5]) if moved else ""))
 
 # trace the scan chains
