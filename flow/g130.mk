@@ -58,7 +58,7 @@ $(G)/design.json: $(G)/stamps/src
 	done
 	python3 $(MDM_ROOT)/scripts/eco_design.py $(G130_SRC)/design.json $(G130_SRC) $(G)/design_1_4.json
 	python3 $(MDM_ROOT)/scripts/grade_design.py --source $(G)/design_1_4.json --out $@ \
-	  --period $(G130_PERIOD) --cycles-per-sample $(G130_CYCLES_PER_SAMPLE)
+	  --period $(G130_PERIOD) --cycles-per-sample $(G130_CYCLES_PER_SAMPLE) --sdc constraints/mdm_top_130_func.sdc
 
 # the grade's bench through the sign-off tool
 g130-bench: $(G)/design.json

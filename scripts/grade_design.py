@@ -27,6 +27,7 @@ parser.add_argument("--out", help="design file of the grade")
 parser.add_argument("--period", type=float, required=True, help="clk_core period of the grade, ns")
 parser.add_argument("--cycles-per-sample", type=int, required=True,
                     help="the dechirp's clk_core cycles per sample at a window boundary")
+parser.add_argument("--sdc", help="the grade's functional constraints, which replace the release's in flow.sdc")
 parser.add_argument("--margin", type=float, default=0.005, help="share added to the bound (0.005 is 0.5%%)")
 parser.add_argument("--fast-rate", action="store_true", help="print the fast clk_adc rate and stop")
 parser.add_argument("--probe", metavar="TEST", help="write only the run +test=TEST, at the probe rate")
@@ -64,6 +65,12 @@ if seen != set(periods):
     sys.exit(f"grade_design: {args.source} lacks the clocks {sorted(set(periods) - seen)}")
 if design["clocks"][0]["port"] != "clk_core":
     sys.exit("grade_design: clk_core must be the first clock")
+
+# constraints: the grade's own
+if args.sdc:
+    if not os.path.exists(args.sdc):
+        sys.exit(f"grade_design: {args.sdc} not found")
+    design["flow"]["sdc"] = [args.sdc]
 
 # bench runs: the grade's period in front, the fast clk_adc rate in place
 # of the release's
