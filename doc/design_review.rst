@@ -246,7 +246,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The read of telemetry_buf's port B into the encoder's word_data has a clock-to-output of 6.56 to 6.70 ns at slow, 6.9 ns with the 5% derate, against 7.6923 - 0.26 = 7.43 ns less setup and wire. No synthesis, sizing or retiming of logic shortens a macro arc.
      - high
      - The grade gives the read two clk_core cycles: word_data loads only at the second edge after the read, with a multicycle path of 2 and an assertion that the macro reads at the edge two cycles before each load and not at the edge between (the plan, Telemetry read in two cycles). The RTL change comes after the bench is held fixed.
-     - the grade's sign-off slack at slow on telemetry_buf's B_DOUT (run g130_first, on release 1.4's RTL, before the change); the assertion in every bench run and the model and bench on the encoder's frames, once the change is in
+     - the grade's sign-off slack at slow on telemetry_buf's B_DOUT, +0.146 ns on release 1.4's RTL before the change (run g130_first), the grade's worst path, where the estimate was about -0.1 ns; the assertion in every bench run and the model and bench on the encoder's frames, once the change is in
    * - G2
      - The constraints' bounds derived from the 115 MHz period would be copied: 8.4 ns on the Gray pointers and on rst_core_n and rst_adc_n, 17.1 ns on hresetn into clk_core. At 7.6923 ns a Gray pointer that advances on consecutive edges can then be captured with bits of two pointers, and a reset's assertion no longer reaches every stage within one core cycle. No limit sets these bounds, so a copied file would pass sign-off.
      - high

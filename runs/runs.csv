@@ -47,3 +47,7 @@ release_1_3,fe5d068,make signoff from a clean checkout (releases 1.0 to 1.2 byte
 drift_first,53fa176,release 1.4 metal-only change in the working build (spare_28_mux2_0 taken; 0 cells added removed resized or moved; 4 nets rerouted; detailed route 0 violations; 0 antennas) and its sign-off without --record: 30 passed; record error (no row yet); own checks pass,0.389,0.000,0.0423,0,0,899962
 drift_signoff,65ef3c1,release 1.4 sign-off with --record in the working build (patched bench and model in): mdm_top-drift SIGNOFF PASS 30; goals 0 0 0 0 and 4 nets rerouted; own checks pass,0.389,0.000,0.0423,0,0,899962
 release_1_4,65ef3c1,make signoff from a clean checkout (releases 1.0 to 1.3 byte for byte as release_1_3; mdm_top-drift SIGNOFF PASS 30; own checks pass) and --release on mdm_top-drift (SIGNOFF PASS 31; nothing open); 141 min,0.389,0.000,0.0423,0,0,899962
+g130_first_dplace,8c5c8e4,mdm_top_130 7_dplace (release 1.4's RTL at 7.6923 ns; ideal clocks),0.004,0.000,-0.616,,,858408
+g130_first_grt,8c5c8e4,mdm_top_130 9_grt,-0.099,-0.154,0.044,0,,909419
+g130_first_final,8c5c8e4,mdm_top_130 12_final (own extraction),0.146,0.000,0.050,0,0,910321
+g130_first,8c5c8e4,mdm_top_130 sign-off whole run without --record: 30 passed; failed record only (no row yet),0.146,0.000,0.0505,0,0,910321

@@ -47,6 +47,25 @@ The table gives the figures of release 1.4, from run release_1_4 unless another 
 
 None of these is a failing check. signoff/pending holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
 
+## Speed grade mdm_top_130
+
+mdm_top_130 is a second speed grade of the block, with clk_core at 130 MHz and hclk at 65 MHz, for the same place on the chip: release 1.4's function, ports, pins, pin order, outline, macro places and supply grid (the plan, Speed grade mdm_top_130). It is built by release 1.0's stages into build/g130 from release 1.4's RTL, with its own constraints, design file and sign-off configuration, signoff/mdm_top_130.toml. It is not signed off and not released. Its first pass took release 1.4's RTL, unchanged, from synthesis to one whole sign-off run (run g130_first, commit 8c5c8e4).
+
+| Figure | Specification | Measured | Run |
+|---|---|---|---|
+| Synthesis at 7.6923 ns | compared with release 1.0 | 43,019 cells and 670,727 um2 without buffers, the same netlist as release 1.4's RTL at 8.6957 ns; release 1.0 42,977 cells, 671,819 um2 | g130_first |
+| Utilization at start | reported beside release 1.0's 52.94% | 52.89% on release 1.0's core | g130_first |
+| Outline, macros, pins | as release 1.0, and as release 1.4 at sign-off | equal (floorplan check, frozen check) | g130_first |
+| Setup at slow, placed, before the tree | | +0.004 ns (ideal clocks), -0.099 ns at global route | g130_first |
+| Setup at slow, routed | 0 ns or more | +0.146 ns, telemetry_buf read into the encoder | g130_first |
+| Hold, three corners, both modes | 0 ns or more | +0.050 ns (fast) in the flow's view | g130_first |
+| Hold buffers | under 8%, split by cause | 612 buffers, 9,993.7 um2, 1.11%: SRAM pin 93.8%, scan shift 6.2% | g130_first |
+| Skew and insertion | 0.6 ns and 2.7 ns | 0.270 ns and 2.006 ns | g130_first |
+| Bench at 7.6923 ns | 12 runs, under 40 s | BENCH PASS in 12 runs, 19.9 s, 4,107 cycles a transform | g130_first |
+| Sign-off | SIGNOFF PASS | 30 checks passed, record failed (no row for the grade yet) | g130_first |
+
+The probe runs just below the fast clk_adc bound of each grade (11.5 and 13.0 ns) pass, so their targets, which expect the dechirp's sequence assertion to fire, fail and stay listed misses (the verification page, Speed grades). The grade has no release run from a clean clone. runs/g130_first.rst gives every figure, the slack classes and the closure plan.
+
 ## Build and sign-off
 
 From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.4 against runs/release_1_4.sha256, and runs release 1.4's whole sign-off run, own checks and views. It took 141 minutes in run release_1_4. The second command judges the same build for release.
@@ -60,6 +79,7 @@ The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land i
 |---|---|
 | `make gds`, `make eco`, `make sync`, `make spare`, `make drift` | the database of release 1.0, 1.1, 1.2, 1.3 or 1.4 |
 | `make signoff-release-1-0` to `make signoff-release-1-4` | the sign-off run and own checks of one release |
+| `make g130`, `make signoff-130`, `make g130-own-checks` | the database of mdm_top_130, its whole sign-off run, its own checks |
 | `make views` | the hand-off views and their check |
 | `make model` | the Murphi models of the ARQ protocol, outside CI |
 
@@ -69,7 +89,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the flow through global placement with its floorplan check, and the early sign-off run. A clean clone of commit 65ef3c1, with release 1.4's two steps, ran `bash .ci/run` to the end with exit code 0 in 726 s, with an empty HOME.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit c90bc6e ran `bash .ci/run` to the end with exit code 0 in 1,126 s, with an empty HOME.
 
 ## Tools
 
