@@ -38,7 +38,7 @@ G130_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(G) MDM_VERILOG_FILES="$(
 
 .PHONY: g130 g130-src g130-synth g130-floorplan g130-place g130-cts g130-grt g130-route g130-ci-flow \
   g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early g130-own-checks g130-bench \
-  g130-bench-slow-adc g115-bench-slow-adc g130-slack-classes
+  g130-bench-slow-adc g115-bench-slow-adc g130-slack-classes g130-picture
 
 g130: $(G)/12_final.gds
 g130-src: $(G)/design.json
@@ -159,6 +159,12 @@ g130-slack-classes: g130
 	  $(G130_CLASSES) 2>&1 | tee $(G)/reports/setup_classes.log; exit $${PIPESTATUS[0]}
 	CLASS_SPEF=$(G)/12_final.fast.spef CLASS_CORNER=fast CLASS_CHECK=min CLASS_OUT=$(G)/reports/hold_classes.tsv \
 	  $(G130_CLASSES) 2>&1 | tee $(G)/reports/hold_classes.log; exit $${PIPESTATUS[0]}
+
+# layout pictures of the grade's final database
+g130-picture: g130
+	klayout -zz -rd gds=$(G)/12_final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=doc/images/mdm_top_130_routed.png \
+	  -r scripts/routed_picture.py
+	openroad -python -no_splash -exit scripts/layout_picture.py $(G)/12_final.odb doc/images/mdm_top_130_placed.png
 
 g130-signoff signoff-130: g130
 	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/mdm_top_130

@@ -51,6 +51,10 @@ None of these is a failing check. signoff/pending holds one row of the project's
 
 mdm_top_130 is a second speed grade of the block, with clk_core at 130 MHz and hclk at 65 MHz, for the same place on the chip: release 1.4's function, ports, pins, pin order, outline, macro places and supply grid (the plan, Speed grade mdm_top_130). It is built by release 1.0's stages into build/g130 from release 1.4's RTL, with its own constraints, design file and sign-off configuration, signoff/mdm_top_130.toml. It is not signed off and not released. Its first pass took release 1.4's RTL, unchanged, from synthesis to one whole sign-off run (run g130_first, commit 8c5c8e4).
 
+![Routed layout of mdm_top_130, Metal2 to TopMetal1](doc/images/mdm_top_130_routed.png)
+
+The picture shows the grade's routing on release 1.0's outline and macro places (`make g130-picture`, run g130_first).
+
 | Figure | Specification | Measured | Run |
 |---|---|---|---|
 | Synthesis at 7.6923 ns | compared with release 1.0 | 43,019 cells and 670,727 um2 without buffers, the same netlist as release 1.4's RTL at 8.6957 ns; release 1.0 42,977 cells, 671,819 um2 | g130_first |
