@@ -331,6 +331,12 @@ Make targets
      - release 1.4's metal-only change on the built database of release 1.3, into build/drift, or its patched copy, synthesis or metal-only stage alone
    * - ``make g130-src``, ``make g130-bench``
      - the 130 MHz grade's patched copy and design file, and its bench through the sign-off tool
+   * - ``make g130``, ``make g130-place``, ``make g130-ci-flow``
+     - the grade's database in build/g130, its flow through global placement, and that flow with its floorplan check
+   * - ``make g130-check-floorplan``, ``make g130-check-floorplan-broken``
+     - the grade's floorplan and scan check, with die, core, macros and signal pins held to release 1.0's floorplan, and the same check with hop_table moved in memory, which must fail
+   * - ``make g130-own-checks``, ``make g130-slack-classes``, ``make signoff-130``, ``make g130-picture``
+     - the hold split, clock report, spare and scan checks on the grade's final database, its endpoint slack by path class at slow and fast, its whole sign-off run, and its layout pictures
    * - ``make g130-bench-slow-adc``, ``make g115-bench-slow-adc``
      - one run at the probe rate of each grade, which must fail on the dechirp's sequence assertion only
    * - ``make drift-bench``, ``make drift-bench-rtl-1-3``, ``make drift-sweep-model``
