@@ -300,6 +300,34 @@ routing passed, and the IR drop at the grade's 43.05 mW is 0.081%, far below
 3%. The hclk tree's longest leaf wire is 329.6 um, to rx_log's A_CLK, the
 macro itself and not a far flop as in release 1.0.
 
+Releases 1.0 to 1.4
+-------------------
+
+A fresh clone of commit 25a9750, which holds every change of this work to
+shared flow files (the fixed-core option of the floorplan, the spare hook of
+the placement stage, the tied-clock rule of the constraint checks and the
+split of the sign-off settings), ran ``make signoff`` into an empty build
+folder in 138 minutes, exit code 0. The DEF and netlist of releases 1.0 to 1.3
+equal runs/release_1_3.sha256 and the check failed on the changed hash list.
+Release 1.4's sign-off ended with SIGNOFF PASS (30 checks, record with
+--record left runs/signoff.csv unchanged), and its own checks passed with
+their planted faults. The DEF and netlist of releases 1.0 to 1.4 in that
+build equal runs/release_1_4.sha256, which ``make release-check`` now reads:
+
+.. code-block:: text
+
+   sha256sum --strict -c runs/release_1_4.sha256
+   build/mdm_top/12_final.def: OK
+   ...
+   build/drift/12_final.def: OK
+   build/drift/12_final.v: OK
+
+The commits after 25a9750 change the grade's own files, scripts that only
+the grade uses or that keep their output without the new options, the
+Makefile's release-check, the documents and the run records. The bench of
+releases 1.0 to 1.4, with their coverage and mutants, passed with the changed
+bench (the verification page, Speed grades).
+
 Not run
 -------
 
