@@ -195,9 +195,9 @@ Misses
 ------
 
 No check of the sign-off failed on the design, so signoff/pending gains no
-row for mdm_top_130. The misses of this pass are the record row, which a run
-with --record writes (run g130_signoff), and the two probe targets of the
-bench, which are the project's own (the verification page, Speed grades).
+row for mdm_top_130. The misses of this pass are the record row, which run
+g130_signoff wrote, and the two probe targets of the bench, which are the
+project's own and stay failing (the verification page, Speed grades).
 
 Setup at slow, by class
 -----------------------
@@ -300,6 +300,22 @@ routing passed, and the IR drop at the grade's 43.05 mW is 0.081%, far below
 3%. The hclk tree's longest leaf wire is 329.6 um, to rx_log's A_CLK, the
 macro itself and not a far flop as in release 1.0.
 
+Recorded run
+------------
+
+Run g130_signoff ran ``signoff run signoff/mdm_top_130.toml -j 6 --record``
+on the same database at commit 96c30b1, whose design file names the grade's
+constraints. It wrote the grade's rows in runs/signoff.csv and ended with
+SIGNOFF PASS in 49 minutes. Its figures equal those above (setup +0.146 ns,
+hold +0.050 ns, IR 0.081% at 43.05 mW, 0 DRC markers), and the note on
+flow.sdc is gone.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2939 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS mdm_top_130: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Releases 1.0 to 1.4
 -------------------
 
@@ -331,8 +347,8 @@ bench (the verification page, Speed grades).
 Not run
 -------
 
-The grade has no release run from a clean clone and no ``--release`` run,
-and the hand-off views of the grade were not written. The probe targets
+The grade has no build from a clean clone and no ``--release`` run, and its
+hand-off views were not written. The probe targets
 ``make g130-bench-slow-adc`` and ``make g115-bench-slow-adc`` fail: their
 runs just below the plan's bound passed (the verification page, Speed
 grades).

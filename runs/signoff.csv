@@ -74,3 +74,18 @@ mdm_top-sync,setup_slack_ns,0.389455
 mdm_top-sync,synth_cells,55382
 mdm_top-sync,timed_endpoints,35546
 mdm_top-sync,wire_length_um,2.27657e+06
+mdm_top_130,bench_transform_cycles,4107
+mdm_top_130,cell_area_um2,910321
+mdm_top_130,core_area_um2,2.33154e+06
+mdm_top_130,die_area_um2,2.35531e+06
+mdm_top_130,die_aspect,1.49551
+mdm_top_130,excepted_endpoints,6298
+mdm_top_130,exceptions,17
+mdm_top_130,hold_slack_ns,0.050498
+mdm_top_130,max_delays_ns,47.5
+mdm_top_130,period_ns,7.6923
+mdm_top_130,power_mw,43.0503
+mdm_top_130,setup_slack_ns,0.145796
+mdm_top_130,synth_cells,55408
+mdm_top_130,timed_endpoints,35548
+mdm_top_130,wire_length_um,2.27966e+06
