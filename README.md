@@ -44,7 +44,6 @@ The table gives the figures of release 1.4, from run release_1_4 unless another 
 - No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7).
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
-
 - The bench's probe runs just below each grade's fast clk_adc bound pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail (the verification page, Speed grades). They stay outside CI as listed misses.
 
 Apart from those two targets, none of these is a failing check. signoff/pending holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
