@@ -124,7 +124,9 @@ ci:
 	$(MAKE) sync-bench
 	$(MAKE) drift-sweep-model
 	$(MAKE) drift-bench
+	$(MAKE) g115-bench-rtl-bound
 	$(MAKE) g130-bench
+	$(MAKE) g130-bench-rtl-bound
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) g130-ci-flow

@@ -256,7 +256,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The bench's fast clk_adc rate of 13.1 ns is derived from 115 MHz. At 7.6923 ns the bound is 12 x 7.6923 / 8 = 11.54 ns, so a run reusing 13.1 ns never tests the grade's limit, and a pipeline stage in the dechirp moves the bound again.
      - medium
      - The grade's fast rate is derived from the grade's RTL (cycles per sample at a window boundary times the period over 8, plus about 0.5%), which gives 11.6 ns for release 1.4's RTL. The grade's design file carries its clocks and plusargs (the plan, Bench at both grades).
-     - make g130-bench (12 runs at 7.6923 ns, 10 of them with clk_adc at 11.6 ns). make g130-bench-slow-adc expects a run at 11.5 ns to fail on the dechirp's sequence assertion, but the run passed, so the target fails and stays a listed miss. The assertion fires at about 11 cycles a sample or less, one cycle below the plan's bound (the verification page, Speed grades)
+     - make g130-bench (12 runs at 7.6923 ns, 10 of them with clk_adc at 11.6 ns). The RTL's bound is 11 cycles a sample, one below the plan's 12: make g130-bench-rtl-bound (10.5 ns) and make g115-bench-rtl-bound (11.9 ns) each see a run just below it fail on the dechirp's sequence assertion (run g130_probe, in CI). The failing case above does not fail: make g130-bench-slow-adc expects the run at 11.5 ns to fire the assertion, the run passed, and the target stays a listed miss, as does make g115-bench-slow-adc at 13.0 ns (the verification page, Speed grades)
    * - G4
      - The floorplan script sizes the core from the synthesized area at 53%, and the floorplan check holds 53 +/- 0.5%. With the outline fixed the grade's netlist can grow by only about 11,600 um2 before the check fails, and with the core sized again any growth moves pins and macros, and about 7,800 um2 takes the die past the 2,370,000 um2 goal.
      - medium

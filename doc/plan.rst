@@ -1186,7 +1186,7 @@ The grade carries release 1.3's spare plan from its first placement. After globa
 Bench at both grades
 ~~~~~~~~~~~~~~~~~~~~
 
-The bench takes +period_ns=7.6923 for the grade and derives hclk from clk_core as before. The fastest clk_adc at which the dechirp still finishes one chip before the next sample comes is the dechirp's clk_core cycles per sample at a window boundary, times the period, divided by the 8 clk_adc cycles of a sample. Release 1.4's dechirp needs 12 cycles, so the bound is 11.54 ns at 7.6923 ns and 13.04 ns at 8.6957 ns. The bench's fast runs add about 0.5% and use 11.6 ns and 13.1 ns. A pipeline stage in the dechirp moves the bound, and scripts/grade_design.py derives the rate again from the cycle count. The probe runs just below these bounds (11.5 and 13.0 ns) did not fail in simulation. The dechirp stays busy for 10 clk_core edges after a chip starts, and the sample crossing hands the samples over 11 or 12 cycles apart at those rates, so the sequence assertion fires only at about 11 cycles a sample or less (it fired at 10.5 ns in a trial copy of the bench). The 12-cycle figure therefore holds one cycle of margin that simulation cannot show, and the verification page lists the probe targets as failing. The grade's design file (build/g130/design.json, written by make g130-src from release 1.4's) gives the periods and the rate to every run.
+The bench takes +period_ns=7.6923 for the grade and derives hclk from clk_core as before. The fastest clk_adc at which the dechirp still finishes one chip before the next sample comes is the dechirp's clk_core cycles per sample at a window boundary, times the period, divided by the 8 clk_adc cycles of a sample. Release 1.4's dechirp needs 12 cycles, so the bound is 11.54 ns at 7.6923 ns and 13.04 ns at 8.6957 ns. The bench's fast runs add about 0.5% and use 11.6 ns and 13.1 ns. A pipeline stage in the dechirp moves the bound, and scripts/grade_design.py derives the rate again from the cycle count. The probe runs just below these bounds (11.5 and 13.0 ns) did not fail in simulation. The dechirp stays busy for 10 clk_core edges after a chip starts, so two chips must start 11 or more edges apart, and the sample crossing hands the samples over the average interval rounded down or up. The RTL's bound is therefore 11 cycles a sample: 10.58 ns at 7.6923 ns and 11.96 ns at 8.6957 ns. Probe runs just below it (10.5 and 11.9 ns) fire the dechirp's sequence assertion, and CI runs them. The fast runs keep the 12-cycle rates, one cycle above the RTL's bound, and the probes of the 12-cycle bound stay listed misses (the verification page, Speed grades). The grade's design file (build/g130/design.json, written by make g130-src from release 1.4's) gives the periods and the rate to every run.
 
 Telemetry read in two cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -130,30 +130,39 @@ One bench serves both speed grades of the block, mdm_top at 115 MHz and mdm_top_
    * - Grade
      - +period_ns (ns)
      - +adc_ns (ns)
-     - Bound, 12 x period / 8 (ns)
-     - Probe rate (ns)
+     - Plan's bound, 12 x period / 8 (ns)
+     - RTL's bound, 11 x period / 8 (ns)
+     - Probe rates (ns)
    * - mdm_top
      - 8.6957, also when absent
-     - 39.0625 or 13.1
+     - 39.0625, 13.1, or the probes 13.0 and 11.9
      - 13.04
-     - 13.0
+     - 11.96
+     - 13.0 and 11.9
    * - mdm_top_130
      - 7.6923
-     - 39.0625 or 11.6
+     - 39.0625, 11.6, or the probes 11.5 and 10.5
      - 11.54
-     - 11.5
+     - 10.58
+     - 11.5 and 10.5
 
-The fast rate is derived from the grade's RTL. At a window boundary the dechirp may have 12 clk_core cycles for a sample of 8 clk_adc cycles, so clk_adc is kept above 12 x period / 8, and the fast rate is that bound plus about 0.5%, rounded to 0.1 ns. ``python3 scripts/grade_design.py --period 7.6923 --cycles-per-sample 12 --fast-rate`` prints it. The same script writes the grade's design file from release 1.4's (``make g130-src``, build/g130/design.json), with clk_core at 7.6923 ns, hclk at 15.3846 ns and the 12 runs of the table above, each with +period_ns=7.6923 in front and 11.6 in place of 13.1. A pipeline stage in the dechirp changes its cycles per sample (G130_CYCLES_PER_SAMPLE in flow/g130.mk) and so the fast rate, which the bench then does not accept.
+The fast rate is derived from the grade's RTL as the plan gives it. At a window boundary the dechirp may have 12 clk_core cycles for a sample of 8 clk_adc cycles, so clk_adc is kept above 12 x period / 8, and the fast rate is that bound plus about 0.5%, rounded to 0.1 ns. ``python3 scripts/grade_design.py --period 7.6923 --cycles-per-sample 12 --fast-rate`` prints it. The same script writes the grade's design file from release 1.4's (``make g130-src``, build/g130/design.json), with clk_core at 7.6923 ns, hclk at 15.3846 ns and the 12 runs of the table above, each with +period_ns=7.6923 in front and 11.6 in place of 13.1. A pipeline stage in the dechirp changes its cycles per sample (G130_CYCLES_PER_SAMPLE in flow/g130.mk) and so the fast rate, which the bench then does not accept.
 
 ``make g130-bench`` runs the grade's design file through the sign-off command with lock, design and bench. ``make bench``, ``make eco-bench``, ``make sync-bench`` and ``make drift-bench`` run the same bench at 115 MHz on releases 1.0, 1.1, 1.2 and 1.4.
 
-The probe rate is the bound rounded down to 0.1 ns, and a run at that rate is expected to fail. ``make g130-bench-slow-adc`` writes build/g130_slow_adc/design.json with the one run test=sf7 at 11.5 ns on the grade's copy (``grade_design.py --probe sf7``), runs it through the sign-off command, and passes only when that run fails on the dechirp's sequence assertion and on nothing else. Verilator stops the run at the first failed assertion, and the tool gives its line as the reason of the run's item, as here for a run at 10.5 ns (below). The target also requires that the run's log holds no BENCH line and no other error. ``make g115-bench-slow-adc`` does the same at 13.0 ns and 8.6957 ns on release 1.4's copy.
+The RTL fails one cycle below the plan's bound. A chip keeps the dechirp busy for 10 clk_core edges after the edge that starts it (sequence steps 0 to 9), so its sequence assertion fires only when two chips start 10 or fewer edges apart. At a window boundary where mu wraps below 0, the next chip starts one sample after the last, and the sample crossing hands the samples over a whole number of cycles apart, the average rounded down or up. The assertion therefore holds while a sample takes 11 cycles or more on average and fires below that, at 11 x period / 8 (G130_PROBE_CYCLES in flow/g130.mk). The plan's 12 cycles lie one cycle above the RTL's bound, and the fast runs keep the plan's rates.
+
+Two pairs of targets probe the two bounds. Each writes a design file with the one run test=sf7 at a probe rate, the bound rounded down to 0.1 ns (``grade_design.py --probe sf7``, with ``--probe-cycles 11`` for the RTL's bound), runs it through the sign-off command, and passes only when that run fails on the dechirp's sequence assertion and on nothing else. Verilator stops the run at the first failed assertion, and the tool gives its line as the reason of the run's item (below). The target also requires that the run's log holds no BENCH line and no other error.
+
+* ``make g130-bench-rtl-bound`` runs at 10.5 ns (10.92 cycles a sample) on the grade's copy, and ``make g115-bench-rtl-bound`` at 11.9 ns (10.95 cycles a sample) and 8.6957 ns on release 1.4's copy. Both runs fail on the assertion, so both targets pass, and CI runs them. In run g130_probe the assertion fired after 0.99 ms of bench time at 10.5 ns and after 3.79 ms at 11.9 ns, in 31 s each.
+* ``make g130-bench-slow-adc`` runs at 11.5 ns and ``make g115-bench-slow-adc`` at 13.0 ns, just below the plan's bound (11.96 cycles a sample). Both runs pass with 6 of 6 bench items, since the crossing then hands samples over 11 or 12 cycles apart, so both targets fail (runs g130_first and g130_probe). They stay in as listed misses, outside CI: G3's failing case, a run at 11.5 ns that fires the assertion, does not fail in RTL simulation.
 
 .. code-block:: text
 
    fail run/period_ns=7.6923,test=sf7,adc_ns=10.5: %Error: mdm_dechirp.sv:307: Assertion failed in mdm_tb.dut.u_dechirp0.sequence_check: dechirp sample arrived during a chip
+   fail run/period_ns=8.6957,test=sf7,adc_ns=11.9: %Error: mdm_dechirp.sv:307: Assertion failed in mdm_tb.dut.u_dechirp0.sequence_check: dechirp sample arrived during a chip
 
-Both probe runs passed, so both targets fail. A chip keeps the dechirp busy for 10 clk_core edges after the edge that starts it, so the assertion fires only when two chips start 10 or fewer cycles apart. Both probe rates give a sample every 11.96 cycles, and the sample crossing hands each sample to the dechirp 11 or 12 cycles after the one before, so no sample is lost and no check fails. A copy of the bench that accepted 10.5 ns at 7.6923 ns (10.92 cycles a sample) fired the assertion in test=sf7 after 0.99 ms, and the target's checks passed on that run. The plan's bound of 12 cycles therefore lies one cycle above the rate at which RTL simulation fails, and a probe just below it cannot show the bound.
+Between 11 and 11.96 cycles a sample no run was made, since the bench accepts only its listed rates.
 
 The grade's bench is made up of tb/, the bench patches of releases 1.1, 1.2 and 1.4 (eco/bench.patch, eco/sync/bench.patch and eco/drift/bench.patch, applied in that order) and tests/cases. These are held fixed from now on, while the RTL changes for speed.
 
@@ -164,10 +173,14 @@ The grade's bench is made up of tb/, the bench patches of releases 1.1, 1.2 and 
      - Result
    * - ``make g130-bench`` (release 1.4 at 7.6923 ns)
      - 17 of 17 bench items, every run BENCH PASS, 36.8 ms of bench time in 19.9 s of simulation, bench_transform_cycles 4,107
+   * - ``make g130-bench-rtl-bound`` (release 1.4 at 7.6923 ns, clk_adc 10.5 ns)
+     - target passes: the probe run fails on the dechirp's sequence assertion only (run g130_probe)
+   * - ``make g115-bench-rtl-bound`` (release 1.4 at 8.6957 ns, clk_adc 11.9 ns)
+     - target passes: the probe run fails on the dechirp's sequence assertion only (run g130_probe)
    * - ``make g130-bench-slow-adc`` (release 1.4 at 7.6923 ns, clk_adc 11.5 ns)
-     - target fails, the probe run gave BENCH PASS (6 of 6 bench items)
+     - target fails, the probe run gave BENCH PASS (6 of 6 bench items; runs g130_first and g130_probe)
    * - ``make g115-bench-slow-adc`` (release 1.4 at 8.6957 ns, clk_adc 13.0 ns)
-     - target fails, the probe run gave BENCH PASS (6 of 6 bench items)
+     - target fails, the probe run gave BENCH PASS (6 of 6 bench items; runs g130_first and g130_probe)
    * - ``make bench``, ``make eco-bench``, ``make sync-bench``, ``make drift-bench``
      - 17 of 17 bench items each, bench_transform_cycles 4,107
    * - bench, coverage and mutants of releases 1.0, 1.1, 1.2 and 1.4 (release 1.3 uses release 1.2's design file)
@@ -337,8 +350,10 @@ Make targets
      - the grade's floorplan and scan check, with die, core, macros and signal pins held to release 1.0's floorplan, and the same check with hop_table moved in memory, which must fail
    * - ``make g130-own-checks``, ``make g130-slack-classes``, ``make signoff-130``, ``make g130-picture``
      - the hold split, clock report, spare and scan checks on the grade's final database, its endpoint slack by path class at slow and fast, its whole sign-off run, and its layout pictures
+   * - ``make g130-bench-rtl-bound``, ``make g115-bench-rtl-bound``
+     - one run just below the RTL's fast clk_adc bound at each grade, which must fail on the dechirp's sequence assertion only (in CI)
    * - ``make g130-bench-slow-adc``, ``make g115-bench-slow-adc``
-     - one run at the probe rate of each grade, which must fail on the dechirp's sequence assertion only
+     - one run just below the plan's fast clk_adc bound at each grade, which must fail on the dechirp's sequence assertion only; both fail, as listed misses
    * - ``make drift-bench``, ``make drift-bench-rtl-1-3``, ``make drift-sweep-model``
      - release 1.4's patched bench through the sign-off tool, the patched bench on release 1.3's RTL, which must fail on V6, V7 and V8 only, and the model's drift runs on both models
    * - ``make drift-hand-map``, ``make drift-hand-map-broken``

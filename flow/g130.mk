@@ -19,8 +19,14 @@ G130_CONFIG := signoff/mdm_top_130.toml
 G130_PERIOD := 7.6923
 G130_ABC_PERIOD_PS := 7692
 # the dechirp's clk_core cycles per sample at a window boundary in release
-# 1.4's RTL, which sets the fastest clk_adc that the bench may run
+# 1.4's RTL as the plan gives them, which set the fastest clk_adc that the
+# bench may run
 G130_CYCLES_PER_SAMPLE := 12
+# the fewest clk_core edges between two chip starts that release 1.4's
+# dechirp allows: a chip keeps it busy for sequence steps 0 to 9, and its
+# sequence assertion fires on a trigger while busy. Below 11 cycles a sample
+# the crossing hands two samples over 10 edges apart.
+G130_PROBE_CYCLES := 11
 # release 1.0's core (run release_1_0), width and height in um
 G130_CORE_SIZE := 1869.12 1247.40
 G130_SDC_FUNC := $(MDM_ROOT)/constraints/mdm_top_130_func.sdc
@@ -38,7 +44,8 @@ G130_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(G) MDM_VERILOG_FILES="$(
 
 .PHONY: g130 g130-src g130-synth g130-floorplan g130-place g130-cts g130-grt g130-route g130-ci-flow \
   g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early g130-own-checks g130-bench \
-  g130-bench-slow-adc g115-bench-slow-adc g130-slack-classes g130-picture
+  g130-bench-slow-adc g115-bench-slow-adc g130-bench-rtl-bound g115-bench-rtl-bound \
+  g130-slack-classes g130-picture
 
 g130: $(G)/12_final.gds
 g130-src: $(G)/design.json
@@ -64,24 +71,29 @@ $(G)/design.json: $(G)/stamps/src
 g130-bench: $(G)/design.json
 	signoff run $(G130_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/g130_bench
 
-# One run at the probe rate, the bound rounded down to 0.1 ns (11.5 ns at
-# 7.6923 ns), must fail on the dechirp's sequence assertion and on nothing
-# else. In sf7 mu wraps below 0 at window boundaries, where the dechirp takes
-# the next chip one sample after the last. The 115 MHz probe (13.0 ns) runs
-# on release 1.4's copy.
+# One run at a probe rate, a bound rounded down to 0.1 ns, must fail on the
+# dechirp's sequence assertion and on nothing else. In sf7 mu wraps below 0
+# at window boundaries, where the dechirp takes the next chip one sample
+# after the last. The slow-adc targets probe the plan's bound of 12 cycles a
+# sample (11.5 ns at 7.6923 ns, 13.0 ns at 8.6957 ns); their runs passed, so
+# they fail and stay listed misses, outside CI. The rtl-bound targets probe
+# the RTL's bound of 11 cycles (10.5 and 11.9 ns). The 115 MHz probes run on
+# release 1.4's copy.
 PROBE_TEST := sf7
 PROBE_FAIL = '^ *fail run/period_ns=$(1),test=$(PROBE_TEST),adc_ns=$(2): %Error: mdm_dechirp.sv:[0-9]*: Assertion failed in mdm_tb\.dut\.u_dechirp[01]\.sequence_check: dechirp sample arrived during a chip;'
 G130_SLOW_ADC := build/g130_slow_adc
 G115_SLOW_ADC := build/g115_slow_adc
+G130_RTL_BOUND := build/g130_rtl_bound
+G115_RTL_BOUND := build/g115_rtl_bound
 G115_PERIOD := 8.6957
 
 # write the probe's design file, run it and keep the run's log
-# (build, period, source design file, configuration)
+# (build, period, source design file, configuration, probe options)
 define probe_bench
 	rm -rf $(1) build/signoff/$(notdir $(1))
 	mkdir -p $(1)
 	python3 $(MDM_ROOT)/scripts/grade_design.py --source $(3) --out $(1)/design.json --period $(2) \
-	  --cycles-per-sample $(G130_CYCLES_PER_SAMPLE) --probe $(PROBE_TEST)
+	  --cycles-per-sample $(G130_CYCLES_PER_SAMPLE) $(5) --probe $(PROBE_TEST)
 	set -o pipefail; ! signoff run $(4) -D build=$(1) -j $(THREADS) --only lock,design,bench \
 	  --out build/signoff/$(notdir $(1)) 2>&1 | tee $(1)/bench.log
 	cp build/signoff/$(notdir $(1))/bench/run.*.log $(1)/run.log
@@ -89,7 +101,7 @@ define probe_bench
 	grep -q '^PASS  design' $(1)/bench.log
 	grep -q '^FAIL  bench  *0 of 1 items passed' $(1)/bench.log
 	grep -q $(call PROBE_FAIL,$(2),$(shell python3 $(MDM_ROOT)/scripts/grade_design.py --period $(2) \
-	  --cycles-per-sample $(G130_CYCLES_PER_SAMPLE) --probe-rate)) $(1)/bench.log
+	  --cycles-per-sample $(G130_CYCLES_PER_SAMPLE) $(5) --probe-rate)) $(1)/bench.log
 	! grep '^BENCH ' $(1)/run.log
 	! grep '%Error' $(1)/run.log | grep -v -e 'Assertion failed in mdm_tb\.dut\.u_dechirp[01]\.sequence_check' \
 	  -e 'mdm_dechirp\.sv:[0-9]*: Verilog $$stop'
@@ -100,6 +112,12 @@ g130-bench-slow-adc: $(G)/design.json
 
 g115-bench-slow-adc: $(DRIFT_BUILD)/design.json
 	$(call probe_bench,$(G115_SLOW_ADC),$(G115_PERIOD),$(DRIFT_BUILD)/design.json,$(DRIFT_CONFIG))
+
+g130-bench-rtl-bound: $(G)/design.json
+	$(call probe_bench,$(G130_RTL_BOUND),$(G130_PERIOD),$(G)/design_1_4.json,$(G130_CONFIG),--probe-cycles $(G130_PROBE_CYCLES))
+
+g115-bench-rtl-bound: $(DRIFT_BUILD)/design.json
+	$(call probe_bench,$(G115_RTL_BOUND),$(G115_PERIOD),$(DRIFT_BUILD)/design.json,$(DRIFT_CONFIG),--probe-cycles $(G130_PROBE_CYCLES))
 
 # the stages, each in the grade's build folder
 g130-synth: $(G)/design.json

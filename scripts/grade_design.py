@@ -10,9 +10,12 @@
 # mdm_top_130): cycles x period / 8 clk_adc cycles a sample, plus the margin,
 # rounded to 0.1 ns. Run with --fast-rate only, it prints that rate.
 #
-# The probe rate is the bound rounded down to 0.1 ns. With --probe TEST the
-# design file holds the one run TEST at that rate, with clk_adc stated at it,
-# and the run is expected to fail. --probe-rate prints the rate and stops.
+# The probe rate is a bound rounded down to 0.1 ns: the plan's bound, or
+# with --probe-cycles the RTL's, the dechirp's trigger spacing (the fewest
+# clk_core edges between two chip starts that its sequence assertion allows)
+# x period / 8. With --probe TEST the design file holds the one run TEST at
+# that rate, with clk_adc stated at it, and the run is expected to fail.
+# --probe-rate prints the rate and stops.
 
 import argparse
 import json
@@ -32,14 +35,19 @@ parser.add_argument("--margin", type=float, default=0.005, help="share added to 
 parser.add_argument("--fast-rate", action="store_true", help="print the fast clk_adc rate and stop")
 parser.add_argument("--probe", metavar="TEST", help="write only the run +test=TEST, at the probe rate")
 parser.add_argument("--probe-rate", action="store_true", help="print the probe clk_adc rate and stop")
+parser.add_argument("--probe-cycles", type=int,
+                    help="the fewest clk_core edges between two chip starts that the dechirp allows")
 args = parser.parse_args()
+if args.probe_cycles and args.probe_cycles > args.cycles_per_sample:
+    sys.exit(f"grade_design: --probe-cycles {args.probe_cycles} lies above --cycles-per-sample {args.cycles_per_sample}")
 
 bound = args.cycles_per_sample * args.period / 8.0
 fast = round(bound * (1.0 + args.margin), 1)
 if fast <= bound:
     sys.exit(f"grade_design: fast rate {fast} ns is not above the bound {bound:.4f} ns")
-probe = math.floor(bound * 10.0) / 10.0
-if probe >= bound:
+probe_bound = (args.probe_cycles or args.cycles_per_sample) * args.period / 8.0
+probe = math.floor(probe_bound * 10.0) / 10.0
+if probe >= probe_bound:
     probe = round(probe - 0.1, 1)
 if args.fast_rate:
     print(f"{fast:g}")
@@ -101,4 +109,6 @@ with open(args.out, "w") as stream:
     stream.write("\n")
 print(f"grade_design: wrote {args.out}: clk_core {args.period:g} ns, hclk {periods['hclk']:g} ns, "
       f"{len(runs)} bench runs, {fast_runs} with clk_adc at {rate:g} ns "
-      f"(bound {args.cycles_per_sample} x {args.period:g} / 8 = {bound:.4f} ns)")
+      + (f"(the {'RTL' if args.probe_cycles else 'plan'}'s bound {args.probe_cycles or args.cycles_per_sample} "
+         f"x {args.period:g} / 8 = {probe_bound:.4f} ns)" if args.probe else
+         f"(bound {args.cycles_per_sample} x {args.period:g} / 8 = {bound:.4f} ns)"))

@@ -211,11 +211,15 @@ module mdm_tb;
 
   // clk_adc runs at 39.0625 ns with its own phase at either grade. Runs that
   // measure no rate may shorten it to the fast rate of their grade, 13.1 ns
-  // at 8.6957 ns and 11.6 ns at 7.6923 ns. At a window boundary the dechirp
-  // may take a sample (8 clk_adc cycles) in 12 clk_core cycles, so each rate
-  // lies about 0.5% above 1.5 clk_core periods. The probe rates 13.0 and
-  // 11.5 ns lie just below that bound, and their runs are expected to fail
-  // on the dechirp's sequence assertion.
+  // at 8.6957 ns and 11.6 ns at 7.6923 ns: the plan's 12 clk_core cycles a
+  // sample (8 clk_adc cycles) at a window boundary, 1.5 clk_core periods,
+  // plus about 0.5%. The dechirp's sequence assertion holds while chips
+  // start 11 or more clk_core edges apart (a chip keeps it busy for 10), so
+  // the RTL fails below 11 cycles a sample, 1.375 clk_core periods. The
+  // probe rates 13.0 and 11.5 ns lie just below the plan's bound, and 11.9
+  // and 10.5 ns just below the RTL's. The runs at all four are expected to
+  // fail on the dechirp's sequence assertion; those at 13.0 and 11.5 ns were
+  // seen to pass.
   real adc_ns;
 
   // Sample the clk_adc outputs and the clk_core edge count before the edge.
@@ -280,9 +284,29 @@ module mdm_tb;
         clk_adc = 1'b0;
         #5.75;
       end
+    end else if (adc_ns == 11.9 && period_ns == 8.6957) begin
+      $display("clk_adc at the probe rate of 11.9 ns, below the bound of %0.3f ns: this run is expected to fail",
+               1.375 * period_ns);
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #5.95;
+        clk_adc = 1'b0;
+        #5.95;
+      end
+    end else if (adc_ns == 10.5 && period_ns == 7.6923) begin
+      $display("clk_adc at the probe rate of 10.5 ns, below the bound of %0.3f ns: this run is expected to fail",
+               1.375 * period_ns);
+      forever begin
+        sample_adc_outputs();
+        clk_adc = 1'b1;
+        #5.25;
+        clk_adc = 1'b0;
+        #5.25;
+      end
     end else begin
       $display("BENCH FAIL: +adc_ns=%0.4f with +period_ns=%0.4f, the bench runs clk_adc at 39.0625 ns, %s", adc_ns,
-               period_ns, "at 13.1 or 13.0 ns with clk_core at 8.6957 ns, and at 11.6 or 11.5 ns with 7.6923 ns");
+               period_ns, "at 13.1, 13.0 or 11.9 ns with clk_core at 8.6957 ns, and at 11.6, 11.5 or 10.5 ns with 7.6923 ns");
       $finish;
     end
   end

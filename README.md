@@ -44,7 +44,7 @@ The table gives the figures of release 1.4, from run release_1_4 unless another 
 - No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7).
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
-- The bench's probe runs just below each grade's fast clk_adc bound pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail (the verification page, Speed grades). They stay outside CI as listed misses.
+- The bench's probe runs just below the plan's fast clk_adc bound of 12 cycles a sample pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail. The RTL's bound is 11 cycles: runs just below it fail on that assertion (`make g130-bench-rtl-bound`, `make g115-bench-rtl-bound`, in CI; run g130_probe). The slow-adc targets stay outside CI as listed misses (the verification page, Speed grades).
 
 Apart from those two targets, none of these is a failing check. signoff/pending holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
 
@@ -71,7 +71,7 @@ The picture shows the grade's routing on release 1.0's outline and macro places 
 | Static IR drop, power | 3% per rail | 0.081% at 43.05 mW | g130_signoff |
 | DRC, LVS, antennas | clean | clean, 0 DRC markers | g130_signoff |
 
-The probe runs just below the fast clk_adc bound of each grade (11.5 and 13.0 ns) pass, so their targets, which expect the dechirp's sequence assertion to fire, fail and stay listed misses (the verification page, Speed grades). The grade has no release run from a clean clone. runs/g130_first.rst gives every figure, the slack classes and the closure plan.
+The bench fails on the dechirp's sequence assertion just below the RTL's fast clk_adc bound of 11 cycles a sample, at 10.5 ns for the grade and 11.9 ns at 115 MHz (run g130_probe). Just below the plan's bound of 12 cycles (11.5 and 13.0 ns) its runs pass, so those two targets fail and stay listed misses (the verification page, Speed grades). The grade has no release run from a clean clone. runs/g130_first.rst gives every figure, the slack classes and the closure plan.
 
 ## Build and sign-off
 
