@@ -154,7 +154,7 @@ The RTL fails one cycle below the plan's bound. A chip keeps the dechirp busy fo
 
 Two pairs of targets probe the two bounds. Each writes a design file with the one run test=sf7 at a probe rate, the bound rounded down to 0.1 ns (``grade_design.py --probe sf7``, with ``--probe-cycles 11`` for the RTL's bound), runs it through the sign-off command, and passes only when that run fails on the dechirp's sequence assertion and on nothing else. Verilator stops the run at the first failed assertion, and the tool gives its line as the reason of the run's item (below). The target also requires that the run's log holds no BENCH line and no other error.
 
-* ``make g130-bench-rtl-bound`` runs at 10.5 ns (10.92 cycles a sample) on the grade's copy, and ``make g115-bench-rtl-bound`` at 11.9 ns (10.95 cycles a sample) and 8.6957 ns on release 1.4's copy. Both runs fail on the assertion, so both targets pass, and CI runs them. In run g130_probe the assertion fired after 0.99 ms of bench time at 10.5 ns and after 3.79 ms at 11.9 ns, in 31 s each.
+* ``make g130-bench-rtl-bound`` runs at 10.5 ns (10.92 cycles a sample) on the grade's copy, and ``make g115-bench-rtl-bound`` at 11.9 ns (10.95 cycles a sample) and 8.6957 ns on release 1.4's copy. Both runs fail on the assertion, so both targets pass, and CI runs them. In run g130_probe the assertion fired after 0.99 ms of bench time at 10.5 ns and after 3.79 ms at 11.9 ns, in 27 and 28 s (make, lock and design included).
 * ``make g130-bench-slow-adc`` runs at 11.5 ns and ``make g115-bench-slow-adc`` at 13.0 ns, just below the plan's bound (11.96 cycles a sample). Both runs pass with 6 of 6 bench items, since the crossing then hands samples over 11 or 12 cycles apart, so both targets fail (runs g130_first and g130_probe). They stay in as listed misses, outside CI: G3's failing case, a run at 11.5 ns that fires the assertion, does not fail in RTL simulation.
 
 .. code-block:: text
