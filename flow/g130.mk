@@ -184,7 +184,10 @@ g130-picture: g130
 	  -r scripts/routed_picture.py
 	openroad -python -no_splash -exit scripts/layout_picture.py $(G)/12_final.odb doc/images/mdm_top_130_placed.png
 
-g130-signoff signoff-130: g130
+# [frozen] of signoff/mdm_top_130.toml compares ports, pins, pin order and
+# outline with release 1.4's final database, so a clean checkout builds
+# releases 1.0 to 1.4 first.
+g130-signoff signoff-130: g130 $(DRIFT_BUILD)/12_final.odb
 	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/mdm_top_130
 
 endif
