@@ -184,7 +184,7 @@ The grade's bench is made up of tb/, the bench patches of releases 1.1, 1.2 and 
    * - ``make bench``, ``make eco-bench``, ``make sync-bench``, ``make drift-bench``
      - 17 of 17 bench items each, bench_transform_cycles 4,107
    * - bench, coverage and mutants of releases 1.0, 1.1, 1.2 and 1.4 (release 1.3 uses release 1.2's design file)
-     - pass each, coverage 97.47% of lines and 94.3 to 94.4% of branches, mutants 28 of 30 and 18 of 20
+     - pass each with the bench of commit 97eb259, coverage 97.47% of lines and 94.34 to 94.40% of branches, mutants 28 of 30 and 18 of 20 (run bench_recheck, commit 83cd401: ``make mutants``, ``make eco-mutants``, ``make sync-mutants`` and ``make signoff`` from clean clones)
    * - ``make eco-bench-rtl-1-0``, ``make sync-bench-rtl-1-1``, ``make drift-bench-rtl-1-3``
      - pass each, with 16, 14 and 14 of 17 bench items and the expected BENCH FAIL lines only
 

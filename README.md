@@ -75,7 +75,7 @@ The bench fails on the dechirp's sequence assertion just below the RTL's fast cl
 
 ## Build and sign-off
 
-From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.4 against runs/release_1_4.sha256, and runs release 1.4's whole sign-off run, own checks and views. It took 141 minutes in run release_1_4. The second command judges the same build for release.
+From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.4 against runs/release_1_4.sha256, and runs release 1.4's whole sign-off run, own checks and views. It took 141 minutes in run release_1_4. A clean clone of commit 83cd401, whose bench accepts the probe rates of run g130_probe, ran it again in 125 minutes with exit code 0: releases 1.0 to 1.4 byte for byte and release 1.4's SIGNOFF PASS, and the bench, coverage and mutants of releases 1.0 to 1.2 passed with the same bench (run bench_recheck). The second command judges the same build for release.
 
     make signoff
     signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
