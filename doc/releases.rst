@@ -978,7 +978,7 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The bench takes only its listed clock settings (+period_ns of 8.6957 or 7.6923, +adc_ns of 39.0625, the grade's fast rate of 13.1 or 11.6, or the probe rates of 13.0 and 11.9 or of 11.5 and 10.5), because its delays are constants. A pipeline stage in the dechirp would change the grade's fast rate, which the bench then does not accept.
 * The probe runs just below the plan's fast clk_adc bound of 12 cycles a sample (11.5 ns at 7.6923 ns, 13.0 ns at 8.6957 ns) pass, so ``make g130-bench-slow-adc`` and ``make g115-bench-slow-adc``, which expect the dechirp's sequence assertion to fire, fail. The dechirp stays busy for 10 clk_core edges after a chip starts and the sample crossing hands samples over 11 or 12 cycles apart at those rates, so the RTL's bound is 11 cycles a sample. Runs just below it (10.5 and 11.9 ns) fire the assertion (``make g130-bench-rtl-bound``, ``make g115-bench-rtl-bound``, in CI). The slow-adc targets stay in as listed misses, outside CI, and no run was made between 11 and 11.96 cycles a sample (the verification page, Speed grades).
 * The bench's port latency check divides by the nominal period, while the bench's clocks run at 8.696 and 7.692 ns, so its cycle count is off by about 0.2 cycles in 4,400 in opposite directions at the two grades.
-* mdm_top_130 is not released. Its sign-off on release 1.4's RTL passed in the working build (runs g130_first and g130_signoff), with no build from a clean clone, no ``--release`` run and no hand-off views.
+* mdm_top_130 is not released. Its sign-off on release 1.4's RTL passed in the working build (runs g130_first and g130_signoff) and from a clean clone (run g130_clean), with no ``--release`` run and no hand-off views.
 * The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
 * The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. Their values are not compared with netlist timing.
 * The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.

@@ -349,7 +349,7 @@ Make targets
    * - ``make g130-check-floorplan``, ``make g130-check-floorplan-broken``
      - the grade's floorplan and scan check, with die, core, macros and signal pins held to release 1.0's floorplan, and the same check with hop_table moved in memory, which must fail
    * - ``make g130-own-checks``, ``make g130-slack-classes``, ``make signoff-130``, ``make g130-picture``
-     - the hold split, clock report, spare and scan checks on the grade's final database, its endpoint slack by path class at slow and fast, its whole sign-off run, and its layout pictures
+     - the hold split, clock report, spare and scan checks on the grade's final database, its endpoint slack by path class at slow and fast, its whole sign-off run (after release 1.4's database, which its frozen check reads), and its layout pictures
    * - ``make g130-bench-rtl-bound``, ``make g115-bench-rtl-bound``
      - one run just below the RTL's fast clk_adc bound at each grade, which must fail on the dechirp's sequence assertion only (in CI)
    * - ``make g130-bench-slow-adc``, ``make g115-bench-slow-adc``

@@ -50,7 +50,7 @@ Apart from those two targets, none of these is a failing check. signoff/pending 
 
 ## Speed grade mdm_top_130
 
-mdm_top_130 is a second speed grade of the block, with clk_core at 130 MHz and hclk at 65 MHz, for the same place on the chip: release 1.4's function, ports, pins, pin order, outline, macro places and supply grid (the plan, Speed grade mdm_top_130). It is built by release 1.0's stages into build/g130 from release 1.4's RTL, with its own constraints, design file and sign-off configuration, signoff/mdm_top_130.toml. Its first pass took release 1.4's RTL, unchanged, from synthesis to one whole sign-off run (run g130_first, commit 8c5c8e4), in which every check passed but record. A second sign-off run on the same database with --record (run g130_signoff, commit 96c30b1) ended with SIGNOFF PASS, so the grade is signed off in the working build on release 1.4's RTL. It is not released: it has had no build from a clean clone, no --release run and no hand-off views, and the RTL changes of the plan for it (the two-cycle telemetry read) are still to come.
+mdm_top_130 is a second speed grade of the block, with clk_core at 130 MHz and hclk at 65 MHz, for the same place on the chip: release 1.4's function, ports, pins, pin order, outline, macro places and supply grid (the plan, Speed grade mdm_top_130). It is built by release 1.0's stages into build/g130 from release 1.4's RTL, with its own constraints, design file and sign-off configuration, signoff/mdm_top_130.toml. Its first pass took release 1.4's RTL, unchanged, from synthesis to one whole sign-off run (run g130_first, commit 8c5c8e4), in which every check passed but record. A second sign-off run on the same database with --record (run g130_signoff, commit 96c30b1) ended with SIGNOFF PASS, so the grade is signed off in the working build on release 1.4's RTL. A clean clone of commit 83cd401, updated to 47c3d06, which makes `make signoff-130` build release 1.4's database for the frozen check first, ran it to SIGNOFF PASS with 31 checks, record included, and the same figures (run g130_clean). It is not released: it has had no --release run and no hand-off views, and the RTL changes of the plan for it (the two-cycle telemetry read) are still to come.
 
 ![Routed layout of mdm_top_130, Metal2 to TopMetal1](doc/images/mdm_top_130_routed.png)
 
@@ -67,11 +67,11 @@ The picture shows the grade's routing on release 1.0's outline and macro places 
 | Hold buffers | under 8%, split by cause | 612 buffers, 9,993.7 um2, 1.11%: SRAM pin 93.8%, scan shift 6.2% | g130_first |
 | Skew and insertion | 0.6 ns and 2.7 ns | 0.270 ns and 2.006 ns | g130_first |
 | Bench at 7.6923 ns | 12 runs, under 40 s | BENCH PASS in 12 runs, 19.9 s, 4,107 cycles a transform | g130_first |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded with --record | g130_signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded with --record; from a clean clone SIGNOFF PASS, 31 checks with record | g130_signoff, g130_clean |
 | Static IR drop, power | 3% per rail | 0.081% at 43.05 mW | g130_signoff |
 | DRC, LVS, antennas | clean | clean, 0 DRC markers | g130_signoff |
 
-The bench fails on the dechirp's sequence assertion just below the RTL's fast clk_adc bound of 11 cycles a sample, at 10.5 ns for the grade and 11.9 ns at 115 MHz (run g130_probe). Just below the plan's bound of 12 cycles (11.5 and 13.0 ns) its runs pass, so those two targets fail and stay listed misses (the verification page, Speed grades). The grade has no release run from a clean clone. runs/g130_first.rst gives every figure, the slack classes and the closure plan.
+The bench fails on the dechirp's sequence assertion just below the RTL's fast clk_adc bound of 11 cycles a sample, at 10.5 ns for the grade and 11.9 ns at 115 MHz (run g130_probe). Just below the plan's bound of 12 cycles (11.5 and 13.0 ns) its runs pass, so those two targets fail and stay listed misses (the verification page, Speed grades). runs/g130_first.rst gives every figure, the slack classes and the closure plan.
 
 ## Build and sign-off
 
