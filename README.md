@@ -96,7 +96,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit 83cd401 ran `bash .ci/run` to the end with exit code 0 in 806 s, with an empty HOME.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit 381a161 ran `bash .ci/run` to the end with exit code 0 in 848 s, with an empty HOME.
 
 ## Tools
 
