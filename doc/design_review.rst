@@ -245,20 +245,20 @@ The plan was reviewed before design work by readers who had only the requirement
    * - G1
      - The read of telemetry_buf's port B into the encoder's word_data has a clock-to-output of 6.56 to 6.70 ns at slow, 6.9 ns with the 5% derate, against 7.6923 - 0.26 = 7.43 ns less setup and wire. No synthesis, sizing or retiming of logic shortens a macro arc.
      - high
-     - The grade gives the read two clk_core cycles: word_data loads only at the second edge after the read, with a multicycle path of 2 and an assertion that the macro reads at the edge two cycles before each load and not at the edge between (the plan, Telemetry read in two cycles). The RTL change comes after the bench is held fixed.
-     - the grade's sign-off slack at slow on telemetry_buf's B_DOUT, +0.146 ns on release 1.4's RTL before the change (run g130_first), the grade's worst path, where the estimate was about -0.1 ns; the assertion in every bench run and the model and bench on the encoder's frames, once the change is in
+     - The failing case did not occur. On release 1.4's RTL the read meets setup at slow with +0.146 ns, because the macro's setup window (0.325 ns) and the capture leaf's offset from the macro clock (0.13 ns) are smaller than the estimate assumed. The grade therefore keeps release 1.4's RTL, and the two-cycle read (word_data loaded at the second edge after the read, a multicycle path of 2 and its assertion) stays designed in the plan, not built, as the first change for any later change that takes this path below zero (the plan, Telemetry read in two cycles).
+     - the grade's sign-off slack at slow on telemetry_buf's B_DOUT into word_data, +0.146 ns, the grade's worst path (runs g130_first, g130_clean and release_2_0); the path's margin in the plan's table of inherited margins
    * - G2
      - The constraints' bounds derived from the 115 MHz period would be copied: 8.4 ns on the Gray pointers and on rst_core_n and rst_adc_n, 17.1 ns on hresetn into clk_core. At 7.6923 ns a Gray pointer that advances on consecutive edges can then be captured with bits of two pointers, and a reset's assertion no longer reaches every stage within one core cycle. No limit sets these bounds, so a copied file would pass sign-off.
      - high
      - The grade's constraints compute every bound from the period: 7.4 ns for the crossings and the domain reset pins, 15.1 ns for hresetn into clk_core, 7.7 ns for the AHB ports and 3.45 ns for the control-frame stream. The plan states them (Bounds from the clk_core period).
-     - constraints/mdm_top_130_func.sdc, which prints the derived bounds when it is read; sign-off's sdc, constrained and crossings checks on mdm_top_130 (run g130_first)
+     - constraints/mdm_top_130_func.sdc computes the bounds from the period and prints them when it is read (7.4 ns, 15.1 ns, 7.7 ns, 3.45 ns); sign-off's sdc, constrained and crossings checks pass on mdm_top_130 with them (runs g130_first, g130_clean and release_2_0)
    * - G3
      - The bench's fast clk_adc rate of 13.1 ns is derived from 115 MHz. At 7.6923 ns the bound is 12 x 7.6923 / 8 = 11.54 ns, so a run reusing 13.1 ns never tests the grade's limit, and a pipeline stage in the dechirp moves the bound again.
      - medium
      - The grade's fast rate is derived from the grade's RTL (cycles per sample at a window boundary times the period over 8, plus about 0.5%), which gives 11.6 ns for release 1.4's RTL. The grade's design file carries its clocks and plusargs (the plan, Bench at both grades).
-     - make g130-bench (12 runs at 7.6923 ns, 10 of them with clk_adc at 11.6 ns). The RTL's bound is 11 cycles a sample, one below the plan's 12: make g130-bench-rtl-bound (10.5 ns) and make g115-bench-rtl-bound (11.9 ns) each see a run just below it fail on the dechirp's sequence assertion (run g130_probe, in CI). The failing case above does not fail: make g130-bench-slow-adc expects the run at 11.5 ns to fire the assertion, the run passed, and the target stays a listed miss, as does make g115-bench-slow-adc at 13.0 ns (the verification page, Speed grades)
+     - make g130-bench (12 runs at 7.6923 ns, 10 of them with clk_adc at 11.6 ns), in CI. The RTL's own bound is 11 cycles a sample, one below the plan's 12, because the dechirp is busy for 10 edges a chip: make g130-bench-rtl-bound (10.5 ns) and make g115-bench-rtl-bound (11.9 ns) each see a run just below it fail on the dechirp's sequence assertion (run g130_probe, in CI). The failing case above does not fail: make g130-bench-slow-adc expects the run at 11.5 ns to fire the assertion, the run passed, and the target stays a listed miss outside CI, as does make g115-bench-slow-adc at 13.0 ns (the verification page, Speed grades). No run lies between 11 and 11.96 cycles a sample.
    * - G4
      - The floorplan script sizes the core from the synthesized area at 53%, and the floorplan check holds 53 +/- 0.5%. With the outline fixed the grade's netlist can grow by only about 11,600 um2 before the check fails, and with the core sized again any growth moves pins and macros, and about 7,800 um2 takes the die past the 2,370,000 um2 goal.
      - medium
      - The grade takes release 1.0's core and die as fixed values (FIXED_CORE_SIZE). Its utilization at start is reported beside 52.94%, not held to 53%, and the first synthesis at the new clock is compared with release 1.0's area before placement.
-     - make g130-check-floorplan (die, core, every macro and every pin equal to release 1.0's floorplan; it fails with hop_table moved in memory, make g130-check-floorplan-broken); frozen check of mdm_top_130 (ports, pins, pin order and outline against release 1.4's final database, run g130_first)
+     - utilization at start 52.89% on release 1.0's core, against release 1.0's 52.94% (run g130_first); make g130-check-floorplan (die, core, every macro and every pin equal to release 1.0's floorplan; it fails with hop_table moved in memory, make g130-check-floorplan-broken); frozen check of mdm_top_130 (ports, pins, pin order and outline against release 1.4's final database, runs g130_first, g130_clean and release_2_0)

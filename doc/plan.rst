@@ -1084,6 +1084,8 @@ mdm_top_130 is a second speed grade of the block, with clk_core at 130 MHz. It h
 
 Every path between hclk and clk_core still gets one clk_core period, now 7.6923 ns, and hold between them does not depend on the period. Setup uncertainty stays 0.26 ns and hold uncertainty 50 ps, and every target of mdm_top holds for the grade.
 
+The grade keeps release 1.4's RTL unchanged, so one RTL and one verification serve both grades. Two path classes were expected to need design work at 130 MHz: the telemetry_buf read into the encoder and the dechirp multiplier into its write data. Both meet setup at the routed database, the read at +0.146 ns and the multiplier after repair at the new clock (run g130_first). An RTL change for the grade is made only when a report's path fails. It is named by that path, made with the bench locked, and shown equal to release 1.4's unit by a formal equivalence run where the unit's cycle timing at its ports is kept, or by the bench and the model where a stage is added. The transform time (4,200 cycles) and the control-frame latency (8 cycles) are then proved again.
+
 Bounds from the clk_core period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1191,18 +1193,18 @@ The bench takes +period_ns=7.6923 for the grade and derives hclk from clk_core a
 Telemetry read in two cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The encoder reads telemetry_buf's port B into word_data. The macro's clock-to-output at slow is 6.56 to 6.70 ns, 6.9 ns with the 5% derate, against 7.43 ns less setup and wire, and no synthesis, sizing or retiming shortens a macro arc. The grade therefore gives that read two clk_core cycles.
+The encoder reads telemetry_buf's port B into word_data. The macro's clock-to-output at slow is 6.56 to 6.70 ns, 6.9 ns with the 5% derate, against 7.43 ns less setup and wire, and no synthesis, sizing or retiming shortens a macro arc. The two-cycle read below is designed for that path but not built, because the path meets setup at slow with +0.146 ns on release 1.4's RTL: the macro's setup window is 0.325 ns and the capture leaf lies 0.13 ns before the macro's clock pin, both smaller than the estimate assumed. It is the first change to make when a later change takes the path's setup slack at slow below zero, for example a gate added in front of word_data (about 0.1 to 0.2 ns at slow) or a capture leaf moved earlier.
 
-Today the encoder raises rd_en in cycle 1, the wrapper registers the enable and address at edge 2, the macro reads at edge 3, and word_data, which loads on every edge, takes B_DOUT at edge 4, one cycle after the read. read_stage2 then sets word_ready at edge 4. In the grade, word_data loads only when a new register read_stage3 (read_stage2 one cycle later) is high, which is edge 5, two cycles after the read, and word_ready and tx_done move to read_stage3 as well. read_issue also waits while read_stage3 is high, so the next read cannot reach the macro before edge 6, and B_DOUT holds its value from the read until word_data has taken it. Each word then takes one clk_core cycle more. The symbols of one word last thousands of clk_core cycles and the first word is read during the preamble, so the transmit output at the converter ports is expected to stay as it is. The unit's cycle timing inside changes, so the change is shown by the bench and the model, not by an equivalence run.
+In release 1.4's RTL the encoder raises rd_en in cycle 1, the wrapper registers the enable and address at edge 2, the macro reads at edge 3, and word_data, which loads on every edge, takes B_DOUT at edge 4, one cycle after the read. read_stage2 then sets word_ready at edge 4. With the change, word_data loads only when a new register read_stage3 (read_stage2 one cycle later) is high, which is edge 5, two cycles after the read, and word_ready and tx_done move to read_stage3 as well. read_issue also waits while read_stage3 is high, so the next read cannot reach the macro before edge 6, and B_DOUT holds its value from the read until word_data has taken it. Each word then takes one clk_core cycle more. The symbols of one word last thousands of clk_core cycles and the first word is read during the preamble, so the transmit output at the converter ports would stay as it is. The unit's cycle timing inside changes, so the change is shown by the bench and the model, not by an equivalence run.
 
-The constraints then give the path its second cycle:
+With the change, the constraints give the path its second cycle:
 
 .. code-block:: tcl
 
    set_multicycle_path -setup 2 -from [get_pins telemetry_buf.g_512x32.u_macro/B_CLK] -to [get_cells {u_encoder.word_data[*]*}]
    set_multicycle_path -hold 1 -from [get_pins telemetry_buf.g_512x32.u_macro/B_CLK] -to [get_cells {u_encoder.word_data[*]*}]
 
-The multicycle path is true only while two conditions hold, and an assertion in mdm_encoder checks both in every bench run:
+The multicycle path is true only while two conditions hold, and the change adds an assertion to mdm_encoder that checks both in every bench run:
 
 * word_data loads only at the second edge after a read of port B (the macro enable high at edge n - 2),
 * port B does not read at the edge between (the macro enable low at edge n - 1), so B_DOUT does not change in the two cycles.
