@@ -16,7 +16,7 @@ VIEWS_SDC := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS
 VIEWS_FILES := $(VIEWS)/mdm_top.gds $(VIEWS)/mdm_top.lef $(VIEWS)/mdm_top.v $(VIEWS)/mdm_top_pg.v \
   $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SHIFT_LIB) $(VIEWS_SDC) $(VIEWS)/mdm_top_pins.csv
 VIEWS_CHECK = python3 $(MDM_ROOT)/flow/views_check.py --views $(VIEWS) --corners $(VIEWS_CORNERS) \
-  --constraints $(MDM_ROOT)/constraints --jobs $(NUM_CORES)
+  --sdc func $(VIEWS_FUNC_SDC) --sdc shift $(VIEWS_SHIFT_SDC) --jobs $(NUM_CORES)
 
 .PHONY: views views-check views-broken
 

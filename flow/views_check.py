@@ -20,7 +20,8 @@ PLANTED_BUDGET_NS = 0.1
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
-parser.add_argument("--constraints", required=True, help="folder of the project's mode constraints")
+parser.add_argument("--sdc", nargs=2, action="append", metavar=("MODE", "FILE"), required=True,
+                    help="the project's constraints of one mode, given once for each mode")
 parser.add_argument("--out", required=True, help="folder for the timing tables and their logs")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--broken", action="store_true",
@@ -31,7 +32,9 @@ root = Path(__file__).resolve().parent.parent
 out = Path(args.out).resolve()
 out.mkdir(parents=True, exist_ok=True)
 views = Path(args.views).resolve()
-constraints = Path(args.constraints).resolve()
+constraints = {mode: Path(file).resolve() for mode, file in args.sdc}
+if sorted(constraints) != sorted(MODES):
+    sys.exit(f"views check: --sdc names modes {', '.join(sorted(constraints))}, {' and '.join(MODES)} expected")
 
 results = []
 
@@ -606,7 +609,7 @@ if args.broken:
 jobs = []
 for mode, corner in pairs:
     jobs.append((mode, corner, "generated", views / f"{TOP}_{mode}_{corner}.sdc"))
-    jobs.append((mode, corner, "project", constraints / f"{TOP}_{mode}.sdc"))
+    jobs.append((mode, corner, "project", constraints[mode]))
 print(f"timing: {len(jobs)} sessions, {args.jobs} at a time, tables in {out / 'timing'}", flush=True)
 tables = {}
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

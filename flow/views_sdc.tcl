@@ -142,10 +142,18 @@ foreach line $lines {
     if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$} $line -> indent command variable rest]
         && [dict exists $references $variable]} {
         lassign [dict get $references $variable] clock late early
-        set pattern {^((?:-(?:max|min|rise|fall|add_delay)\s+)*)(-?[0-9]+(?:\.[0-9]*)?)\s+(\S.*)$}
+        set pattern {^((?:-(?:max|min|rise|fall|add_delay)\s+)*)(-?[0-9]+(?:\.[0-9]*)?|\$\{?\w+\}?)\s+(\S.*)$}
         if {![regexp $pattern $rest -> flags delay objects]} {
             puts "ERROR: $where: cannot resolve this delay: $line"
             exit 1
+        }
+        # take a budget that the file computes from the value it had when read
+        if {[regexp {^\$\{?(\w+)\}?$} $delay -> name]} {
+            if {![info exists ::$name] || ![string is double -strict [set ::$name]]} {
+                puts "ERROR: $where: \$$name is not a number after the file was read: $line"
+                exit 1
+            }
+            set delay [set ::$name]
         }
         set sides [regexp -all -inline {max|min} $flags]
         set others [lsearch -all -inline -not -regexp $flags {^-(max|min)$}]

@@ -294,6 +294,12 @@ def registers_around(net, forward):
 # plant the fault
 # The database is not written, so only this run sees the fault.
 if arguments.broken:
+    # lift dont_touch in memory, because a database whose placement kept the
+    # spares from repair refuses to edit them
+    for inst in block.getInsts():
+        inst.setDoNotTouch(False)
+    for net in block.getNets():
+        net.setDoNotTouch(False)
     clusters = spares_by_cluster()
     numbers = sorted(key for key in clusters if key is not None)
     if not numbers:
