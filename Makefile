@@ -33,13 +33,13 @@ help:
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
-	@echo "make signoff   the whole flow to GDS, the ECOs of releases 1.1 to 1.4, and the sign-off of release 1.4"
+	@echo "make signoff   releases 1.0 to 1.4 and 2.0 to GDS, their hash check, and the sign-off of releases 1.4 and 2.0"
 	@echo "make eco       the ECO of release 1.1 on the built database of release 1.0"
 	@echo "make sync      the ECO of release 1.2 on the built database of release 1.1"
 	@echo "make spare     the ECO of release 1.3 (spare cells, near hclk leaf) on the built database of release 1.2"
 	@echo "make drift     the metal-only change of release 1.4 on the built database of release 1.3"
 	@echo "make g130      the database of the speed grade mdm_top_130, on release 1.4's RTL"
-	@echo "make signoff-130  the whole sign-off run of mdm_top_130"
+	@echo "make signoff-130  the whole sign-off run and own checks of mdm_top_130 (release 2.0)"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -65,24 +65,25 @@ mutants:
 early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
-# whole flow to GDS, the ECOs of releases 1.1 to 1.4, the check that
-# releases 1.0 to 1.4 came out as in their release runs, and the whole
-# sign-off run and the project's own checks on release 1.4
-# Every check runs even when an earlier one fails, and the target fails if any
-# of them did.
-signoff: backend
-	status=0; \
-	$(MAKE) -k release-check release-check-broken || status=1; \
-	$(MAKE) signoff-release-1-4 || status=1; \
-	exit $$status
+# release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4, the flow of
+# release 2.0 (mdm_top_130) beside them, the check that releases 1.0 to 1.4
+# and 2.0 came out as in their release runs, and the whole sign-off run and
+# the own checks of releases 1.4 and 2.0
+# One make schedules every part, so each shared stage is built once, the grade
+# is built beside the ECO chain, and every check runs even when another one
+# fails. The target fails if any part did.
+SIGNOFF_JOBS ?= 4
+signoff:
+	$(MAKE) -k -j $(SIGNOFF_JOBS) release-check release-check-broken drift-signoff drift-own-checks \
+	  g130-signoff g130-own-checks
 
-# The DEF and netlist of releases 1.0 to 1.4 must equal those of run
-# release_1_4, whose sign-off of release 1.4 and the earlier release runs'
-# sign-offs of releases 1.0 to 1.3 then stand for them.
-RELEASE_HASHES := runs/release_1_4.sha256
-release-check: backend eco sync spare drift
+# The DEF and netlist of releases 1.0 to 1.4 and 2.0 must equal those of run
+# release_2_0, whose sign-off of releases 1.4 and 2.0 and the earlier release
+# runs' sign-offs of releases 1.0 to 1.3 then stand for them.
+RELEASE_HASHES := runs/release_2_0.sha256
+release-check: backend eco sync spare drift g130
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco sync spare drift
+release-check-broken: backend eco sync spare drift g130
 	@mkdir -p build/checks
 	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release.broken.sha256
 	! sha256sum --strict -c build/checks/release.broken.sha256

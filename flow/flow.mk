@@ -32,10 +32,12 @@ dplace: $(B)/7_dplace.odb
 
 # Rewrite a stage's stamp only when the content of its inputs or the values of
 # its settings change, so a touched but unchanged file rebuilds nothing.
+# The new stamp is written under a name of its own process, because sub-makes
+# that run side by side can check the same stamp.
 define write_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "changed inputs of $(notdir $@)"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $$new || exit 1; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "changed inputs of $(notdir $@)"; fi
 endef
 
 SYNTH_SETTINGS := DESIGN_NAME PLATFORM MDM_VERILOG_FILES ADDITIONAL_LIBS ABC_AREA ABC_CLOCK_PERIOD_IN_PS \

@@ -40,10 +40,11 @@ G130_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(G) MDM_VERILOG_FILES="$(
   VERILOG_FILES="$(G130_VERILOG_FILES)" ABC_CLOCK_PERIOD_IN_PS=$(G130_ABC_PERIOD_PS) \
   FIXED_CORE_SIZE="$(G130_CORE_SIZE)" SDC_FILE=$(G130_SDC_FUNC) SDC_FILES=$(G130_SDC_FUNC) \
   BACKEND_SDC=$(MDM_ROOT)/flow/merged_130.sdc MODE_SDC_FUNC=$(G130_SDC_FUNC) MODE_SDC_SHIFT=$(G130_SDC_SHIFT) \
-  SPARE_PLAN=$(MDM_ROOT)/flow/spare_cells.json CHECKS_BUILD=$(G)/checks
+  SPARE_PLAN=$(MDM_ROOT)/flow/spare_cells.json CHECKS_BUILD=$(G)/checks VIEWS_FUNC_SDC=$(G130_SDC_FUNC)
 
 .PHONY: g130 g130-src g130-synth g130-floorplan g130-place g130-cts g130-grt g130-route g130-ci-flow \
-  g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 g130-early g130-own-checks g130-bench \
+  g130-check-floorplan g130-check-floorplan-broken g130-signoff signoff-130 signoff-release-2-0 g130-early \
+  g130-own-checks g130-views g130-bench \
   g130-bench-slow-adc g115-bench-slow-adc g130-bench-rtl-bound g115-bench-rtl-bound \
   g130-slack-classes g130-picture
 
@@ -135,6 +136,11 @@ g130-route: $(G)/design.json
 $(G)/12_final.gds: $(G)/design.json
 	$(G130_SUBMAKE) backend $(G)/12_final.def
 
+# hand-off views of the grade, under its own func constraints, and their
+# check
+g130-views: g130
+	$(G130_SUBMAKE) views
+
 # floorplan and scan check of the placed grade, with release 1.0's outline,
 # macro places and pins as the reference, and the same check with hop_table
 # moved in memory, which must fail
@@ -157,15 +163,21 @@ g130-ci-flow: g130-check-floorplan g130-check-floorplan-broken
 g130-early: g130-place
 	signoff run $(G130_CONFIG) -j $(THREADS) --early $(G)/5_place.odb --out build/signoff/g130_early
 
-# own checks on the grade's final database: hold buffers by cause, clock
-# report, spare clusters and scan chains
+# own checks on the grade's final database, each with its planted fault:
+# floorplan, hold buffers by cause, clock report, spare clusters, scan chains
+# and the hand-off views (checked when they are written)
 # The clusters follow the logic placed at global placement, before repair
 # buffers and the clock trees, which gave 47 clusters where release 1.3's
 # routed logic gave 50; the distance rule binds.
 G130_SPARE_CLUSTERS := 47
 g130-own-checks: g130
-	$(G130_SUBMAKE) -k hold-split clock-report check-spares check-scan SPARE_DB=$(G)/12_final.odb \
-	  SPARE_CLUSTERS=$(G130_SPARE_CLUSTERS) SPARE_DISTANCE=300 SCAN_DB=$(G)/12_final.odb
+	status=0; \
+	$(MAKE) --no-print-directory g130-views || status=1; \
+	$(MAKE) --no-print-directory g130-check-floorplan g130-check-floorplan-broken || status=1; \
+	$(G130_SUBMAKE) -k hold-split hold-split-broken clock-report clock-report-broken check-spares check-spares-broken \
+	  check-scan check-scan-broken views-broken SPARE_DB=$(G)/12_final.odb \
+	  SPARE_CLUSTERS=$(G130_SPARE_CLUSTERS) SPARE_DISTANCE=300 SCAN_DB=$(G)/12_final.odb || status=1; \
+	exit $$status
 
 # endpoint slack by path class, setup at slow and hold at fast, for the
 # closure plan
@@ -187,7 +199,11 @@ g130-picture: g130
 # [frozen] of signoff/mdm_top_130.toml compares ports, pins, pin order and
 # outline with release 1.4's final database, so a clean checkout builds
 # releases 1.0 to 1.4 first.
-g130-signoff signoff-130: g130 $(DRIFT_BUILD)/12_final.odb
-	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/mdm_top_130
+g130-signoff: g130 $(DRIFT_BUILD)/12_final.odb
+	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top_130
+
+# release 2.0: the grade's sign-off run beside its own checks
+signoff-130 signoff-release-2-0: g130 $(DRIFT_BUILD)/12_final.odb
+	$(MAKE) -k -j 2 g130-signoff g130-own-checks
 
 endif
