@@ -125,6 +125,27 @@ In run drift_first the hold split of ``make drift-own-checks`` gave release 1.4 
      - 1.13% of 899,980.5 um2
      - 10,157.0 (622), 1.13% of 899,962.4 um2
 
+Release 2.0 (mdm_top_130) is a new implementation, so its hold buffers come from its own repair and timing ECO stages at 130 MHz, by the same rules and the same 50 ps margin. The period does not enter a hold check, and the split is close to release 1.4's. The split leaves out its 799 spares and 235 ties (12,706.2 um2).
+
+.. list-table:: Hold buffers by cause of release 2.0, run release_2_0 (``make g130-own-checks``)
+   :header-rows: 1
+
+   * - Cause
+     - Release 2.0 (um2)
+     - Share
+   * - SRAM pin
+     - 9,373.2
+     - 93.8%
+   * - scan shift
+     - 620.5
+     - 6.2%
+   * - domain pair
+     - 0
+     - 0%
+   * - total
+     - 9,993.7 (612 sg13g2_dlygate4sd3_1)
+     - 1.11% of 897,614.5 um2
+
 Release 1.3's repair stage added three hold buffers, on rx_log's address pins, because the new hclk leaf clocks four of the address flops at 1.739 ns at slow, 0.148 ns before the macro's A_CLK (1.887 ns), where release 1.2 clocked them at 1.832 to 1.868 ns against 1.871 ns. Release 1.2's repair stage added one, on the scan input that was release 1.1's worst hold path, which release 1.1's database left 1 ps under the flow's 50 ps margin in the flow's own view. The release notes give the earlier splits.
 
 .. list-table:: Clock trees, run release_1_0 (``make clock-report``, SRAM clock pins included)

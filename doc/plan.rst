@@ -1011,7 +1011,7 @@ Timing budgets
    * - scan_in, scan_out in shift
      - clk_scan
      - input and output delay 20 ns
-     - clock pin
+     - mean register clock
      - 29.74 ns
 
 The inside budget is the period less the outside budget and the 0.26 ns setup uncertainty. Every port has a minimum delay of 0 ns outside, except the converter inputs, which are held 1.0 ns.
@@ -1154,7 +1154,7 @@ The fabric's budgets keep their share of the period, and every other bound that 
    * - scan_in, scan_out in shift
      - clk_scan
      - input and output delay 20 ns
-     - clock pin
+     - mean register clock
      - 29.74 ns
 
 Outline and floorplan
@@ -1210,6 +1210,66 @@ The multicycle path is true only while two conditions hold, and the change adds 
 * port B does not read at the edge between (the macro enable low at edge n - 1), so B_DOUT does not change in the two cycles.
 
 Other macro reads fit one cycle with about 1.3 ns to spare (rx_log 5.25 to 5.39 ns, the FFT and table macros 5.13 to 5.26 ns at slow).
+
+Margins of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+A later change on the grade starts from these margins, taken at release 2.0's database (the working build, whose DEF and netlist run release_2_0 reproduced byte for byte) with scripts/slack_classes.tcl (``make g130-slack-classes``), the grade's func constraints and the database's own extraction. No other endpoint has less than 0.5 ns of setup slack at slow or 0.1 ns of hold slack at fast. A change that adds logic to one of these paths must be timed against its margin before it is made, and the telemetry read calls for the two-cycle read above once its slack would fall below zero.
+
+.. list-table:: Setup classes under 0.5 ns at slow
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack (ns)
+   * - telemetry_buf's B_DOUT into u_encoder.word_data
+     - 32
+     - +0.146
+   * - u_fft1 multiplier, from transform_select into u_multiplier.sum_q
+     - 9
+     - +0.175
+   * - cf_ready into the decoder's queue
+     - 113
+     - +0.310
+   * - ARQ descriptor clock-gate enables (is_inflight into u_gate)
+     - 6
+     - +0.325
+   * - detector magnitude (valid1 into u_magnitude.sum_q)
+     - 1
+     - +0.469
+
+.. list-table:: Hold classes under 0.1 ns at fast, both modes
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack (ns)
+   * - slot_table's address, data, mask and enable pins
+     - 26
+     - +0.050
+   * - telemetry_buf's address and enable pins
+     - 10
+     - +0.051
+   * - rx_log's address and data pins
+     - 9
+     - +0.060
+   * - scan inputs (SCD), mostly of fft0_ping's wrapper registers and the ARQ descriptors
+     - 51
+     - +0.061
+   * - AHB input ports into u_host_if
+     - 11
+     - +0.062
+   * - hop_table's address and data pins
+     - 8
+     - +0.067
+   * - the four FFT macros' pins
+     - 3
+     - +0.089
+   * - u_decoder into the cf_data port
+     - 10
+     - +0.093
+
+Hold repair stops at the flow's 50 ps margin, so the worst hold classes sit at it. A change that shortens one of these paths or moves its capture leaf later needs its hold repaired again.
 
 Targets of mdm_top_130
 ~~~~~~~~~~~~~~~~~~~~~~

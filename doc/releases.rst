@@ -1,9 +1,112 @@
 mdm_top releases
 ================
 
-mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and each later release is an ECO on the final database of the release before it. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz, and is current beside release 1.4. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
+
+Release 2.0
+-----------
+
+Release 2.0 is mdm_top_130, the block at 130 MHz (the plan, Speed grade mdm_top_130). Its RTL, function, registers and bench are release 1.4's, so host software and the chip's logic see no change. It is a new implementation from synthesis at 7.6923 ns to the GDS, built by release 1.0's stages in build/g130, not an ECO. Release 1.4 stays current for mdm_top at 115 MHz.
+
+.. list-table:: What release 2.0 shares with release 1.4
+   :header-rows: 1
+
+   * - Shared
+     - Its own
+   * - RTL (release 1.0's with the patches of releases 1.1, 1.2 and 1.4), function, registers, bench
+     - synthesis at 7.6923 ns, placement, clock trees, routing, hold repair
+   * - ports, pin positions and layers, pin order, die and core outline
+     - constraints of mode func (constraints/mdm_top_130_func.sdc), with every bound computed from the period
+   * - macro places and orientations, supply grid and feed points
+     - parasitics, timing models and generated constraints
+   * - spare plan of release 1.3 and the clock-leaf rule
+     - spare clusters placed at global placement: 47, where release 1.3 has 50
+
+The frozen check of its sign-off holds ports, pins, pin order and outline equal to release 1.4's final database, built in the same make, and the floorplan check holds the die, the core, all 8 macros and all 229 signal pins equal to release 1.0's floorplan. The constraints of mode shift are mdm_top's.
+
+.. list-table:: Release 2.0 against release 1.4 (runs release_2_0 and release_1_4)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.4
+   * - clk_core, hclk
+     - 130 MHz, 65 MHz
+     - 115 MHz, 57.5 MHz
+   * - AHB and control-frame stream budgets
+     - 7.7 ns and 3.45 ns
+     - 8.7 ns and 3.9 ns
+   * - crossing and domain reset bounds, hresetn into clk_core
+     - 7.4 ns, 15.1 ns
+     - 8.4 ns, 17.1 ns
+   * - Logic cells in synthesis, without buffers
+     - 43,017
+     - 43,017
+   * - Placed standard cells
+     - 56,476, of which 799 spares and 235 ties
+     - 56,607, of which 850 spares and 250 ties
+   * - Standard-cell area, with spares and ties
+     - 910,320.8 um2
+     - 913,480 um2 (run drift_signoff)
+   * - Utilization at start, on release 1.0's core
+     - 52.89%
+     - 52.94% (release 1.0)
+   * - Setup at slow, worst
+     - +0.146 ns (telemetry_buf's B_DOUT into u_encoder.word_data)
+     - +0.389 ns (u_dechirp0's multiplier into wr_data)
+   * - Hold, worst (fast, func and shift)
+     - +0.050 ns
+     - +0.042 ns
+   * - Hold buffers
+     - 612, 9,993.7 um2, 1.11%: SRAM pin 93.8%, scan shift 6.2%
+     - 622, 10,157.0 um2, 1.13%: SRAM pin 93.4%, scan shift 6.6%
+   * - Skew and insertion at slow, worst tree
+     - 0.270 ns (clk_scan) and 2.006 ns (clk_core)
+     - 0.286 ns (clk_scan) and 2.013 ns (clk_core)
+   * - hclk against clk_core, mean latency at slow
+     - +0.014 ns
+     - -0.000 ns
+   * - Wire length, vias
+     - 2,279,661 um, 365,623
+     - 2,288,099 um, 367,650
+   * - Power on the workload, typical
+     - 43.05 mW
+     - 38.97 mW
+   * - Static IR drop
+     - 0.048% on VDD, 0.081% on VSS
+     - 0.045% on VDD, 0.062% on VSS
+   * - DRC, LVS, antennas
+     - clean, 0 markers with the kit's extra rules
+     - clean
+   * - Bench, transform time
+     - 12 runs at 7.6923 ns, 4,107 cycles a transform
+     - 12 runs at 8.6957 ns, 4,107 cycles
+   * - Coverage, mutants
+     - 97.47% of lines, 94.35% of branches, 28 of 30 and 18 of 20
+     - 97.5%, 94.3%, 28 of 30 and 18 of 20
+
+The power rises with the clock on the same workload. The worst setup path is the telemetry read that the design review expected to fail (finding G1), which meets with +0.146 ns, and the plan lists the margins that a later change on the grade inherits (the plan, Margins of the grade). The integration notes give the grade's clocks, budgets, timing models and sign-off figures (Speed grade mdm_top_130).
+
+Release 2.0's views are written by the views stage from its database and its own func constraints into build/g130/views/ (``make g130-views``), with the same files as release 1.4's, and the views check passes on them (63 items), failing on its two planted faults. Its own checks are those of release 1.4 but for the hand map and the masks, which belong to a metal-only change: floorplan, hold split, clock report, spare clusters and scan trace and flush, each with its planted faults (``make g130-own-checks``).
+
+Run release_2_0 built releases 1.0 to 1.4 and release 2.0 from a fresh clone with one ``make signoff``, checked the DEF and netlist of all six against runs/release_2_0.sha256, and ran the whole sign-off runs and own checks of releases 1.4 and 2.0. The hashes of release 2.0 in that list are those of the working build, so the run is the second build that reproduces them. It took 121 minutes with exit code 0, the DEF and netlist of all six releases matched the list, and both sign-off runs ended with SIGNOFF PASS (30 checks, recorded with --record, the figures of run g130_clean and of run release_1_4) beside every own check with its planted faults. ``signoff run signoff/mdm_top_130.toml --release`` and the same for release 1.4 then judged the same build side by side in 18 minutes, and both ended with SIGNOFF PASS, 31 checks passed and nothing open (runs/release_2_0.rst). Release 2.0's build inputs are those of commit c4ffad3. The commits after it change only README.md, doc/ and runs/.
+
+To rebuild release 2.0:
+
+.. code-block:: sh
+
+   make signoff                                   # releases 1.0 to 1.4 and 2.0, both sign-off runs, own checks, views
+   signoff run signoff/mdm_top_130.toml --release -j 6 --out build/signoff/release_2_0
+   make g130                                      # release 2.0's database alone, from synthesis
+
+Release 2.0's database, GDS and views are in build/g130 (12_final.odb, 12_final.gds and views/).
+
+.. figure:: images/mdm_top_130_routed.png
+   :alt: Routed layout of release 2.0, Metal2 to TopMetal1
+
+   Routing layers and supply grid of release 2.0 (``make g130-picture``), on release 1.0's outline and macro places.
 
 Release 1.4
 -----------
@@ -978,10 +1081,11 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The bench takes only its listed clock settings (+period_ns of 8.6957 or 7.6923, +adc_ns of 39.0625, the grade's fast rate of 13.1 or 11.6, or the probe rates of 13.0 and 11.9 or of 11.5 and 10.5), because its delays are constants. A pipeline stage in the dechirp would change the grade's fast rate, which the bench then does not accept.
 * The probe runs just below the plan's fast clk_adc bound of 12 cycles a sample (11.5 ns at 7.6923 ns, 13.0 ns at 8.6957 ns) pass, so ``make g130-bench-slow-adc`` and ``make g115-bench-slow-adc``, which expect the dechirp's sequence assertion to fire, fail. The dechirp stays busy for 10 clk_core edges after a chip starts and the sample crossing hands samples over 11 or 12 cycles apart at those rates, so the RTL's bound is 11 cycles a sample. Runs just below it (10.5 and 11.9 ns) fire the assertion (``make g130-bench-rtl-bound``, ``make g115-bench-rtl-bound``, in CI). The slow-adc targets stay in as listed misses, outside CI, and no run was made between 11 and 11.96 cycles a sample (the verification page, Speed grades).
 * The bench's port latency check divides by the nominal period, while the bench's clocks run at 8.696 and 7.692 ns, so its cycle count is off by about 0.2 cycles in 4,400 in opposite directions at the two grades.
-* mdm_top_130 is not released. Its sign-off on release 1.4's RTL passed in the working build (runs g130_first and g130_signoff) and from a clean clone (run g130_clean), with no ``--release`` run and no hand-off views.
+* mdm_top_130 was not released after runs g130_first, g130_signoff and g130_clean, which had no ``--release`` run and no hand-off views. Closed in release 2.0 (run release_2_0).
+* Release 2.0's worst setup path is the telemetry read at +0.146 ns, with its two-cycle form designed but not built (finding G1). Its spare clusters follow global placement (47, against release 1.3's 50), and its spare-flop rules are as untested as release 1.4's.
 * The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
-* The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. Their values are not compared with netlist timing.
+* The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival, with a number or a variable for the delay, the latter taken at its value once the file is read), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. The Liberty models' values are not compared with netlist timing.
 * The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.
 * The SRAM fast-corner Liberty is characterized at -55 C, and the standard cells at -40 C.
 * The locked size limit allows 99,000 cells, twice the planned 33,000 (listed as limit_cells in signoff/pending).
-* ``make signoff`` takes two to four hours (121 minutes for releases 1.0 to 1.3 and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement. Releases 1.0 to 1.4 with release 1.4's sign-off took 141 minutes in run release_1_4.
+* ``make signoff`` takes two to four hours (121 minutes for releases 1.0 to 1.3 and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement. Releases 1.0 to 1.4 with release 1.4's sign-off took 141 minutes in run release_1_4. Releases 1.0 to 1.4 and 2.0 with the sign-offs of releases 1.4 and 2.0 took 121 minutes in run release_2_0, with the grade built beside the ECO chain.

@@ -318,7 +318,7 @@ CI and make signoff
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). Since the speed grade mdm_top_130 it checks the DEF and netlist of releases 1.0 to 1.4 (runs/release_1_4.sha256, whose release 1.4 lines are the hashes that run release_1_4 recorded). It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). Since release 2.0 it also builds the speed grade mdm_top_130 beside the ECO chain, checks the DEF and netlist of releases 1.0 to 1.4 and 2.0 against runs/release_2_0.sha256, and runs the sign-off, own checks and views of release 2.0 beside those of release 1.4. One make schedules all of it, so each shared stage is built once. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
@@ -335,11 +335,11 @@ Make targets
    * - ``make test``
      - the CI sequence (what ``.ci/run`` calls)
    * - ``make signoff``
-     - release 1.0's flow from a clean checkout to GDS, the changes of releases 1.1 to 1.4, the check of releases 1.0 to 1.4 against runs/release_1_4.sha256, and release 1.4's whole sign-off run, every own check and its hand-off views
-   * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``, ``make signoff-release-1-3``, ``make signoff-release-1-4``
+     - release 1.0's flow from a clean checkout to GDS, the changes of releases 1.1 to 1.4, release 2.0's flow beside them, the check of releases 1.0 to 1.4 and 2.0 against runs/release_2_0.sha256, and the whole sign-off runs, own checks and hand-off views of releases 1.4 and 2.0, all in one make
+   * - ``make signoff-release-1-0``, ``make signoff-release-1-1``, ``make signoff-release-1-2``, ``make signoff-release-1-3``, ``make signoff-release-1-4``, ``make signoff-release-2-0``
      - the sign-off run and own checks of one release (the later ones build their ECOs first)
    * - ``make release-check``, ``make release-check-broken``
-     - the DEF and netlist of releases 1.0 to 1.4 against runs/release_1_4.sha256, and the same check on a hash list with one digit changed, which must fail
+     - the DEF and netlist of releases 1.0 to 1.4 and 2.0 against runs/release_2_0.sha256, and the same check on a hash list with one digit changed, which must fail
    * - ``make drift``, ``make drift-src``, ``make drift-synth``, ``make drift-metal``
      - release 1.4's metal-only change on the built database of release 1.3, into build/drift, or its patched copy, synthesis or metal-only stage alone
    * - ``make g130-src``, ``make g130-bench``
@@ -348,8 +348,8 @@ Make targets
      - the grade's database in build/g130, its flow through global placement, and that flow with its floorplan check
    * - ``make g130-check-floorplan``, ``make g130-check-floorplan-broken``
      - the grade's floorplan and scan check, with die, core, macros and signal pins held to release 1.0's floorplan, and the same check with hop_table moved in memory, which must fail
-   * - ``make g130-own-checks``, ``make g130-slack-classes``, ``make signoff-130``, ``make g130-picture``
-     - the hold split, clock report, spare and scan checks on the grade's final database, its endpoint slack by path class at slow and fast, its whole sign-off run (after release 1.4's database, which its frozen check reads), and its layout pictures
+   * - ``make g130-views``, ``make g130-own-checks``, ``make g130-slack-classes``, ``make g130-signoff``, ``make signoff-130``, ``make g130-picture``
+     - the grade's hand-off views under its own func constraints with the views check; the floorplan check, hold split, clock report, spare, scan and views checks with their planted faults on the grade's final database; its endpoint slack by path class at slow and fast; its whole sign-off run (after release 1.4's database, which its frozen check reads); that run beside the own checks (``signoff-130`` is ``signoff-release-2-0``); and its layout pictures
    * - ``make g130-bench-rtl-bound``, ``make g115-bench-rtl-bound``
      - one run just below the RTL's fast clk_adc bound at each grade, which must fail on the dechirp's sequence assertion only (in CI)
    * - ``make g130-bench-slow-adc``, ``make g115-bench-slow-adc``
@@ -410,7 +410,7 @@ Results
 
 Each figure below comes from the run named beside it. Run release_1_0 built release 1.0 (commit b70d401, with the RTL of commit 70568a8) from a clean clone into an empty build folder with ``make signoff``: its whole sign-off run ended with SIGNOFF PASS, ``make -k own-checks`` ran every own check on the same database, and ``signoff run --release`` on the same build ended with SIGNOFF PASS with nothing open. ``make model`` ran in the same clone. Run outline_rebuild did the same for commit 338f95a and reproduced the figures of run outline_signoff, the sign-off of the third pass. The earlier runs clean_pass and final_pass judged the second pass. Their records are in runs/. A clean clone of commit b70d401 ran ``bash .ci/run`` to the end with exit code 0 in 478 s, with an empty HOME.
 
-The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the release notes (Release 1.2): the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s. Release 1.4's figures, from runs drift_first and drift_signoff on the working build, stand in the release notes (Release 1.4). Its release run, run release_1_4 (a clean clone of commit 65ef3c1), built the same database, passed the bench in 23.1 s of simulation with the same coverage and mutant figures, and passed every own check with its planted fault caught.
+The table gives release 1.0's figures. Release 1.2's come from run release_1_2, a clean clone of commit 406d662 with ``make signoff``, and stand in the release notes (Release 1.2): the bench passes in 17.9 s of simulation, coverage is 97.5% of lines and 94.3% of branches, mutants 28 of 30 and 18 of 20 with release 1.1's four survivors, gate-level simulation 24 of 24, and every own check passes with its planted fault caught. A clean clone of commit 406d662 ran ``bash .ci/run`` with exit code 0 in 723 s. Release 1.4's figures, from runs drift_first and drift_signoff on the working build, stand in the release notes (Release 1.4). Its release run, run release_1_4 (a clean clone of commit 65ef3c1), built the same database, passed the bench in 23.1 s of simulation with the same coverage and mutant figures, and passed every own check with its planted fault caught. Release 2.0's release run, run release_2_0 (a clean clone of commit c4ffad3), passed the grade's bench at 7.6923 ns in 16.9 s of simulation with 97.47% of lines and 94.35% of branches covered and 28 of 30 and 18 of 20 mutants caught, gate-level simulation 24 of 24, and every own check of release 2.0 with its planted faults caught, and passed release 1.4's bench and own checks again with release 1.4's figures.
 
 .. list-table::
    :header-rows: 1
