@@ -91,7 +91,7 @@ The power rises with the clock on the same workload. The worst setup path is the
 
 Release 2.0's views are written by the views stage from its database and its own func constraints into build/g130/views/ (``make g130-views``), with the same files as release 1.4's, and the views check passes on them (63 items), failing on its two planted faults. Its own checks are those of release 1.4 but for the hand map and the masks, which belong to a metal-only change: floorplan, hold split, clock report, spare clusters and scan trace and flush, each with its planted faults (``make g130-own-checks``).
 
-Run release_2_0 built releases 1.0 to 1.4 and release 2.0 from a fresh clone with one ``make signoff``, checked the DEF and netlist of all six against runs/release_2_0.sha256, and ran the whole sign-off runs and own checks of releases 1.4 and 2.0. The hashes of release 2.0 in that list are those of the working build, so the run is the second build that reproduces them. It took 121 minutes with exit code 0, the DEF and netlist of all six releases matched the list, and both sign-off runs ended with SIGNOFF PASS (30 checks, recorded with --record, the figures of run g130_clean and of run release_1_4) beside every own check with its planted faults. ``signoff run signoff/mdm_top_130.toml --release`` and the same for release 1.4 then judged the same build side by side in 18 minutes, and both ended with SIGNOFF PASS, 31 checks passed and nothing open (runs/release_2_0.rst). Release 2.0's build inputs are those of commit c4ffad3. The commits after it change only README.md, doc/ and runs/.
+Run release_2_0 built releases 1.0 to 1.4 and release 2.0 from a fresh clone with one ``make signoff``, checked the DEF and netlist of all six against runs/release_2_0.sha256, and ran the whole sign-off runs and own checks of releases 1.4 and 2.0. The hashes of release 2.0 in that list are those of the working build, so the run is the second build that reproduces them. It took 121 minutes with exit code 0, the DEF and netlist of all six releases matched the list, and both sign-off runs ended with SIGNOFF PASS (30 checks, recorded with --record, the figures of run g130_clean and of run release_1_4) beside every own check with its planted faults. ``signoff run signoff/mdm_top_130.toml --release`` and the same for release 1.4 then judged the same build side by side in 18 minutes, and both ended with SIGNOFF PASS, 31 checks passed and nothing open (runs/release_2_0.rst). Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3. The commits after c4ffad3 change only README.md, doc/ and runs/.
 
 To rebuild release 2.0:
 

@@ -1,23 +1,48 @@
 # mdm_top
 
-mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, with an AHB-Lite slave on hclk (57.5 MHz, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 to release_1_3).
+mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, or 130 MHz in the speed grade mdm_top_130, with an AHB-Lite slave on hclk (half of clk_core, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 to release_1_4 and release_2_0).
 
 The design is flat. mdm_top is its only level, so its sign-off timing is the block's flat timing, and the whole IR-drop limit belongs to it.
 
-The current release is 1.4, the first metal-only change on the spare cells that release 1.3 added. It makes both receive chains restart together at every slot start, so that one chain can no longer drift behind the other over quiet receive slots. It takes one spare mux2 and changes only Metal1 to Metal4 and Via1 to Via3.
+Two releases are current. Release 1.4 is mdm_top at 115 MHz, the first metal-only change on the spare cells that release 1.3 added, which makes both receive chains restart together at every slot start. Release 2.0 is mdm_top_130, the speed grade at 130 MHz (clk_core 7.6923 ns, hclk 65 MHz): release 1.4's RTL and function, implemented anew from synthesis with release 1.4's ports, pins, pin order, outline, macro places and supply grid, so it drops into the same place on the chip.
 
-![Routed layout of mdm_top release 1.4, Metal2 to TopMetal1](doc/images/mdm_top_drift_routed.png)
+![Routed layout of mdm_top_130 release 2.0, Metal2 to TopMetal1](doc/images/mdm_top_130_routed.png)
 
-The picture shows the routing layers and supply grid of release 1.4 (`make drift-picture`), whose cells all stand where release 1.3 placed them.
+The picture shows the routing layers and supply grid of release 2.0 (`make g130-picture`, from the database that run release_2_0 rebuilt byte for byte).
 
 ## Targets and results
 
-The table gives the figures of release 1.4, from run release_1_4 unless another run is named. Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. The [release notes](doc/releases.rst) give every release against the one before.
+### Release 2.0, mdm_top_130 at 130 MHz
+
+Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 (the commits between change only README.md, doc/ and runs/). Every figure comes from run release_2_0, a fresh clone of c4ffad3 built and signed off by one `make signoff`, unless another run is named.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Bench at 7.6923 ns | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 16.9 s of simulation | release_2_0 |
+| Transform time | at most 4,200 cycles | 4,107 cycles | release_2_0 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 control | 97.47% of lines, 94.35% of branches; 28 of 30, 18 of 20 | release_2_0 |
+| Control-frame latency | at most 8 cycles | release 1.4's decoder, assertion in every bench run | release_2_0 |
+| Cell count | about 33,000 | 43,017 in synthesis without buffers and ties, 56,476 placed with 1,034 spares and ties | release_2_0 |
+| Outline, pins, pin order | as release 1.4 | equal (frozen check, 4 items); die, core, macros and pins equal to release 1.0's (floorplan check) | release_2_0 |
+| Utilization at start | 53%, reported beside release 1.0's 52.94% | 52.89% on release 1.0's core | g130_first |
+| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.146 ns (telemetry_buf read), every mode and corner met | release_2_0 |
+| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.050 ns worst (fast, func and shift) | release_2_0 |
+| Hold buffers | under 8% of cell area, split by cause | 612 buffers, 9,993.7 um2, 1.11%: SRAM pin 93.8%, scan shift 6.2%, domain pairs 0% | release_2_0 |
+| Skew and insertion, SRAM pins included | 0.6 ns and 2.7 ns per domain | at most 0.270 ns (clk_scan at slow) and 2.006 ns (clk_core at slow) | release_2_0 |
+| Static IR drop | 3% per rail | 0.048% on VDD, 0.081% on VSS at 43.05 mW | release_2_0 |
+| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS and antennas clean | release_2_0 |
+| Scan flush, spare cells | every chain; the spare plan | 23 of 23 and 23 of 23 items, 47 clusters | release_2_0 |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/g130/views, views check 63 of 63 | release_2_0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_2_0 |
+
+### Release 1.4, mdm_top at 115 MHz
+
+Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. Its figures come from run release_1_4, and run release_2_0 rebuilt its DEF and netlist byte for byte and signed it off again. The [release notes](doc/releases.rst) give every release against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 23.1 s of simulation | release_1_4 |
-| Transform time | at most 4,200 cycles | 4,107 cycles | bench workload, release_1_4 |
+| Transform time | at most 4,200 cycles | 4,107 cycles | release_1_4 |
 | Coverage | 90% of lines and branches | 97.5% of lines, 94.3% of branches | release_1_4 |
 | Mutants | 85% of 30 and 70% of 20 control | 28 of 30, 18 of 20 | release_1_4 |
 | Control-frame latency | at most 8 cycles | proved (pdr, unbounded) on release 1.2's decoder, kept since, assertion in every bench run | release_1_2, release_1_4 |
@@ -34,12 +59,12 @@ The table gives the figures of release 1.4, from run release_1_4 unless another 
 | Scan flush | every chain, 0 and 1 in every synchronizer stage | 12 chains, 29 of 29 synchronizers, 50 tied spare flops left out | release_1_4 |
 | Spare cells | clusters for metal-only changes (the plan, Spare cells) | 849 of 850 left (one mux2 taken), every kind within 300 um of every logic cell | release_1_4 |
 | Masks of the change | metal layers only | Metal1 to Metal4 and Via1 to Via3, every other layer unchanged | release_1_4 |
-| Frozen against release 1.3 | base layers, ports, pins, pin order, outline, placement, Via4 to TopMetal2 | all kept | release_1_4 |
 | ECO size (goals of the change) | no cell added, removed, resized or moved, at most 12 nets rerouted | 0, 0, 0, 0, 4 | release_1_4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_1_4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_1_4, release_2_0 |
 
 ## What is open
 
+- Release 2.0 keeps release 1.4's RTL. The two-cycle telemetry read that the design review asked for (finding G1) is designed in the plan but not built, because the read meets setup at +0.146 ns. It is the grade's worst path, so a later change in front of it must build the two-cycle read first (the plan, Margins of the grade).
 - Release 1.4 takes no spare flop or delay cell, so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
 - No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7).
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
@@ -48,46 +73,22 @@ The table gives the figures of release 1.4, from run release_1_4 unless another 
 
 Apart from those two targets, none of these is a failing check. signoff/pending holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
 
-## Speed grade mdm_top_130
-
-mdm_top_130 is a second speed grade of the block, with clk_core at 130 MHz and hclk at 65 MHz, for the same place on the chip: release 1.4's function, ports, pins, pin order, outline, macro places and supply grid (the plan, Speed grade mdm_top_130). It is built by release 1.0's stages into build/g130 from release 1.4's RTL, with its own constraints, design file and sign-off configuration, signoff/mdm_top_130.toml. Its first pass took release 1.4's RTL, unchanged, from synthesis to one whole sign-off run (run g130_first, commit 8c5c8e4), in which every check passed but record. A second sign-off run on the same database with --record (run g130_signoff, commit 96c30b1) ended with SIGNOFF PASS, so the grade is signed off in the working build on release 1.4's RTL. A clean clone of commit 83cd401, updated to 47c3d06, which makes `make signoff-130` build release 1.4's database for the frozen check first, ran it to SIGNOFF PASS with 31 checks, record included, and the same figures (run g130_clean). It is not released: it has had no --release run and no hand-off views, and the RTL changes of the plan for it (the two-cycle telemetry read) are still to come.
-
-![Routed layout of mdm_top_130, Metal2 to TopMetal1](doc/images/mdm_top_130_routed.png)
-
-The picture shows the grade's routing on release 1.0's outline and macro places (`make g130-picture`, run g130_first).
-
-| Figure | Specification | Measured | Run |
-|---|---|---|---|
-| Synthesis at 7.6923 ns | compared with release 1.0 | 43,019 cells and 670,727 um2 without buffers, the same netlist as release 1.4's RTL at 8.6957 ns; release 1.0 42,977 cells, 671,819 um2 | g130_first |
-| Utilization at start | reported beside release 1.0's 52.94% | 52.89% on release 1.0's core | g130_first |
-| Outline, macros, pins | as release 1.0, and as release 1.4 at sign-off | equal (floorplan check, frozen check) | g130_first |
-| Setup at slow, placed, before the tree | | +0.004 ns (ideal clocks), -0.099 ns at global route | g130_first |
-| Setup at slow, routed | 0 ns or more | +0.146 ns, telemetry_buf read into the encoder | g130_first |
-| Hold, three corners, both modes | 0 ns or more | +0.050 ns (fast) in the flow's view | g130_first |
-| Hold buffers | under 8%, split by cause | 612 buffers, 9,993.7 um2, 1.11%: SRAM pin 93.8%, scan shift 6.2% | g130_first |
-| Skew and insertion | 0.6 ns and 2.7 ns | 0.270 ns and 2.006 ns | g130_first |
-| Bench at 7.6923 ns | 12 runs, under 40 s | BENCH PASS in 12 runs, 19.9 s, 4,107 cycles a transform | g130_first |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded with --record; from a clean clone SIGNOFF PASS, 31 checks with record | g130_signoff, g130_clean |
-| Static IR drop, power | 3% per rail | 0.081% at 43.05 mW | g130_signoff |
-| DRC, LVS, antennas | clean | clean, 0 DRC markers | g130_signoff |
-
-The bench fails on the dechirp's sequence assertion just below the RTL's fast clk_adc bound of 11 cycles a sample, at 10.5 ns for the grade and 11.9 ns at 115 MHz (run g130_probe). Just below the plan's bound of 12 cycles (11.5 and 13.0 ns) its runs pass, so those two targets fail and stay listed misses (the verification page, Speed grades). runs/g130_first.rst gives every figure, the slack classes and the closure plan.
-
 ## Build and sign-off
 
-From a clean checkout, `make signoff` builds release 1.0 and each ECO on the release before it, checks the DEF and netlist of releases 1.0 to 1.4 against runs/release_1_4.sha256, and runs release 1.4's whole sign-off run, own checks and views. It took 141 minutes in run release_1_4. A clean clone of commit 83cd401, whose bench accepts the probe rates of run g130_probe, ran it again in 125 minutes with exit code 0: releases 1.0 to 1.4 byte for byte and release 1.4's SIGNOFF PASS, and the bench, coverage and mutants of releases 1.0 to 1.2 passed with the same bench (run bench_recheck). The second command judges the same build for release.
+From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and release 2.0's flow beside that chain. It checks the DEF and netlist of releases 1.0 to 1.4 and 2.0 against runs/release_2_0.sha256, and runs the whole sign-off run, own checks and views of releases 1.4 and 2.0. It took 121 minutes with exit code 0 in run release_2_0, a fresh clone of commit c4ffad3, with the grade built beside the ECO chain. The two `--release` runs then judge the same build.
 
     make signoff
+    signoff run signoff/mdm_top_130.toml --release -j 6 --out build/signoff/release_2_0
     signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
 
-The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, and sign-off reports in build/signoff/NAME/report.json.
+The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, those of release 2.0 in build/g130, and sign-off reports in build/signoff/NAME/report.json.
 
 | Target | What it does |
 |---|---|
 | `make gds`, `make eco`, `make sync`, `make spare`, `make drift` | the database of release 1.0, 1.1, 1.2, 1.3 or 1.4 |
-| `make signoff-release-1-0` to `make signoff-release-1-4` | the sign-off run and own checks of one release |
-| `make g130`, `make signoff-130`, `make g130-own-checks` | the database of mdm_top_130, its whole sign-off run, its own checks |
-| `make views` | the hand-off views and their check |
+| `make g130` | the database of release 2.0 (mdm_top_130) |
+| `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0` | the sign-off run and own checks of one release |
+| `make views`, `make g130-views` | the hand-off views of release 1.0 or 2.0 and their check |
 | `make model` | the Murphi models of the ARQ protocol, outside CI |
 
 The verification page lists every other target.
@@ -96,7 +97,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit 381a161 ran `bash .ci/run` to the end with exit code 0 in 848 s, with an empty HOME.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit c4ffad3, whose build inputs are release 2.0's, ran `bash .ci/run` to the end with exit code 0 in 930 s, with an empty HOME, beside run release_2_0.
 
 ## Tools
 
