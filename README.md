@@ -64,8 +64,10 @@ Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1.
 
 ## What is open
 
+The two releases share the RTL, the bench and the spare plan, so each item holds for both unless it names one.
+
 - Release 2.0 keeps release 1.4's RTL. The two-cycle telemetry read that the design review asked for (finding G1) is designed in the plan but not built, because the read meets setup at +0.146 ns. It is the grade's worst path, so a later change in front of it must build the two-cycle read first (the plan, Margins of the grade).
-- Release 1.4 takes no spare flop or delay cell, so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
+- No change has taken a spare flop or delay cell (release 1.4 takes one mux2, release 2.0 none), so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
 - No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7).
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
