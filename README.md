@@ -99,7 +99,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit c4ffad3, whose build inputs are release 2.0's, ran `bash .ci/run` to the end with exit code 0 in 930 s, with an empty HOME, beside run release_2_0.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit c4ffad3, whose build inputs are release 2.0's, ran `bash .ci/run` to the end with exit code 0 in 930 s, with an empty HOME, beside run release_2_0, and a clean clone of commit 6ed3dfb did the same in 881 s.
 
 ## Tools
 
