@@ -194,10 +194,10 @@ puts "clk_core trunk: [llength $trunk] $trunk_master"
 
 # Split items into groups of at most fanout, halving along the longer side
 # of their bounding box so that every group is compact and about as full as
-# the others.
-proc split_groups {items fanout} {
+# the others. Given a count of groups, the split makes exactly that many.
+proc split_groups {items fanout {groups 0}} {
     set count [llength $items]
-    if {$count <= $fanout} {
+    if {$groups == 0 && $count <= $fanout || $groups == 1} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 1}]
@@ -205,10 +205,17 @@ proc split_groups {items fanout} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-    set groups [expr {int(ceil($count / double($fanout)))}]
+    set first 0
+    set second 0
+    if {$groups > 0} {
+        set first [expr {$groups / 2}]
+        set second [expr {$groups - $first}]
+    } else {
+        set groups [expr {int(ceil($count / double($fanout)))}]
+    }
     set cut [expr {int(round($count * double($groups / 2) / $groups))}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
-                [split_groups [lrange $sorted $cut end] $fanout]]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $fanout $first] \
+                [split_groups [lrange $sorted $cut end] $fanout $second]]
 }
 
 set pin_caps [dict create]
@@ -220,11 +227,57 @@ proc pin_cap {iterm} {
     return [dict get $::pin_caps $key]
 }
 
+# read the leaf buffer drives
+# The Liberty drive resistance of a buffer is its output slew at its largest
+# load divided by that load, so resistance times load estimates the slew.
+set leaf_drives {}
+if {[llength $::env(CTS_LEAF_SIZES)]} {
+    set drives {}
+    foreach master $::env(CTS_LEAF_SIZES) {
+        set output [lindex [get_lib_pins -quiet */$master/X] 0]
+        if {$output eq "" || [llength [get_lib_pins -quiet */$master/A]] == 0} {
+            puts "ERROR: leaf size $master is no buffer with pins A and X"
+            exit 1
+        }
+        set cell [get_full_name [get_property $output lib_cell]]
+        lappend drives [list $master [get_property $output drive_resistance] $cell]
+    }
+    foreach drive [lsort -real -decreasing -index 1 $drives] {
+        lassign $drive master resistance cell
+        lappend leaf_drives $master $resistance
+        puts [format "leaf size %-14s %.3f kohm (%s)" $master $resistance $cell]
+    }
+    puts [format "leaf slew target %.3f ns, larger leaves %s" $::env(CTS_LEAF_SLEW) $::env(CTS_ROOT_BUFFER)]
+}
+set leaf_masters [dict create]
+
+# Pick the weakest leaf buffer whose estimated slew meets the target.
+proc leaf_master {load} {
+    foreach {master resistance} $::leaf_drives {
+        if {$resistance * $load <= $::env(CTS_LEAF_SLEW)} {
+            return $master
+        }
+    }
+    return $::env(CTS_ROOT_BUFFER)
+}
+
+proc print_leaf_masters {title} {
+    set counts {}
+    foreach master [lsort [dict keys $::leaf_masters]] {
+        lappend counts "[dict get $::leaf_masters $master] $master"
+    }
+    if {[llength $counts]} {
+        puts "$title leaves: [join $counts {, }]"
+    }
+    set ::leaf_masters [dict create]
+}
+
 # Build a tree of fanout-limited levels from root_net to the items, each an
 # input pin with its position and the level at which it joins. A clock gate
 # joins one level above the depth of its own tree, so every sink sees the
-# same number of cells. Returns the depth below root_net.
-proc build_tree {prefix root_net items {level_cells ""}} {
+# same number of cells. With free_load, at least one leaf keeps a load free.
+# Returns the depth below root_net.
+proc build_tree {prefix root_net items {level_cells ""} {free_load 0}} {
     set fanout $::env(CTS_CLUSTER_SIZE)
     set stage 0
     set current {}
@@ -244,7 +297,18 @@ proc build_tree {prefix root_net items {level_cells ""}} {
         }
         set next {}
         set index 0
-        foreach group [split_groups $current $fanout] {
+        set groups [split_groups $current $fanout]
+
+        # add a leaf when every leaf would be full
+        set sizes [lmap group $groups {llength $group}]
+        if {$stage == 0 && $free_load && [tcl::mathfunc::min {*}$sizes] == $fanout} {
+            set groups [split_groups $current $fanout [expr {[llength $groups] + 1}]]
+            if {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $fanout} {
+                puts "ERROR: a leaf of $prefix has more than $fanout loads"
+                exit 1
+            }
+        }
+        foreach group $groups {
             set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
             set load 0.0
@@ -256,6 +320,9 @@ proc build_tree {prefix root_net items {level_cells ""}} {
             set load [expr {$load + $span * $::env(CTS_WIRE_CAP)}]
             if {$stage < [llength $level_cells]} {
                 set master [lindex $level_cells $stage]
+            } elseif {$stage == 0 && [llength $::leaf_drives]} {
+                set master [leaf_master $load]
+                dict incr ::leaf_masters $master
             } elseif {$stage == 0 && $load <= $::env(CTS_SMALL_LOAD)} {
                 set master $::env(CTS_LEAF_BUFFER)
             } else {
@@ -283,6 +350,37 @@ proc safe_name {name} {
     return [regsub -all {[^A-Za-z0-9]+} $name _]
 }
 
+# check the clock gates
+# A gate below another gate would be taken for a leaf of that gate's tree,
+# and a gate on clk_adc would add a level above the converter input
+# registers, so each gate must hang from the clk_core or hclk mux.
+if {$::env(CTS_GATE_RULES)} {
+    set gate_count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set driver [driver_of [[$inst findITerm CLK] getNet]]
+        set source [expr {$driver eq "" ? "nothing" : [[$driver getInst] getName]}]
+        if {$source ni {u_clkmux_core.u_cell u_clkmux_host.u_cell}} {
+            puts "ERROR: clock gate [$inst getName] is clocked from $source, not from the clk_core or hclk mux"
+            exit 1
+        }
+        incr gate_count
+    }
+    puts "$gate_count clock gates, each clocked from the clk_core or hclk mux"
+}
+
+# Move a clock gate to the centroid of its loads, on the site grid. The
+# legalization after the trees puts it on a free site nearby.
+proc place_gate {inst loads} {
+    lassign [centroid $loads] x y
+    set x [expr {round($x / 0.48) * 0.48}]
+    set y [expr {floor($y / 3.78) * 3.78}]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
 # build the gated trees
 # Each clock gate drives its own tree, and its depth sets the level at which
 # the gate joins the tree above.
@@ -298,9 +396,17 @@ foreach inst [$block getInsts] {
             lappend items [list $iterm {*}[iterm_xy $iterm] 0]
         }
     }
-    set depth [build_tree [safe_name [$inst getName]]_tree $net $items]
+    if {$::env(CTS_GATE_PLACE) && [llength $items]} {
+        set moved [distance [iterm_xy [$inst findITerm GCLK]] [centroid [lmap item $items {lindex $item 0}]]]
+        place_gate $inst [lmap item $items {lindex $item 0}]
+        puts [format "moved clock gate %s %.0f um to the centroid of its sinks" [$inst getName] $moved]
+    }
+    set depth [build_tree [safe_name [$inst getName]]_tree $net $items "" $::env(CTS_GATE_FREE_LOAD)]
     dict set gate_depth [$inst getName] $depth
     puts [format "gated tree %-36s %4d sinks, depth %d" [$inst getName] [llength $items] $depth]
+}
+if {[llength $leaf_drives]} {
+    print_leaf_masters "gated tree"
 }
 
 # build the functional trees below the muxes
@@ -325,10 +431,59 @@ foreach {clock mux} $mux_of {
     }
     set depth [build_tree ${clock}_tree $net $items $tree_cells($clock)]
     puts [format "tree %-9s %5d loads, depth %d" $clock [llength $items] $depth]
+    if {[llength $leaf_drives]} {
+        print_leaf_masters $clock
+    }
     set inverters [llength [lsearch -all [lrange $tree_cells($clock) 0 [expr {$depth - 1}]] *inv*]]
     if {$inverters % 2} {
         puts "ERROR: the $clock tree has an odd number of inverter levels"
         exit 1
+    }
+}
+
+# Count the inverters from a sink up to its clock mux, through buffers,
+# inverters and clock gates.
+proc inverters_above {iterm} {
+    set count 0
+    set net [$iterm getNet]
+    for {set hop 0} {$hop < 64} {incr hop} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return -1
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match u_clkmux_* [$inst getName]]} {
+            return $count
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            incr count
+        } elseif {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} {
+            return -1
+        }
+        set net [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet]
+    }
+    return -1
+}
+
+# check the clock edge at every sink
+# The level check above counts the main tree alone, so each sink's own path
+# is counted too, gated subtrees included.
+if {$::env(CTS_GATE_RULES)} {
+    foreach {clock mux} $mux_of {
+        set wrong {}
+        foreach iterm $sinks($clock) {
+            set count [inverters_above $iterm]
+            if {$count < 0 || $count % 2} {
+                lappend wrong "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($count)"
+            }
+        }
+        if {[llength $wrong]} {
+            puts "ERROR: [llength $wrong] $clock sinks see an odd number of inverters or have no path to the mux:"
+            puts "  [join [lrange $wrong 0 9] {, }]"
+            exit 1
+        }
+        puts "tree $clock: [llength $sinks($clock)] sinks on the rising edge"
     }
 }
 
