@@ -22,6 +22,10 @@ SIGNOFF_RECORD ?= --record
 -include flow/eco_spare.mk
 -include flow/eco_drift.mk
 -include flow/g130.mk
+-include flow/lp.mk
+-include flow/clock_gates.mk
+-include formal/gates.mk
+-include scripts/power.mk
 
 .PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff signoff-release-1-0 signoff-release-1-1 \
   signoff-release-1-2 signoff-release-1-3 signoff-release-1-4 release-check release-check-broken own-checks picture
@@ -40,6 +44,7 @@ help:
 	@echo "make drift     the metal-only change of release 1.4 on the built database of release 1.3"
 	@echo "make g130      the database of the speed grade mdm_top_130, on release 1.4's RTL"
 	@echo "make signoff-130  the whole sign-off run and own checks of mdm_top_130 (release 2.0)"
+	@echo "make lp        the database of the low-power implementation mdm_top-lp, on release 1.4's RTL with the power patch"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 

@@ -44,3 +44,21 @@ gate-proofs-case:
 	  && grep -q "proofs of 0 gates" $(GATE_BUILD)/case/wrong.log \
 	  || { echo "gates: FAIL  the wrong gate list was not caught in full, see $(GATE_BUILD)/case/wrong.log"; exit 1; }
 	@echo "gates: pass  the wrong count, enable and loop stop the tool"
+
+# Release 1.4's gates are part of the function: without the gate their
+# registers load on every edge, so the proofs of all 17 must fail, and the
+# new gate of the same unit must still pass.
+GATE_OLD_LISTS := $(GATES_ROOT)/formal/gates/mdm_fft.json $(GATES_ROOT)/formal/gates/mdm_arq.json \
+  $(GATES_ROOT)/formal/gates/mdm_arq_lp.json
+.PHONY: gate-proofs-release-1-4
+gate-proofs-release-1-4:
+	@mkdir -p $(GATE_BUILD)
+	@if $(GATE_TOOL) --design $(GATE_DESIGN) --gates $(GATE_OLD_LISTS) --include-unproved \
+	  --out $(GATE_BUILD)/release_1_4 > $(GATE_BUILD)/release_1_4.log 2>&1; then \
+	  echo "gates: FAIL  release 1.4's gates passed, see $(GATE_BUILD)/release_1_4.log"; exit 1; fi
+	@test $$(grep -c -E '^gates: FAIL  mdm_(fft u_datapath_gate|arq g_descriptor\[[0-9]+\]\.u_gate) ' \
+	  $(GATE_BUILD)/release_1_4.log) -eq 17 \
+	  && grep -q '^gates: PASS  mdm_arq u_state_gate ' $(GATE_BUILD)/release_1_4.log \
+	  && [ $$(grep -c '^gates: FAIL ' $(GATE_BUILD)/release_1_4.log) -eq 17 ] \
+	  || { echo "gates: FAIL  not exactly release 1.4's 17 gates failed, see $(GATE_BUILD)/release_1_4.log"; exit 1; }
+	@echo "gates: pass  release 1.4's 17 gates fail their hold proofs, as gates that are part of the function"
