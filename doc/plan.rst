@@ -1301,3 +1301,237 @@ Targets of mdm_top_130
      - equal to release 1.4's
    * - bench
      - at most 12 runs, under 40 s, at each grade
+
+Low-power implementation mdm_top-lp
+-----------------------------------
+
+mdm_top-lp is mdm_top at 115 MHz with the same function on less power. It keeps release 1.4's ports, registers, memories and cycle timing at the ports, and it drops into release 1.4's place on the chip with the same pins, pin order, outline, macro places, supply grid and feed points. Its RTL is release 1.4's with a power patch (eco/lp) that adds clock gates and changes nothing that the ports see. It is a new implementation from synthesis at 8.6957 ns to the GDS in a build folder of its own (build/lp), on release 1.0's core and die as fixed values, with release 1.3's spare plan and the rule of Clock leaves. Releases 1.0 to 2.0 still come out byte for byte, because every new setting of the clock tree stage is off for them.
+
+Release 1.4 draws 38.97 mW on the sign-off's workload at the typical corner, and 36.97 mW on the transmit run (the bench's retransmit run with clk_adc at 39.0625 ns). The sequential group is the largest part. A held sg13g2_sdfrbpq_1 on clk_core still draws 4.96 uW at its clock pin, and most clk_core and hclk registers are clocked on every edge while they hold. The breakdown is in the run record power_breakdown.
+
+.. list-table:: Power of release 1.4 by the sign-off's groups (mW)
+   :header-rows: 1
+
+   * - Group
+     - Workload
+     - Transmit run
+     - Main part
+   * - sequential
+     - 22.41
+     - 21.70
+     - flop clock pins, 18.49 mW on clk_core
+   * - clock
+     - 13.01
+     - 12.80
+     - leaf buffers (8.39 mW on clk_core), branch buffers (2.95 mW)
+   * - macro
+     - 2.17
+     - 1.48
+     - the four FFT buffers
+   * - combinational
+     - 1.38
+     - 0.98
+     - front end and FFT engines
+   * - total
+     - 38.97
+     - 36.97
+     -
+
+Measures
+~~~~~~~~
+
+The measures are built in the order of the saving that the breakdown gives them. Each saving is an estimate from release 1.4's activity, for the measure alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimated saving
+     - Area
+     - Timing
+   * - 1. clock gates on clk_core and hclk banks that hold in most cycles
+     - up to 19.4 mW in the sequential group over all 4,160 candidate flops; the 16 gates below cover 3,311 of them
+     - 18 gate cells of 30.8 um2, 555 um2, and their enable logic
+     - each enable is timed as a gating check at the gate, which the clock reaches one subtree earlier
+   * - 2. each gate at the root of its own subtree, its sinks below it
+     - 7.9 mW in the clock group, as the leaves below a closed gate stop
+     - none
+     - the trees stay balanced by level, so clk_core gains one level and hclk two
+   * - 3. leaf buffers sized by their load
+     - 4.4 mW in the clock group, less where a gate already stops the leaf
+     - about 13,000 um2 less
+     - a smaller leaf is slower by up to 0.08 ns at slow, within skew
+   * - 4. operand isolation of the detector's square-sum
+     - 0.06 mW
+     - a few AND cells
+     - none measurable
+
+Measures 2 and 3 overlap, because a leaf that a closed gate stops saves nothing by its size. The dechirp multipliers need no isolation: their operands hold between chips, and only their pipeline's clock pins switch. The detector's square-sum operands follow the FFT engine's outputs through every stage, so they are held at zero outside the cycles in which a bin's magnitude is formed, and the square-sum's registers then sit behind u_bin_gate.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is an mdm_clock_gate (sg13g2_slgcp_1) on a bank whose registers keep their own load conditions, so a gate changes no value. The open share is the share of clk_core or hclk edges with the enable high on the workload, counted in an RTL run of the bench.
+
+.. list-table:: New clock gates of mdm_top-lp
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Bank
+     - Flops
+     - Enable and where it comes from
+     - Open
+   * - mdm_decoder
+     - u_symbol_gate
+     - symbol register, block store, whitening sequence, block data, end slot
+     - 159
+     - the detector's sym_valid and frm_start registers, symbol_valid_q, block_ready, a running whitening count
+     - 0.03%
+   * - mdm_decoder
+     - u_block_gate
+     - item tracking, word, received CRC, stream bits, running CRC, link fields
+     - 140
+     - frm_start, block_valid, length_valid_q and word_valid_q, all registers
+     - under 0.01%
+   * - mdm_decoder
+     - u_log_gate
+     - log address and data, log write pointer, ack sequence, frame counters
+     - 121
+     - frm_start, frm_abort, word_valid_q, close_pending and publish_wait, all registers
+     - under 0.01%
+   * - mdm_cf_queue (in the decoder)
+     - u_queue_gate
+     - control-frame queue entries
+     - 560
+     - a push from the decoder's last stage, or a valid head entry
+     - under 0.01%
+   * - mdm_core_port
+     - u_request_gate
+     - held request fields of a host access
+     - 48
+     - a change of the hclk register hreq_toggle
+     - under 0.01%
+   * - mdm_core_port
+     - u_answer_gate
+     - read data of the acknowledge
+     - 32
+     - owed_q, a register
+     - under 0.01%
+   * - mdm_dechirp (each chain)
+     - u_sample_gate
+     - sample and difference registers, chip state, timing loop
+     - 138
+     - a valid sample in a receive slot, a slip or step from the detector, the loop's return to rest, the fall of rx_active (a register)
+     - 2.8%
+   * - mdm_dechirp (each chain)
+     - u_sequence_gate
+     - reference sequence, products, write data and address
+     - 97
+     - busy, steps 1 to 9, and a flush after a receive slot, all registers
+     - 13.9%
+   * - mdm_detector
+     - u_bin_gate
+     - bin indices, magnitudes, diversity sum, square-sum pipeline
+     - 209
+     - the bin valid stages and a two-cycle flush, all registers
+     - 2.8%
+   * - mdm_detector
+     - u_peak_gate
+     - peak search, neighbour values, timing error, transform statistics
+     - 457
+     - valid4, the engines' bin_valid and done registers
+     - 1.4%
+   * - mdm_detector
+     - u_frame_gate
+     - frame synchronization state and its output pulses
+     - 53
+     - a symbol decision, slot start, frm_done, its own pulses, and its return to search outside receive
+     - 0.01%
+   * - mdm_encoder
+     - u_frame_gate
+     - request latch, word reads, codeword block, frame sequence
+     - 214
+     - the ARQ's tx_req, the read pipe, nibble and symbol steps, all registers, and the symbol FIFO's full flag
+     - under 0.01% (0.10% on the transmit run)
+   * - mdm_arq
+     - u_state_gate
+     - entry states other than done, retry counts, post order, slot count, hits, winners, encoder start, release report, sent count
+     - 567
+     - post request, slot start, ack, encoder done, release request and the selection pipe, all registers
+     - under 0.01%
+   * - mdm_scheduler
+     - u_walk_gate
+     - table walk, divisors, indices, slot number and kind, cut count
+     - 108
+     - the walk state, the acknowledge from the slot timer and the table read, all registers
+     - 0.02%
+   * - mdm_host_if (hclk)
+     - u_transfer_gate
+     - accepted transfer, read data select, read data, write data
+     - 86
+     - an accepted AHB transfer (from the input ports), register read, core done, write
+     - 0.03%
+   * - mdm_host_if (hclk)
+     - u_config_gate
+     - the 13 configuration registers
+     - 87
+     - the register write state, a register
+     - 0.01%
+
+Flops are counted on the RTL, 3,311 in all with both chains' dechirps. Every enable also holds its gate open while the bank's reset is asserted. A reset never needs a clock edge, but the two-state bench starts hresetn low with no falling edge, and the configuration registers then take their reset values only through an open gate.
+
+These registers stay on their free clock:
+
+* clk_adc and its registers. The tree is four fixed levels that alternate inverters and buffers, and a gate's own subtree would invert its registers' clock or add a level above the converter input registers (review L1). clk_adc carries 5.3% of the clock network's power.
+* Every synchronizer stage and every register of a crossing: the FIFO storage and Gray pointers, the slot handshake toggles, the scheduler's next-slot registers and cut report, and the reset controller.
+* The converter port registers, and the SRAM wrappers' input and read-data registers, which load on every edge from inputs that keep moving.
+* The dechirp multiplier pipeline (100 flops a chain). Its hold proof did not finish within 600 s, because it must show two copies of the Booth tree equal.
+* The one-cycle pulses and the stage flags that change in most cycles, the ARQ's status counters and done flags, and the detector's transform counter.
+
+The core port's request fields and acknowledge data load from hclk registers into clk_core, which are one synchronous pair timed both ways, not a crossing, so they are gated like any clk_core bank.
+
+Release 1.4's own gates (u_datapath_gate in each FFT engine and the 16 ARQ descriptor gates) stay as they are and stay the only gates of their registers. They are part of the function: their registers load on every edge of the gated clock, so without the gate they would change (each FFT's product_q, each descriptor's fields). Their hold proofs therefore fail, and make gate-proofs-release-1-4 checks that exactly these 17 fail.
+
+Rules of the gated trees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No gate on clk_adc (review L1). Every register clock pin sees a rising edge of its clock, with an even number of inverters on its path through the gates.
+* No gate in another gate's tree (review L2). A bank that needs two conditions gets one gate with both in its enable.
+* Every gated tree keeps one leaf with a load free for an antenna diode (review L3). The stage adds a leaf to a gated tree whose leaves would all be full.
+* Each gate is moved to the centroid of the sinks that it drives before its tree is built, and each tree stays balanced by level over its gated and ungated sinks. A gate joins its parent tree one level above its own tree's depth.
+* Leaf buffers are sized by their load: the weakest of sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 whose estimated slew at slow is 0.18 ns or less (about 0.12 ns at typical).
+* hclk's mean latency stays within 100 ps of clk_core's at slow and fast. The hclk delay chain is tuned again from measured means after the gated trees exist.
+* scan_en opens every gate, so shift mode and the 12 chains are as in release 1.4. A gate never holds a reset.
+* A spare flop used by a later change is clocked under the same gate as the registers that it joins, and the gates of the table above count as such gates. Unlike release 1.4, hclk has gates in mdm_top-lp.
+
+The clock tree stage enforces the first two rules and the edge rule, and scripts/check_clock_gates.py checks the edge, nesting, clk_adc and free-load rules on the database after the stage and on the final one, with a planted fault for each. The settings are CTS_LEAF_SIZES, CTS_LEAF_SLEW, CTS_GATE_PLACE, CTS_GATE_FREE_LOAD and CTS_GATE_RULES (flow/backend.mk), off by default and on for mdm_top-lp (flow/lp.mk).
+
+Proofs of the gates
+~~~~~~~~~~~~~~~~~~~
+
+For every new gate a formal run on its unit's RTL, with the gate replaced by a pass-through, proves that each register behind the gate keeps its value in every cycle after one with the enable low (scripts/gate_proofs.py, SymbiYosys with k-induction of 4 steps, make lp-gate-proofs). The registers are found from the gate's output net, and their count must equal the gate list's (formal/gates). An undecided proof fails. The same proofs with the enable held low must each fail with a counterexample from reset (make lp-gate-proofs-broken). The proofs are not a test of function: the locked bench must pass unchanged on the patched RTL, and the gate-level runs of the sign-off on the synthesized and final netlists.
+
+The decoder's gates change the control-frame latency proof's sources, so the proof reads the gate wrapper and a latch model of sg13g2_slgcp_1 and runs again on the patched decoder (make lp-rtl-checks).
+
+The enable path is timed at slow as a clock-gating check at the gate's clock pin. The gate sees its clock one subtree earlier than the registers that launch the enable, about 0.8 ns at slow, so an enable from a register keeps about 7 ns.
+
+Targets of mdm_top-lp
+~~~~~~~~~~~~~~~~~~~~~
+
+Every target of mdm_top holds as in release 1.4 (Targets of mdm_top_130 lists them for the grade, at the 115 MHz clocks here). Two power goals are added, on the sign-off's workload at the typical corner with clk_core at 8.6957 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.4
+   * - power_mw
+     - at most 33.1 mW (15% below release 1.4)
+     - 38.97 mW
+   * - clock_power_mw
+     - at most 9.76 mW (25% below release 1.4)
+     - 13.01 mW
+
+The transmit run's power is reported beside the workload's on both release 1.4 and mdm_top-lp (signoff/mdm_top_lp_tx.toml, whose only difference from mdm_top-lp's configuration is its workload), so that a saving seen only in receive shows.
