@@ -117,8 +117,9 @@ own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
 # releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130,
-# flow through global placement, early sign-off, floorplan check, and mdm_top_130's flow through global
-# placement with its floorplan check
+# the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, and the flows through
+# global placement of mdm_top, mdm_top_130 and mdm_top-lp side by side with their floorplan checks, then
+# early sign-off
 test: ci
 ci:
 	python3 tests/test_model.py
@@ -133,9 +134,12 @@ ci:
 	$(MAKE) g115-bench-rtl-bound
 	$(MAKE) g130-bench
 	$(MAKE) g130-bench-rtl-bound
-	$(MAKE) ci-flow
+	$(MAKE) lp-bench
+	$(MAKE) gate-proofs-case
+	$(MAKE) lp-gate-proofs
+	$(MAKE) lp-gate-proofs-broken
+	$(MAKE) -j 3 ci-flow g130-ci-flow lp-ci-flow
 	$(MAKE) early
-	$(MAKE) g130-ci-flow
 
 # layout pictures of the final database: routing layers, and cells by unit
 picture: $(FINAL_GDS) $(FINAL_ODB)

@@ -114,6 +114,28 @@ lp-early: lp-place
 lp-views: lp
 	$(LP_SUBMAKE) views
 
+# own checks on mdm_top-lp's final database, each with its planted fault:
+# floorplan, RTL checks and gate proofs of the patched copy, hold buffers by
+# cause, clock report, spare clusters, scan chains, the clock gate rules
+# after the clock tree stage and on the final database, and the hand-off
+# views (checked when they are written)
+# The clusters follow the logic placed at global placement, which gave 48.
+LP_SPARE_CLUSTERS := 48
+lp-own-checks: lp
+	status=0; \
+	$(MAKE) --no-print-directory lp-views || status=1; \
+	$(MAKE) --no-print-directory lp-check-floorplan lp-check-floorplan-broken || status=1; \
+	$(MAKE) --no-print-directory lp-rtl-checks || status=1; \
+	$(MAKE) --no-print-directory lp-gate-proofs lp-gate-proofs-broken || status=1; \
+	$(MAKE) --no-print-directory gate-proofs-release-1-4 GATE_DESIGN=$(L)/design.json || status=1; \
+	$(LP_SUBMAKE) -k check-clock-gates check-clock-gates-broken CLOCK_GATES_DB=$(L)/8_cts.odb \
+	  CHECKS_BUILD=$(L)/checks/cts || status=1; \
+	$(LP_SUBMAKE) -k hold-split hold-split-broken clock-report clock-report-broken check-spares check-spares-broken \
+	  check-scan check-scan-broken views-broken check-clock-gates check-clock-gates-broken \
+	  CLOCK_GATES_DB=$(L)/12_final.odb SPARE_DB=$(L)/12_final.odb SPARE_CLUSTERS=$(LP_SPARE_CLUSTERS) \
+	  SPARE_DISTANCE=300 SCAN_DB=$(L)/12_final.odb || status=1; \
+	exit $$status
+
 # The transmit run's power on release 1.4 and on mdm_top-lp: the second
 # configuration differs from mdm_top-lp's only in its workload.
 drift-tx-power: $(DRIFT_BUILD)/12_final.odb
@@ -126,6 +148,11 @@ lp-tx-power: lp
 # releases 1.0 to 1.4 first.
 lp-signoff: lp $(DRIFT_BUILD)/12_final.odb
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top-lp
+
+# release 3.0: mdm_top-lp's sign-off run beside its own checks and the
+# transmit run's power
+signoff-lp signoff-release-3-0: lp $(DRIFT_BUILD)/12_final.odb
+	$(MAKE) -k -j 2 lp-signoff lp-own-checks
 
 # layout pictures of mdm_top-lp's final database
 lp-picture: lp
