@@ -37,7 +37,7 @@ help:
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
-	@echo "make signoff   releases 1.0 to 1.4 and 2.0 to GDS, their hash check, and the sign-off of releases 1.4 and 2.0"
+	@echo "make signoff   releases 1.0 to 1.4, 2.0 and 3.0 to GDS, their hash check, and the sign-off of releases 1.4, 2.0 and 3.0"
 	@echo "make eco       the ECO of release 1.1 on the built database of release 1.0"
 	@echo "make sync      the ECO of release 1.2 on the built database of release 1.1"
 	@echo "make spare     the ECO of release 1.3 (spare cells, near hclk leaf) on the built database of release 1.2"
@@ -45,6 +45,7 @@ help:
 	@echo "make g130      the database of the speed grade mdm_top_130, on release 1.4's RTL"
 	@echo "make signoff-130  the whole sign-off run and own checks of mdm_top_130 (release 2.0)"
 	@echo "make lp        the database of the low-power implementation mdm_top-lp, on release 1.4's RTL with the power patch"
+	@echo "make signoff-lp  the whole sign-off run and own checks of mdm_top-lp (release 3.0)"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -70,25 +71,26 @@ mutants:
 early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
-# release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4, the flow of
-# release 2.0 (mdm_top_130) beside them, the check that releases 1.0 to 1.4
-# and 2.0 came out as in their release runs, and the whole sign-off run and
-# the own checks of releases 1.4 and 2.0
+# release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4, the flows
+# of release 2.0 (mdm_top_130) and release 3.0 (mdm_top-lp) beside them, the
+# check that releases 1.0 to 1.4, 2.0 and 3.0 came out as in their release
+# runs, the whole sign-off run and the own checks of releases 1.4, 2.0 and
+# 3.0, and the transmit run's power on releases 1.4 and 3.0
 # One make schedules every part, so each shared stage is built once, the grade
-# is built beside the ECO chain, and every check runs even when another one
-# fails. The target fails if any part did.
+# and mdm_top-lp are built beside the ECO chain, and every check runs even
+# when another one fails. The target fails if any part did.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) release-check release-check-broken drift-signoff drift-own-checks \
-	  g130-signoff g130-own-checks
+	  g130-signoff g130-own-checks lp-signoff lp-own-checks drift-tx-power lp-tx-power
 
-# The DEF and netlist of releases 1.0 to 1.4 and 2.0 must equal those of run
-# release_2_0, whose sign-off of releases 1.4 and 2.0 and the earlier release
-# runs' sign-offs of releases 1.0 to 1.3 then stand for them.
-RELEASE_HASHES := runs/release_2_0.sha256
-release-check: backend eco sync spare drift g130
+# The DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 must equal those of
+# the release runs, whose sign-offs then stand for them. Release 3.0's lines
+# come from its first build.
+RELEASE_HASHES := runs/release_3_0.sha256
+release-check: backend eco sync spare drift g130 lp
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco sync spare drift g130
+release-check-broken: backend eco sync spare drift g130 lp
 	@mkdir -p build/checks
 	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release.broken.sha256
 	! sha256sum --strict -c build/checks/release.broken.sha256

@@ -10,7 +10,9 @@ ECO_PATCHES := $(MDM_ROOT)/eco/rtl.patch $(MDM_ROOT)/eco/model.patch $(MDM_ROOT)
 ECO_COPIED := Makefile design.json rtl tb model tests scripts formal flow constraints
 ECO_CONFIG := signoff/mdm_top_eco.toml
 ECO_START := $(FINAL_ODB)
-ECO_COPIED_FILES := $(sort $(shell cd $(MDM_ROOT) && find $(ECO_COPIED) -type f))
+# Python's byte-code caches are left out: the checks write them while other
+# jobs of the same make read the copies.
+ECO_COPIED_FILES := $(sort $(shell cd $(MDM_ROOT) && find $(ECO_COPIED) -type f -not -path '*/__pycache__/*'))
 ECO_VERILOG_FILES = $(shell python3 $(MDM_ROOT)/scripts/design_files.py $(ECO_SRC)/design.json)
 
 # The ECO's rules exist only in the main make. Release 1.0's rules, made in
