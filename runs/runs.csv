@@ -57,3 +57,4 @@ g130_probe,97eb259,bench probes of the fast clk_adc bound: runs at 10.5 ns (7.69
 bench_recheck,83cd401,releases 1.0 to 1.2 bench coverage and mutants with the bench of 97eb259 (28/30 and 18/20 each) and make signoff from a clean clone (releases 1.0 to 1.4 byte for byte as runs/release_1_4.sha256; mdm_top-drift SIGNOFF PASS 30 without --record; own checks pass); 125 min,0.389,0.000,0.0423,0,0,899962
 g130_clean,47c3d06,mdm_top_130 from a clean clone of 83cd401: make signoff-130 failed only on frozen (no build/drift/12_final.odb); updated to 47c3d06 it built releases 1.0 to 1.4 and ended with SIGNOFF PASS 31 (record passed; figures as g130_first); own checks pass,0.146,0.000,0.0505,0,0,910321
 release_2_0,c4ffad3,make signoff from a clean clone: releases 1.0 to 1.4 and 2.0 byte for byte as runs/release_2_0.sha256; SIGNOFF PASS 30 on mdm_top_130 and mdm_top-drift with --record; own checks and views pass; --release SIGNOFF PASS 31 on both with nothing open; 121 min,0.146,0.000,0.0505,0,0,910321
+lp_first,0cc0939,mdm_top-lp from synthesis to GDS in the working build (16 gates; leaves sized by load): SIGNOFF PASS 30 with --record and power goals (16.04 mW and clock 4.27 mW on the workload against 38.97 and 13.01); transmit run 14.19 mW; own checks pass,0.284,0.000,0.0335,0,0,901465

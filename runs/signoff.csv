@@ -44,6 +44,21 @@ mdm_top-eco,setup_slack_ns,0.389388
 mdm_top-eco,synth_cells,55430
 mdm_top-eco,timed_endpoints,35546
 mdm_top-eco,wire_length_um,2.26388e+06
+mdm_top-lp,bench_transform_cycles,4107
+mdm_top-lp,cell_area_um2,901465
+mdm_top-lp,core_area_um2,2.33154e+06
+mdm_top-lp,die_area_um2,2.35531e+06
+mdm_top-lp,die_aspect,1.49551
+mdm_top-lp,excepted_endpoints,6306
+mdm_top-lp,exceptions,17
+mdm_top-lp,hold_slack_ns,0.033541
+mdm_top-lp,max_delays_ns,50.5
+mdm_top-lp,period_ns,8.6957
+mdm_top-lp,power_mw,16.0444
+mdm_top-lp,setup_slack_ns,0.283608
+mdm_top-lp,synth_cells,55269
+mdm_top-lp,timed_endpoints,35596
+mdm_top-lp,wire_length_um,2.32926e+06
 mdm_top-spare,bench_transform_cycles,4107
 mdm_top-spare,cell_area_um2,913480
 mdm_top-spare,core_area_um2,2.33154e+06
