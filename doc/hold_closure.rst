@@ -146,6 +146,27 @@ Release 2.0 (mdm_top_130) is a new implementation, so its hold buffers come from
      - 9,993.7 (612 sg13g2_dlygate4sd3_1)
      - 1.11% of 897,614.5 um2
 
+Release 3.0 (mdm_top-lp) is a new implementation at 115 MHz, so its hold buffers come from its own repair and timing ECO stages by the same rules and margin. It has more of them, 740 against release 1.4's 622. Its clk_core sinks spread wider (skew 0.490 ns at slow against 0.249 ns), because most of them sit behind gates and the ungated leaves that remain gather sinks from farther apart, which widens the hold windows at the SRAM pins and in shift. The split leaves out its 816 spares and 240 ties (12,976.6 um2). The one domain-pair buffer (hold19014) sits on a functional data input whose worst hold is in shift mode, where both of its ends run on clk_scan.
+
+.. list-table:: Hold buffers by cause of release 3.0, run lp_first (``make lp-own-checks``)
+   :header-rows: 1
+
+   * - Cause
+     - Release 3.0 (um2)
+     - Share
+   * - SRAM pin
+     - 9,732.4
+     - 80.5%
+   * - scan shift
+     - 2,335.1
+     - 19.3%
+   * - domain pair (clk_scan to clk_scan)
+     - 16.3
+     - 0.1%
+   * - total
+     - 12,083.9 (740 sg13g2_dlygate4sd3_1)
+     - 1.36% of 888,488.1 um2
+
 Release 1.3's repair stage added three hold buffers, on rx_log's address pins, because the new hclk leaf clocks four of the address flops at 1.739 ns at slow, 0.148 ns before the macro's A_CLK (1.887 ns), where release 1.2 clocked them at 1.832 to 1.868 ns against 1.871 ns. Release 1.2's repair stage added one, on the scan input that was release 1.1's worst hold path, which release 1.1's database left 1 ps under the flow's 50 ps margin in the flow's own view. The release notes give the earlier splits.
 
 .. list-table:: Clock trees, run release_1_0 (``make clock-report``, SRAM clock pins included)

@@ -1,9 +1,208 @@
 mdm_top releases
 ================
 
-mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz, and is current beside release 1.4. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz. Release 3.0 is mdm_top-lp, a new implementation at 115 MHz of release 1.4's RTL with clock gates added, which draws 59% less power than release 1.4 and drops into the same place. Releases 1.4, 2.0 and 3.0 are current. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
+
+Release 3.0
+-----------
+
+Release 3.0 is mdm_top-lp, the block at 115 MHz on less power (the plan, Low-power implementation mdm_top-lp). Its function, registers, memories and cycle timing at the ports are release 1.4's, so host software and the chip's logic see no change, and it drops into release 1.4's place on the chip. Its RTL is release 1.4's with the power patch in eco/lp, which adds 16 clock gates (18 cells) in front of 3,311 register bits that hold their value in most cycles, and holds the detector's square-sum operands at zero between uses. It is a new implementation from synthesis to the GDS in build/lp, with the clock tree stage's new settings: leaf buffers sized by their load, each gate at the centre of its sinks, and a free load on one leaf of every gated tree.
+
+.. list-table:: What release 3.0 shares with release 1.4
+   :header-rows: 1
+
+   * - Shared
+     - Its own
+   * - function, registers, memories, cycle timing at the ports, the locked bench
+     - the power patch (eco/lp): 16 clock gates and the square-sum's operand isolation
+   * - ports, pin positions and layers, pin order, die and core outline
+     - synthesis, placement, clock trees (36 gates, leaves of sg13g2_buf_2 to buf_8), routing, hold repair
+   * - macro places and orientations, supply grid and feed points, constraints of both modes
+     - parasitics, timing models and generated constraints
+   * - spare plan of release 1.3 and the clock-leaf rule
+     - spare clusters placed at global placement: 48, where release 1.3 has 50
+
+The frozen check of its sign-off holds ports, pins, pin order and outline equal to release 1.4's final database, built in the same make, and the floorplan check holds the die, the core, all 8 macros and all 229 signal pins equal to release 1.0's floorplan.
+
+.. list-table:: Power by the sign-off's groups, release 3.0 against release 1.4 (mW, runs lp_first and power_breakdown)
+   :header-rows: 1
+
+   * - Group
+     - Workload, release 3.0
+     - Workload, release 1.4
+     - Transmit run, release 3.0
+     - Transmit run, release 1.4
+   * - clock
+     - 4.27
+     - 13.01
+     - 4.12
+     - 12.80
+   * - sequential
+     - 8.29
+     - 22.41
+     - 7.66
+     - 21.70
+   * - combinational
+     - 1.31
+     - 1.38
+     - 0.93
+     - 0.98
+   * - macro
+     - 2.17
+     - 2.17
+     - 1.48
+     - 1.48
+   * - total
+     - 16.04
+     - 38.97
+     - 14.19
+     - 36.97
+
+.. list-table:: Power by unit, release 3.0 against release 1.4 (mW, the units of over 0.4 mW in release 1.4)
+   :header-rows: 1
+
+   * - Unit
+     - Workload, release 3.0
+     - Workload, release 1.4
+     - Transmit run, release 3.0
+     - Transmit run, release 1.4
+   * - clock network
+     - 4.27
+     - 13.01
+     - 4.12
+     - 12.80
+   * - u_decoder
+     - 0.15
+     - 4.90
+     - 0.15
+     - 4.86
+   * - u_detector
+     - 0.22
+     - 3.44
+     - 0.22
+     - 3.35
+   * - u_arq
+     - 0.26
+     - 2.33
+     - 0.26
+     - 2.32
+   * - u_frontend (clk_adc, no gate)
+     - 1.72
+     - 1.73
+     - 1.54
+     - 1.55
+   * - u_dechirp0, u_dechirp1
+     - 0.59, 0.61
+     - 1.42, 1.42
+     - 0.55, 0.57
+     - 1.42, 1.42
+   * - u_scheduler
+     - 0.78
+     - 1.33
+     - 0.75
+     - 1.30
+   * - u_encoder
+     - 0.16
+     - 1.23
+     - 0.15
+     - 1.20
+   * - u_fft0, u_fft1 (release 1.4's gates)
+     - 1.11, 1.10
+     - 1.12, 1.12
+     - 0.79, 0.78
+     - 0.80, 0.79
+   * - u_host_if (hclk)
+     - 0.34
+     - 0.77
+     - 0.34
+     - 0.76
+   * - FFT buffers, each
+     - 0.67 to 0.70
+     - 0.68 to 0.69
+     - 0.50 to 0.51
+     - 0.50 to 0.51
+   * - u_core_port
+     - 0.09
+     - 0.49
+     - 0.09
+     - 0.48
+   * - u_symbol_fifo, u_sample_fifo (crossings, no gate)
+     - 0.44, 0.42
+     - 0.45, 0.43
+     - 0.42, 0.43
+     - 0.42, 0.43
+
+The workload is one SF8 receive slot, and the transmit run is the bench's retransmit run with clk_adc at 39.0625 ns, 1.9 ms with 21.3% of its clk_core edges in transmit slots (signoff/mdm_top_lp_tx.toml). The saving holds on both, because the gated banks are idle in most cycles of either. The unit figures are scripts/power_breakdown.py's on each power run.
+
+.. list-table:: Release 3.0 against release 1.4 (runs lp_first and release_1_4)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 1.4
+   * - Logic cells in synthesis, without buffers; flops
+     - 42,942; 7,291
+     - 43,017; 7,288
+   * - Placed standard cells, standard-cell area
+     - 56,488, 901,464.7 um2
+     - 56,607, 913,480 um2
+   * - Utilization at start, on release 1.0's core
+     - 52.92%
+     - 52.94% (release 1.0)
+   * - Setup at slow, worst
+     - +0.284 ns
+     - +0.389 ns
+   * - Hold, worst (fast, func and shift)
+     - +0.034 ns
+     - +0.042 ns
+   * - Hold buffers
+     - 740, 12,083.9 um2, 1.36%: SRAM pin 80.5%, scan shift 19.3%, clk_scan pair 0.1%
+     - 622, 10,157.0 um2, 1.13%: SRAM pin 93.4%, scan shift 6.6%
+   * - Skew and insertion at slow, clk_core
+     - 0.490 and 2.305 ns
+     - 0.249 and 2.013 ns
+   * - Skew and insertion at slow, hclk
+     - 0.203 and 2.113 ns
+     - 0.162 and 1.901 ns
+   * - Skew and insertion at slow, clk_adc
+     - 0.095 and 0.962 ns
+     - 0.091 and 0.947 ns
+   * - hclk against clk_core, mean latency at slow and fast
+     - +0.021 and -0.014 ns
+     - -0.000 ns at slow
+   * - Clock pin slew, worst, typical
+     - 149.8 ps (sign-off limit 150 ps)
+     -
+   * - Wire length, vias
+     - 2,329,256 um, 368,094
+     - 2,288,099 um, 367,650
+   * - Static IR drop, worst rail
+     - 0.054%
+     - 0.062%
+   * - DRC, LVS, antennas
+     - clean, 0 markers with the kit's extra rules
+     - clean
+   * - Bench, transform time
+     - 12 runs at 8.6957 ns, 4,107 cycles
+     - 12 runs, 4,107 cycles
+   * - Coverage, mutants
+     - 97.54% of lines, 94.23% of branches, 28 of 30 and 18 of 20
+     - 97.5%, 94.3%, 28 of 30 and 18 of 20
+
+Every gate has its proof: on the unit's RTL without the gate, each register behind it keeps its value in every cycle after one with the enable low (``make lp-gate-proofs``), and each proof fails with its enable held low (``make lp-gate-proofs-broken``). The locked bench passes unchanged on the patched RTL, and the sign-off's gate-level runs pass on the synthesized and final netlists. Release 1.4's own gates (the FFT datapath gates and the ARQ descriptor gates) are part of the function, so their hold proofs fail, as ``make gate-proofs-release-1-4`` checks. The four surviving mutants are release 1.4's, and none lies in the new gating logic in this draw.
+
+The price of the power is clock margin. clk_core's skew at slow rose from 0.249 to 0.490 ns, and the worst clock pin slew is 149.8 ps at typical against the sign-off's 150 ps. With most sinks behind gates, the ungated leaves gather sinks that lie up to 209 um apart, and the leaf sizing leaves the wire out of its slew estimate (run lp_first). Both figures pass, and a later run should count the leaf wire. The hold buffers rose from 622 to 740 for the same reason.
+
+Release 3.0's views are written from its database and the constraints of both modes into build/lp/views/ (``make lp-views``), with the same files as release 1.4's, and the views check passes on them (63 items), failing on its two planted faults. Its own checks are release 2.0's, with the gate proofs, release 1.4's gates failing theirs, the latency proof and four-state run on the patched copy, and the clock gate check after the clock tree stage and on the final database, each with its planted faults (``make lp-own-checks``).
+
+Release 3.0's database, GDS and views are in build/lp (12_final.odb, 12_final.gds and views/).
+
+.. figure:: images/mdm_top_lp_routed.png
+   :alt: Routed layout of release 3.0, Metal2 to TopMetal1
+
+   Routing layers and supply grid of release 3.0 (``make lp-picture``), on release 1.0's outline and macro places.
 
 Release 2.0
 -----------
@@ -1083,6 +1282,12 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The bench's port latency check divides by the nominal period, while the bench's clocks run at 8.696 and 7.692 ns, so its cycle count is off by about 0.2 cycles in 4,400 in opposite directions at the two grades.
 * mdm_top_130 was not released after runs g130_first, g130_signoff and g130_clean, which had no ``--release`` run and no hand-off views. Closed in release 2.0 (run release_2_0).
 * Release 2.0's worst setup path is the telemetry read at +0.146 ns, with its two-cycle form designed but not built (finding G1). Its spare clusters follow global placement (47, against release 1.3's 50), and its spare-flop rules are as untested as release 1.4's.
+* Release 3.0's clk_core skew at slow is 0.490 ns against release 1.4's 0.249 ns, and its worst clock pin slew is 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing estimates slew from the buffer's drive and the load without the wire, and the ungated leaves that remain gather sinks up to 209 um from their driver (run lp_first). A later implementation should count the wire, or keep sg13g2_buf_8 on long leaves and those that drive an SRAM clock pin.
+* Release 3.0's hold buffers rose to 740 (1.36%), with the scan-shift share at 19.3% against 6.6% in release 1.4, from the wider spread of clk_core's sinks.
+* The gate proofs show only that a gate changes no register value. The enables' timing rests on the sign-off's gating checks, scan mode on the scan flush with the gates opened by scan_en, and the function on the locked bench and the gate-level runs. The proof harness leaves every unit input free, so a gate whose enable relied on a neighbour's protocol would fail its proof, and none did. The scheduler's proof cuts the slot timer's clk_adc registers, whose outputs it then takes as free.
+* The dechirp multiplier pipelines (100 flops a chain) stay ungated, because their hold proof did not finish within 600 s (it must show two copies of the Booth tree equal). They draw about 0.37 mW a chain on the workload.
+* Release 1.4's gates are part of the function: the FFT datapath registers and the ARQ descriptor fields load on every edge of their gated clock, so they hold only because the gate is closed, and their hold proofs fail (``make gate-proofs-release-1-4``). A change that opened these gates in shift or by a wrong enable would change values, where a new gate's would not.
+* ``make check-latency-broken`` in release 1.0's tree passes when the proof errors instead of failing, because it only negates the exit code. In release 3.0's copy the planted delay is seen to fail on both assertions (run lp_first), but the target itself is unchanged.
 * The scan flush runs in Icarus without delays, with scan_en held at 1. Shift timing rests on the sign-off's shift mode, and capture is not simulated.
 * The hand-off SDC generator reads only the project's form of the budgets (a variable set from at_mean_arrival, with a number or a variable for the delay, the latter taken at its value once the file is read), and the shift Liberty models leave scan_en free, which sign-off's mode shift holds at 1. The Liberty models' values are not compared with netlist timing.
 * The platform has one nominal set of extraction rules. Slow and fast wires are its capacitance scaled by 1.12 and 0.88, in the flow as in sign-off.

@@ -274,6 +274,17 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - flow/eco_drift.mk (``drift-bench-rtl-1-3``, release 1.4)
      - the patched bench on release 1.3's RTL fails on the frames V6, V7 and V8 after quiet receive slots, and on nothing else
      - the target itself is the failing case
+   * - scripts/gate_proofs.py (``lp-gate-proofs``, release 3.0, in CI)
+     - for every new clock gate, on its unit's RTL with the gate replaced by a pass-through, every register behind the gate (found from the gate's output net and counted against the gate list in formal/gates) keeps its value in every cycle after one with the enable low, by k-induction in SymbiYosys; an undecided proof fails
+     - every enable held low, each proof then failing with a counterexample from reset (``lp-gate-proofs-broken``, in CI); a test unit with a late enable and a wrong gate list (``gate-proofs-case``, in CI); release 1.4's 17 gates, which are part of the function, each failing (``gate-proofs-release-1-4``)
+   * - scripts/check_clock_gates.py (``check-clock-gates``, release 3.0)
+     - after the clock tree stage and on the final database, every register and SRAM clock pin on a rising edge of its clock through the gates, no gate clocked from a gated tree, no gate on clk_adc, and a leaf with room on every gated tree
+     - an inverter in front of one flop's clock pin, a gate moved onto another gate's leaf, a gated tree filled with diodes, a gate moved onto clk_adc, each failing its own rule alone (``check-clock-gates-broken``)
+   * - scripts/power_breakdown.py and scripts/bank_activity.py (``power-breakdown``, release 3.0)
+     - power by the sign-off's groups, by unit and by clock tree level from a sign-off power run and its database, and the share of edges in which each register bank holds, from an RTL run of the same workload with a counter bound to every bank
+     - a copy of instances.tsv cut in a line, and a bench build without one bank's counter (``power-breakdown-broken``, ``bank-activity-broken``)
+
+``make lp-own-checks`` runs on release 3.0's database the floorplan check against release 1.0, the gate proofs with their broken mode, release 1.4's gates failing theirs, the latency proof and the four-state run on the patched copy, the clock gate check after the clock tree stage and on the final database, the hold split, the clock report, the spare-cell check, the scan trace and flush, and the views check, each with its planted faults. The latency proof reads the gate wrapper and a latch model of sg13g2_slgcp_1 in that copy (eco/lp/formal.patch), because the patched decoder holds gates.
 
 ``make spare-own-checks`` runs on release 1.3's database the floorplan check, the clock report, the hold split, the scan trace and flush, and the views check, each with its planted fault, and the spare-cell check and the hand-map proofs with theirs. From release 1.3 on, the scan checks and the clock report leave out the spare flops, whose clock pins are tied, and say how many, and the hold split leaves out the spare and tie cells. ``make drift-own-checks`` runs on release 1.4's database the floorplan check, the clock report, the scan trace and flush and the views check, the spare-cell check and the hold split with eco/drift/change.json (SPARE_CHANGE and HOLD_CHANGE), the hand-map proof and the mask comparison, each with its planted faults. ``make eco-own-checks`` runs every check of this table on the ECO's database and on the patched copy, with the same planted faults. The structure check reads the ECO's synthesized netlist, and its planted fault goes into a copy of release 1.0's RTL, which has the same SRAM wrappers.
 
@@ -313,12 +324,15 @@ CI and make signoff
 #. the patched copy of release 1.2 and its bench through ``signoff run signoff/mdm_top_sync.toml --only lock,design,bench`` (``make sync-bench``)
 #. release 1.4's drift runs on the patched model and on release 1.3's model (``make drift-sweep-model``, about 90 s)
 #. the patched copy of release 1.4 and its bench through ``signoff run signoff/mdm_top_drift.toml --only lock,design,bench`` (``make drift-bench``, about 40 s)
-#. the flow from synthesis through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check (``make ci-flow``)
+#. the bench of mdm_top_130 and its probe runs (``make g130-bench``, ``make g115-bench-rtl-bound``, ``make g130-bench-rtl-bound``)
+#. the patched copy of release 3.0 and its bench through ``signoff run signoff/mdm_top_lp.toml --only lock,design,bench`` (``make lp-bench``)
+#. the gate proof tool on its test unit, then every new gate's proof and the same proofs with the enables held low (``make gate-proofs-case``, ``make lp-gate-proofs``, ``make lp-gate-proofs-broken``, about 30 s in all)
+#. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
-``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). Since release 2.0 it also builds the speed grade mdm_top_130 beside the ECO chain, checks the DEF and netlist of releases 1.0 to 1.4 and 2.0 against runs/release_2_0.sha256, and runs the sign-off, own checks and views of release 2.0 beside those of release 1.4. One make schedules all of it, so each shared stage is built once. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). Since release 2.0 it also builds the speed grade mdm_top_130 beside the ECO chain, and since release 3.0 mdm_top-lp too. It checks the DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 against runs/release_3_0.sha256, runs the sign-off, own checks and views of releases 2.0 and 3.0 beside those of release 1.4, and the transmit run's power on releases 1.4 and 3.0 (``make drift-tx-power``, ``make lp-tx-power``). One make schedules all of it, so each shared stage is built once. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 
