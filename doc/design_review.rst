@@ -266,19 +266,19 @@ The plan was reviewed before design work by readers who had only the requirement
      - A clock gate on clk_adc. The clock tree stage builds clk_adc from four fixed levels (inv_8, buf_16, inv_16, buf_16) and a gate's own subtree of buffers only. A gate of 2 to 8 flops joins at level 2, so its registers see one inversion and are clocked on the falling edge, and the tree's parity check counts only the main tree. A gate of 65 to 512 flops joins at level 4 and adds a fifth level above every clk_adc sink, about 0.12 to 0.17 ns at slow, which takes the converter input registers (0.857 to 0.947 ns) past 1.0 ns.
      - high
      - clk_adc gets no new gate. It carries 5.3% of the clock network's power in release 1.4 (run power_breakdown). The clock tree stage stops when a gate is clocked from anything but the clk_core or hclk mux, and counts the inverters on every sink's own path, gated subtrees included.
-     - the clock tree stage's gate and edge rules (CTS_GATE_RULES); scripts/check_clock_gates.py on mdm_top-lp after the clock tree stage and on its final database (every register clock pin on a rising edge, no gate on clk_adc), which fails on a planted inverter and a planted clk_adc gate; the clock report on the converter input registers at slow; the sign-off's gate-level runs on the final netlist
+     - the clock tree stage's gate and edge rules (CTS_GATE_RULES); scripts/check_clock_gates.py on mdm_top-lp after the clock tree stage and on its final database (all 7,301 register clock pins on a rising edge, none of the 36 gates on clk_adc), which fails on a planted inverter and a planted clk_adc gate; the clock report (clk_adc insertion at most 0.962 ns at slow); the sign-off's gate-level runs on the synthesized and final netlists, 24 of 24 (run lp_first)
    * - L2
      - A gate inside another gate's tree. The clock tree stage puts every load of a gate's output at level 0, so an inner gate's clock pin is treated as a leaf. A unit-level gate on an FFT engine would put u_datapath_gate below it, and those registers would gain the inner gate and three buffers, about 0.8 ns, taking clk_core's latest sink past 2.7 ns and its skew to about 1.0 ns. A unit-level gate on the ARQ does the same to the 16 descriptor gates.
      - high
      - No gate sits in another gate's tree. A bank that needs two conditions gets one gate whose enable covers both. The FFT and ARQ descriptor gates stay the only gates of their registers, and the ARQ's new gate takes only registers outside the descriptors.
-     - the gate proof tool's structure check (a gate clocked from another gate stops it); the clock tree stage's gate rule; scripts/check_clock_gates.py (no gate clock pin driven from a gated tree), which fails on a planted nested gate; the clock report's skew and insertion per domain with gated sinks counted
+     - the gate proof tool's structure check (a gate clocked from another gate stops it); the clock tree stage's gate rule; scripts/check_clock_gates.py (no gate clock pin driven from a gated tree), which fails on a planted nested gate; the clock report's skew and insertion per domain with gated sinks counted: clk_core 0.490 and 2.305 ns at slow, within 0.6 and 2.7 ns but with half the skew margin of release 1.4 (run lp_first)
    * - L3
      - No room for an antenna diode under a small gate. The tree builder fills a gate's leaves evenly, so a gated tree whose sinks are a multiple of 8 has every leaf full, and the leaf-move script only moves a flop to a leaf below the same gate. A diode on one of them then stops the stage with no leaf that has room, as on hclk_tree_0_11_x in release 1.2.
      - medium
      - Every gated tree keeps one leaf with a load free for a diode. The clock tree stage adds a leaf to a gated tree whose leaves would all be full (CTS_GATE_FREE_LOAD).
-     - scripts/check_clock_gates.py (a leaf with room on every gated tree), which fails on a planted full tree; the antenna stage of the first routed mdm_top-lp
+     - scripts/check_clock_gates.py (a leaf with room on every gated tree), which fails on a planted full tree: 36 gated trees with room after the clock tree stage and on the final database (run lp_first); the antenna rounds of the first routed mdm_top-lp inserted 10 diodes in the route stage and 9 in the timing ECO, moved no flop and left no antenna violation (run lp_first)
    * - L4
      - The transmit power figure cannot come from the bench's transmit runs. The workload is one SF8 receive slot that checks TX_STATS is 0, so the encoder and chirp generator are idle throughout, every bench run that sends a frame passes +adc_ns=13.1, and the power check refuses a clock faster than the constraints' 39.0625 ns.
      - medium
      - A second sign-off configuration (signoff/mdm_top_lp_tx.toml) differs from mdm_top-lp's only in its workload, the bench's retransmit run with clk_adc at 39.0625 ns, chosen over sf7 for its share of clk_core edges in transmit slots (21.3% against 12.1%) and its length (1.9 ms against 22.9 ms). Its power check runs on release 1.4 and on mdm_top-lp.
-     - the power check of that configuration on release 1.4 (36.97 mW, 1,882 us with 21.3% of clk_core edges in transmit slots, from the run's log; run power_breakdown) and on mdm_top-lp (make lp-tx-power)
+     - the power check of that configuration on release 1.4 (36.97 mW, 1,882 us with 21.3% of clk_core edges in transmit slots, from the run's log; run power_breakdown) and on mdm_top-lp (make lp-tx-power, 14.19 mW, run lp_first)
