@@ -92,6 +92,8 @@ Sign-off
    figures: ... power_mw=16.044 period_ns=8.6957 setup_slack_ns=0.28361 hold_slack_ns=0.033541 ...
    SIGNOFF PASS mdm_top-lp: 30 passed; not applicable: rebuilt, levels, faults, record
 
+``signoff run signoff/mdm_top_lp.toml --release -j 6`` then judged the same database in 17 minutes and ended with SIGNOFF PASS, 31 checks passed and nothing open (rebuilt, levels and faults not applicable), the record check now comparing with the figures written above. A clean clone of commit 3a13616 ran ``bash .ci/run`` to the end with exit code 0 in 756 s, with an empty HOME, beside the other runs.
+
 The saving is where the breakdown put it. The decoder falls from 4.90 to 0.15 mW, the detector from 3.44 to 0.22 mW, the ARQ from 2.33 to 0.26 mW, the encoder from 1.23 to 0.16 mW and each dechirp from 1.42 to 0.60 mW, and clk_core's leaves and branches from 11.6 to 3.2 mW (scripts/power_breakdown.py on both runs).
 
 What the run shows to watch
