@@ -1,16 +1,44 @@
 # mdm_top
 
-mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, or 130 MHz in the speed grade mdm_top_130, with an AHB-Lite slave on hclk (half of clk_core, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 to release_1_4 and release_2_0).
+mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range radio-control transceiver in IHP SG13G2. It receives uplink control frames on two antenna chains with chirp spread-spectrum modulation at spreading factors 6 to 8, sends downlink telemetry with retransmission, and follows a time-triggered slot schedule in which both directions share one hop sequence. It runs on clk_core at 115 MHz, or 130 MHz in the speed grade mdm_top_130, with an AHB-Lite slave on hclk (half of clk_core, edge-aligned), the converters and slot timer on clk_adc (25.6 MHz) and scan on clk_scan. It holds eight SRAM macros and about 43,000 logic cells on a die of 1,876.80 by 1,254.96 um, with its core 3.84 um inside the west and east edges and 3.78 um inside the south and north edges (runs release_1_0 to release_1_4, release_2_0 and lp_first).
 
 The design is flat. mdm_top is its only level, so its sign-off timing is the block's flat timing, and the whole IR-drop limit belongs to it.
 
-Two releases are current. Release 1.4 is mdm_top at 115 MHz, the first metal-only change on the spare cells that release 1.3 added, which makes both receive chains restart together at every slot start. Release 2.0 is mdm_top_130, the speed grade at 130 MHz (clk_core 7.6923 ns, hclk 65 MHz): release 1.4's RTL and function, implemented anew from synthesis with release 1.4's ports, pins, pin order, outline, macro places and supply grid, so it drops into the same place on the chip.
+Three releases are current. Release 3.0 is mdm_top-lp, mdm_top at 115 MHz on 59% less power: release 1.4's function, registers and cycle timing at the ports, with 16 clock gates added in front of the register banks that hold their value in most cycles, implemented anew from synthesis. Release 1.4 is mdm_top at 115 MHz as the first metal-only change on the spare cells of release 1.3. Release 2.0 is mdm_top_130, the speed grade at 130 MHz (clk_core 7.6923 ns, hclk 65 MHz) on release 1.4's RTL. All three have release 1.4's ports, pins, pin order, outline, macro places and supply grid, so each drops into the same place on the chip. A new chip at 115 MHz should take release 3.0, and one at 130 MHz release 2.0. Release 1.4 stays for chips already built around it.
 
-![Routed layout of mdm_top_130 release 2.0, Metal2 to TopMetal1](doc/images/mdm_top_130_routed.png)
+![Routed layout of mdm_top-lp release 3.0, Metal2 to TopMetal1](doc/images/mdm_top_lp_routed.png)
 
-The picture shows the routing layers and supply grid of release 2.0 (`make g130-picture`, from the database that run release_2_0 rebuilt byte for byte).
+The picture shows the routing layers and supply grid of release 3.0 (`make lp-picture`, from the database of run lp_first).
 
 ## Targets and results
+
+### Release 3.0, mdm_top-lp at 115 MHz
+
+Release 3.0's build inputs are those of commit 0cc0939 (the commits after it change only README.md, doc/ and runs/). Its figures come from run lp_first, its first build and whole sign-off run in the working build. Run release_3_0, a fresh clone of 0cc0939, built it again byte for byte with every other release, and its `--release` run there passed 30 checks at the same figures but failed record, because that clone had no runs/signoff.csv row for mdm_top-lp: the whole run that writes it was stopped by the machine's memory limit (What is open).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Power on the sign-off's workload, typical | at most 33.1 mW (goal of mdm_top-lp) | 16.04 mW (release 1.4: 38.97 mW) | lp_first |
+| Clock network power, same run | at most 9.76 mW (goal of mdm_top-lp) | 4.27 mW (release 1.4: 13.01 mW) | lp_first |
+| Power on the transmit run (retransmit, clk_adc 39.0625 ns) | reported beside release 1.4's | 14.19 mW (release 1.4: 36.97 mW) | lp_first, power_breakdown |
+| Clock gates | a hold proof for every new gate | 16 gates, 18 cells, 3,311 register bits; 16 of 16 proofs pass, 16 of 16 fail with the enable held low | lp_first |
+| Bench at 8.6957 ns, locked | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 19.5 s of simulation | lp_first |
+| Transform time | at most 4,200 cycles | 4,107 cycles | lp_first |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 control | 97.54% of lines, 94.23% of branches; 28 of 30, 18 of 20 | lp_first |
+| Control-frame latency | at most 8 cycles | proved again (pdr) on the gated decoder, assertion in every bench run | lp_first |
+| Cell count | about 33,000 | 42,942 in synthesis without buffers and ties, 56,488 placed with 1,056 spares and ties | lp_first |
+| Outline, pins, pin order | as release 1.4 | equal (frozen check, 4 items); die, core, macros and pins equal to release 1.0's (floorplan check) | lp_first |
+| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.284 ns, every mode and corner met | lp_first |
+| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.034 ns worst (fast, func and shift) | lp_first |
+| Hold buffers | under 8% of cell area, split by cause | 740 buffers, 12,083.9 um2, 1.36%: SRAM pin 80.5%, scan shift 19.3%, domain pair 0.1% | lp_first |
+| Skew and insertion, SRAM pins and gated sinks included | 0.6 ns and 2.7 ns per domain | at most 0.490 ns (clk_core at slow) and 2.305 ns (clk_core at slow) | lp_first |
+| hclk against clk_core, mean latency | within 100 ps at slow and fast | +0.021 ns at slow, -0.014 ns at fast | lp_first |
+| Gated trees | rising edge everywhere, no gate in a gated tree, a free load on one leaf of each | 4 of 4 rules after the clock tree stage and on the final database | lp_first |
+| Static IR drop | 3% per rail | 0.054% on the worst rail at 16.04 mW | lp_first |
+| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS and antennas clean | lp_first |
+| Scan flush, spare cells | every chain; the spare plan | 12 chains flushed, 48 clusters, 23 of 23 spare items | lp_first |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp/views, views check 63 of 63 | lp_first |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with both power goals (30 checks), and with --release nothing open (31 checks) | lp_first |
 
 ### Release 2.0, mdm_top_130 at 130 MHz
 
@@ -37,7 +65,7 @@ Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 
 
 ### Release 1.4, mdm_top at 115 MHz
 
-Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. Its figures come from run release_1_4, and run release_2_0 rebuilt its DEF and netlist byte for byte and signed it off again. The [release notes](doc/releases.rst) give every release against the one before.
+Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. Its figures come from run release_1_4, and runs release_2_0 and release_3_0 rebuilt its DEF and netlist byte for byte and signed it off again. The [release notes](doc/releases.rst) give every release against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,10 +92,13 @@ Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1.
 
 ## What is open
 
-The two releases share the RTL, the bench and the spare plan, so each item holds for both unless it names one.
+The three releases share the bench and the spare plan, and releases 1.4 and 2.0 the RTL, so each item holds for all unless it names one.
 
+- `make signoff` does not pass as committed on this 47 GB machine: in run release_3_0 the kernel's out-of-memory killer stopped release 3.0's whole sign-off run while the three whole runs were in DRC together. Every other part passed, and release 3.0's whole run passed in the working build on the same DEF and netlist (run lp_first). The fix, at most two whole sign-off runs at once, is not made yet, so the Done criterion of one clean `make signoff` with SIGNOFF PASS on all three releases is not met.
+- Release 3.0's clock margins are small, though within their limits: clk_core's skew at slow is 0.490 ns (release 1.4: 0.249 ns) and the worst clock pin slew 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing leaves the wire out of its slew estimate, and the ungated leaves gather sinks up to 209 um apart (run lp_first). Its hold buffers rose from 622 to 740 for the same reason.
+- Release 3.0 leaves the dechirp multipliers' pipelines ungated (their hold proof did not finish in 600 s), and its gate proofs show only that a gate changes no value. Release 1.4's FFT and ARQ descriptor gates are part of the function and fail such a proof, as `make gate-proofs-release-1-4` checks.
 - Release 2.0 keeps release 1.4's RTL. The two-cycle telemetry read that the design review asked for (finding G1) is designed in the plan but not built, because the read meets setup at +0.146 ns. It is the grade's worst path, so a later change in front of it must build the two-cycle read first (the plan, Margins of the grade).
-- No change has taken a spare flop or delay cell (release 1.4 takes one mux2, release 2.0 none), so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
+- No change has taken a spare flop or delay cell (release 1.4 takes one mux2, releases 2.0 and 3.0 none), so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
 - No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7).
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
@@ -77,20 +108,22 @@ Apart from those two targets, none of these is a failing check. signoff/pending 
 
 ## Build and sign-off
 
-From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and release 2.0's flow beside that chain. It checks the DEF and netlist of releases 1.0 to 1.4 and 2.0 against runs/release_2_0.sha256, and runs the whole sign-off run, own checks and views of releases 1.4 and 2.0. It took 121 minutes with exit code 0 in run release_2_0, a fresh clone of commit c4ffad3, with the grade built beside the ECO chain. The two `--release` runs then judge the same build.
+From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0 and 3.0 beside that chain. It checks the DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 against runs/release_3_0.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0 and 3.0, and the transmit run's power on releases 1.4 and 3.0. In run release_3_0, a fresh clone of commit 0cc0939, it took 135 minutes and built all seven releases byte for byte, and every part passed except release 3.0's whole sign-off run, which the machine's out-of-memory killer stopped while three sign-off runs were in DRC at once, so the make ended with exit code 2 (runs/release_3_0.rst). Release 3.0's whole run passed on the same DEF and netlist in run lp_first. The `--release` runs then judge the same build.
 
     make signoff
+    signoff run signoff/mdm_top_lp.toml --release -j 6 --out build/signoff/release_3_0
     signoff run signoff/mdm_top_130.toml --release -j 6 --out build/signoff/release_2_0
     signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
 
-The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, those of release 2.0 in build/g130, and sign-off reports in build/signoff/NAME/report.json.
+The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, that of release 2.0 in build/g130, that of release 3.0 in build/lp, and sign-off reports in build/signoff/NAME/report.json.
 
 | Target | What it does |
 |---|---|
 | `make gds`, `make eco`, `make sync`, `make spare`, `make drift` | the database of release 1.0, 1.1, 1.2, 1.3 or 1.4 |
-| `make g130` | the database of release 2.0 (mdm_top_130) |
-| `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0` | the sign-off run and own checks of one release |
-| `make views`, `make g130-views` | the hand-off views of release 1.0 or 2.0 and their check |
+| `make g130`, `make lp` | the database of release 2.0 (mdm_top_130) or 3.0 (mdm_top-lp) |
+| `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0`, `make signoff-release-3-0` | the sign-off run and own checks of one release |
+| `make views`, `make g130-views`, `make lp-views` | the hand-off views of release 1.0, 2.0 or 3.0 and their check |
+| `make lp-gate-proofs`, `make lp-tx-power`, `make power-breakdown` | release 3.0's gate proofs, its transmit run's power, and the power breakdown of release 1.4 |
 | `make model` | the Murphi models of the ARQ protocol, outside CI |
 
 The verification page lists every other target.
@@ -99,12 +132,12 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the flow through global placement with its floorplan check, the early sign-off run, and mdm_top_130's flow through global placement with its floorplan check against release 1.0. A clean clone of commit c4ffad3, whose build inputs are release 2.0's, ran `bash .ci/run` to the end with exit code 0 in 930 s, with an empty HOME, beside run release_2_0, and a clean clone of commit 6ed3dfb did the same in 881 s.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the flows through global placement of releases 1.0, 2.0 and 3.0 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 3a13616, whose build inputs are those of 0cc0939, ran `bash .ci/run` to the end with exit code 0 in 756 s, with an empty HOME, beside the release run, and a clean clone of commit 1de25c1 in about 11 minutes.
 
 ## Tools
 
-The project's sign-off is the `signoff` command installed on this machine, and only its SIGNOFF PASS counts as signed off. The flow also needs OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur, a Debian package. `.ci/run` installs NumPy with pip when it is missing, and no Debian package.
+The project's sign-off is the `signoff` command installed on this machine, and only its SIGNOFF PASS counts as signed off. The flow also needs OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur, a Debian package. `.ci/run` installs NumPy with pip when it is missing, and no Debian package.
 
 ## Documents
 
-The [plan](doc/plan.rst) is the specification, with the floorplan, clocking and budgets. The [interface](doc/interface.rst) page gives the ports and registers, and the [ARQ descriptor protocol](doc/arq_protocol.rst) page its Murphi models. The [design review](doc/design_review.rst), [verification](doc/verification.rst), [integration notes](doc/integration.rst), [hold closure](doc/hold_closure.rst), [ECOs](doc/eco.rst) and [release notes](doc/releases.rst) follow the work from there.
+The [plan](doc/plan.rst) is the specification, with the floorplan, clocking and budgets. The [interface](doc/interface.rst) page gives the ports and registers, and the [ARQ descriptor protocol](doc/arq_protocol.rst) page its Murphi models. The [design review](doc/design_review.rst), [verification](doc/verification.rst), [power breakdown](runs/power_breakdown.rst), [integration notes](doc/integration.rst), [hold closure](doc/hold_closure.rst), [ECOs](doc/eco.rst) and [release notes](doc/releases.rst) follow the work from there.
