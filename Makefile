@@ -80,6 +80,10 @@ early: $(FLOW_PLACED_ODB)
 # and mdm_top-lp are built beside the ECO chain, and every check runs even
 # when another one fails. The target fails if any part did.
 SIGNOFF_JOBS ?= 4
+# At most two whole sign-off runs at once: three in their DRC groups together
+# need more than this machine's 47 GB (run release_3_0).
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_SLOT = scripts/slot.sh $(SIGNOFF_SLOTS) build/locks/signoff
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) release-check release-check-broken drift-signoff drift-own-checks \
 	  g130-signoff g130-own-checks lp-signoff lp-own-checks drift-tx-power lp-tx-power

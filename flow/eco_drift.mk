@@ -157,7 +157,7 @@ drift-own-checks: drift $(DR)/views/mdm_top.gds
 	exit $$status
 
 drift-signoff: drift
-	signoff run $(DRIFT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top-drift
+	$(SIGNOFF_SLOT) signoff run $(DRIFT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top-drift
 
 drift-picture: drift
 	klayout -zz -rd gds=$(DR)/12_final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=doc/images/mdm_top_drift_routed.png \

@@ -200,7 +200,7 @@ g130-picture: g130
 # outline with release 1.4's final database, so a clean checkout builds
 # releases 1.0 to 1.4 first.
 g130-signoff: g130 $(DRIFT_BUILD)/12_final.odb
-	signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top_130
+	$(SIGNOFF_SLOT) signoff run $(G130_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top_130
 
 # release 2.0: the grade's sign-off run beside its own checks
 signoff-130 signoff-release-2-0: g130 $(DRIFT_BUILD)/12_final.odb

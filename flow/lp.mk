@@ -147,7 +147,7 @@ lp-tx-power: lp
 # outline with release 1.4's final database, so a clean checkout builds
 # releases 1.0 to 1.4 first.
 lp-signoff: lp $(DRIFT_BUILD)/12_final.odb
-	signoff run $(LP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top-lp
+	$(SIGNOFF_SLOT) signoff run $(LP_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top-lp
 
 # release 3.0: mdm_top-lp's sign-off run beside its own checks and the
 # transmit run's power

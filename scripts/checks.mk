@@ -15,8 +15,21 @@ checks: check-latency check-xprop check-structure check-scan
 
 # Each check on a planted fault must fail, so these targets pass only then.
 checks-broken: check-latency-broken check-xprop-broken check-structure-broken check-scan-broken
+# The late close must give the proof's own counterexample, not any failure:
+# a missing tool, a crash or a time-out (LATENCY_TIMEOUT=1 shows it) fails
+# this target too.
+LATENCY_TIMEOUT ?= 1200
 check-latency-broken:
-	! python3 $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_broken --broken
+	@mkdir -p $(CHECKS_BUILD)
+	python3 $(CHECKS_ROOT)/scripts/check_latency.py --out $(CHECKS_BUILD)/latency_broken --broken \
+	  --timeout $(LATENCY_TIMEOUT) 2>&1 | tee $(CHECKS_BUILD)/latency_broken.log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "latency: FAIL  the broken copy passed"; exit 1; fi
+	@log=$(CHECKS_BUILD)/latency_broken.log; \
+	  if grep -q '^latency: FAIL  closing word within 8 cycles of the final symbol decision: FAIL$$' $$log \
+	     && grep -q '^latency: FAIL  .*failed assertion' $$log \
+	     && [ $$(grep -c '^latency: FAIL  ' $$log) -eq $$(grep -c '^latency: FAIL  \(closing word\|.*failed assertion\)' $$log) ]; then \
+	    echo "latency: broken copy failed on its counterexample alone, as it must"; \
+	  else echo "latency: FAIL  the broken copy failed for another reason than its late close (see $$log)"; exit 1; fi
 check-xprop-broken:
 	! python3 $(CHECKS_ROOT)/scripts/check_xprop.py --out $(CHECKS_BUILD)/xprop_broken --broken
 check-structure-broken:
