@@ -26,7 +26,7 @@ Release 3.0 is mdm_top-lp, the block at 115 MHz on less power (the plan, Low-pow
 
 The frozen check of its sign-off holds ports, pins, pin order and outline equal to release 1.4's final database, built in the same make, and the floorplan check holds the die, the core, all 8 macros and all 229 signal pins equal to release 1.0's floorplan.
 
-.. list-table:: Power by the sign-off's groups, release 3.0 against release 1.4 (mW, runs lp_first and power_breakdown)
+.. list-table:: Power by the sign-off's groups, release 3.0 against release 1.4 (mW, runs release_3_0b and power_breakdown)
    :header-rows: 1
 
    * - Group
@@ -136,7 +136,7 @@ The frozen check of its sign-off holds ports, pins, pin order and outline equal 
 
 The workload is one SF8 receive slot, and the transmit run is the bench's retransmit run with clk_adc at 39.0625 ns, 1.9 ms with 21.3% of its clk_core edges in transmit slots (signoff/mdm_top_lp_tx.toml). The saving holds on both, because the gated banks are idle in most cycles of either. The unit figures are scripts/power_breakdown.py's on each power run.
 
-.. list-table:: Release 3.0 against release 1.4 (runs lp_first and release_1_4)
+.. list-table:: Release 3.0 against release 1.4 (runs release_3_0b and release_1_4)
    :header-rows: 1
 
    * - Figure
@@ -197,7 +197,7 @@ The price of the power is clock margin. clk_core's skew at slow rose from 0.249 
 
 Release 3.0's views are written from its database and the constraints of both modes into build/lp/views/ (``make lp-views``), with the same files as release 1.4's, and the views check passes on them (63 items), failing on its two planted faults. Its own checks are release 2.0's, with the gate proofs, release 1.4's gates failing theirs, the latency proof and four-state run on the patched copy, and the clock gate check after the clock tree stage and on the final database, each with its planted faults (``make lp-own-checks``).
 
-Run lp_first built release 3.0 in the working build at the build inputs of commit 0cc0939 and signed it off: SIGNOFF PASS with 30 checks, both power goals, frozen and DRC with the kit's extra rules included, then ``--release`` with 31 checks and nothing open, beside every own check with its planted faults. Run release_3_0 then ran ``make signoff`` on a fresh clone of 0cc0939. It built releases 1.0 to 1.4, 2.0 and 3.0 byte for byte as runs/release_3_0.sha256 gives them (release 3.0's lines from run lp_first), signed off releases 1.4 and 2.0 again (SIGNOFF PASS, 30 checks), passed the own checks and views of all three releases and reproduced both transmit figures, but the machine's out-of-memory killer stopped release 3.0's whole sign-off run, so the make ended with exit code 2 after 135 minutes. Its ``--release`` runs of releases 1.4 and 2.0 passed with nothing open, and release 3.0's passed 30 checks at run lp_first's figures but failed record, because the clone's runs/signoff.csv had no row for mdm_top-lp (runs/release_3_0.rst). Release 3.0 is therefore signed off on its working build, and the one clean ``make signoff`` that the release asks for is still open (Known weaknesses).
+Run lp_first built release 3.0 in the working build at the build inputs of commit 0cc0939 and signed it off: SIGNOFF PASS with 30 checks, both power goals, frozen and DRC with the kit's extra rules included, then ``--release`` with 31 checks and nothing open, beside every own check with its planted faults. Run release_3_0, ``make signoff`` on a fresh clone of 0cc0939, built all seven releases byte for byte, but the machine's out-of-memory killer stopped release 3.0's whole sign-off run while three whole runs were in DRC at once (runs/release_3_0.rst). Commit 1432545 lets at most two whole runs go at once and changes no stage. Run release_3_0b, ``make signoff`` on a fresh clone of 1432545, then built releases 1.0 to 1.4, 2.0 and 3.0 byte for byte as runs/release_3_0.sha256 gives them and ended with exit code 0 in 164 minutes: SIGNOFF PASS on releases 1.4, 2.0 and 3.0 (30 checks each, recorded with --record, release 3.0's with both power goals), every own check and views check passing with its planted faults, and both transmit figures reproduced. The ``--release`` runs of releases 3.0, 2.0 and 1.4 on that build passed with nothing open (31 checks each; runs/release_3_0b.rst). Every figure of release 3.0's sign-off report in that run equals run lp_first's but the bench's simulation time, and its power report per instance is byte for byte the same, so the tables of this section, which name run release_3_0b, hold for both.
 
 Release 3.0's database, GDS and views are in build/lp (12_final.odb, 12_final.gds and views/).
 
@@ -1284,7 +1284,7 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The bench's port latency check divides by the nominal period, while the bench's clocks run at 8.696 and 7.692 ns, so its cycle count is off by about 0.2 cycles in 4,400 in opposite directions at the two grades.
 * mdm_top_130 was not released after runs g130_first, g130_signoff and g130_clean, which had no ``--release`` run and no hand-off views. Closed in release 2.0 (run release_2_0).
 * Release 2.0's worst setup path is the telemetry read at +0.146 ns, with its two-cycle form designed but not built (finding G1). Its spare clusters follow global placement (47, against release 1.3's 50), and its spare-flop rules are as untested as release 1.4's.
-* ``make signoff`` ran out of memory in run release_3_0 with three whole sign-off runs in DRC at once, on a machine of 47 GB, and the kernel stopped release 3.0's run. Every other part passed. The fix is to let at most two whole runs go at once, and it is not made yet.
+* ``make signoff`` takes 164 minutes (run release_3_0b). The whole runs of releases 2.0 and 3.0 read release 1.4's database in their frozen check, so they wait for the ECO chain, and the machine runs one job for about half an hour before them.
 * Release 3.0's clk_core skew at slow is 0.490 ns against release 1.4's 0.249 ns, and its worst clock pin slew is 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing estimates slew from the buffer's drive and the load without the wire, and the ungated leaves that remain gather sinks up to 209 um from their driver (run lp_first). A later implementation should count the wire, or keep sg13g2_buf_8 on long leaves and those that drive an SRAM clock pin.
 * Release 3.0's hold buffers rose to 740 (1.36%), with the scan-shift share at 19.3% against 6.6% in release 1.4, from the wider spread of clk_core's sinks.
 * The gate proofs show only that a gate changes no register value. The enables' timing rests on the sign-off's gating checks, scan mode on the scan flush with the gates opened by scan_en, and the function on the locked bench and the gate-level runs. The proof harness leaves every unit input free, so a gate whose enable relied on a neighbour's protocol would fail its proof, and none did. The scheduler's proof cuts the slot timer's clk_adc registers, whose outputs it then takes as free.

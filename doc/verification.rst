@@ -231,7 +231,7 @@ The sign-off command does not cover the checks below, so the project writes its 
      - the decoder's room check without the wrap bits, and payload words wrapping from word 254 to word 0 (``rxlog-test-broken``, in CI)
    * - scripts/check_latency.py (``check-latency``)
      - the 8-cycle control-frame close, proved unbounded with abc pdr on mdm_decoder and its stream queue, beside the bench assertion in mdm_decoder
-     - the frame close delayed by four flops (``check-latency-broken``)
+     - the frame close delayed by four flops (``check-latency-broken``, which passes only on the proof's own counterexample and fails on a time-out, as ``make check-latency-broken LATENCY_TIMEOUT=1`` shows)
    * - scripts/check_xprop.py (``check-xprop``)
      - a short four-state Icarus run of the RTL in which no control output is unknown after reset
      - the reset of the stream queue's valid bits removed (``check-xprop-broken``)
@@ -333,6 +333,8 @@ CI and make signoff
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
 
 ``make signoff`` rebuilds every stage from a clean checkout to the GDS, the timing ECO included, runs the whole sign-off, then every own check above with its planted fault, and writes the hand-off views. Since release 1.2 it builds release 1.1's ECO on that database and release 1.2's ECO on release 1.1's, checks that release 1.0's and 1.1's DEF and netlist equal those of run release_1_1 (whose sign-off of both then stands for them), and runs release 1.2's sign-off and own checks (see the ECO page). Since release 1.3 it builds release 1.3's ECO on release 1.2's database, checks the DEF and netlist of releases 1.0 to 1.2 against those of run release_1_2, and runs release 1.3's sign-off and own checks instead. Since release 1.4 it builds release 1.4's change on release 1.3's database, checks the DEF and netlist of releases 1.0 to 1.3 against those of run release_1_3, and runs release 1.4's sign-off and own checks (``make signoff-release-1-4``). Since release 2.0 it also builds the speed grade mdm_top_130 beside the ECO chain, and since release 3.0 mdm_top-lp too. It checks the DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 against runs/release_3_0.sha256, runs the sign-off, own checks and views of releases 2.0 and 3.0 beside those of release 1.4, and the transmit run's power on releases 1.4 and 3.0 (``make drift-tx-power``, ``make lp-tx-power``). One make schedules all of it, so each shared stage is built once. It runs outside CI. From a clean checkout it took 222 minutes on this machine (run clean_pass): 79 for the flow (4 threads, 8 for routing), about two hours for the sign-off run, most of it in two groups of the kit's DRC deck that run flat on one thread, and 15 for the own checks and the views.
+
+At most two whole sign-off runs go at once: each takes one of two slots (scripts/slot.sh, ``SIGNOFF_SLOTS``), since three in their DRC groups together need more than this machine's 47 GB (run release_3_0). With the slots, run release_3_0b built every release from a clean clone of commit 1432545 in 164 minutes, exit code 0, with at most 33.4 GB in use, and the ``--release`` runs took the same slots beside it (runs/release_3_0b.rst).
 
 The design is flat, so mdm_top is its only level and the sign-off timing is its flat timing. No timing view of a partition is involved.
 

@@ -72,3 +72,7 @@ reproduced byte for byte. The GDS is not in the hash list.
    SIGNOFF PASS mdm_top-drift: 30 passed; not applicable: rebuilt, levels, faults, record
    make[1]: *** [flow/lp.mk:150: lp-signoff] Killed
    make: *** [Makefile:84: signoff] Error 2
+
+Commit 1432545 made that fix (at most two whole sign-off runs at once), and
+run release_3_0b ran ``make signoff`` again on a fresh clone of it, with exit
+code 0 (runs/release_3_0b.rst).

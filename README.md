@@ -8,41 +8,41 @@ Three releases are current. Release 3.0 is mdm_top-lp, mdm_top at 115 MHz on 59%
 
 ![Routed layout of mdm_top-lp release 3.0, Metal2 to TopMetal1](doc/images/mdm_top_lp_routed.png)
 
-The picture shows the routing layers and supply grid of release 3.0 (`make lp-picture`, from the database of run lp_first).
+The picture shows the routing layers and supply grid of release 3.0 (`make lp-picture`, from the database of run lp_first, which run release_3_0b rebuilt byte for byte).
 
 ## Targets and results
 
 ### Release 3.0, mdm_top-lp at 115 MHz
 
-Release 3.0's build inputs are those of commit 0cc0939 (the commits after it change only README.md, doc/ and runs/). Its figures come from run lp_first, its first build and whole sign-off run in the working build. Run release_3_0, a fresh clone of 0cc0939, built it again byte for byte with every other release, and its `--release` run there passed 30 checks at the same figures but failed record, because that clone had no runs/signoff.csv row for mdm_top-lp: the whole run that writes it was stopped by the machine's memory limit (What is open).
+Release 3.0's build inputs are those of commit 1432545. Its stages are those of commit 0cc0939, at which it was first built; 1432545 changes only how `make signoff` schedules the whole sign-off runs and the check of the latency proof's planted fault, and the commits after it change only README.md, doc/ and runs/. Its figures come from run release_3_0b, one `make signoff` on a fresh clone of 1432545, which built all seven releases byte for byte, ended with SIGNOFF PASS on releases 1.4, 2.0 and 3.0 and exit code 0 in 164 minutes, and whose `--release` runs passed with nothing open (runs/release_3_0b.rst). Every figure of release 3.0's report there equals that of run lp_first, its first build in the working build, except the bench's simulation time.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power on the sign-off's workload, typical | at most 33.1 mW (goal of mdm_top-lp) | 16.04 mW (release 1.4: 38.97 mW) | lp_first |
-| Clock network power, same run | at most 9.76 mW (goal of mdm_top-lp) | 4.27 mW (release 1.4: 13.01 mW) | lp_first |
-| Power on the transmit run (retransmit, clk_adc 39.0625 ns) | reported beside release 1.4's | 14.19 mW (release 1.4: 36.97 mW) | lp_first, power_breakdown |
-| Clock gates | a hold proof for every new gate | 16 gates, 18 cells, 3,311 register bits; 16 of 16 proofs pass, 16 of 16 fail with the enable held low | lp_first |
-| Bench at 8.6957 ns, locked | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 19.5 s of simulation | lp_first |
-| Transform time | at most 4,200 cycles | 4,107 cycles | lp_first |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 control | 97.54% of lines, 94.23% of branches; 28 of 30, 18 of 20 | lp_first |
-| Control-frame latency | at most 8 cycles | proved again (pdr) on the gated decoder, assertion in every bench run | lp_first |
-| Cell count | about 33,000 | 42,942 in synthesis without buffers and ties, 56,488 placed with 1,056 spares and ties | lp_first |
-| Outline, pins, pin order | as release 1.4 | equal (frozen check, 4 items); die, core, macros and pins equal to release 1.0's (floorplan check) | lp_first |
-| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.284 ns, every mode and corner met | lp_first |
-| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.034 ns worst (fast, func and shift) | lp_first |
-| Hold buffers | under 8% of cell area, split by cause | 740 buffers, 12,083.9 um2, 1.36%: SRAM pin 80.5%, scan shift 19.3%, domain pair 0.1% | lp_first |
-| Skew and insertion, SRAM pins and gated sinks included | 0.6 ns and 2.7 ns per domain | at most 0.490 ns (clk_core at slow) and 2.305 ns (clk_core at slow) | lp_first |
-| hclk against clk_core, mean latency | within 100 ps at slow and fast | +0.021 ns at slow, -0.014 ns at fast | lp_first |
-| Gated trees | rising edge everywhere, no gate in a gated tree, a free load on one leaf of each | 4 of 4 rules after the clock tree stage and on the final database | lp_first |
-| Static IR drop | 3% per rail | 0.054% on the worst rail at 16.04 mW | lp_first |
-| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS and antennas clean | lp_first |
-| Scan flush, spare cells | every chain; the spare plan | 12 chains flushed, 48 clusters, 23 of 23 spare items | lp_first |
-| Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp/views, views check 63 of 63 | lp_first |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with both power goals (30 checks), and with --release nothing open (31 checks) | lp_first |
+| Power on the sign-off's workload, typical | at most 33.1 mW (goal of mdm_top-lp) | 16.04 mW (release 1.4: 38.97 mW) | release_3_0b |
+| Clock network power, same run | at most 9.76 mW (goal of mdm_top-lp) | 4.27 mW (release 1.4: 13.01 mW) | release_3_0b |
+| Power on the transmit run (retransmit, clk_adc 39.0625 ns) | reported beside release 1.4's | 14.19 mW (release 1.4: 36.97 mW) | release_3_0b, power_breakdown |
+| Clock gates | a hold proof for every new gate | 16 gates, 18 cells, 3,311 register bits; 16 of 16 proofs pass, 16 of 16 fail with the enable held low | release_3_0b |
+| Bench at 8.6957 ns, locked | 12 runs at most, under 40 s | BENCH PASS in 12 runs, 19.8 s of simulation | release_3_0b |
+| Transform time | at most 4,200 cycles | 4,107 cycles | release_3_0b |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 control | 97.54% of lines, 94.23% of branches; 28 of 30, 18 of 20 | release_3_0b |
+| Control-frame latency | at most 8 cycles | proved again (pdr) on the gated decoder, assertion in every bench run | release_3_0b |
+| Cell count | about 33,000 | 42,942 in synthesis without buffers and ties, 56,488 placed with 1,056 spares and ties | release_3_0b |
+| Outline, pins, pin order | as release 1.4 | equal (frozen check, 4 items); die, core, macros and pins equal to release 1.0's (floorplan check) | release_3_0b |
+| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.284 ns, every mode and corner met | release_3_0b |
+| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.034 ns worst (fast, func and shift) | release_3_0b |
+| Hold buffers | under 8% of cell area, split by cause | 740 buffers, 12,083.9 um2, 1.36%: SRAM pin 80.5%, scan shift 19.3%, domain pair 0.1% | release_3_0b |
+| Skew and insertion, SRAM pins and gated sinks included | 0.6 ns and 2.7 ns per domain | at most 0.490 ns (clk_core at slow) and 2.305 ns (clk_core at slow) | release_3_0b |
+| hclk against clk_core, mean latency | within 100 ps at slow and fast | +0.021 ns at slow, -0.014 ns at fast | release_3_0b |
+| Gated trees | rising edge everywhere, no gate in a gated tree, a free load on one leaf of each | 4 of 4 rules after the clock tree stage and on the final database | release_3_0b |
+| Static IR drop | 3% per rail | 0.054% on the worst rail at 16.04 mW | release_3_0b |
+| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS and antennas clean | release_3_0b |
+| Scan flush, spare cells | every chain; the spare plan | 12 chains flushed, 48 clusters, 23 of 23 spare items | release_3_0b |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp/views, views check 63 of 63 | release_3_0b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with both power goals (30 checks), and with --release nothing open (31 checks) | release_3_0b |
 
 ### Release 2.0, mdm_top_130 at 130 MHz
 
-Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 (the commits between change only README.md, doc/ and runs/). Every figure comes from run release_2_0, a fresh clone of c4ffad3 built and signed off by one `make signoff`, unless another run is named.
+Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 (the commits between change only README.md, doc/ and runs/). Every figure comes from run release_2_0, a fresh clone of c4ffad3 built and signed off by one `make signoff`, unless another run is named. Run release_3_0b rebuilt it byte for byte and signed it off again at the same figures, with --release nothing open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,7 +65,7 @@ Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 
 
 ### Release 1.4, mdm_top at 115 MHz
 
-Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. Its figures come from run release_1_4, and runs release_2_0 and release_3_0 rebuilt its DEF and netlist byte for byte and signed it off again. The [release notes](doc/releases.rst) give every release against the one before.
+Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. Its figures come from run release_1_4, and runs release_2_0, release_3_0 and release_3_0b rebuilt its DEF and netlist byte for byte and signed it off again. The [release notes](doc/releases.rst) give every release against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -94,7 +94,6 @@ Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1.
 
 The three releases share the bench and the spare plan, and releases 1.4 and 2.0 the RTL, so each item holds for all unless it names one.
 
-- `make signoff` does not pass as committed on this 47 GB machine: in run release_3_0 the kernel's out-of-memory killer stopped release 3.0's whole sign-off run while the three whole runs were in DRC together. Every other part passed, and release 3.0's whole run passed in the working build on the same DEF and netlist (run lp_first). The fix, at most two whole sign-off runs at once, is not made yet, so the Done criterion of one clean `make signoff` with SIGNOFF PASS on all three releases is not met.
 - Release 3.0's clock margins are small, though within their limits: clk_core's skew at slow is 0.490 ns (release 1.4: 0.249 ns) and the worst clock pin slew 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing leaves the wire out of its slew estimate, and the ungated leaves gather sinks up to 209 um apart (run lp_first). Its hold buffers rose from 622 to 740 for the same reason.
 - Release 3.0 leaves the dechirp multipliers' pipelines ungated (their hold proof did not finish in 600 s), and its gate proofs show only that a gate changes no value. Release 1.4's FFT and ARQ descriptor gates are part of the function and fail such a proof, as `make gate-proofs-release-1-4` checks.
 - Release 2.0 keeps release 1.4's RTL. The two-cycle telemetry read that the design review asked for (finding G1) is designed in the plan but not built, because the read meets setup at +0.146 ns. It is the grade's worst path, so a later change in front of it must build the two-cycle read first (the plan, Margins of the grade).
@@ -108,12 +107,12 @@ Apart from those two targets, none of these is a failing check. signoff/pending 
 
 ## Build and sign-off
 
-From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0 and 3.0 beside that chain. It checks the DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 against runs/release_3_0.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0 and 3.0, and the transmit run's power on releases 1.4 and 3.0. In run release_3_0, a fresh clone of commit 0cc0939, it took 135 minutes and built all seven releases byte for byte, and every part passed except release 3.0's whole sign-off run, which the machine's out-of-memory killer stopped while three sign-off runs were in DRC at once, so the make ended with exit code 2 (runs/release_3_0.rst). Release 3.0's whole run passed on the same DEF and netlist in run lp_first. The `--release` runs then judge the same build.
+From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0 and 3.0 beside that chain. It checks the DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 against runs/release_3_0.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0 and 3.0, and the transmit run's power on releases 1.4 and 3.0. At most two whole sign-off runs go at once (scripts/slot.sh, `SIGNOFF_SLOTS`), since three in their DRC groups together ran this 47 GB machine out of memory in run release_3_0. In run release_3_0b, a fresh clone of commit 1432545, it took 164 minutes with exit code 0: all seven releases byte for byte, SIGNOFF PASS on releases 1.4, 2.0 and 3.0, every own check passing, and at most 33.4 GB in use (runs/release_3_0b.rst). The `--release` runs then judge the same build; they take the same slots, so they may run beside the make's last whole run.
 
     make signoff
-    signoff run signoff/mdm_top_lp.toml --release -j 6 --out build/signoff/release_3_0
-    signoff run signoff/mdm_top_130.toml --release -j 6 --out build/signoff/release_2_0
-    signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
+    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_lp.toml --release -j 6 --out build/signoff/release_3_0
+    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_130.toml --release -j 6 --out build/signoff/release_2_0
+    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
 
 The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, that of release 2.0 in build/g130, that of release 3.0 in build/lp, and sign-off reports in build/signoff/NAME/report.json.
 
