@@ -123,7 +123,8 @@ own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
 # releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130,
-# the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, and the flows through
+# the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the detector's restart
+# proofs with their planted faults, and the flows through
 # global placement of mdm_top, mdm_top_130 and mdm_top-lp side by side with their floorplan checks, then
 # early sign-off
 test: ci
@@ -144,6 +145,8 @@ ci:
 	$(MAKE) gate-proofs-case
 	$(MAKE) lp-gate-proofs
 	$(MAKE) lp-gate-proofs-broken
+	$(MAKE) restart-proofs
+	$(MAKE) restart-proofs-broken
 	$(MAKE) -j 3 ci-flow g130-ci-flow lp-ci-flow
 	$(MAKE) early
 

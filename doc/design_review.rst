@@ -211,7 +211,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The rule did not say what the detector does when rx_en falls in mid-frame and rises again in the same slot. If it stayed in the frame state, it would take decisions from restarted windows as data symbols.
      - medium
      - No change. The detector already takes its slot-start action whenever rx_active is low, so a fall of rx_en aborts a frame at once and returns to search. The plan now says so.
-     - the plan, Frame synchronization. No bench run pulses rx_en in mid-frame, so this stays without a test (release notes, Known weaknesses)
+     - the plan, Frame synchronization; make restart-proofs (in CI): on the detector of releases 1.4 and 3.0 with every input free, proved unbounded, the cycle after rx_active is low is in search with no step, slip, symbol or frame start, and no symbol leaves before a new frame start; it fails with the abort taken off rx_active or off the slot start. No bench run pulses rx_en in mid-frame (release notes, Known weaknesses)
    * - W3
      - After a reset of clk_core alone in mid-slot the plan does not say which slot kind and number the core holds until the next slot number arrives from clk_adc. If the core handed over the entries of slot 1, a transmit entry there could send in another station's slot.
      - medium
@@ -221,7 +221,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The rule clears the decision-valid flag for one cycle. A transform that runs across the slot start would still hand a decision to the new slot's search if the flag were set again before its last bin.
      - low
      - No change. The flag is set again only when the next transform starts, so a transform in flight at the slot start gives no decision, and the search count, discard flag and sample drop are cleared at the slot start. The plan now says so.
-     - the hand-map proof (decision_ok, seen0 and seen1 change with the rule, every other detector register keeps its next state); no bench run places a slot start inside a transform on purpose
+     - the hand-map proof (decision_ok, seen0 and seen1 change with the rule, every other detector register keeps its next state); make restart-proofs (in CI): after rx_active is low no decision reaches the detector's outputs before a transform started after that cycle, proved unbounded with every input free, and it fails with the flag left set; no bench run places a slot start inside a transform on purpose
    * - W5
      - A frame whose last decision falls after the slot end is aborted, and the last decision comes 0.8, 1.7 or 3.7 macroticks after the last symbol ends (SF6, SF7, SF8).
      - low

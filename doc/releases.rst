@@ -1267,9 +1267,9 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * Both functional ECOs are all-layer ECOs, because the block carries no spare cells. Release 1.1 adds 84 cells, removes 51 and routes 189 nets again, and release 1.2 adds 249, removes 121 and routes 559 again, on every signal layer, so a metal-only change is not possible on this block. Each repair stage added one hold buffer on a path that the database before it already left 1 or 2 ps under the flow's 50 ps margin, away from the change. Release 1.3 adds spare cells, and release 1.4 is the first change made in the metal layers alone. Releases 1.1 and 1.2 stay all-layer ECOs.
 * Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In the working build folder the DEF and netlist of the redone releases 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256). make's -o option does not reach the makes that a recipe starts, so in a kept build folder ``make -o`` on an earlier release's database does not stop the own checks of release 1.3 or 1.4 from redoing release 1.0's extraction and timing ECO (seen and stopped in run spare_first). A clean build is not affected.
 * Release 1.4 takes one spare mux2 and no flop, buffer or delay cell. The plan's rules for a used spare flop are therefore tested by no change: its clock source under the same clock gate (finding M1), its reset (M2), the hold slack of the flops that a sub-leaf takes (M4), the arrival of a sub-leaf (M5) and its place in a chain (M6). The spare-cell check compares the clock of a taken spare flop with the clocks of the registers that it feeds or that feed it (M1), and the hold split counts a spare taken for hold as a hold buffer (M9), but both counts have run only on their planted faults (taken-flop-clock and spare-open) and on one trial database each.
-* No bench run lowers rx_en in mid-frame. The detector takes its slot-start action whenever the receive path is inactive, so such a fall aborts the frame at once and returns to search (the plan, Frame synchronization, finding W2), and only the plan and the RTL show it.
+* No bench run lowers rx_en in mid-frame. The detector takes its slot-start action whenever the receive path is inactive, so such a fall aborts the frame at once and returns to search (the plan, Frame synchronization, finding W2). A unit proof on the detector of releases 1.4 and 3.0, with every input free, shows it: in the cycle after rx_active is low the detector is in search and gives no step, slip, symbol or frame start, and no symbol leaves before a new frame start (``make restart-proofs``, with planted faults that fail it). The whole block's behaviour in such a slot has no bench run.
 * The plan does not say which slot kind and number the core holds after a reset of clk_core alone in mid-slot, until the next slot number arrives from clk_adc. The behaviour is that of release 1.0. test=reset_core resets the core in mid-slot but does not check the slot kinds that follow against the table (finding W3).
-* No bench run places a slot start inside a transform on purpose. That a transform in flight at a slot start gives no decision rests on the plan and on the hand-map proof, in which only the detector registers that the rule names change (finding W4).
+* No bench run places a slot start inside a transform on purpose. The same unit proof shows that after rx_active is low (as it is in the first cycle of every slot) no decision reaches the detector's outputs before a transform has started after that cycle (``make restart-proofs``; finding W4). That the new start cannot come before the last bin of the transform in flight rests on the plan's window and transform times, and is not proved.
 * A frame whose last decision falls after the end of its receive slot is aborted. The last decision comes 0.8, 1.7 and 3.7 macroticks after the last symbol ends at SF6, SF7 and SF8, so the schedule must leave that time at the end of a receive slot (the plan, Frame synchronization, finding W5). No bench run aims at the last macroticks of a slot.
 * A reset of clk_adc alone in mid-frame does not lower rx_active, so the dechirps join samples from before the reset and from the restarted decimators in one window. The frame fails its CRC and the detector returns to search at its next decision that is not preamble or at the slot start (finding W7). test=reset_adc resets clk_adc in the middle of a received frame and checks reception afterwards, but does not check what the cut frame gives.
 * The bench's frames V6, V7 and V8 fail on release 1.3's RTL only when they start within a band after the slot start, about 192 to 848 clk_adc cycles at SF6, 480 to 1,856 at SF7 and 1,216 to 3,904 at SF8, and the bench places them inside it. With the frame 20 macroticks into the slot, release 1.3 missed 0 to 6 of 64 starts. The bench therefore shows the restart at one start offset of each SF.

@@ -232,6 +232,9 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - scripts/check_latency.py (``check-latency``)
      - the 8-cycle control-frame close, proved unbounded with abc pdr on mdm_decoder and its stream queue, beside the bench assertion in mdm_decoder
      - the frame close delayed by four flops (``check-latency-broken``, which passes only on the proof's own counterexample and fails on a time-out, as ``make check-latency-broken LATENCY_TIMEOUT=1`` shows)
+   * - scripts/check_restart.py (``restart-proofs``)
+     - the detector's restart (findings W2 and W4), proved unbounded with abc pdr on the detector of releases 1.4 and 3.0 with every input free (formal/mdm_detector_restart.sv): the cycle after rx_active is low is in search with no step, slip, symbol or frame start; no symbol before a new frame start; no decision before a transform started after the fall. The square sum is cut free and the detector's own lockstep assertion left out
+     - the abort taken off rx_active, the abort taken off the slot start, and the decision flag left set when rx_active falls (``restart-proofs-broken``, in CI); each must fail on its own assertions alone
    * - scripts/check_xprop.py (``check-xprop``)
      - a short four-state Icarus run of the RTL in which no control output is unknown after reset
      - the reset of the stream queue's valid bits removed (``check-xprop-broken``)
@@ -327,6 +330,7 @@ CI and make signoff
 #. the bench of mdm_top_130 and its probe runs (``make g130-bench``, ``make g115-bench-rtl-bound``, ``make g130-bench-rtl-bound``)
 #. the patched copy of release 3.0 and its bench through ``signoff run signoff/mdm_top_lp.toml --only lock,design,bench`` (``make lp-bench``)
 #. the gate proof tool on its test unit, then every new gate's proof and the same proofs with the enables held low (``make gate-proofs-case``, ``make lp-gate-proofs``, ``make lp-gate-proofs-broken``, about 30 s in all)
+#. the detector's restart proofs on releases 1.4 and 3.0 and their three planted faults (``make restart-proofs``, ``make restart-proofs-broken``, about 10 s)
 #. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 

@@ -72,6 +72,21 @@ lp-gate-proofs: $(L)/design.json
 lp-gate-proofs-broken: $(L)/design.json
 	$(MAKE) --no-print-directory gate-proofs-broken GATE_DESIGN=$(L)/design.json
 
+# Design review findings W2 and W4: the detector's restart after rx_active
+# falls, proved on the detector of release 1.4 (whose RTL release 2.0 keeps)
+# and of release 3.0, and three planted faults that must each fail on their
+# own assertions (scripts/check_restart.py)
+RESTART_PROOF := python3 $(MDM_ROOT)/scripts/check_restart.py
+restart-proofs: $(DR)/design.json $(L)/design.json
+	$(RESTART_PROOF) --rtl $(DR)/src/rtl --out build/checks/restart/release_1_4
+	$(RESTART_PROOF) --rtl $(L)/src/rtl --out build/checks/restart/release_3_0
+restart-proofs-broken: $(DR)/design.json $(L)/design.json
+	status=0; for fault in abort decision slot; do \
+	  $(RESTART_PROOF) --rtl $(DR)/src/rtl --out build/checks/restart/broken_$$fault --broken $$fault || status=1; \
+	done; \
+	$(RESTART_PROOF) --rtl $(L)/src/rtl --out build/checks/restart/broken_lp_abort --broken abort || status=1; \
+	exit $$status
+
 # the stages, each in mdm_top-lp's build folder
 lp-synth: $(L)/design.json
 	$(LP_SUBMAKE) synth

@@ -98,7 +98,7 @@ The three releases share the bench and the spare plan, and releases 1.4 and 2.0 
 - Release 3.0 leaves the dechirp multipliers' pipelines ungated (their hold proof did not finish in 600 s), and its gate proofs show only that a gate changes no value. Release 1.4's FFT and ARQ descriptor gates are part of the function and fail such a proof, as `make gate-proofs-release-1-4` checks.
 - Release 2.0 keeps release 1.4's RTL. The two-cycle telemetry read that the design review asked for (finding G1) is designed in the plan but not built, because the read meets setup at +0.146 ns. It is the grade's worst path, so a later change in front of it must build the two-cycle read first (the plan, Margins of the grade).
 - No change has taken a spare flop or delay cell (release 1.4 takes one mux2, releases 2.0 and 3.0 none), so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
-- No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7).
+- No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7). For W2 and W4 a unit proof now stands: on the detector of releases 1.4 and 3.0, with every input free, a fall of rx_active returns it to search at once, no symbol leaves before a new frame start, and no decision leaves before a transform started after the fall (`make restart-proofs`, in CI, with three planted faults). That a new transform cannot start before the last bin of one in flight rests on the plan's window and transform times, not on a proof or bench run.
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
 - The bench's probe runs just below the plan's fast clk_adc bound of 12 cycles a sample pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail. The RTL's bound is 11 cycles: runs just below it fail on that assertion (`make g130-bench-rtl-bound`, `make g115-bench-rtl-bound`, in CI; run g130_probe). The slow-adc targets stay outside CI as listed misses (the verification page, Speed grades).
@@ -131,7 +131,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the flows through global placement of releases 1.0, 2.0 and 3.0 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 1432545, the build inputs of release 3.0, ran `bash .ci/run` to the end with exit code 0 in 724 s, with an empty HOME, beside release 1.4's `--release` run of run release_3_0b.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0 and 3.0 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 1432545, the build inputs of release 3.0, ran `bash .ci/run` to the end with exit code 0 in 724 s, with an empty HOME, beside release 1.4's `--release` run of run release_3_0b.
 
 ## Tools
 
