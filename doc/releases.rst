@@ -197,7 +197,7 @@ The price of the power is clock margin. clk_core's skew at slow rose from 0.249 
 
 Release 3.0's views are written from its database and the constraints of both modes into build/lp/views/ (``make lp-views``), with the same files as release 1.4's, and the views check passes on them (63 items), failing on its two planted faults. Its own checks are release 2.0's, with the gate proofs, release 1.4's gates failing theirs, the latency proof and four-state run on the patched copy, and the clock gate check after the clock tree stage and on the final database, each with its planted faults (``make lp-own-checks``).
 
-Run lp_first built release 3.0 in the working build at the build inputs of commit 0cc0939 and signed it off: SIGNOFF PASS with 30 checks, both power goals, frozen and DRC with the kit's extra rules included, then ``--release`` with 31 checks and nothing open, beside every own check with its planted faults. Run release_3_0, ``make signoff`` on a fresh clone of 0cc0939, built all seven releases byte for byte, but the machine's out-of-memory killer stopped release 3.0's whole sign-off run while three whole runs were in DRC at once (runs/release_3_0.rst). Commit 1432545 lets at most two whole runs go at once and changes no stage. Run release_3_0b, ``make signoff`` on a fresh clone of 1432545, then built releases 1.0 to 1.4, 2.0 and 3.0 byte for byte as runs/release_3_0.sha256 gives them and ended with exit code 0 in 164 minutes: SIGNOFF PASS on releases 1.4, 2.0 and 3.0 (30 checks each, recorded with --record, release 3.0's with both power goals), every own check and views check passing with its planted faults, and both transmit figures reproduced. The ``--release`` runs of releases 3.0, 2.0 and 1.4 on that build passed with nothing open (31 checks each; runs/release_3_0b.rst). Every figure of release 3.0's sign-off report in that run equals run lp_first's but the bench's simulation time, and its power report per instance is byte for byte the same, so the tables of this section, which name run release_3_0b, hold for both.
+Release 3.0 is commit 26779bd, which added the record of run release_3_0b. Its build inputs are those of commit 1432545, whose stages are those of commit 0cc0939. Run lp_first built release 3.0 in the working build at the build inputs of commit 0cc0939 and signed it off: SIGNOFF PASS with 30 checks, both power goals, frozen and DRC with the kit's extra rules included, then ``--release`` with 31 checks and nothing open, beside every own check with its planted faults. Run release_3_0, ``make signoff`` on a fresh clone of 0cc0939, built all seven releases byte for byte, but the machine's out-of-memory killer stopped release 3.0's whole sign-off run while three whole runs were in DRC at once (runs/release_3_0.rst). Commit 1432545 lets at most two whole runs go at once and changes no stage. Run release_3_0b, ``make signoff`` on a fresh clone of 1432545, then built releases 1.0 to 1.4, 2.0 and 3.0 byte for byte as runs/release_3_0.sha256 gives them and ended with exit code 0 in 164 minutes: SIGNOFF PASS on releases 1.4, 2.0 and 3.0 (30 checks each, recorded with --record, release 3.0's with both power goals), every own check and views check passing with its planted faults, and both transmit figures reproduced. The ``--release`` runs of releases 3.0, 2.0 and 1.4 on that build passed with nothing open (31 checks each; runs/release_3_0b.rst). Every figure of release 3.0's sign-off report in that run equals run lp_first's but the bench's simulation time, and its power report per instance is byte for byte the same, so the tables of this section, which name run release_3_0b, hold for both.
 
 Release 3.0's database, GDS and views are in build/lp (12_final.odb, 12_final.gds and views/).
 

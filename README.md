@@ -14,7 +14,7 @@ The picture shows the routing layers and supply grid of release 3.0 (`make lp-pi
 
 ### Release 3.0, mdm_top-lp at 115 MHz
 
-Release 3.0's build inputs are those of commit 1432545. Its stages are those of commit 0cc0939, at which it was first built; 1432545 changes only how `make signoff` schedules the whole sign-off runs and the check of the latency proof's planted fault, and the commits after it change no stage: besides README.md, doc/ and runs/ they add the detector's restart proofs (formal/mdm_detector_restart.sv, scripts/check_restart.py and their targets), which `make signoff` does not run. Its figures come from run release_3_0b, one `make signoff` on a fresh clone of 1432545, which built all seven releases byte for byte, ended with SIGNOFF PASS on releases 1.4, 2.0 and 3.0 and exit code 0 in 164 minutes, and whose `--release` runs passed with nothing open (runs/release_3_0b.rst). Every figure of release 3.0's report there equals that of run lp_first, its first build in the working build, except the bench's simulation time.
+Release 3.0 is commit 26779bd, which added the record of run release_3_0b, and its build inputs are those of commit 1432545. Its stages are those of commit 0cc0939, at which it was first built; 1432545 changes only how `make signoff` schedules the whole sign-off runs and the check of the latency proof's planted fault, and the commits after it change no stage: besides README.md, doc/ and runs/ they add the detector's restart proofs (formal/mdm_detector_restart.sv, scripts/check_restart.py and their targets), which `make signoff` does not run. Its figures come from run release_3_0b, one `make signoff` on a fresh clone of 1432545, which built all seven releases byte for byte, ended with SIGNOFF PASS on releases 1.4, 2.0 and 3.0 and exit code 0 in 164 minutes, and whose `--release` runs passed with nothing open (runs/release_3_0b.rst). Every figure of release 3.0's report there equals that of run lp_first, its first build in the working build, except the bench's simulation time.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
