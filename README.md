@@ -131,7 +131,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0 and 3.0 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 1432545, the build inputs of release 3.0, ran `bash .ci/run` to the end with exit code 0 in 724 s, with an empty HOME, beside release 1.4's `--release` run of run release_3_0b.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0 and 3.0 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 43d64fe, which adds the restart proofs, ran `bash .ci/run` to the end with exit code 0 in 677 s with an empty HOME, and one of commit 1432545, the build inputs of release 3.0, in 724 s beside release 1.4's `--release` run of run release_3_0b.
 
 ## Tools
 
