@@ -80,15 +80,19 @@ reason = "request and acknowledge toggles of the slot handshake between clk_core
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_host_if.*"]
+to = ["u_host_if.state_q", "u_host_if.hreadyout", "u_host_if.hresp", "u_host_if.data_q", "u_host_if.source_q",
+      "u_host_if.core_issue_q", "u_host_if.core_send_q", "u_host_if.telem_a_we", "u_host_if.host_irq",
+      "u_reset_ctrl.u_adc_up_host.*"]
 modes = ["func"]
-reason = "hresetn resets the hclk flops directly and is released on an hclk edge by the AHB rule; its release is timed against hclk as an AHB input"
+reason = "the AHB slave's own flops, which only hclk logic reads: hresetn clears them directly and is released on an hclk edge by the AHB rule, timed against hclk as an AHB input"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "hresetn"]
+to = ["u_reset_ctrl.u_core_sync.*", "u_reset_ctrl.u_adc_sync.*", "u_reset_ctrl.u_xa_core_sync.*", "u_reset_ctrl.u_xa_adc_sync.*",
+      "u_reset_ctrl.u_core_clocked.*", "u_reset_ctrl.u_host_clocked.*"]
 modes = ["func"]
-reason = "domain resets, asserted asynchronously and released through a two-flop reset synchronizer in each domain that uses them"
+reason = "the reset pins' own synchronizers: two-flop reset synchronizers that assert at once and release on the second edge, and plain two-flop samplers of the pins"
 
 [[crossing]]
 scheme = "reset"

@@ -1,6 +1,6 @@
 # mdm_top-lp sign-off configuration
 
-include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.modes.toml"]
+include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_1_0.toml", "signoff/mdm_top.modes.toml"]
 name = "mdm_top-lp"
 design = "$build/design.json"
 patience = 4
@@ -31,3 +31,11 @@ max = 33.1
 [[goal]]
 figure = "clock_power_mw"
 max = 9.76
+
+# the AHB slave's clock gates
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_host_if.u_transfer_gate.*", "u_host_if.u_config_gate.*"]
+modes = ["func"]
+reason = "hresetn opens the AHB slave's clock gates while it is low, so that the reset reaches their banks; a gate latches its enable while hclk is low, and hresetn is released on an hclk edge by the AHB rule"
