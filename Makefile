@@ -23,6 +23,7 @@ SIGNOFF_RECORD ?= --record
 -include flow/eco_drift.mk
 -include flow/g130.mk
 -include flow/lp.mk
+-include flow/lp31.mk
 -include flow/clock_gates.mk
 -include formal/gates.mk
 -include scripts/power.mk
@@ -37,7 +38,7 @@ help:
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
-	@echo "make signoff   releases 1.0 to 1.4, 2.0 and 3.0 to GDS, their hash check, and the sign-off of releases 1.4, 2.0 and 3.0"
+	@echo "make signoff   releases 1.0 to 1.4, 2.0, 3.0 and 3.1 to GDS, their hash check, and the sign-off of releases 1.4, 2.0, 3.0 and 3.1"
 	@echo "make eco       the ECO of release 1.1 on the built database of release 1.0"
 	@echo "make sync      the ECO of release 1.2 on the built database of release 1.1"
 	@echo "make spare     the ECO of release 1.3 (spare cells, near hclk leaf) on the built database of release 1.2"
@@ -46,6 +47,10 @@ help:
 	@echo "make signoff-130  the whole sign-off run and own checks of mdm_top_130 (release 2.0)"
 	@echo "make lp        the database of the low-power implementation mdm_top-lp, on release 1.4's RTL with the power patch"
 	@echo "make signoff-lp  the whole sign-off run and own checks of mdm_top-lp (release 3.0)"
+	@echo "make lp31      the database of release 3.1, mdm_top-lp with the RTL repairs, built as release 3.0"
+	@echo "make lp31-bench  the bench with release 3.1's new tests on its repaired RTL"
+	@echo "make lp31-bench-rtl-3-0  the same bench on release 3.0's RTL, which must fail on the listed lines"
+	@echo "make signoff-lp31  the whole sign-off run, own checks and transmit power of release 3.1"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -72,10 +77,10 @@ early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
 # release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4, the flows
-# of release 2.0 (mdm_top_130) and release 3.0 (mdm_top-lp) beside them, the
-# check that releases 1.0 to 1.4, 2.0 and 3.0 came out as in their release
-# runs, the whole sign-off run and the own checks of releases 1.4, 2.0 and
-# 3.0, and the transmit run's power on releases 1.4 and 3.0
+# of release 2.0 (mdm_top_130) and releases 3.0 and 3.1 (mdm_top-lp) beside
+# them, the check that releases 1.0 to 1.4, 2.0 and 3.0 came out as in their
+# release runs, the whole sign-off run and the own checks of releases 1.4,
+# 2.0, 3.0 and 3.1, and the transmit run's power on releases 1.4, 3.0 and 3.1
 # One make schedules every part, so each shared stage is built once, the grade
 # and mdm_top-lp are built beside the ECO chain, and every check runs even
 # when another one fails. The target fails if any part did.
@@ -86,15 +91,18 @@ SIGNOFF_SLOTS ?= 2
 SIGNOFF_SLOT = scripts/slot.sh $(SIGNOFF_SLOTS) build/locks/signoff
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) release-check release-check-broken drift-signoff drift-own-checks \
-	  g130-signoff g130-own-checks lp-signoff lp-own-checks drift-tx-power lp-tx-power
+	  g130-signoff g130-own-checks lp-signoff lp-own-checks lp31 lp31-signoff lp31-own-checks drift-tx-power \
+	  lp-tx-power lp31-tx-power
 
 # The DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 must equal those of
 # the release runs, whose sign-offs then stand for them. Release 3.0's lines
-# come from its first build.
-RELEASE_HASHES := runs/release_3_0.sha256
-release-check: backend eco sync spare drift g130 lp
+# came from its first build. Release 3.1 is built here too, but its DEF and
+# netlist lines are added to runs/release_3_1.sha256 only after its first
+# build, so until then the file holds release 3.0's lines alone.
+RELEASE_HASHES := runs/release_3_1.sha256
+release-check: backend eco sync spare drift g130 lp lp31
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco sync spare drift g130 lp
+release-check-broken: backend eco sync spare drift g130 lp lp31
 	@mkdir -p build/checks
 	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release.broken.sha256
 	! sha256sum --strict -c build/checks/release.broken.sha256
@@ -123,10 +131,10 @@ own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
 # releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130,
-# the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the detector's restart
-# proofs with their planted faults, and the flows through
-# global placement of mdm_top, mdm_top_130 and mdm_top-lp side by side with their floorplan checks, then
-# early sign-off
+# the benches of releases 3.0 and 3.1, the gate proofs with their test unit and planted faults, the
+# detector's restart proofs with their planted faults, and the flows through global placement of
+# mdm_top, mdm_top_130 and releases 3.0 and 3.1 side by side with their floorplan checks, then early
+# sign-off
 test: ci
 ci:
 	python3 tests/test_model.py
@@ -142,12 +150,13 @@ ci:
 	$(MAKE) g130-bench
 	$(MAKE) g130-bench-rtl-bound
 	$(MAKE) lp-bench
+	$(MAKE) lp31-bench
 	$(MAKE) gate-proofs-case
 	$(MAKE) lp-gate-proofs
 	$(MAKE) lp-gate-proofs-broken
 	$(MAKE) restart-proofs
 	$(MAKE) restart-proofs-broken
-	$(MAKE) -j 3 ci-flow g130-ci-flow lp-ci-flow
+	$(MAKE) -j 4 ci-flow g130-ci-flow lp-ci-flow lp31-ci-flow
 	$(MAKE) early
 
 # layout pictures of the final database: routing layers, and cells by unit
