@@ -55,14 +55,14 @@ An entry freed in the same cycle is not taken, and a seq released in the same cy
 Slot starts
 ~~~~~~~~~~~
 
-The ARQ compares deadlines with the 16-bit slot number of the schedule, the count that the SLOT register shows, which each slot start brings to clk_core. A write to SLOT moves that count under every held deadline, so you should write SLOT only while no descriptor is held, as when the block adopts the network's slot count before traffic starts. Each slot start runs a four-cycle pipeline in clk_core, counted from the cycle in which slot_start is high:
+The ARQ compares deadlines with its slot count. Each slot start brings the 16-bit slot number of the schedule to clk_core, the count that the SLOT register shows, and the ARQ subtracts from it the number of the first slot start after power-up or a reset of clk_core, which therefore counts as 0. The count runs on through a stop of the schedule. A write to SLOT moves it under every deadline taken before the slot that it names starts. You should therefore write SLOT only while no descriptor is held, and post only once the first slot of the new count has started, as when the block adopts the network's slot count before traffic starts. Each slot start runs a four-cycle pipeline in clk_core, counted from the cycle in which slot_start is high:
 
 #. Compare cycle. Every PENDING or INFLIGHT entry's deadline is compared with the new slot count in serial-number arithmetic (reached or passed when the count minus the deadline, modulo 65536, is below 32768). The results are registered. Holds count down in the same cycle.
 #. Apply cycle. A PENDING entry whose compare hit goes to DONE (expired) and an INFLIGHT one is marked expired. At a transmit slot, the oldest PENDING entry by post order whose compare did not hit goes to INFLIGHT, provided no entry is INFLIGHT.
 #. Read cycle. The selected entry is registered and its seq, buffer start and length are read out. This cycle exists because the selection and the read-out together do not fit in one clock period.
 #. Encoder start. tx_req is high in this fourth cycle, and the encoder takes the buffer start and length and begins to read.
 
-A lifetime is therefore limited to 0 to 32767 slots. A frame posted with lifetime L expires at the L-th slot start after its post (at the first one for L = 0), or is released earlier by an ack. The entry also keeps a 4-bit retry count. It is cleared by the post, goes up by one each time the entry returns from INFLIGHT to PENDING, stops at 15, and is reported in RELEASE.
+A lifetime is therefore limited to 0 to 32767 slots. While the schedule runs, a frame posted with lifetime L expires at the L-th slot start after its post, and at the first one for L = 0, unless an ack releases it earlier. A post before the first slot start after power-up or a reset of clk_core counts from 0, the count of that first slot start, so its frame expires at the (L + 1)-th slot start, and still at the first for L = 0. After a reset of clk_adc alone the count is the schedule's own, restarted at slot 0. A post before the first slot start then counts from slot 0, and when that first slot is slot 0 its frame expires as after a core reset. The entry also keeps a 4-bit retry count. It is cleared by the post, goes up by one each time the entry returns from INFLIGHT to PENDING, stops at 15, and is reported in RELEASE.
 
 Acks and release
 ~~~~~~~~~~~~~~~~

@@ -215,8 +215,8 @@ The plan was reviewed before design work by readers who had only the requirement
    * - W3
      - After a reset of clk_core alone in mid-slot the plan does not say which slot kind and number the core holds until the next slot number arrives from clk_adc. If the core handed over the entries of slot 1, a transmit entry there could send in another station's slot.
      - medium
-     - Not changed by release 1.4, whose rule reads only the slot kind and slot_start of the core. The behaviour after a core reset is that of release 1.0 and is left open for a reading of the scheduler against this case.
-     - test=reset_core resets the core in mid-slot but does not check the slot kinds that follow against the table. Listed in the release notes, Known weaknesses
+     - Closed in release 3.1. The slot timer keeps the slot grid, the count, the slot in progress and hop_word through a core reset, and a slot that starts with nothing prepared is a free slot of kind 0. The core prepares again from the first slot start that it sees, and SLOT reads number 0 and kind 0 until then. The plan (Slot schedule) and the interface page (SLOT, Resets of one domain) state it. Releases 1.0 to 3.0 restart the slot timer on a core reset.
+     - test=reset_core of release 3.1: rst_core_n for 20 clk_core cycles in mid-slot after SLOT was written to 1000; the slot in progress keeps its length (4,096 clk_adc cycles) and hop_word, the slot after it is idle with the same hop_word, at most one more is idle, and then each slot carries its table entry, hop word and continued number
    * - W4
      - The rule clears the decision-valid flag for one cycle. A transform that runs across the slot start would still hand a decision to the new slot's search if the flag were set again before its last bin.
      - low

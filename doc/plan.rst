@@ -34,7 +34,7 @@ Each chain has its own dechirp. It takes samples x[m] (12-bit I and Q) at two pe
 - y = x[m] + (((x[m+1] - x[m]) * mu) >>> 8), for I and Q alike, with 13-bit differences and an arithmetic shift
 - m then advances by 2 for the next chip
 
-At window boundaries the timing loop applies the step e (-1, 0 or +1) that the detector returned: mu = mu + 8 e. The decision on window w is taken while window w + 1 fills, and its step is applied at the boundary that starts window w + 2. When mu reaches 256 it wraps to mu - 256 and m advances by one extra sample; when it falls below 0 it wraps to mu + 256 and m advances by one sample fewer. The loop is held while the detector searches for a preamble: mu is cleared at the next window boundary, and m is not changed. Only decisions taken in the sync and frame states give a step; the decision that gives preamble lock, the discarded decision after the sample drop, a decision that returns to search and every sync decision after the 16th give a step of 0. While the loop is held, mu is cleared and m keeps any extra or missing sample of an earlier wrap until the next slot start.
+At window boundaries the timing loop applies the step e (-1, 0 or +1) that the detector returned: mu = mu + 8 e. The decision on window w is taken while window w + 1 fills, and its step is applied at the boundary that starts window w + 2. The loop therefore follows a clock offset between the remote transmitter and clk_adc of at most 8/256 sample (1/64 chip) per window, about 61 ppm at SF8, 122 ppm at SF7 and 244 ppm at SF6. When mu reaches 256 it wraps to mu - 256 and m advances by one extra sample; when it falls below 0 it wraps to mu + 256 and m advances by one sample fewer. The loop is held while the detector searches for a preamble: mu is cleared at the next window boundary, and m is not changed. Only decisions taken in the sync and frame states give a step; the decision that gives preamble lock, the discarded decision after the sample drop, a decision that returns to search and every sync decision after the 16th give a step of 0. While the loop is held, mu is cleared and m keeps any extra or missing sample of an earlier wrap until the next slot start.
 
 Each chip value y[k] (k = 0 to M - 1 within the window) is multiplied by the reference down-chirp r[k] = exp(-j 2 pi (k^2 - M k) / (2M)):
 
@@ -95,6 +95,8 @@ Codewords are taken SF at a time into a block, and the last block is filled with
 
 A control frame of L words is 6 + 8 L nibbles and takes ceil((6 + 8 L) / SF) blocks. A telemetry frame of L words is 10 + 8 L nibbles.
 
+A telemetry frame goes out only if its air time, (PREAMBLE + 2 + 8 ceil((10 + 8 L) / SF)) 2^SF / 16 macroticks, fits between window open and close. At the widest window, with an 8-symbol preamble, that is at most 21, 11 and 4 words at SF6, SF7 and SF8.
+
 Control-frame output
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -113,14 +115,16 @@ The macrotick counter in clk_adc counts 256 cycles per macrotick, corrected by R
 
 slot_table entry j describes slot j of the cycle (slot number modulo TABLE_LEN.slots + 1): bits 1:0 kind (0 idle, 1 receive, 2 transmit, 3 idle), bits 11:2 window open and bits 21:12 window close, in macroticks after the slot start. The hop channel of a slot is hop_table[slot number modulo (TABLE_LEN.hops + 1)] bits 7:0, for every kind of slot.
 
-During slot n the core reads the entries of slot n + 1 and hands kind, window, channel and SF to clk_adc as held data with a toggle request and acknowledge. At the start of slot n + 1, clk_adc drives hop_word, pulses hop_load and arms the window guard, and sends the slot number to the core through a toggle synchronizer, holding it until the core acknowledges.
+During slot n the core reads the entries of slot n + 1 and hands its number, kind, window, channel, rate step and SF to clk_adc as held data with a toggle request and acknowledge. The slot timer takes them at the end of slot n. At every slot start it drives hop_word, pulses hop_load, arms the window guard in a transmit slot, and reports the slot's number and kind to the core with a toggle, holding them until the next slot start. The core prepares the next slot at each report.
 
-The window guard lets tx_en and the DAC outputs through only between window open and window close of a transmit slot. When the window closes during a frame, the chirp generator drops the remaining symbols of that frame up to its end marker, one FIFO entry per cycle, so the next frame starts clean. A frame is coded for the slot in which the ARQ selected it, so a frame that has not started when the next slot starts (its window never opened, for example because the schedule was stopped) is dropped in the same way at that slot start and counted as cut. Its descriptor stays pending and is sent again.
+The slot timer keeps the slot grid and the slot count. When no prepared slot waits at the end of a slot, as while the core is in reset, it starts a free slot on the same grid: kind 0, the length, rate step and hop_word of the slot before, and the number one up. It stops only when the core hands it a stop (a slot prepared with sched_en clear) or on rst_adc_n, which alone restarts the count at 0. A restart after a stop therefore continues the count, unless a SLOT write names the first slot. After a core reset the core waits for the first slot report and prepares the slot after it, so at least one free slot follows the slot in progress. hop_load, hop_word and the guard are delayed to line up with the chirp generator's output, and the interface page gives the cycles.
+
+The window guard lets tx_en and the DAC outputs through only between window open and window close of a transmit slot. The chirp generator judges each sample by the window one cycle back, which is the window that the guard applies to that sample, so a frame as long as its window goes out whole. When the window closes during a frame, the chirp generator drops the remaining symbols of that frame up to its end marker, one FIFO entry per cycle, so the next frame starts clean. A frame is coded for the slot in which the ARQ selected it, so a frame that has not started when the next slot starts (its window never opened, for example because the schedule was stopped) is dropped in the same way at that slot start and counted as cut. Its descriptor stays pending and is sent again.
 
 Telemetry and ARQ
 -----------------
 
-At the start of a transmit slot, with tx_en set, the ARQ picks the oldest pending descriptor and the encoder reads its words from telemetry_buf, codes them and writes the symbols, the last marked as the frame end, into the transmit FIFO. The chirp generator starts the frame at window open. The descriptor protocol (post, send, ack, expiry, release and reuse) is specified in the ARQ protocol page, which also gives what its models check.
+The window of every transmit slot is armed. At the start of a transmit slot the ARQ reads CTRL.tx_en, once, and with it set picks the oldest pending descriptor, and the encoder reads its words from telemetry_buf, codes them and writes the symbols, the last marked as the frame end, into the transmit FIFO. The chirp generator starts the frame at window open. A window that opens at 0 cannot start its frame at once, because the first symbol reaches the generator a few clk_adc cycles after the slot start, so such a window needs that much more room than the frame (the interface page, Slots and the transmit window). The descriptor protocol (post, send, ack, expiry, release and reuse) is specified in the ARQ protocol page, which also gives what its models check.
 
 Units
 -----
@@ -154,7 +158,7 @@ Units
      - chirp NCO and sine table, frame cut handling
    * - mdm_scheduler, mdm_slot_timer
      - clk_core, clk_adc
-     - table walk, hop lookup, table access for the host, slot parameter handshake; macrotick counter, slot timer, window guard, hop outputs
+     - table walk, hop lookup, table access for the host, slot parameter handshake; macrotick counter, slot timer and slot count, free slots, window guard, hop outputs
    * - mdm_arq
      - clk_core
      - ARQ_ENTRIES descriptors, deadline compare, ack match, oldest-first selection, release reports
@@ -257,13 +261,17 @@ Each domain has its own reset pin, active low and asserted asynchronously.
      - through a reset synchronizer on clk_adc
      - taken from the pin
 
-hresetn has no synchronizer because the AHB master already releases it on an hclk edge. A synchronizer would hold the slave in reset during the master's first transfer after release. Recovery and removal on hresetn are checked against hclk at every corner.
+hresetn reaches the AHB slave without a synchronizer because the AHB master already releases it on an hclk edge. A synchronizer would hold the slave in reset during the master's first transfer after release. Recovery and removal on hresetn are checked against hclk at every corner.
 
 A reset of one domain alone returns that domain to its reset state and leaves the others running. The interface page lists what you see at the ports in each case.
 
-Each crossing is reset as a unit. The clk_core to clk_adc crossing (xa) takes the OR of both resets (rst_core_n AND rst_adc_n), and a reset synchronizer brings it into each of the two clocks. The clk_core to hclk crossing (xh) takes the OR of rst_core_n and hresetn, clocked into clk_core through three flops, and the hclk half follows the core half one hclk edge later. The third flop keeps the acknowledge toggle until the AHB slave has seen core_up fall, which it does at the first or, for a fall just before an hclk edge, the second hclk edge after rst_core_n falls, so a waiting access never takes the toggle's reset for an acknowledge. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
+Each crossing is reset as a unit, and a register that a running domain reads changes only on that domain's clock edges. Each half of the clk_core to clk_adc crossing (xa) asserts at once on its own domain's reset and, through a two-flop synchronizer, on a clock edge of its own when the other domain resets. A reset synchronizer on clk_adc first stretches a pulse of rst_core_n of any width, so the clk_adc half always sees it. The slot timer's counters, slot parameters, hop_word and slot count are not in the crossing, so only rst_adc_n resets them.
 
-The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. The flops that decide whether a write goes ahead see the reset at once. The AHB slave takes hwdata at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, and the scheduler drops a waiting table access as soon as rst_core_n falls. A write therefore never carries data that the master drove while in reset, the request toggle never changes before its held fields, and a table write is acknowledged at the clk_core edge that commits it. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states.
+The clk_core to hclk crossing (xh) covers the request and acknowledge toggles and both rx_log pointers, because the room check compares RXLOG_WPTR with RXLOG_RPTR. clk_core samples core_rst_n, and hresetn stretched by a reset synchronizer on hclk, through two flops each. Once either has been seen low for two edges, the core half clears on a clk_core edge and stays clear for at least four edges. The hclk half follows it one hclk edge later, so it sees every core half reset. core_up for the AHB slave is the same two-flop sample of core_rst_n, so it falls on a clk_core edge together with the core half. The acknowledge toggle clears two clk_core edges later, after the slave has taken the core as down, so a waiting access ends in ERROR and never takes the cleared toggles for an acknowledge. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
+
+The host configuration registers that clk_core reads (CTRL, FRAME, SLOT_LEN, TABLE_LEN, RATE_CORR) and IRQ_EN clear only once host_rst_clk_n is low, which is on an hclk edge and so on a clk_core edge, and leave reset with hresetn itself. The rest of the AHB slave clears at once on hresetn.
+
+The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. The flops that decide whether a write goes ahead see the reset at once. The AHB slave takes hwdata, or a core request's fields, at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, for reads as for writes, and the scheduler drops a waiting table access as soon as rst_core_n falls. A write therefore never carries data that the master drove while in reset, the request toggle never changes before its held fields, and a table write is acknowledged at the clk_core edge that commits it. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states, and a write to RXLOG_RPTR waits while the host crossing is in reset.
 
 In test_mode every domain and crossing reset is taken from the pins instead of a synchronizer output. A 0 shifted through a synchronizer stage therefore never clears a domain. You must hold rst_core_n, hresetn and rst_adc_n high during shift.
 
@@ -285,21 +293,29 @@ Clock-domain crossings
      - clk_core to clk_adc
      - asynchronous FIFO, 8 entries, Gray pointers
      - u_symbol_fifo
-   * - slot start, slot number and cut flag
+   * - slot start report (number, kind, started flag) and cut flag
      - clk_adc to clk_core
-     - toggle synchronizer, fields held until acknowledged
+     - toggle synchronizer, fields held until the next slot start
      - u_scheduler, u_slot_timer
-   * - next slot parameters, rate correction and slot load
+   * - slot timer running
+     - clk_adc to clk_core
+     - two-flop synchronizer; the core reads the count only while it is low or at a start report
+     - u_scheduler, u_slot_timer
+   * - next slot parameters and number, rate correction and slot load
      - clk_core to clk_adc
      - held data with toggle request and acknowledge
      - u_scheduler, u_slot_timer
    * - release status of each side (adc_up, core_up)
-     - clk_adc and clk_core both ways, clk_adc and clk_core to hclk
+     - clk_adc and clk_core both ways, clk_adc to hclk; core_up to hclk as a two-flop sample on clk_core
      - two-flop synchronizer (mdm_sync)
      - u_reset_ctrl
    * - resets
      - into each domain
      - reset synchronizer (mdm_reset_sync)
+     - u_reset_ctrl
+   * - the other domain's reset, into each half of the xa crossing and into the xh crossing
+     - clk_adc to clk_core, clk_core to clk_adc, hclk to clk_core
+     - two-flop synchronizer, after a reset synchronizer that stretches rst_core_n and hresetn
      - u_reset_ctrl
    * - host requests and acknowledge, configuration, RXLOG_RPTR
      - hclk and clk_core both ways
@@ -1456,15 +1472,15 @@ Each gate is an mdm_clock_gate (sg13g2_slgcp_1) on a bank whose registers keep t
      - under 0.01% (0.10% on the transmit run)
    * - mdm_arq
      - u_state_gate
-     - entry states other than done, retry counts, post order, slot count, hits, winners, encoder start, release report, sent count
-     - 567
+     - entry states other than done, retry counts, post order, slot count and its base after a core reset, hits, winners, encoder start, release report, sent count
+     - 584
      - post request, slot start, ack, encoder done, release request and the selection pipe, all registers
      - under 0.01%
    * - mdm_scheduler
      - u_walk_gate
      - table walk, divisors, indices, slot number and kind, cut count
      - 108
-     - the walk state, the acknowledge from the slot timer and the table read, all registers
+     - the walk state, the acknowledge and each slot start report from the slot timer, and the table read, all registers
      - 0.02%
    * - mdm_host_if (hclk)
      - u_transfer_gate
@@ -1479,7 +1495,7 @@ Each gate is an mdm_clock_gate (sg13g2_slgcp_1) on a bank whose registers keep t
      - the register write state, a register
      - 0.01%
 
-Flops are counted on the RTL, 3,311 in all with both chains' dechirps. Every enable also holds its gate open while the bank's reset is asserted. A reset never needs a clock edge, but the two-state bench starts hresetn low with no falling edge, and the configuration registers then take their reset values only through an open gate.
+Flops are counted on the RTL, 3,328 in all with both chains' dechirps (3,311 in release 3.0, before the ARQ's count base). Every enable also holds its gate open while the bank's reset is asserted. A reset never needs a clock edge, but the two-state bench starts hresetn low with no falling edge, and the configuration registers then take their reset values only through an open gate.
 
 These registers stay on their free clock:
 

@@ -1,9 +1,38 @@
 mdm_top releases
 ================
 
-mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz. Release 3.0 is mdm_top-lp, a new implementation at 115 MHz of release 1.4's RTL with clock gates added, which draws 59% less power than release 1.4 and drops into the same place. Releases 1.4, 2.0 and 3.0 are current. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz. Release 3.0 is mdm_top-lp, a new implementation at 115 MHz of release 1.4's RTL with clock gates added, which draws 59% less power than release 1.4 and drops into the same place. Release 3.1 is mdm_top-lp with repairs of its RTL in the resets, the slot schedule and the transmit window, implemented anew. Releases 1.4, 2.0, 3.0 and 3.1 are current, and a new chip at 115 MHz should take release 3.1. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0, mdm_top-lp at 115 MHz, with seven faults of the RTL repaired. Releases 1.4, 2.0 and 3.0 share that RTL and keep the faults. Its ports, pins, pin order, outline, registers and addresses are release 3.0's, and so are the power patch and the flow's stages. The repairs are the patches in eco/lp31, applied after release 3.0's: rtl.patch, sdc.patch (the reset constraints and their comment), formal.patch (the gate lists and latency proof that follow the RTL) and bench.patch (the new tests, listed in the verification page). flow/lp31.mk builds it anew from synthesis in build/lp31, and signoff/mdm_top_lp31.toml judges it with release 3.0's limits and power goals. Its figures are in the README.
+
+.. list-table:: Release 3.1 against release 3.0
+   :header-rows: 1
+
+   * - Change in release 3.1
+     - Fault of release 3.0 that it mends
+   * - The host crossing (request and acknowledge toggles, both rx_log pointers) is reset as one on clk_core edges once either rst_core_n or hresetn has been seen low for two edges, and stays in reset for at least four. Its hclk half follows one hclk edge later, and the acknowledge clears two clk_core edges after the slave's view of the core (the plan, Resets).
+     - A pulse of rst_core_n that held one clk_core edge kept the core half of the host crossing in reset for one clk_core cycle, which the hclk half missed when no hclk edge fell in it. The core's copy of the request toggle cleared and the host's did not, so the core ran the host's last request again with no transfer on the bus: a POST sent its frame in every transmit slot, and a repeated RELEASE read would drop a report.
+   * - rst_core_n and hresetn each clear RXLOG_RPTR and RXLOG_WPTR together, a write to RXLOG_RPTR waits while the host crossing is in reset, and a frame that the decoder is logging when either reset falls is not logged.
+     - rst_core_n cleared only RXLOG_WPTR and hresetn only RXLOG_RPTR, so after either reset the room check saw the log full or up to 510 words published. Every later frame was dropped from the log until the host happened to write RXLOG_RPTR, and a host that read up to RXLOG_WPTR read stale words as records.
+   * - The slot timer, hop_word and the slot count are reset only by rst_adc_n. The slot grid runs on through rst_core_n with free slots of kind 0, and SLOT reads 0 after a core reset until the first slot start that the core sees (the interface page, Resets of one domain).
+     - rst_core_n reset the slot timer through the converter crossing's reset. hop_word fell to 0, a short slot with hop index 0 started after the release, and the count restarted at 0, so the node left the network's slot grid and no register could move it back.
+   * - The count runs on through a stop of the schedule: the first slot after sched_en is set again takes the number one above the last slot that started, or the SLOT write's value. Once started, the slot timer stops only on a stop handed by the core or on rst_adc_n.
+     - The first slot after a restart was numbered 0, so the count moved under every held deadline. A frame posted with lifetime 2 before a restart expired at the 7th or 8th slot start after it, and with the count near 32,768 every held frame expired at the first slot start.
+   * - After rst_core_n the ARQ counts the first slot start that it sees as 0, as after power-up, so a frame posted before it expires at the (L + 1)-th slot start (the ARQ protocol page, Slot starts).
+     - None. The schedule now runs on through a core reset, so the core does not know the number of its first slot in advance.
+   * - tx_en and the DAC outputs pass from window open x 256 to close x 256 - 1 clk_adc cycles after hop_load, hop_load and hop_word trail the internal slot start by 5 clk_adc cycles, and a frame as long as its window goes out whole (the interface page, Slots and the transmit window).
+     - The guard opened and closed on the macrotick boundary while the first sample reached the DAC register four cycles later, and the generator's own abort fired at close. A frame as long as its window lost its last 4 samples, was counted cut, and was sent again in every transmit slot.
+   * - The window of every transmit slot is armed, and the ARQ alone reads CTRL.tx_en, once, at the start of each transmit slot.
+     - The scheduler read tx_en when it prepared a slot, one slot ahead of the ARQ's read at the slot start. With tx_en set in between, the ARQ selected a frame and counted a transmission, but the window stayed closed and nothing went out.
+   * - Each half of the converter crossing asserts on a clock edge of its own when the other domain resets, hresetn clears the configuration registers only from the second rising hclk edge with it low, core_up reaches the AHB slave on a clk_core edge, and a core-side read sends its request one hclk edge after taking its fields, as a write does, so it takes one wait state more (the interface page, AHB-Lite slave).
+     - Resets asserted between the running domain's edges cleared registers that it reads. On rst_adc_n the expiry of every pending descriptor could be lost while the schedule restarted at 0, and a frame cut by the reset could run into the next one on the stream. On hresetn a read could flip the request toggle without loading its fields, so the core ran the previous request again, and a split of the configuration could give a slot of a mixed length. On rst_core_n the slave's state register could take a state that writes hwdata into telemetry_buf or answers OKAY with stale data.
+
+The reset constraints follow the RTL: rst_core_n enters the clk_core reset synchronizers and one on clk_adc, rst_adc_n only clk_adc ones, and hresetn reaches only hclk flops, so its bound into clk_core is gone. The crossing check's reset waivers now take only the reset pins' own synchronizers and the AHB slave's own flops (the verification page, Sign-off). Releases 1.4, 2.0 and 3.0 fail that check on 87 crossings from hresetn into the configuration registers, which stay open in signoff/pending, and release 3.1 has entries of its own for its new synchronizers and the slot timer's start report.
 
 Release 3.0
 -----------
@@ -1258,7 +1287,7 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * One hclk flop (rx_log.a_addr_q[0]) is clocked from a leaf 639 um away, the nearest leaf of its tree with room (runs leaf_move and release_1_0). Its own hold and setup are met, but the long wire loads that leaf. Closed in release 1.3, which gives the flop a new leaf 124 um away (run release_1_3).
 * Sign-off DRC runs without the kit's density rules. ``make density`` runs them as an analysis (run density_release). No window is above a maximum, and Metal2 to Metal5, TopMetal1 and Activ are below their minimum, so the chip's fill must add metal (the integration notes, Metal density). The block has no metal fill. DRC and LVS take the four SRAM masters as the kit's black boxes.
 * Four mutants survive, 20 and 22 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (runs release_1_0 and release_1_2, the same four). The verification page (Surviving mutants) argues each equivalent at the ports. The mutant that was number 27 in the draw of the frozen RTL (core_rst_clk_n stuck at 1) is no longer drawn. It still passes test=reset_core by hand and is argued equivalent on the same page.
-* A reset that falls within the setup window of the edge that decides a write can leave the SRAM enable flop and the acknowledge toggle metastable for a cycle, and the two can resolve differently. The third flop of the host crossing reset closes a wider race at the fall of rst_core_n, which a zero-delay simulation cannot show, so that case rests on the argument in the plan (Resets).
+* A reset that falls within the setup window of the edge that decides a write can leave the SRAM enable flop and the acknowledge toggle metastable for a cycle, and the two can resolve differently. The third flop of the host crossing reset closes a wider race at the fall of rst_core_n, which a zero-delay simulation cannot show, so that case rests on the argument in the plan (Resets). Release 3.1 replaces that flop by the host crossing's clocked reset, and the case still rests on the plan's argument.
 * An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
 * The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (``make rxlog-test``, in CI) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it. The same holds for release 1.1's test of when the room check reads RXLOG_RPTR, which only the unit testbench can time to the clk_core edge. That test relies on the decoder taking a block at the third clk_core edge after the block's eighth decision.
 * In release 1.1 and later, an abort in the same clk_core cycle as the edge that takes the first block counts nowhere (the interface page), and RX_DROPS 15:0 saturating at 0xFFFF through cut frames is checked only by the model's self-test. No bench test reaches either case. The top bench checks that a cut frame's stream words match the frame, but not how many words leave before the cut, because the decision time varies at the ports. The unit testbench checks the exact stream.
@@ -1268,10 +1297,10 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * Release 1.0's extraction stages depend on flow/extract.tcl by its file date, not its content, so in a new checkout over a kept build folder make redoes release 1.0's extraction and timing ECO and every later stage (about 45 minutes). In the working build folder the DEF and netlist of the redone releases 1.0 and 1.1 came out byte for byte as before (runs/release_1_1.sha256). make's -o option does not reach the makes that a recipe starts, so in a kept build folder ``make -o`` on an earlier release's database does not stop the own checks of release 1.3 or 1.4 from redoing release 1.0's extraction and timing ECO (seen and stopped in run spare_first). A clean build is not affected.
 * Release 1.4 takes one spare mux2 and no flop, buffer or delay cell. The plan's rules for a used spare flop are therefore tested by no change: its clock source under the same clock gate (finding M1), its reset (M2), the hold slack of the flops that a sub-leaf takes (M4), the arrival of a sub-leaf (M5) and its place in a chain (M6). The spare-cell check compares the clock of a taken spare flop with the clocks of the registers that it feeds or that feed it (M1), and the hold split counts a spare taken for hold as a hold buffer (M9), but both counts have run only on their planted faults (taken-flop-clock and spare-open) and on one trial database each.
 * No bench run lowers rx_en in mid-frame. The detector takes its slot-start action whenever the receive path is inactive, so such a fall aborts the frame at once and returns to search (the plan, Frame synchronization, finding W2). A unit proof on the detector of releases 1.4 and 3.0, with every input free, shows it: in the cycle after rx_active is low the detector is in search and gives no step, slip, symbol or frame start, and no symbol leaves before a new frame start (``make restart-proofs``, with planted faults that fail it). The whole block's behaviour in such a slot has no bench run.
-* The plan does not say which slot kind and number the core holds after a reset of clk_core alone in mid-slot, until the next slot number arrives from clk_adc. The behaviour is that of release 1.0. test=reset_core resets the core in mid-slot but does not check the slot kinds that follow against the table (finding W3).
+* The plan does not say which slot kind and number the core holds after a reset of clk_core alone in mid-slot, until the next slot number arrives from clk_adc. The behaviour is that of release 1.0. test=reset_core resets the core in mid-slot but does not check the slot kinds that follow against the table (finding W3). Closed in release 3.1, whose slot grid runs on through a core reset and whose test=reset_core checks the slots that follow.
 * No bench run places a slot start inside a transform on purpose. The same unit proof shows that after rx_active is low (as it is in the first cycle of every slot) no decision reaches the detector's outputs before a transform has started after that cycle (``make restart-proofs``; finding W4). That the new start cannot come before the last bin of the transform in flight rests on the plan's window and transform times, and is not proved.
 * A frame whose last decision falls after the end of its receive slot is aborted. The last decision comes 0.8, 1.7 and 3.7 macroticks after the last symbol ends at SF6, SF7 and SF8, so the schedule must leave that time at the end of a receive slot (the plan, Frame synchronization, finding W5). No bench run aims at the last macroticks of a slot.
-* A reset of clk_adc alone in mid-frame does not lower rx_active, so the dechirps join samples from before the reset and from the restarted decimators in one window. The frame fails its CRC and the detector returns to search at its next decision that is not preamble or at the slot start (finding W7). test=reset_adc resets clk_adc in the middle of a received frame and checks reception afterwards, but does not check what the cut frame gives.
+* Finding W7 held that a reset of clk_adc alone in mid-frame does not lower rx_active, so that the dechirps join samples from before the reset and from the restarted decimators in one window. By the RTL, the reset of the converter crossing's core half clears the scheduler's slot kind, so rx_active falls with it (in release 3.1 on a clk_core edge two or three edges after rst_adc_n falls) and the detector returns to search. This was read from the RTL, not simulated. test=reset_adc resets clk_adc in the middle of a received frame and checks reception afterwards, but does not check what the cut frame gives.
 * The bench's frames V6, V7 and V8 fail on release 1.3's RTL only when they start within a band after the slot start, about 192 to 848 clk_adc cycles at SF6, 480 to 1,856 at SF7 and 1,216 to 3,904 at SF8, and the bench places them inside it. With the frame 20 macroticks into the slot, release 1.3 missed 0 to 6 of 64 starts. The bench therefore shows the restart at one start offset of each SF.
 * At a slot start the model still takes the last decision of a window completed before it, where the RTL drops that decision if its transform is still running. The drift runs do not reach this case, so the model and the RTL are compared on it by no run.
 * Release 1.3's model misses 6 and 9 of the 17 drift frames, but a trial copy of it that places slot starts by sample misses 2 and 4. The other misses come from that model's slot starts counted in windows, so the comparison with release 1.3's model overstates the drift.
@@ -1297,3 +1326,11 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * The SRAM fast-corner Liberty is characterized at -55 C, and the standard cells at -40 C.
 * The locked size limit allows 99,000 cells, twice the planned 33,000 (listed as limit_cells in signoff/pending).
 * ``make signoff`` takes two to four hours (121 minutes for releases 1.0 to 1.3 and release 1.3's sign-off in run release_1_3, 137 for three releases and release 1.2's sign-off in run release_1_2, 187 for release 1.0 and 1.1 with both sign-offs in run release_1_1, 127 for release 1.0 alone in run release_1_0, 240 for release 1.0 alone on another machine), so CI runs the flow only through global placement. Releases 1.0 to 1.4 with release 1.4's sign-off took 141 minutes in run release_1_4. Releases 1.0 to 1.4 and 2.0 with the sign-offs of releases 1.4 and 2.0 took 121 minutes in run release_2_0, with the grade built beside the ECO chain.
+* Releases 1.4, 2.0 and 3.0 fail the narrowed crossing check on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending), and keep the seven faults that release 3.1 repairs.
+* In release 3.1 a pulse of hresetn across fewer than two rising hclk edges resets the AHB slave, the host crossing and both rx_log pointers, but leaves the other host registers as they were (the integration notes, Resets).
+* In release 3.1 every core reset costs at least one slot after the slot in progress, which runs as a free slot with no reception or transmission whatever the table holds.
+* In release 3.1 a core-side read whose answer leaves at the clk_core edge at which rst_core_n falls can be answered OKAY with a word that the reset has partly cleared: the core port's target handshake clears at once with the core, while the acknowledge and its data clear on the clocked host crossing reset. The fall must land within the setup window of that one edge. This follows from the design and was not simulated.
+* In release 3.1 each half of a converter FIFO clears on its own domain's edges, so after a reset of one domain the other side can see the reset side's pointer jump through its synchronizer about one clock before its own half clears. A word read in that cycle is not one that was written. Both FIFOs then carry only the frame that the same reset cuts. This follows from the design and was not simulated.
+* Release 3.1's bench takes about 54 to 64 s of run time on a loaded machine, over the 40 s that the sign-off aims at, because the table write sweep of test=reset_core now waits one 16-macrotick slot for each of its 352 points on the running slot grid.
+* The host case of release 3.1's test of the rx_log pointers logs and releases one frame before hresetn, not the 310 words of the case it stands for, because logging that many words takes more simulation than the whole bench. The test fails on release 3.0's pointers, but the case in which the next frame is not logged at all needs RXLOG_WPTR at about 254 or more and is not run.
+* Release 3.1's timing ECO left one SRAM enable pin over its slew limit, which a slew ECO on the routed database (flow/eco_slew.tcl) then buffered. The back end's merged constraints of release 3.1 also bound hresetn into clk_core through the scan test muxes, which sign-off's functional constraints do not time (the verification page, Sign-off).

@@ -110,6 +110,33 @@ In release 1.4's copy, ``--drift N`` runs N quiet receive slots back to back, ea
 
 The patched bench adds one frame to each of three runs. test=sf6, test=sf7 and test=cut stop the schedule, reset the converter domain alone and run 8 quiet receive slots of 8 windows at the run's SF, with +24 LSB on Q of chain 0 and zero on every other input. The slot after them is long enough for a 2-word control frame at equal gains of 128, which starts half a symbol into it: V6 at SF6, V7 at SF7 and V8 at SF8. Each must give its stream frame without cf_error, closed in that slot. In release 1.3 chain 0 trailed chain 1 by 8 samples when the frame came, the two chains' preamble peaks lay 4 bins apart, and the frame was missed. ``make drift-bench`` runs the patched bench through the sign-off command (in CI, about 40 s), and ``make drift-bench-rtl-1-3`` runs it on release 1.3's RTL, where it must fail on V6, V7 and V8 and on nothing else (14 of 17 bench items). The 12 runs simulate 40.9 ms of bench time, against 31.3 ms in release 1.3.
 
+Release 3.1 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 repairs the resets, the slot schedule and the transmit window of release 3.0 (the release notes, Release 3.1). Its RTL and bench are release 3.0's with the patches in eco/lp31/ applied after the eleven of releases 1.1 to 3.0. ``make lp31-src`` applies them to a copy in build/lp31/src, and signoff/mdm_top_lp31.toml judges that copy. The bench patch adds these tests to five runs, and each adds a line to the run's log as it starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and test
+     - What it checks
+   * - test=reset_core, slot grid through a core reset
+     - SLOT written to 1000, slots of 16 macroticks with one transmit entry and three hops, rst_core_n low for 20 clk_core cycles 8 macroticks into a slot. The slot in progress keeps hop_word and lasts 4,096 clk_adc cycles. The slot after it reads kind 0 with the same hop_word and no tx_en, the next may do the same, and every slot after that lasts 4,096 cycles and reads the continued number, the transmit kind and hop_table[n mod 3] in SLOT and hop_word
+   * - test=reset_core, short core reset on an hclk edge and between hclk edges
+     - three frames posted after a long core reset, so that the request toggle is odd and the last post is the last core-side transfer. While the first frame is on air, rst_core_n falls 2.0 ns after one clk_core edge and rises 3.0 ns after the next (1.12 periods), once with that edge on an hclk edge and once between. Once STATUS.core_up is 1, ARQ_STATUS and TX_STATS read 0, tx_en stays low for three slots, and both still read 0 then
+   * - test=reset_core, rx_log pointers across a core reset
+     - one SF6 control frame logged in a receive slot and released, then rst_core_n alone. RXLOG_RPTR and RXLOG_WPTR read 0, the next two frames are logged at words 0 and 2 with their records checked in place, and RX_DROPS 15:0 stays 0
+   * - test=reset_host, rx_log pointers across a host reset
+     - the same with hresetn low across four hclk edges and the host's set-up written again, then one frame logged at word 0 with RX_DROPS 15:0 unchanged
+   * - test=arq, schedule stopped and started again
+     - sched_en cleared for three slot lengths with no slot start in the third, a frame posted with lifetime 2 while stopped, sched_en set again. The first slot reads the number one above the last slot before the stop, the frame has not expired at that slot start, and RELEASE reports its seq expired after the second
+   * - test=cut, frame as long as its window
+     - an SF6 frame of one word in a window from macrotick 3 to 3 plus its air time, in slots 8 macroticks longer. tx_en rises exactly 3 x 256 clk_adc cycles after hop_load and falls exactly close x 256 cycles after it, the frame leaves whole, and neither TX_STATS 31:16 nor IRQ_STATUS bit 3 counts a cut at the next slot start
+   * - test=retransmit, CTRL.tx_en set in an idle slot
+     - an idle slot and a transmit slot (window 1 to 3) of 24 macroticks, one frame posted and tx_en clear. tx_en is set in the idle slot after the core has prepared the transmit slot and cleared 5 macroticks into it. Exactly one transmission goes out in that slot, 256 clk_adc cycles after hop_load, none in the next transmit slot, and TX_STATS 15:0 counts only the frame that went out
+
+reset_core and reset_host get watchdogs of 6,000 and 4,000 us at +adc_ns=13.1. ``make lp31-bench`` runs the patched bench through the sign-off command, and ``make lp31-bench-rtl-3-0`` runs it on release 3.0's RTL, where it must give every BENCH FAIL line listed in flow/lp31.mk.
+
 Converter clock
 ~~~~~~~~~~~~~~~
 
@@ -314,6 +341,10 @@ Sign-off
 
 Scan is compared in functional mode only, with scan_en and test_mode held at 0, and is checked by the scan shift simulation.
 
+The crossing check judges every path from a reset pin except those that its waivers name, each with its reason. In signoff/mdm_top.common.toml the reset entry takes only the reset pins' own synchronizers (u_core_sync, u_adc_sync, u_xa_core_sync, u_xa_adc_sync, u_core_clocked and u_host_clocked), and the hresetn entry only the AHB slave's own flops, which hclk logic alone reads. Releases 1.0 to 3.0 add one entry for the host crossing's two-flop sampler u_xh_core_clocked (signoff/mdm_top.resets_1_0.toml). Release 3.1's own entries are in signoff/mdm_top_lp31.toml: the reset synchronizers that stretch rst_core_n for the converter crossing and hresetn for the host crossing, the converter reset sampled on clk_core, the slot timer's start toggle and running flag with the start report that they qualify, and the configuration registers, whose clear asserts on an hclk edge. Releases 1.4, 2.0 and 3.0 fail the check on 87 crossings from hresetn into the configuration registers that clk_core reads, which their hresetn clears between clk_core edges. These stay open in signoff/pending.
+
+Release 3.1's back end reads the merged constraints of its own copy (eco/lp31/sdc.patch). They keep release 3.0's 17.1 ns bound from hresetn into clk_core, because with test_mode free the back end sees hresetn reach clk_core flops through the scan test muxes of the host crossing's resets. The functional constraints that sign-off reads hold test_mode at 0 and have no such path, and they drop the bound. Without it the clock tree stage's repair spent its iterations on 17 recovery endpoints at -1.77 ns (run release_3_1). After the timing ECO, release 3.1's slew ECO (flow/eco_slew.tcl) buffers at its driver every net that drives an input pin over its slew limit with the extracted wires, and routes it again. In run release_3_1 it buffered one, hop_table's enable (0.689 ns against 0.595 ns).
+
 CI and make signoff
 -------------------
 
@@ -329,9 +360,10 @@ CI and make signoff
 #. the patched copy of release 1.4 and its bench through ``signoff run signoff/mdm_top_drift.toml --only lock,design,bench`` (``make drift-bench``, about 40 s)
 #. the bench of mdm_top_130 and its probe runs (``make g130-bench``, ``make g115-bench-rtl-bound``, ``make g130-bench-rtl-bound``)
 #. the patched copy of release 3.0 and its bench through ``signoff run signoff/mdm_top_lp.toml --only lock,design,bench`` (``make lp-bench``)
+#. the patched copy of release 3.1 and its bench through ``signoff run signoff/mdm_top_lp31.toml --only lock,design,bench`` (``make lp31-bench``)
 #. the gate proof tool on its test unit, then every new gate's proof and the same proofs with the enables held low (``make gate-proofs-case``, ``make lp-gate-proofs``, ``make lp-gate-proofs-broken``, about 30 s in all)
 #. the detector's restart proofs on releases 1.4 and 3.0 and their three planted faults (``make restart-proofs``, ``make restart-proofs-broken``, about 10 s)
-#. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``)
+#. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp in releases 3.0 and 3.1 side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``, ``make lp31-ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.

@@ -19,7 +19,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # synthesis
-# ABC_AREA = 1 selects the ABC script that maps for delay.
+# ABC_AREA = 1 selects the ABC script that maps for area.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8696
 export SYNTH_HIERARCHICAL = 0
