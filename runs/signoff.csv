@@ -59,6 +59,21 @@ mdm_top-lp,setup_slack_ns,0.283608
 mdm_top-lp,synth_cells,55269
 mdm_top-lp,timed_endpoints,35596
 mdm_top-lp,wire_length_um,2.32926e+06
+mdm_top-lp31,bench_transform_cycles,4107
+mdm_top-lp31,cell_area_um2,906585
+mdm_top-lp31,core_area_um2,2.33154e+06
+mdm_top-lp31,die_area_um2,2.35531e+06
+mdm_top-lp31,die_aspect,1.49551
+mdm_top-lp31,excepted_endpoints,6560
+mdm_top-lp31,exceptions,15
+mdm_top-lp31,hold_slack_ns,0.035484
+mdm_top-lp31,max_delays_ns,33.4
+mdm_top-lp31,period_ns,8.6957
+mdm_top-lp31,power_mw,16.2646
+mdm_top-lp31,setup_slack_ns,0.019705
+mdm_top-lp31,synth_cells,55472
+mdm_top-lp31,timed_endpoints,36006
+mdm_top-lp31,wire_length_um,2.35519e+06
 mdm_top-spare,bench_transform_cycles,4107
 mdm_top-spare,cell_area_um2,913480
 mdm_top-spare,core_area_um2,2.33154e+06

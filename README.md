@@ -4,13 +4,39 @@ mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range rad
 
 The design is flat. mdm_top is its only level, so its sign-off timing is the block's flat timing, and the whole IR-drop limit belongs to it.
 
-Three releases are current. Release 3.0 is mdm_top-lp, mdm_top at 115 MHz on 59% less power: release 1.4's function, registers and cycle timing at the ports, with 16 clock gates added in front of the register banks that hold their value in most cycles, implemented anew from synthesis. Release 1.4 is mdm_top at 115 MHz as the first metal-only change on the spare cells of release 1.3. Release 2.0 is mdm_top_130, the speed grade at 130 MHz (clk_core 7.6923 ns, hclk 65 MHz) on release 1.4's RTL. All three have release 1.4's ports, pins, pin order, outline, macro places and supply grid, so each drops into the same place on the chip. A new chip at 115 MHz should take release 3.0, and one at 130 MHz release 2.0. Release 1.4 stays for chips already built around it.
+Four releases are current. Release 3.1 is mdm_top-lp with seven faults of its RTL repaired, in the resets of one domain, the slot schedule and the transmit window, implemented anew from synthesis by release 3.0's stages. Release 3.0 is mdm_top-lp, mdm_top at 115 MHz on 59% less power: release 1.4's function, registers and cycle timing at the ports, with 16 clock gates added in front of the register banks that hold their value in most cycles. Release 1.4 is mdm_top at 115 MHz as the first metal-only change on the spare cells of release 1.3. Release 2.0 is mdm_top_130, the speed grade at 130 MHz (clk_core 7.6923 ns, hclk 65 MHz) on release 1.4's RTL. All four have release 1.4's ports, pins, pin order, outline, macro places and supply grid, so each drops into the same place on the chip. A new chip at 115 MHz should take release 3.1. Releases 1.4, 2.0 and 3.0 keep the faults that release 3.1 repairs (the [release notes](doc/releases.rst), Release 3.1), and their sign-off is open on them. Release 2.0 stays the only grade at 130 MHz, and release 1.4 stays for chips already built around it.
 
-![Routed layout of mdm_top-lp release 3.0, Metal2 to TopMetal1](doc/images/mdm_top_lp_routed.png)
+![Routed layout of mdm_top-lp release 3.1, Metal2 to TopMetal1](doc/images/mdm_top_lp31_routed.png)
 
-The picture shows the routing layers and supply grid of release 3.0 (`make lp-picture`, from the database of run lp_first, which run release_3_0b rebuilt byte for byte).
+The picture shows the routing layers and supply grid of release 3.1 (`make lp31-picture`, from the database of run release_3_1).
 
 ## Targets and results
+
+### Release 3.1, mdm_top-lp with RTL repairs at 115 MHz
+
+Release 3.1's build inputs are those of commit ee4435f, and its figures come from run release_3_1: one `make signoff` in a build folder emptied before the run, which rebuilt releases 1.0 to 1.4, 2.0 and 3.0 byte for byte from the committed files, built release 3.1 for the first time and signed off all four current releases (runs/release_3_1.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Function | the interface page, with the seven repairs | the bench with release 3.1's tests: 12 of 12 runs pass, 48.3 s of run time (over the 40 s aimed at, listed open); the same bench fails on release 3.0's RTL on one line of each repaired item (`make lp31-bench-rtl-3-0`) | release_3_1 |
+| Transform time | at most 4,200 cycles | 4,107 cycles | release_3_1 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 control | 97.75% of lines, 94.74% of branches; 93.3% of the 30 and 85% of the 20 control mutants caught | release_3_1 |
+| Clock-domain crossings | every crossing with a listed scheme | 16 of 16 items pass with the narrowed reset waivers and release 3.1's own entries (4,188 crossings) | release_3_1 |
+| Power on the sign-off's workload, typical | at most 33.1 mW (release 3.0's goal) | 16.26 mW (release 3.0: 16.04 mW) | release_3_1 |
+| Clock network power, same run | at most 9.76 mW (release 3.0's goal) | 4.41 mW (release 3.0: 4.27 mW) | release_3_1 |
+| Power on the transmit run | reported beside release 3.0's | 13.44 mW (release 3.0: 14.19 mW) | release_3_1 |
+| Clock gates | a hold proof for every gate | 16 of 16 proofs pass and 16 of 16 fail with the enable held low, with the gate lists of the repaired RTL | release_3_1 |
+| Cell count | about 33,000 | 43,182 logic cells in synthesis, 56,731 placed with spares and ties | release_3_1 |
+| Outline, pins, pin order | as release 1.4 | equal to release 1.4 (frozen check, 4 items); die, core, macros and pins equal to release 1.0's (floorplan check) | release_3_1 |
+| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.020 ns (clk_core), every mode and corner met | release_3_1 |
+| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.035 ns worst (fast, func and shift) | release_3_1 |
+| Hold buffers | under 8% of cell area, split by cause | 637 buffers, 10,402.0 um2, 1.16%: SRAM pin 91.1%, scan shift 8.9% | release_3_1 |
+| Skew and insertion | 0.6 ns and 2.7 ns per domain | at most 0.311 ns and 2.09 ns (clk_core at slow); clk_adc reaches 1.048 ns at slow, over the own clock report's 1.0 ns for the local tree (listed open), with its port registers at most 0.973 ns | release_3_1 |
+| Static IR drop | 3% per rail | 0.044% on the worst rail at 16.26 mW | release_3_1 |
+| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS and antennas clean, 0 router violations | release_3_1 |
+| Scan flush, spare cells | every chain; the spare plan | 12 chains flushed (23 of 23), 23 of 23 spare items | release_3_1 |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp31/views, views check 63 of 63 | release_3_1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with both power goals, and with --release SIGNOFF PASS, 31 checks, nothing open | release_3_1 |
 
 ### Release 3.0, mdm_top-lp at 115 MHz
 
@@ -38,11 +64,11 @@ Release 3.0 is commit 26779bd, which added the record of run release_3_0b, and i
 | DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS and antennas clean | release_3_0b |
 | Scan flush, spare cells | every chain; the spare plan | 12 chains flushed, 48 clusters, 23 of 23 spare items | release_3_0b |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp/views, views check 63 of 63 | release_3_0b |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with both power goals (30 checks), and with --release nothing open (31 checks) | release_3_0b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with both power goals (30 checks), and with --release nothing open (31 checks), under the reset waiver of that time; with the waiver narrowed, SIGNOFF OPEN, 29 checks passed and crossings open on 87 crossings from hresetn into the configuration registers (signoff/pending) | release_3_0b, release_3_1 |
 
 ### Release 2.0, mdm_top_130 at 130 MHz
 
-Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 (the commits between change only README.md, doc/ and runs/). Every figure comes from run release_2_0, a fresh clone of c4ffad3 built and signed off by one `make signoff`, unless another run is named. Run release_3_0b rebuilt it byte for byte and signed it off again at the same figures, with --release nothing open.
+Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 (the commits between change only README.md, doc/ and runs/). Every figure comes from run release_2_0, a fresh clone of c4ffad3 built and signed off by one `make signoff`, unless another run is named. Runs release_3_0b and release_3_1 rebuilt it byte for byte and signed it off again at the same figures, release_3_0b with --release nothing open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,11 +87,11 @@ Release 2.0 is commit b27e327, and its build inputs are those of commit c4ffad3 
 | DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules, LVS and antennas clean | release_2_0 |
 | Scan flush, spare cells | every chain; the spare plan | 23 of 23 and 23 of 23 items, 47 clusters | release_2_0 |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/g130/views, views check 63 of 63 | release_2_0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_2_0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open, under the reset waiver of that time; with the waiver narrowed, SIGNOFF OPEN, 29 checks passed and crossings open on 87 crossings from hresetn into the configuration registers (signoff/pending) | release_2_0, release_3_1 |
 
 ### Release 1.4, mdm_top at 115 MHz
 
-Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. Its figures come from run release_1_4, and runs release_2_0, release_3_0 and release_3_0b rebuilt its DEF and netlist byte for byte and signed it off again. The [release notes](doc/releases.rst) give every release against the one before.
+Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1. Its figures come from run release_1_4, and runs release_2_0, release_3_0, release_3_0b and release_3_1 rebuilt its DEF and netlist byte for byte and signed it off again. The [release notes](doc/releases.rst) give every release against the one before.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,41 +114,44 @@ Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1.
 | Spare cells | clusters for metal-only changes (the plan, Spare cells) | 849 of 850 left (one mux2 taken), every kind within 300 um of every logic cell | release_1_4 |
 | Masks of the change | metal layers only | Metal1 to Metal4 and Via1 to Via3, every other layer unchanged | release_1_4 |
 | ECO size (goals of the change) | no cell added, removed, resized or moved, at most 12 nets rerouted | 0, 0, 0, 0, 4 | release_1_4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open | release_1_4, release_2_0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with --release nothing open, under the reset waiver of that time; with the waiver narrowed, SIGNOFF OPEN, 29 checks passed and crossings open on the same 87 crossings (signoff/pending) | release_1_4, release_2_0, release_3_1 |
 
 ## What is open
 
-The three releases share the bench and the spare plan, and releases 1.4 and 2.0 the RTL, so each item holds for all unless it names one.
+The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RTL, so each item holds for all unless it names one.
 
-- Release 3.0's clock margins are small, though within their limits: clk_core's skew at slow is 0.490 ns (release 1.4: 0.249 ns) and the worst clock pin slew 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing leaves the wire out of its slew estimate, and the ungated leaves gather sinks up to 209 um apart (run lp_first). Its hold buffers rose from 622 to 740 for the same reason.
-- Release 3.0 leaves the dechirp multipliers' pipelines ungated (their hold proof did not finish in 600 s), and its gate proofs show only that a gate changes no value. Release 1.4's FFT and ARQ descriptor gates are part of the function and fail such a proof, as `make gate-proofs-release-1-4` checks.
+- Releases 1.4, 2.0 and 3.0 keep the seven faults that release 3.1 repairs (the release notes, Release 3.1). Their sign-off, with the crossing check's reset waivers narrowed to what their reasons state, is open on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending, run release_3_1). Their earlier SIGNOFF PASS was given under the wider waiver.
+- Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn, not the 310 words of the case it stands for, which would take more simulation than the whole bench.
+- Found by reasoning in release 3.1 and not simulated: a core-side read whose answer leaves at the clk_core edge at which rst_core_n falls can return OKAY with a partly cleared word, and after a reset of one domain a converter FIFO's other side can read one word in the cycle before its own half clears. Both need the reset to fall within one clock of a particular edge.
+- Release 3.1's setup margin at slow is +0.020 ns at slow on clk_core, against release 3.0's +0.284 ns. Its timing ECO left one SRAM enable over its slew limit, which a slew ECO on the routed database buffered (flow/eco_slew.tcl).
+- Release 3.0's clock margins are small, though within their limits: clk_core's skew at slow is 0.490 ns (release 1.4: 0.249 ns) and the worst clock pin slew 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing leaves the wire out of its slew estimate, and the ungated leaves gather sinks up to 209 um apart (run lp_first). Its hold buffers rose from 622 to 740 for the same reason. Release 3.1 is built by the same stages.
+- Releases 3.0 and 3.1 leave the dechirp multipliers' pipelines ungated (their hold proof did not finish in 600 s), and their gate proofs show only that a gate changes no value. Release 1.4's FFT and ARQ descriptor gates are part of the function and fail such a proof, as `make gate-proofs-release-1-4` checks.
 - Release 2.0 keeps release 1.4's RTL. The two-cycle telemetry read that the design review asked for (finding G1) is designed in the plan but not built, because the read meets setup at +0.146 ns. It is the grade's worst path, so a later change in front of it must build the two-cycle read first (the plan, Margins of the grade).
-- No change has taken a spare flop or delay cell (release 1.4 takes one mux2, releases 2.0 and 3.0 none), so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
-- No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, the output of a frame cut by a clk_adc reset is not checked, and neither are the slot kinds after a core-only reset (findings W2 to W7). For W2 and W4 a unit proof now stands: on the detector of releases 1.4 and 3.0, with every input free, a fall of rx_active returns it to search at once, no symbol leaves before a new frame start, and no decision leaves before a transform started after the fall (`make restart-proofs`, in CI, with three planted faults). That a new transform cannot start before the last bin of one in flight rests on the plan's window and transform times, not on a proof or bench run.
+- No change has taken a spare flop or delay cell (release 1.4 takes one mux2, releases 2.0, 3.0 and 3.1 none), so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
+- No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, and the output of a frame cut by a clk_adc reset is not checked (findings W2, W4, W5 and W7). For W2 and W4 a unit proof stands: on the detector of releases 1.4, 3.0 and 3.1, with every input free, a fall of rx_active returns it to search at once, no symbol leaves before a new frame start, and no decision leaves before a transform started after the fall (`make restart-proofs`, in CI, with planted faults). That a new transform cannot start before the last bin of one in flight rests on the plan's window and transform times, not on a proof or bench run. The slot kinds after a core-only reset (finding W3) are specified and tested in release 3.1.
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
 - Four mutants survive and are argued equivalent at the ports.
 - The bench's probe runs just below the plan's fast clk_adc bound of 12 cycles a sample pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail. The RTL's bound is 11 cycles: runs just below it fail on that assertion (`make g130-bench-rtl-bound`, `make g115-bench-rtl-bound`, in CI; run g130_probe). The slow-adc targets stay outside CI as listed misses (the verification page, Speed grades).
 
-Apart from those two targets, none of these is a failing check. signoff/pending holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
+Apart from those two targets and the open crossing check of releases 1.4, 2.0 and 3.0, none of these is a failing check. signoff/pending also holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
 
 ## Build and sign-off
 
-From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0 and 3.0 beside that chain. It checks the DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 against runs/release_3_0.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0 and 3.0, and the transmit run's power on releases 1.4 and 3.0. At most two whole sign-off runs go at once (scripts/slot.sh, `SIGNOFF_SLOTS`), since three in their DRC groups together ran this 47 GB machine out of memory in run release_3_0. In run release_3_0b, a fresh clone of commit 1432545, it took 164 minutes with exit code 0: all seven releases byte for byte, SIGNOFF PASS on releases 1.4, 2.0 and 3.0, every own check passing, and at most 33.4 GB in use (runs/release_3_0b.rst). The `--release` runs then judge the same build; they take the same slots, so they may run beside the make's last whole run.
+From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0, 3.0 and 3.1 beside that chain. It checks the DEF and netlist of all eight against runs/release_3_1.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0, 3.0 and 3.1, and the transmit run's power on releases 1.4, 3.0 and 3.1. At most two whole sign-off runs go at once (scripts/slot.sh, `SIGNOFF_SLOTS`), since three in their DRC groups together ran this 47 GB machine out of memory in run release_3_0. In run release_3_1 it took 136 minutes with exit code 2 (the own clock report of release 3.1, listed open, and release 3.0's whole run, taken out of the queue and run after) in a build folder emptied before the run (runs/release_3_1.rst). The `--release` runs then judge the same build; they take the same slots, so they may run beside the make's last whole run.
 
     make signoff
-    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_lp.toml --release -j 6 --out build/signoff/release_3_0
-    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_130.toml --release -j 6 --out build/signoff/release_2_0
-    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_drift.toml --release -j 6 --out build/signoff/release_1_4
+    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_lp31.toml --release -j 6 --out build/signoff/release_3_1
 
-The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, that of release 2.0 in build/g130, that of release 3.0 in build/lp, and sign-off reports in build/signoff/NAME/report.json.
+The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, that of release 2.0 in build/g130, those of releases 3.0 and 3.1 in build/lp and build/lp31, and sign-off reports in build/signoff/NAME/report.json.
 
 | Target | What it does |
 |---|---|
 | `make gds`, `make eco`, `make sync`, `make spare`, `make drift` | the database of release 1.0, 1.1, 1.2, 1.3 or 1.4 |
-| `make g130`, `make lp` | the database of release 2.0 (mdm_top_130) or 3.0 (mdm_top-lp) |
-| `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0`, `make signoff-release-3-0` | the sign-off run and own checks of one release |
-| `make views`, `make g130-views`, `make lp-views` | the hand-off views of release 1.0, 2.0 or 3.0 and their check |
-| `make lp-gate-proofs`, `make lp-tx-power`, `make power-breakdown` | release 3.0's gate proofs, its transmit run's power, and the power breakdown of release 1.4 |
+| `make g130`, `make lp`, `make lp31` | the database of release 2.0 (mdm_top_130), 3.0 or 3.1 (mdm_top-lp) |
+| `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0`, `make signoff-release-3-0`, `make signoff-release-3-1` | the sign-off run and own checks of one release |
+| `make views`, `make g130-views`, `make lp-views`, `make lp31-views` | the hand-off views of release 1.0, 2.0, 3.0 or 3.1 and their check |
+| `make lp31-bench`, `make lp31-bench-rtl-3-0` | release 3.1's bench with its new tests, and the same bench on release 3.0's RTL, which must fail on one listed line of each repaired item |
+| `make lp-gate-proofs`, `make lp31-gate-proofs`, `make lp-tx-power`, `make lp31-tx-power`, `make power-breakdown` | the gate proofs and transmit run's power of releases 3.0 and 3.1, and the power breakdown of release 1.4 |
 | `make model` | the Murphi models of the ARQ protocol, outside CI |
 
 The verification page lists every other target.
@@ -131,7 +160,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the bench of mdm_top-lp, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0 and 3.0 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 43d64fe, which adds the restart proofs, ran `bash .ci/run` to the end with exit code 0 in 677 s with an empty HOME, and one of commit 1432545, the build inputs of release 3.0, in 724 s beside release 1.4's `--release` run of run release_3_0b.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0 and 3.1, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0 and 3.1 side by side with their floorplan checks against release 1.0, and the early sign-off run. In run release_3_1 a clean clone of the working checkout's commit that held release 3.1's build inputs but for the hash lines ran `bash .ci/run` to the end with exit code 0 in 1,380 s with an empty HOME; that commit was not kept in the history (runs/release_3_1.rst).
 
 ## Tools
 
