@@ -50,6 +50,7 @@ help:
 	@echo "make lp31      the database of release 3.1, mdm_top-lp with the RTL repairs, built as release 3.0"
 	@echo "make lp31-bench  the bench with release 3.1's new tests on its repaired RTL"
 	@echo "make lp31-bench-rtl-3-0  the same bench on release 3.0's RTL, which must fail on the listed lines"
+	@echo "make lp31-rxlog-reset  the rx_log pointer reset testbench on release 3.1's units (and -rtl-3-0, which must fail)"
 	@echo "make signoff-lp31  the whole sign-off run, own checks and transmit power of release 3.1"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
@@ -131,7 +132,8 @@ own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
 # releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130,
-# the benches of releases 3.0 and 3.1, the gate proofs with their test unit and planted faults, the
+# the benches of releases 3.0 and 3.1, release 3.1's rx_log pointer reset testbench and its failure on
+# release 3.0's RTL, the gate proofs with their test unit and planted faults, the
 # detector's restart proofs with their planted faults, and the flows through global placement of
 # mdm_top, mdm_top_130 and releases 3.0 and 3.1 side by side with their floorplan checks, then early
 # sign-off
@@ -151,6 +153,8 @@ ci:
 	$(MAKE) g130-bench-rtl-bound
 	$(MAKE) lp-bench
 	$(MAKE) lp31-bench
+	$(MAKE) lp31-rxlog-reset
+	$(MAKE) lp31-rxlog-reset-rtl-3-0
 	$(MAKE) gate-proofs-case
 	$(MAKE) lp-gate-proofs
 	$(MAKE) lp-gate-proofs-broken

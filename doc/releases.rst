@@ -1332,5 +1332,5 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * In release 3.1 a core-side read whose answer leaves at the clk_core edge at which rst_core_n falls can be answered OKAY with a word that the reset has partly cleared: the core port's target handshake clears at once with the core, while the acknowledge and its data clear on the clocked host crossing reset. The fall must land within the setup window of that one edge. This follows from the design and was not simulated.
 * In release 3.1 each half of a converter FIFO clears on its own domain's edges, so after a reset of one domain the other side can see the reset side's pointer jump through its synchronizer about one clock before its own half clears. A word read in that cycle is not one that was written. Both FIFOs then carry only the frame that the same reset cuts. This follows from the design and was not simulated.
 * Release 3.1's bench takes about 54 to 64 s of run time on a loaded machine, over the 40 s that the sign-off aims at, because the table write sweep of test=reset_core now waits one 16-macrotick slot for each of its 352 points on the running slot grid.
-* The host case of release 3.1's test of the rx_log pointers logs and releases one frame before hresetn, not the 310 words of the case it stands for, because logging that many words takes more simulation than the whole bench. The test fails on release 3.0's pointers, but the case in which the next frame is not logged at all needs RXLOG_WPTR at about 254 or more and is not run.
+* The host case of release 3.1's test of the rx_log pointers in the bench logs and releases one frame before hresetn, because logging 311 words takes more simulation than the whole bench. The full case runs only in the rx_log pointer reset testbench (``make lp31-rxlog-reset``), which repeats mdm_top's connections of the units, tries each reset at one phase and width, and counts towards neither coverage nor mutants.
 * Release 3.1's timing ECO left one SRAM enable pin over its slew limit, which a slew ECO on the routed database (flow/eco_slew.tcl) then buffered. The back end's merged constraints of release 3.1 also bound hresetn into clk_core through the scan test muxes, which sign-off's functional constraints do not time (the verification page, Sign-off).

@@ -137,6 +137,10 @@ Release 3.1 repairs the resets, the slot schedule and the transmit window of rel
 
 reset_core and reset_host get watchdogs of 6,000 and 4,000 us at +adc_ns=13.1. ``make lp31-bench`` runs the patched bench through the sign-off command, and ``make lp31-bench-rtl-3-0`` runs it on release 3.0's RTL, where it must give every BENCH FAIL line listed in flow/lp31.mk.
 
+The host case of test=reset_host logs only one frame before hresetn, so the rx_log pointer reset testbench (tb/mdm_rxlog_reset_tb.sv) runs both cases at full size on release 3.1's units. It connects them as the rx_log unit testbench does, with the reset ports of each copy connected where the unit has them, and takes its frames from tests/cases/rxlog_reset.hex (model/gen_rxlog_reset.py, also run by ``make vectors``). In the host case, 19 SF8 frames are logged, read against the model and released until both pointers stand at 311, and hresetn is then low across three hclk edges while the core runs. The first write after the reset must land, both pointers must read 0 once STATUS.core_up is 1, and the next two frames must be logged at words 0 and 17. A second hresetn pulse 40 decisions into a frame must leave the stream closed, the frame unlogged, both pointers at 0, and the next frame logged at word 0. In the core case, one SF6 frame is logged and released (RXLOG_RPTR 2), rst_core_n is low for six clk_core cycles, both pointers must read 0, the next two frames must be logged at words 0 and 2 with RX_DROPS 15:0 at 0, and a core reset 40 decisions into a frame must send no closing word and leave the next frame logged at word 0. Throughout, a monitor checks that the pointers never show more than 256 words while both domains and the host crossing are out of reset, and every stream word and record is checked against the model.
+
+``make lp31-rxlog-reset`` runs it on release 3.1's copy, and ``make lp31-rxlog-reset-rtl-3-0`` on release 3.0's, where it must give the four RXLOG RESET FAIL lines listed in flow/lp31.mk (the host case leaves RXLOG_WPTR at 311 with RXLOG_RPTR 0 and drops the next frame, and the core case leaves the pointers 510 words apart and drops the next frame). Both run in CI and take about 10 s each. Each reset is tried at one phase and width, the bench repeats mdm_top's connections, and, like the rx_log unit testbench, it counts towards neither coverage nor mutants.
+
 Converter clock
 ~~~~~~~~~~~~~~~
 
@@ -256,6 +260,9 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - tests/test_rxlog.py (``rxlog-test``, in CI)
      - the rx_log unit testbench: ring wrap, straddling records, releases, drops when full, RXLOG_WPTR, RX_DROPS and the interrupt against the model
      - the decoder's room check without the wrap bits, and payload words wrapping from word 254 to word 0 (``rxlog-test-broken``, in CI)
+   * - tests/test_rxlog_reset.py (``lp31-rxlog-reset``, in CI)
+     - the rx_log pointers of release 3.1's units across hresetn alone after 311 words and across rst_core_n alone, idle and in mid-frame
+     - release 3.0's RTL, which must fail on four listed lines (``lp31-rxlog-reset-rtl-3-0``, in CI)
    * - scripts/check_latency.py (``check-latency``)
      - the 8-cycle control-frame close, proved unbounded with abc pdr on mdm_decoder and its stream queue, beside the bench assertion in mdm_decoder
      - the frame close delayed by four flops (``check-latency-broken``, which passes only on the proof's own counterexample and fails on a time-out, as ``make check-latency-broken LATENCY_TIMEOUT=1`` shows)

@@ -29,7 +29,8 @@ LP31_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(L31) MDM_VERILOG_FILES="
 .PHONY: lp31 lp31-src lp31-synth lp31-floorplan lp31-place lp31-cts lp31-grt lp31-route lp31-bench \
   lp31-bench-rtl-3-0 lp31-mutants lp31-rtl-checks lp31-gate-proofs lp31-gate-proofs-broken lp31-restart-proofs \
   lp31-restart-proofs-broken lp31-ci-flow lp31-check-floorplan lp31-check-floorplan-broken lp31-early lp31-views \
-  lp31-own-checks lp31-signoff lp31-tx-power signoff-lp31 signoff-release-3-1 lp31-picture
+  lp31-own-checks lp31-signoff lp31-tx-power signoff-lp31 signoff-release-3-1 lp31-picture lp31-rxlog-reset \
+  lp31-rxlog-reset-rtl-3-0
 
 lp31: $(L31)/12_final.gds
 lp31-src: $(L31)/design.json
@@ -170,6 +171,7 @@ lp31-own-checks: lp31
 	$(MAKE) --no-print-directory lp31-check-floorplan lp31-check-floorplan-broken || status=1; \
 	$(MAKE) --no-print-directory lp31-rtl-checks || status=1; \
 	$(MAKE) --no-print-directory lp31-bench-rtl-3-0 || status=1; \
+	$(MAKE) --no-print-directory lp31-rxlog-reset lp31-rxlog-reset-rtl-3-0 || status=1; \
 	$(MAKE) --no-print-directory lp31-gate-proofs lp31-gate-proofs-broken || status=1; \
 	$(MAKE) --no-print-directory gate-proofs-release-1-4 $(LP31_GATES) || status=1; \
 	$(LP31_SUBMAKE) -k check-clock-gates check-clock-gates-broken CLOCK_GATES_DB=$(L31)/8_cts.odb \
@@ -212,4 +214,43 @@ ifeq ($(MDM_BUILD),$(LP31_BUILD))
 $(B)/stamps/slew: $(B)/11_fill.odb $(B)/stamps/eco $(MDM_ROOT)/flow/eco_slew.tcl | $(B)/12_final.spef
 	$(call stage,eco_slew,12_slew)
 	touch $@
+endif
+
+# The rx_log pointer reset testbench on the units of release 3.1's copy: the
+# log and its pointers across hresetn alone after 311 words, and across
+# rst_core_n alone, each while idle and in mid-frame.
+ifneq ($(MDM_BUILD),$(LP31_BUILD))
+LP31_RXLOG_RESET := build/lp31_rxlog_reset
+RXLOG_RESET_TEST = python3 $(MDM_ROOT)/tests/test_rxlog_reset.py --threads $(THREADS)
+
+lp31-rxlog-reset: $(L31)/design.json
+	$(RXLOG_RESET_TEST) --rtl $(LP31_SRC)/rtl --out $(LP31_RXLOG_RESET)/release_3_1
+
+# The same testbench on release 3.0's RTL must fail. List the RXLOG RESET
+# FAIL lines that it must give there between define and endef, one a line, as
+# the run prints them (a part of a line will do, and a dollar sign is written
+# $$). Each listed line must be found, and an empty list fails.
+define LP31_RXLOG_RESET_3_0_FAILS
+RXLOG RESET FAIL host reset: after the reset: RXLOG_WPTR 311 and RXLOG_RPTR 0 show 311 words published, at most 256
+RXLOG RESET FAIL host reset: frame 1 after the reset not logged: IRQ_STATUS 0x00000004 and RXLOG_WPTR 311, expected 0x00000002 and 17
+RXLOG RESET FAIL core reset: after the reset: RXLOG_WPTR 0 and RXLOG_RPTR 2 show 510 words published, at most 256
+RXLOG RESET FAIL core reset: frame 1 after the reset not logged: IRQ_STATUS 0x00000004 and RXLOG_WPTR 0, expected 0x00000002 and 2
+endef
+lp31-rxlog-reset-rtl-3-0: export LP31_RXLOG_RESET_EXPECTED = $(LP31_RXLOG_RESET_3_0_FAILS)
+lp31-rxlog-reset-rtl-3-0: $(LP_BUILD)/design.json
+	mkdir -p $(LP31_RXLOG_RESET)/release_3_0
+	set -o pipefail; ! $(RXLOG_RESET_TEST) --rtl $(LP_SRC)/rtl --out $(LP31_RXLOG_RESET)/release_3_0 2>&1 \
+	  | tee $(LP31_RXLOG_RESET)/release_3_0/run.log
+	grep -h '^RXLOG RESET FAIL' $(LP31_RXLOG_RESET)/release_3_0/run.log | sort -u \
+	  | tee $(LP31_RXLOG_RESET)/release_3_0/fail.txt
+	@status=0; count=0; \
+	while IFS= read -r line; do \
+	  [ -n "$$line" ] || continue; \
+	  count=$$((count + 1)); \
+	  if grep -q -F -- "$$line" $(LP31_RXLOG_RESET)/release_3_0/fail.txt; then echo "found: $$line"; \
+	  else echo "missing: $$line"; status=1; fi; \
+	done <<< "$$LP31_RXLOG_RESET_EXPECTED"; \
+	if [ $$count -eq 0 ]; then echo "lp31-rxlog-reset-rtl-3-0: FAIL  LP31_RXLOG_RESET_3_0_FAILS lists no line"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "lp31-rxlog-reset-rtl-3-0: FAIL  a listed line is missing"; exit 1; fi; \
+	echo "lp31-rxlog-reset-rtl-3-0: PASS  $$count of $$count listed lines found"
 endif

@@ -6,6 +6,7 @@
 vectors:
 	python3 model/gen_vectors.py
 	python3 model/gen_rxlog_wrap.py
+	python3 model/gen_rxlog_reset.py
 	@changed="$$(git status --porcelain --untracked-files=all -- tests/cases)"; \
 	if [ -n "$$changed" ]; then \
 		echo "vectors: tests/cases differs from the committed files:"; \

@@ -121,7 +121,7 @@ Release 1.4 is commit 6bd4505, and its build inputs are those of commit 65ef3c1.
 The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RTL, so each item holds for all unless it names one.
 
 - Releases 1.4, 2.0 and 3.0 keep the seven faults that release 3.1 repairs (the release notes, Release 3.1). Their sign-off, with the crossing check's reset waivers narrowed to what their reasons state, is open on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending, run release_3_1). Their earlier SIGNOFF PASS was given under the wider waiver.
-- Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn, not the 310 words of the case it stands for, which would take more simulation than the whole bench.
+- Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn. The full case of 311 words runs at unit level in the rx_log pointer reset testbench (`make lp31-rxlog-reset`, in CI, which must fail on release 3.0's RTL), whose connections repeat mdm_top's.
 - Found by reasoning in release 3.1 and not simulated: a core-side read whose answer leaves at the clk_core edge at which rst_core_n falls can return OKAY with a partly cleared word, and after a reset of one domain a converter FIFO's other side can read one word in the cycle before its own half clears. Both need the reset to fall within one clock of a particular edge.
 - Release 3.1's setup margin at slow is +0.020 ns at slow on clk_core, against release 3.0's +0.284 ns. Its timing ECO left one SRAM enable over its slew limit, which a slew ECO on the routed database buffered (flow/eco_slew.tcl).
 - Release 3.0's clock margins are small, though within their limits: clk_core's skew at slow is 0.490 ns (release 1.4: 0.249 ns) and the worst clock pin slew 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing leaves the wire out of its slew estimate, and the ungated leaves gather sinks up to 209 um apart (run lp_first). Its hold buffers rose from 622 to 740 for the same reason. Release 3.1 is built by the same stages.
@@ -151,6 +151,7 @@ The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land i
 | `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0`, `make signoff-release-3-0`, `make signoff-release-3-1` | the sign-off run and own checks of one release |
 | `make views`, `make g130-views`, `make lp-views`, `make lp31-views` | the hand-off views of release 1.0, 2.0, 3.0 or 3.1 and their check |
 | `make lp31-bench`, `make lp31-bench-rtl-3-0` | release 3.1's bench with its new tests, and the same bench on release 3.0's RTL, which must fail on one listed line of each repaired item |
+| `make lp31-rxlog-reset`, `make lp31-rxlog-reset-rtl-3-0` | the rx_log pointer reset testbench on release 3.1's units, and on release 3.0's RTL, where it must fail on four listed lines |
 | `make lp-gate-proofs`, `make lp31-gate-proofs`, `make lp-tx-power`, `make lp31-tx-power`, `make power-breakdown` | the gate proofs and transmit run's power of releases 3.0 and 3.1, and the power breakdown of release 1.4 |
 | `make model` | the Murphi models of the ARQ protocol, outside CI |
 
@@ -160,7 +161,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0 and 3.1, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0 and 3.1 side by side with their floorplan checks against release 1.0, and the early sign-off run. In run release_3_1 a clean clone of the working checkout's commit that held release 3.1's build inputs but for the hash lines ran `bash .ci/run` to the end with exit code 0 in 1,380 s with an empty HOME; that commit was not kept in the history (runs/release_3_1.rst).
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0 and 3.1, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0 and 3.1 side by side with their floorplan checks against release 1.0, and the early sign-off run. In run release_3_1 a clean clone of the working checkout's commit that held release 3.1's build inputs but for the hash lines ran `bash .ci/run` to the end with exit code 0 in 1,380 s with an empty HOME; that commit was not kept in the history (runs/release_3_1.rst).
 
 ## Tools
 
