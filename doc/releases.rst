@@ -34,6 +34,8 @@ Release 3.1 is release 3.0, mdm_top-lp at 115 MHz, with seven faults of the RTL 
 
 The reset constraints follow the RTL: rst_core_n enters the clk_core reset synchronizers and one on clk_adc, rst_adc_n only clk_adc ones, and hresetn reaches only hclk flops, so its bound into clk_core is gone. The crossing check's reset waivers now take only the reset pins' own synchronizers and the AHB slave's own flops (the verification page, Sign-off). Releases 1.4, 2.0 and 3.0 fail that check on 87 crossings from hresetn into the configuration registers, which stay open in signoff/pending, and release 3.1 has entries of its own for its new synchronizers and the slot timer's start report.
 
+Release 3.1's build inputs are those of commit ee4435f. Run release_3_1 built it from synthesis in a build folder emptied before the run, and signed it off there with one ``make signoff``. It gave SIGNOFF PASS with 30 checks, both power goals, frozen and DRC with the kit's extra rules included, and then ``--release`` with 31 checks and nothing open (runs/release_3_1.rst). Run release_3_1b built a fresh clone of commit b536171, which adds only the rx_log pointer reset testbench, into an empty build folder. All eight releases, release 3.1 included, came out byte for byte as runs/release_3_1.sha256 gives them. Release 3.1's own checks gave the same results as before. Its whole sign-off run was stopped in DRC, before it reached a verdict (runs/release_3_1b.rst). Release 3.1's database, GDS and views are in build/lp31.
+
 Release 3.0
 -----------
 
@@ -1333,4 +1335,5 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * In release 3.1 each half of a converter FIFO clears on its own domain's edges, so after a reset of one domain the other side can see the reset side's pointer jump through its synchronizer about one clock before its own half clears. A word read in that cycle is not one that was written. Both FIFOs then carry only the frame that the same reset cuts. This follows from the design and was not simulated.
 * Release 3.1's bench takes about 54 to 64 s of run time on a loaded machine, over the 40 s that the sign-off aims at, because the table write sweep of test=reset_core now waits one 16-macrotick slot for each of its 352 points on the running slot grid.
 * The host case of release 3.1's test of the rx_log pointers in the bench logs and releases one frame before hresetn, because logging 311 words takes more simulation than the whole bench. The full case runs only in the rx_log pointer reset testbench (``make lp31-rxlog-reset``), which repeats mdm_top's connections of the units, tries each reset at one phase and width, and counts towards neither coverage nor mutants.
+* Release 3.1's SIGNOFF PASS was given in the working build (run release_3_1). A fresh clone rebuilt the same database byte for byte (run release_3_1b), but its whole sign-off run did not reach a verdict.
 * Release 3.1's timing ECO left one SRAM enable pin over its slew limit, which a slew ECO on the routed database (flow/eco_slew.tcl) then buffered. The back end's merged constraints of release 3.1 also bound hresetn into clk_core through the scan test muxes, which sign-off's functional constraints do not time (the verification page, Sign-off).

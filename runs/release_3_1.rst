@@ -97,4 +97,4 @@ Not run or not met
 * The own clock report fails on release 3.1's clk_adc tree (1.048 ns at slow against 1.0 ns, at the reset controller's clk_adc synchronizers and the slot timer's registers); the converter port registers reach at most 0.973 ns and the sign-off's port timing passes. Listed in signoff/pending.
 * Setup at slow has 20 ps left.
 * The bench takes more than the 40 s of run time that the sign-off aims at.
-* No clean clone ran ``make signoff`` for this release. The build folder was emptied before the run and rebuilt from committed files, but the checkout moved on during the run by commits that change no stage input.
+* No clean clone ran ``make signoff`` for this release in this run. Run release_3_1b later rebuilt it byte for byte from a fresh clone, but its whole sign-off run was stopped before a verdict. The build folder was emptied before the run and rebuilt from committed files, but the checkout moved on during the run by commits that change no stage input.

@@ -14,7 +14,7 @@ The picture shows the routing layers and supply grid of release 3.1 (`make lp31-
 
 ### Release 3.1, mdm_top-lp with RTL repairs at 115 MHz
 
-Release 3.1's build inputs are those of commit ee4435f, and its figures come from run release_3_1: one `make signoff` in a build folder emptied before the run, which rebuilt releases 1.0 to 1.4, 2.0 and 3.0 byte for byte from the committed files, built release 3.1 for the first time and signed off all four current releases (runs/release_3_1.rst).
+Release 3.1's build inputs are those of commit ee4435f, and its figures come from run release_3_1: one `make signoff` in a build folder emptied before the run, which rebuilt releases 1.0 to 1.4, 2.0 and 3.0 byte for byte from the committed files, built release 3.1 for the first time and signed off all four current releases (runs/release_3_1.rst). Run release_3_1b built a fresh clone of commit b536171, which adds only the rx_log pointer reset testbench, into an empty build folder. All eight releases came out byte for byte again, including release 3.1's DEF and netlist. Release 3.1's own checks gave the same results as in run release_3_1. Its whole sign-off run was stopped in DRC, so that run gives no verdict (runs/release_3_1b.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -123,7 +123,9 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - Releases 1.4, 2.0 and 3.0 keep the seven faults that release 3.1 repairs (the release notes, Release 3.1). Their sign-off, with the crossing check's reset waivers narrowed to what their reasons state, is open on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending, run release_3_1). Their earlier SIGNOFF PASS was given under the wider waiver.
 - Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn. The full case of 311 words runs at unit level in the rx_log pointer reset testbench (`make lp31-rxlog-reset`, in CI, which must fail on release 3.0's RTL), whose connections repeat mdm_top's.
 - Found by reasoning in release 3.1 and not simulated: a core-side read whose answer leaves at the clk_core edge at which rst_core_n falls can return OKAY with a partly cleared word, and after a reset of one domain a converter FIFO's other side can read one word in the cycle before its own half clears. Both need the reset to fall within one clock of a particular edge.
-- Release 3.1's setup margin at slow is +0.020 ns at slow on clk_core, against release 3.0's +0.284 ns. Its timing ECO left one SRAM enable over its slew limit, which a slew ECO on the routed database buffered (flow/eco_slew.tcl).
+- Release 3.1's clk_adc tree reaches 1.048 ns at slow, over the 1.0 ns that the own clock report allows the local tree, so `make lp31-own-checks` fails on it (signoff/pending, lp31_clk_adc_insertion; runs release_3_1 and release_3_1b). The late sinks are the reset controller's clk_adc synchronizers and the slot timer's own registers. The converter port registers reach at most 0.973 ns, and the sign-off's timing of the converter ports passes.
+- Release 3.1's SIGNOFF PASS comes from run release_3_1 in the working build. Run release_3_1b rebuilt the same database byte for byte from a fresh clone, but it was stopped before its whole sign-off run reached a verdict.
+- Release 3.1's setup margin at slow is +0.020 ns on clk_core, against release 3.0's +0.284 ns. Its timing ECO left one SRAM enable over its slew limit, which a slew ECO on the routed database buffered (flow/eco_slew.tcl).
 - Release 3.0's clock margins are small, though within their limits: clk_core's skew at slow is 0.490 ns (release 1.4: 0.249 ns) and the worst clock pin slew 149.8 ps at typical against the sign-off's 150 ps. The leaf sizing leaves the wire out of its slew estimate, and the ungated leaves gather sinks up to 209 um apart (run lp_first). Its hold buffers rose from 622 to 740 for the same reason. Release 3.1 is built by the same stages.
 - Releases 3.0 and 3.1 leave the dechirp multipliers' pipelines ungated (their hold proof did not finish in 600 s), and their gate proofs show only that a gate changes no value. Release 1.4's FFT and ARQ descriptor gates are part of the function and fail such a proof, as `make gate-proofs-release-1-4` checks.
 - Release 2.0 keeps release 1.4's RTL. The two-cycle telemetry read that the design review asked for (finding G1) is designed in the plan but not built, because the read meets setup at +0.146 ns. It is the grade's worst path, so a later change in front of it must build the two-cycle read first (the plan, Margins of the grade).
@@ -133,7 +135,7 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - Four mutants survive and are argued equivalent at the ports.
 - The bench's probe runs just below the plan's fast clk_adc bound of 12 cycles a sample pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail. The RTL's bound is 11 cycles: runs just below it fail on that assertion (`make g130-bench-rtl-bound`, `make g115-bench-rtl-bound`, in CI; run g130_probe). The slow-adc targets stay outside CI as listed misses (the verification page, Speed grades).
 
-Apart from those two targets and the open crossing check of releases 1.4, 2.0 and 3.0, none of these is a failing check. signoff/pending also holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
+Apart from those two targets, the open crossing check of releases 1.4, 2.0 and 3.0 and release 3.1's own clock report, none of these is a failing check. signoff/pending also holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
 
 ## Build and sign-off
 
@@ -161,7 +163,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0 and 3.1, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0 and 3.1 side by side with their floorplan checks against release 1.0, and the early sign-off run. In run release_3_1 a clean clone of the working checkout's commit that held release 3.1's build inputs but for the hash lines ran `bash .ci/run` to the end with exit code 0 in 1,380 s with an empty HOME; that commit was not kept in the history (runs/release_3_1.rst).
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0 and 3.1, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0 and 3.1 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit b536171 ran `bash .ci/run` to the end with exit code 0 in 2,235 s, with an empty HOME, beside the `make signoff` of run release_3_1b. The commits after it change only README.md, doc/ and runs/.
 
 ## Tools
 
