@@ -17,7 +17,7 @@ What ran
   * ``lp31-rxlog-reset-rtl-3-0``: 4 of 4 lines
   * the clock gate rules, the hold split, the spares and scan
 * The own checks of releases 1.4, 2.0 and 3.0 passed. Only release 3.1's own checks and the four whole sign-off runs gave a failed make target.
-* The transmit run gave 13.441 mW on release 3.1, 14.193 mW on release 3.0 (the figures of run release_3_1) and 36.965 mW on release 1.4.
+* The transmit run gave 13.441 mW on release 3.1 and 14.193 mW on release 3.0, as in runs release_3_1 and release_3_0b, and 36.965 mW on release 1.4.
 
 ::
 
