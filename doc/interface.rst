@@ -452,7 +452,7 @@ A reset of one domain alone returns that domain to its reset state and leaves th
    * - hresetn alone
      - the AHB slave returns to reset at once, and a transfer in progress is abandoned; a request already passed to the core is either completed or not at all, and never writes a word other than its own; a write cut in its data phase leaves its word either old or new; the host crossing is reset, so RXLOG_RPTR and RXLOG_WPTR read 0; CTRL, FRAME, SLOT_LEN, TABLE_LEN, RATE_CORR and IRQ_EN return to reset from the second rising hclk edge with hresetn low, so hresetn must stay low across two rising hclk edges to clear them, and they leave reset with hresetn itself, so a write in the first cycle after reset lands; the core keeps running
    * - rst_adc_n alone
-     - the front end, chirp generator, slot timer and window guard return to reset (tx_en low, hop_load low, slot count restarts at 0); the core empties both FIFOs, expires every pending descriptor through the normal release path (cause expired), and restarts the scheduler from slot 0. A transmission cut by the reset is not counted as cut then, and a cut still uncounted is lost. The encoder is not reset, so symbols of the cut frame that it writes after rst_adc_n rises are dropped at the first slot start after the reset and counted then as one cut
+     - the front end, chirp generator, slot timer and window guard return to reset (tx_en low, hop_load low, slot count restarts at 0); the core empties both FIFOs, expires every pending descriptor through the normal release path (cause expired), and restarts the scheduler from slot 0. A transmission cut by the reset is not counted as cut then, and a cut still uncounted is lost. The encoder is not reset, so symbols of the cut frame that it writes after rst_adc_n rises are dropped at the first slot start after the reset and counted one slot later as one cut
 
 Each crossing half clears on clock edges of its own domain, counted in the table from the first edge after the reset pin falls, while the units of the domain in reset clear at once. A fall close to an edge can take one edge more.
 
