@@ -24,6 +24,7 @@ SIGNOFF_RECORD ?= --record
 -include flow/g130.mk
 -include flow/lp.mk
 -include flow/lp31.mk
+-include flow/lp32.mk
 -include flow/clock_gates.mk
 -include formal/gates.mk
 -include scripts/power.mk
@@ -52,6 +53,10 @@ help:
 	@echo "make lp31-bench-rtl-3-0  the same bench on release 3.0's RTL, which must fail on the listed lines"
 	@echo "make lp31-rxlog-reset  the rx_log pointer reset testbench on release 3.1's units (and -rtl-3-0, which must fail)"
 	@echo "make signoff-lp31  the whole sign-off run, own checks and transmit power of release 3.1"
+	@echo "make lp32      the database of release 3.2, release 3.1 with three more RTL repairs"
+	@echo "make lp32-bench  the bench with release 3.2's new tests (and lp32-bench-rtl-3-1, which must fail)"
+	@echo "make lp32-unit-tests  the answer and crossing reset testbenches on releases 3.2 and 3.1"
+	@echo "make signoff-lp32  the whole sign-off run, own checks and transmit power of release 3.2"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -132,10 +137,10 @@ own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
 # releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130,
-# the benches of releases 3.0 and 3.1, release 3.1's rx_log pointer reset testbench and its failure on
-# release 3.0's RTL, the gate proofs with their test unit and planted faults, the
+# the benches of releases 3.0, 3.1 and 3.2, release 3.1's rx_log pointer reset testbench and its failure on
+# release 3.0's RTL, release 3.2's unit testbenches and their failures on release 3.1's RTL, the gate proofs with their test unit and planted faults, the
 # detector's restart proofs with their planted faults, and the flows through global placement of
-# mdm_top, mdm_top_130 and releases 3.0 and 3.1 side by side with their floorplan checks, then early
+# mdm_top, mdm_top_130 and releases 3.0, 3.1 and 3.2 side by side with their floorplan checks, then early
 # sign-off
 test: ci
 ci:
@@ -155,12 +160,15 @@ ci:
 	$(MAKE) lp31-bench
 	$(MAKE) lp31-rxlog-reset
 	$(MAKE) lp31-rxlog-reset-rtl-3-0
+	$(MAKE) lp32-bench
+	$(MAKE) lp32-rxlog-reset
+	$(MAKE) lp32-unit-tests
 	$(MAKE) gate-proofs-case
 	$(MAKE) lp-gate-proofs
 	$(MAKE) lp-gate-proofs-broken
 	$(MAKE) restart-proofs
 	$(MAKE) restart-proofs-broken
-	$(MAKE) -j 4 ci-flow g130-ci-flow lp-ci-flow lp31-ci-flow
+	$(MAKE) -j 5 ci-flow g130-ci-flow lp-ci-flow lp31-ci-flow lp32-ci-flow
 	$(MAKE) early
 
 # layout pictures of the final database: routing layers, and cells by unit

@@ -100,6 +100,7 @@ module mdm_rxlog_reset_tb;
   logic        xh_core_rst_n;
   logic        xh_ack_rst_n;
   logic        xh_host_rst_n;
+  logic        xh_host_next_n;
   logic        core_up_host;
   logic        adc_up_host;
   logic [1:0]  cfg_sf;
@@ -129,7 +130,7 @@ module mdm_rxlog_reset_tb;
   logic [15:0] stat_cf_overrun;
 
   // The runner defines the *_RESET macros for the reset ports that the
-  // release's units have, so that one bench builds on releases 3.0 and 3.1.
+  // release's units have, so that one bench builds on releases 3.0 to 3.2.
   /* verilator lint_off PINCONNECTEMPTY */
   mdm_reset_ctrl u_reset_ctrl (
     .core_clk       (clk_core),
@@ -151,6 +152,9 @@ module mdm_rxlog_reset_tb;
     .xh_ack_rst_n   (xh_ack_rst_n),
 `endif
     .xh_host_rst_n  (xh_host_rst_n),
+`ifdef RESET_CTRL_NEXT_RESET
+    .xh_host_next_n (xh_host_next_n),
+`endif
     .adc_up_core    (),
     .core_up_adc    (),
     .core_up_host   (core_up_host),
@@ -162,6 +166,9 @@ module mdm_rxlog_reset_tb;
     .rst_n          (host_rst_n),
     .rst_clk_n      (host_rst_clk_n),
     .xrst_n         (xh_host_rst_n),
+`ifdef HOST_IF_NEXT_RESET
+    .xrst_next_n    (xh_host_next_n),
+`endif
     .scan_en        (1'b0),
     .hsel           (hsel),
     .haddr          (haddr),

@@ -20,12 +20,14 @@ CASE = os.path.join(ROOT, "tests", "cases", "rxlog_reset.hex")
 CASES = ["host", "core"]
 FAIL = "RXLOG RESET FAIL "
 
-# Reset ports that release 3.1 added, with the macro that connects each in
-# the bench. Release 3.0's units build without them.
+# Reset ports that releases 3.1 and 3.2 added, with the macro that connects
+# each in the bench. Release 3.0's units build without them.
 RESET_PORTS = [
     ("mdm_reset_ctrl", "xh_ack_rst_n", "RESET_CTRL_ACK_RESET"),
     ("mdm_core_port", "ack_rst_n", "CORE_PORT_ACK_RESET"),
     ("mdm_decoder", "xrst_n", "DECODER_CROSSING_RESET"),
+    ("mdm_reset_ctrl", "xh_host_next_n", "RESET_CTRL_NEXT_RESET"),
+    ("mdm_host_if", "xrst_next_n", "HOST_IF_NEXT_RESET"),
 ]
 
 
