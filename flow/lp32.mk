@@ -123,6 +123,7 @@ lp32-grt: $(L32)/design.json
 lp32-route: $(L32)/design.json
 	$(LP32_SUBMAKE) route
 $(L32)/12_final.gds: $(L32)/design.json
+	$(LP32_SUBMAKE) $(L32)/stamps/clock_fanout
 	$(LP32_SUBMAKE) $(L32)/stamps/slew
 	$(LP32_SUBMAKE) backend $(L32)/12_final.def
 
@@ -180,14 +181,14 @@ lp32-tx-power: lp32
 	signoff run $(LP_TX_CONFIG) -D build=$(L32) -j $(THREADS) --only power --out build/signoff/lp32_tx_power
 
 # [frozen] of signoff/mdm_top_lp32.toml compares ports, pins, pin order and
-# outline with release 1.4's final database, so a clean checkout builds
-# releases 1.0 to 1.4 first.
-lp32-signoff: lp32 $(DRIFT_BUILD)/12_final.odb
+# outline with release 1.0's final database, which releases 1.1 to 1.4 keep,
+# so the run waits only for release 1.0's flow.
+lp32-signoff: lp32 $(FINAL_ODB)
 	$(SIGNOFF_SLOT) signoff run $(LP32_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/mdm_top-lp32
 
 # release 3.2: its sign-off run beside its own checks and the transmit run's
 # power
-signoff-lp32 signoff-release-3-2: lp32 $(DRIFT_BUILD)/12_final.odb
+signoff-lp32 signoff-release-3-2: lp32 $(FINAL_ODB)
 	$(MAKE) -k -j 2 lp32-signoff lp32-own-checks lp32-tx-power
 
 # layout pictures of release 3.2's final database
@@ -203,6 +204,14 @@ endif
 # on the routed database, which is then extracted and written again. It
 # runs again only when the database before the timing ECO changes.
 ifeq ($(MDM_BUILD),$(LP32_BUILD))
+# A clock net that antenna repair in global routing took over the fanout
+# limit gets a copy of its driver (flow/clock_fanout.tcl), on the database of
+# global routing, before detailed routing. It runs again when that database
+# changes.
+$(B)/stamps/clock_fanout: $(B)/9_grt.odb $(MDM_ROOT)/flow/clock_fanout.tcl $(MDM_ROOT)/flow/clock_leaves.tcl
+	$(call stage,clock_fanout,9_clock_fanout)
+	touch $@
+
 $(B)/stamps/slew: $(B)/11_fill.odb $(B)/stamps/eco $(MDM_ROOT)/flow/eco_slew.tcl | $(B)/12_final.spef
 	$(call stage,eco_slew,12_slew)
 	touch $@

@@ -25,11 +25,14 @@ sdc = ["$build/src/constraints/mdm_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mdm_top_shift.sdc"]
 
-# Release 3.2 drops into release 1.4's place on the chip, as releases 3.0 and 3.1.
+# Release 3.2 drops into release 1.4's place on the chip, as releases 3.0 and
+# 3.1. Its frozen items are compared with release 1.0's database, whose ports,
+# pins, pin order and outline releases 1.1 to 1.4 keep by their own frozen
+# checks.
 [frozen]
-start = "build/drift/12_final.odb"
+start = "build/mdm_top/12_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.1 with RTL repairs, implemented anew from synthesis by release 3.0's stages, with release 1.0's outline, pins and pin order, so it drops into release 1.4's place on the chip"
+reason = "release 3.1 with RTL repairs, implemented anew from synthesis by release 3.0's stages, with release 1.0's outline, pins and pin order, so it drops into the place of releases 1.0 to 1.4 on the chip"
 
 # Judge the power by release 3.0's goals, 15% and 25% below release 1.4's
 # 38.97 and 13.0 mW, so the repairs cannot loosen them.
