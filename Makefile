@@ -39,7 +39,7 @@ help:
 	@echo "make model     Murphi models of the ARQ protocol (outside CI)"
 	@echo "make vectors   regenerate the bench vectors and compare them"
 	@echo "make ci-flow   the flow through global placement with its checks"
-	@echo "make signoff   releases 1.0 to 1.4, 2.0, 3.0 and 3.1 to GDS, their hash check, and the sign-off of releases 1.4, 2.0, 3.0 and 3.1"
+	@echo "make signoff   releases 1.0 to 1.4, 2.0, 3.0, 3.1 and 3.2 to GDS, their hash check, and the sign-off of releases 1.4, 2.0, 3.0, 3.1 and 3.2"
 	@echo "make eco       the ECO of release 1.1 on the built database of release 1.0"
 	@echo "make sync      the ECO of release 1.2 on the built database of release 1.1"
 	@echo "make spare     the ECO of release 1.3 (spare cells, near hclk leaf) on the built database of release 1.2"
@@ -83,10 +83,10 @@ early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
 # release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4, the flows
-# of release 2.0 (mdm_top_130) and releases 3.0 and 3.1 (mdm_top-lp) beside
-# them, the check that releases 1.0 to 1.4, 2.0 and 3.0 came out as in their
-# release runs, the whole sign-off run and the own checks of releases 1.4,
-# 2.0, 3.0 and 3.1, and the transmit run's power on releases 1.4, 3.0 and 3.1
+# of release 2.0 (mdm_top_130) and releases 3.0 to 3.2 (mdm_top-lp) beside
+# them, the check that every release came out as in its release run, the
+# whole sign-off run and the own checks of releases 1.4, 2.0 and 3.0 to 3.2,
+# and the transmit run's power on releases 1.4 and 3.0 to 3.2
 # One make schedules every part, so each shared stage is built once, the grade
 # and mdm_top-lp are built beside the ECO chain, and every check runs even
 # when another one fails. The target fails if any part did.
@@ -97,18 +97,16 @@ SIGNOFF_SLOTS ?= 2
 SIGNOFF_SLOT = scripts/slot.sh $(SIGNOFF_SLOTS) build/locks/signoff
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) release-check release-check-broken drift-signoff drift-own-checks \
-	  g130-signoff g130-own-checks lp-signoff lp-own-checks lp31 lp31-signoff lp31-own-checks drift-tx-power \
-	  lp-tx-power lp31-tx-power
+	  g130-signoff g130-own-checks lp-signoff lp-own-checks lp31 lp31-signoff lp31-own-checks lp32 lp32-signoff \
+	  lp32-own-checks drift-tx-power lp-tx-power lp31-tx-power lp32-tx-power
 
-# The DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 must equal those of
-# the release runs, whose sign-offs then stand for them. Release 3.0's lines
-# came from its first build. Release 3.1 is built here too, but its DEF and
-# netlist lines are added to runs/release_3_1.sha256 only after its first
-# build, so until then the file holds release 3.0's lines alone.
-RELEASE_HASHES := runs/release_3_1.sha256
-release-check: backend eco sync spare drift g130 lp lp31
+# The DEF and netlist of releases 1.0 to 1.4, 2.0, 3.0, 3.1 and 3.2 must
+# equal those of the release runs, whose sign-offs then stand for them.
+# Release 3.2's lines came from its first build, in run release_3_2.
+RELEASE_HASHES := runs/release_3_2.sha256
+release-check: backend eco sync spare drift g130 lp lp31 lp32
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco sync spare drift g130 lp lp31
+release-check-broken: backend eco sync spare drift g130 lp lp31 lp32
 	@mkdir -p build/checks
 	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release.broken.sha256
 	! sha256sum --strict -c build/checks/release.broken.sha256
