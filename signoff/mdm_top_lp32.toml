@@ -62,7 +62,7 @@ modes = ["func"]
 reason = "two-flop reset synchronizer that stretches a pulse of any width on hresetn for the host crossing"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_n", "rst_adc_n"]
 to = ["u_reset_ctrl.seq_q*", "u_reset_ctrl.req_q*"]
 modes = ["func"]
