@@ -193,29 +193,33 @@ AHB-Lite slave
 
 The slave accepts 8, 16 and 32-bit transfers to the SRAM regions and 32-bit transfers to the registers. A transfer of another size, to a register with a narrower size, to an unused address, or a write to a read-only region or register, or a read of POST, gets a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY response. The slave never splits or retries.
 
-Accesses to hclk-side resources (telemetry_buf, rx_log and the host registers) complete with at most two wait states. A telemetry_buf write takes exactly two. The slave takes hwdata at the first hclk edge of the data phase and writes the word at the edge that ends it. Accesses to core-side resources (slot_table, hop_table and the core registers) are passed to clk_core as a request toggle and complete when the core returns its acknowledge toggle. The slave takes the request's fields at the first hclk edge of the data phase and flips the toggle at the next, for reads as for writes. It holds hreadyout low until the acknowledge arrives and never loses a request while the core is busy. With the core idle, a core-side access takes these wait states.
+Accesses to hclk-side resources (telemetry_buf, rx_log and the host registers) complete with at most two wait states. A telemetry_buf write takes exactly two. The slave takes hwdata at the first hclk edge of the data phase and writes the word at the edge that ends it. Accesses to core-side resources (slot_table, hop_table and the core registers) are passed to clk_core as a request toggle and complete when the core returns its acknowledge toggle. The slave takes the request's fields at the first hclk edge of the data phase and flips the toggle at the next, for reads as for writes. It holds hreadyout low until the acknowledge arrives and never loses a request while the core is busy. A read then takes one wait state more, in which the slave checks that the core has not gone into reset since it loaded the answer. With the core idle, a core-side access takes these wait states.
 
 .. list-table::
    :header-rows: 1
 
    * - Access
      - Wait states
-   * - read or write of a core register other than POST and RELEASE, read of POST, write to a read-only core register
+   * - write of a core register other than POST, read of POST, write to a read-only core register
      - 4
-   * - write to POST, read of RELEASE
+   * - read of a core register other than POST and RELEASE
      - 5
+   * - write to POST
+     - 5
+   * - read of RELEASE
+     - 6
    * - write to slot_table or hop_table
      - 5
    * - read of slot_table or hop_table
-     - 6
+     - 7
 
 An access that the core refuses takes the same wait states and then the two-cycle ERROR response. A table access that meets the scheduler's read of the table can take one more, and an access that finds the core still busy with an earlier one waits for it.
 
 A core-side access while clk_core is in reset, or before the core has reported its release, gets an ERROR response and has no effect.
 
-The response to a core-side access tells you whether it took effect. OKAY means that it did, and ERROR means that it had none. A slot_table or hop_table write takes effect at the clk_core edge at which it is issued to the table, and its acknowledge leaves at that same edge. When rst_core_n falls, a table write issued at an earlier edge is kept and answered OKAY, and any other is dropped and answered ERROR. rst_core_n clears every core register and descriptor, so only the two tables keep the effect of an access through a core reset.
+The response to a core-side access tells you whether it took effect. OKAY means that it did, and ERROR means that it had none. A read ends OKAY only with the word as it was before any fall of rst_core_n, and a read whose answer meets a fall ends ERROR. A slot_table or hop_table write takes effect at the clk_core edge at which it is issued to the table, and its acknowledge leaves at that same edge. When rst_core_n falls, a table write issued at an earlier edge is kept and answered OKAY, and any other is dropped and answered ERROR. rst_core_n clears every core register and descriptor, so only the two tables keep the effect of an access through a core reset.
 
-After hresetn is released, the slave accepts the address phase in the first hclk cycle. It may add wait states to that first transfer while its clocked reset ends, but the transfer completes with correct data. A write to RXLOG_RPTR gets wait states for as long as the host crossing is in reset (Resets of one domain), and then lands.
+After hresetn is released, the slave accepts the address phase in the first hclk cycle. It may add wait states to that first transfer while its clocked reset ends, but the transfer completes with correct data. A write to RXLOG_RPTR while the host crossing is in reset (Resets of one domain), which STATUS.core_up shows as 0, gets the two-cycle ERROR response without wait states and has no effect, since the crossing holds RXLOG_RPTR at 0.
 
 Address map
 -----------
@@ -315,7 +319,7 @@ These are in the hclk domain and keep their values through a core or converter-s
      - STATUS
      - 0 core_up, 1 adc_up
      - 0
-     - read only; core_up is high when clk_core and its crossings are out of reset, adc_up likewise for clk_adc
+     - read only; core_up is high when the core's units and the host crossing are out of reset, adc_up when the clk_adc half of the converter crossing is
 
 Core registers
 --------------
@@ -456,6 +460,8 @@ A reset of one domain alone returns that domain to its reset state and leaves th
 
 Each crossing half clears on clock edges of its own domain, counted in the table from the first edge after the reset pin falls, while the units of the domain in reset clear at once. A fall close to an edge can take one edge more.
 
+The converter crossing is reset as a unit in a fixed order. The half of the other domain clears first, and the half of the domain in reset keeps its values until then, while that domain's units are in reset and give it no work. The clk_adc half leaves reset first, and the core half follows it, once neither pin is low. The units of the domain in reset leave reset only after their own half has cleared, so after a short pulse on rst_core_n, STATUS.core_up rises some clk_adc cycles later than the pulse alone would give.
+
 .. list-table::
    :header-rows: 1
 
@@ -476,10 +482,16 @@ Each crossing half clears on clock edges of its own domain, counted in the table
      - at the fourth clk_core edge, two after STATUS.core_up falls for rst_core_n, so the slave never takes the cleared toggles for an answer
    * - rst_adc_n
      - core half of the converter crossing (SLOT, the slot start report, the receive path's slot state, the sample FIFO read side, the symbol FIFO write side)
-     - at the second clk_core edge
+     - at the third clk_core edge
+   * - rst_adc_n
+     - clk_adc half of the converter crossing (the symbol FIFO read side, the sample FIFO write side, the slot timer's handshake with the core)
+     - at the third clk_adc edge after the core half; the chirp generator clears at once
    * - rst_core_n
      - clk_adc half of the converter crossing (the chirp generator, the symbol FIFO read side, the sample FIFO write side, the slot timer's handshake with the core)
-     - at the second clk_adc edge
+     - at the third clk_adc edge after the first clk_core edge
+   * - rst_core_n
+     - core half of the converter crossing
+     - at the third clk_core edge after the clk_adc half
 
 A frame whose first block (the length) the decoder has taken when either rst_core_n or hresetn falls is not logged. After hresetn alone it is counted in RX_DROPS 15:0 and sets IRQ_STATUS bit 2 when it closes, as a frame that finds too little room does, and it is still sent on the stream and counted in RX_STATS.
 

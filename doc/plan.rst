@@ -265,13 +265,19 @@ hresetn reaches the AHB slave without a synchronizer because the AHB master alre
 
 A reset of one domain alone returns that domain to its reset state and leaves the others running. The interface page lists what you see at the ports in each case.
 
-Each crossing is reset as a unit, and a register that a running domain reads changes only on that domain's clock edges. Each half of the clk_core to clk_adc crossing (xa) asserts at once on its own domain's reset and, through a two-flop synchronizer, on a clock edge of its own when the other domain resets. A reset synchronizer on clk_adc first stretches a pulse of rst_core_n of any width, so the clk_adc half always sees it. The slot timer's counters, slot parameters, hop_word and slot count are not in the crossing, so only rst_adc_n resets them.
+Each crossing is reset as a unit, and a register that a running domain reads changes only on that domain's clock edges. A sequencer on clk_core resets the clk_core to clk_adc crossing (xa) by a handshake with its clk_adc half. Each half clears and leaves reset on a clock edge of its own (c_run_q and a_run_q), and every step waits for a level that the other side holds until it has been seen, through two-flop synchronizers. The order holds at any ratio of the clocks:
 
-The clk_core to hclk crossing (xh) covers the request and acknowledge toggles and both rx_log pointers, because the room check compares RXLOG_WPTR with RXLOG_RPTR. clk_core samples core_rst_n, and hresetn stretched by a reset synchronizer on hclk, through two flops each. Once either has been seen low for two edges, the core half clears on a clk_core edge and stays clear for at least four edges. The hclk half follows it one hclk edge later, so it sees every core half reset. core_up for the AHB slave is the same two-flop sample of core_rst_n, so it falls on a clk_core edge together with the core half. The acknowledge toggle clears two clk_core edges later, after the slave has taken the core as down, so a waiting access ends in ERROR and never takes the cleared toggles for an acknowledge. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
+* On rst_adc_n the core half clears first, and on rst_core_n the clk_adc half. The half of the domain in reset keeps its Gray pointers and toggles until the other half has cleared, so a reader in the running domain never sees them jump. The units of that domain are in reset meanwhile, so they give the half no work, and the slot timer takes no slot and the scheduler hands over none while their own domain's units are in reset.
+* The clk_adc half leaves reset first, once neither pin's event is pending, and the core half follows when it has seen that. Neither half therefore runs against values that the other half is about to clear.
+* The units of a domain leave reset only after their own half has cleared (core_rst_n and adc_rst_n follow c_done_q and a_done_q), so a pin pulse of any width, which the pin's reset synchronizer catches, runs the whole sequence.
+
+The sequencer starts in the state that holds both halves in reset, and only both pins low together reset it. That reset ends while c_done_q is still cleared by the core pin's synchronizer, so the sequencer's next state is the state that its reset gives, and the release cannot upset it. The chirp generator also resets at once with the converter units. The slot timer's counters, slot parameters, hop_word and slot count are not in the crossing, so only rst_adc_n resets them.
+
+The clk_core to hclk crossing (xh) covers the request and acknowledge toggles and both rx_log pointers, because the room check compares RXLOG_WPTR with RXLOG_RPTR. clk_core samples core_rst_n, and hresetn stretched by a reset synchronizer on hclk, through two flops each. Once either has been seen low for two edges, the core half clears on a clk_core edge and stays clear for at least four edges. The hclk half follows it one hclk edge later, so it sees every core half reset. core_up for the AHB slave is the same two-flop sample of core_rst_n, so it falls on a clk_core edge together with the core half. The acknowledge toggle clears two clk_core edges later, after the slave has taken the core as down, so a waiting access ends in ERROR and never takes the cleared toggles for an acknowledge. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. The core port loads a read's answer at the clk_core edge that flips the acknowledge toggle, from registers that rst_core_n clears at once, so a fall just before that edge can leave the word partly cleared. The AHB slave therefore holds a read one hclk cycle after it takes the word and ends it OKAY only if core_up is still high then. core_up falls at the second clk_core edge after such a fall, which is before the end of that cycle. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
 
 The host configuration registers that clk_core reads (CTRL, FRAME, SLOT_LEN, TABLE_LEN, RATE_CORR) and IRQ_EN clear only once host_rst_clk_n is low, which is on an hclk edge and so on a clk_core edge, and leave reset with hresetn itself. The rest of the AHB slave clears at once on hresetn.
 
-The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. The flops that decide whether a write goes ahead see the reset at once. The AHB slave takes hwdata, or a core request's fields, at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, for reads as for writes, and the scheduler drops a waiting table access as soon as rst_core_n falls. A write therefore never carries data that the master drove while in reset, the request toggle never changes before its held fields, and a table write is acknowledged at the clk_core edge that commits it. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states, and a write to RXLOG_RPTR waits while the host crossing is in reset.
+The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. The flops that decide whether a write goes ahead see the reset at once. The AHB slave takes hwdata, or a core request's fields, at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, for reads as for writes, and the scheduler drops a waiting table access as soon as rst_core_n falls. A write therefore never carries data that the master drove while in reset, the request toggle never changes before its held fields, and a table write is acknowledged at the clk_core edge that commits it. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states. A write to RXLOG_RPTR while the hclk half of the host crossing is in reset, or enters it at the edge that accepts the write, ends ERROR and has no effect; the slave decides from the value that the hclk half takes at that edge (xh_host_next_n).
 
 In test_mode every domain and crossing reset is taken from the pins instead of a synchronizer output. A 0 shifted through a synchronizer stage therefore never clears a domain. You must hold rst_core_n, hresetn and rst_adc_n high during shift.
 
@@ -595,7 +601,7 @@ In shift, clk_scan is the one clock on every register and SRAM. Each mux sits wh
 Clock leaves
 ~~~~~~~~~~~~
 
-A leaf buffer drives at most 8 loads, the Liberty's fanout limit, and an antenna diode on a leaf net counts as one of them. The clock tree stage builds leaves of 8 loads. When antenna repair puts a diode on a full leaf, one flop moves to the nearest leaf of the same tree that has room and the same depth (flow/clock_leaves.tcl). In release 1.2 every leaf buffer drives 7 or 8 loads.
+A leaf buffer drives at most 8 loads, the Liberty's fanout limit, and an antenna diode on a leaf net counts as one of them. The clock tree stage builds leaves of 8 loads. When antenna repair puts a diode on a full leaf, one flop moves to the nearest leaf of the same tree that has room and the same depth (flow/clock_leaves.tcl). A full trunk of a gated tree has no other net at its depth, so in release 3.2 a clock net that global routing's antenna repair takes over the limit gets a copy of its driver, fed from the same net, which takes the half of its sinks farther from the diode (flow/clock_fanout.tcl). In release 1.2 every leaf buffer drives 7 or 8 loads.
 
 .. list-table:: Leaf buffers of release 1.2
    :header-rows: 1

@@ -141,6 +141,30 @@ The host case of test=reset_host logs only one frame before hresetn, so the rx_l
 
 ``make lp31-rxlog-reset`` runs it on release 3.1's copy, and ``make lp31-rxlog-reset-rtl-3-0`` on release 3.0's, where it must give the four RXLOG RESET FAIL lines listed in flow/lp31.mk (the host case leaves RXLOG_WPTR at 311 with RXLOG_RPTR 0 and drops the next frame, and the core case leaves the pointers 510 words apart and drops the next frame). Both run in CI and take about 10 s each. Each reset is tried at one phase and width, the bench repeats mdm_top's connections, and, like the rx_log unit testbench, it counts towards neither coverage nor mutants.
 
+Release 3.2 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 repairs three faults of release 3.1 in the reset of the converter crossing and in the AHB slave (the release notes, Release 3.2). Its RTL and bench are release 3.1's with the patches in eco/lp32/ applied after release 3.1's. ``make lp32-src`` applies them to a copy in build/lp32/src, and signoff/mdm_top_lp32.toml judges that copy. The bench patch adds these tests to three runs. Each prints its drawn values as it starts, and +seed (1 when absent) sets the draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and test
+     - What it checks
+   * - test=reset_host, RXLOG_RPTR write in a core reset
+     - the schedule running, rst_core_n low, then 20 to 200 hclk cycles later a write to IRQ_EN and a nonzero write to RXLOG_RPTR, with rst_core_n low for another 2,000 to 4,000 hclk cycles. The IRQ_EN write ends OKAY within two wait states, and the RXLOG_RPTR write ends with the two-cycle ERROR response within two wait states. Once STATUS.core_up is 1, both rx_log pointers read 0, IRQ_EN keeps its value, and a new RXLOG_RPTR write, ID and SLOT work as usual
+   * - test=schedule (clk_adc 39.0625 ns) and test=arq (13.1 ns), short core reset in a cut transmit slot
+     - SF6 transmit slots whose window closes 4 macroticks before a 1-word frame ends, SLOT_LEN the air time plus 12, the frame posted with lifetime 200. Two or three slot starts later rst_core_n is low for 0.8 to 1.9 clk_core periods (one of twelve widths, at one of six phases after a clk_core edge, at a drawn point of the slot). Once STATUS.core_up is 1, TX_STATS, IRQ_STATUS and SLOT read 0. The slot in progress lasts SLOT_LEN x 256 clk_adc cycles, the next is a free slot with the same hop_word, kind 0 and no transmission, and the one after it has its own hop word and kind 2, where a frame posted after the reset with lifetime 1 is released as expired. One pulse in test=schedule and two in test=arq
+
+``make lp32-bench`` runs the patched bench through the sign-off command, and ``make lp32-bench-rtl-3-1`` runs it on release 3.1's RTL, where it must give every BENCH FAIL line listed in flow/lp32.mk. Release 3.1 shows the short-pulse fault only at clk_adc 39.0625 ns. The two pulses at 13.1 ns passed on it in 16 trials, so at the fast rate they show only that release 3.2's handshake holds.
+
+Two unit testbenches cover what a zero-delay run of the whole block cannot show. Each runs on release 3.2's copy, where it must pass, and on release 3.1's RTL, where it must give the lines listed in flow/lp32.mk (``make lp32-unit-tests``, in CI, about 10 s in all).
+
+* tests/test_answer_reset.py (tb/mdm_answer_reset_tb.sv) runs the reset controller, the AHB slave and the core port in Icarus, four-state, with the kit's cell models and constant statistics. A TX_STATS read is issued, and rst_core_n falls 1 ps after the clk_core edge at which the core port loads its answer and flips the acknowledge, while that edge leaves the loaded word unknown (X), as a capture from clearing registers inside the setup window can. The read must end ERROR, or OKAY with the word from before the fall. The same read without a reset, and falls from two clk_core periods before that edge to two after it in zero delay, must end ERROR or OKAY with the right word. Release 3.1 answers OKAY with an unknown word.
+* tests/test_crossing_reset.py (tb/mdm_crossing_reset_tb.sv) runs the reset controller and both converter FIFOs, wired as in mdm_top, with writers and readers that number their words. Every two-flop synchronizer of the controller and the FIFOs resolves one edge late, on a seeded coin, when its input changed less than 8.4 ns before the edge. rst_core_n and rst_adc_n pulse alone, under one and about two periods of the other clock and for 20 clk_adc periods, at clk_adc periods of 13.1, 39.0625 and 100 ns. A reader must take only the next word written, or restart at a word written after the crossing's release, both halves must clear in every pulse, and neither half may leave reset before the other has cleared. Release 3.1 fails at every period.
+
+Neither unit testbench counts towards coverage or mutants. The answer testbench reads only TX_STATS with the core idle, and places the fall after the edge, so the slave's view of the core falls at the later of its two possible edges. The crossing testbench asserts resets at once and does not check that a half clears only on its own clock's edges, so release 3.0, which clears both halves at once from the pins, passes it.
+
 Converter clock
 ~~~~~~~~~~~~~~~
 
@@ -260,9 +284,15 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - tests/test_rxlog.py (``rxlog-test``, in CI)
      - the rx_log unit testbench: ring wrap, straddling records, releases, drops when full, RXLOG_WPTR, RX_DROPS and the interrupt against the model
      - the decoder's room check without the wrap bits, and payload words wrapping from word 254 to word 0 (``rxlog-test-broken``, in CI)
-   * - tests/test_rxlog_reset.py (``lp31-rxlog-reset``, in CI)
-     - the rx_log pointers of release 3.1's units across hresetn alone after 311 words and across rst_core_n alone, idle and in mid-frame
+   * - tests/test_rxlog_reset.py (``lp31-rxlog-reset``, ``lp32-rxlog-reset``, in CI)
+     - the rx_log pointers of release 3.1's and 3.2's units across hresetn alone after 311 words and across rst_core_n alone, idle and in mid-frame
      - release 3.0's RTL, which must fail on four listed lines (``lp31-rxlog-reset-rtl-3-0``, in CI)
+   * - tests/test_answer_reset.py (``lp32-answer-reset``, in CI)
+     - a core-side read whose answer meets a fall of rst_core_n ends ERROR or OKAY with the word from before the fall, on release 3.2's units
+     - release 3.1's RTL, which must fail on one listed line (``lp32-answer-reset-rtl-3-1``, in CI)
+   * - tests/test_crossing_reset.py (``lp32-crossing-reset``, in CI)
+     - the converter crossing reset as a unit on release 3.2's units, with synchronizers that resolve one edge late at random
+     - release 3.1's RTL, which must fail on five listed lines (``lp32-crossing-reset-rtl-3-1``, in CI)
    * - scripts/check_latency.py (``check-latency``)
      - the 8-cycle control-frame close, proved unbounded with abc pdr on mdm_decoder and its stream queue, beside the bench assertion in mdm_decoder
      - the frame close delayed by four flops (``check-latency-broken``, which passes only on the proof's own counterexample and fails on a time-out, as ``make check-latency-broken LATENCY_TIMEOUT=1`` shows)
@@ -348,7 +378,7 @@ Sign-off
 
 Scan is compared in functional mode only, with scan_en and test_mode held at 0, and is checked by the scan shift simulation.
 
-The crossing check judges every path from a reset pin except those that its waivers name, each with its reason. In signoff/mdm_top.common.toml the reset entry takes only the reset pins' own synchronizers (u_core_sync, u_adc_sync, u_xa_core_sync, u_xa_adc_sync, u_core_clocked and u_host_clocked), and the hresetn entry only the AHB slave's own flops, which hclk logic alone reads. Releases 1.0 to 3.0 add one entry for the host crossing's two-flop sampler u_xh_core_clocked (signoff/mdm_top.resets_1_0.toml). Release 3.1's own entries are in signoff/mdm_top_lp31.toml: the reset synchronizers that stretch rst_core_n for the converter crossing and hresetn for the host crossing, the converter reset sampled on clk_core, the slot timer's start toggle and running flag with the start report that they qualify, and the configuration registers, whose clear asserts on an hclk edge. Releases 1.4, 2.0 and 3.0 fail the check on 87 crossings from hresetn into the configuration registers that clk_core reads, which their hresetn clears between clk_core edges. These stay open in signoff/pending.
+The crossing check judges every path from a reset pin except those that its waivers name, each with its reason. In signoff/mdm_top.common.toml the reset entry takes only the reset pins' own synchronizers (u_core_sync, u_adc_sync, u_core_clocked and u_host_clocked), and the hresetn entry only the AHB slave's own flops, which hclk logic alone reads. Releases 1.0 to 3.1 add the converter crossing's reset synchronizers u_xa_core_sync and u_xa_adc_sync (signoff/mdm_top.resets_xa.toml), and releases 1.0 to 3.0 one entry for the host crossing's two-flop sampler u_xh_core_clocked (signoff/mdm_top.resets_1_0.toml). Release 3.1's own entries are in signoff/mdm_top_lp31.toml: the reset synchronizers that stretch rst_core_n for the converter crossing and hresetn for the host crossing, the converter reset sampled on clk_core, the slot timer's start toggle and running flag with the start report that they qualify, and the configuration registers, whose clear asserts on an hclk edge. Releases 1.4, 2.0 and 3.0 fail the check on 87 crossings from hresetn into the configuration registers that clk_core reads, which their hresetn clears between clk_core edges. These stay open in signoff/pending. Release 3.2 has none of the converter crossing's reset synchronizers, and its own entries in signoff/mdm_top_lp32.toml take the sequencer's reset by both pins low (scheme other, with its reason) and the handshake's three two-flop synchronizers.
 
 Release 3.1's back end reads the merged constraints of its own copy (eco/lp31/sdc.patch). They keep release 3.0's 17.1 ns bound from hresetn into clk_core, because with test_mode free the back end sees hresetn reach clk_core flops through the scan test muxes of the host crossing's resets. The functional constraints that sign-off reads hold test_mode at 0 and have no such path, and they drop the bound. Without it the clock tree stage's repair spent its iterations on 17 recovery endpoints at -1.77 ns (run release_3_1). After the timing ECO, release 3.1's slew ECO (flow/eco_slew.tcl) buffers at its driver every net that drives an input pin over its slew limit with the extracted wires, and routes it again. In run release_3_1 it buffered one, hop_table's enable (0.689 ns against 0.595 ns).
 
@@ -368,9 +398,11 @@ CI and make signoff
 #. the bench of mdm_top_130 and its probe runs (``make g130-bench``, ``make g115-bench-rtl-bound``, ``make g130-bench-rtl-bound``)
 #. the patched copy of release 3.0 and its bench through ``signoff run signoff/mdm_top_lp.toml --only lock,design,bench`` (``make lp-bench``)
 #. the patched copy of release 3.1 and its bench through ``signoff run signoff/mdm_top_lp31.toml --only lock,design,bench`` (``make lp31-bench``)
+#. release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL (``make lp31-rxlog-reset``, ``make lp31-rxlog-reset-rtl-3-0``)
+#. the patched copy of release 3.2 and its bench (``make lp32-bench``), the rx_log pointer reset testbench on release 3.2's units (``make lp32-rxlog-reset``), and the answer and crossing reset testbenches on releases 3.2 and 3.1 (``make lp32-unit-tests``)
 #. the gate proof tool on its test unit, then every new gate's proof and the same proofs with the enables held low (``make gate-proofs-case``, ``make lp-gate-proofs``, ``make lp-gate-proofs-broken``, about 30 s in all)
 #. the detector's restart proofs on releases 1.4 and 3.0 and their three planted faults (``make restart-proofs``, ``make restart-proofs-broken``, about 10 s)
-#. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp in releases 3.0 and 3.1 side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``, ``make lp31-ci-flow``)
+#. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp in releases 3.0, 3.1 and 3.2 side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``, ``make lp31-ci-flow``, ``make lp32-ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
