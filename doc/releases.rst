@@ -1,9 +1,30 @@
 mdm_top releases
 ================
 
-mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz. Release 3.0 is mdm_top-lp, a new implementation at 115 MHz of release 1.4's RTL with clock gates added, which draws 59% less power than release 1.4 and drops into the same place. Release 3.1 is mdm_top-lp with repairs of its RTL in the resets, the slot schedule and the transmit window, implemented anew. Releases 1.4, 2.0, 3.0 and 3.1 are current, and a new chip at 115 MHz should take release 3.1. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz. Release 3.0 is mdm_top-lp, a new implementation at 115 MHz of release 1.4's RTL with clock gates added, which draws 59% less power than release 1.4 and drops into the same place. Release 3.1 is mdm_top-lp with repairs of its RTL in the resets, the slot schedule and the transmit window, implemented anew, and release 3.2 is release 3.1 with three more repairs in the reset of the converter crossing and in the AHB slave, implemented anew. Releases 1.4, 2.0, 3.0, 3.1 and 3.2 are current, and a new chip at 115 MHz should take release 3.2. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with three faults of its RTL repaired. Its ports, pins, pin order, outline, registers and addresses are release 3.1's, and so are the power patch and the flow's stages. A core-side read takes one wait state more (the interface page, AHB-Lite slave). The repairs are the patches in eco/lp32, applied after release 3.1's: rtl.patch, sdc.patch (the comment on the reset pins) and bench.patch (the new tests, listed in the verification page). flow/lp32.mk builds it anew from synthesis in build/lp32, and signoff/mdm_top_lp32.toml judges it with release 3.0's limits and power goals. Its figures are in the README.
+
+.. list-table:: Release 3.2 against release 3.1
+   :header-rows: 1
+
+   * - Change in release 3.2
+     - Fault of release 3.1 that it mends
+   * - A write to RXLOG_RPTR while the hclk half of the host crossing is in reset, or enters it at the edge that accepts the write, ends with the two-cycle ERROR response and has no effect (the interface page, AHB-Lite slave).
+     - The write waited until the host crossing left reset, so with rst_core_n held low the bus stayed in wait states for as long as the core reset lasted (3,894 and 3,143 wait states in two runs). A host that held the core in reset through a register on the same bus could never release it.
+   * - The converter crossing is reset as a unit by a handshake that a sequencer on clk_core runs with the clk_adc half. The half of the other domain clears first, the half of the domain in reset keeps its values until then, the clk_adc half leaves reset before the core half, and the units of a domain leave reset only after their own half has cleared. The slot timer takes no slot and the scheduler hands over none while their domain's units are in reset, and the chirp generator also resets at once with the converter units (the plan, Resets).
+     - The core half followed rst_core_n and left reset two clk_core edges after it rose, while the clk_adc half cleared only at the second clk_adc edge after the fall. After a pulse of one to two clk_core periods the core saw the slot timer's held start toggle, count, kind and cut flag and then its clear, and counted two slot starts that never happened: TX_STATS read 0x00010000, IRQ_STATUS 0x00000008 and SLOT the slot in progress, the next slot was a prepared one, and a frame posted before the next real slot start expired one slot start early. The same cause let a converter FIFO's running side read a word in the cycle before its own half cleared, when the reset side's cleared pointer crossed a synchronizer one edge ahead of the reset.
+   * - The AHB slave holds a core-side read one hclk cycle after taking the word and ends it OKAY only if the core has not gone into reset, so a read whose answer meets a fall of rst_core_n ends ERROR.
+     - The core port loads the answer at the clk_core edge that flips the acknowledge, from registers that rst_core_n clears at once, while the acknowledge clears on a clocked reset. A fall inside the setup window of that edge could split them, and the slave answered OKAY with a partly cleared word.
+
+The reset constraints are release 3.1's. rst_core_n and rst_adc_n now together reset the sequencer, which is a clk_core register, and the crossing check's entries of release 3.1 for the reset synchronizer that stretched rst_core_n on clk_adc and for the converter reset sampled on clk_core give way to entries for the sequencer's reset and the handshake's three synchronizers (signoff/mdm_top_lp32.toml).
+
+Release 3.2's build inputs are those of commit 735908a. Run release_3_2 built it from synthesis in the working build and signed it off there: SIGNOFF PASS with 30 checks, both power goals, crossings 17 of 17 and DRC with the kit's extra rules, recorded in runs/signoff.csv. Two ``--release`` runs passed 30 checks and failed only the record check, which they reached before that row was written, so the release run is still open (runs/release_3_2.rst). No clean clone has built it yet. Its database, GDS and views are in build/lp32.
 
 Release 3.1
 -----------
@@ -1331,9 +1352,16 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * Releases 1.4, 2.0 and 3.0 fail the narrowed crossing check on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending), and keep the seven faults that release 3.1 repairs.
 * In release 3.1 a pulse of hresetn across fewer than two rising hclk edges resets the AHB slave, the host crossing and both rx_log pointers, but leaves the other host registers as they were (the integration notes, Resets).
 * In release 3.1 every core reset costs at least one slot after the slot in progress, which runs as a free slot with no reception or transmission whatever the table holds.
-* In release 3.1 a core-side read whose answer leaves at the clk_core edge at which rst_core_n falls can be answered OKAY with a word that the reset has partly cleared: the core port's target handshake clears at once with the core, while the acknowledge and its data clear on the clocked host crossing reset. The fall must land within the setup window of that one edge. This follows from the design and was not simulated.
-* In release 3.1 each half of a converter FIFO clears on its own domain's edges, so after a reset of one domain the other side can see the reset side's pointer jump through its synchronizer about one clock before its own half clears. A word read in that cycle is not one that was written. Both FIFOs then carry only the frame that the same reset cuts. This follows from the design and was not simulated.
-* Release 3.1's bench takes about 54 to 64 s of run time on a loaded machine, over the 40 s that the sign-off aims at, because the table write sweep of test=reset_core now waits one 16-macrotick slot for each of its 352 points on the running slot grid.
+* In release 3.1 a core-side read whose answer leaves at the clk_core edge at which rst_core_n falls can be answered OKAY with a word that the reset has partly cleared: the core port's target handshake clears at once with the core, while the acknowledge and its data clear on the clocked host crossing reset. The fall must land within the setup window of that one edge. Closed in release 3.2, where such a read ends ERROR. A four-state unit testbench shows the fault on release 3.1 and its repair (``make lp32-unit-tests``).
+* In release 3.1 each half of a converter FIFO clears on its own domain's edges, so after a reset of one domain the other side can see the reset side's pointer jump through its synchronizer about one clock before its own half clears. A word read in that cycle is not one that was written. Both FIFOs then carry only the frame that the same reset cuts. Closed in release 3.2, whose converter crossing is reset as a unit. A unit testbench with synchronizers that resolve one edge late at random shows the fault on release 3.1 and its repair (``make lp32-unit-tests``).
+* In release 3.2 the sequencer's reset by both pins low, the only asynchronous clear of the converter crossing, is released while one pin is still low, so its registers keep their state across the release. That it then stays in the same state rests on the argument in the plan (Resets) and on the four-state reset run, not on a proof.
+* In release 3.2, during a core reset, the core half of the converter crossing keeps running until the clk_adc half has cleared. Its sample FIFO read side then pops words, one of which can be garbage once the clk_adc half clears, and the scheduler's walk runs on without handing over a slot. The core's units are in reset then and take nothing, and the core half clears before they leave reset (the crossing reset testbench discards words taken while core_rst_n is low).
+* Release 3.2's bench runs the short core pulse at clk_adc 13.1 ns too, but release 3.1 passed those pulses in 16 trials, so only the run at 39.0625 ns shows the fault. The answer testbench reads only TX_STATS with the core idle.
+* The structural check of release 1.0 (``make check-structure``), which no own check of releases 3.0 to 3.2 runs, fails on the copies of releases 3.1 and 3.2 on three items: the host crossing's request toggle and the acknowledge toggle and error flag are cleared from flop outputs of the reset controller (xh_host_q and the link delay chain), which its rule for crossing registers does not take. This was seen when running it by hand on both copies.
+* Release 3.1's bench takes about 54 to 64 s of run time on a loaded machine, over the 40 s that the sign-off aims at, because the table write sweep of test=reset_core now waits one 16-macrotick slot for each of its 352 points on the running slot grid. Release 3.2's tests add about 10 ms of simulated time, and its bench took 95 s of run time in its sign-off run on a loaded machine.
 * The host case of release 3.1's test of the rx_log pointers in the bench logs and releases one frame before hresetn, because logging 311 words takes more simulation than the whole bench. The full case runs only in the rx_log pointer reset testbench (``make lp31-rxlog-reset``), which repeats mdm_top's connections of the units, tries each reset at one phase and width, and counts towards neither coverage nor mutants.
 * Release 3.1's SIGNOFF PASS was given in the working build (run release_3_1). A fresh clone rebuilt the same database byte for byte (run release_3_1b), but its whole sign-off run did not reach a verdict.
+* Release 3.2's clk_adc tree reaches 1.006 ns at slow, over the 1.0 ns that the own clock report allows the local tree (signoff/pending, lp32_clk_adc_insertion), with its longest leaf wire of 401 um to the slot timer's rate_step registers.
+* One mutant of release 3.2's new RTL survives: the test-mode leg of xh_host_next_n inverted. The bench makes no AHB transfer with test_mode high, so no run reaches it. Release 3.2's draw leaves six survivors in all (27 of 30 and 17 of 20 caught, within the bars), and the other five were not argued again for release 3.2.
+* Release 3.2's SIGNOFF PASS was given in the working build (run release_3_2), and no clean clone has built it. Its DEF and netlist lines in runs/release_3_2.sha256 come from that one build.
 * Release 3.1's timing ECO left one SRAM enable pin over its slew limit, which a slew ECO on the routed database (flow/eco_slew.tcl) then buffered. The back end's merged constraints of release 3.1 also bound hresetn into clk_core through the scan test muxes, which sign-off's functional constraints do not time (the verification page, Sign-off).
