@@ -24,7 +24,7 @@ Release 3.2 is release 3.1 with three faults of its RTL repaired. Its ports, pin
 
 The reset constraints are release 3.1's. rst_core_n and rst_adc_n now together reset the sequencer, which is a clk_core register, and the crossing check's entries of release 3.1 for the reset synchronizer that stretched rst_core_n on clk_adc and for the converter reset sampled on clk_core give way to entries for the sequencer's reset and the handshake's three synchronizers (signoff/mdm_top_lp32.toml).
 
-Release 3.2's build inputs are those of commit 735908a. Run release_3_2 built it from synthesis in the working build and signed it off there: SIGNOFF PASS with 30 checks, both power goals, crossings 17 of 17 and DRC with the kit's extra rules, recorded in runs/signoff.csv. Two ``--release`` runs passed 30 checks and failed only the record check, which they reached before that row was written, so the release run is still open (runs/release_3_2.rst). No clean clone has built it yet. Its database, GDS and views are in build/lp32.
+Release 3.2's build inputs are those of commit 735908a. Run release_3_2 built it from synthesis in the working build and signed it off there: SIGNOFF PASS with 30 checks, both power goals, crossings 17 of 17 and DRC with the kit's extra rules, recorded in runs/signoff.csv. A ``--release`` run then passed 31 checks with nothing open, after two earlier ones had failed only the record check, which they reached before that row was written (runs/release_3_2.rst). No clean clone has built it yet. Its database, GDS and views are in build/lp32.
 
 Release 3.1
 -----------

@@ -46,7 +46,7 @@ Sign-off
 
 The whole sign-off run with --record (``signoff run signoff/mdm_top_lp32.toml -j 8 --record``, from 20:01 on commit 735908a) ended with SIGNOFF PASS: 30 checks passed (goals 7 of 7 with both power goals, frozen 4 of 4 against release 1.0, crossings 17 of 17, DRC 3 of 3 with the kit's extra rules in 8,049 s, gate-level runs 24 of 24, LVS 13 of 13), rebuilt, levels, faults and record not applicable. Its figures went into runs/signoff.csv.
 
-The ``--release`` runs (``-j 6``) were started beside it, so that both would end in the session. The first, from 20:01, passed 30 checks and failed the record check alone: runs/signoff.csv had no row of mdm_top-lp32 yet. The second, started at 21:19 in the hope that the row would be there when it reached that check, failed the same way at 22:15, because the whole run's extra DRC groups ran until then. A third, with ``-j 14``, started at 22:15 after the row was committed, and had no verdict when the run's record was written, so the release run stays open.
+The ``--release`` runs (``-j 6``) were started beside it, so that both would end in the session. The first, from 20:01, passed 30 checks and failed the record check alone: runs/signoff.csv had no row of mdm_top-lp32 yet. The second, started at 21:19 in the hope that the row would be there when it reached that check, failed the same way at 22:15, because the whole run's extra DRC groups ran until then. A third, with ``-j 14``, started at 22:15 after the row was committed, ended at 22:41 with SIGNOFF PASS, 31 checks passed and nothing open, in 1,547 s (DRC without the kit's extra rules, which the release command leaves out at this size).
 
 ::
 
@@ -104,5 +104,4 @@ Not run or not met
 * The ECO chain of releases 1.1 to 1.4 was stopped after release 1.0, so neither the release check nor the sign-off of releases 1.4, 2.0, 3.0 and 3.1 ran again in this run. Their sign-off configurations changed only by moving the converter reset synchronizers' entry into its own file, which they all include, and were not run again after that change.
 * The own clock report fails on release 3.2's clk_adc tree (1.006 ns at slow against 1.0 ns).
 * The bench takes more than the 40 s of run time that the sign-off aims at.
-* The ``--release`` run has no PASS yet (above).
 * One mutant of the new RTL survives (the test-mode leg of xh_host_next_n inverted), and no better test was written in this run.

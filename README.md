@@ -36,7 +36,7 @@ Release 3.2's build inputs are those of commit 735908a, and its figures come fro
 | DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules (whole run, 8,049 s), 0 router violations, LVS and antennas clean | release_3_2 |
 | Scan flush, spare cells | every chain; the spare plan | 12 chains flushed (23 of 23), 48 clusters, 23 of 23 spare items | release_3_2 |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp32/views, views check 63 of 63 | release_3_2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with both power goals, recorded in runs/signoff.csv; two `--release` runs passed 30 checks and failed only the record check, because each reached it before the whole run had written its row; a third was started after the row landed and had no verdict when this was written (listed open) | release_3_2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with both power goals, recorded in runs/signoff.csv, and with --release SIGNOFF PASS, 31 checks, nothing open (the third `--release` run; the first two failed only the record check, which they reached before the whole run had written its row) | release_3_2 |
 
 ### Release 3.1, mdm_top-lp with RTL repairs at 115 MHz
 
@@ -149,7 +149,7 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - Releases 1.4, 2.0 and 3.0 keep the seven faults that release 3.1 repairs (the release notes, Release 3.1). Their sign-off, with the crossing check's reset waivers narrowed to what their reasons state, is open on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending, run release_3_1). Their earlier SIGNOFF PASS was given under the wider waiver.
 - Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn. The full case of 311 words runs at unit level in the rx_log pointer reset testbench (`make lp31-rxlog-reset`, in CI, which must fail on release 3.0's RTL), whose connections repeat mdm_top's.
 - Release 3.1 keeps three faults that release 3.2 repairs: an RXLOG_RPTR write while rst_core_n is held low holds the bus until the core reset ends, a pulse of one to two clk_core periods on rst_core_n makes the core count slot starts that never happened (and a converter FIFO's running side can read one word before its own half clears), and a core-side read whose answer meets a fall of rst_core_n can end OKAY with a partly cleared word.
-- Release 3.2's `--release` run has not passed yet. Two such runs passed every check but the record check, which found no row of release 3.2 in runs/signoff.csv because the recorded whole run, slowed by the kit's extra DRC rules, wrote it later. A third run started after the row was committed. Release 3.2's SIGNOFF PASS comes from the working build (run release_3_2). No `make signoff` from a clean clone has built it, and `make signoff` as committed was not run in this form, so the DEF and netlist lines of release 3.2 in runs/release_3_2.sha256 come from that one build.
+- Release 3.2's SIGNOFF PASS and `--release` PASS come from the working build (run release_3_2). No `make signoff` from a clean clone has built it, and `make signoff` as committed was not run in this form, so the DEF and netlist lines of release 3.2 in runs/release_3_2.sha256 come from that one build.
 - Release 3.2's clk_adc tree reaches 1.006 ns at slow, over the 1.0 ns that the own clock report allows the local tree, so `make lp32-own-checks` fails on it (signoff/pending, lp32_clk_adc_insertion). Its longest leaf wire runs 401 um to the slot timer's rate_step registers. The sign-off's timing of the converter ports passes.
 - Release 3.2's bench takes 95 to 102 s of run time in its sign-off runs, over the 40 s aimed at. Its short-pulse test shows release 3.1's fault only at clk_adc 39.0625 ns; the two pulses at 13.1 ns passed on release 3.1. The answer testbench reads only TX_STATS with the core idle, and the crossing testbench models late synchronizer resolution but asserts resets at once.
 - One mutant of release 3.2's new RTL survives: the test-mode leg of xh_host_next_n inverted, which no bench run reaches, because the bench makes no AHB transfer with test_mode high. Release 3.2 catches 27 of 30 and 17 of 20 mutants, within the bars, and no better test was written for this survivor in run release_3_2.
