@@ -25,6 +25,7 @@ SIGNOFF_RECORD ?= --record
 -include flow/lp.mk
 -include flow/lp31.mk
 -include flow/lp32.mk
+-include flow/lp33.mk
 -include flow/clock_gates.mk
 -include formal/gates.mk
 -include scripts/power.mk
@@ -57,6 +58,10 @@ help:
 	@echo "make lp32-bench  the bench with release 3.2's new tests (and lp32-bench-rtl-3-1, which must fail)"
 	@echo "make lp32-unit-tests  the answer and crossing reset testbenches on releases 3.2 and 3.1"
 	@echo "make signoff-lp32  the whole sign-off run, own checks and transmit power of release 3.2"
+	@echo "make lp33      the database of release 3.3, release 3.2 with the core's answers mended at rst_core_n"
+	@echo "make lp33-bench  the bench with release 3.3's new test (and lp33-bench-rtl-3-2, which must fail)"
+	@echo "make lp33-unit-tests  the answer, table and crossing reset testbenches on release 3.3, the table one also on 3.2"
+	@echo "make signoff-lp33  the whole sign-off run, own checks and transmit power of release 3.3"
 	@echo "make views     the hand-off views of the final database"
 	@echo "make density   the kit's density rules on the final GDS, for chip fill"
 
@@ -83,10 +88,10 @@ early: $(FLOW_PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_PLACED_ODB) --out build/signoff/early
 
 # release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4, the flows
-# of release 2.0 (mdm_top_130) and releases 3.0 to 3.2 (mdm_top-lp) beside
+# of release 2.0 (mdm_top_130) and releases 3.0 to 3.3 (mdm_top-lp) beside
 # them, the check that every release came out as in its release run, the
-# whole sign-off run and the own checks of releases 1.4, 2.0 and 3.0 to 3.2,
-# and the transmit run's power on releases 1.4 and 3.0 to 3.2
+# whole sign-off run and the own checks of releases 1.4, 2.0 and 3.0 to 3.3,
+# and the transmit run's power on releases 1.4 and 3.0 to 3.3
 # One make schedules every part, so each shared stage is built once, the grade
 # and mdm_top-lp are built beside the ECO chain, and every check runs even
 # when another one fails. The target fails if any part did.
@@ -98,15 +103,16 @@ SIGNOFF_SLOT = scripts/slot.sh $(SIGNOFF_SLOTS) build/locks/signoff
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) release-check release-check-broken drift-signoff drift-own-checks \
 	  g130-signoff g130-own-checks lp-signoff lp-own-checks lp31 lp31-signoff lp31-own-checks lp32 lp32-signoff \
-	  lp32-own-checks drift-tx-power lp-tx-power lp31-tx-power lp32-tx-power
+	  lp32-own-checks lp33 lp33-signoff lp33-own-checks drift-tx-power lp-tx-power lp31-tx-power lp32-tx-power \
+	  lp33-tx-power
 
-# The DEF and netlist of releases 1.0 to 1.4, 2.0, 3.0, 3.1 and 3.2 must
-# equal those of the release runs, whose sign-offs then stand for them.
-# Release 3.2's lines came from its first build, in run release_3_2.
-RELEASE_HASHES := runs/release_3_2.sha256
-release-check: backend eco sync spare drift g130 lp lp31 lp32
+# The DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 to 3.3 must equal
+# those of the release runs, whose sign-offs then stand for them. Release
+# 3.3's lines came from its first build, in run release_3_3.
+RELEASE_HASHES := runs/release_3_3.sha256
+release-check: backend eco sync spare drift g130 lp lp31 lp32 lp33
 	sha256sum --strict -c $(RELEASE_HASHES)
-release-check-broken: backend eco sync spare drift g130 lp lp31 lp32
+release-check-broken: backend eco sync spare drift g130 lp lp31 lp32 lp33
 	@mkdir -p build/checks
 	sed '1s/^./0/; 1s/^00/10/' $(RELEASE_HASHES) > build/checks/release.broken.sha256
 	! sha256sum --strict -c build/checks/release.broken.sha256
@@ -135,10 +141,11 @@ own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock
 
 # CI: model self-test, rx_log unit bench and its planted faults, bench with mutants, the patched benches of
 # releases 1.1, 1.2 and 1.4, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130,
-# the benches of releases 3.0, 3.1 and 3.2, release 3.1's rx_log pointer reset testbench and its failure on
-# release 3.0's RTL, release 3.2's unit testbenches and their failures on release 3.1's RTL, the gate proofs with their test unit and planted faults, the
+# the benches of releases 3.0, 3.1 and 3.3, release 3.1's rx_log pointer reset testbench and its failure on
+# release 3.0's RTL, release 3.3's rx_log pointer reset testbench, its unit testbenches and the table
+# testbench's failure on release 3.2's RTL, the gate proofs with their test unit and planted faults, the
 # detector's restart proofs with their planted faults, and the flows through global placement of
-# mdm_top, mdm_top_130 and releases 3.0, 3.1 and 3.2 side by side with their floorplan checks, then early
+# mdm_top, mdm_top_130 and releases 3.0, 3.1 and 3.3 side by side with their floorplan checks, then early
 # sign-off
 test: ci
 ci:
@@ -158,15 +165,15 @@ ci:
 	$(MAKE) lp31-bench
 	$(MAKE) lp31-rxlog-reset
 	$(MAKE) lp31-rxlog-reset-rtl-3-0
-	$(MAKE) lp32-bench
-	$(MAKE) lp32-rxlog-reset
-	$(MAKE) lp32-unit-tests
+	$(MAKE) lp33-bench
+	$(MAKE) lp33-rxlog-reset
+	$(MAKE) lp33-unit-tests
 	$(MAKE) gate-proofs-case
 	$(MAKE) lp-gate-proofs
 	$(MAKE) lp-gate-proofs-broken
 	$(MAKE) restart-proofs
 	$(MAKE) restart-proofs-broken
-	$(MAKE) -j 5 ci-flow g130-ci-flow lp-ci-flow lp31-ci-flow lp32-ci-flow
+	$(MAKE) -j 5 ci-flow g130-ci-flow lp-ci-flow lp31-ci-flow lp33-ci-flow
 	$(MAKE) early
 
 # layout pictures of the final database: routing layers, and cells by unit

@@ -267,7 +267,7 @@ define expect_fails
 endef
 
 define LP32_ANSWER_3_1_FAILS
-ANSWER RESET FAIL fall at the answer edge, word unknown: TX_STATS read ended OKAY with 0xxxxxxxxx (hresp 0), expected ERROR or 0xc3a55a3c
+ANSWER RESET FAIL fall at the word edge, word unknown: TX_STATS read ended OKAY with 0xxxxxxxxx (hresp 0), expected ERROR or 0xc3a55a3c
 endef
 lp32-answer-reset-rtl-3-1: export LP32_ANSWER_3_1_FAILS_LIST = $(LP32_ANSWER_3_1_FAILS)
 lp32-answer-reset-rtl-3-1: $(LP32_RTL_3_1)/design.json

@@ -58,6 +58,7 @@ module mdm_answer_reset_tb;
 
   // units of the core read path, connected as in mdm_top
   logic        core_rst_n;
+  logic        core_rst_host_n;
   logic        host_rst_n;
   logic        host_rst_clk_n;
   logic        xh_core_rst_n;
@@ -93,6 +94,9 @@ module mdm_answer_reset_tb;
     .rst_adc_n      (rst_adc_n),
     .test_mode      (1'b0),
     .core_rst_n     (core_rst_n),
+`ifdef RESET_CTRL_HOST_RESET
+    .core_rst_host_n (core_rst_host_n),
+`endif
     .core_rst_clk_n (),
     .host_rst_n     (host_rst_n),
     .host_rst_clk_n (host_rst_clk_n),
@@ -173,6 +177,9 @@ module mdm_answer_reset_tb;
   mdm_core_port u_core_port (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+`ifdef CORE_PORT_CLOCKED_RESET
+    .rst_clk_n        (core_rst_host_n),
+`endif
     .xrst_n           (xh_core_rst_n),
 `ifdef CORE_PORT_ACK_RESET
     .ack_rst_n        (xh_ack_rst_n),
@@ -244,13 +251,15 @@ module mdm_answer_reset_tb;
   endfunction
 
   // Note the clk_core edges at which the request and acknowledge toggles
-  // change, 1 ps after the edge.
+  // and the answer word change, 1 ps after the edge.
   time request_time = 0;
   time answer_time  = 0;
+  time word_time    = 0;
   int  requests     = 0;
   int  answers      = 0;
   logic request_seen = 1'b0;
   logic answer_seen  = 1'b0;
+  logic [31:0] word_seen = 'x;
 
   always @(posedge clk_core) begin
     #1;
@@ -262,8 +271,12 @@ module mdm_answer_reset_tb;
       answer_time = $time - 1;
       answers++;
     end
+    if (hack_rdata !== word_seen) begin
+      word_time = $time - 1;
+    end
     request_seen = hreq_toggle;
     answer_seen  = hack_toggle;
+    word_seen    = hack_rdata;
   end
 
   // run one AHB transfer
@@ -335,8 +348,10 @@ module mdm_answer_reset_tb;
   endtask
 
   // Read TX_STATS with the core up and no reset. The word must arrive, and
-  // the acknowledge edge sets the place of the falls.
+  // the edges that load the word and flip the acknowledge set the place of
+  // the falls.
   int answer_edges = -1;
+  int word_edges   = -1;
 
   task automatic plain_read();
     logic [31:0] value;
@@ -352,19 +367,24 @@ module mdm_answer_reset_tb;
         && check(answers == answers_at_start + 1 && answer_time > request_time,
                  "the read flipped no acknowledge after its request")) begin
       answer_edges = int'((answer_time - request_time) / CORE_PERIOD);
-      $display("answer_reset: no reset: OKAY 0x%08h, acknowledge %0d clk_core edges after the request", value,
-               answer_edges);
+      if (word_edges < 0 && check(word_time > request_time && word_time <= answer_time,
+                                  "the word was not loaded between the request and the acknowledge")) begin
+        word_edges = int'((word_time - request_time) / CORE_PERIOD);
+      end
+      $display("answer_reset: no reset: OKAY 0x%08h, word %0d and acknowledge %0d clk_core edges after the request",
+               value, word_edges, answer_edges);
     end
   endtask
 
-  // Read TX_STATS with rst_core_n falling offset after the answer edge,
-  // which is answer_edges clk_core edges after the request edge. The fall
-  // comes 1 ps after that time, so that the flops take an edge there as the
-  // RTL gives it. With
-  // unknown_word the loaded word is made unknown right after that edge, as a
-  // capture inside the setup window of the clearing counters can leave it,
-  // while the acknowledge toggle flips.
-  task automatic fall_read(input string name, input longint offset, input bit unknown_word);
+  // Read TX_STATS with rst_core_n falling offset after the word edge, or
+  // after the answer edge with at_answer, 1 ps after that time, so that the
+  // flops take an edge there as the RTL gives it. With unknown_word the word
+  // that the port loads at the edge of the fall is made unknown right after
+  // it, as a capture inside the setup window of the clearing counters can
+  // leave it. With held the acknowledge is taken back right after the edge
+  // of the fall, as a toggle that resolves to its old value leaves it.
+  task automatic fall_read(input string name, input bit at_answer, input longint offset, input bit unknown_word,
+                           input bit held);
     string outcome;
     longint fall_time;
     bit     placed;
@@ -375,22 +395,29 @@ module mdm_answer_reset_tb;
       begin
         int   requests_at_start;
         logic toggle_before;
+        logic loading;
         requests_at_start = requests;
         wait (requests == requests_at_start + 1);
-        fall_time = longint'(request_time) + answer_edges * PERIOD + offset + 1;
-        if (check(fall_time >= longint'($time) + (unknown_word ? 2 : 0),
+        fall_time = longint'(request_time) + (at_answer ? answer_edges : word_edges) * PERIOD + offset + 1;
+        if (check(fall_time >= longint'($time) + ((unknown_word || held) ? 2 : 0),
                   "the fall time lies before the request was seen")) begin
-          // take the toggle just ahead of the edge
-          if (unknown_word) begin
+          // see the loads just ahead of the edge
+          if (unknown_word || held) begin
             #(fall_time - 2 - longint'($time));
             toggle_before = hack_toggle;
+            loading = u_core_port.done & u_core_port.owed_q;
           end
           #(fall_time - longint'($time));
           rst_core_n = 1'b0;
           placed = 1'b1;
           if (unknown_word) begin
-            if (check(hack_toggle !== toggle_before, "the acknowledge did not flip at the edge of the fall")) begin
+            if (check(loading === 1'b1, "the port loaded no word at the edge of the fall")) begin
               u_core_port.hack_rdata = 'x;
+            end
+          end
+          if (held) begin
+            if (check(hack_toggle !== toggle_before, "the acknowledge did not flip at the edge of the fall")) begin
+              u_core_port.hack_toggle = toggle_before;
             end
           end
         end
@@ -440,18 +467,20 @@ module mdm_answer_reset_tb;
       end_run();
     end
 
-    // let rst_core_n fall at the answer edge with the word unknown
-    fall_read("fall at the answer edge, word unknown", 0, 1'b1);
+    // let rst_core_n fall at the word edge with the word unknown, and at
+    // the answer edge with the acknowledge held
+    fall_read("fall at the word edge, word unknown", 1'b0, 0, 1'b1, 1'b0);
+    fall_read("fall at the answer edge, acknowledge held", 1'b1, 0, 1'b0, 1'b1);
 
     // move the fall around the answer edge, in zero delay
-    fall_read("fall at the answer edge", 0, 1'b0);
-    fall_read("fall two clk_core periods before the answer edge", -2 * PERIOD, 1'b0);
-    fall_read("fall one and a half periods before the answer edge", -2 * PERIOD + HALF, 1'b0);
-    fall_read("fall one period before the answer edge", -PERIOD, 1'b0);
-    fall_read("fall half a period before the answer edge", -HALF, 1'b0);
-    fall_read("fall half a period after the answer edge", HALF, 1'b0);
-    fall_read("fall one period after the answer edge", PERIOD, 1'b0);
-    fall_read("fall two periods after the answer edge", 2 * PERIOD, 1'b0);
+    fall_read("fall at the answer edge", 1'b1, 0, 1'b0, 1'b0);
+    fall_read("fall two clk_core periods before the answer edge", 1'b1, -2 * PERIOD, 1'b0, 1'b0);
+    fall_read("fall one and a half periods before the answer edge", 1'b1, -2 * PERIOD + HALF, 1'b0, 1'b0);
+    fall_read("fall one period before the answer edge", 1'b1, -PERIOD, 1'b0, 1'b0);
+    fall_read("fall half a period before the answer edge", 1'b1, -HALF, 1'b0, 1'b0);
+    fall_read("fall half a period after the answer edge", 1'b1, HALF, 1'b0, 1'b0);
+    fall_read("fall one period after the answer edge", 1'b1, PERIOD, 1'b0, 1'b0);
+    fall_read("fall two periods after the answer edge", 1'b1, 2 * PERIOD, 1'b0, 1'b0);
 
     // read once more without a reset
     plain_read();

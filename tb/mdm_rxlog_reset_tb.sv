@@ -95,6 +95,7 @@ module mdm_rxlog_reset_tb;
   // units of the rx_log path, connected as in mdm_top
   logic        core_rst_n;
   logic        core_rst_clk_n;
+  logic        core_rst_host_n;
   logic        host_rst_n;
   logic        host_rst_clk_n;
   logic        xh_core_rst_n;
@@ -141,6 +142,9 @@ module mdm_rxlog_reset_tb;
     .rst_adc_n      (rst_adc_n),
     .test_mode      (1'b0),
     .core_rst_n     (core_rst_n),
+`ifdef RESET_CTRL_HOST_RESET
+    .core_rst_host_n (core_rst_host_n),
+`endif
     .core_rst_clk_n (core_rst_clk_n),
     .host_rst_n     (host_rst_n),
     .host_rst_clk_n (host_rst_clk_n),
@@ -221,6 +225,9 @@ module mdm_rxlog_reset_tb;
   mdm_core_port u_core_port (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+`ifdef CORE_PORT_CLOCKED_RESET
+    .rst_clk_n        (core_rst_host_n),
+`endif
     .xrst_n           (xh_core_rst_n),
 `ifdef CORE_PORT_ACK_RESET
     .ack_rst_n        (xh_ack_rst_n),

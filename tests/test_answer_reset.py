@@ -17,13 +17,15 @@ UNITS = ["mdm_sync.sv", "mdm_reset_sync.sv", "mdm_reset_ctrl.sv", "mdm_clock_gat
 BENCH = os.path.join(ROOT, "tb", "mdm_answer_reset_tb.sv")
 FAIL = "ANSWER RESET FAIL "
 
-# Reset ports that releases 3.1 and 3.2 added, with the macro that connects
+# Reset ports that releases 3.1 to 3.3 added, with the macro that connects
 # each in the bench.
 RESET_PORTS = [
     ("mdm_reset_ctrl", "xh_ack_rst_n", "RESET_CTRL_ACK_RESET"),
     ("mdm_core_port", "ack_rst_n", "CORE_PORT_ACK_RESET"),
     ("mdm_reset_ctrl", "xh_host_next_n", "RESET_CTRL_NEXT_RESET"),
     ("mdm_host_if", "xrst_next_n", "HOST_IF_NEXT_RESET"),
+    ("mdm_reset_ctrl", "core_rst_host_n", "RESET_CTRL_HOST_RESET"),
+    ("mdm_core_port", "rst_clk_n", "CORE_PORT_CLOCKED_RESET"),
 ]
 
 

@@ -20,7 +20,7 @@ CASE = os.path.join(ROOT, "tests", "cases", "rxlog_reset.hex")
 CASES = ["host", "core"]
 FAIL = "RXLOG RESET FAIL "
 
-# Reset ports that releases 3.1 and 3.2 added, with the macro that connects
+# Reset ports that releases 3.1 to 3.3 added, with the macro that connects
 # each in the bench. Release 3.0's units build without them.
 RESET_PORTS = [
     ("mdm_reset_ctrl", "xh_ack_rst_n", "RESET_CTRL_ACK_RESET"),
@@ -28,6 +28,8 @@ RESET_PORTS = [
     ("mdm_decoder", "xrst_n", "DECODER_CROSSING_RESET"),
     ("mdm_reset_ctrl", "xh_host_next_n", "RESET_CTRL_NEXT_RESET"),
     ("mdm_host_if", "xrst_next_n", "HOST_IF_NEXT_RESET"),
+    ("mdm_reset_ctrl", "core_rst_host_n", "RESET_CTRL_HOST_RESET"),
+    ("mdm_core_port", "rst_clk_n", "CORE_PORT_CLOCKED_RESET"),
 ]
 
 
