@@ -89,9 +89,9 @@ reason = "the AHB slave's own flops, which only hclk logic reads: hresetn clears
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "hresetn"]
-to = ["u_reset_ctrl.u_core_sync.*", "u_reset_ctrl.u_adc_sync.*", "u_reset_ctrl.u_core_clocked.*", "u_reset_ctrl.u_host_clocked.*"]
+to = ["u_reset_ctrl.u_core_sync.*", "u_reset_ctrl.u_adc_sync.*", "u_reset_ctrl.u_host_clocked.*"]
 modes = ["func"]
-reason = "the reset pins' own synchronizers: two-flop reset synchronizers that assert at once and release on the second edge, and plain two-flop samplers of the pins"
+reason = "the reset pins' own synchronizers: two-flop reset synchronizers that assert at once and release on the second edge, and the plain two-flop sampler of hresetn"
 
 [[crossing]]
 scheme = "reset"

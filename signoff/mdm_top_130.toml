@@ -1,6 +1,6 @@
 # mdm_top_130 sign-off configuration
 
-include = ["signoff/mdm_top_130.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_xa.toml", "signoff/mdm_top.resets_1_0.toml"]
+include = ["signoff/mdm_top_130.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_pin.toml", "signoff/mdm_top.resets_xa.toml", "signoff/mdm_top.resets_1_0.toml"]
 design = "$build/design.json"
 patience = 4
 

@@ -1,6 +1,6 @@
 # mdm_top-lp release 3.1 sign-off configuration
 
-include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_xa.toml"]
+include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_pin.toml", "signoff/mdm_top.resets_xa.toml"]
 name = "mdm_top-lp31"
 design = "$build/design.json"
 patience = 4

@@ -1,6 +1,6 @@
 # mdm_top-lp release 3.2 sign-off configuration
 
-include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml"]
+include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_pin.toml"]
 name = "mdm_top-lp32"
 design = "$build/design.json"
 patience = 4

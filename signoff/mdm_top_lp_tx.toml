@@ -1,6 +1,6 @@
 # mdm_top-lp sign-off configuration, transmit run
 
-include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_xa.toml", "signoff/mdm_top.modes.toml"]
+include = ["signoff/mdm_top.limits.toml", "signoff/mdm_top.common.toml", "signoff/mdm_top.resets_pin.toml", "signoff/mdm_top.resets_xa.toml", "signoff/mdm_top.modes.toml"]
 name = "mdm_top-lp-tx"
 design = "$build/design.json"
 patience = 4
