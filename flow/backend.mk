@@ -74,8 +74,10 @@ $(B)/stamps/cts: flow-force
 	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/cts.tcl,$(CTS_SETTINGS))
 $(B)/stamps/grt: flow-force
 	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/grt.tcl,$(GRT_SETTINGS) $(CTS_SETTINGS))
+# A release may route with a script of its own (ROUTE_STAGE).
+ROUTE_STAGE ?= route
 $(B)/stamps/route: flow-force
-	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/route.tcl $(MDM_ROOT)/flow/clock_leaves.tcl,$(ROUTE_SETTINGS))
+	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/$(ROUTE_STAGE).tcl $(MDM_ROOT)/flow/clock_leaves.tcl,$(ROUTE_SETTINGS))
 $(B)/stamps/fill: flow-force
 	$(call write_stamp,$(FLOW_TCL) $(MDM_ROOT)/flow/fill.tcl,FILL_CELLS)
 $(B)/stamps/eco: flow-force
@@ -87,7 +89,7 @@ $(B)/8_cts.odb: $(B)/7_dplace.odb $(B)/stamps/cts
 $(B)/9_grt.odb: $(B)/8_cts.odb $(B)/stamps/grt
 	$(call stage,grt,9_grt)
 $(B)/10_route.odb: $(B)/9_grt.odb $(B)/stamps/route
-	$(call stage,route,10_route)
+	$(call stage,$(ROUTE_STAGE),10_route)
 $(B)/11_fill.odb: $(B)/10_route.odb $(B)/stamps/fill
 	$(call stage,fill,11_fill)
 $(B)/11_fill.spef: export EXTRACT_STAGE = 11_fill

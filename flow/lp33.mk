@@ -24,7 +24,7 @@ LP33_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(L33) MDM_VERILOG_FILES="
   VERILOG_FILES="$(LP33_VERILOG_FILES)" FIXED_CORE_SIZE="$(LP_CORE_SIZE)" SDC_FILE=$(LP33_SDC_FUNC) \
   SDC_FILES=$(LP33_SDC_FUNC) BACKEND_SDC=$(abspath $(LP33_SRC))/flow/merged.sdc MODE_SDC_FUNC=$(LP33_SDC_FUNC) \
   VIEWS_FUNC_SDC=$(LP33_SDC_FUNC) SPARE_PLAN=$(MDM_ROOT)/flow/spare_cells.json CHECKS_BUILD=$(L33)/checks \
-  $(LP_CTS_SETTINGS)
+  ROUTE_STAGE=route_room $(LP_CTS_SETTINGS)
 
 .PHONY: lp33 lp33-src lp33-synth lp33-floorplan lp33-place lp33-cts lp33-grt lp33-route lp33-bench \
   lp33-bench-rtl-3-2 lp33-mutants lp33-rtl-checks lp33-gate-proofs lp33-gate-proofs-broken lp33-ci-flow \
