@@ -1,11 +1,10 @@
 # mdm_top detailed routing, release 3.3
 
 # Release 3.3 routes as flow/route.tcl does, except where antenna repair puts
-# a diode on a clock leaf that already drives the fanout limit and no leaf
-# with the same cells to the root has room. Its clk_core tree is full at
-# every level above the SRAM clock pins, whose small gate area draws the
-# diodes, so such a leaf then gives its flop to the nearest leaf of the same
-# tree and depth that has room, whatever the sizes of the cells between.
+# diodes on a clock leaf that already drives the fanout limit. Its clk_core
+# tree is full at every level above the SRAM clock pins, and the small gate
+# area of a macro clock pin can draw five diodes or more, so no leaf with the
+# same cells to the root can take the flops that they displace.
 source $::env(MDM_ROOT)/flow/backend_common.tcl
 source $::env(MDM_ROOT)/flow/clock_leaves.tcl
 
@@ -64,9 +63,75 @@ proc nearest_leaf {net limit diode_master} {
     return ""
 }
 
-# move flops off every clock net that diodes took over the limit, until it
-# is back at the limit, and drop the wires of the nets that they left and
-# joined
+# Give a macro clock pin that diodes took over the limit a leaf of its own:
+# a copy of its leaf buffer at the pin, hung from the nearest net one level
+# up in the same tree that has room, which takes the pin and the diodes.
+proc macro_leaf {net limit diode_master} {
+    set block [ord::get_db_block]
+    set macro_pin ""
+    set diodes {}
+    foreach iterm [loads_of $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            set macro_pin $iterm
+        } elseif {[$master getName] eq $diode_master} {
+            lappend diodes $iterm
+        }
+    }
+    if {$macro_pin eq ""} {
+        return {}
+    }
+    set driver_inst [[driver_of $net] getInst]
+    set path [tree_path $driver_inst]
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
+
+    # find the nearest net one level up with room
+    set best ""
+    foreach parent [$block getNets] {
+        if {[$parent getSigType] ne "CLOCK" || [llength [loads_of $parent]] >= $limit} {
+            continue
+        }
+        set parent_driver [driver_of $parent]
+        if {$parent_driver eq ""} {
+            continue
+        }
+        set parent_path [tree_path [$parent_driver getInst]]
+        if {[llength $parent_path] != [llength $path] - 1 || [lindex $parent_path end] ne [lindex $path end]} {
+            continue
+        }
+        lassign [[$parent_driver getInst] getLocation] x y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $parent]
+        }
+    }
+    if {$best eq ""} {
+        puts "ERROR: no net one level above [$net getName] has room for a leaf of [[$macro_pin getInst] getName]"
+        exit 1
+    }
+    set parent [lindex $best 1]
+
+    # build the leaf at the pin and move the pin and its diodes to it
+    set name "[$driver_inst getName]_macro"
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    $copy setLocation $pin_x $pin_y
+    $copy setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "[$net getName]_macro"]
+    $leaf setSigType CLOCK
+    [input_of_inst $copy] connect $parent
+    [driver_of_inst $copy] connect $leaf
+    foreach iterm [concat [list $macro_pin] $diodes] {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    puts [format "built %s on %s for %s with %d diodes, fed from %s" $name [$leaf getName] \
+              [[$macro_pin getInst] getName] [llength $diodes] [$parent getName]]
+    return [list $net $leaf $parent]
+}
+
+# Bring every clock net that diodes took over the limit back to it: a macro
+# pin's leaf gives the pin a leaf of its own, any other leaf moves flops to
+# the nearest leaf with room. Then drop the wires of the changed nets.
 proc make_room {} {
     set limit $::env(CTS_CLUSTER_SIZE)
     set nets [over_limit_clock_nets $limit $::env(ANTENNA_DIODE)]
@@ -75,7 +140,13 @@ proc make_room {} {
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     global_route -start_incremental
+    set changed {}
     foreach net $nets {
+        set built [macro_leaf $net $limit $::env(ANTENNA_DIODE)]
+        if {[llength $built]} {
+            lappend changed {*}$built
+            continue
+        }
         while {[llength [loads_of $net]] > $limit} {
             set best [nearest_leaf $net $limit $::env(ANTENNA_DIODE)]
             if {$best eq ""} {
@@ -87,12 +158,33 @@ proc make_room {} {
             $sink connect $leaf
             puts [format "moved %s from %s to %s, %.1f um from its new driver, to make room for a diode" \
                       [[$sink getInst] getName] [$net getName] [$leaf getName] [expr {double($distance) / $dbu}]]
-            foreach changed [list $net $leaf] {
-                set wire [$changed getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
+            lappend changed $net $leaf
+        }
+    }
+    # legalize the new leaves, and route every net of a cell that moves for
+    # them again
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend changed $net
             }
+        }
+    }
+    foreach net [lsort -unique $changed] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental
