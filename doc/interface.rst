@@ -193,7 +193,7 @@ AHB-Lite slave
 
 The slave accepts 8, 16 and 32-bit transfers to the SRAM regions and 32-bit transfers to the registers. A transfer of another size, to a register with a narrower size, to an unused address, or a write to a read-only region or register, or a read of POST, gets a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY response. The slave never splits or retries.
 
-Accesses to hclk-side resources (telemetry_buf, rx_log and the host registers) complete with at most two wait states. A telemetry_buf write takes exactly two. The slave takes hwdata at the first hclk edge of the data phase and writes the word at the edge that ends it. Accesses to core-side resources (slot_table, hop_table and the core registers) are passed to clk_core as a request toggle and complete when the core returns its acknowledge toggle. The slave takes the request's fields at the first hclk edge of the data phase and flips the toggle at the next, for reads as for writes. It holds hreadyout low until the acknowledge arrives and never loses a request while the core is busy. A read then takes one wait state more, in which the slave checks that the core has not gone into reset since it loaded the answer. With the core idle, a core-side access takes these wait states.
+Accesses to hclk-side resources (telemetry_buf, rx_log and the host registers) complete with at most two wait states. A telemetry_buf write takes exactly two. The slave takes hwdata at the first hclk edge of the data phase and writes the word at the edge that ends it. Accesses to core-side resources (slot_table, hop_table and the core registers) are passed to clk_core as a request toggle and complete when the core returns its acknowledge toggle. The slave takes the request's fields at the first hclk edge of the data phase and flips the toggle at the next, for reads as for writes. It holds hreadyout low until the acknowledge arrives and never loses a request while the core is busy. With the core idle, a core-side access takes these wait states.
 
 .. list-table::
    :header-rows: 1
@@ -203,21 +203,21 @@ Accesses to hclk-side resources (telemetry_buf, rx_log and the host registers) c
    * - write of a core register other than POST, read of POST, write to a read-only core register
      - 4
    * - read of a core register other than POST and RELEASE
-     - 5
+     - 4
    * - write to POST
      - 5
    * - read of RELEASE
-     - 6
+     - 5
    * - write to slot_table or hop_table
      - 5
    * - read of slot_table or hop_table
-     - 7
+     - 6
 
 An access that the core refuses takes the same wait states and then the two-cycle ERROR response. A table access that meets the scheduler's read of the table can take one more, and an access that finds the core still busy with an earlier one waits for it.
 
 A core-side access while clk_core is in reset, or before the core has reported its release, gets an ERROR response and has no effect.
 
-The response to a core-side access tells you whether it took effect. OKAY means that it did, and ERROR means that it had none. A read ends OKAY only with the word as it was before any fall of rst_core_n, and a read whose answer meets a fall ends ERROR. A slot_table or hop_table write takes effect at the clk_core edge at which it is issued to the table, and its acknowledge leaves at that same edge. When rst_core_n falls, a table write issued at an earlier edge is kept and answered OKAY, and any other is dropped and answered ERROR. rst_core_n clears every core register and descriptor, so only the two tables keep the effect of an access through a core reset.
+The response to a core-side access tells you whether it took effect. OKAY means that it did, and ERROR means that it had none. A read ends OKAY only with the word as it was before any fall of rst_core_n, and a read whose answer meets a fall ends ERROR. A slot_table or hop_table write takes effect at the clk_core edge at which it is issued to the table, and its acknowledge leaves at that same edge. When rst_core_n falls, the core still issues table writes at the first two clk_core edges after the fall, or the first three when the fall meets the first edge's setup window. A table write issued by then is kept and answered OKAY, and any other is dropped and answered ERROR. rst_core_n clears every core register and descriptor, so only the two tables keep the effect of an access through a core reset.
 
 After hresetn is released, the slave accepts the address phase in the first hclk cycle. It may add wait states to that first transfer while its clocked reset ends, but the transfer completes with correct data. A write to RXLOG_RPTR while the host crossing is in reset (Resets of one domain), which STATUS.core_up shows as 0, gets the two-cycle ERROR response without wait states and has no effect, since the crossing holds RXLOG_RPTR at 0.
 
@@ -421,7 +421,7 @@ Where requests meet
    * - AHB access to a core-side resource while clk_core is in reset
      - ERROR, no effect
    * - slot_table or hop_table write and the fall of rst_core_n
-     - the write lands and is answered OKAY if it was issued to the table at a clk_core edge before the fall; otherwise, also when it waits behind a scheduler read in the cycle of the fall, it is dropped and answered ERROR
+     - the write lands and is answered OKAY if it is issued to the table by the second clk_core edge after the fall (the third when the fall meets the first edge's setup window); otherwise it is dropped and answered ERROR
    * - telemetry_buf, slot_table or hop_table write and hresetn asserted in its data phase
      - the write is issued at the second hclk edge of the data phase, from data taken at the first. If hresetn falls before the second edge, the word keeps its old value. If it falls later, a telemetry_buf write lands, and a table write lands if the core takes the request, which it does at the next clk_core edge unless it is still busy with an access that an earlier hresetn cut. No other word changes
    * - host write to slot_table or hop_table in the cycle that the scheduler reads the same word
@@ -452,7 +452,7 @@ A reset of one domain alone returns that domain to its reset state and leaves th
    * - Reset
      - What happens
    * - rst_core_n alone
-     - every core unit returns to reset; cf_valid goes low, and a frame in progress on the stream gets no closing word; the transmit and sample FIFOs are emptied; tx_en and the DAC go idle, so a transmission in progress stops; core-side AHB accesses get ERROR until STATUS.core_up is high again, and a table write in progress lands, answered OKAY, only if it reached the table before the fall; RXLOG_RPTR and RXLOG_WPTR read 0 and the other host registers keep their values; all descriptors and queued reports are lost, so the host must treat every posted frame as released. The slot grid and count run on (below)
+     - every core unit returns to reset; cf_valid goes low, and a frame in progress on the stream gets no closing word; the transmit and sample FIFOs are emptied; tx_en and the DAC go idle, so a transmission in progress stops; core-side AHB accesses get ERROR until STATUS.core_up is high again, and a table write in progress lands, answered OKAY, only if the core issues it to the table by the second clk_core edge after the fall; RXLOG_RPTR and RXLOG_WPTR read 0 and the other host registers keep their values; all descriptors and queued reports are lost, so the host must treat every posted frame as released. The slot grid and count run on (below)
    * - hresetn alone
      - the AHB slave returns to reset at once, and a transfer in progress is abandoned; a request already passed to the core is either completed or not at all, and never writes a word other than its own; a write cut in its data phase leaves its word either old or new; the host crossing is reset, so RXLOG_RPTR and RXLOG_WPTR read 0; CTRL, FRAME, SLOT_LEN, TABLE_LEN, RATE_CORR and IRQ_EN return to reset from the second rising hclk edge with hresetn low, so hresetn must stay low across two rising hclk edges to clear them, and they leave reset with hresetn itself, so a write in the first cycle after reset lands; the core keeps running
    * - rst_adc_n alone
@@ -468,18 +468,24 @@ The converter crossing is reset as a unit in a fixed order. The half of the othe
    * - Reset
      - Crossing half
      - Clears
-   * - rst_core_n or hresetn
-     - core half of the host crossing (the core's copy of the request toggle, and RXLOG_WPTR on hresetn)
+   * - rst_core_n
+     - the core's host path (the core port's handshake and the scheduler's table accesses for the host)
+     - at the second clk_core edge; no table access is issued after it
+   * - rst_core_n
+     - core half of the host crossing (the core's copy of the request toggle)
+     - at the fourth clk_core edge, and stays clear for at least four edges
+   * - hresetn
+     - core half of the host crossing (the core's copy of the request toggle, RXLOG_WPTR)
      - at the second clk_core edge, and stays clear for at least four edges
    * - rst_core_n or hresetn
      - hclk half of the host crossing (the request toggle, RXLOG_RPTR)
      - at the first hclk edge after the core half
    * - rst_core_n
      - the slave's view of the core (STATUS.core_up)
-     - at the second clk_core edge; a core-side access that waits for the core then ends in ERROR
+     - at the fourth clk_core edge; a core-side access that waits for the core then ends in ERROR
    * - rst_core_n or hresetn
      - the acknowledge toggle
-     - at the fourth clk_core edge, two after STATUS.core_up falls for rst_core_n, so the slave never takes the cleared toggles for an answer
+     - two clk_core edges after the core half (the sixth edge for rst_core_n, the fourth for hresetn), so the slave never takes the cleared toggles for an answer
    * - rst_adc_n
      - core half of the converter crossing (SLOT, the slot start report, the receive path's slot state, the sample FIFO read side, the symbol FIFO write side)
      - at the third clk_core edge

@@ -273,11 +273,13 @@ Each crossing is reset as a unit, and a register that a running domain reads cha
 
 The sequencer starts in the state that holds both halves in reset, and only both pins low together reset it. That reset ends while c_done_q is still cleared by the core pin's synchronizer, so the sequencer's next state is the state that its reset gives, and the release cannot upset it. The chirp generator also resets at once with the converter units. The slot timer's counters, slot parameters, hop_word and slot count are not in the crossing, so only rst_adc_n resets them.
 
-The clk_core to hclk crossing (xh) covers the request and acknowledge toggles and both rx_log pointers, because the room check compares RXLOG_WPTR with RXLOG_RPTR. clk_core samples core_rst_n, and hresetn stretched by a reset synchronizer on hclk, through two flops each. Once either has been seen low for two edges, the core half clears on a clk_core edge and stays clear for at least four edges. The hclk half follows it one hclk edge later, so it sees every core half reset. core_up for the AHB slave is the same two-flop sample of core_rst_n, so it falls on a clk_core edge together with the core half. The acknowledge toggle clears two clk_core edges later, after the slave has taken the core as down, so a waiting access ends in ERROR and never takes the cleared toggles for an acknowledge. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. The core port loads a read's answer at the clk_core edge that flips the acknowledge toggle, from registers that rst_core_n clears at once, so a fall just before that edge can leave the word partly cleared. The AHB slave therefore holds a read one hclk cycle after it takes the word and ends it OKAY only if core_up is still high then. core_up falls at the second clk_core edge after such a fall, which is before the end of that cycle. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
+The clk_core to hclk crossing (xh) covers the request and acknowledge toggles and both rx_log pointers, because the room check compares RXLOG_WPTR with RXLOG_RPTR. clk_core samples the core's host-path reset (core_rst_host_n, below) and hresetn stretched by a reset synchronizer on hclk through two flops each. Once either has been seen low for two edges, the core half clears on a clk_core edge and stays clear for at least four edges. The hclk half follows it one hclk edge later, so it sees every core half reset. core_up for the AHB slave is the same two-flop sample of core_rst_host_n, so it falls on a clk_core edge together with the core half, two edges after the core has stopped issuing table accesses. The acknowledge toggle clears two clk_core edges later, after the slave has taken the core as down, so a waiting access ends in ERROR and never takes the cleared toggles for an acknowledge. The core half therefore clears its copy of the request toggle before the host toggle can return to 0, and leaves reset before the host can raise it again. Each side reports its release to the other through a synchronizer (adc_up and core_up), and a side ignores the other until that report arrives. A toggle or a Gray pointer never restarts out of step.
+
+The core answers a request from two kinds of source. A core register, POST and RELEASE are answered from registers that rst_core_n clears between clock edges. The core port therefore takes such an answer's word and error at one clk_core edge and flips the acknowledge toggle at the next, only while rst_core_n is high. A fall before the first edge holds the answer back, so the slave never takes a word that the fall may have cut, and it ends the access ERROR once core_up falls. A fall at the second edge is decided in the acknowledge flop alone, and either outcome is correct, because the word was taken before the fall. The extra edge costs no wait state, since the slave samples on hclk edges and each of these acknowledges falls between two of them. A slot_table or hop_table access is answered from flops on core_rst_host_n, which change only on clock edges, so its acknowledge leaves at the edge that issues it to the table.
 
 The host configuration registers that clk_core reads (CTRL, FRAME, SLOT_LEN, TABLE_LEN, RATE_CORR) and IRQ_EN clear only once host_rst_clk_n is low, which is on an hclk edge and so on a clk_core edge, and leave reset with hresetn itself. The rest of the AHB slave clears at once on hresetn.
 
-The clocked resets core_rst_clk_n and host_rst_clk_n sample their pins through two flops, so both assertion and release fall on a clock edge. They clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. The flops that decide whether a write goes ahead see the reset at once. The AHB slave takes hwdata, or a core request's fields, at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, for reads as for writes, and the scheduler drops a waiting table access as soon as rst_core_n falls. A write therefore never carries data that the master drove while in reset, the request toggle never changes before its held fields, and a table write is acknowledged at the clk_core edge that commits it. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states. A write to RXLOG_RPTR while the hclk half of the host crossing is in reset, or enters it at the edge that accepts the write, ends ERROR and has no effect; the slave decides from the value that the hclk half takes at that edge (xh_host_next_n).
+The clocked resets assert and release on a clock edge. host_rst_clk_n samples hresetn through two flops. On clk_core, core_rst_host_n samples the units' reset core_rst_n through two flops, so it holds a pin pulse of any width, and core_rst_clk_n follows it one edge later. core_rst_host_n clears the core's host path (the core port's handshake and the scheduler's table accesses for the host), and core_rst_clk_n and host_rst_clk_n clear the enable flops inside the SRAM wrappers. Flops that drive SRAM address, data and mask pins have no reset. A reset that arrives inside an SRAM hold window therefore cannot move a write that is still committing. A table write is issued and acknowledged at one clk_core edge from flops on core_rst_host_n, and the table's enable flops clear one edge after those, so a write issued before the host path clears always lands and is answered OKAY. That is up to the second clk_core edge after rst_core_n falls, or the third when the fall meets the first edge's setup window. The AHB slave takes hwdata, or a core request's fields, at the first hclk edge of a data phase and issues the write, or flips the request toggle, at the next edge from flops that hresetn clears, for reads as for writes. A write therefore never carries data that the master drove while in reset, and the request toggle never changes before its held fields. While host_rst_clk_n is still low after hresetn rises, the AHB slave adds wait states. A write to RXLOG_RPTR while the hclk half of the host crossing is in reset, or enters it at the edge that accepts the write, ends ERROR and has no effect; the slave decides from the value that the hclk half takes at that edge (xh_host_next_n).
 
 In test_mode every domain and crossing reset is taken from the pins instead of a synchronizer output. A 0 shifted through a synchronizer stage therefore never clears a domain. You must hold rst_core_n, hresetn and rst_adc_n high during shift.
 
@@ -601,7 +603,7 @@ In shift, clk_scan is the one clock on every register and SRAM. Each mux sits wh
 Clock leaves
 ~~~~~~~~~~~~
 
-A leaf buffer drives at most 8 loads, the Liberty's fanout limit, and an antenna diode on a leaf net counts as one of them. The clock tree stage builds leaves of 8 loads. When antenna repair puts a diode on a full leaf, one flop moves to the nearest leaf of the same tree that has room and the same depth (flow/clock_leaves.tcl). A full trunk of a gated tree has no other net at its depth, so in release 3.2 a clock net that global routing's antenna repair takes over the limit gets a copy of its driver, fed from the same net, which takes the half of its sinks farther from the diode (flow/clock_fanout.tcl). In release 1.2 every leaf buffer drives 7 or 8 loads.
+A leaf buffer drives at most 8 loads, the Liberty's fanout limit, and an antenna diode on a leaf net counts as one of them. The clock tree stage builds leaves of 8 loads. When antenna repair puts a diode on a full leaf, one flop moves to the nearest leaf of the same tree that has room and the same depth (flow/clock_leaves.tcl). A full trunk of a gated tree has no other net at its depth, so in release 3.2 a clock net that global routing's antenna repair takes over the limit gets a copy of its driver, fed from the same net, which takes the half of its sinks farther from the diode (flow/clock_fanout.tcl). In release 3.3 the clk_core tree is full at every level above the SRAM clock pins' leaves, and the small gate area of a macro clock pin can draw five diodes or more in detailed routing. Its route stage (flow/route_room.tcl) therefore gives a macro clock pin that diodes take over the limit a leaf of its own: a copy of its leaf buffer at the pin, hung from the nearest net one level up in the same tree that has room, which takes the pin and its diodes. Any other leaf over the limit moves flops to the nearest leaf of the same tree and depth with room. The timing ECO closes the hold that the new leaf changes at the macro's inputs. In release 1.2 every leaf buffer drives 7 or 8 loads.
 
 .. list-table:: Leaf buffers of release 1.2
    :header-rows: 1
@@ -1479,7 +1481,7 @@ Each gate is an mdm_clock_gate (sg13g2_slgcp_1) on a bank whose registers keep t
    * - mdm_arq
      - u_state_gate
      - entry states other than done, retry counts, post order, slot count and its base after a core reset, hits, winners, encoder start, release report, sent count
-     - 584
+     - 584 (552 in release 3.3, which has no register of the release report)
      - post request, slot start, ack, encoder done, release request and the selection pipe, all registers
      - under 0.01%
    * - mdm_scheduler

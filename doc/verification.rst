@@ -158,12 +158,33 @@ Release 3.2 repairs three faults of release 3.1 in the reset of the converter cr
 
 ``make lp32-bench`` runs the patched bench through the sign-off command, and ``make lp32-bench-rtl-3-1`` runs it on release 3.1's RTL, where it must give every BENCH FAIL line listed in flow/lp32.mk. Release 3.1 shows the short-pulse fault only at clk_adc 39.0625 ns. The two pulses at 13.1 ns passed on it in 16 trials, so at the fast rate they show only that release 3.2's handshake holds.
 
-Two unit testbenches cover what a zero-delay run of the whole block cannot show. Each runs on release 3.2's copy, where it must pass, and on release 3.1's RTL, where it must give the lines listed in flow/lp32.mk (``make lp32-unit-tests``, in CI, about 10 s in all).
+Two unit testbenches cover what a zero-delay run of the whole block cannot show. Each runs on release 3.2's copy, where it must pass, and on release 3.1's RTL, where it must give the lines listed in flow/lp32.mk (``make lp32-unit-tests``, about 10 s in all, in CI until release 3.3).
 
-* tests/test_answer_reset.py (tb/mdm_answer_reset_tb.sv) runs the reset controller, the AHB slave and the core port in Icarus, four-state, with the kit's cell models and constant statistics. A TX_STATS read is issued, and rst_core_n falls 1 ps after the clk_core edge at which the core port loads its answer and flips the acknowledge, while that edge leaves the loaded word unknown (X), as a capture from clearing registers inside the setup window can. The read must end ERROR, or OKAY with the word from before the fall. The same read without a reset, and falls from two clk_core periods before that edge to two after it in zero delay, must end ERROR or OKAY with the right word. Release 3.1 answers OKAY with an unknown word.
+* tests/test_answer_reset.py (tb/mdm_answer_reset_tb.sv) runs the reset controller, the AHB slave and the core port in Icarus, four-state, with the kit's cell models and constant statistics. A TX_STATS read is issued, and rst_core_n falls 1 ps after the clk_core edge at which the core port loads its answer (in releases 3.1 and 3.2 also the edge that flips the acknowledge), while that edge leaves the loaded word unknown (X), as a capture from clearing registers inside the setup window can. The read must end ERROR, or OKAY with the word from before the fall. The same read without a reset, and falls from two clk_core periods before that edge to two after it in zero delay, must end ERROR or OKAY with the right word. Release 3.1 answers OKAY with an unknown word.
 * tests/test_crossing_reset.py (tb/mdm_crossing_reset_tb.sv) runs the reset controller and both converter FIFOs, wired as in mdm_top, with writers and readers that number their words. Every two-flop synchronizer of the controller and the FIFOs resolves one edge late, on a seeded coin, when its input changed less than 8.4 ns before the edge. rst_core_n and rst_adc_n pulse alone, under one and about two periods of the other clock and for 20 clk_adc periods, at clk_adc periods of 13.1, 39.0625 and 100 ns. A reader must take only the next word written, or restart at a word written after the crossing's release, both halves must clear in every pulse, and neither half may leave reset before the other has cleared. Release 3.1 fails at every period.
 
 Neither unit testbench counts towards coverage or mutants. The answer testbench reads only TX_STATS with the core idle, and places the fall after the edge, so the slave's view of the core falls at the later of its two possible edges. The crossing testbench asserts resets at once and does not check that a half clears only on its own clock's edges, so release 3.0, which clears both halves at once from the pins, passes it.
+
+Release 3.3 changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.3 mends the cause of the last of release 3.2's repairs in the core and takes the slave's extra read state out (the release notes, Release 3.3). Its RTL, gate list and bench are release 3.2's with the patches in eco/lp33/ applied after release 3.2's. ``make lp33-src`` applies them to a copy in build/lp33/src, and signoff/mdm_top_lp33.toml judges that copy. The bench patch adds one test to test=ahb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and test
+     - What it checks
+   * - test=ahb, core-side wait states with the core idle
+     - CTRL written 0, then single 32-bit accesses a few idle hclk cycles apart: an IRQ_STATUS write, reads of SLOT, TX_STATS, ARQ_STATUS, RX_STATS, IRQ_STATUS and RXLOG_WPTR, a read of POST and a TX_STATS write (both ERROR), a RELEASE read, a POST write, writes and reads of one slot_table and one hop_table word. Each access must take the wait states of the interface page's table before its response (the first cycle of an ERROR response is not counted), and the hop_table word must read back
+
+``make lp33-bench`` runs the patched bench through the sign-off command, and ``make lp33-bench-rtl-3-2`` runs it on release 3.2's RTL, where it must give the nine BENCH FAIL lines listed in flow/lp33.mk: every read of the list takes one wait state more there.
+
+tests/test_table_reset.py (tb/mdm_table_reset_tb.sv) runs the reset controller, the AHB slave, the core port, the scheduler and both table wrappers with the kit's SRAM models in Icarus, four-state. A slot_table write and then a read of the same word are made with rst_core_n falling one and two clk_core periods before and after the edge that issues the write, or answers the read, and 1 ps before and 2 ps after it. After each case the core is released and the word read. A write must land and be answered OKAY, or be dropped and answered ERROR, and a read must end OKAY with the word or ERROR. The testbench then lists the flops that outlive the core reset (the table's en_q and we_q, and the port's hack_toggle, hack_error and, for a read, hack_rdata) whose value at the edge differs between the fall 1 ps before and 2 ps after it, since inside the setup window each of them may resolve either way. It runs the access once more for every other mix of those values, with the fall 2 ps after the edge and the marked flops set to their values of the fall before it, and judges each run the same way. On release 3.3 no flop differs. ``make lp33-table-reset-rtl-3-2`` runs it on release 3.2's RTL, where the write's en_q, we_q and hack_toggle differ and the four mixes listed in flow/lp33.mk end with a dropped write answered OKAY or a landed write answered ERROR.
+
+The answer testbench (tests/test_answer_reset.py) now finds the edge that loads the word and the edge that flips the acknowledge apart. The fall with the word made unknown comes 1 ps after the word's edge, and a second case lets rst_core_n fall 1 ps after the acknowledge's edge and takes the flip back, as a toggle that resolves to its old value leaves it. On release 3.3 the word is loaded one edge before the acknowledge, so the first case ends ERROR; on releases 3.1 and 3.2 the two edges are one. ``make lp33-unit-tests`` runs the answer, table and crossing testbenches on release 3.3's copy and the table testbench on release 3.2's RTL (in CI).
+
+The table testbench takes one word, one phase of the clocks and an idle scheduler. It models a race only as the two values that the zero-delay runs give, not as a flop that stays metastable, and it does not cover POST, RELEASE or the core registers, which the answer testbench covers for TX_STATS alone.
 
 Converter clock
 ~~~~~~~~~~~~~~~
@@ -284,15 +305,18 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - tests/test_rxlog.py (``rxlog-test``, in CI)
      - the rx_log unit testbench: ring wrap, straddling records, releases, drops when full, RXLOG_WPTR, RX_DROPS and the interrupt against the model
      - the decoder's room check without the wrap bits, and payload words wrapping from word 254 to word 0 (``rxlog-test-broken``, in CI)
-   * - tests/test_rxlog_reset.py (``lp31-rxlog-reset``, ``lp32-rxlog-reset``, in CI)
-     - the rx_log pointers of release 3.1's and 3.2's units across hresetn alone after 311 words and across rst_core_n alone, idle and in mid-frame
+   * - tests/test_rxlog_reset.py (``lp31-rxlog-reset``, ``lp33-rxlog-reset``, in CI, and ``lp32-rxlog-reset``)
+     - the rx_log pointers of the units of releases 3.1 to 3.3 across hresetn alone after 311 words and across rst_core_n alone, idle and in mid-frame
      - release 3.0's RTL, which must fail on four listed lines (``lp31-rxlog-reset-rtl-3-0``, in CI)
-   * - tests/test_answer_reset.py (``lp32-answer-reset``, in CI)
-     - a core-side read whose answer meets a fall of rst_core_n ends ERROR or OKAY with the word from before the fall, on release 3.2's units
-     - release 3.1's RTL, which must fail on one listed line (``lp32-answer-reset-rtl-3-1``, in CI)
-   * - tests/test_crossing_reset.py (``lp32-crossing-reset``, in CI)
-     - the converter crossing reset as a unit on release 3.2's units, with synchronizers that resolve one edge late at random
-     - release 3.1's RTL, which must fail on five listed lines (``lp32-crossing-reset-rtl-3-1``, in CI)
+   * - tests/test_answer_reset.py (``lp33-answer-reset``, in CI, and ``lp32-answer-reset``)
+     - a core-side read whose answer meets a fall of rst_core_n ends ERROR or OKAY with the word from before the fall, on the units of releases 3.2 and 3.3
+     - release 3.1's RTL, which must fail on one listed line (``lp32-answer-reset-rtl-3-1``)
+   * - tests/test_table_reset.py (``lp33-table-reset``, in CI)
+     - a table write or read whose issuing or answer edge meets a fall of rst_core_n, with every mix of the flops whose capture depends on the fall's phase, on release 3.3's units
+     - release 3.2's RTL, which must fail on four listed lines (``lp33-table-reset-rtl-3-2``, in CI)
+   * - tests/test_crossing_reset.py (``lp33-crossing-reset``, in CI, and ``lp32-crossing-reset``)
+     - the converter crossing reset as a unit on the units of releases 3.2 and 3.3, with synchronizers that resolve one edge late at random
+     - release 3.1's RTL, which must fail on five listed lines (``lp32-crossing-reset-rtl-3-1``)
    * - scripts/check_latency.py (``check-latency``)
      - the 8-cycle control-frame close, proved unbounded with abc pdr on mdm_decoder and its stream queue, beside the bench assertion in mdm_decoder
      - the frame close delayed by four flops (``check-latency-broken``, which passes only on the proof's own counterexample and fails on a time-out, as ``make check-latency-broken LATENCY_TIMEOUT=1`` shows)
@@ -378,7 +402,7 @@ Sign-off
 
 Scan is compared in functional mode only, with scan_en and test_mode held at 0, and is checked by the scan shift simulation.
 
-The crossing check judges every path from a reset pin except those that its waivers name, each with its reason. In signoff/mdm_top.common.toml the reset entry takes only the reset pins' own synchronizers (u_core_sync, u_adc_sync, u_core_clocked and u_host_clocked), and the hresetn entry only the AHB slave's own flops, which hclk logic alone reads. Releases 1.0 to 3.1 add the converter crossing's reset synchronizers u_xa_core_sync and u_xa_adc_sync (signoff/mdm_top.resets_xa.toml), and releases 1.0 to 3.0 one entry for the host crossing's two-flop sampler u_xh_core_clocked (signoff/mdm_top.resets_1_0.toml). Release 3.1's own entries are in signoff/mdm_top_lp31.toml: the reset synchronizers that stretch rst_core_n for the converter crossing and hresetn for the host crossing, the converter reset sampled on clk_core, the slot timer's start toggle and running flag with the start report that they qualify, and the configuration registers, whose clear asserts on an hclk edge. Releases 1.4, 2.0 and 3.0 fail the check on 87 crossings from hresetn into the configuration registers that clk_core reads, which their hresetn clears between clk_core edges. These stay open in signoff/pending. Release 3.2 has none of the converter crossing's reset synchronizers, and its own entries in signoff/mdm_top_lp32.toml take the sequencer's reset by both pins low (scheme other, with its reason) and the handshake's three two-flop synchronizers.
+The crossing check judges every path from a reset pin except those that its waivers name, each with its reason. In signoff/mdm_top.common.toml the reset entry takes only the reset pins' own synchronizers (u_core_sync, u_adc_sync and u_host_clocked), and the hresetn entry only the AHB slave's own flops, which hclk logic alone reads. Releases 1.0 to 3.2 add the plain sampler of rst_core_n, u_core_clocked (signoff/mdm_top.resets_pin.toml), which in release 3.3 samples the units' reset on clk_core and is reached by no crossing. Releases 1.0 to 3.1 add the converter crossing's reset synchronizers u_xa_core_sync and u_xa_adc_sync (signoff/mdm_top.resets_xa.toml), and releases 1.0 to 3.0 one entry for the host crossing's two-flop sampler u_xh_core_clocked (signoff/mdm_top.resets_1_0.toml). Release 3.1's own entries are in signoff/mdm_top_lp31.toml: the reset synchronizers that stretch rst_core_n for the converter crossing and hresetn for the host crossing, the converter reset sampled on clk_core, the slot timer's start toggle and running flag with the start report that they qualify, and the configuration registers, whose clear asserts on an hclk edge. Releases 1.4, 2.0 and 3.0 fail the check on 87 crossings from hresetn into the configuration registers that clk_core reads, which their hresetn clears between clk_core edges. These stay open in signoff/pending. Release 3.2 has none of the converter crossing's reset synchronizers, and its own entries in signoff/mdm_top_lp32.toml take the sequencer's reset by both pins low (scheme other, with its reason) and the handshake's three two-flop synchronizers.
 
 Release 3.1's back end reads the merged constraints of its own copy (eco/lp31/sdc.patch). They keep release 3.0's 17.1 ns bound from hresetn into clk_core, because with test_mode free the back end sees hresetn reach clk_core flops through the scan test muxes of the host crossing's resets. The functional constraints that sign-off reads hold test_mode at 0 and have no such path, and they drop the bound. Without it the clock tree stage's repair spent its iterations on 17 recovery endpoints at -1.77 ns (run release_3_1). After the timing ECO, release 3.1's slew ECO (flow/eco_slew.tcl) buffers at its driver every net that drives an input pin over its slew limit with the extracted wires, and routes it again. In run release_3_1 it buffered one, hop_table's enable (0.689 ns against 0.595 ns).
 
@@ -399,10 +423,10 @@ CI and make signoff
 #. the patched copy of release 3.0 and its bench through ``signoff run signoff/mdm_top_lp.toml --only lock,design,bench`` (``make lp-bench``)
 #. the patched copy of release 3.1 and its bench through ``signoff run signoff/mdm_top_lp31.toml --only lock,design,bench`` (``make lp31-bench``)
 #. release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL (``make lp31-rxlog-reset``, ``make lp31-rxlog-reset-rtl-3-0``)
-#. the patched copy of release 3.2 and its bench (``make lp32-bench``), the rx_log pointer reset testbench on release 3.2's units (``make lp32-rxlog-reset``), and the answer and crossing reset testbenches on releases 3.2 and 3.1 (``make lp32-unit-tests``)
+#. the patched copy of release 3.3 and its bench (``make lp33-bench``), the rx_log pointer reset testbench on release 3.3's units (``make lp33-rxlog-reset``), and the answer, table and crossing reset testbenches on release 3.3 with the table testbench's failure on release 3.2's RTL (``make lp33-unit-tests``)
 #. the gate proof tool on its test unit, then every new gate's proof and the same proofs with the enables held low (``make gate-proofs-case``, ``make lp-gate-proofs``, ``make lp-gate-proofs-broken``, about 30 s in all)
 #. the detector's restart proofs on releases 1.4 and 3.0 and their three planted faults (``make restart-proofs``, ``make restart-proofs-broken``, about 10 s)
-#. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp in releases 3.0, 3.1 and 3.2 side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``, ``make lp31-ci-flow``, ``make lp32-ci-flow``)
+#. the flows from synthesis through global placement of release 1.0, of mdm_top_130 and of mdm_top-lp in releases 3.0, 3.1 and 3.3 side by side, each of which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, each followed by its floorplan check (``make ci-flow``, ``make g130-ci-flow``, ``make lp-ci-flow``, ``make lp31-ci-flow``, ``make lp33-ci-flow``)
 #. ``signoff run --early`` on the globally placed database (``make early``)
 
 Coverage runs in CI at every landing, and has since before RTL freeze (commit 4f7f4e9). ``make model`` runs outside CI.
