@@ -89,6 +89,21 @@ mdm_top-lp32,setup_slack_ns,0.309492
 mdm_top-lp32,synth_cells,56116
 mdm_top-lp32,timed_endpoints,36035
 mdm_top-lp32,wire_length_um,2.37658e+06
+mdm_top-lp33,bench_transform_cycles,4107
+mdm_top-lp33,cell_area_um2,907211
+mdm_top-lp33,core_area_um2,2.33154e+06
+mdm_top-lp33,die_area_um2,2.35531e+06
+mdm_top-lp33,die_aspect,1.49551
+mdm_top-lp33,excepted_endpoints,6536
+mdm_top-lp33,exceptions,15
+mdm_top-lp33,hold_slack_ns,0.039943
+mdm_top-lp33,max_delays_ns,33.4
+mdm_top-lp33,period_ns,8.6957
+mdm_top-lp33,power_mw,16.263
+mdm_top-lp33,setup_slack_ns,0.363989
+mdm_top-lp33,synth_cells,55582
+mdm_top-lp33,timed_endpoints,35938
+mdm_top-lp33,wire_length_um,2.34275e+06
 mdm_top-spare,bench_transform_cycles,4107
 mdm_top-spare,cell_area_um2,913480
 mdm_top-spare,core_area_um2,2.33154e+06
