@@ -1,9 +1,28 @@
 mdm_top releases
 ================
 
-mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz. Release 3.0 is mdm_top-lp, a new implementation at 115 MHz of release 1.4's RTL with clock gates added, which draws 59% less power than release 1.4 and drops into the same place. Release 3.1 is mdm_top-lp with repairs of its RTL in the resets, the slot schedule and the transmit window, implemented anew, and release 3.2 is release 3.1 with three more repairs in the reset of the converter crossing and in the AHB slave, implemented anew. Releases 1.4, 2.0, 3.0, 3.1 and 3.2 are current, and a new chip at 115 MHz should take release 3.2. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
+mdm_top is released as a routed database with its hand-off views. Release 1.0 is the database that the flow itself builds, and releases 1.1 to 1.4 are ECOs, each on the final database of the release before it. Release 2.0 is the speed grade mdm_top_130, a new implementation of release 1.4's RTL at 130 MHz. Release 3.0 is mdm_top-lp, a new implementation at 115 MHz of release 1.4's RTL with clock gates added, which draws 59% less power than release 1.4 and drops into the same place. Release 3.1 is mdm_top-lp with repairs of its RTL in the resets, the slot schedule and the transmit window, implemented anew, release 3.2 is release 3.1 with three more repairs in the reset of the converter crossing and in the AHB slave, implemented anew, and release 3.3 is release 3.2 with the core's answers at a fall of rst_core_n mended, implemented anew. Releases 1.4, 2.0, 3.0, 3.1 and 3.3 are current, and a new chip at 115 MHz should take release 3.3. The sources, patches and stages of an earlier release stay as they are, so make rebuilds every earlier release byte for byte. Each release below is named by its commit and by the run that built it from a fresh clone and signed it off, newest first. The known weaknesses of the block close the page.
 
 The run table is runs/runs.csv, with a record of each deciding run beside it. runs/signoff.csv holds the figures that the release runs recorded.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with the cause of its answer fault mended in the core. Its ports, pins, pin order, outline, registers and addresses are release 3.2's, and so are the power patch and the flow's stages, the clock net fanout fix included, except the route stage: flow/route_room.tcl gives a macro clock pin that antenna diodes take over the fanout limit a leaf of its own (the plan, Clock leaves). Core-side accesses take the wait states that release 3.1 gave (the interface page, AHB-Lite slave). The change is the patches in eco/lp33, applied after release 3.2's: rtl.patch, formal.patch (the ARQ's gate list without the release report's register) and bench.patch (the new test, listed in the verification page). flow/lp33.mk builds it anew from synthesis in build/lp33, and signoff/mdm_top_lp33.toml judges it with release 3.0's limits and power goals. Its figures are in the README.
+
+.. list-table:: Release 3.3 against release 3.2
+   :header-rows: 1
+
+   * - Change in release 3.3
+     - Fault of release 3.2 that it mends
+   * - The core port takes the word and error of a core answer (a core register, POST or RELEASE) at one clk_core edge and flips the acknowledge at the next, only while rst_core_n is high. The ARQ hands the release report over in the cycle of its pop, without a register, so a RELEASE read keeps its wait states. The AHB slave ends a read when the acknowledge arrives, as release 3.1 did (the plan, Resets).
+     - The slave held every core-side read one hclk cycle after the acknowledge, to end it ERROR if core_up had fallen, so a read of a core register, RELEASE or a table took 5, 6 and 7 wait states instead of 4, 5 and 6. The word that this guarded against came from registers that rst_core_n clears between edges, loaded at the edge that also flipped the acknowledge.
+   * - The core port's handshake and the scheduler's table accesses for the host run on core_rst_host_n, a two-flop sample of the units' reset, and the SRAM wrappers' enables on core_rst_clk_n, one edge later. A table write is issued and acknowledged at one edge from flops that change only on clock edges, and the slave's view of the core falls two edges after the host path has cleared (the plan, Resets).
+     - host_pending and the port's state cleared at once on rst_core_n and fed the tables' enable flops and the acknowledge toggle, which outlive the reset. A fall inside the setup window of the issuing edge could land the write and answer ERROR, or drop it and answer OKAY. Releases 1.0 to 3.2 keep this race, which a zero-delay run of the whole block cannot show.
+
+The reset constraints are release 3.2's. The plain sampler u_core_clocked now samples the units' reset on clk_core, so no crossing reaches it, and its crossing entry moves out of the common file into signoff/mdm_top.resets_pin.toml, which releases 1.0 to 3.2 include.
+
+Release 3.3's build inputs are those of commit 63e2609. Run release_3_3 built it from synthesis in the working build and signed it off there: SIGNOFF PASS with 30 checks, both power goals, crossings 17 of 17 and DRC with the kit's extra rules, recorded in runs/signoff.csv. A ``--release`` run (``-j 12``, from 05:39, started before the whole run had written its row, which was committed while it ran) then ended at 06:09 with SIGNOFF PASS, 31 checks passed and nothing open (runs/release_3_3.rst). No clean clone has built it yet. Its database, GDS and views are in build/lp33.
 
 Release 3.2
 -----------
@@ -1310,7 +1329,6 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * One hclk flop (rx_log.a_addr_q[0]) is clocked from a leaf 639 um away, the nearest leaf of its tree with room (runs leaf_move and release_1_0). Its own hold and setup are met, but the long wire loads that leaf. Closed in release 1.3, which gives the flop a new leaf 124 um away (run release_1_3).
 * Sign-off DRC runs without the kit's density rules. ``make density`` runs them as an analysis (run density_release). No window is above a maximum, and Metal2 to Metal5, TopMetal1 and Activ are below their minimum, so the chip's fill must add metal (the integration notes, Metal density). The block has no metal fill. DRC and LVS take the four SRAM masters as the kit's black boxes.
 * Four mutants survive, 20 and 22 of the 30 drawn over all modules and 93 and 104 of the 20 in control logic (runs release_1_0 and release_1_2, the same four). The verification page (Surviving mutants) argues each equivalent at the ports. The mutant that was number 27 in the draw of the frozen RTL (core_rst_clk_n stuck at 1) is no longer drawn. It still passes test=reset_core by hand and is argued equivalent on the same page.
-* A reset that falls within the setup window of the edge that decides a write can leave the SRAM enable flop and the acknowledge toggle metastable for a cycle, and the two can resolve differently. The third flop of the host crossing reset closes a wider race at the fall of rst_core_n, which a zero-delay simulation cannot show, so that case rests on the argument in the plan (Resets). Release 3.1 replaces that flop by the host crossing's clocked reset, and the case still rests on the plan's argument.
 * An ack cannot meet a frame in flight at the ports, so the ARQ's marking rule (review finding R6) is covered only by the Murphi models.
 * The main bench never wraps the rx_log ring index from 255 to 0. The rx_log unit testbench (``make rxlog-test``, in CI) wraps it three times, but it repeats mdm_top's connections of the decoder, rx_log and host units, and the sign-off's coverage and mutants do not count it. The same holds for release 1.1's test of when the room check reads RXLOG_RPTR, which only the unit testbench can time to the clk_core edge. That test relies on the decoder taking a block at the third clk_core edge after the block's eighth decision.
 * In release 1.1 and later, an abort in the same clk_core cycle as the edge that takes the first block counts nowhere (the interface page), and RX_DROPS 15:0 saturating at 0xFFFF through cut frames is checked only by the model's self-test. No bench test reaches either case. The top bench checks that a cut frame's stream words match the frame, but not how many words leave before the cut, because the decision time varies at the ports. The unit testbench checks the exact stream.
@@ -1357,11 +1375,16 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * In release 3.2 the sequencer's reset by both pins low, the only asynchronous clear of the converter crossing, is released while one pin is still low, so its registers keep their state across the release. That it then stays in the same state rests on the argument in the plan (Resets) and on the four-state reset run, not on a proof.
 * In release 3.2, during a core reset, the core half of the converter crossing keeps running until the clk_adc half has cleared. Its sample FIFO read side then pops words, one of which can be garbage once the clk_adc half clears, and the scheduler's walk runs on without handing over a slot. The core's units are in reset then and take nothing, and the core half clears before they leave reset (the crossing reset testbench discards words taken while core_rst_n is low).
 * Release 3.2's bench runs the short core pulse at clk_adc 13.1 ns too, but release 3.1 passed those pulses in 16 trials, so only the run at 39.0625 ns shows the fault. The answer testbench reads only TX_STATS with the core idle.
-* The structural check of release 1.0 (``make check-structure``), which no own check of releases 3.0 to 3.2 runs, fails on the copies of releases 3.1 and 3.2 on three items: the host crossing's request toggle and the acknowledge toggle and error flag are cleared from flop outputs of the reset controller (xh_host_q and the link delay chain), which its rule for crossing registers does not take. This was seen when running it by hand on both copies.
+* The structural check of release 1.0 (``make check-structure``), which no own check of releases 3.0 to 3.3 runs, fails on the copies of releases 3.1 and 3.2 on three items: the host crossing's request toggle and the acknowledge toggle and error flag are cleared from flop outputs of the reset controller (xh_host_q and the link delay chain), which its rule for crossing registers does not take. This was seen when running it by hand on both copies. On release 3.3's synthesized netlist it fails on 11 items, those three and the enable flops of all eight SRAM ports on clk_core, which release 3.3 clears from core_late_q, one flop after the sampler u_core_clocked that the check's rule names (run release_3_3, by hand).
 * Release 3.1's bench takes about 54 to 64 s of run time on a loaded machine, over the 40 s that the sign-off aims at, because the table write sweep of test=reset_core now waits one 16-macrotick slot for each of its 352 points on the running slot grid. Release 3.2's tests add about 10 ms of simulated time, and its bench took 95 s of run time in its sign-off run on a loaded machine.
 * The host case of release 3.1's test of the rx_log pointers in the bench logs and releases one frame before hresetn, because logging 311 words takes more simulation than the whole bench. The full case runs only in the rx_log pointer reset testbench (``make lp31-rxlog-reset``), which repeats mdm_top's connections of the units, tries each reset at one phase and width, and counts towards neither coverage nor mutants.
 * Release 3.1's SIGNOFF PASS was given in the working build (run release_3_1). A fresh clone rebuilt the same database byte for byte (run release_3_1b), but its whole sign-off run did not reach a verdict.
 * Release 3.2's clk_adc tree reaches 1.006 ns at slow, over the 1.0 ns that the own clock report allows the local tree (signoff/pending, lp32_clk_adc_insertion), with its longest leaf wire of 401 um to the slot timer's rate_step registers.
 * One mutant of release 3.2's new RTL survives: the test-mode leg of xh_host_next_n inverted. The bench makes no AHB transfer with test_mode high, so no run reaches it. Release 3.2's draw leaves six survivors in all (27 of 30 and 17 of 20 caught, within the bars), and the other five were not argued again for release 3.2.
 * Release 3.2's SIGNOFF PASS was given in the working build (run release_3_2), and no clean clone has built it. Its DEF and netlist lines in runs/release_3_2.sha256 come from that one build.
+* Release 3.3's SIGNOFF PASS was given in the working build (run release_3_3), and no clean clone has built it. Its DEF and netlist lines in runs/release_3_3.sha256 come from that one build.
+* Release 3.3's route stage gave fft1_pong's A_CLK a leaf of its own, hung from clk_core_tree_1_3_x with five diodes, and moved the leaf buffer clk_core_tree_0_23 to clk_core_tree_1_7_x, 277 um from its new driver (run release_3_3). Its clk_core tree has no free load on the leaves of the other SRAM clock pins, so a later route or ECO that puts diodes there takes the same path, and the ECO stage's own leaf move (flow/clock_leaves.tcl) still needs a leaf with the same cells to the root.
+* Release 3.3's clk_adc tree reaches 1.020 ns at slow, over the 1.0 ns that the own clock report allows the local tree (signoff/pending, lp33_clk_adc_insertion).
+* Release 3.3's draw leaves the same six surviving mutants as release 3.2's, the test-mode leg of xh_host_next_n among them, with 27 of 30 and 17 of 20 caught.
+* The table testbench (``make lp33-table-reset``) takes one slot_table word, one phase of the clocks and an idle scheduler, and models a race only as the two values of the zero-delay runs. The answer testbench covers the core answers for TX_STATS alone, so POST and RELEASE at a fall of rst_core_n rest on the argument in the plan (Resets).
 * Release 3.1's timing ECO left one SRAM enable pin over its slew limit, which a slew ECO on the routed database (flow/eco_slew.tcl) then buffered. The back end's merged constraints of release 3.1 also bound hresetn into clk_core through the scan test muxes, which sign-off's functional constraints do not time (the verification page, Sign-off).

@@ -63,3 +63,4 @@ release_3_0b,1432545,make signoff from a clean clone with at most two whole sign
 release_3_1,ee4435f,make signoff in an emptied working build on build inputs that landed as ee4435f (136 min; exit 2 on the own clock report of release 3.1 and release 3.0's whole run taken from the queue): all eight releases byte for byte; SIGNOFF PASS 30 on mdm_top-lp31 with --record and power goals and --release SIGNOFF PASS 31 nothing open; SIGNOFF OPEN 29 on releases 1.4 2.0 and 3.0 (crossings: 87 from hresetn),0.020,0.000,0.035,0,0,906585
 release_3_1b,b536171,make signoff from a clean clone (281 min; exit 2 on release 3.1's clock report and the whole runs taken from the queue): all eight releases byte for byte as runs/release_3_1.sha256; release 3.1 own checks as in release_3_1 (clock report fails on clk_adc insertion); own checks of releases 1.4 2.0 and 3.0 pass; transmit runs 13.441 14.193 and 36.965 mW on releases 3.1 3.0 and 1.4; release 3.1 whole sign-off stopped in DRC with no verdict; releases 1.4 2.0 and 3.0 whole runs taken out of the queue,,,,,,
 release_3_2,735908a,release 3.2 built from synthesis in the working build (first route stopped on a diode on a full clock trunk; clock_fanout copy of its driver; slew ECO found nothing); whole sign-off run with --record SIGNOFF PASS 30 (power goals; crossings 17 of 17; DRC with extra rules); own checks pass but the clock report (clk_adc 1.006 ns); transmit run 13.473 mW; two --release runs passed 30 and failed only record (no row yet); third --release run SIGNOFF PASS 31 nothing open,0.309,0.000,0.034,0,0,910065
+release_3_3,63e2609,release 3.3 built from synthesis in the working build (first two routes stopped on diodes at fft1_pong A_CLK on a full leaf under a full parent; route_room gives the macro pin its own leaf; slew ECO found nothing); whole sign-off run with --record SIGNOFF PASS 30 (power goals; crossings 17 of 17; DRC with extra rules); own checks pass but the clock report (clk_adc 1.020 ns); transmit run 13.439 mW; --release SIGNOFF PASS 31 nothing open,0.364,0.000,0.040,0,0,907211

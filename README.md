@@ -4,39 +4,40 @@ mdm_top is the baseband modem and hopping controller of a 2.4 GHz long-range rad
 
 The design is flat. mdm_top is its only level, so its sign-off timing is the block's flat timing, and the whole IR-drop limit belongs to it.
 
-Five releases are current. Release 3.2 is release 3.1 with three more faults of its RTL repaired, in the reset of the converter crossing and in the AHB slave's answers during a core reset, implemented anew from synthesis by release 3.1's stages. Release 3.1 is mdm_top-lp with seven faults of its RTL repaired, in the resets of one domain, the slot schedule and the transmit window, implemented anew from synthesis by release 3.0's stages. Release 3.0 is mdm_top-lp, mdm_top at 115 MHz on 59% less power: release 1.4's function, registers and cycle timing at the ports, with 16 clock gates added in front of the register banks that hold their value in most cycles. Release 1.4 is mdm_top at 115 MHz as the first metal-only change on the spare cells of release 1.3. Release 2.0 is mdm_top_130, the speed grade at 130 MHz (clk_core 7.6923 ns, hclk 65 MHz) on release 1.4's RTL. All five have release 1.4's ports, pins, pin order, outline, macro places and supply grid, so each drops into the same place on the chip. A new chip at 115 MHz should take release 3.2. Releases 1.4, 2.0 and 3.0 keep the faults that release 3.1 repairs (the [release notes](doc/releases.rst), Release 3.1), and their sign-off is open on them. Release 3.1 keeps the three faults that release 3.2 repairs (the release notes, Release 3.2). Release 2.0 stays the only grade at 130 MHz, and release 1.4 stays for chips already built around it.
+Five releases are current. Release 3.3 is release 3.2 with the cause of its answer fault mended in the core: the core's host path runs on a clocked reset, a core answer leaves one edge after its word and only while rst_core_n is high, and core-side accesses take release 3.1's wait states again. It is implemented anew from synthesis by release 3.2's stages and replaces release 3.2, which stays buildable. Release 3.1 is mdm_top-lp with seven faults of its RTL repaired, in the resets of one domain, the slot schedule and the transmit window, implemented anew from synthesis by release 3.0's stages. Release 3.0 is mdm_top-lp, mdm_top at 115 MHz on 59% less power: release 1.4's function, registers and cycle timing at the ports, with 16 clock gates added in front of the register banks that hold their value in most cycles. Release 1.4 is mdm_top at 115 MHz as the first metal-only change on the spare cells of release 1.3. Release 2.0 is mdm_top_130, the speed grade at 130 MHz (clk_core 7.6923 ns, hclk 65 MHz) on release 1.4's RTL. All of them have release 1.4's ports, pins, pin order, outline, macro places and supply grid, so each drops into the same place on the chip. A new chip at 115 MHz should take release 3.3. Releases 1.4, 2.0 and 3.0 keep the faults that release 3.1 repairs (the [release notes](doc/releases.rst), Release 3.1), and their sign-off is open on them. Release 3.1 keeps the three faults that release 3.2 repairs, and releases 1.0 to 3.2 keep the race that release 3.3 removes (the release notes, Releases 3.2 and 3.3). Release 2.0 stays the only grade at 130 MHz, and release 1.4 stays for chips already built around it.
 
-![Routed layout of mdm_top-lp release 3.2, Metal2 to TopMetal1](doc/images/mdm_top_lp32_routed.png)
+![Routed layout of mdm_top-lp release 3.3, Metal2 to TopMetal1](doc/images/mdm_top_lp33_routed.png)
 
-The picture shows the routing layers and supply grid of release 3.2 (`make lp32-picture`, from the database of run release_3_2).
+The picture shows the routing layers and supply grid of release 3.3 (`make lp33-picture`, from the database of run release_3_3).
 
 ## Targets and results
 
-### Release 3.2, mdm_top-lp with more RTL repairs at 115 MHz
+### Release 3.3, mdm_top-lp with the core's answers mended at 115 MHz
 
-Release 3.2's build inputs are those of commit 735908a, and its figures come from run release_3_2 in the working build: `make lp32` built it from synthesis, and a whole sign-off run with --record, its own checks and the transmit run's power (the parts of `make signoff-lp32`) and `--release` runs judged it there (runs/release_3_2.rst). No `make signoff` from a clean clone has built it yet.
+Release 3.3's build inputs are those of commit 63e2609, and its figures come from run release_3_3 in the working build: `make lp33` built it from synthesis, and a whole sign-off run with --record, its own checks and the transmit run's power (the parts of `make signoff-lp33`) and a `--release` run judged it there (runs/release_3_3.rst). No `make signoff` from a clean clone has built it yet. Release 3.2's figures are in runs/release_3_2.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | the interface page, with the three repairs | the bench with release 3.2's tests: 12 of 12 runs pass, 95 to 102 s of run time (over the 40 s aimed at, listed open); the same bench fails on release 3.1's RTL on the 8 listed lines (`make lp32-bench-rtl-3-1`); the answer and crossing reset testbenches pass and fail on release 3.1 on their listed lines (`make lp32-unit-tests`) | release_3_2 |
-| Transform time | at most 4,200 cycles | 4,107 cycles | release_3_2 |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 control | 97.93% of lines, 94.74% of branches; 27 of 30 and 17 of 20 mutants caught (one survivor in new RTL, listed open) | release_3_2 |
-| Clock-domain crossings | every crossing with a listed scheme | 17 of 17 items pass with release 3.2's own entries for the handshake | release_3_2 |
-| Power on the sign-off's workload, typical | at most 33.1 mW (release 3.0's goal) | 16.31 mW (release 3.1: 16.26 mW) | release_3_2 |
-| Clock network power, same run | at most 9.76 mW (release 3.0's goal) | 4.38 mW (release 3.1: 4.41 mW) | release_3_2 |
-| Power on the transmit run | reported beside release 3.1's | 13.47 mW (release 3.1: 13.44 mW) | release_3_2 |
-| Clock gates | a hold proof for every gate | 16 of 16 proofs pass and 16 of 16 fail with the enable held low | release_3_2 |
-| Cell count | about 33,000 | 43,626 logic cells in synthesis, 57,229 placed with spares and ties | release_3_2 |
-| Outline, pins, pin order | as release 1.4 | equal to release 1.0's, which releases 1.1 to 1.4 keep (frozen check, 4 items); die, core, macros and pins equal to release 1.0's (floorplan check) | release_3_2 |
-| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.309 ns, every mode and corner met | release_3_2 |
-| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.034 ns worst | release_3_2 |
-| Hold buffers | under 8% of cell area, split by cause | 657 buffers, 10,728.5 um2, 1.20%: SRAM pin 89.5%, scan shift 10.5% | release_3_2 |
-| Skew and insertion | 0.6 ns and 2.7 ns per domain | 0.394 ns worst skew in the sign-off's clock check; in the own clock report at most 0.363 ns (clk_scan at slow) and 2.194 ns insertion (clk_core at slow); clk_adc reaches 1.006 ns at slow, over the own clock report's 1.0 ns for the local tree (listed open) | release_3_2 |
-| Static IR drop | 3% per rail | 0.038% on the worst rail at 16.31 mW | release_3_2 |
-| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules (whole run, 8,049 s), 0 router violations, LVS and antennas clean | release_3_2 |
-| Scan flush, spare cells | every chain; the spare plan | 12 chains flushed (23 of 23), 48 clusters, 23 of 23 spare items | release_3_2 |
-| Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp32/views, views check 63 of 63 | release_3_2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with both power goals, recorded in runs/signoff.csv, and with --release SIGNOFF PASS, 31 checks, nothing open (the third `--release` run; the first two failed only the record check, which they reached before the whole run had written its row) | release_3_2 |
+| Function | the interface page | the bench with release 3.3's test: 12 of 12 runs pass, 74 to 87 s of run time (over the 40 s aimed at, listed open); the same bench fails on release 3.2's RTL on the 9 listed reads (`make lp33-bench-rtl-3-2`); the table testbench passes and fails on release 3.2 on its 4 listed lines, and the answer, crossing and rx_log pointer reset testbenches pass (`make lp33-unit-tests`, `make lp33-rxlog-reset`) | release_3_3 |
+| Core-side wait states, core idle | 4 for a core register, 5 for RELEASE, POST written and a table written, 6 for a table read (the interface page) | as specified, every access of the bench's list | release_3_3 |
+| Transform time | at most 4,200 cycles | 4,107 cycles | release_3_3 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 control | 98.00% of lines, 94.72% of branches; 27 of 30 and 17 of 20 mutants caught (the same six survivors as release 3.2, listed open) | release_3_3 |
+| Clock-domain crossings | every crossing with a listed scheme | 17 of 17 items pass | release_3_3 |
+| Power on the sign-off's workload, typical | at most 33.1 mW (release 3.0's goal) | 16.26 mW (release 3.2: 16.31 mW) | release_3_3 |
+| Clock network power, same run | at most 9.76 mW (release 3.0's goal) | 4.36 mW (release 3.2: 4.38 mW) | release_3_3 |
+| Power on the transmit run | reported beside release 3.2's | 13.44 mW (release 3.2: 13.47 mW) | release_3_3 |
+| Clock gates | a hold proof for every gate | 16 of 16 proofs pass and 16 of 16 fail with the enable held low | release_3_3 |
+| Cell count | about 33,000 | 43,235 logic cells in synthesis, 56,859 placed with spares and ties | release_3_3 |
+| Outline, pins, pin order | as release 1.4 | equal to release 1.0's, which releases 1.1 to 1.4 keep (frozen check, 4 items); die, core, macros and pins equal to release 1.0's (floorplan check) | release_3_3 |
+| Setup, slow, 0.26 ns uncertainty | 0 ns or more | +0.364 ns, every mode and corner met | release_3_3 |
+| Hold, three corners, both modes, 50 ps uncertainty | 0 ns or more | +0.040 ns worst | release_3_3 |
+| Hold buffers | under 8% of cell area, split by cause | 640 buffers, 10,450.9 um2, 1.17%: SRAM pin 91.1%, scan shift 8.9% | release_3_3 |
+| Skew and insertion | 0.6 ns and 2.7 ns per domain | 0.320 ns worst skew in the sign-off's clock check; in the own clock report at most 0.303 ns skew and 2.152 ns insertion (clk_core at slow); clk_adc reaches 1.020 ns at slow, over the own clock report's 1.0 ns for the local tree (listed open) | release_3_3 |
+| Static IR drop | 3% per rail | 0.034% on the worst rail at 16.26 mW | release_3_3 |
+| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules (whole run, 6,861 s), 0 router violations, LVS and antennas clean | release_3_3 |
+| Scan flush, spare cells | every chain; the spare plan | 12 chains flushed (23 of 23), 49 clusters, 23 of 23 spare items | release_3_3 |
+| Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp33/views, views check 63 of 63 | release_3_3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with both power goals, recorded in runs/signoff.csv, and with --release SIGNOFF PASS, 31 checks, nothing open | release_3_3 |
 
 ### Release 3.1, mdm_top-lp with RTL repairs at 115 MHz
 
@@ -149,10 +150,12 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - Releases 1.4, 2.0 and 3.0 keep the seven faults that release 3.1 repairs (the release notes, Release 3.1). Their sign-off, with the crossing check's reset waivers narrowed to what their reasons state, is open on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending, run release_3_1). Their earlier SIGNOFF PASS was given under the wider waiver.
 - Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn. The full case of 311 words runs at unit level in the rx_log pointer reset testbench (`make lp31-rxlog-reset`, in CI, which must fail on release 3.0's RTL), whose connections repeat mdm_top's.
 - Release 3.1 keeps three faults that release 3.2 repairs: an RXLOG_RPTR write while rst_core_n is held low holds the bus until the core reset ends, a pulse of one to two clk_core periods on rst_core_n makes the core count slot starts that never happened (and a converter FIFO's running side can read one word before its own half clears), and a core-side read whose answer meets a fall of rst_core_n can end OKAY with a partly cleared word.
-- Release 3.2's SIGNOFF PASS and `--release` PASS come from the working build (run release_3_2). No `make signoff` from a clean clone has built it, and `make signoff` as committed was not run in this form, so the DEF and netlist lines of release 3.2 in runs/release_3_2.sha256 come from that one build.
-- Release 3.2's clk_adc tree reaches 1.006 ns at slow, over the 1.0 ns that the own clock report allows the local tree, so `make lp32-own-checks` fails on it (signoff/pending, lp32_clk_adc_insertion). Its longest leaf wire runs 401 um to the slot timer's rate_step registers. The sign-off's timing of the converter ports passes.
-- Release 3.2's bench takes 95 to 102 s of run time in its sign-off runs, over the 40 s aimed at. Its short-pulse test shows release 3.1's fault only at clk_adc 39.0625 ns; the two pulses at 13.1 ns passed on release 3.1. The answer testbench reads only TX_STATS with the core idle, and the crossing testbench models late synchronizer resolution but asserts resets at once.
-- One mutant of release 3.2's new RTL survives: the test-mode leg of xh_host_next_n inverted, which no bench run reaches, because the bench makes no AHB transfer with test_mode high. Release 3.2 catches 27 of 30 and 17 of 20 mutants, within the bars, and no better test was written for this survivor in run release_3_2.
+- Release 3.3's SIGNOFF PASS comes from the working build (run release_3_3), and so did release 3.2's (run release_3_2). No `make signoff` from a clean clone has built either, and `make signoff` as committed was not run in this form, so their DEF and netlist lines in runs/release_3_3.sha256 come from those builds.
+- Release 3.3's route stage gives an SRAM clock pin that antenna diodes take over the fanout limit a leaf of its own (flow/route_room.tcl). In run release_3_3 fft1_pong's A_CLK took five diodes on a new leaf, and a leaf buffer moved 277 um to make room on its parent. The other SRAM clock pins' leaves have no free load, and the timing ECO's own leaf move still needs a leaf with the same cells to the root.
+- The table testbench takes one slot_table word at one clock phase with an idle scheduler and models a race as the two zero-delay outcomes; POST and RELEASE at a fall of rst_core_n rest on the plan's argument (Resets).
+- The clk_adc trees of releases 3.2 and 3.3 reach 1.006 and 1.020 ns at slow, over the 1.0 ns that the own clock report allows the local tree, so `make lp32-own-checks` and `make lp33-own-checks` fail on it (signoff/pending, lp32_clk_adc_insertion and lp33_clk_adc_insertion). The sign-off's timing of the converter ports passes.
+- The benches of releases 3.2 and 3.3 take 74 to 102 s of run time in their sign-off runs, over the 40 s aimed at. Release 3.2's short-pulse test shows release 3.1's fault only at clk_adc 39.0625 ns; the two pulses at 13.1 ns passed on release 3.1. The answer testbench reads only TX_STATS with the core idle, and the crossing testbench models late synchronizer resolution but asserts resets at once.
+- One mutant of release 3.2's new RTL survives in releases 3.2 and 3.3: the test-mode leg of xh_host_next_n inverted, which no bench run reaches, because the bench makes no AHB transfer with test_mode high. Both catch 27 of 30 and 17 of 20 mutants, within the bars, and no better test was written for this survivor in runs release_3_2 and release_3_3.
 - Release 3.1's clk_adc tree reaches 1.048 ns at slow, over the 1.0 ns that the own clock report allows the local tree, so `make lp31-own-checks` fails on it (signoff/pending, lp31_clk_adc_insertion; runs release_3_1 and release_3_1b). The late sinks are the reset controller's clk_adc synchronizers and the slot timer's own registers. The converter port registers reach at most 0.973 ns, and the sign-off's timing of the converter ports passes.
 - Release 3.1's SIGNOFF PASS comes from run release_3_1 in the working build. Run release_3_1b rebuilt the same database byte for byte from a fresh clone, but it was stopped before its whole sign-off run reached a verdict.
 - Release 3.1's setup margin at slow is +0.020 ns on clk_core, against release 3.0's +0.284 ns. Its timing ECO left one SRAM enable over its slew limit, which a slew ECO on the routed database buffered (flow/eco_slew.tcl).
@@ -162,29 +165,30 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - No change has taken a spare flop or delay cell (release 1.4 takes one mux2, releases 2.0, 3.0 and 3.1 none), so the rules for a used spare flop and the hold split's count of a spare taken for hold have run only on planted faults and trial databases (findings M1 to M9).
 - No bench run lowers rx_en in mid-frame, starts a slot inside a transform or aims a frame at a slot's last macroticks, and the output of a frame cut by a clk_adc reset is not checked (findings W2, W4, W5 and W7). For W2 and W4 a unit proof stands: on the detector of releases 1.4, 3.0 and 3.1, with every input free, a fall of rx_active returns it to search at once, no symbol leaves before a new frame start, and no decision leaves before a transform started after the fall (`make restart-proofs`, in CI, with planted faults). That a new transform cannot start before the last bin of one in flight rests on the plan's window and transform times, not on a proof or bench run. The slot kinds after a core-only reset (finding W3) are specified and tested in release 3.1.
 - Sign-off DRC leaves out the kit's density rules and the block has no fill, so the chip's fill must add metal (run density_release).
-- Four mutants survive in releases 1.0 to 3.1 and are argued equivalent at the ports (the verification page, Surviving mutants). Release 3.2's draw leaves six survivors, among them the new one above, and its other five were not argued again.
+- Four mutants survive in releases 1.0 to 3.1 and are argued equivalent at the ports (the verification page, Surviving mutants). The draws of releases 3.2 and 3.3 leave six survivors, among them the new one above, and the other five were not argued again.
 - The bench's probe runs just below the plan's fast clk_adc bound of 12 cycles a sample pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail. The RTL's bound is 11 cycles: runs just below it fail on that assertion (`make g130-bench-rtl-bound`, `make g115-bench-rtl-bound`, in CI; run g130_probe). The slow-adc targets stay outside CI as listed misses (the verification page, Speed grades).
 
-Apart from those two targets, the open crossing check of releases 1.4, 2.0 and 3.0 and the own clock reports of releases 3.1 and 3.2, none of these is a failing check. signoff/pending also holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
+Apart from those two targets, the open crossing check of releases 1.4, 2.0 and 3.0 and the own clock reports of releases 3.1 to 3.3, none of these is a failing check. signoff/pending also holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
 
 ## Build and sign-off
 
-From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0, 3.0, 3.1 and 3.2 beside that chain. It checks the DEF and netlist of all nine against runs/release_3_2.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0, 3.0, 3.1 and 3.2, and the transmit run's power on releases 1.4, 3.0, 3.1 and 3.2. At most two whole sign-off runs go at once (scripts/slot.sh, `SIGNOFF_SLOTS`), since three in their DRC groups together ran this 47 GB machine out of memory in run release_3_0. In run release_3_1 it took 136 minutes with exit code 2 (the own clock report of release 3.1, listed open, and release 3.0's whole run, taken out of the queue and run after) in a build folder emptied before the run (runs/release_3_1.rst). The `--release` runs then judge the same build; they take the same slots, so they may run beside the make's last whole run.
+From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0 and 3.0 to 3.3 beside that chain. It checks the DEF and netlist of all ten against runs/release_3_3.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0 and 3.0 to 3.3, and the transmit run's power on releases 1.4 and 3.0 to 3.3. At most two whole sign-off runs go at once (scripts/slot.sh, `SIGNOFF_SLOTS`), since three in their DRC groups together ran this 47 GB machine out of memory in run release_3_0. In run release_3_1 it took 136 minutes with exit code 2 (the own clock report of release 3.1, listed open, and release 3.0's whole run, taken out of the queue and run after) in a build folder emptied before the run (runs/release_3_1.rst). The `--release` runs then judge the same build; they take the same slots, so they may run beside the make's last whole run.
 
     make signoff
-    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_lp32.toml --release -j 6 --out build/signoff/release_3_2
+    scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_lp33.toml --release -j 6 --out build/signoff/release_3_3
 
-The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, that of release 2.0 in build/g130, those of releases 3.0, 3.1 and 3.2 in build/lp, build/lp31 and build/lp32, and sign-off reports in build/signoff/NAME/report.json.
+The databases of releases 1.0 to 1.4 (12_final.odb, 12_final.gds, views/) land in build/mdm_top, build/eco, build/sync, build/spare and build/drift, that of release 2.0 in build/g130, those of releases 3.0 to 3.3 in build/lp, build/lp31, build/lp32 and build/lp33, and sign-off reports in build/signoff/NAME/report.json.
 
 | Target | What it does |
 |---|---|
 | `make gds`, `make eco`, `make sync`, `make spare`, `make drift` | the database of release 1.0, 1.1, 1.2, 1.3 or 1.4 |
-| `make g130`, `make lp`, `make lp31`, `make lp32` | the database of release 2.0 (mdm_top_130), 3.0, 3.1 or 3.2 (mdm_top-lp) |
-| `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0`, `make signoff-release-3-0`, `make signoff-release-3-1`, `make signoff-release-3-2` | the sign-off run and own checks of one release |
-| `make views`, `make g130-views`, `make lp-views`, `make lp31-views`, `make lp32-views` | the hand-off views of release 1.0, 2.0, 3.0, 3.1 or 3.2 and their check |
+| `make g130`, `make lp`, `make lp31`, `make lp32`, `make lp33` | the database of release 2.0 (mdm_top_130), 3.0, 3.1, 3.2 or 3.3 (mdm_top-lp) |
+| `make signoff-release-1-0` to `make signoff-release-1-4`, `make signoff-release-2-0`, `make signoff-release-3-0`, `make signoff-release-3-1`, `make signoff-release-3-2`, `make signoff-release-3-3` | the sign-off run and own checks of one release |
+| `make views`, `make g130-views`, `make lp-views`, `make lp31-views`, `make lp32-views`, `make lp33-views` | the hand-off views of release 1.0, 2.0, 3.0, 3.1, 3.2 or 3.3 and their check |
 | `make lp31-bench`, `make lp31-bench-rtl-3-0` | release 3.1's bench with its new tests, and the same bench on release 3.0's RTL, which must fail on one listed line of each repaired item |
 | `make lp31-rxlog-reset`, `make lp31-rxlog-reset-rtl-3-0` | the rx_log pointer reset testbench on release 3.1's units, and on release 3.0's RTL, where it must fail on four listed lines |
 | `make lp32-bench`, `make lp32-bench-rtl-3-1`, `make lp32-unit-tests` | release 3.2's bench with its new tests and on release 3.1's RTL, where it must fail on eight listed lines, and the answer and crossing reset testbenches on releases 3.2 and 3.1 |
+| `make lp33-bench`, `make lp33-bench-rtl-3-2`, `make lp33-unit-tests` | release 3.3's bench with its wait-state test and on release 3.2's RTL, where it must fail on nine listed lines, and the answer, table and crossing reset testbenches on release 3.3, with the table testbench on release 3.2's RTL, where it must fail on four listed lines |
 | `make lp-gate-proofs`, `make lp31-gate-proofs`, `make lp-tx-power`, `make lp31-tx-power`, `make power-breakdown` | the gate proofs and transmit run's power of releases 3.0 and 3.1, and the power breakdown of release 1.4 |
 | `make model` | the Murphi models of the ARQ protocol, outside CI |
 
@@ -194,7 +198,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0, 3.1 and 3.2, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the same testbench on release 3.2's units, release 3.2's answer and crossing reset testbenches and their failures on release 3.1's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0, 3.1 and 3.2 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit bea559b ran `bash .ci/run` to the end with exit code 0 in 2,340 s, with an empty HOME, beside release 3.2's sign-off runs. The commits after it change only README.md, doc/ and runs/.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0, 3.1 and 3.3, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the same testbench on release 3.3's units, release 3.3's answer, table and crossing reset testbenches with the table testbench's failure on release 3.2's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0, 3.1 and 3.3 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 211f96f ran `bash .ci/run` to the end with exit code 0 in 1,781 s, with an empty HOME, beside release 3.3's flow. The commits after it change only flow/route_room.tcl, which CI does not run, README.md, doc/, runs/ and signoff/pending.
 
 ## Tools
 
