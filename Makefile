@@ -30,7 +30,7 @@ SIGNOFF_RECORD ?= --record
 -include formal/gates.mk
 -include scripts/power.mk
 
-.PHONY: help test bench rxlog-test rxlog-test-broken mutants early ci signoff signoff-release-1-0 signoff-release-1-1 \
+.PHONY: help test bench antenna-gds-test rxlog-test rxlog-test-broken mutants early ci signoff signoff-release-1-0 signoff-release-1-1 \
   signoff-release-1-2 signoff-release-1-3 signoff-release-1-4 release-check release-check-broken own-checks picture
 
 help:
@@ -68,6 +68,11 @@ help:
 # run the testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+# the GDS antenna check on an SRAM input with a long wire, which must fail
+# bare and pass with a diode beside the pin
+antenna-gds-test:
+	python3 tests/test_antenna_gds.py --out build/antenna_gds_test --threads $(THREADS)
 
 # rx_log unit testbench against the model's records
 rxlog-test:
@@ -144,9 +149,9 @@ own-checks: rxlog-test rxlog-test-broken checks checks-broken clock-report clock
 # the benches of releases 3.0, 3.1 and 3.3, release 3.1's rx_log pointer reset testbench and its failure on
 # release 3.0's RTL, release 3.3's rx_log pointer reset testbench, its unit testbenches and the table
 # testbench's failure on release 3.2's RTL, the gate proofs with their test unit and planted faults, the
-# detector's restart proofs with their planted faults, and the flows through global placement of
-# mdm_top, mdm_top_130 and releases 3.0, 3.1 and 3.3 side by side with their floorplan checks, then early
-# sign-off
+# detector's restart proofs with their planted faults, the GDS antenna check's test, and the flows through
+# global placement of mdm_top, mdm_top_130 and releases 3.0, 3.1 and 3.3 side by side with their floorplan
+# checks, then early sign-off
 test: ci
 ci:
 	python3 tests/test_model.py
@@ -173,6 +178,7 @@ ci:
 	$(MAKE) lp-gate-proofs-broken
 	$(MAKE) restart-proofs
 	$(MAKE) restart-proofs-broken
+	$(MAKE) antenna-gds-test
 	$(MAKE) -j 5 ci-flow g130-ci-flow lp-ci-flow lp31-ci-flow lp33-ci-flow
 	$(MAKE) early
 

@@ -51,7 +51,7 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 FINAL_ODB := $(B)/12_final.odb
 FINAL_GDS := $(B)/12_final.gds
 
-.PHONY: cts grt route fill timing-eco final gds clock-report hold-split clock-report-broken hold-split-broken backend power-sources
+.PHONY: cts grt route fill timing-eco final gds antenna-gds clock-report hold-split clock-report-broken hold-split-broken backend power-sources
 
 cts: $(B)/8_cts.odb
 grt: $(B)/9_grt.odb
@@ -118,6 +118,14 @@ $(FINAL_GDS): $(B)/12_final.def $(B)/klayout.lyt
 	mv $(B)/12_final.tmp.gds $@
 
 # own checks on the final database
+
+# Antenna ratios on the GDS with the metal inside the SRAMs, which
+# check_antennas reads only from their LEFs (scripts/antenna_gds.py).
+antenna-gds: $(FINAL_GDS) $(B)/12_final.def
+	python3 $(MDM_ROOT)/scripts/antenna_gds.py --gds $(FINAL_GDS) --top $(DESIGN_NAME) --out $(B)/reports/antenna_gds \
+	  --def $(B)/12_final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS)) \
+	  --threads $(NUM_CORES) 2>&1 | tee $(B)/reports/antenna_gds.log; exit $${PIPESTATUS[0]}
+
 clock-report: $(FINAL_ODB) $(B)/12_final.spef
 	python3 $(MDM_ROOT)/scripts/clock_report.py --db $(FINAL_ODB) --spef $(B)/12_final.spef \
 	  --func-sdc $(MODE_SDC_FUNC) --shift-sdc $(MODE_SDC_SHIFT) --jobs $(NUM_CORES) --out $(B)/reports/clock

@@ -28,7 +28,7 @@ LP32_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(L32) MDM_VERILOG_FILES="
 
 .PHONY: lp32 lp32-src lp32-synth lp32-floorplan lp32-place lp32-cts lp32-grt lp32-route lp32-bench \
   lp32-bench-rtl-3-1 lp32-mutants lp32-rtl-checks lp32-gate-proofs lp32-gate-proofs-broken lp32-ci-flow \
-  lp32-check-floorplan lp32-check-floorplan-broken lp32-early lp32-views lp32-own-checks lp32-signoff lp32-tx-power \
+  lp32-check-floorplan lp32-check-floorplan-broken lp32-early lp32-views lp32-antenna-gds lp32-own-checks lp32-signoff lp32-tx-power \
   signoff-lp32 signoff-release-3-2 lp32-picture lp32-rxlog-reset
 
 lp32: $(L32)/12_final.gds
@@ -125,6 +125,7 @@ lp32-route: $(L32)/design.json
 $(L32)/12_final.gds: $(L32)/design.json
 	$(LP32_SUBMAKE) $(L32)/stamps/clock_fanout
 	$(LP32_SUBMAKE) $(L32)/stamps/slew
+	$(LP32_SUBMAKE) $(L32)/stamps/diodes
 	$(LP32_SUBMAKE) backend $(L32)/12_final.def
 
 # floorplan and scan check of the placed design against release 1.0's
@@ -167,6 +168,7 @@ lp32-own-checks: lp32
 	$(MAKE) --no-print-directory lp32-rxlog-reset lp32-unit-tests || status=1; \
 	$(MAKE) --no-print-directory lp32-gate-proofs lp32-gate-proofs-broken || status=1; \
 	$(MAKE) --no-print-directory gate-proofs-release-1-4 $(LP32_GATES) || status=1; \
+	$(MAKE) --no-print-directory antenna-gds-test lp32-antenna-gds || status=1; \
 	$(LP32_SUBMAKE) -k check-clock-gates check-clock-gates-broken CLOCK_GATES_DB=$(L32)/8_cts.odb \
 	  CHECKS_BUILD=$(L32)/checks/cts || status=1; \
 	$(LP32_SUBMAKE) -k hold-split hold-split-broken clock-report clock-report-broken check-spares check-spares-broken \
@@ -174,6 +176,10 @@ lp32-own-checks: lp32
 	  CLOCK_GATES_DB=$(L32)/12_final.odb SPARE_DB=$(L32)/12_final.odb SPARE_CLUSTERS=$(LP32_SPARE_CLUSTERS) \
 	  SPARE_DISTANCE=300 SCAN_DB=$(L32)/12_final.odb || status=1; \
 	exit $$status
+
+# antenna ratios on release 3.2's GDS, with the metal inside the SRAMs
+lp32-antenna-gds: lp32
+	$(LP32_SUBMAKE) antenna-gds
 
 # The transmit run's power on release 3.2, by release 3.0's transmit
 # configuration in release 3.2's build folder
@@ -214,6 +220,19 @@ $(B)/stamps/clock_fanout: $(B)/9_grt.odb $(MDM_ROOT)/flow/clock_fanout.tcl $(MDM
 
 $(B)/stamps/slew: $(B)/11_fill.odb $(B)/stamps/eco $(MDM_ROOT)/flow/eco_slew.tcl | $(B)/12_final.spef
 	$(call stage,eco_slew,12_slew)
+	touch $@
+
+# After the slew ECO, every SRAM input gets an antenna diode beside it
+# (flow/sram_diodes.tcl), on the routed database, which is then extracted and
+# written again. It runs again when the slew ECO runs or when its scripts or
+# settings change.
+export SRAM_DIODE_REACH = 80
+$(B)/stamps/diodes_inputs: flow-force
+	$(call write_stamp,$(BACKEND_TCL) $(MDM_ROOT)/flow/sram_diodes.tcl $(MDM_ROOT)/flow/eco_common.tcl \
+	  $(MDM_ROOT)/flow/clock_leaves.tcl,SRAM_DIODE_REACH ANTENNA_DIODE CTS_CLUSTER_SIZE FILL_CELLS ROUTE_THREADS \
+	  ROUTE_END_ITERATION ROUTE_ANTENNA_ROUNDS $(GRT_SETTINGS))
+$(B)/stamps/diodes: $(B)/stamps/slew $(B)/stamps/diodes_inputs
+	$(call stage,sram_diodes,12_diodes)
 	touch $@
 endif
 

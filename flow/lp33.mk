@@ -28,7 +28,7 @@ LP33_SUBMAKE = $(MAKE) --no-print-directory MDM_BUILD=$(L33) MDM_VERILOG_FILES="
 
 .PHONY: lp33 lp33-src lp33-synth lp33-floorplan lp33-place lp33-cts lp33-grt lp33-route lp33-bench \
   lp33-bench-rtl-3-2 lp33-mutants lp33-rtl-checks lp33-gate-proofs lp33-gate-proofs-broken lp33-ci-flow \
-  lp33-check-floorplan lp33-check-floorplan-broken lp33-early lp33-views lp33-own-checks lp33-signoff lp33-tx-power \
+  lp33-check-floorplan lp33-check-floorplan-broken lp33-early lp33-views lp33-antenna-gds lp33-own-checks lp33-signoff lp33-tx-power \
   signoff-lp33 signoff-release-3-3 lp33-picture lp33-rxlog-reset
 
 lp33: $(L33)/12_final.gds
@@ -168,6 +168,7 @@ lp33-own-checks: lp33
 	$(MAKE) --no-print-directory lp33-rxlog-reset lp33-unit-tests || status=1; \
 	$(MAKE) --no-print-directory lp33-gate-proofs lp33-gate-proofs-broken || status=1; \
 	$(MAKE) --no-print-directory gate-proofs-release-1-4 $(LP33_GATES) || status=1; \
+	$(MAKE) --no-print-directory antenna-gds-test lp33-antenna-gds || status=1; \
 	$(LP33_SUBMAKE) -k check-clock-gates check-clock-gates-broken CLOCK_GATES_DB=$(L33)/8_cts.odb \
 	  CHECKS_BUILD=$(L33)/checks/cts || status=1; \
 	$(LP33_SUBMAKE) -k hold-split hold-split-broken clock-report clock-report-broken check-spares check-spares-broken \
@@ -175,6 +176,10 @@ lp33-own-checks: lp33
 	  CLOCK_GATES_DB=$(L33)/12_final.odb SPARE_DB=$(L33)/12_final.odb SPARE_CLUSTERS=$(LP33_SPARE_CLUSTERS) \
 	  SPARE_DISTANCE=300 SCAN_DB=$(L33)/12_final.odb || status=1; \
 	exit $$status
+
+# antenna ratios on release 3.3's GDS, with the metal inside the SRAMs
+lp33-antenna-gds: lp33
+	$(LP33_SUBMAKE) antenna-gds
 
 # The transmit run's power on release 3.3, by release 3.0's transmit
 # configuration in release 3.3's build folder
