@@ -75,20 +75,20 @@ mdm_top-lp31,synth_cells,55472
 mdm_top-lp31,timed_endpoints,36006
 mdm_top-lp31,wire_length_um,2.35519e+06
 mdm_top-lp32,bench_transform_cycles,4107
-mdm_top-lp32,cell_area_um2,910065
+mdm_top-lp32,cell_area_um2,918061
 mdm_top-lp32,core_area_um2,2.33154e+06
 mdm_top-lp32,die_area_um2,2.35531e+06
 mdm_top-lp32,die_aspect,1.49551
 mdm_top-lp32,excepted_endpoints,6556
 mdm_top-lp32,exceptions,15
-mdm_top-lp32,hold_slack_ns,0.034457
+mdm_top-lp32,hold_slack_ns,0.034275
 mdm_top-lp32,max_delays_ns,33.4
 mdm_top-lp32,period_ns,8.6957
-mdm_top-lp32,power_mw,16.3056
-mdm_top-lp32,setup_slack_ns,0.309492
+mdm_top-lp32,power_mw,16.3136
+mdm_top-lp32,setup_slack_ns,0.309445
 mdm_top-lp32,synth_cells,56116
 mdm_top-lp32,timed_endpoints,36035
-mdm_top-lp32,wire_length_um,2.37658e+06
+mdm_top-lp32,wire_length_um,2.38804e+06
 mdm_top-lp33,bench_transform_cycles,4107
 mdm_top-lp33,cell_area_um2,907211
 mdm_top-lp33,core_area_um2,2.33154e+06
