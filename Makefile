@@ -113,8 +113,9 @@ signoff:
 
 # The DEF and netlist of releases 1.0 to 1.4, 2.0 and 3.0 to 3.3 must equal
 # those of the release runs, whose sign-offs then stand for them. Release
-# 3.3's lines came from its first build, in run release_3_3.
-RELEASE_HASHES := runs/release_3_3.sha256
+# 3.3's lines came from its first build, in run release_3_3, and release
+# 3.2's from its build with the SRAM diodes, in run lp32_diodes.
+RELEASE_HASHES := runs/lp32_diodes.sha256
 release-check: backend eco sync spare drift g130 lp lp31 lp32 lp33
 	sha256sum --strict -c $(RELEASE_HASHES)
 release-check-broken: backend eco sync spare drift g130 lp lp31 lp32 lp33

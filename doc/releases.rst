@@ -43,6 +43,26 @@ Release 3.2 is release 3.1 with three faults of its RTL repaired. Its ports, pin
 
 The reset constraints are release 3.1's. rst_core_n and rst_adc_n now together reset the sequencer, which is a clk_core register, and the crossing check's entries of release 3.1 for the reset synchronizer that stretched rst_core_n on clk_adc and for the converter reset sampled on clk_core give way to entries for the sequencer's reset and the handshake's three synchronizers (signoff/mdm_top_lp32.toml).
 
+Release 3.2's layout has an antenna diode beside every SRAM input but the clock pins (the plan, Antennas at the SRAM pins). Its first layout, that of run release_3_2, had none, and its GDS put hop_table's A_ADDR[0] at a cumulative ratio of 243.9 on Metal3, against the limit of 200, which neither the flow's antenna check nor the sign-off's saw. The diode stage (flow/sram_diodes.tcl) runs on the routed database after the slew ECO. It adds 1,469 diodes, 27.9 um from their pins at the median and 55.7 um at most, routes their 1,404 nets again with no violation left, and changes no other cell (run lp32_diodes). The layout's other stages, and everything before them, are those of run release_3_2, whose database the new flow rebuilt byte for byte before the diode stage. That layout's build inputs are those of commit 2fde264. Run lp32_diodes signed it off in a new working build: SIGNOFF PASS with 30 checks, both power goals and DRC with the kit's extra rules, recorded in runs/signoff.csv, and then ``--release`` with 31 checks and nothing open. Its setup and hold slack, workload power, hold buffers and IR drop equal run release_3_2's to the digits given there, and the transmit run's power rose from 13.47 to 13.48 mW (runs/lp32_diodes.rst).
+
+.. list-table:: Release 3.2's layout with and without the SRAM diodes (GDS antenna check, scripts/antenna_gds.py)
+   :header-rows: 1
+
+   * - Layout
+     - Gates over 200
+     - Worst cumulative ratio
+   * - run release_3_2, no SRAM diodes
+     - 3 nets (hop_table's A_ADDR[0] at 243.9 on Metal3, two more at 206.0 and 200.9)
+     - 243.9
+   * - run lp32_diodes, 1,469 SRAM diodes
+     - none
+     - 200 or less
+
+.. figure:: images/mdm_top_lp32_diodes.png
+   :alt: Antenna diodes of release 3.2 along hop_table's pins
+
+   Diodes (red) in the rows along hop_table's pins, in a window of 280 by 110 um (``make lp32-picture``, run lp32_diodes).
+
 Release 3.2's build inputs are those of commit 735908a. Run release_3_2 built it from synthesis in the working build and signed it off there: SIGNOFF PASS with 30 checks, both power goals, crossings 17 of 17 and DRC with the kit's extra rules, recorded in runs/signoff.csv. A ``--release`` run then passed 31 checks with nothing open, after two earlier ones had failed only the record check, which they reached before that row was written (runs/release_3_2.rst). No clean clone has built it yet. Its database, GDS and views are in build/lp32.
 
 Release 3.1
@@ -1383,6 +1403,9 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * One mutant of release 3.2's new RTL survives: the test-mode leg of xh_host_next_n inverted. The bench makes no AHB transfer with test_mode high, so no run reaches it. Release 3.2's draw leaves six survivors in all (27 of 30 and 17 of 20 caught, within the bars), and the other five were not argued again for release 3.2.
 * Release 3.2's SIGNOFF PASS was given in the working build (run release_3_2), and no clean clone has built it. Its DEF and netlist lines in runs/release_3_2.sha256 come from that one build.
 * Release 3.3's SIGNOFF PASS was given in the working build (run release_3_3), and no clean clone has built it. Its DEF and netlist lines in runs/release_3_3.sha256 come from that one build.
+* The sign-off's antenna check leaves out the wire inside an SRAM that the macro's LEF gives each input (signoff/pending, antenna_sram_metal). scripts/antenna_gds.py measures the GDS instead, and ran on releases 1.0, 3.2 and 3.3 only (run lp32_diodes). Release 1.0's GDS has two nets at 203.6 and 201.7, over the limit of 200 and within the 220 that may stand for this stricter deck. The GDS of releases 1.1 to 1.4, 2.0, 3.0 and 3.1 was not measured.
+* Only release 3.2 has a diode beside each SRAM input. The SRAM clock pins get none in any release, and release 3.3 has no SRAM diodes, so their margins rest on the GDS check of run lp32_diodes, not on a rule of the flow.
+* Release 3.2's layout with the SRAM diodes was built once in the working build, and its diode stage once more on a copy of its database (run lp32_diodes). Its DEF and netlist lines in runs/lp32_diodes.sha256 come from that build.
 * Release 3.3's route stage gave fft1_pong's A_CLK a leaf of its own, hung from clk_core_tree_1_3_x with five diodes, and moved the leaf buffer clk_core_tree_0_23 to clk_core_tree_1_7_x, 277 um from its new driver (run release_3_3). Its clk_core tree has no free load on the leaves of the other SRAM clock pins, so a later route or ECO that puts diodes there takes the same path, and the ECO stage's own leaf move (flow/clock_leaves.tcl) still needs a leaf with the same cells to the root.
 * Release 3.3's clk_adc tree reaches 1.020 ns at slow, over the 1.0 ns that the own clock report allows the local tree (signoff/pending, lp33_clk_adc_insertion).
 * Release 3.3's draw leaves the same six surviving mutants as release 3.2's, the test-mode leg of xh_host_next_n among them, with 27 of 30 and 17 of 20 caught.

@@ -323,6 +323,9 @@ The sign-off command does not cover the checks below, so the project writes its 
    * - scripts/check_restart.py (``restart-proofs``)
      - the detector's restart (findings W2 and W4), proved unbounded with abc pdr on the detector of releases 1.4 and 3.0 with every input free (formal/mdm_detector_restart.sv): the cycle after rx_active is low is in search with no step, slip, symbol or frame start; no symbol before a new frame start; no decision before a transform started after the fall. The square sum is cut free and the detector's own lockstep assertion left out
      - the abort taken off rx_active, the abort taken off the slot start, and the decision flag left set when rx_active falls (``restart-proofs-broken``, in CI); each must fail on its own assertions alone
+   * - scripts/antenna_gds.py (``lp32-antenna-gds``, ``lp33-antenna-gds``, and ``antenna-gds`` on release 1.0)
+     - the antenna ratios of the GDS with the metal and gates inside the SRAMs, which the sign-off's antenna check reads only from their LEFs: the kit's antenna deck with a layer's metal counted only while nothing joins the gate's part of the net; no ratio over 220, and every ratio over 200 listed (the plan, Antennas at the SRAM pins)
+     - a 600 um Metal3 wire on an SRAM's A_ADDR[0] pin, which must fail, beside the same wire with a diode on Metal2 beside the pin, which must pass (tests/test_antenna_gds.py, ``antenna-gds-test``, in CI)
    * - scripts/check_xprop.py (``check-xprop``)
      - a short four-state Icarus run of the RTL in which no control output is unknown after reset
      - the reset of the stream queue's valid bits removed (``check-xprop-broken``)

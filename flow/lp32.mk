@@ -197,11 +197,14 @@ lp32-signoff: lp32 $(FINAL_ODB)
 signoff-lp32 signoff-release-3-2: lp32 $(FINAL_ODB)
 	$(MAKE) -k -j 2 lp32-signoff lp32-own-checks lp32-tx-power
 
-# layout pictures of release 3.2's final database
+# layout pictures of release 3.2's final database, and its diodes along
+# hop_table's pins
 lp32-picture: lp32
 	klayout -zz -rd gds=$(L32)/12_final.gds -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp \
 	  -rd png=doc/images/mdm_top_lp32_routed.png -r scripts/routed_picture.py
 	openroad -python -no_splash -exit scripts/layout_picture.py $(L32)/12_final.odb doc/images/mdm_top_lp32_placed.png
+	openroad -python -no_splash -exit scripts/diode_picture.py $(L32)/12_final.odb doc/images/mdm_top_lp32_diodes.png \
+	  600 90 880 200
 
 endif
 

@@ -167,8 +167,10 @@ def main():
     if args.def_path:
         boxes = read_components(args.def_path, read_sizes(args.lef))
 
-    # one line per gate, at the lowest metal over the limit
-    gates = {}
+    # One line per net, at the lowest metal over the limit. Every gate shape
+    # of a net carries the same ratios, so the ratios and the cell name the net.
+    layers = list(RATIO_KEYS)
+    nets = {}
     others = []
     for category, point, values in read_items(report):
         match = re.fullmatch(r"Ant\.b_(\w+)", category)
@@ -179,18 +181,26 @@ def main():
         ratio = values.get(RATIO_KEYS[layer])
         if ratio is None:
             fail(f"an item of {category} carries no {RATIO_KEYS[layer]}")
-        key = (round(point[0], 3), round(point[1], 3))
-        first = gates.setdefault(key, {"layer": layer, "ratio": ratio, "peak": ratio})
-        first["peak"] = max(first["peak"], ratio)
+        cell = owner(boxes, *point)
+        ratios = tuple(sorted((name, round(value, 6)) for name, value in values.items()
+                              if name.endswith("_ratio") and not name.startswith("sum")))
+        net = nets.setdefault((cell, ratios), {"cell": cell, "layer": layer, "ratio": ratio, "peak": ratio,
+                                               "shapes": set()})
+        if layers.index(layer) < layers.index(net["layer"]):
+            net["layer"], net["ratio"] = layer, ratio
+        net["peak"] = max(net["peak"], ratio)
+        net["shapes"].add((round(point[0], 3), round(point[1], 3)))
 
-    over = sorted(gates.items(), key=lambda entry: -entry[1]["peak"])
-    failing = [entry for entry in over if entry[1]["peak"] > args.allow]
+    over = sorted(nets.values(), key=lambda net: (-net["peak"], min(net["shapes"])))
+    failing = [net for net in over if net["peak"] > args.allow]
     lines = [f"# strict antenna deck on {args.gds}, limit {limit:g}, ratios up to {args.allow:g} may stand",
-             "# gate x y, cell, first metal over the limit, ratio there, highest cumulative ratio"]
-    for (x, y), entry in over:
-        verdict = "FAIL" if entry["peak"] > args.allow else "stands"
-        lines.append(f"{x:.3f} {y:.3f} {owner(boxes, x, y)} {entry['layer']} {entry['ratio']:.1f} "
-                     f"{entry['peak']:.1f} {verdict}")
+             "# first gate shape x y, cell, gate shapes, first metal over the limit, ratio there, "
+             "highest cumulative ratio"]
+    for net in over:
+        verdict = "FAIL" if net["peak"] > args.allow else "stands"
+        x, y = min(net["shapes"])
+        lines.append(f"{x:.3f} {y:.3f} {net['cell']} {len(net['shapes'])} {net['layer']} {net['ratio']:.1f} "
+                     f"{net['peak']:.1f} {verdict}")
     for category, point in others:
         where = f"{point[0]:.3f} {point[1]:.3f} {owner(boxes, *point)}" if point else "no place"
         lines.append(f"{where} {category} FAIL")
@@ -198,11 +208,12 @@ def main():
     for line in lines[2:]:
         print(f"antenna_gds: {line}")
 
-    print(f"antenna_gds: {len(over)} gates over the limit of {limit:g}, {len(failing)} over {args.allow:g}, "
+    print(f"antenna_gds: {len(over)} nets over the limit of {limit:g}, {len(failing)} over {args.allow:g}, "
           f"{len(others)} items of other rules")
     if failing or others:
-        fail(f"{len(failing)} gates over {args.allow:g} and {len(others)} items of other rules, see {out / 'antenna_gds.rpt'}")
-    print(f"ANTENNA GDS PASS {len(over)} gates over {limit:g}, none over {args.allow:g}, on {args.gds}")
+        fail(f"{len(failing)} nets over {args.allow:g} and {len(others)} items of other rules, "
+             f"see {out / 'antenna_gds.rpt'}")
+    print(f"ANTENNA GDS PASS {len(over)} nets over {limit:g}, none over {args.allow:g}, on {args.gds}")
 
 
 if __name__ == "__main__":

@@ -14,7 +14,7 @@ The picture shows the routing layers and supply grid of release 3.3 (`make lp33-
 
 ### Release 3.3, mdm_top-lp with the core's answers mended at 115 MHz
 
-Release 3.3's build inputs are those of commit 63e2609, and its figures come from run release_3_3 in the working build: `make lp33` built it from synthesis, and a whole sign-off run with --record, its own checks and the transmit run's power (the parts of `make signoff-lp33`) and a `--release` run judged it there (runs/release_3_3.rst). No `make signoff` from a clean clone has built it yet. Release 3.2's figures are in runs/release_3_2.rst.
+Release 3.3's build inputs are those of commit 63e2609, and its figures come from run release_3_3 in the working build: `make lp33` built it from synthesis, and a whole sign-off run with --record, its own checks and the transmit run's power (the parts of `make signoff-lp33`) and a `--release` run judged it there (runs/release_3_3.rst). No `make signoff` from a clean clone has built it yet. Run lp32_diodes rebuilt its DEF and netlist byte for byte in a new working build and measured its GDS's antenna ratios. Release 3.2's figures are in runs/release_3_2.rst, and those of its layout with the SRAM diodes in runs/lp32_diodes.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Release 3.3's build inputs are those of commit 63e2609, and its figures come fro
 | Hold buffers | under 8% of cell area, split by cause | 640 buffers, 10,450.9 um2, 1.17%: SRAM pin 91.1%, scan shift 8.9% | release_3_3 |
 | Skew and insertion | 0.6 ns and 2.7 ns per domain | 0.320 ns worst skew in the sign-off's clock check; in the own clock report at most 0.303 ns skew and 2.152 ns insertion (clk_core at slow); clk_adc reaches 1.020 ns at slow, over the own clock report's 1.0 ns for the local tree (listed open) | release_3_3 |
 | Static IR drop | 3% per rail | 0.034% on the worst rail at 16.26 mW | release_3_3 |
-| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules (whole run, 6,861 s), 0 router violations, LVS and antennas clean | release_3_3 |
+| DRC, LVS, antennas, routing | clean, no waiver | 0 DRC markers with the kit's extra rules (whole run, 6,861 s), 0 router violations, LVS and antennas clean; on the GDS, with the metal inside the SRAMs, no antenna ratio over 200 (scripts/antenna_gds.py) | release_3_3, lp32_diodes |
 | Scan flush, spare cells | every chain; the spare plan | 12 chains flushed (23 of 23), 49 clusters, 23 of 23 spare items | release_3_3 |
 | Hand-off views | GDS, LEF, netlists, SPEF, Liberty and SDC at three corners, pins | written into build/lp33/views, views check 63 of 63 | release_3_3 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with both power goals, recorded in runs/signoff.csv, and with --release SIGNOFF PASS, 31 checks, nothing open | release_3_3 |
@@ -150,7 +150,8 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - Releases 1.4, 2.0 and 3.0 keep the seven faults that release 3.1 repairs (the release notes, Release 3.1). Their sign-off, with the crossing check's reset waivers narrowed to what their reasons state, is open on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending, run release_3_1). Their earlier SIGNOFF PASS was given under the wider waiver.
 - Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn. The full case of 311 words runs at unit level in the rx_log pointer reset testbench (`make lp31-rxlog-reset`, in CI, which must fail on release 3.0's RTL), whose connections repeat mdm_top's.
 - Release 3.1 keeps three faults that release 3.2 repairs: an RXLOG_RPTR write while rst_core_n is held low holds the bus until the core reset ends, a pulse of one to two clk_core periods on rst_core_n makes the core count slot starts that never happened (and a converter FIFO's running side can read one word before its own half clears), and a core-side read whose answer meets a fall of rst_core_n can end OKAY with a partly cleared word.
-- Release 3.3's SIGNOFF PASS comes from the working build (run release_3_3), and so did release 3.2's (run release_3_2). No `make signoff` from a clean clone has built either, and `make signoff` as committed was not run in this form, so their DEF and netlist lines in runs/release_3_3.sha256 come from those builds.
+- The sign-off's antenna check leaves out the wire inside an SRAM that the macro's LEF gives each input, so it passed release 3.2's first layout, whose GDS puts hop_table's A_ADDR[0] at 243.9 against 200 on Metal3 (signoff/pending, antenna_sram_metal, a 'tool:' row). scripts/antenna_gds.py stands in: the kit's antenna deck on the GDS, counting a layer's metal only while nothing joins the gate's part of the net (`make lp32-antenna-gds`, `make lp33-antenna-gds`, and its test `make antenna-gds-test` in CI). Release 3.2 now has a diode beside every SRAM input but the clock pins, and its GDS has no ratio over 200; release 3.3's GDS has none without them, and release 1.0's has two nets at 203.6 and 201.7, within the 220 that may stand for this deck (run lp32_diodes). The SRAM clock pins and release 3.3 rely on that measurement, not on a rule of the flow, and the GDS of releases 1.1 to 1.4, 2.0, 3.0 and 3.1 was not measured.
+- Release 3.3's SIGNOFF PASS comes from the working build (run release_3_3), and so did release 3.2's (run release_3_2, and run lp32_diodes for its layout with the SRAM diodes). No `make signoff` from a clean clone has built either, and `make signoff` as committed was not run in this form, so their DEF and netlist lines in runs/lp32_diodes.sha256 come from those builds (release 3.2's from run lp32_diodes, whose diode stage gave the same bytes twice).
 - Release 3.3's route stage gives an SRAM clock pin that antenna diodes take over the fanout limit a leaf of its own (flow/route_room.tcl). In run release_3_3 fft1_pong's A_CLK took five diodes on a new leaf, and a leaf buffer moved 277 um to make room on its parent. The other SRAM clock pins' leaves have no free load, and the timing ECO's own leaf move still needs a leaf with the same cells to the root.
 - The table testbench takes one slot_table word at one clock phase with an idle scheduler and models a race as the two zero-delay outcomes; POST and RELEASE at a fall of rst_core_n rest on the plan's argument (Resets).
 - The clk_adc trees of releases 3.2 and 3.3 reach 1.006 and 1.020 ns at slow, over the 1.0 ns that the own clock report allows the local tree, so `make lp32-own-checks` and `make lp33-own-checks` fail on it (signoff/pending, lp32_clk_adc_insertion and lp33_clk_adc_insertion). The sign-off's timing of the converter ports passes.
@@ -168,11 +169,11 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - Four mutants survive in releases 1.0 to 3.1 and are argued equivalent at the ports (the verification page, Surviving mutants). The draws of releases 3.2 and 3.3 leave six survivors, among them the new one above, and the other five were not argued again.
 - The bench's probe runs just below the plan's fast clk_adc bound of 12 cycles a sample pass, so `make g130-bench-slow-adc` and `make g115-bench-slow-adc`, which expect the dechirp's sequence assertion to fire, fail. The RTL's bound is 11 cycles: runs just below it fail on that assertion (`make g130-bench-rtl-bound`, `make g115-bench-rtl-bound`, in CI; run g130_probe). The slow-adc targets stay outside CI as listed misses (the verification page, Speed grades).
 
-Apart from those two targets, the open crossing check of releases 1.4, 2.0 and 3.0 and the own clock reports of releases 3.1 to 3.3, none of these is a failing check. signoff/pending also holds one row of the project's own, limit_cells: the locked size limit allows twice the planned cell count. It changes no verdict. The full list is under Known weaknesses in the [release notes](doc/releases.rst).
+Apart from those two targets, the open crossing check of releases 1.4, 2.0 and 3.0 and the own clock reports of releases 3.1 to 3.3, none of these is a failing check. signoff/pending also holds two rows of the project's own, which change no verdict: limit_cells (the locked size limit allows twice the planned cell count) and antenna_sram_metal (the sign-off's antenna check cannot see the SRAMs' own wire, and scripts/antenna_gds.py stands in). The full list is under Known weaknesses in the [release notes](doc/releases.rst).
 
 ## Build and sign-off
 
-From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0 and 3.0 to 3.3 beside that chain. It checks the DEF and netlist of all ten against runs/release_3_3.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0 and 3.0 to 3.3, and the transmit run's power on releases 1.4 and 3.0 to 3.3. At most two whole sign-off runs go at once (scripts/slot.sh, `SIGNOFF_SLOTS`), since three in their DRC groups together ran this 47 GB machine out of memory in run release_3_0. In run release_3_1 it took 136 minutes with exit code 2 (the own clock report of release 3.1, listed open, and release 3.0's whole run, taken out of the queue and run after) in a build folder emptied before the run (runs/release_3_1.rst). The `--release` runs then judge the same build; they take the same slots, so they may run beside the make's last whole run.
+From a clean checkout, one `make signoff` builds every release: release 1.0's flow to GDS with the ECOs of releases 1.1 to 1.4 in turn, and the flows of releases 2.0 and 3.0 to 3.3 beside that chain. It checks the DEF and netlist of all ten against runs/lp32_diodes.sha256, runs the whole sign-off run, own checks and views of releases 1.4, 2.0 and 3.0 to 3.3, and the transmit run's power on releases 1.4 and 3.0 to 3.3. At most two whole sign-off runs go at once (scripts/slot.sh, `SIGNOFF_SLOTS`), since three in their DRC groups together ran this 47 GB machine out of memory in run release_3_0. In run release_3_1 it took 136 minutes with exit code 2 (the own clock report of release 3.1, listed open, and release 3.0's whole run, taken out of the queue and run after) in a build folder emptied before the run (runs/release_3_1.rst). The `--release` runs then judge the same build; they take the same slots, so they may run beside the make's last whole run.
 
     make signoff
     scripts/slot.sh 2 build/locks/signoff signoff run signoff/mdm_top_lp33.toml --release -j 6 --out build/signoff/release_3_3
@@ -198,11 +199,11 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0, 3.1 and 3.3, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the same testbench on release 3.3's units, release 3.3's answer, table and crossing reset testbenches with the table testbench's failure on release 3.2's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the flows through global placement of releases 1.0, 2.0, 3.0, 3.1 and 3.3 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 211f96f ran `bash .ci/run` to the end with exit code 0 in 1,781 s, with an empty HOME, beside release 3.3's flow. The commits after it change only flow/route_room.tcl, which CI does not run, README.md, doc/, runs/ and signoff/pending.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0, 3.1 and 3.3, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the same testbench on release 3.3's units, release 3.3's answer, table and crossing reset testbenches with the table testbench's failure on release 3.2's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the GDS antenna check's test, the flows through global placement of releases 1.0, 2.0, 3.0, 3.1 and 3.3 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 2fde264, with the Makefile's hash list changed to runs/lp32_diodes.sha256, ran `bash .ci/run` to the end with exit code 0 in 1,061 s, with an empty HOME, beside release 3.2's sign-off run (run lp32_diodes). The commits after it make that change and otherwise change only a Makefile comment, README.md, doc/, runs/ and signoff/pending.
 
 ## Tools
 
-The project's sign-off is the `signoff` command installed on this machine, and only its SIGNOFF PASS counts as signed off. The flow also needs OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur, a Debian package. `.ci/run` installs NumPy with pip when it is missing, and no Debian package.
+The project's sign-off is the `signoff` command installed on this machine, and only its SIGNOFF PASS counts as signed off. The flow also needs OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout with its Python module, Python 3 with NumPy and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur, a Debian package. `.ci/run` installs NumPy with pip when it is missing, and no Debian package.
 
 ## Documents
 
