@@ -86,6 +86,8 @@ doc/images/mdm_top_lp32_diodes.png shows the diodes in the rows along hop_table'
 
 runs/lp32_diodes.sha256 is runs/release_3_3.sha256 with release 3.2's DEF and netlist lines from this build, and ``make signoff`` checks it.
 
+A clean clone of commit 2fde264, with the Makefile's hash list changed to runs/lp32_diodes.sha256, ran ``bash .ci/run`` to the end with exit code 0 in 1,061 s, with an empty HOME, beside the sign-off run. A clean clone of commit 2d2f13a, with the GDS check's report by net, ran it with exit code 0 in 926 s.
+
 Not run or not met
 ------------------
 
