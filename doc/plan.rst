@@ -411,7 +411,7 @@ Antennas at the SRAM pins
 
 Each SRAM input carries the macro's own wire, which takes up to 82 of the antenna limit of 200 (the LEF's ANTENNAMAXAREACAR of the two-port macros' inputs, 70 on the single-port macros). check_antennas, which the flow's antenna repair and the sign-off's antenna check use, leaves that wire out, so a net into an SRAM that it passes can be over the limit in the GDS. In release 3.2's layout before the diodes, check_antennas put hop_table's A_ADDR[0] at a cumulative ratio of 198.4 on Metal3, while the GDS gives 243.9, with the LEF's 8.90 um2 of Metal2 inside the macro (44 of the ratio) and the macro's Metal1.
 
-Release 3.2 therefore puts an sg13g2_antennanp beside every SRAM input after the timing and slew ECOs (flow/sram_diodes.tcl). Each diode starts just outside the macro face of its pin and is legalized into the nearest free site with every other cell locked. The diode's net is then routed again. A diode this close to its pin normally joins the pin's part of the net on Metal2, below the long wires, and the GDS check below measures what the router made. An input whose net had a diode within 80 um of the pin before the stage keeps that diode, and every other input gets its own, also where inputs share a tie net. The SRAM clock pins get none. Their leaves run on Metal4 and Metal5, which join the leaf buffer's diffusion at the layer of the long wire, and every SRAM clock leaf already drives 7 or 8 loads. The SRAM outputs need no diode at the gates that they drive, because the LEF gives each output its driver's diffusion on Metal2, the pin's layer.
+Release 3.2 therefore puts an sg13g2_antennanp beside every SRAM input after the timing and slew ECOs (flow/sram_diodes.tcl). Each diode starts just outside the macro face of its pin and is legalized into the nearest free site with every other cell locked. The diode's net is then routed again. A diode this close to its pin normally joins the pin's part of the net on Metal2, below the long wires, and the GDS check below measures what the router made. An input whose net had a diode within 80 um of the pin before the stage keeps that diode, and every other input gets its own, also where several inputs share one net (the write-mask bits). The SRAM clock pins get none. Their leaves run on Metal4 and Metal5, which join the leaf buffer's diffusion at the layer of the long wire, and every SRAM clock leaf already drives 7 or 8 loads. The SRAM outputs need no diode at the gates that they drive, because the LEF gives each output its driver's diffusion on Metal2, the pin's layer.
 
 scripts/antenna_gds.py measures the antenna ratios in the GDS, with the metal and gates inside the macros (``make lp32-antenna-gds``, ``make lp33-antenna-gds``, and ``make antenna-gds`` on release 1.0). It runs the kit's antenna deck with three edits: a layer's metal counts only while no diffusion joins the gate's part of the net at that layer, and a diode does not raise the limit. A ratio above 200 is listed, and a ratio above 220 fails, as the sign-off command's guide allows for this stricter copy of the deck (signoff help closing, ihp-sg13g2). The check's test (``make antenna-gds-test``, in CI) draws a 600 um Metal3 wire onto an SRAM's A_ADDR[0] pin, which must fail, and the same wire with a diode joined on Metal2 beside the pin, which must pass.
 

@@ -8,7 +8,7 @@ How the run went
 
 * make lp32, lp33 and release 1.0's flow rebuilt their databases from synthesis side by side. Their DEF and netlist equal runs/release_3_3.sha256 byte for byte, so the layouts measured below are those of runs release_3_2 and release_3_3.
 * scripts/antenna_gds.py on release 3.2's GDS, before the diodes, failed on hop_table's A_ADDR[0] (net17019) at a cumulative ratio of 243.9 on Metal3. Two more SRAM inputs, one of hop_table and one of rx_log, were at 206.0 and 200.9. On the same database check_antennas put net17019 at 198.35 on Metal3. Its Metal2 ratio is 5.68, the outside wire alone, while the macro's LEF gives that pin 8.90 um2 of its own Metal2, 44 more.
-* The first diode stage stopped on its own check. Six inputs whose pins share a tie net with another input had counted that input's new diode, which legalization then put beyond 80 um. The stage now counts only the diodes that were there before it, so each input gets its own.
+* The first diode stage stopped on its own check. Six write-mask inputs, each on a net that one buffer drives into several mask pins, had counted the new diode of another pin on the same net, which legalization then put beyond 80 um. The stage now counts only the diodes that were there before it, so each input gets its own.
 * The second diode stage added 1,469 diodes and kept one that antenna repair had placed before. The diodes lie 27.9 um from their pins at the median and 55.7 um at most, mostly across the halo. The detailed router routed the 1,404 nets again and ended with 0 violations, and check_antennas found none.
 * The same stage run again on a copy of the database before the diodes gave the same DEF and netlist byte for byte.
 * The first GDS checks wrote no report, because klayout takes a relative report path from the GDS's folder, and the check failed on the missing report as it should. The check now passes klayout absolute paths and also fails on an ERROR line in klayout's log.
