@@ -1403,7 +1403,7 @@ None of these is a failing check. Where a run shows an item, the item names it. 
 * One mutant of release 3.2's new RTL survives: the test-mode leg of xh_host_next_n inverted. The bench makes no AHB transfer with test_mode high, so no run reaches it. Release 3.2's draw leaves six survivors in all (27 of 30 and 17 of 20 caught, within the bars), and the other five were not argued again for release 3.2.
 * Release 3.2's SIGNOFF PASS was given in the working build (run release_3_2), and no clean clone has built it. Its DEF and netlist lines in runs/release_3_2.sha256 come from that one build.
 * Release 3.3's SIGNOFF PASS was given in the working build (run release_3_3), and no clean clone has built it. Its DEF and netlist lines in runs/release_3_3.sha256 come from that one build.
-* The sign-off's antenna check leaves out the wire inside an SRAM that the macro's LEF gives each input (signoff/pending, antenna_sram_metal). scripts/antenna_gds.py measures the GDS instead, and ran on releases 1.0, 3.2 and 3.3 only (run lp32_diodes). Release 1.0's GDS has two nets at 203.6 and 201.7, over the limit of 200 and within the 220 that may stand for this stricter deck. The GDS of releases 1.1 to 1.4, 2.0, 3.0 and 3.1 was not measured.
+* The sign-off's antenna check leaves out the wire inside an SRAM that the macro's LEF gives each input (signoff/pending, antenna_sram_metal). scripts/antenna_gds.py measures the GDS instead. In run lp32_diodes every release passed it, and every release but 3.2 and 3.3 keeps one or two nets over the limit of 200 and within the 220 that may stand for this stricter deck: 203.6 and 201.7 in releases 1.0 to 1.4, 207.7 in release 2.0, 200.5 in release 3.0, and 216.3 and 201.2 in release 3.1. Only the own checks of releases 3.2 and 3.3 run it.
 * Only release 3.2 has a diode beside each SRAM input. The SRAM clock pins get none in any release, and release 3.3 has no SRAM diodes, so their margins rest on the GDS check of run lp32_diodes, not on a rule of the flow.
 * Release 3.2's layout with the SRAM diodes was built once in the working build, and its diode stage once more on a copy of its database (run lp32_diodes). Its DEF and netlist lines in runs/lp32_diodes.sha256 come from that build.
 * Release 3.3's route stage gave fft1_pong's A_CLK a leaf of its own, hung from clk_core_tree_1_3_x with five diodes, and moved the leaf buffer clk_core_tree_0_23 to clk_core_tree_1_7_x, 277 um from its new driver (run release_3_3). Its clk_core tree has no free load on the leaves of the other SRAM clock pins, so a later route or ECO that puts diodes there takes the same path, and the ECO stage's own leaf move (flow/clock_leaves.tcl) still needs a leaf with the same cells to the root.

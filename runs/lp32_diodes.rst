@@ -6,7 +6,7 @@ Release 3.2's GDS broke the antenna rule on one net into an SRAM, which neither 
 How the run went
 ----------------
 
-* make lp32, lp33 and release 1.0's flow rebuilt their databases from synthesis side by side. Their DEF and netlist equal runs/release_3_3.sha256 byte for byte, so the layouts measured below are those of runs release_3_2 and release_3_3.
+* make lp32, lp33 and release 1.0's flow rebuilt their databases from synthesis side by side. Their DEF and netlist equal runs/release_3_3.sha256 byte for byte, so the layouts measured below are those of runs release_3_2 and release_3_3. After the sign-off, make drift, g130, lp and lp31 built the other releases, and all twenty lines of runs/lp32_diodes.sha256 matched (``sha256sum --strict -c``), so every GDS below is that release's own.
 * scripts/antenna_gds.py on release 3.2's GDS, before the diodes, failed on hop_table's A_ADDR[0] (net17019) at a cumulative ratio of 243.9 on Metal3. Two more SRAM inputs, one of hop_table and one of rx_log, were at 206.0 and 200.9. On the same database check_antennas put net17019 at 198.35 on Metal3. Its Metal2 ratio is 5.68, the outside wire alone, while the macro's LEF gives that pin 8.90 um2 of its own Metal2, 44 more.
 * The first diode stage stopped on its own check. Six write-mask inputs, each on a net that one buffer drives into several mask pins, had counted the new diode of another pin on the same net, which legalization then put beyond 80 um. The stage now counts only the diodes that were there before it, so each input gets its own.
 * The second diode stage added 1,469 diodes and kept one that antenna repair had placed before. The diodes lie 27.9 um from their pins at the median and 55.7 um at most, mostly across the halo. The detailed router routed the 1,404 nets again and ended with 0 violations, and check_antennas found none.
@@ -44,9 +44,21 @@ Each line gives a net's first gate shape, the cell that holds it, its count of g
      - none
      - 200 or less
      - pass
-   * - release 1.0
+   * - releases 1.0 to 1.4 (the same two nets in each)
      - 2 (slot_table, and the input of the delay cell hold19147)
      - 203.6 (Metal2)
+     - pass, both within 220
+   * - release 2.0
+     - 1 (hop_table)
+     - 207.7 (Metal3)
+     - pass, within 220
+   * - release 3.0
+     - 1 (the input of the buffer output16916)
+     - 200.5 (Metal3)
+     - pass, within 220
+   * - release 3.1
+     - 2 (rx_log, and the input of the delay cell hold18903)
+     - 216.3 (over 200 from Metal2 on)
      - pass, both within 220
 
 Sign-off
@@ -93,5 +105,5 @@ Not run or not met
 
 * The SRAM clock pins have no diode of their own. The GDS check measured them under 200 in releases 3.2 and 3.3, but no rule of the flow holds them there.
 * Release 3.3 has no SRAM diodes. Its GDS has no ratio over 200, so its layout did not change.
-* The GDS check ran on releases 1.0, 3.2 and 3.3 only. Releases 1.1 to 1.4, 2.0, 3.0 and 3.1 were not built in this run.
+* Every release but 3.2 and 3.3 keeps nets between 200 and 220 in its GDS, the highest 216.3 in release 3.1. They pass the GDS check, which lets such ratios stand for this stricter deck, but they are over the limit by its count.
 * No clean clone ran ``make signoff``, so release 3.2's new DEF and netlist lines come from this one build and the repeat of its diode stage.

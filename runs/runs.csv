@@ -64,4 +64,4 @@ release_3_1,ee4435f,make signoff in an emptied working build on build inputs tha
 release_3_1b,b536171,make signoff from a clean clone (281 min; exit 2 on release 3.1's clock report and the whole runs taken from the queue): all eight releases byte for byte as runs/release_3_1.sha256; release 3.1 own checks as in release_3_1 (clock report fails on clk_adc insertion); own checks of releases 1.4 2.0 and 3.0 pass; transmit runs 13.441 14.193 and 36.965 mW on releases 3.1 3.0 and 1.4; release 3.1 whole sign-off stopped in DRC with no verdict; releases 1.4 2.0 and 3.0 whole runs taken out of the queue,,,,,,
 release_3_2,735908a,release 3.2 built from synthesis in the working build (first route stopped on a diode on a full clock trunk; clock_fanout copy of its driver; slew ECO found nothing); whole sign-off run with --record SIGNOFF PASS 30 (power goals; crossings 17 of 17; DRC with extra rules); own checks pass but the clock report (clk_adc 1.006 ns); transmit run 13.473 mW; two --release runs passed 30 and failed only record (no row yet); third --release run SIGNOFF PASS 31 nothing open,0.309,0.000,0.034,0,0,910065
 release_3_3,63e2609,release 3.3 built from synthesis in the working build (first two routes stopped on diodes at fft1_pong A_CLK on a full leaf under a full parent; route_room gives the macro pin its own leaf; slew ECO found nothing); whole sign-off run with --record SIGNOFF PASS 30 (power goals; crossings 17 of 17; DRC with extra rules); own checks pass but the clock report (clk_adc 1.020 ns); transmit run 13.439 mW; --release SIGNOFF PASS 31 nothing open,0.364,0.000,0.040,0,0,907211
-lp32_diodes,2fde264,release 3.2 with an antenna diode beside every SRAM input but the clock pins (flow/sram_diodes.tcl after the slew ECO: 1469 diodes at most 55.7 um from their pins; 1404 nets routed again with 0 violations; repeat gave the same DEF and netlist); GDS antenna check (scripts/antenna_gds.py) before: hop_table A_ADDR[0] 243.9 on Metal3 and two nets at 206.0 and 200.9; after: none over 200; release 3.3 none over 200; release 1.0 two at 203.6 and 201.7; whole sign-off run with --record SIGNOFF PASS 30 (power goals; DRC with extra rules); own checks pass but the clock report (clk_adc 1.006 ns); transmit run 13.479 mW; --release SIGNOFF PASS 31 nothing open,0.309,0.000,0.034,0,0,918061
+lp32_diodes,2fde264,release 3.2 with an antenna diode beside every SRAM input but the clock pins (flow/sram_diodes.tcl after the slew ECO: 1469 diodes at most 55.7 um from their pins; 1404 nets routed again with 0 violations; repeat gave the same DEF and netlist); GDS antenna check (scripts/antenna_gds.py) before: hop_table A_ADDR[0] 243.9 on Metal3 and two nets at 206.0 and 200.9; after: none over 200; release 3.3 none over 200; releases 1.0 to 1.4 two at 203.6 and 201.7, 2.0 one at 207.7, 3.0 one at 200.5, 3.1 two at 216.3 and 201.2 (all within 220; all ten releases' DEF and netlist match runs/lp32_diodes.sha256); whole sign-off run with --record SIGNOFF PASS 30 (power goals; DRC with extra rules); own checks pass but the clock report (clk_adc 1.006 ns); transmit run 13.479 mW; --release SIGNOFF PASS 31 nothing open,0.309,0.000,0.034,0,0,918061

@@ -150,7 +150,7 @@ The releases share the bench and the spare plan, and releases 1.4 and 2.0 the RT
 - Releases 1.4, 2.0 and 3.0 keep the seven faults that release 3.1 repairs (the release notes, Release 3.1). Their sign-off, with the crossing check's reset waivers narrowed to what their reasons state, is open on 87 crossings from hresetn into the configuration registers that clk_core reads (signoff/pending, run release_3_1). Their earlier SIGNOFF PASS was given under the wider waiver.
 - Release 3.1's bench takes 48.3 s of run time in run release_3_1, over the 40 s that the sign-off aims at, because the table write sweep around core resets now waits one 16-macrotick slot for each of its 352 points on the running slot grid. The host case of its rx_log pointer test logs one frame before hresetn. The full case of 311 words runs at unit level in the rx_log pointer reset testbench (`make lp31-rxlog-reset`, in CI, which must fail on release 3.0's RTL), whose connections repeat mdm_top's.
 - Release 3.1 keeps three faults that release 3.2 repairs: an RXLOG_RPTR write while rst_core_n is held low holds the bus until the core reset ends, a pulse of one to two clk_core periods on rst_core_n makes the core count slot starts that never happened (and a converter FIFO's running side can read one word before its own half clears), and a core-side read whose answer meets a fall of rst_core_n can end OKAY with a partly cleared word.
-- The sign-off's antenna check leaves out the wire inside an SRAM that the macro's LEF gives each input, so it passed release 3.2's first layout, whose GDS puts hop_table's A_ADDR[0] at 243.9 against 200 on Metal3 (signoff/pending, antenna_sram_metal, a 'tool:' row). scripts/antenna_gds.py stands in: the kit's antenna deck on the GDS, counting a layer's metal only while nothing joins the gate's part of the net (`make lp32-antenna-gds`, `make lp33-antenna-gds`, and its test `make antenna-gds-test` in CI). Release 3.2 now has a diode beside every SRAM input but the clock pins, and its GDS has no ratio over 200; release 3.3's GDS has none without them, and release 1.0's has two nets at 203.6 and 201.7, within the 220 that may stand for this deck (run lp32_diodes). The SRAM clock pins and release 3.3 rely on that measurement, not on a rule of the flow, and the GDS of releases 1.1 to 1.4, 2.0, 3.0 and 3.1 was not measured.
+- The sign-off's antenna check leaves out the wire inside an SRAM that the macro's LEF gives each input, so it passed release 3.2's first layout, whose GDS puts hop_table's A_ADDR[0] at 243.9 against 200 on Metal3 (signoff/pending, antenna_sram_metal, a 'tool:' row). scripts/antenna_gds.py stands in: the kit's antenna deck on the GDS, counting a layer's metal only while nothing joins the gate's part of the net (`make lp32-antenna-gds`, `make lp33-antenna-gds`, and its test `make antenna-gds-test` in CI). Release 3.2 now has a diode beside every SRAM input but the clock pins, and its GDS has no ratio over 200; release 3.3's GDS has none without them. Every other release passes with one or two nets between 200 and 220, which may stand for this deck: 203.6 in releases 1.0 to 1.4, 207.7 in release 2.0, 200.5 in release 3.0 and 216.3 in release 3.1 (run lp32_diodes). The SRAM clock pins and release 3.3 rely on that measurement, not on a rule of the flow, and the GDS check runs in the own checks of releases 3.2 and 3.3 only.
 - Release 3.3's SIGNOFF PASS comes from the working build (run release_3_3), and so did release 3.2's (run release_3_2, and run lp32_diodes for its layout with the SRAM diodes). No `make signoff` from a clean clone has built either, and `make signoff` as committed was not run in this form, so their DEF and netlist lines in runs/lp32_diodes.sha256 come from those builds (release 3.2's from run lp32_diodes, whose diode stage gave the same bytes twice).
 - Release 3.3's route stage gives an SRAM clock pin that antenna diodes take over the fanout limit a leaf of its own (flow/route_room.tcl). In run release_3_3 fft1_pong's A_CLK took five diodes on a new leaf, and a leaf buffer moved 277 um to make room on its parent. The other SRAM clock pins' leaves have no free load, and the timing ECO's own leaf move still needs a leaf with the same cells to the root.
 - The table testbench takes one slot_table word at one clock phase with an idle scheduler and models a race as the two zero-delay outcomes; POST and RELEASE at a fall of rst_core_n rest on the plan's argument (Resets).
