@@ -199,7 +199,7 @@ The verification page lists every other target.
 
     make test
 
-`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0, 3.1 and 3.3, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the same testbench on release 3.3's units, release 3.3's answer, table and crossing reset testbenches with the table testbench's failure on release 3.2's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the GDS antenna check's test, the flows through global placement of releases 1.0, 2.0, 3.0, 3.1 and 3.3 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 2d2f13a ran `bash .ci/run` to the end with exit code 0 in 926 s, with an empty HOME (run lp32_diodes). The commits after it change only the text of `make help` and README.md.
+`.ci/run` calls it. It runs the model's self-test, the rx_log unit testbench, the testbench with coverage and mutants, the patched benches, the reduced sync sweep and the model's drift runs, the bench of mdm_top_130 at 7.6923 ns, the benches of releases 3.0, 3.1 and 3.3, release 3.1's rx_log pointer reset testbench and its failure on release 3.0's RTL, the same testbench on release 3.3's units, release 3.3's answer, table and crossing reset testbenches with the table testbench's failure on release 3.2's RTL, the gate proofs with their test unit and planted faults, the detector's restart proofs (findings W2 and W4) with their planted faults, the GDS antenna check's test, the flows through global placement of releases 1.0, 2.0, 3.0, 3.1 and 3.3 side by side with their floorplan checks against release 1.0, and the early sign-off run. A clean clone of commit 2d2f13a ran `bash .ci/run` to the end with exit code 0 in 926 s, with an empty HOME (run lp32_diodes). The commits after it change only the text of `make help`, README.md, doc/ and runs/
 
 ## Tools
 
